@@ -1,0 +1,480 @@
+Anhinga-LLRF specification
+==========================
+
+Anhinga-LLRF is the vector-sum and phase-program distributor of the
+synchrotron LLRF SoC. The ring has twelve ferrite cavities in three groups of
+four, and one SoC serves one group. The block demodulates the gap voltage of
+its four cavities, sums the calibrated voltages, closes an I/Q loop on the sum
+and sends each cavity a 16-bit drive stream and a 16-bit tuning bias. It is
+built on IHP SG13G2 with the fab's yield-approved cell list, at a core clock of
+115 MHz.
+
+The ports, the register map and the outcome of every access are given in
+:doc:`interface`. This document gives the structure, the arithmetic and the
+timing, exactly enough for a bit-accurate and cycle-accurate model.
+
+Levels
+------
+
+The design has two levels. The cavity partition (module and level ``cavity``)
+holds everything that runs per cavity. It is hardened once and placed four
+times as ``u_cavity0`` to ``u_cavity3``. The top (module and level ``anhinga``)
+holds the program sequencer, the sum loop, the counterphasing split, the
+register port, the post-mortem buffer and the event, reset and test control.
+
+The partition is instantiated without parameter overrides. The loop
+decimation ratio R is the package constant ``LOOP_RATIO`` in
+``rtl/anhinga_pkg.sv``, and every unit, the model and the testbench read it
+from there. R may be any integer from 4 to 8. The value chosen for the design
+is 8 (see the synthesis runs in ``runs/``).
+
+Data flow
+---------
+
+Each cavity delivers one 14-bit gap-voltage sample per core cycle. The
+partition mixes it down with the cosine and sine of its NCO, and a third-order
+CIC filter decimates the I/Q result by R. Calibration multiplies the decimated
+voltage by the complex gain of the current frequency bin, and the four
+calibrated voltages go to the top once per frame of R cycles.
+
+The top adds the four voltages and compares the sum with the program
+setpoint. The I/Q PI loop on the error gives the total drive D. The
+counterphasing split turns D into one setpoint per cavity and sends it back to
+the partitions, where the upconverter mixes it with the NCO to make the drive
+samples. In each partition the tuning loop measures the phase of the gap
+voltage against the drive setpoint and produces the bias setpoint.
+
+The split gives cavities 0 and 2 the setpoint D/4 + Q and cavities 1 and 3 the
+setpoint D/4 - Q, so the four always add up to D. Q is the quadrature term
+Q = K j u m, where u is the program's unit phasor, m = sqrt(Amin^2 - h^2) while
+the per-cavity share h of the program amplitude is below Amin (and 0 above),
+and K is the programmable complex drive-per-voltage factor. Q is computed from
+the program, off the loop path, so the split on the loop path is one addition.
+With the loop settled and K matching the drive-to-voltage gain of the
+cavities, every cavity runs at Amin below the threshold. K is needed because
+the loop settles the voltage sum, not the drive, so a term added to the drive
+must be scaled by the gain from drive to calibrated voltage.
+
+Conventions
+-----------
+
+All quantities are two's complement unless called unsigned. ``a >>> n`` is an
+arithmetic shift right, which rounds towards minus infinity. ``satN(a)``
+clamps a to the N-bit signed range [-2^(N-1), 2^(N-1) - 1]. Products and sums
+are exact in enough bits unless a width is stated. A complex value is written
+(real, imaginary) or with suffixes _i and _q. Angles are in turns: a 16-bit
+angle counts 65,536 to the full circle and a 32-bit phase 2^32.
+
+Time is counted in core_clk rising edges. Edge t = 0 is the first edge at
+which the core registers leave reset (the fourth rising edge at which
+core_rst_n is sampled high, see `Resets`_). For a register X, X(t) is its value
+just after edge t, and X(-1) is its reset value. A register updated "at edge
+t" takes its new value from values just after edge t - 1.
+
+Frame k starts at edge kR. The decimation edge of frame k is T_k = kR + 2.
+Every per-frame quantity below is given by its update edge relative to T_k.
+
+Frame strobe
+~~~~~~~~~~~~
+
+The top's frame counter is 0 after reset, counts core cycles and wraps at R.
+The top's ``frame`` output is high just after edge t exactly when
+t mod R = 0. The partition registers it, and its comb stage captures at the
+edge after the one where the registered strobe rose, which is T_k.
+
+Cavity partition
+----------------
+
+Inputs
+~~~~~~
+
+The partition registers all its inputs. x(t) is the ``sample`` pin as
+captured at edge t, fw(t) the ``freq_word`` pin and sp(t) the
+(``setpoint_i``, ``setpoint_q``) pins, captured the same way.
+
+NCO
+~~~
+
+The phase accumulator runs from reset, whether or not the cavity runs, so the
+four NCOs stay coherent::
+
+    acc(t) = (acc(t-1) + fw(t-1)) mod 2^32,      acc(-1) = 0, fw(-1) = 0
+    ang(t) = bits 31:22 of (acc(t) + PHASE_OFFSET(t) * 2^16) mod 2^32
+
+The quarter-wave table (256 x 32) holds in word j the sine (bits 31:16) and
+cosine (bits 15:0) of one angle, both signed 16-bit. Software loads it; the
+testbench uses round(32767 sin(pi/2 (j + 0.5)/256)) and the matching cosine.
+The angle's bits 7:0 select the word and bits 9:8 the quadrant q. With
+Ct and St the word's cosine and sine, extended to 17 bits, the folded pair is:
+
+=== =========== ===========
+q   cosine      sine
+=== =========== ===========
+0   Ct          St
+1   -St         Ct
+2   -Ct         -St
+3   St          -Ct
+=== =========== ===========
+
+The cosine c(t) and sine s(t) that go with the sample x(t) are the folded
+pair of angle ang(t-4) when the run bit was set just after edge t-4
+(CONTROL.run(t-4) = 1), and 0 otherwise. The table is read once per cycle
+while the cavity runs, and not at all while it is stopped.
+
+Demodulator
+~~~~~~~~~~~
+
+Two pipeline stages, 14 x 17-bit products::
+
+    d_i(t) = ( x(t-2) * c(t-2)) >>> 12          18-bit
+    d_q(t) = (-x(t-2) * s(t-2)) >>> 12          18-bit
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Third order, ratio R, one register stage per integrator, on I and Q alike.
+All arithmetic is modulo 2^W with W = 18 + ceil(log2(R^3)) (27 for R = 8,
+24 for R = 4)::
+
+    I1(t) = I1(t-1) + d(t-1)
+    I2(t) = I2(t-1) + I1(t-1)
+    I3(t) = I3(t-1) + I2(t-1)
+
+The combs run once per frame. With S_k = I3(T_k - 1) and all comb registers 0
+after reset (S_-1 = C1_-1 = C2_-1 = 0)::
+
+    C1_k = S_k - S_(k-1)
+    C2_k = C1_k - C1_(k-1)        (C1 and C2 registered at T_k)
+    C3_k = C2_k - C2_(k-1)        (W-bit signed)
+    v_k  = sat18(C3_k >>> SH)     (registered at T_k + 1)
+
+SH = floor(log2(R^3)): 6 for R = 4 and 5, 7 for R = 6, 8 for R = 7, 9 for
+R = 8. The remaining gain R^3 / 2^SH (1 for R = 4 and 8, up to 1.95 for R = 5)
+is folded into the calibration gains by software.
+
+Frequency bin
+~~~~~~~~~~~~~
+
+The calibration and bias tables are indexed by the frequency bin of frame k::
+
+    f     = fw(T_k - 4),  base = BIN_BASE(T_k - 4),  sh = BIN_SHIFT(T_k - 4)
+    diff  = f - base                   (both unsigned 32-bit, difference 33-bit signed)
+    b_k   = 0                if diff < 0
+            min(diff >> sh, 255)  otherwise
+
+The bin is readable in the BIN register.
+
+Calibration
+~~~~~~~~~~~
+
+The calibration table word of bin b_k holds the gain g = (g_i, g_q), g_i in
+bits 15:0 and g_q in bits 31:16, signed, 16,384 = 1.0 after the scaling
+below. The word is the table content when the datapath reads it, which is
+between edges T_k - 3 and T_k. Four cycles, two shared multipliers::
+
+    V_i,k = sat16((v_i,k * g_i - v_q,k * g_q) >>> 16)
+    V_q,k = sat16((v_i,k * g_q + v_q,k * g_i) >>> 16)    (at T_k + 5)
+
+The partition output registers ``volt_i`` and ``volt_q`` take V_k at
+T_k + 6, and ``volt_valid`` is high just after T_k + 6 and low otherwise.
+
+Tuning loop
+~~~~~~~~~~~
+
+The tuning loop works on the frame's calibrated voltage V_k (the output
+register just after T_k + 6) and the setpoint input register sp(T_k + 6). The
+bias table word of bin b_k holds the feed-forward bias ff (bits 15:0, signed)
+and the target phase tgt (bits 31:16, 16-bit angle).
+
+Each of V_k and sp(T_k + 6) goes through CORDIC vectoring, which gives its
+angle. With (x0, y0) the 16-bit input, in 18-bit signed arithmetic::
+
+    if x0 < 0:  x = -x0, y = -y0, z = 32768     else: x = x0, y = y0, z = 0
+    for i = 0 .. 11:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    angle = z mod 65536
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 (the
+angles atan(2^-i) in 16-bit turns, rounded). Note that (0, 0) gives the sum of
+A, the same for both inputs.
+
+The phase error and the PI, once per frame::
+
+    e = (angle(V_k) - angle(sp) - tgt) mod 65536, read as 16-bit signed
+    if CONTROL.run and CONTROL.tune_en:
+        tacc = sat32(tacc + TUNE_KI * e)
+        bias = sat16(ff + ((TUNE_KP * e) >>> 12) + (tacc >>> 16))
+    else:
+        tacc = 0
+        bias = ff
+
+tacc is 32-bit and 0 after reset. The control bits and gains are the register
+values just after T_k + 6. The ``tune`` output register takes the bias at
+edge T_k + R + 8 and ``tune_valid`` is high for the cycle after that edge, in
+every frame. The CORDIC runs as an iterative engine that finishes within R - 1
+cycles, so a smaller R makes it wider.
+
+Upconverter
+~~~~~~~~~~~
+
+Three stages and the drive output register::
+
+    drive(t) = sat16((sp_i(t-4) * c(t-4) - sp_q(t-4) * s(t-4)) >>> 15)
+
+The ``drive`` pins show the drive register.
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+The 256 x 64 capture buffer records one word per frame at edge T_k + 7 while
+recording: bits 15:0 V_i,k, 31:16 V_q,k, 47:32 sp_i(T_k + 6) and 63:48
+sp_q(T_k + 6). The write pointer is 0 after reset and counts up by one per
+record, wrapping at 256. Recording is on after reset. A trigger (the
+``capture_trigger`` strobe from the top, or CAPTURE_COMMAND.trigger) lets
+exactly CAPTURE_POST more records be written, then freezes the buffer.
+CAPTURE_COMMAND.rearm clears the freeze, and recording goes on from the
+pointer. A trigger while a trigger is counting or the buffer is frozen is
+ignored.
+
+Top
+---
+
+Program sequencer
+~~~~~~~~~~~~~~~~~
+
+The program table (512 x 64) holds one point per entry: the frequency word F
+(bits 31:0, unsigned), the amplitude A (bits 47:32, unsigned) and the phase P
+(bits 63:48, 16-bit angle). The program runs through segments from entry j to
+entry j + 1, each 2^SEQ_SHIFT frames long, and interpolates linearly. For each
+of F, A and P the sequencer keeps the segment's start value X_j, the
+difference dX and an exact running sum sX::
+
+    dF = F_(j+1) - F_j              (33-bit signed)
+    dA = A_(j+1) - A_j              (17-bit signed)
+    dP = (P_(j+1) - P_j) mod 65536, read as 16-bit signed (the short way round)
+
+    F = (F_j + (sF >>> SEQ_SHIFT)) mod 2^32
+    A =  A_j + (sA >>> SEQ_SHIFT)
+    P = (P_j + (sP >>> SEQ_SHIFT)) mod 65536
+
+The state (running, waiting, j, n, the sums) changes only at the step edges,
+which are the decimation edges T_k. F, A and P after edge T_k are the program
+values of frame k. After reset the sequencer is stopped with F = A = P = 0.
+
+Commands come from timing events or from SEQ_COMMAND writes. A command waits
+as pending until the next step edge, where it is taken in this order:
+
+1. START: the sequencer fetches entries 0 and 1 and, at the following step
+   edge, sets j = 0, n = 0, all sums 0 and the differences of segment 0, and
+   becomes running (stopped at entry 0 if SEQ_LAST = 0). The program values
+   are then entry 0. Other commands during the fetch frame are dropped.
+2. STOP: running = 0, values held.
+3. ADVANCE: if waiting, waiting = 0 and the steps resume at the next step
+   edge. Otherwise ignored.
+
+At a step edge at which the sequencer is running and not waiting and no
+command is taken: n = n + 1 and each sum adds its difference. When n reaches
+2^SEQ_SHIFT, the segment ends: j = j + 1, n = 0, the sums return to 0, the
+differences of the next segment are loaded, and the values are exactly entry
+j + 1. If j + 1 = SEQ_LAST the sequencer stops there. Otherwise, with
+CONTROL.seq_wait set, it waits for ADVANCE before the next segment.
+
+The program values leave for the partitions and the setpoint path as follows.
+The ``freq_word`` output register takes F at T_k + 1, so the partitions see it
+in fw(T_k + 2).
+
+Program setpoint and quadrature term
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the program values A and P of frame k, the top computes the program
+setpoint Sp and the quadrature term Q, which are registered at T_k + 3R. This
+path is off the loop and has three frames for CORDIC rotation, square root and
+products.
+
+The unit phasor u = (u_c, u_s) comes from CORDIC rotation of P, in 18-bit
+signed arithmetic::
+
+    q = bits 15:14 of P,   z = bits 13:0 of P,   x = 19898,  y = 0
+    for i = 0 .. 13:
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    (cr, sr) = (sat16(x), sat16(y))
+
+with A as in the tuning loop, extended by A[12] = 3 and A[13] = 1, and z an
+18-bit signed value. The quadrant then maps (cr, sr) to u as the NCO's fold
+maps (Ct, St), with q from P.
+
+The program setpoint is in voltage-sum units (the sum of the four calibrated
+voltages), in which A counts two units::
+
+    Sp_i = (A * u_c) >>> 14,   Sp_q = (A * u_s) >>> 14        18-bit
+
+The per-cavity share is h = A >> 1. With AMIN unsigned 16-bit::
+
+    m   = isqrt(AMIN^2 - h^2)   if h < AMIN,   else 0      (isqrt = floor of the square root)
+    w_i = (-(m * u_s)) >>> 15,  w_q = (m * u_c) >>> 15      (j u m, 17-bit)
+    Q_i = sat16((K_i * w_i - K_q * w_q) >>> 14)
+    Q_q = sat16((K_i * w_q + K_q * w_i) >>> 14)
+
+K = (K_i, K_q) is the DRIVE_GAIN register, 16,384 = 1.0. AMIN and K are the
+register values just after T_k + 1.
+
+Sum loop
+~~~~~~~~
+
+The vector sum is registered at T_k + 7 from the four partitions' volt
+registers::
+
+    sum_k = sum over c of volt_c(T_k + 6)             18-bit
+    e_k   = sat18(Sp(T_k + 7) - sum_k)
+
+With CONTROL.loop_en just after T_k + 7 set, the PI on two shared
+multipliers gives, at T_k + 12, for I and Q alike::
+
+    integ = sat32(integ + ((LOOP_KI * e_k) >>> 4))
+    D_k   = sat18(((LOOP_KP * e_k) >>> 12) + (integ >>> 12))
+
+and with loop_en clear, integ = 0 and D_k = Sp(T_k + 7). integ is 0 after
+reset. LOOP_KP and LOOP_KI are the register values just after T_k + 7.
+
+Counterphasing split
+~~~~~~~~~~~~~~~~~~~~
+
+At T_k + 13, with Q the register value just after T_k + 12::
+
+    cavities 0 and 2:  sat16((D_k >>> 2) + Q)
+    cavities 1 and 3:  sat16((D_k >>> 2) - Q)
+
+for I and Q alike. The top's setpoint output registers take these at
+T_k + 14, the partitions' input registers at T_k + 15, and the first drive
+sample from them leaves at T_k + 19.
+
+Post-mortem buffer
+~~~~~~~~~~~~~~~~~~
+
+The 512 x 64 post-mortem buffer records one word per frame at edge T_k + 13
+while recording: bits 15:0 sum_i,k >>> 2, 31:16 sum_q,k >>> 2, 47:32
+D_i,k >>> 2 and 63:48 D_q,k >>> 2 (each the upper 16 of 18 bits). Its pointer
+wraps at 512. Freeze (the PM event or PM_COMMAND.freeze) and rearm work as in
+the capture buffer, with PM_POST records after the freeze.
+
+Events
+~~~~~~
+
+``evt_strobe`` is synchronized by two registers in the core domain. An event
+is decoded at the edge e + 2, where e is the first edge at which the strobe is
+sampled high after being sampled low, and ``evt_code`` is captured at that
+edge. The strobe must stay high, and the code stable, for at least three core
+cycles, and the strobe must then stay low for at least three. The decode
+compares the code with the five codes of EVT_CODES and EVT_CODE_CAPTURE. A
+match sets the pending sequencer command (taken at the first step edge at or
+after e + 3), freezes the post-mortem buffer, or sends a one-cycle
+``capture_trigger`` to all four partitions. EVT_COUNT counts every decoded
+event. A strobe that is high when the core leaves reset is not an event.
+
+Loop latency budget
+-------------------
+
+Latency counts core_clk rising edges from the edge at which the partition's
+input register captures a sample to the edge that launches the first drive
+sample computed from a loop update that includes it. A sample captured at
+edge t0 first reaches I3 at t0 + 5, so the first decimation edge that takes it
+is the first T_k at or after t0 + 6, and its drive leaves at T_k + 19. The worst
+phase waits R - 1 cycles.
+
+=============================================== ======== ======
+Stage                                           Level    Cycles
+=============================================== ======== ======
+Demodulation multiply (two stages)              cavity   2
+CIC integrators (order 3)                       cavity   3
+Frame wait at the worst phase (R - 1)           cavity   7
+CIC combs and decimated output                  cavity   2
+Calibration complex multiply                    cavity   4
+Partition output register                       cavity   1
+Vector sum                                      top      1
+PI error, gains and integrator                  top      5
+Counterphasing split                            top      1
+Top output register                             top      1
+Setpoint input register                         cavity   1
+Upconversion multiply, sum and saturation       cavity   3
+Drive output register                           cavity   1
+Reserve                                                  11
+Total                                                    43
+=============================================== ======== ======
+
+The design uses 32 of the 43 cycles at R = 8. Every crossing between a
+partition and the top is registered on the partition side, so no
+combinational path runs through a partition.
+
+Memories
+--------
+
+All 18 SRAMs are the kit's single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` macros
+behind one wrapper module each: per cavity the NCO table, the calibration
+table and the bias table (256 x 32) and the capture buffer (256 x 64), and at
+the top the program table and the post-mortem buffer (512 x 64). A_DLY is tied
+high and the BIST port is tied off.
+
+The wrapper registers address, write data, bit mask, write enable and memory
+enable at one edge; the macro performs the access at the next edge; the read
+data is registered beside the macro at the edge after that. A read therefore
+returns its data two edges after the wrapper captured it. The wrapper's
+registers have no asynchronous reset, and its enable register is cleared
+synchronously while the core reset is asserted, so a reset never moves a
+macro pin between edges, and the tables keep their contents across a core
+reset.
+
+The datapath owns each SRAM in its own slots, and register accesses take the
+free cycles. The NCO table has no free cycle while the cavity runs, so a
+register access to it is refused then (see :doc:`interface`).
+
+Resets
+------
+
+core_rst_n and reg_rst_n are active low. The top synchronizes each in its own
+domain with two registers and a third that drives the domain's reset, all
+without asynchronous reset of their own. A reset therefore asserts and
+releases on clock edges: the core registers are cleared just after the third
+edge at which core_rst_n is sampled low and leave reset at the fourth edge at
+which it is sampled high. Because assertion is clocked, the logic in front of
+an SRAM wrapper is cleared within one cycle and the wrapper captures either a
+whole access or none. The partitions get the top's synchronized core reset.
+With test_mode high the pins drive the resets directly.
+
+The reg_clk domain sees the core reset through a two-register synchronizer,
+and the core domain holds nothing from the reg domain but the request level
+and its held address and data.
+
+Clocks and modes
+----------------
+
+============ =========================== ======================= =============================================
+Clock        Source                      Period                  Domain
+============ =========================== ======================= =============================================
+core_clk     south edge, converter side  8.695 ns (115 MHz)      everything but the register port front end
+reg_clk      north edge                  20 ns (50 MHz)          register port front end, top only
+============ =========================== ======================= =============================================
+
+The clocks are asynchronous. They meet in the register port and the event
+input only. The decimated logic runs on core_clk with the frame strobe, so
+there is no divided clock.
+
+====== ======= ========= =================================
+Mode   scan_en test_mode clocks
+====== ======= ========= =================================
+func   0       0         core_clk 8.695 ns, reg_clk 20 ns
+shift  1       1         both 40 ns
+capture 0      1         both 40 ns
+====== ======= ========= =================================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 50 ps in every mode, with
+5% OCV. Setup is closed at the slow corner (1.08 V, 125 C) and hold at the
+slow and fast corners.
+
+Scan is full at both levels, and chains never mix clock domains, because the
+approved list has no latch for a lockup. The partition has two chains; the top
+has two core_clk chains and one reg_clk chain, and brings each partition's
+chains to its own scan ports (see :doc:`interface`). Clock gates are the kit's
+scan-enabled gate behind the ``clock_gate`` wrapper, with scan_en on its test
+enable.
