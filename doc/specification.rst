@@ -71,8 +71,12 @@ core_rst_n is sampled high, see `Resets`_). For a register X, X(t) is its value
 just after edge t, and X(-1) is its reset value. A register updated "at edge
 t" takes its new value from values just after edge t - 1.
 
-Frame k starts at edge kR. The decimation edge of frame k is T_k = kR + 2.
-Every per-frame quantity below is given by its update edge relative to T_k.
+Frame k starts at edge kR. The decimation edge of frame k is T_k = kR + 2,
+for k = 0, 1, 2 and so on. Every per-frame quantity below is given by its
+update edge relative to T_k, and only frames k >= 0 exist: a strobe such as
+volt_valid is never high for an edge that would belong to k = -1. An input
+register read before edge 0 (fw(T_0 - 4), for example) holds its reset value,
+so frame 0 uses bin 0 when the reset values apply.
 
 Frame strobe
 ~~~~~~~~~~~~
@@ -271,10 +275,14 @@ as pending until the next step edge, where it is taken in this order:
    are then entry 0. Other commands during the fetch frame are dropped.
 2. STOP: running = 0, values held.
 3. ADVANCE: if waiting, waiting = 0 and the steps resume at the next step
-   edge. Otherwise ignored.
+   edge. Otherwise it has no effect, and the step of that edge goes on.
 
-At a step edge at which the sequencer is running and not waiting and no
-command is taken: n = n + 1 and each sum adds its difference. When n reaches
+Each command is a pending flag of its own, and all pending flags are taken at
+the same step edge in the order above. A START and a STOP at one edge
+therefore leave the sequencer starting.
+
+At a step edge at which the sequencer is running and not waiting, and takes
+no START or STOP: n = n + 1 and each sum adds its difference. When n reaches
 2^SEQ_SHIFT, the segment ends: j = j + 1, n = 0, the sums return to 0, the
 differences of the next segment are loaded, and the values are exactly entry
 j + 1. If j + 1 = SEQ_LAST the sequencer stops there. Otherwise, with
@@ -367,11 +375,22 @@ is decoded at the edge e + 2, where e is the first edge at which the strobe is
 sampled high after being sampled low, and ``evt_code`` is captured at that
 edge. The strobe must stay high, and the code stable, for at least three core
 cycles, and the strobe must then stay low for at least three. The decode
-compares the code with the five codes of EVT_CODES and EVT_CODE_CAPTURE. A
-match sets the pending sequencer command (taken at the first step edge at or
-after e + 3), freezes the post-mortem buffer, or sends a one-cycle
-``capture_trigger`` to all four partitions. EVT_COUNT counts every decoded
-event. A strobe that is high when the core leaves reset is not an event.
+compares the code with the five codes of EVT_CODES and EVT_CODE_CAPTURE. The
+decode registers one-cycle pulses just after edge e + 2. A start, stop or
+advance match sets its pending sequencer flag, which is taken at the first
+step edge at or after e + 3. A post-mortem match freezes the post-mortem
+buffer as a trigger taken at edge e + 3. A capture match drives the top's
+``capture_trigger`` output high just after e + 2, the partitions register it
+just after e + 3, and each capture buffer takes it as a trigger at edge e + 4.
+Several codes may be equal, and then every matching action happens. EVT_COUNT
+counts every decoded event, matched or not. A strobe that is high when the
+core leaves reset is not an event.
+
+A trigger taken at edge e' counts the records written at later edges: exactly
+POST of them are written (CAPTURE_POST or PM_POST as read at e'), and the
+buffer is frozen just after the last. With POST = 0 it is frozen just after
+e'. A record written at edge e' itself is not counted. Rearm clears both the
+freeze and a count in progress.
 
 Loop latency budget
 -------------------

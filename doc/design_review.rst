@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and reported the faults below, each with its failing case. A
+second reading of the plan and the requirements found the cases R8 to R11.
+The table keeps each fault, its severity, the fix and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A split by products with the tangent of the counterphasing angle is
+       unbounded at low amplitude. With Amin = 2,048 the tangent is 128 at
+       A = 64 and infinite at A = 0 and after reset, so any fixed format
+       saturates and the cavities drop below Amin.
+     - high
+     - Setpoints D/4 + Q and D/4 - Q with Q = K j u sqrt(Amin^2 - h^2) from
+       the program, off the loop path. The split on the loop path is one
+       addition.
+     - Testbench run ``counterphase``: amplitude ramped from above 4 Amin
+       through the threshold to 0 and held, every cavity at Amin, the sum
+       equal to D, no saturation.
+   * - R2
+     - With a toggle handshake, a core reset after an odd number of transfers
+       replays the last access, and a reg reset makes the core serve a
+       phantom one.
+     - high
+     - Four-phase level handshake, levels 0 in reset, held data without
+       reset, the reg side ignores the acknowledge while the synchronized
+       core reset is asserted and keeps the request pending.
+     - Testbench runs ``reset_core`` and ``reset_reg``: each reset alone in
+       mid-traffic after odd and even transfer counts, and an access in the
+       first cycle after each reset.
+   * - R3
+     - An asynchronously asserted core reset can move SRAM address and enable
+       pins inside their setup or hold window during a table write and
+       corrupt another word.
+     - medium
+     - Wrapper registers without asynchronous reset, enables cleared on clock
+       edges, tables kept across a core reset. See also R11.
+     - Testbench run ``table_reset``: core reset during table writes, then a
+       read-back of every table.
+   * - R4
+     - A bin from the top byte of the frequency word reaches only bins 0 to
+       127, and a 2 to 10 MHz sweep uses 19 of 256 entries.
+     - medium
+     - bin = (freq_word - BIN_BASE) >> BIN_SHIFT, saturated to 0 and 255.
+     - Testbench run ``freq_sweep`` across and beyond the programmed range,
+       with the bin used and both saturation ends checked.
+   * - R5
+     - R does not size the design as planned, because the latency rows fix
+       the loop multipliers, and choosing R after the RTL would change the
+       specification and model after the RTL.
+     - medium
+     - Two multipliers each for calibration and PI, specification and model
+       for any R from 4 to 8, CIC scaled by a shift, R chosen from counts at
+       R = 8 and R = 4.
+     - Synthesis runs at R = 8 and R = 4 in ``runs/``; the testbench at the
+       chosen R and at R = 4.
+   * - R6
+     - An outline sized from the unscanned netlist at 53% starts at about 57%
+       once the flops are swapped for scan flops.
+     - high
+     - Outline sized from the scan-inserted netlist.
+     - Floorplan check in CI on the placed, scan-inserted partition.
+   * - R7
+     - A partition pitch of 845 + 25 um is a fractional number of tracks, so
+       alternate copies sit half a track off.
+     - medium
+     - Widths and origins on the 0.48 um grid, channel 24.96 um, pitch
+       869.76 um.
+     - Floorplan check in CI: partition origins on the track grid, channels
+       at most 25 um.
+   * - R8
+     - Real demodulation leaves an image at twice the NCO frequency. The CIC
+       nulls sit at multiples of 14.375 MHz while the NCO sweeps, so at
+       2 MHz the 4 MHz image passes with a gain of 0.68 and a constant gap
+       voltage reaches calibration with 68% ripple.
+     - high
+     - Open. The rejection must follow the frequency word and fit in the
+       reserve cycles.
+     - Not covered yet (listed in ``signoff/pending``).
+   * - R9
+     - The counterphasing term is in voltage units but is added to the drive.
+       With a drive-to-voltage gain of 0.5 the loop settles at twice the
+       drive, and every cavity runs 34% below Amin although the sum is right.
+     - high
+     - Q is scaled by the programmable complex drive-per-voltage factor K
+       (DRIVE_GAIN), off the loop path.
+     - Testbench run ``counterphase`` with a cavity gain of 0.5 and a phase
+       shift, checking each gap voltage.
+   * - R10
+     - After a reg-side reset, the core side can still be finishing an old
+       access and raise its acknowledge after a new request has risen, so a
+       write is acknowledged but never performed.
+     - high
+     - The core side sends a busy level. After a reg-side reset the front end
+       starts nothing until the synchronized busy level is low.
+     - Testbench run ``reset_reg``: table read in progress, reg reset for one
+       cycle, a write at once, then a read-back.
+   * - R11
+     - An asynchronously asserted core reset clears the logic in front of an
+       SRAM wrapper with skew, so the wrapper can capture a cleared address
+       with the write enable still set and overwrite another word.
+     - high
+     - Core reset assertion is clocked: the synchronizer asserts and releases
+       on clock edges, and the logic in front of the wrappers clears within
+       the cycle that static timing checks.
+     - Testbench run ``table_reset``; the reset paths are timed as ordinary
+       paths at both levels.
