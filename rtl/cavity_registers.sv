@@ -1,0 +1,232 @@
+// Register slave of one cavity. A register access is answered at the edge
+// after rb_req, and a table access is passed on to the unit that owns the
+// table and answered at the edge after that unit's acknowledge.
+module cavity_registers
+  import anhinga_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rb_req,
+  input  logic rb_we,
+  input  logic [11:0] rb_addr,
+  input  logic [31:0] rb_wdata,
+  output logic rb_ack,
+  output logic [31:0] rb_rdata,
+  output logic run,
+  output logic tune_en,
+  output logic [15:0] phase_offset,
+  output logic [31:0] bin_base,
+  output logic [4:0] bin_shift,
+  output logic [15:0] tune_kp,
+  output logic [15:0] tune_ki,
+  output logic [7:0] capture_post,
+  output logic capture_trigger_cmd,
+  output logic capture_rearm_cmd,
+  input  logic [7:0] bin,
+  input  logic [15:0] tune,
+  input  logic capture_frozen,
+  input  logic [7:0] capture_pointer,
+  output logic nco_tbl_req,
+  output logic nco_tbl_we,
+  output logic [7:0] nco_tbl_addr,
+  output logic [31:0] nco_tbl_wdata,
+  input  logic nco_tbl_ack,
+  input  logic [31:0] nco_tbl_rdata,
+  input  logic nco_tbl_refused,
+  output logic cal_tbl_req,
+  output logic cal_tbl_we,
+  output logic [7:0] cal_tbl_addr,
+  output logic [31:0] cal_tbl_wdata,
+  input  logic cal_tbl_ack,
+  input  logic [31:0] cal_tbl_rdata,
+  output logic bias_tbl_req,
+  output logic bias_tbl_we,
+  output logic [7:0] bias_tbl_addr,
+  output logic [31:0] bias_tbl_wdata,
+  input  logic bias_tbl_ack,
+  input  logic [31:0] bias_tbl_rdata,
+  output logic capture_tbl_req,
+  output logic capture_tbl_we,
+  output logic [8:0] capture_tbl_addr,
+  output logic [31:0] capture_tbl_wdata,
+  input  logic capture_tbl_ack,
+  input  logic [31:0] capture_tbl_rdata
+);
+
+  // register offsets
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h001;
+  localparam logic [11:0] STATUS = 12'h002;
+  localparam logic [11:0] PHASE_OFFSET = 12'h003;
+  localparam logic [11:0] BIN_BASE = 12'h004;
+  localparam logic [11:0] BIN_SHIFT = 12'h005;
+  localparam logic [11:0] TUNE_KP = 12'h006;
+  localparam logic [11:0] TUNE_KI = 12'h007;
+  localparam logic [11:0] CAPTURE_POST = 12'h008;
+  localparam logic [11:0] CAPTURE_COMMAND = 12'h009;
+  localparam logic [11:0] BIN = 12'h00A;
+  localparam logic [11:0] TUNE = 12'h00B;
+
+  // table decode
+  logic nco_select;
+  logic cal_select;
+  logic bias_select;
+  logic capture_select;
+  logic table_select;
+
+  assign nco_select = rb_addr[11:8] == 4'h1;
+  assign cal_select = rb_addr[11:8] == 4'h2;
+  assign bias_select = rb_addr[11:8] == 4'h3;
+  assign capture_select = rb_addr[11:9] == 3'b010;
+  assign table_select = nco_select || cal_select || bias_select || capture_select;
+
+  // table ports
+  assign nco_tbl_req = rb_req && nco_select;
+  assign nco_tbl_we = rb_we;
+  assign nco_tbl_addr = rb_addr[7:0];
+  assign nco_tbl_wdata = rb_wdata;
+
+  assign cal_tbl_req = rb_req && cal_select;
+  assign cal_tbl_we = rb_we;
+  assign cal_tbl_addr = rb_addr[7:0];
+  assign cal_tbl_wdata = rb_wdata;
+
+  assign bias_tbl_req = rb_req && bias_select;
+  assign bias_tbl_we = rb_we;
+  assign bias_tbl_addr = rb_addr[7:0];
+  assign bias_tbl_wdata = rb_wdata;
+
+  assign capture_tbl_req = rb_req && capture_select;
+  assign capture_tbl_we = rb_we;
+  assign capture_tbl_addr = rb_addr[8:0];
+  assign capture_tbl_wdata = rb_wdata;
+
+  // register writes
+  logic write;
+  logic table_busy;
+
+  assign write = rb_req && rb_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      tune_en <= 1'b0;
+      phase_offset <= '0;
+      bin_base <= '0;
+      bin_shift <= '0;
+      tune_kp <= '0;
+      tune_ki <= '0;
+      capture_post <= '0;
+    end else if (write) begin
+      case (rb_addr)
+        CONTROL: begin
+          run <= rb_wdata[0];
+          tune_en <= rb_wdata[1];
+        end
+        PHASE_OFFSET: phase_offset <= rb_wdata[15:0];
+        BIN_BASE: bin_base <= rb_wdata;
+        BIN_SHIFT: bin_shift <= rb_wdata[4:0];
+        TUNE_KP: tune_kp <= rb_wdata[15:0];
+        TUNE_KI: tune_ki <= rb_wdata[15:0];
+        CAPTURE_POST: capture_post <= rb_wdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_trigger_cmd <= 1'b0;
+      capture_rearm_cmd <= 1'b0;
+    end else begin
+      capture_trigger_cmd <= write && rb_addr == CAPTURE_COMMAND && rb_wdata[0];
+      capture_rearm_cmd <= write && rb_addr == CAPTURE_COMMAND && rb_wdata[1];
+    end
+  end
+
+  // An access is outstanding alone, so a STATUS write never meets a
+  // refused NCO access on the same edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_busy <= 1'b0;
+    end else if (nco_tbl_ack && nco_tbl_refused) begin
+      table_busy <= 1'b1;
+    end else if (write && rb_addr == STATUS && rb_wdata[0]) begin
+      table_busy <= 1'b0;
+    end
+  end
+
+  // register reads
+  logic [31:0] register_data;
+
+  always_comb begin
+    register_data = '0;
+    case (rb_addr)
+      ID: register_data = CAVITY_ID;
+      CONTROL: register_data[1:0] = {tune_en, run};
+      STATUS: begin
+        register_data[0] = table_busy;
+        register_data[1] = capture_frozen;
+        register_data[15:8] = capture_pointer;
+      end
+      PHASE_OFFSET: register_data[15:0] = phase_offset;
+      BIN_BASE: register_data = bin_base;
+      BIN_SHIFT: register_data[4:0] = bin_shift;
+      TUNE_KP: register_data[15:0] = tune_kp;
+      TUNE_KI: register_data[15:0] = tune_ki;
+      CAPTURE_POST: register_data[7:0] = capture_post;
+      BIN: register_data[7:0] = bin;
+      TUNE: register_data[15:0] = tune;
+      default: ;
+    endcase
+  end
+
+  // table answers
+  logic table_read;
+  logic table_ack;
+  logic [31:0] table_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+    end else if (rb_req) begin
+      table_read <= !rb_we;
+    end
+  end
+
+  assign table_ack = nco_tbl_ack || cal_tbl_ack || bias_tbl_ack || capture_tbl_ack;
+
+  always_comb begin
+    table_data = '0;
+    if (nco_tbl_ack && !nco_tbl_refused) begin
+      table_data = nco_tbl_rdata;
+    end
+    if (cal_tbl_ack) begin
+      table_data = cal_tbl_rdata;
+    end
+    if (bias_tbl_ack) begin
+      table_data = bias_tbl_rdata;
+    end
+    if (capture_tbl_ack) begin
+      table_data = capture_tbl_rdata;
+    end
+  end
+
+  // acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_ack <= 1'b0;
+      rb_rdata <= '0;
+    end else if (rb_req && !table_select) begin
+      rb_ack <= 1'b1;
+      rb_rdata <= rb_we ? 32'h0 : register_data;
+    end else if (table_ack) begin
+      rb_ack <= 1'b1;
+      rb_rdata <= table_read ? table_data : 32'h0;
+    end else begin
+      rb_ack <= 1'b0;
+      rb_rdata <= '0;
+    end
+  end
+
+endmodule
