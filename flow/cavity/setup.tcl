@@ -1,0 +1,53 @@
+# cavity partition settings
+
+# netlist
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_lefs {}
+array set block_libs {slow {} typ {} fast {}}
+
+# outline
+set utilization 0.53
+set die_width 844.80
+set core_margin_x 2.88
+set core_margin_y 3.78
+
+# macros, by instance name
+set capture_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set capture_pattern *capture*
+set nco_pattern *nco*
+set calibration_pattern *calibration*
+set bias_pattern *tuning*
+set macro_halo 4.0
+set channel_rows 12
+
+# pins
+set south_pin_layer Metal2
+set north_pin_layer Metal2
+set pin_pitch 0.96
+set pin_size {0.20 1.00}
+set corridor_start 4.80
+
+# grid
+set rail_width 0.44
+set tm1_width 2.20
+set tm1_pitch 50.40
+set tm1_offset 25.20
+set sram_m5_width 2.0
+set sram_m5_pitch 18.90
+set supply_pin_layers {TopMetal1}
+
+# routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains {core_clk {0 1}}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set sync_first_stages {*_sync.meta*}
+set scan_column 50.0

@@ -1,0 +1,134 @@
+# Floorplan, scan and placement of both levels
+
+FLOW_THREADS ?= 4
+FLOW_OUT ?= $(BUILD)
+PYTHON ?= python3
+OPENROAD ?= openroad
+PNR ?= $(error PNR, the router's command, is set in tools/tools.mk)
+
+cavity_NETLIST ?= $(BUILD)/cavity/synth.v
+cavity_SDC ?= constraints/cavity.sdc
+anhinga_NETLIST ?= $(BUILD)/anhinga/synth.v
+anhinga_SDC ?= constraints/anhinga.sdc
+
+CAVITY_OUT := $(FLOW_OUT)/cavity
+ANHINGA_OUT := $(FLOW_OUT)/anhinga
+
+# The partition as the top sees it, from its placed database.
+CAVITY_ABSTRACT := $(CAVITY_OUT)/cavity.lef $(foreach corner,slow typ fast,$(CAVITY_OUT)/cavity_$(corner).lib)
+
+.PHONY: floorplan-cavity place-cavity picture-cavity abstract-cavity \
+        floorplan-anhinga place-anhinga picture-anhinga \
+        check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
+
+floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
+place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_slow.rpt
+picture-cavity: $(CAVITY_OUT)/place.png
+abstract-cavity: $(CAVITY_ABSTRACT)
+floorplan-anhinga: $(ANHINGA_OUT)/1_floorplan.odb
+place-anhinga: $(ANHINGA_OUT)/5_place.odb $(ANHINGA_OUT)/5_place_slow.rpt
+picture-anhinga: $(ANHINGA_OUT)/place.png
+
+# environment of one stage: $(1) level, then extra settings
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+           FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PARTITION=$(CAVITY_OUT)
+
+# Inputs that every stage of a level reads.
+flow_common = flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(if $(filter anhinga,$(1)),$(CAVITY_ABSTRACT))
+
+# One stage of the router. A stage is redone when the content of one of its
+# inputs changes, never for a date alone.
+# $(1) level, $(2) stage database, $(3) script in flow/lib, $(4) inputs
+define flow_stage
+$(FLOW_OUT)/$(1)/$(2).hash: $(4) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_OUT)/$(1)/$(2).odb: $(FLOW_OUT)/$(1)/$(2).hash
+	@echo "$(1): $(3)"
+	@$(call flow_env,$(1)) $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/$(3).tcl \
+	    > $(FLOW_OUT)/$(1)/$(2).log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/$(2).log; exit 1; }
+endef
+
+define flow_level
+$(call flow_stage,$(1),1_floorplan,floorplan,$($(1)_NETLIST) $(call flow_common,$(1)) flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/power_grid.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl))
+$(call flow_stage,$(1),2_scan_swap,scan_swap,$(FLOW_OUT)/$(1)/1_floorplan.odb $(call flow_common,$(1)) flow/lib/scan_swap.tcl scripts/scan_insert.tcl)
+$(call flow_stage,$(1),3_global_place,global_place,$(FLOW_OUT)/$(1)/2_scan_swap.odb $(call flow_common,$(1)) flow/lib/global_place.tcl)
+$(call flow_stage,$(1),4_scan_stitch,scan_stitch,$(FLOW_OUT)/$(1)/3_global_place.odb $(call flow_common,$(1)) flow/lib/scan_stitch.tcl scripts/scan_insert.tcl)
+$(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl)
+
+# timing at the slow corner
+$(FLOW_OUT)/$(1)/5_place_slow.rpt: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/report.tcl
+	@$(call flow_env,$(1)) FLOW_STAGE=5_place $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/report.tcl \
+	    > $(FLOW_OUT)/$(1)/5_place_report.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/5_place_report.log; exit 1; }
+	@grep -E '^(worst slack|wns|tns)' $$@
+
+# The picture comes from the open tools, which read the DEF.
+$(FLOW_OUT)/$(1)/place.png: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_PARTITION=$(CAVITY_OUT) FLOW_DEF=$(FLOW_OUT)/$(1)/5_place.def FLOW_PICTURE=$$@ \
+	    $$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/$(1)/picture.log; exit 1; }
+	@test -s $$@
+
+check-floorplan-$(1): $(FLOW_OUT)/$(1)/5_place.odb scripts/check_floorplan.py
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(FLOW_OUT)/$(1)/5_place.def \
+	    --start $(FLOW_OUT)/$(1)/2_scan_swap.def --setup flow/$(1)/setup.tcl \
+	    $(if $(filter anhinga,$(1)),--lef $(CAVITY_OUT)/cavity.lef)
+endef
+
+$(eval $(call flow_level,cavity))
+$(eval $(call flow_level,anhinga))
+
+# Views of the placed partition for the top, one corner a session, because a
+# session with several corners gives every view the slow clock-to-output.
+# The constraints drop their driving cell, which a view would count into
+# every arc.
+$(CAVITY_OUT)/cavity.lef: $(CAVITY_OUT)/5_place.odb flow/lib/abstract.tcl
+	@$(call flow_env,cavity) FLOW_ABSTRACT=lef $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(CAVITY_OUT)/abstract_lef.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_lef.log; exit 1; }
+
+$(CAVITY_OUT)/cavity_%.lib: $(CAVITY_OUT)/5_place.odb flow/lib/abstract.tcl
+	@$(call flow_env,cavity) SDC_NO_DRIVER=1 FLOW_CORNER=$* FLOW_ABSTRACT=lib $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(CAVITY_OUT)/abstract_$*.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_$*.log; exit 1; }
+
+# The checker must refuse a floorplan with one cavity pin moved out of the
+# converter order.
+check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
+	@sed -e '/^ *- sample\[0\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 40320 /' \
+	    $(CAVITY_OUT)/5_place.def > $(CAVITY_OUT)/moved_pin.def
+	@! cmp -s $(CAVITY_OUT)/moved_pin.def $(CAVITY_OUT)/5_place.def || { echo "the pin was not moved"; exit 1; }
+	@set +e; $(PYTHON) scripts/check_floorplan.py --level cavity --def $(CAVITY_OUT)/moved_pin.def \
+	    --start $(CAVITY_OUT)/2_scan_swap.def --setup flow/cavity/setup.tcl > $(CAVITY_OUT)/moved_pin.log 2>&1; status=$$?; set -e; \
+	 cat $(CAVITY_OUT)/moved_pin.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
+	 grep -q 'sample\[0\]' $(CAVITY_OUT)/moved_pin.log || { echo "the moved pin was not named"; exit 1; }; \
+	 echo "floorplan check refuses the moved pin as expected"
+
+# The CI checks must refuse a constraint that matches nothing and outputs
+# without a delay.
+ci-checks-selftest: $(CAVITY_OUT)/4_scan_stitch.odb
+	@{ cat $(cavity_SDC); echo 'set_false_path -from [get_ports no_such_port]'; } > $(CAVITY_OUT)/unmatched.sdc
+	@grep -v 'set_output_delay' $(cavity_SDC) > $(CAVITY_OUT)/no_output_delay.sdc
+	@for bad in unmatched no_output_delay; do \
+	   set +e; $(call flow_env,cavity) FLOW_SDC=$(CAVITY_OUT)/$$bad.sdc FLOW_STAGE=4_scan_stitch \
+	       $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/ci_checks.tcl > $(CAVITY_OUT)/$$bad.log 2>&1; \
+	   status=$$?; set -e; \
+	   test $$status -ne 0 || { echo "the CI checks passed $$bad.sdc"; exit 1; }; \
+	   grep -E 'constraints match nothing|unconstrained endpoints' $(CAVITY_OUT)/$$bad.log | head -2; \
+	 done
+	@grep -q 'constraints match nothing' $(CAVITY_OUT)/unmatched.log
+	@grep -q 'unconstrained endpoints' $(CAVITY_OUT)/no_output_delay.log
+	@echo "CI checks refuse both constraint files as expected"
+
+# CI: the partition through global placement and scan stitching, its
+# constraints, macros and supplies, then the floorplan targets on the
+# legalized placement, which only a few seconds of repair and detailed
+# placement separate from it.
+ci-flow: $(CAVITY_OUT)/4_scan_stitch.odb $(CAVITY_OUT)/5_place.odb
+	@$(call flow_env,cavity) FLOW_STAGE=4_scan_stitch $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/ci_checks.tcl \
+	    > $(CAVITY_OUT)/ci_checks.log 2>&1 || { tail -40 $(CAVITY_OUT)/ci_checks.log; exit 1; }
+	@grep '^ci:' $(CAVITY_OUT)/ci_checks.log
+	@$(MAKE) --no-print-directory check-floorplan-cavity check-floorplan-selftest ci-checks-selftest
+
+CI_STEPS += ci-flow

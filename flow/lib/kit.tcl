@@ -1,0 +1,33 @@
+# IHP SG13G2 views
+foreach {name default} {PDK_ROOT /opt/pdk FLOW_HOME /opt/orfs/flow} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
+  }
+}
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+
+# rows and tracks
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+
+# Each plain flop has a scan twin with the same clock, reset and output
+# pins, so the swap keeps every connection and only adds SCD and SCE.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}

@@ -1,0 +1,16 @@
+# Layout picture from a stage's DEF. The router's database format is not
+# read by the open tools, so the picture starts from the DEF.
+source flow/lib/kit.tcl
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)
