@@ -1,0 +1,119 @@
+# Anhinga-LLRF build
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+SYNTH_THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# kit views
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# sources, the package first
+RTL := rtl/anhinga_pkg.sv $(filter-out rtl/anhinga_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# approved cells
+CELLS := $(BUILD)/cells
+CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
+
+# Steps of make ci, in order. The flow adds its own in flow/flow.mk.
+CI_STEPS := tools-present check-cells-selftest lint synth check-cells equiv signoff-bench signoff-early
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest \
+        signoff-validate signoff-design signoff-bench signoff-early FORCE
+
+help:
+	@echo "targets: ci synth synth-cavity synth-anhinga synth-count R=4 check-cells check-cells-selftest"
+	@echo "         lint signoff-validate signoff-design signoff-bench signoff-early equiv-cavity equiv-anhinga"
+
+ci:
+	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
+
+# cell lists
+cells: $(CELL_LISTS)
+
+$(CELL_LISTS) &: scripts/approved_cells.py $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
+	$(PYTHON) scripts/approved_cells.py --lib $(STD_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--macro-lib $(lib)) --out $(CELLS)
+
+# synthesis
+synth: synth-cavity synth-anhinga
+synth-cavity: $(BUILD)/cavity/synth.v
+synth-anhinga: $(BUILD)/anhinga/synth.v
+equiv: equiv-cavity equiv-anhinga
+
+# Cell counts at another loop ratio, from a scratch copy of the RTL.
+R ?= 8
+RATIO := $(BUILD)/ratio$(R)
+
+synth-count: FORCE
+	@test "$(R)" -ge 4 -a "$(R)" -le 8 || { echo "R must be 4 to 8"; exit 1; }
+	@mkdir -p $(RATIO)/rtl
+	@cp $(RTL) $(RATIO)/rtl/
+	@sed -i -E 's/(localparam int LOOP_RATIO = )[0-9]+;/\1$(R);/' $(RATIO)/rtl/anhinga_pkg.sv
+	@grep -q 'LOOP_RATIO = $(R);' $(RATIO)/rtl/anhinga_pkg.sv || { echo "LOOP_RATIO not found in the package"; exit 1; }
+	@$(MAKE) --no-print-directory $(RATIO)/cavity/synth.v $(RATIO)/anhinga/synth.v $(CELL_LISTS)
+	@for level in cavity anhinga; do \
+	   $(PYTHON) scripts/check_cells.py $(RATIO)/$$level/synth.v --lists $(CELLS) --top $$level \
+	       $(foreach macro,$(SRAMS) cavity,--macro $(macro)) --clock core_clk $$( [ $$level = anhinga ] && echo --clock reg_clk ) \
+	     | sed -n 1p; \
+	 done
+
+# approved-list check on every netlist built so far
+CHECKED_NETLISTS := $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v
+
+check-cells: $(CELL_LISTS) $(CHECKED_NETLISTS)
+	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/synth.v --lists $(CELLS) --top cavity \
+	    $(foreach macro,$(SRAMS),--macro $(macro)) --clock core_clk
+	$(PYTHON) scripts/check_cells.py $(BUILD)/anhinga/synth.v --lists $(CELLS) --top anhinga \
+	    $(foreach macro,$(SRAMS) cavity,--macro $(macro)) --clock core_clk --clock reg_clk
+
+# The check must refuse the planted cells: a delay cell, a four-input gate and
+# two weak cells on clock nets.
+check-cells-selftest: $(CELL_LISTS)
+	@set +e; $(PYTHON) scripts/check_cells.py tests/cases/bad_cells.v --lists $(CELLS) --clock clk \
+	    > $(BUILD)/bad_cells.log 2>&1; status=$$?; set -e; \
+	 cat $(BUILD)/bad_cells.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the cell check, got $$status"; exit 1; }; \
+	 for expected in 'sg13g2_dlygate4sd3_1: 1 instance' 'sg13g2_and4_1: 1 instance' \
+	                 'u_clock_buffer (sg13g2_buf_1) is on a clock net' 'u_clock_inverter (sg13g2_inv_2) is on a clock net'; do \
+	   grep -qF "$$expected" $(BUILD)/bad_cells.log || { echo "missed: $$expected"; exit 1; }; \
+	 done; \
+	 echo "cell check refuses tests/cases/bad_cells.v as expected"
+
+# sign-off configuration
+signoff-validate:
+	$(SIGNOFF) validate signoff/cavity.toml
+	$(SIGNOFF) validate signoff/anhinga.toml
+
+SIGNOFF_JOBS ?= 8
+
+signoff-design:
+	$(SIGNOFF) run signoff/cavity.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_design
+	$(SIGNOFF) run signoff/anhinga.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_design
+
+signoff-bench:
+	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
+	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
+
+# Constraints and taps of each level on its placed DEF, or on its netlist
+# where CI does not place it.
+cavity_EARLY ?= $(BUILD)/cavity/synth.v
+anhinga_EARLY ?= $(BUILD)/anhinga/synth.v
+
+signoff-early: $(cavity_EARLY) $(anhinga_EARLY)
+	$(SIGNOFF) run signoff/cavity.toml --early $(cavity_EARLY) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/anhinga.toml --early $(anhinga_EARLY) -j $(SIGNOFF_JOBS)
+
+FORCE:
