@@ -98,8 +98,9 @@ valid in that cycle for a read (and 0 for a write). The master drops
 address and data. An access begins at the first rising edge of reg_clk at
 which ``reg_req`` is high and the port is idle, and the port is idle again a
 few cycles after ``reg_ack``. The master must not change an access before its
-acknowledge. A typical access takes 8 to 14 reg_clk cycles, and a table
-access a few more.
+acknowledge. An access to a top register is acknowledged about 6 reg_clk cycles
+after reg_req is sampled, a partition register 7 to 14 and a table up to
+about 16.
 
 Inside, the reg_clk front end crosses to core_clk with a four-phase level
 handshake. The front end raises a request level and holds it until it sees
@@ -196,6 +197,8 @@ Offset  Name               Access Reset       Fields
 0x400   capture buffer     R                  entry i at 0x400 + 2i (bits 31:0), 0x401 + 2i (63:32)
 ======= ================== ====== =========== =================================================
 
+A CAPTURE_COMMAND write with both bits set rearms, as PM_COMMAND does.
+
 Where requests meet
 -------------------
 
@@ -230,7 +233,7 @@ Resets
 ======================================= =============================================================
 Case                                    Outcome
 ======================================= =============================================================
-core_rst_n alone                        All core registers return to reset, tables keep their
+core_rst_n alone (at least 8 cycles)    All core registers return to reset, tables keep their
                                         contents. The datapath outputs are 0 from the third
                                         cycle after core_rst_n is sampled low. A register access
                                         pending or in progress is held by the front end and is

@@ -894,7 +894,8 @@ package anhinga_model_pkg;
         return;
       end
 
-      if (start || stop || advance) begin
+      // An ADVANCE that finds the sequencer not waiting leaves the step alone.
+      if (start || stop || (advance && seq_waiting)) begin
         if (start)
           seq_fetching = 1;
         if (stop)
