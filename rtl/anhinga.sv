@@ -130,6 +130,11 @@ module anhinga
   logic frozen;
   logic [8:0] pointer;
 
+  // partition output registers
+  logic freq_load;
+  logic setpoint_load;
+  logic freq_clk;
+
   // partition ports
   logic [FREQ_BITS-1:0] freq_word;
   logic [SETPOINT_BITS-1:0] cavity_setpoint_i [4];
@@ -191,6 +196,7 @@ module anhinga
     .reg_rdata(reg_rdata),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .acc_req(acc_req),
     .acc_we(acc_we),
     .acc_addr(acc_addr),
@@ -202,6 +208,7 @@ module anhinga
   top_registers u_top_registers (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .acc_req(acc_req),
     .acc_we(acc_we),
     .acc_addr(acc_addr),
@@ -259,6 +266,7 @@ module anhinga
   event_decode u_event_decode (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .evt_strobe(evt_strobe),
     .evt_code(evt_code),
     .code_start(code_start),
@@ -278,6 +286,7 @@ module anhinga
   program_sequencer u_program_sequencer (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .frame_phase(frame_phase),
     .start(event_start | command_start),
     .stop(event_stop | command_stop),
@@ -302,6 +311,7 @@ module anhinga
   program_setpoint u_program_setpoint (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .frame_phase(frame_phase),
     .amplitude(amplitude),
     .phase(phase),
@@ -317,6 +327,7 @@ module anhinga
   sum_loop u_sum_loop (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .frame_phase(frame_phase),
     .volt0_i(volt_i[0]),
     .volt1_i(volt_i[1]),
@@ -340,6 +351,7 @@ module anhinga
   counterphase_split u_counterphase_split (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .frame_phase(frame_phase),
     .drive_i(drive_i),
     .drive_q(drive_q),
@@ -356,6 +368,7 @@ module anhinga
   post_mortem u_post_mortem (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .frame_phase(frame_phase),
     .sum_i(sum_i),
     .sum_q(sum_q),
@@ -375,31 +388,53 @@ module anhinga
   );
 
   // partition output registers
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  assign freq_load = frame_phase == FREQ_PHASE;
+  assign setpoint_load = frame_phase == SETPOINT_PHASE;
+
+  clock_gate u_freq_gate (
+    .clk(core_clk),
+    .enable(freq_load),
+    .test_enable(scan_en),
+    .gclk(freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       freq_word <= '0;
-    end else if (frame_phase == FREQ_PHASE) begin
+    end else begin
       freq_word <= freq;
     end
   end
 
-  // cavities 0 and 2 run at plus, 1 and 3 at minus
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      for (int c = 0; c < 4; c++) begin
-        cavity_setpoint_i[c] <= '0;
-        cavity_setpoint_q[c] <= '0;
+  // One gate per cavity keeps each gated clock local to its bank.
+  // Cavities 0 and 2 run at plus, 1 and 3 at minus.
+  for (genvar c = 0; c < 4; c++) begin : g_setpoint
+    logic setpoint_clk;
+    logic [SETPOINT_BITS-1:0] held_i;
+    logic [SETPOINT_BITS-1:0] held_q;
+
+    clock_gate u_setpoint_gate (
+      .clk(core_clk),
+      .enable(setpoint_load),
+      .test_enable(scan_en),
+      .gclk(setpoint_clk)
+    );
+
+    always_ff @(posedge setpoint_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        held_i <= '0;
+        held_q <= '0;
+      end else if (c % 2 == 0) begin
+        held_i <= plus_i;
+        held_q <= plus_q;
+      end else begin
+        held_i <= minus_i;
+        held_q <= minus_q;
       end
-    end else if (frame_phase == SETPOINT_PHASE) begin
-      cavity_setpoint_i[0] <= plus_i;
-      cavity_setpoint_q[0] <= plus_q;
-      cavity_setpoint_i[1] <= minus_i;
-      cavity_setpoint_q[1] <= minus_q;
-      cavity_setpoint_i[2] <= plus_i;
-      cavity_setpoint_q[2] <= plus_q;
-      cavity_setpoint_i[3] <= minus_i;
-      cavity_setpoint_q[3] <= minus_q;
     end
+
+    assign cavity_setpoint_i[c] = held_i;
+    assign cavity_setpoint_q[c] = held_q;
   end
 
   // cavity partitions

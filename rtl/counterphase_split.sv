@@ -2,6 +2,7 @@
 module counterphase_split (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic [17:0] drive_i,
   input  logic [17:0] drive_q,
@@ -25,6 +26,7 @@ module counterphase_split (
   logic signed [16:0] minus_sum_i;
   logic signed [16:0] minus_sum_q;
   logic unused_fraction;
+  logic split_clk;
 
   assign share_i = drive_i[17:2];
   assign share_q = drive_q[17:2];
@@ -35,13 +37,20 @@ module counterphase_split (
   assign minus_sum_i = 17'(share_i) - 17'(signed'(quad_i));
   assign minus_sum_q = 17'(share_q) - 17'(signed'(quad_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_split_gate (
+    .clk(clk),
+    .enable(frame_phase == SPLIT_PHASE),
+    .test_enable(scan_en),
+    .gclk(split_clk)
+  );
+
+  always_ff @(posedge split_clk or negedge rst_n) begin
     if (!rst_n) begin
       plus_i <= '0;
       plus_q <= '0;
       minus_i <= '0;
       minus_q <= '0;
-    end else if (frame_phase == SPLIT_PHASE) begin
+    end else begin
       plus_i <= saturate16(plus_sum_i);
       plus_q <= saturate16(plus_sum_q);
       minus_i <= saturate16(minus_sum_i);

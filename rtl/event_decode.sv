@@ -2,6 +2,7 @@
 module event_decode (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic evt_strobe,
   input  logic [7:0] evt_code,
   input  logic [7:0] code_start,
@@ -20,6 +21,7 @@ module event_decode (
   logic strobe_sync;
   logic strobe_last;
   logic strobe_rise;
+  logic count_clk;
 
   // The synchronizer and the edge register reset to 1, so a strobe that is
   // already high when the core leaves reset is not taken as an event.
@@ -44,7 +46,6 @@ module event_decode (
       advance <= 1'b0;
       pm_freeze <= 1'b0;
       capture_trigger <= 1'b0;
-      evt_count <= '0;
     end else begin
       strobe_last <= strobe_sync;
       start <= strobe_rise & (evt_code == code_start);
@@ -52,7 +53,22 @@ module event_decode (
       advance <= strobe_rise & (evt_code == code_advance);
       pm_freeze <= strobe_rise & (evt_code == code_freeze);
       capture_trigger <= strobe_rise & (evt_code == code_capture);
-      evt_count <= evt_count + 16'(strobe_rise);
+    end
+  end
+
+  // event counter
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(strobe_rise),
+    .test_enable(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_count <= '0;
+    end else begin
+      evt_count <= evt_count + 16'd1;
     end
   end
 

@@ -5,6 +5,7 @@
 module post_mortem (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic [17:0] sum_i,
   input  logic [17:0] sum_q,
@@ -34,6 +35,7 @@ module post_mortem (
 
   logic [15:0] held_sum_i;
   logic [15:0] held_sum_q;
+  logic hold_clk;
   logic record;
   logic [3:0] warmup;
   logic counting;
@@ -55,11 +57,18 @@ module post_mortem (
   logic [63:0] sram_rdata;
 
   // sum hold
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(frame_phase == HOLD_PHASE),
+    .test_enable(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_sum_i <= '0;
       held_sum_q <= '0;
-    end else if (frame_phase == HOLD_PHASE) begin
+    end else begin
       held_sum_i <= sum_i[17:2];
       held_sum_q <= sum_q[17:2];
     end

@@ -7,6 +7,7 @@
 module program_sequencer (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic start,
   input  logic stop,
@@ -41,6 +42,7 @@ module program_sequencer (
   localparam logic [FB-1:0] LAST_FREE_PHASE = FB'(R - 2);
 
   logic step_edge;
+  logic step_clk;
   logic fetching;
   logic start_pending;
   logic stop_pending;
@@ -72,12 +74,16 @@ module program_sequencer (
   logic [16:0] count_next;
   logic segment_end;
   logic load_segment;
+  logic first_data;
+  logic segment_clk;
+  logic point_clk;
   logic [8:0] entry_next;
 
   logic request_pending;
   logic request_write;
   logic [9:0] request_addr;
   logic [31:0] request_wdata;
+  logic request_clk;
   logic issue;
   logic issued;
   logic issued_late;
@@ -139,7 +145,14 @@ module program_sequencer (
   end
 
   // sequencer state
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_edge),
+    .test_enable(scan_en),
+    .gclk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetching <= 1'b0;
       running <= 1'b0;
@@ -152,7 +165,7 @@ module program_sequencer (
       freq <= '0;
       amplitude <= '0;
       phase <= '0;
-    end else if (step_edge) begin
+    end else begin
       if (fetching) begin
         fetching <= 1'b0;
         running <= (seq_last != 9'd0);
@@ -207,28 +220,52 @@ module program_sequencer (
   end
 
   // segment points and differences
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign first_data = fetching && (frame_phase == FIRST_DATA_PHASE);
+
+  clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(load_segment),
+    .test_enable(scan_en),
+    .gclk(segment_clk)
+  );
+
+  clock_gate u_point_gate (
+    .clk(clk),
+    .enable(load_segment || first_data),
+    .test_enable(scan_en),
+    .gclk(point_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_f <= '0;
       start_a <= '0;
       start_p <= '0;
-      next_f <= '0;
-      next_a <= '0;
-      next_p <= '0;
       diff_f <= '0;
       diff_a <= '0;
       diff_p <= '0;
-    end else if (load_segment) begin
+    end else begin
       start_f <= next_f;
       start_a <= next_a;
       start_p <= next_p;
-      next_f <= fetched[31:0];
-      next_a <= fetched[47:32];
-      next_p <= fetched[63:48];
       diff_f <= signed'({1'b0, fetched[31:0]}) - signed'({1'b0, next_f});
       diff_a <= signed'({1'b0, fetched[47:32]}) - signed'({1'b0, next_a});
       diff_p <= signed'(fetched[63:48] - next_p);
-    end else if (fetching && (frame_phase == FIRST_DATA_PHASE)) begin
+    end
+  end
+
+  // The first point of a start comes straight from the table, the others
+  // from the read held at T_k+1.
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_f <= '0;
+      next_a <= '0;
+      next_p <= '0;
+    end else if (load_segment) begin
+      next_f <= fetched[31:0];
+      next_a <= fetched[47:32];
+      next_p <= fetched[63:48];
+    end else begin
       next_f <= sram_rdata[31:0];
       next_a <= sram_rdata[47:32];
       next_p <= sram_rdata[63:48];
@@ -239,12 +276,20 @@ module program_sequencer (
   if (R == 4) begin : g_fetch_direct
     assign fetched = sram_rdata;
   end else begin : g_fetch_held
+    logic ahead_clk;
     logic [63:0] ahead;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_ahead_gate (
+      .clk(clk),
+      .enable(frame_phase == AHEAD_DATA_PHASE),
+      .test_enable(scan_en),
+      .gclk(ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk or negedge rst_n) begin
       if (!rst_n) begin
         ahead <= '0;
-      end else if (frame_phase == AHEAD_DATA_PHASE) begin
+      end else begin
         ahead <= sram_rdata;
       end
     end
@@ -255,12 +300,28 @@ module program_sequencer (
   // table port
   assign issue = request_pending && (frame_phase != FETCH_PHASE) && (frame_phase <= LAST_FREE_PHASE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(tbl_req),
+    .test_enable(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_pending <= 1'b0;
       request_write <= 1'b0;
       request_addr <= '0;
       request_wdata <= '0;
+    end else begin
+      request_write <= tbl_we;
+      request_addr <= tbl_addr;
+      request_wdata <= tbl_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
       issued <= 1'b0;
       read_issued <= 1'b0;
       issued_late <= 1'b0;
@@ -270,9 +331,6 @@ module program_sequencer (
     end else begin
       if (tbl_req) begin
         request_pending <= 1'b1;
-        request_write <= tbl_we;
-        request_addr <= tbl_addr;
-        request_wdata <= tbl_wdata;
       end else if (issue) begin
         request_pending <= 1'b0;
       end

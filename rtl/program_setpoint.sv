@@ -6,6 +6,7 @@
 module program_setpoint (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic [15:0] amplitude,
   input  logic [15:0] phase,
@@ -31,6 +32,10 @@ module program_setpoint (
   localparam logic [FB-1:0] QUAD_ISSUE = FB'(R - 2);
   localparam logic [FB-1:0] OUTPUT_PHASE = FB'(R - 1);
   localparam int ROOT_OFFSET = R - 4;
+
+  logic program_clk;
+  logic gain_clk;
+  logic output_clk;
 
   logic [1:0] quadrant;
   logic [15:0] amplitude_first;
@@ -74,20 +79,42 @@ module program_setpoint (
   logic signed [33:0] quad_sum_i;
   logic signed [33:0] quad_sum_q;
 
+  // stage gates
+  clock_gate u_program_gate (
+    .clk(clk),
+    .enable(frame_phase == PROGRAM_PHASE),
+    .test_enable(scan_en),
+    .gclk(program_clk)
+  );
+
+  clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(frame_phase == GAIN_PHASE),
+    .test_enable(scan_en),
+    .gclk(gain_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(frame_phase == OUTPUT_PHASE),
+    .test_enable(scan_en),
+    .gclk(output_clk)
+  );
+
   // program values and drive gain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge program_clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrant <= '0;
       amplitude_first <= '0;
       amplitude_second <= '0;
-    end else if (frame_phase == PROGRAM_PHASE) begin
+    end else begin
       quadrant <= phase[15:14];
       amplitude_first <= amplitude;
       amplitude_second <= amplitude_first;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_first_i <= '0;
       gain_first_q <= '0;
@@ -95,7 +122,7 @@ module program_setpoint (
       gain_second_q <= '0;
       gain_third_i <= '0;
       gain_third_q <= '0;
-    end else if (frame_phase == GAIN_PHASE) begin
+    end else begin
       gain_first_i <= drive_gain_i;
       gain_first_q <= drive_gain_q;
       gain_second_i <= gain_first_i;
@@ -118,12 +145,12 @@ module program_setpoint (
   assign cosine = saturate16(20'(cordic_x));
   assign sine = saturate16(20'(cordic_y));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge program_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_c <= '0;
       unit_s <= '0;
       unit_minus_s <= '0;
-    end else if (frame_phase == PROGRAM_PHASE) begin
+    end else begin
       case (quadrant)
         2'd0: begin
           unit_c <= 17'(cosine);
@@ -152,11 +179,11 @@ module program_setpoint (
   // radicand (AMIN - h)(AMIN + h), zero once h reaches AMIN
   assign share = {1'b0, amplitude[15:1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_low <= '0;
       root_high <= '0;
-    end else if (frame_phase == GAIN_PHASE) begin
+    end else begin
       root_low <= (amin > share) ? amin - share : 16'd0;
       root_high <= 17'(amin) + 17'(share);
     end
@@ -305,13 +332,13 @@ module program_setpoint (
   assign quad_sum_i = (34'(high_ii) <<< 8) + 34'(low_ii) - (34'(high_qq) <<< 8) - 34'(low_qq);
   assign quad_sum_q = (34'(high_iq) <<< 8) + 34'(low_iq) + (34'(high_qi) <<< 8) + 34'(low_qi);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       setpoint_i <= '0;
       setpoint_q <= '0;
       quad_i <= '0;
       quad_q <= '0;
-    end else if (frame_phase == OUTPUT_PHASE) begin
+    end else begin
       setpoint_i <= setpoint_product_i;
       setpoint_q <= setpoint_product_q;
       quad_i <= saturate16(20'(quad_sum_i >>> 14));

@@ -16,6 +16,7 @@ module register_port (
   output logic [31:0] reg_rdata,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic scan_en,
   output logic acc_req,
   output logic acc_we,
   output logic [15:0] acc_addr,
@@ -43,6 +44,8 @@ module register_port (
   logic issue;
   logic finish;
   logic [31:0] held_rdata;
+  logic access_clk;
+  logic rdata_clk;
 
   // levels into reg_clk
   sync_2ff #(
@@ -125,27 +128,44 @@ module register_port (
       active <= 1'b0;
       acknowledge <= 1'b0;
       busy <= 1'b0;
-      acc_we <= 1'b0;
-      acc_addr <= '0;
-      acc_wdata <= '0;
     end else begin
       acc_req <= issue;
       active <= issue | (active & ~acc_ack);
       acknowledge <= finish | (acknowledge & request_seen);
       busy <= request_seen | active | acknowledge;
-      if (issue) begin
-        acc_we <= held_we;
-        acc_addr <= held_addr;
-        acc_wdata <= held_wdata;
-      end
+    end
+  end
+
+  // access into core_clk
+  clock_gate u_access_gate (
+    .clk(core_clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gclk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acc_we <= 1'b0;
+      acc_addr <= '0;
+      acc_wdata <= '0;
+    end else begin
+      acc_we <= held_we;
+      acc_addr <= held_addr;
+      acc_wdata <= held_wdata;
     end
   end
 
   // held read data, no reset
-  always_ff @(posedge core_clk) begin
-    if (finish) begin
-      held_rdata <= acc_rdata;
-    end
+  clock_gate u_rdata_gate (
+    .clk(core_clk),
+    .enable(finish),
+    .test_enable(scan_en),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    held_rdata <= acc_rdata;
   end
 
 endmodule

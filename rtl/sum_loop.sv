@@ -6,6 +6,7 @@
 module sum_loop (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic [15:0] volt0_i,
   input  logic [15:0] volt1_i,
@@ -60,16 +61,27 @@ module sum_loop (
   logic signed [31:0] integral_q;
   logic signed [22:0] drive_sum_i;
   logic signed [22:0] drive_sum_q;
+  logic sum_clk;
+  logic error_clk;
+  logic integrator_clk;
+  logic drive_clk;
 
   // vector sum
   assign sum_next_i = 18'(signed'(volt0_i)) + 18'(signed'(volt1_i)) + 18'(signed'(volt2_i)) + 18'(signed'(volt3_i));
   assign sum_next_q = 18'(signed'(volt0_q)) + 18'(signed'(volt1_q)) + 18'(signed'(volt2_q)) + 18'(signed'(volt3_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(frame_phase == SUM_PHASE),
+    .test_enable(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
-    end else if (frame_phase == SUM_PHASE) begin
+    end else begin
       sum_i <= sum_next_i;
       sum_q <= sum_next_q;
     end
@@ -79,7 +91,14 @@ module sum_loop (
   assign difference_i = signed'(setpoint_i) - 19'(signed'(sum_i));
   assign difference_q = signed'(setpoint_q) - 19'(signed'(sum_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_error_gate (
+    .clk(clk),
+    .enable(frame_phase == ERROR_PHASE),
+    .test_enable(scan_en),
+    .gclk(error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_i <= '0;
       error_q <= '0;
@@ -88,7 +107,7 @@ module sum_loop (
       gain_kp <= '0;
       gain_ki <= '0;
       enabled <= 1'b0;
-    end else if (frame_phase == ERROR_PHASE) begin
+    end else begin
       error_i <= saturate18(23'(difference_i));
       error_q <= saturate18(23'(difference_q));
       setpoint_held_i <= setpoint_i;
@@ -134,18 +153,23 @@ module sum_loop (
   assign integral_sum_i = 33'(integral_i) + 33'(product_i);
   assign integral_sum_q = 33'(integral_q) + 33'(product_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_integrator_gate (
+    .clk(clk),
+    .enable(frame_phase == INTEGRATOR_PHASE),
+    .test_enable(scan_en),
+    .gclk(integrator_clk)
+  );
+
+  always_ff @(posedge integrator_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral_i <= '0;
       integral_q <= '0;
-    end else if (frame_phase == INTEGRATOR_PHASE) begin
-      if (enabled) begin
-        integral_i <= saturate32(integral_sum_i);
-        integral_q <= saturate32(integral_sum_q);
-      end else begin
-        integral_i <= '0;
-        integral_q <= '0;
-      end
+    end else if (enabled) begin
+      integral_i <= saturate32(integral_sum_i);
+      integral_q <= saturate32(integral_sum_q);
+    end else begin
+      integral_i <= '0;
+      integral_q <= '0;
     end
   end
 
@@ -153,18 +177,23 @@ module sum_loop (
   assign drive_sum_i = 23'(product_i >>> 8) + 23'(integral_i >>> 12);
   assign drive_sum_q = 23'(product_q >>> 8) + 23'(integral_q >>> 12);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_drive_gate (
+    .clk(clk),
+    .enable(frame_phase == DRIVE_PHASE),
+    .test_enable(scan_en),
+    .gclk(drive_clk)
+  );
+
+  always_ff @(posedge drive_clk or negedge rst_n) begin
     if (!rst_n) begin
       drive_i <= '0;
       drive_q <= '0;
-    end else if (frame_phase == DRIVE_PHASE) begin
-      if (enabled) begin
-        drive_i <= saturate18(drive_sum_i);
-        drive_q <= saturate18(drive_sum_q);
-      end else begin
-        drive_i <= setpoint_held_i;
-        drive_q <= setpoint_held_q;
-      end
+    end else if (enabled) begin
+      drive_i <= saturate18(drive_sum_i);
+      drive_q <= saturate18(drive_sum_q);
+    end else begin
+      drive_i <= setpoint_held_i;
+      drive_q <= setpoint_held_q;
     end
   end
 

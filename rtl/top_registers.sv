@@ -10,6 +10,7 @@ module top_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // access from the register port
   input  logic acc_req,
@@ -108,6 +109,14 @@ module top_registers
   logic [4:0] index;
   logic [31:0] register_read;
   logic [31:0] response;
+  logic response_clk;
+  logic kp_write;
+  logic ki_write;
+  logic amin_write;
+  logic kp_clk;
+  logic ki_clk;
+  logic amin_clk;
+  logic field_clk;
 
   // table and partition requests share the held access
   assign prog_tbl_we = acc_we;
@@ -196,59 +205,130 @@ module top_registers
       pm_tbl_req <= 1'b0;
       rb_req <= '0;
       acc_ack <= 1'b0;
-      acc_rdata <= '0;
     end else begin
       prog_tbl_req <= decoded & program_select;
       pm_tbl_req <= decoded & post_mortem_select & ~acc_we;
       rb_req <= {4{decoded}} & cavity_select;
       acc_ack <= answer;
-      if (answer) begin
-        acc_rdata <= response;
-      end
     end
   end
 
-  // top registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // answer data
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(answer),
+    .test_enable(scan_en),
+    .gclk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_rdata <= '0;
+    end else begin
+      acc_rdata <= response;
+    end
+  end
+
+  // write gates
+  assign kp_write = top_write & (index == ADDR_LOOP_KP);
+  assign ki_write = top_write & (index == ADDR_LOOP_KI);
+  assign amin_write = top_write & (index == ADDR_AMIN);
+
+  clock_gate u_kp_gate (
+    .clk(clk),
+    .enable(kp_write),
+    .test_enable(scan_en),
+    .gclk(kp_clk)
+  );
+
+  clock_gate u_ki_gate (
+    .clk(clk),
+    .enable(ki_write),
+    .test_enable(scan_en),
+    .gclk(ki_clk)
+  );
+
+  clock_gate u_amin_gate (
+    .clk(clk),
+    .enable(amin_write),
+    .test_enable(scan_en),
+    .gclk(amin_clk)
+  );
+
+  // The narrow registers share one gate on any top write.
+  clock_gate u_field_gate (
+    .clk(clk),
+    .enable(top_write),
+    .test_enable(scan_en),
+    .gclk(field_clk)
+  );
+
+  // wide registers
+  always_ff @(posedge kp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_kp <= '0;
+    end else begin
+      loop_kp <= acc_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge ki_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_ki <= '0;
+    end else begin
+      loop_ki <= acc_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge amin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amin <= '0;
+    end else begin
+      amin <= acc_wdata[15:0];
+    end
+  end
+
+  // narrow registers
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_en <= 1'b0;
       seq_wait <= 1'b0;
-      loop_kp <= '0;
-      loop_ki <= '0;
-      amin <= '0;
-      drive_gain_i <= 16'h4000;
-      drive_gain_q <= '0;
       seq_last <= '0;
       seq_shift <= '0;
-      code_start <= 8'h01;
-      code_stop <= 8'h02;
-      code_advance <= 8'h03;
-      code_freeze <= 8'h04;
-      code_capture <= 8'h05;
       pm_post <= '0;
-    end else if (top_write) begin
+    end else begin
       if (index == ADDR_CONTROL) begin
         loop_en <= acc_wdata[0];
         seq_wait <= acc_wdata[1];
-      end
-      if (index == ADDR_LOOP_KP) begin
-        loop_kp <= acc_wdata[15:0];
-      end
-      if (index == ADDR_LOOP_KI) begin
-        loop_ki <= acc_wdata[15:0];
-      end
-      if (index == ADDR_AMIN) begin
-        amin <= acc_wdata[15:0];
-      end
-      if (index == ADDR_DRIVE_GAIN) begin
-        drive_gain_i <= acc_wdata[15:0];
-        drive_gain_q <= acc_wdata[31:16];
       end
       if (index == ADDR_SEQ_LAST) begin
         seq_last <= acc_wdata[8:0];
       end
       if (index == ADDR_SEQ_SHIFT) begin
         seq_shift <= acc_wdata[3:0];
+      end
+      if (index == ADDR_PM_POST) begin
+        pm_post <= acc_wdata[8:0];
+      end
+    end
+  end
+
+  // Registers that reset to a value other than zero stay on the free-running
+  // clock. The domain reset is low from the start of a simulation without an
+  // edge, so only the clock edges in reset load their value there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_gain_i <= 16'h4000;
+      drive_gain_q <= '0;
+      code_start <= 8'h01;
+      code_stop <= 8'h02;
+      code_advance <= 8'h03;
+      code_freeze <= 8'h04;
+      code_capture <= 8'h05;
+    end else if (top_write) begin
+      if (index == ADDR_DRIVE_GAIN) begin
+        drive_gain_i <= acc_wdata[15:0];
+        drive_gain_q <= acc_wdata[31:16];
       end
       if (index == ADDR_EVT_CODES) begin
         code_start <= acc_wdata[7:0];
@@ -258,9 +338,6 @@ module top_registers
       end
       if (index == ADDR_EVT_CODE_CAPTURE) begin
         code_capture <= acc_wdata[7:0];
-      end
-      if (index == ADDR_PM_POST) begin
-        pm_post <= acc_wdata[8:0];
       end
     end
   end
