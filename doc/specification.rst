@@ -461,6 +461,13 @@ an SRAM wrapper is cleared within one cycle and the wrapper captures either a
 whole access or none. The partitions get the top's synchronized core reset.
 With test_mode high the pins drive the resets directly.
 
+A reset must be long enough for the other domain to see it. core_rst_n is
+held low for at least 8 core_clk cycles (70 ns), so that the two-register
+synchronizer in the reg_clk domain sees the core reset for at least one
+reg_clk edge. reg_rst_n is held low for at least one reg_clk cycle, so that
+its synchronizer samples it. A shorter core reset can be missed by the
+register port, which then may perform an access a second time.
+
 The reg_clk domain sees the core reset through a two-register synchronizer,
 and the core domain holds nothing from the reg domain but the request level
 and its held address and data.
