@@ -141,6 +141,7 @@ module anhinga
   logic [SETPOINT_BITS-1:0] cavity_setpoint_q [4];
   logic [VOLT_BITS-1:0] volt_i [4];
   logic [VOLT_BITS-1:0] volt_q [4];
+  logic [3:0] volt_valid;
   logic [3:0] rb_req;
   logic rb_we;
   logic [RB_ADDR_BITS-1:0] rb_addr;
@@ -337,6 +338,7 @@ module anhinga
     .volt1_q(volt_q[1]),
     .volt2_q(volt_q[2]),
     .volt3_q(volt_q[3]),
+    .volt_valid(volt_valid),
     .setpoint_i(setpoint_i),
     .setpoint_q(setpoint_q),
     .loop_en(loop_en),
@@ -438,7 +440,6 @@ module anhinga
   end
 
   // cavity partitions
-  // The loop is timed by frame_phase, so volt_valid is left open.
   cavity u_cavity0 (
     .sample(cav0_sample),
     .drive(cav0_drive),
@@ -452,7 +453,7 @@ module anhinga
     .setpoint_q(cavity_setpoint_q[0]),
     .volt_i(volt_i[0]),
     .volt_q(volt_q[0]),
-    .volt_valid(),
+    .volt_valid(volt_valid[0]),
     .rb_req(rb_req[0]),
     .rb_we(rb_we),
     .rb_addr(rb_addr),
@@ -479,7 +480,7 @@ module anhinga
     .setpoint_q(cavity_setpoint_q[1]),
     .volt_i(volt_i[1]),
     .volt_q(volt_q[1]),
-    .volt_valid(),
+    .volt_valid(volt_valid[1]),
     .rb_req(rb_req[1]),
     .rb_we(rb_we),
     .rb_addr(rb_addr),
@@ -506,7 +507,7 @@ module anhinga
     .setpoint_q(cavity_setpoint_q[2]),
     .volt_i(volt_i[2]),
     .volt_q(volt_q[2]),
-    .volt_valid(),
+    .volt_valid(volt_valid[2]),
     .rb_req(rb_req[2]),
     .rb_we(rb_we),
     .rb_addr(rb_addr),
@@ -533,7 +534,7 @@ module anhinga
     .setpoint_q(cavity_setpoint_q[3]),
     .volt_i(volt_i[3]),
     .volt_q(volt_q[3]),
-    .volt_valid(),
+    .volt_valid(volt_valid[3]),
     .rb_req(rb_req[3]),
     .rb_we(rb_we),
     .rb_addr(rb_addr),

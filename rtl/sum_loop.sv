@@ -1,5 +1,6 @@
 // Vector sum of the four calibrated voltages and the I/Q PI loop on the sum.
-// The sum is registered at T_k+7 and the error and gains are captured at
+// The sum is registered at T_k+7, when all four partitions mark their
+// voltages valid, and the error and gains are captured at
 // T_k+8. Two multipliers, one for I and one for Q, take the integral gain in
 // the first issue cycle and the proportional gain in the second, so the
 // integrator updates at T_k+11 and the drive D at T_k+12.
@@ -16,6 +17,7 @@ module sum_loop (
   input  logic [15:0] volt1_q,
   input  logic [15:0] volt2_q,
   input  logic [15:0] volt3_q,
+  input  logic [3:0] volt_valid,
   input  logic [17:0] setpoint_i,
   input  logic [17:0] setpoint_q,
   input  logic loop_en,
@@ -33,7 +35,6 @@ module sum_loop (
   localparam int FB = FRAME_BITS;
 
   // cycle phase ahead of each update edge T_k+d is (d-1) mod R
-  localparam logic [FB-1:0] SUM_PHASE = FB'(6 % R);
   localparam logic [FB-1:0] ERROR_PHASE = FB'(7 % R);
   localparam logic [FB-1:0] INTEGRAL_ISSUE = FB'(8 % R);
   localparam logic [FB-1:0] PROPORTIONAL_ISSUE = FB'(9 % R);
@@ -72,7 +73,7 @@ module sum_loop (
 
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(frame_phase == SUM_PHASE),
+    .enable(&volt_valid),
     .test_enable(scan_en),
     .gclk(sum_clk)
   );
