@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PNR ?= laypnr
+FLOW_HOOKS ?= tools/hooks
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 
