@@ -5,10 +5,11 @@ The cavity partition is a tall block with its SRAMs in an L along the south
 and east edges and its logic in the west half and the whole north part. The
 four copies stand in a row along the south edge of the top, and the top's own
 logic and its two SRAMs fill the strip above them. This document derives the
-outlines, the macro positions, the pins and the grid, and gives the scan
-chains. The scripts are ``flow/cavity/floorplan.tcl`` and
-``flow/anhinga/floorplan.tcl`` with their ``setup.tcl`` and ``pins.tcl``, and
-the shared stages in ``flow/lib``.
+outlines, the macro positions, the pins and the grid, gives the scan chains,
+and describes how the partition is taken from placement to GDS. The scripts
+are ``flow/cavity/floorplan.tcl`` and ``flow/anhinga/floorplan.tcl`` with
+their ``setup.tcl``, ``pins.tcl``, ``clock.tcl`` and ``eco.tcl``, and the
+shared stages in ``flow/lib``.
 
 All positions are in micrometres from the die's lower left corner. Widths and
 x positions lie on the 0.48 um site and track pitch, heights and y positions
@@ -60,19 +61,27 @@ edges share a channel:
 Macro (instance pattern)                Size (um)        Origin (um)      Orient Pins face
 ======================================= ================ ================ ====== ==================
 capture buffer (``*capture*``)          784.48 x 118.78  57.12, 3.78      MX     north, channel A
-NCO table (``*nco*``)                   416.64 x 118.78  425.28, 170.10   R0     south, channel A
-calibration table (``*calibration*``)   416.64 x 118.78  425.28, 291.06   MX     north, channel B
-bias table (``*tuning*``)               416.64 x 118.78  425.28, 457.38   R0     south, channel B
+NCO table (``*nco*``)                   416.64 x 118.78  425.28, 215.46   R0     south, channel A
+calibration table (``*calibration*``)   416.64 x 118.78  425.28, 336.42   MX     north, channel B
+bias table (``*tuning*``)               416.64 x 118.78  425.28, 548.10   R0     south, channel B
 ======================================= ================ ================ ====== ==================
 
 The capture buffer lies on the south edge of the core, flush with its east
 edge to within one site, so the west corridor is 57.12 - 2.88 = 54.24 um wide.
 The three tables stack above its east end with the NCO table lowest. Each
-channel is asked for as 12 rows (45.36 um) and rounded up to the row grid,
-which gives 47.54 um for both. The NCO and calibration tables sit back to back
-with a gap of 2.18 um, where no row remains. The column ends at y = 576.16 um,
+channel is asked for as 24 rows (90.72 um) and rounded up to the row grid,
+which gives 92.90 um for both. The NCO and calibration tables sit back to back
+with a gap of 2.18 um, where no row remains. The column ends at y = 666.88 um,
 so the logic has the whole width above it and the west half beside it, and no
 macro lies between the logic and any pin.
+
+The channels were 12 rows at first, and global routing then overflowed at
+their west mouths (up to 32 wires for 19 tracks in a gcell, 852 edges over).
+Every net of the two macros that share a channel leaves it westward on
+Metal3 or Metal5, the only horizontal layers, so the mouth is as wide as the
+channel. With 24 rows no gcell edge has more wires than tracks. The channels
+still hold logic near their mouths and the register-bus read multiplexer,
+which takes the read data of all three tables.
 
 Every macro has a keep-out of 4 um. The rows are cut there, and a placement
 blockage of the same size keeps global placement out as well. The read
@@ -108,26 +117,40 @@ Power grid
 
 The partition has one supply pair, VDD and VSS. The grid is:
 
-================ ============ ======== ======= ===========================
-Layer            Direction    Width    Pitch   Use
-================ ============ ======== ======= ===========================
-Metal1           horizontal   0.44     3.78    cell rails
-Metal5           horizontal   2.00     18.90   over each SRAM only, across
-                                               its Metal4 supply bars
-TopMetal1        vertical     2.20     50.40   stripes and supply pins
-================ ============ ======== ======= ===========================
+================ ============ ======== ======= ======== ==========================
+Layer            Direction    Width    Pitch   Offset   Use
+================ ============ ======== ======= ======== ==========================
+Metal1           horizontal   0.44     3.78             cell rails
+Metal5           horizontal   1.60     75.60   20.79    stripes over the logic
+Metal5           horizontal   2.00     18.90   9.45     over each SRAM, across its
+                                                        Metal4 supply bars
+TopMetal1        vertical     2.20     50.40   12.60    stripes and supply pins
+================ ============ ======== ======= ======== ==========================
 
-The rails reach TopMetal1 through via stacks at every crossing. Each SRAM's
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars (upright, Metal4) are crossed by a
-macro grid of Metal5 stripes, joined to Metal4 below and to TopMetal1 above.
-The TopMetal1 stripes are the partition's supply pins, and the top joins them
-from TopMetal2.
+Offsets are from the core's lower left corner to the first stripe, VSS first.
+The rails run in the same direction as the Metal5 stripes and never cross
+them, so each rail reaches TopMetal1 through a via stack wherever a
+TopMetal1 stripe crosses it, and the Metal5 stripes join TopMetal1 at their
+own crossings. The Metal5 stripes lie halfway between two rails (y = 24.57 um
+is the first), which keeps them clear of the stacks. Each SRAM's ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` bars (upright, Metal4) are crossed by a macro grid
+of Metal5 stripes, joined to Metal4 below and to TopMetal1 above. The core
+grid's Metal5 stripes stop at the macros' keep-outs, where the macro grids
+take over. The TopMetal1 stripes are the partition's supply pins, and the top
+joins them from TopMetal2.
 
-Note that the Metal5 stripes stop at the SRAMs. We first had them across the
-whole core, but the grid generator joins only neighbouring layers of one grid,
-so Metal5 straps in the core grid cut off the rail stacks to TopMetal1 and
-left every rail unconnected. Metal5 over the logic would also have taken
-signal tracks from the one layer that crosses the macros.
+Two things are easy to get wrong here. A Metal1 to Metal5 connection makes no
+via at all, because the layers never cross, and the grid generator then
+finds every rail unconnected and stops with "unable to repair all channels".
+And the TopMetal1 pitch must put a stripe of each net inside the west
+corridor: with the first stripe 25.20 um into the core the corridor held only
+a VSS stripe and the edge of a VDD stripe, so its VDD rails reached nothing.
+With 12.60 um the corridor holds VSS at x = 15.48 um and VDD at x = 40.68 um.
+
+The CI checks run the grid check on both nets of the scan-stitched
+partition. With the vias of the corridor's VDD stripe removed from that
+database, the check fails on VDD and names the 32 rail pieces that are cut
+off.
 
 Signals use Metal2 to Metal5 (Metal1 only inside cells). Over a macro only
 Metal5 is free, which is why no macro strip lies between the logic and its
@@ -183,8 +206,15 @@ TopMetal1 stripes, Metal5 over its SRAMs) and horizontal TopMetal2 straps of
 pins. A macro grid on each partition joins its TopMetal1 pins to the straps
 with vias only. Top signals may use Metal2 to TopMetal1.
 
+The top has no Metal5 stripes over its logic yet. With them the grid
+generator cut off the rails in the lanes between the partitions and removed
+those rows (1,222 row pieces), which the clock trunk between cavities 1 and 2
+needs. The top's grid also leaves 68 crossings of TopMetal1 and TopMetal2 on VSS
+without a via, for a reason not yet looked into.
+
 The IR-drop limit of 3% per rail is split as 1.5% inside the partition and
-1.5% at the top. No drop has been computed yet.
+1.5% at the top. The routed partition drops 0.04% (sign-off run, fed over its
+TopMetal1 pins). The top's drop has not been computed yet.
 
 Scan
 ----
@@ -208,31 +238,165 @@ anhinga   reg_clk      ``scan_in[10]``, ``scan_out[10]``     92
 ========= ============ ===================================== ==================
 
 The scan outputs are tied low in the RTL, and the stitch replaces the tie.
+Synthesis ties the test pin (``SCE``) of the clock gates that it infers low,
+so the swap joins those pins to ``scan_en`` as well (50 in the partition and
+9 at the top), which keeps every gate open during shift. The gates that the
+RTL instantiates already have ``scan_en`` there.
 
-Placement results
------------------
+Partition to GDS
+----------------
 
-From the placement runs (``make place-cavity place-anhinga``) on the first
-synthesized netlists, at the slow corner with the constraints of both levels,
-ideal clocks and placement parasitics. The top is timed with the placed
-partition's timing view, so paths inside the partitions are not in its
-figures. All of these are estimates until the clock tree is built and the
-design is routed and extracted.
+After placement the partition goes through three more stages, each saved as
+a database and a DEF in ``build/cavity``: the clock tree (``6_clock``),
+global routing (``7_global_route``) and detailed routing (``8_route``). A
+stage runs again only when the content of one of its inputs changes. Every
+stage from the clock tree on repairs with the slow and the fast corner
+loaded together, and every repair uses the approved cells only.
 
-============================ ============================ ==============================
-Figure                       cavity                       anhinga
-============================ ============================ ==============================
-Cells after placement        20,316 and 4 SRAMs           32,270, 2 SRAMs, 4 partitions
-Core (um)                    839.04 x 1,205.82            3,508.80 x 1,750.14
-Starting utilization         52.94%                       not a target
-Worst setup slack            +0.711 ns                    +0.595 ns
-Total negative slack         0                            0
-Worst hold slack             -0.68 ns, capture SRAM       -0.71 ns, post-mortem SRAM
-============================ ============================ ==============================
+Clock tree
+~~~~~~~~~~
 
-The hold misses are all into SRAM inputs, whose hold time at the slow corner
-is about 0.9 ns. They are left for hold repair after the clock tree, in the
-channels in front of the macros.
+The tree is built from ``sg13g2_buf_4``, ``_8`` and ``_16`` and
+``sg13g2_inv_4``, ``_8`` and ``_16``, with ``sg13g2_buf_16`` at the root. The
+leaf clusters hold at most 8 sinks, because Liberty's fanout limit of 8 also
+binds clock nets. Skew is bounded at 150 ps, since otherwise the tree builder
+spends skew on the data paths and moves the port registers away from the
+mean arrival that the port budgets count from. The constraints are then read
+again with the tree in place, so that the port delays count from the mean
+arrival, and timing is repaired: setup first, then hold.
+
+Hold is repaired with 0.03 ns of margin everywhere and 0.10 ns more at the
+SRAM inputs. The macros need 0.4 to 1.0 ns of hold at the slow corner and
+their estimate before routing is the least sure, so the repair holds their
+clock pins to a hold uncertainty of 0.15 ns. Without delay cells a path into
+an SRAM takes a chain of up to seven buffers. The test pins of all clock
+gates are on ``scan_en``, which drives a buffer tree within the fanout limit.
+
+Routing
+~~~~~~~
+
+Signals and clocks are routed on Metal2 to Metal5. Global routing keeps a
+share of each layer in reserve for the detailed router: 0.65 on Metal2, 0.50
+on Metal3 and 0.15 on Metal4 and Metal5. Metal2 and Metal3 carry most of the
+pin access, and the reserve there keeps the detailed route short. Timing is
+repaired once more on the global routes, and antennas are repaired with
+``sg13g2_antennanp`` diodes at a margin of 30%. On the global routes no net
+needed a diode. The detailed router cured the 60 violations that its routes
+made with short jumps to a higher layer, so the partition holds no diode. Fill cells
+(``sg13g2_fill_1`` to ``_8``) go in before detailed routing. Decap cells are
+left out, because they break the Metal1 spacing rule M1.b beside some cells.
+
+The routing stages read the platform's technology LEF, which is the one that
+sign-off reads. The kit's own LEF has another TopMetal1 pitch and spacing and
+another TopVia1 rule, and a DEF written against it does not load against the
+platform's.
+
+Views
+~~~~~
+
+``make final-cavity`` writes the views that the top and the hand-off need:
+
+=========================== ======================================================
+File in ``build/cavity``    Content
+=========================== ======================================================
+``final.def``               routed layout
+``final.v``                 routed netlist, without fill cells
+``final.gds``               layout with the kit's cell and SRAM layouts merged in
+``cavity.lef``              abstract, every used layer blocked over the die
+``cavity_slow.lib``,        timing view of each corner, from extracted wires
+``cavity_typ.lib``,
+``cavity_fast.lib``
+=========================== ======================================================
+
+Each Liberty view is written in a session of its own with only its corner
+loaded, because a session with several corners gives every view the slow
+clock-to-output. The constraints are read without their driving cell, which
+the view would otherwise count into every arc. The GDS is streamed from the
+DEF with the kit's layer map, which draws each pin on its metal as well as on
+the pin layer, and the merge stops on any placed cell without a layout. A few
+of the SRAMs' leaf cells are empty in the kit's own GDS, and these are
+allowed.
+
+Results
+~~~~~~~
+
+From the partition's run to GDS (``make final-cavity``) on the first
+synthesized netlist, which starts at a utilization of 52.93%. Slacks are
+from the router's own timing at the slow and fast corners, with placement
+parasitics before routing, global-route estimates at ``7_global_route`` and
+extracted wires at ``8_route``.
+
+======================= ============ ============ ============== ============
+Figure                  5_place      6_clock      7_global_route 8_route
+======================= ============ ============ ============== ============
+Cells                   20,377       22,013       22,264         22,264
+Cell area (um2)         309,834      328,425      330,194        330,194
+Utilization (with       55%          56%          57%            57%
+SRAMs)
+Setup slack, slow (ns)  +0.459       +0.809       +0.819         +0.865
+Setup slack, fast (ns)  +1.712       +1.684       +1.820         +1.925
+Hold slack, slow (ns)   -0.702       +0.154       +0.160         +0.129
+Hold slack, fast (ns)   -0.292       +0.024       +0.056         +0.032
+Total negative slack    0 / -71.3    0 / 0        0 / 0          0 / 0
+(setup / hold, ns)
+Hold buffers            0            1,244        1,439          1,439
+Hold buffer area        0            3.30%        3.71%          3.71%
+(share of cell area)
+======================= ============ ============ ============== ============
+
+Placement at ``5_place`` has ideal clocks. The clock tree has 406 buffers,
+a latency of 1.05 to 1.19 ns and 136 ps of skew at the slow corner. Global
+routing ends with 292 gcell edges over their reserved capacity by 521 tracks
+in all, and none with more wires than tracks. Detailed routing ends with no
+violation of the router's rules and no antenna violation. The hold buffers
+(12,262 um2) are within the specification's limit of 10% of the cell area.
+
+The sign-off timing and electrical checks on the routed partition
+(``signoff run signoff/cavity.toml --only slack,electrical``) pass in every
+mode and corner, with extracted parasitics and 5% OCV:
+
+=============================== =========== =========== ===========
+Mode, corner                    slow        typical     fast
+=============================== =========== =========== ===========
+Setup slack, func (ns)          +0.914      +1.708      +1.954
+Hold slack, func (ns)           +0.171      +0.094      +0.014
+Hold slack, shift (ns)          +0.171      +0.094      +0.014
+=============================== =========== =========== ===========
+
+The smallest late slack is the recovery check of ``core_rst_n`` at the
+tuning loop's registers, and the worst setup path proper has +1.048 ns. The
+worst hold path at the fast corner ends at an SRAM input. The fast-corner
+hold slack of 14 ps is small, so a later change of the tree or of the
+placement near the channels should be checked at the fast corner first.
+
+A whole sign-off run of the partition (``signoff run signoff/cavity.toml``)
+passes every check but ``record``, which fails because ``runs/signoff.csv``
+has no row for the partition yet. It reports no DRC marker, a clean LVS, a
+static drop of 0.04% on the rails against the specification's 1.5% for the
+partition, and 11.3 mW at the typical corner.
+
+Placement of the top
+~~~~~~~~~~~~~~~~~~~~
+
+From ``make place-anhinga`` on the synthesized netlist of the top, with
+the routed partition's timing views, ideal clocks and placement parasitics.
+Paths inside the partitions are not in these figures.
+
+============================ ==================================
+Figure                       anhinga
+============================ ==================================
+Cells after placement        29,677, 2 SRAMs and 4 partitions
+Core (um)                    3,508.80 x 1,750.14
+Setup slack, slow (ns)       +0.835
+Hold slack, slow (ns)        -0.697, program SRAM inputs
+Hold slack, fast (ns)        -0.290
+Total negative hold slack    -58.9 ns
+============================ ==================================
+
+The hold misses are into the SRAM inputs, as they were in the partition
+before its clock tree, and are left for the top's hold repair. These figures
+are from the top's netlist with its own clock gating (25,686 cells and 36
+clock gates after synthesis).
 
 Checks
 ------
@@ -248,4 +412,5 @@ layers and the scan chains. ``make check-floorplan-anhinga`` checks the top:
 its aspect ratio, the partition row, origins and channels, the pin clusters,
 ``core_clk``, the SRAM corners, the layers and the chains. Both checks are
 seen to fail on a bad input (``make check-floorplan-selftest`` and
-``make ci-checks-selftest``).
+``make ci-checks-selftest``). ``make check-cells-cavity`` holds the routed
+netlist to the approved list, clock nets included.

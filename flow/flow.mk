@@ -1,10 +1,14 @@
-# Floorplan, scan and placement of both levels
+# Floorplan, scan and placement of both levels, and the partition to GDS
 
 FLOW_THREADS ?= 4
 FLOW_OUT ?= $(BUILD)
 PYTHON ?= python3
 OPENROAD ?= openroad
 PNR ?= $(error PNR, the router's command, is set in tools/tools.mk)
+FLOW_HOOKS ?= $(error FLOW_HOOKS, the router's own option files, is set in tools/tools.mk)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 cavity_NETLIST ?= $(BUILD)/cavity/synth.v
 cavity_SDC ?= constraints/cavity.sdc
@@ -14,27 +18,35 @@ anhinga_SDC ?= constraints/anhinga.sdc
 CAVITY_OUT := $(FLOW_OUT)/cavity
 ANHINGA_OUT := $(FLOW_OUT)/anhinga
 
-# The partition as the top sees it, from its placed database.
+# The partition as the top sees it, from its routed database.
 CAVITY_ABSTRACT := $(CAVITY_OUT)/cavity.lef $(foreach corner,slow typ fast,$(CAVITY_OUT)/cavity_$(corner).lib)
+CAVITY_FINAL := $(CAVITY_OUT)/final.def $(CAVITY_OUT)/final.v $(CAVITY_OUT)/final.gds
 
 .PHONY: floorplan-cavity place-cavity picture-cavity abstract-cavity \
+        clock-cavity global-route-cavity route-cavity final-cavity check-cells-cavity \
         floorplan-anhinga place-anhinga picture-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
-place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_slow.rpt
+place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_report.log
 picture-cavity: $(CAVITY_OUT)/place.png
 abstract-cavity: $(CAVITY_ABSTRACT)
+clock-cavity: $(CAVITY_OUT)/6_clock.odb $(CAVITY_OUT)/6_clock_report.log
+global-route-cavity: $(CAVITY_OUT)/7_global_route.odb $(CAVITY_OUT)/7_global_route_report.log
+route-cavity: $(CAVITY_OUT)/8_route.odb $(CAVITY_OUT)/8_route_report.log
+final-cavity: $(CAVITY_FINAL) $(CAVITY_ABSTRACT) $(CAVITY_OUT)/final.png
 floorplan-anhinga: $(ANHINGA_OUT)/1_floorplan.odb
-place-anhinga: $(ANHINGA_OUT)/5_place.odb $(ANHINGA_OUT)/5_place_slow.rpt
+place-anhinga: $(ANHINGA_OUT)/5_place.odb $(ANHINGA_OUT)/5_place_report.log
 picture-anhinga: $(ANHINGA_OUT)/place.png
 
 # environment of one stage: $(1) level, then extra settings
-flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
-           FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PARTITION=$(CAVITY_OUT)
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+           FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PARTITION=$(CAVITY_OUT) \
+           FLOW_DONT_USE=$(CELLS)/dont_use.txt FLOW_HOME=$(FLOW_HOME)
 
 # Inputs that every stage of a level reads.
-flow_common = flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(if $(filter anhinga,$(1)),$(CAVITY_ABSTRACT))
+flow_common = flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
+              $(if $(filter anhinga,$(1)),$(CAVITY_ABSTRACT))
 
 # One stage of the router. A stage is redone when the content of one of its
 # inputs changes, never for a date alone.
@@ -58,11 +70,12 @@ $(call flow_stage,$(1),3_global_place,global_place,$(FLOW_OUT)/$(1)/2_scan_swap.
 $(call flow_stage,$(1),4_scan_stitch,scan_stitch,$(FLOW_OUT)/$(1)/3_global_place.odb $(call flow_common,$(1)) flow/lib/scan_stitch.tcl scripts/scan_insert.tcl)
 $(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl)
 
-# timing at the slow corner
-$(FLOW_OUT)/$(1)/5_place_slow.rpt: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/report.tcl
-	@$(call flow_env,$(1)) FLOW_STAGE=5_place $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/report.tcl \
-	    > $(FLOW_OUT)/$(1)/5_place_report.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/5_place_report.log; exit 1; }
-	@grep -E '^(worst slack|wns|tns)' $$@
+# timing of a stage at the slow and fast corners
+$(FLOW_OUT)/$(1)/%_report.log: $(FLOW_OUT)/$(1)/%.odb flow/lib/report.tcl
+	@$(call flow_env,$(1)) FLOW_STAGE=$$* $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/report.tcl \
+	    > $$@.new 2>&1 || { tail -30 $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@grep -E '^(slow|fast) (max|min)$$$$|^core_clk |^tns' $$@
 
 # The picture comes from the open tools, which read the DEF.
 $(FLOW_OUT)/$(1)/place.png: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/picture.tcl
@@ -77,18 +90,56 @@ check-floorplan-$(1): $(FLOW_OUT)/$(1)/5_place.odb scripts/check_floorplan.py
 	    $(if $(filter anhinga,$(1)),--lef $(CAVITY_OUT)/cavity.lef)
 endef
 
+# Clock tree, routing and the final views. Only the partition goes past
+# placement so far.
+define flow_routed_level
+$(call flow_stage,$(1),6_clock,clock,$(FLOW_OUT)/$(1)/5_place.odb $(call flow_common,$(1)) flow/lib/clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_HOOKS)/clock_tree.tcl)
+$(call flow_stage,$(1),7_global_route,route_global,$(FLOW_OUT)/$(1)/6_clock.odb $(call flow_common,$(1)) flow/lib/route_global.tcl flow/$(1)/eco.tcl)
+$(call flow_stage,$(1),8_route,route_detail,$(FLOW_OUT)/$(1)/7_global_route.odb $(call flow_common,$(1)) flow/lib/route_detail.tcl)
+
+$(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/8_route.odb
+	cp $(FLOW_OUT)/$(1)/8_route.def $$@
+
+$(FLOW_OUT)/$(1)/final.v: $(FLOW_OUT)/$(1)/8_route.odb
+	cp $(FLOW_OUT)/$(1)/8_route.v $$@
+
+# The GDS is the routed DEF with the kit's layouts of the cells and SRAMs.
+# Some SRAM leaf cells are empty in the kit's own GDS, and a copy of one
+# from a second SRAM's GDS gets a numbered name.
+$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.def flow/lib/gds.py
+	$$(GDS_PYTHON) flow/lib/gds.py --def $(FLOW_OUT)/$(1)/final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	    $$(foreach macro,$(SRAMS),--lef $$(firstword $$(wildcard $(PLATFORM_LEF)/$$(macro).lef) $$(KIT)/sg13g2_sram/lef/$$(macro).lef)) \
+	    --gds $$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $$(foreach macro,$(SRAMS),--gds $$(KIT)/sg13g2_sram/gds/$$(macro).gds) \
+	    --allow-empty '^RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)([$$$$][0-9]+)?$$$$' \
+	    --out $$@ 2> $(FLOW_OUT)/$(1)/gds.log || { cat $(FLOW_OUT)/$(1)/gds.log; exit 1; }
+
+$(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_PARTITION=$(CAVITY_OUT) FLOW_DEF=$(FLOW_OUT)/$(1)/8_route.def FLOW_PICTURE=$$@ \
+	    $$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/$(1)/picture.log; exit 1; }
+	@test -s $$@
+
+# approved cells on the routed netlist, clock nets included
+check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
+	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) \
+	    $$(foreach macro,$$(SRAMS),--macro $$(macro)) --clock core_clk
+endef
+
 $(eval $(call flow_level,cavity))
 $(eval $(call flow_level,anhinga))
+$(eval $(call flow_routed_level,cavity))
 
-# Views of the placed partition for the top, one corner a session, because a
+# Views of the routed partition for the top, one corner a session, because a
 # session with several corners gives every view the slow clock-to-output.
 # The constraints drop their driving cell, which a view would count into
 # every arc.
-$(CAVITY_OUT)/cavity.lef: $(CAVITY_OUT)/5_place.odb flow/lib/abstract.tcl
+$(CAVITY_OUT)/cavity.lef: $(CAVITY_OUT)/8_route.odb flow/lib/abstract.tcl
 	@$(call flow_env,cavity) FLOW_ABSTRACT=lef $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(CAVITY_OUT)/abstract_lef.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_lef.log; exit 1; }
 
-$(CAVITY_OUT)/cavity_%.lib: $(CAVITY_OUT)/5_place.odb flow/lib/abstract.tcl
+$(CAVITY_OUT)/cavity_%.lib: $(CAVITY_OUT)/8_route.odb flow/lib/abstract.tcl
 	@$(call flow_env,cavity) SDC_NO_DRIVER=1 FLOW_CORNER=$* FLOW_ABSTRACT=lib $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(CAVITY_OUT)/abstract_$*.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_$*.log; exit 1; }
 

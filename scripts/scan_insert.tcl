@@ -60,8 +60,49 @@ proc scan_swap {} {
     # Until the chains are stitched, each flop shifts its own output back in.
     [$scan findITerm SCD] connect [output_net $block $scan Q]
   }
+
+  # Synthesis ties the test pin of the clock gates that it infers low. Shift
+  # needs every gate open, so those pins join scan_en, and a tie cell that
+  # then drives nothing goes.
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_gate_masters} {
+      continue
+    }
+    set test [$inst findITerm SCE]
+    if {$test eq "NULL"} {
+      continue
+    }
+    set tie [$test getNet]
+    if {$tie eq $enable} {
+      continue
+    }
+    $test disconnect
+    $test connect $enable
+    incr joined
+    if {$tie ne "NULL"} {
+      remove_unloaded_tie $tie
+    }
+  }
+
   global_connect
   puts "scan: [llength $flops] flops swapped for their scan twins"
+  puts "scan: $joined clock gate test pins joined to $::scan_enable_port"
+}
+
+proc remove_unloaded_tie {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
 }
 
 # The clock port that reaches a pin, through buffers, inverters and clock
@@ -186,20 +227,7 @@ proc scan_stitch {} {
       set tied [$scan_out getNet]
       if {$tied ne "NULL"} {
         $scan_out disconnect
-        if {[llength [$tied getBTerms]] == 0} {
-          set loads 0
-          foreach iterm [$tied getITerms] {
-            if {[$iterm isInputSignal]} {
-              incr loads
-            }
-          }
-          if {$loads == 0} {
-            foreach iterm [$tied getITerms] {
-              odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $tied
-          }
-        }
+        remove_unloaded_tie $tied
       }
       $scan_out connect $net
       puts "scan: chain $bit on $domain, [llength $flops] flops"

@@ -29,6 +29,9 @@ set north_pin_pitch 1.92
 set pin_size {0.20 1.00}
 
 # grid
+# The top has no Metal5 stripes in its core grid yet. With them the grid
+# generator cuts off the rails in the lanes between the partitions and drops
+# those rows, where the clock trunk needs its buffers.
 set rail_width 0.44
 set tm1_width 2.20
 set tm1_pitch 50.40

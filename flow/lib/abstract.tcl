@@ -1,11 +1,14 @@
-# Abstract and timing view of the placed partition
+# Abstract and timing view of the routed partition
 source flow/lib/common.tcl
 
-load_stage 5_place
+set ::clock_tree_built 1
+load_stage 8_route
 
 if {$::env(FLOW_ABSTRACT) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 } else {
-  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $build/${level}_$corner.spef
+  read_spef $build/${level}_$corner.spef
   write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 }

@@ -15,19 +15,41 @@ source flow/$level/setup.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
-  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+  read_lef [sram_lef $master]
 }
 foreach lef $block_lefs {
   read_lef $lef
 }
-read_liberty $cell_lib($corner)
-foreach master $sram_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+# A stage that repairs hold names its corners before it sources this file,
+# so that it sees the slow and the fast corner at once.
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-foreach lib $block_libs($corner) {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  read_liberty {*}$scene $cell_lib($name)
+  foreach master $sram_masters {
+    read_liberty {*}$scene $kit_ref/sg13g2_sram/lib/${master}_$sram_corner($name).lib
+  }
+  foreach lib $block_libs($name) {
+    read_liberty {*}$scene $lib
+  }
 }
 
+# approved cells only
+set stream [open $::env(FLOW_DONT_USE)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(sg13g2_\S+)} $line -> cell]} {
+    set_dont_use $cell
+  }
+}
+close $stream
+
+# Stages after the clock tree set ::clock_tree_built first, so that the
+# port budgets count from the tree's mean arrival.
 proc load_stage {name} {
   read_db $::build/$name.odb
   read_constraints
@@ -95,4 +117,64 @@ proc snap_up {value origin pitch} {
 
 proc snap_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
+}
+
+# Hold uncertainty at the SRAM clock pins during repair, to keep margin on
+# the macro inputs only.
+proc tighten_sram_hold {uncertainty} {
+  set pins {}
+  foreach macro [macro_instances] {
+    if {[string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+      lappend pins [get_pins [$macro getName]/A_CLK]
+    }
+  }
+  if {![llength $pins]} {
+    error "tighten_sram_hold: no SRAM clock pin found"
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+}
+
+# Area of the standard cells, fill cells left out.
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  return $area
+}
+
+proc cell_summary {} {
+  set cells 0
+  set fill 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+    } elseif {[string match sg13g2_fill_* [$master getName]]} {
+      incr fill
+    } else {
+      incr cells
+    }
+  }
+  return [format "cells: %d, %.0f um2, with %d macros and %d fill cells" $cells [cell_area] $macros $fill]
+}
+
+# Hold repair names its buffers hold<N>.
+proc hold_buffer_share {} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  set total [cell_area]
+  return [format "hold buffers: %d cells, %.0f um2, %.2f %% of %.0f um2 of cells" \
+    $count $area [expr {100 * $area / $total}] $total]
 }

@@ -6,8 +6,19 @@ foreach {name default} {PDK_ROOT /opt/pdk FLOW_HOME /opt/orfs/flow} {
 }
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's technology LEF, not the kit's, because sign-off reads that
+# one: its TopMetal1 pitch, spacing and TopVia1 rule differ, and a DEF with
+# the kit's via rules does not load against it. SRAMs take the platform's
+# LEF where it has one.
+set tech_lef $kit_platform/lef/sg13g2_tech.lef
+set cell_lef $kit_platform/lef/sg13g2_stdcell.lef
+proc sram_lef {master} {
+  set lef $::kit_platform/lef/$master.lef
+  if {![file exists $lef]} {
+    set lef $::kit_ref/sg13g2_sram/lef/$master.lef
+  }
+  return $lef
+}
 set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

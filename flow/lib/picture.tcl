@@ -6,7 +6,7 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
-  read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+  read_lef [sram_lef $master]
 }
 foreach lef $block_lefs {
   read_lef $lef

@@ -7,16 +7,20 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. The rails reach TopMetal1 through via stacks. Metal5 straps
-# in this grid would stop those stacks, because the grid generator joins
-# only neighbouring layers of a grid, so Metal5 is kept to the SRAMs.
+# Core grid. The rails are horizontal like the Metal5 stripes, so they never
+# cross them and reach TopMetal1 through via stacks of their own. A
+# connection from Metal1 to Metal5 would make no via at all, and the grid
+# generator then stops with "unable to repair all channels".
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+if {[info exists m5_pitch]} {
+  add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+  add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
-# The SRAM supplies are upright Metal4 bars that the core grid never
-# reaches, so each macro gets its own Metal5 stripes across them.
+# SRAM grids
 define_pdn_grid -name sram -macro -cells $sram_masters -halo $macro_halo -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

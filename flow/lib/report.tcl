@@ -1,15 +1,38 @@
-# Timing of a saved stage at one corner, with placement parasitics.
+# Timing of a saved stage at the slow and fast corners, with the stage's
+# own parasitics: placement, global routes, or extraction of the wires.
+set corners {slow fast}
 source flow/lib/common.tcl
 
-load_stage $::env(FLOW_STAGE)
-estimate_parasitics -placement
+set stage $::env(FLOW_STAGE)
+set routed [expr {[string index $stage 0] >= 8}]
+set ::clock_tree_built [expr {[string index $stage 0] >= 6}]
+load_stage $stage
+if {$routed} {
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+} elseif {[string index $stage 0] == 7} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-set report $build/$::env(FLOW_STAGE)_$corner.rpt
-check_setup -verbose > $build/$::env(FLOW_STAGE)_check_setup.rpt
+set report $build/${stage}_timing.rpt
+check_setup -verbose > $build/${stage}_check_setup.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_wns -digits 3 >> $report
-report_tns -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
+foreach name $corners {
+  foreach side {max min} {
+    puts "$name $side"
+    report_checks -path_delay $side -scenes $name -format slack_only -digits 3
+  }
+}
+report_tns -max -digits 3
+report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+if {$::clock_tree_built} {
+  report_clock_skew -digits 3
+}
+report_design_area
+puts [cell_summary]
+puts [hold_buffer_share]

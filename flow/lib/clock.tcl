@@ -1,0 +1,34 @@
+set corners {slow fast}
+source flow/lib/common.tcl
+source flow/$level/clock.tcl
+source flow/$level/eco.tcl
+
+load_stage 5_place
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# clock tree
+set clock_tree_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)/clock_tree.tcl
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# setup, then hold
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+tighten_sram_hold $sram_hold_uncertainty
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+puts [hold_buffer_share]
+
+save_stage 6_clock
