@@ -26,7 +26,9 @@ CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
-CI_STEPS := tools-present check-cells-selftest lint synth check-cells equiv signoff-bench signoff-early
+CI_STEPS := tools-present check-cells-selftest lint synth check-cells equiv signoff-bench
+# The flow adds ci-flow here; the placed partition then gets its own checks.
+CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -39,7 +41,7 @@ help:
 	@echo "         lint signoff-validate signoff-design signoff-bench signoff-early equiv-cavity equiv-anhinga"
 
 ci:
-	@for step in $(CI_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
+	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
 
 # cell lists
 cells: $(CELL_LISTS)
@@ -104,15 +106,24 @@ signoff-design:
 	$(SIGNOFF) run signoff/anhinga.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_design
 
 signoff-bench:
-	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
-	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
+	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
+	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
+
+# the partition as CI places it: its netlist against the RTL, with scan held
+# off, and its cells against the approved list
+equiv-placed: $(BUILD)/cavity/5_place.odb
+	$(MAKE) --no-print-directory equiv-cavity NETLIST=$(BUILD)/cavity/5_place.v EQUIV_SCAN=1
+
+check-cells-placed: $(CELL_LISTS) $(BUILD)/cavity/5_place.odb
+	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/5_place.def --lists $(CELLS) --top cavity \
+	    $(foreach macro,$(SRAMS),--macro $(macro)) --clock core_clk
 
 # Constraints and taps of each level on its placed DEF, or on its netlist
 # where CI does not place it.
-cavity_EARLY ?= $(BUILD)/cavity/synth.v
+cavity_EARLY ?= $(BUILD)/cavity/5_place.def
 anhinga_EARLY ?= $(BUILD)/anhinga/synth.v
 
-signoff-early: $(cavity_EARLY) $(anhinga_EARLY)
+signoff-early: $(BUILD)/cavity/5_place.odb $(anhinga_EARLY)
 	$(SIGNOFF) run signoff/cavity.toml --early $(cavity_EARLY) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/anhinga.toml --early $(anhinga_EARLY) -j $(SIGNOFF_JOBS)
 

@@ -15,3 +15,6 @@ optimize_mirroring
 check_placement -verbose
 
 save_stage 5_place
+
+# netlist of the placed design, for the equivalence check
+write_verilog $build/5_place.v
