@@ -504,3 +504,24 @@ has two core_clk chains and one reg_clk chain, and brings each partition's
 chains to its own scan ports (see :doc:`interface`). Clock gates are the kit's
 scan-enabled gate behind the ``clock_gate`` wrapper, with scan_en on its test
 enable.
+
+Floorplan and power
+-------------------
+
+The partition is a tall block with its four SRAMs in an L along the south and
+east edges, the cavity pins in a corridor at the west end of the south edge
+and all other pins on the north edge. The four copies stand in a row along
+the south edge of the top, 24.96 um apart on the track grid, and the top's
+logic and its two SRAMs fill the strip above them. Partition signals use
+Metal1 to Metal5 and top signals reach TopMetal1. The partition grid is
+Metal1 rails, Metal5 and TopMetal1 stripes, with supply pins on TopMetal1,
+and the top joins it from TopMetal2 straps. The static IR-drop limit of 3% is
+shared out as 1.5% in the partition and 1.5% at the top, because the drops
+add. :doc:`floorplan` derives the outlines, macro positions, pins and grid.
+
+Register map
+------------
+
+The register map, the register port and the outcome of every access are in
+:doc:`interface`.
+
