@@ -69,7 +69,8 @@
       "+test=events",
       "+test=register_map",
       "+test=table_access",
-      "+test=capture"
+      "+test=capture",
+      "+test=quadrature"
     ]
   },
   "spec": "doc/specification.rst",

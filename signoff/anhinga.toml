@@ -101,3 +101,14 @@ reason = "held while the request level is up, and loaded into core_clk only when
 scheme = "qualified"
 from = ["u_register_port.held_rdata"]
 reason = "held while the acknowledge level is up, and loaded into reg_clk only when the synchronized acknowledge completes the access"
+
+# coverage
+[[coverage.exclude]]
+module = "square_root"
+text = ["if (!active[s]) begin"]
+reason = "at LOOP_RATIO = 8 the eight steps of a frame run two slices each, all 16 iterations, so no slice is ever idle"
+
+[[coverage.exclude]]
+module = "cordic_rotate"
+text = ["if (index < CORDIC_STEPS) begin"]
+reason = "angle_of is called only inside the guard c * SLICES + s < CORDIC_STEPS, so its index is always below 14"

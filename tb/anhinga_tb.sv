@@ -61,6 +61,10 @@ module anhinga_tb;
   localparam logic [7:0] EVENT_FREEZE = 8'h04;
   localparam logic [7:0] EVENT_CAPTURE = 8'h05;
 
+  // codes that use every bit: start, stop, advance, freeze and capture, pairwise four bits apart
+  localparam logic [7:0] CODE_SETS [2][5] = '{'{8'hA5, 8'h5A, 8'hC3, 8'h3C, 8'h96},
+                                            '{8'h5A, 8'hA5, 8'h3C, 8'hC3, 8'h69}};
+
   // loop settings shared by the runs
   localparam real GAIN_MAGNITUDE = 0.5;
   localparam real GAIN_PHASE = 30.0 / 360.0;
@@ -878,7 +882,7 @@ module anhinga_tb;
     real scale [8] = '{1.0, 1.1, 1.25, 1.15, 0.9, 0.8, 0.95, 1.0};
     int amps [8] = '{6000, 6000, 3000, 800, 0, 4500, 7000, 5000};
     logic [15:0] phases [8] = '{16'h1000, 16'h3000, 16'hF000, 16'hE000, 16'hE000, 16'h6000, 16'h6000, 16'h9000};
-    logic [15:0] offsets [CAVITIES] = '{16'h0000, 16'h4000, 16'h9000, 16'hD800};
+    logic [15:0] offsets [CAVITIES] = '{16'h0A3B, 16'h4C1F, 16'h93ED, 16'hD86C};
     logic [31:0] base = frequency_word(center * 0.7);
     int shift = 0;
     int top_bin;
@@ -1165,6 +1169,135 @@ module anhinga_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: quadrature
+  //
+  // AMIN above 32,768, so that the radicand of the square root uses all 32
+  // bits, with a drive gain that saturates Q, loop and tuning gains with low
+  // bits of their own, and phase offsets with random low bits. The loop runs
+  // into saturation and the tuning integrator into both of its limits.
+  //
+  // No register write may change a datapath output in a frame that the
+  // testbench cannot know. The program therefore opens on F = 0 with the NCO
+  // word that the phase offset selects set to 0, so drive and volt stay 0
+  // however large the setpoint while AMIN and DRIVE_GAIN are written. The bias
+  // target of bin 0 is then set to cancel the phase error of that state, so
+  // the tuning loop can be switched on with an error of exactly 0.
+
+  function automatic bit loop_saturated(longint integrator);
+    return integrator == 64'sd2147483647 || integrator == -64'sd2147483648;
+  endfunction
+
+  task automatic run_quadrature();
+    real freq = 1.0 / (2 * R);
+    logic [31:0] near_word = frequency_word(freq);
+    logic [31:0] far_word = frequency_word(freq * 1.3);
+    logic [15:0] offsets [CAVITIES] = '{16'h3A4B, 16'h7C19, 16'hB5E6, 16'hF08D};
+    logic [31:0] points_f [8] = '{32'h0, 32'h0, near_word, far_word, far_word, near_word, far_word, near_word};
+    int points_a [8] = '{40000, 40000, 61234, 9000, 65535, 23456, 50001, 0};
+    logic [15:0] points_p [8] = '{16'h2B71, 16'h2B71, 16'h6E05, 16'hA3C9, 16'hD10F, 16'h1F80, 16'h8A52, 16'h5555};
+    int shift = 0;
+    int top_bin;
+    bit tune_high = 0;
+    bit tune_low = 0;
+    bit drive_high = 0;
+    bit drive_low = 0;
+    bit done = 0;
+
+    while ((near_word >> shift) > 16)
+      shift++;
+    top_bin = bin_of(far_word, 0, shift) + 2;
+
+    set_cavities(freq);
+    power_up();
+
+    step("tables: the NCO word at the offset angle is 0, bins past the near frequency aim the other way");
+    for (int c = 0; c < CAVITIES; c++) begin
+      load_nco_full(c);
+      reg_write(cavity_address(c, NCO_TABLE + 12'(offsets[c][13:6])), 32'h0);
+      reg_write(cavity_address(c, PHASE_OFFSET), 32'(offsets[c]));
+      reg_write(cavity_address(c, BIN_SHIFT), 32'(shift));
+      for (int b = 0; b <= top_bin; b++) begin
+        real bin_center = (b + 0.5) * (2.0 ** shift) / 4294967296.0;
+        reg_write(cavity_address(c, CAL_TABLE + 12'(b)),
+                  calibration_word(c, bin_center, GAIN_MAGNITUDE, GAIN_PHASE));
+        reg_write(cavity_address(c, BIAS_TABLE + 12'(b)),
+                  bias_word(137 * b - 900 + 50 * c, b == 0 ? 0 : b <= 17 ? 16'h3000 : 16'hC800));
+      end
+    end
+    foreach (points_f[j])
+      write_entry(j, points_f[j], 16'(points_a[j]), points_p[j]);
+    reg_write(SEQ_SHIFT, 4);
+    reg_write(SEQ_LAST, 7);
+    reg_write(LOOP_KP, PROPORTIONAL_GAIN + 16'h01B5);
+    reg_write(LOOP_KI, INTEGRAL_GAIN + 16'h029D);
+    reg_write(TOP_CONTROL, 32'h3);
+    for (int c = 0; c < CAVITIES; c++)
+      reg_write(cavity_address(c, CAVITY_CONTROL), 32'h1);
+    enable_tune_check();
+
+    step("program held at F = 0 while the loop integrator runs into saturation");
+    send_event(EVENT_START);
+    wait_program_waiting();
+    while (!loop_saturated(model.loop_integ_i) || !loop_saturated(model.loop_integ_q))
+      @(core_stepped);
+    wait_frames(4);
+
+    step("AMIN and DRIVE_GAIN written while drive and volt are held at 0");
+    reg_write(AMIN, 32'hB6D3);
+    reg_write(DRIVE_GAIN, 32'hE5C1_2A3B);
+    wait_frames(6);
+    for (int c = 0; c < CAVITIES; c++) begin
+      if (model.volt_i[c] != 0 || model.volt_q[c] != 0 || drive[c] !== 16'sh0)
+        fail($sformatf("cavity %0d is not quiet at F = 0 (volt %0d, %0d, drive %0d)", c, model.volt_i[c],
+                       model.volt_q[c], drive[c]));
+      reg_write(cavity_address(c, BIAS_TABLE),
+                bias_word(-900 + 50 * c, 16'(anhinga_model_pkg::vector_angle(0, 0)
+                                             - anhinga_model_pkg::vector_angle(longint'(model.setpoint_i[c]),
+                                                                              longint'(model.setpoint_q[c])))));
+    end
+    wait_frames(3);
+    for (int c = 0; c < CAVITIES; c++) begin
+      reg_write(cavity_address(c, TUNE_KP), 32'h2D3F);
+      reg_write(cavity_address(c, TUNE_KI), 32'h7A5B - 32'(c * 16'h1111));
+      reg_write(cavity_address(c, CAVITY_CONTROL), 32'h3);
+    end
+    wait_frames(2);
+    for (int c = 0; c < CAVITIES; c++)
+      if (model.tune[c] != 16'(-900 + 50 * c))
+        fail($sformatf("cavity %0d tune %0d before the sweep, the feed-forward is %0d", c, model.tune[c],
+                       -900 + 50 * c));
+
+    step("segments through both bin groups, with ADVANCE at each wait");
+    set_noise(3);
+    fork
+      begin
+        while (program_running()) begin
+          advance_program();
+          reg_check(TOP_STATUS);
+          for (int c = 0; c < CAVITIES; c++) begin
+            reg_check(cavity_address(c, TUNE));
+            reg_check(cavity_address(c, BIN));
+          end
+        end
+        wait_frames(20);
+        done = 1;
+      end
+      while (!done) begin
+        @(core_stepped);
+        for (int c = 0; c < CAVITIES; c++) begin
+          tune_high |= model.tune_acc[c] == 64'sd2147483647;
+          tune_low |= model.tune_acc[c] == -64'sd2147483648;
+          drive_high |= drive[c] === 16'sh7FFF;
+          drive_low |= drive[c] === -16'sh8000;
+        end
+      end
+    join
+    if (!(tune_high && tune_low && drive_high && drive_low))
+      fail($sformatf("limits reached: tuning integrator high %b, low %b, drive high %b, low %b", tune_high,
+                     tune_low, drive_high, drive_low));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register map knowledge shared by the register runs
 
   typedef enum {UNMAPPED, READ_WRITE, READ_ONLY, WRITE_ONLY, STATUS_BITS, TABLE, BUFFER} kind_t;
@@ -1388,6 +1521,42 @@ module anhinga_tb;
       end
     join
     board_read_all();
+
+    // The model follows the pin through its synchronizer, so the outputs are
+    // not compared until it is in reset too. test_mode falls while the
+    // synchronized reset is already low, so the release is the normal one.
+    step("with test_mode high the core reset pin clears the outputs at once");
+    wait_cycles(4 * R);
+    for (int c = 0; c < CAVITIES; c++)
+      if (tune[c] === 16'sh0)
+        fail($sformatf("cavity %0d tune is 0 before the reset, so the check below shows nothing", c));
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    check_drive = 0;
+    check_valid = 0;
+    check_tune = 0;
+    core_rst_n = 1'b0;
+    #1;
+    for (int c = 0; c < CAVITIES; c++)
+      if (drive[c] !== 16'sh0 || tune[c] !== 16'sh0 || tune_valid[c] !== 1'b0)
+        fail($sformatf("cavity %0d drive %0d, tune %0d, tune_valid %b just after the reset pin fell in test mode",
+                       c, drive[c], tune[c], tune_valid[c]));
+    while (!model.in_reset)
+      @(core_stepped);
+    check_drive = 1;
+    check_valid = 1;
+    check_tune = 1;
+    repeat (8)
+      @(negedge core_clk);
+    test_mode = 1'b0;
+    repeat (2)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_out_of_reset();
+    repeat (2)
+      traffic_step();
+    board_read_all();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1482,6 +1651,32 @@ module anhinga_tb;
       board_apply(target, value);
       reg_expect(target, value & (target == LOOP_KI ? 32'hFFFF : 32'hFFFF_FFFF), '1,
                  "write issued at once after a reg reset");
+    end
+
+    // The synchronized reset must clear reg_ack even on the edge at which
+    // the acknowledge would rise, so the pin falls at every edge of the window.
+    step("one-cycle reg resets at every reg_clk edge of top and partition accesses");
+    for (int round = 0; round < 72; round++) begin
+      logic [15:0] addr = round % 3 == 0 ? LOOP_KP : cavity_address(round % 4, TUNE_KI);
+      logic [31:0] value = 32'h0000_1000 + 32'(round * 1031);
+      bit read = round % 4 == 1;
+      logic [31:0] old_value = board[addr];
+      int id;
+      logic [31:0] data;
+      bit abandoned;
+
+      reg_issue(read ? 0 : 1, addr, value, read, id);
+      wait_presented();
+      repeat (round % 18)
+        @(negedge reg_clk);
+      reg_reset(1);
+      reg_wait(id, data, abandoned);
+      if (!read) begin
+        if (!abandoned)
+          board_apply(addr, value);
+        else
+          resolve_abandoned(addr, old_value, value);
+      end
     end
 
     board_read_all();
@@ -1759,7 +1954,7 @@ module anhinga_tb;
     reg_write(EVT_CODES, 32'h0403_0201);
     reg_write(EVT_CODE_CAPTURE, 32'h05);
 
-    step("an ADVANCE taken while the sequencer runs a segment is ignored, and no step is made at that edge");
+    step("an ADVANCE taken while the sequencer runs a segment is ignored, and the step of that edge goes on");
     send_event(EVENT_STOP);
     wait_frames(2);
     reg_write(SEQ_SHIFT, 3);
@@ -1847,6 +2042,69 @@ module anhinga_tb;
     reg_check(TOP_STATUS);
     reg_check(PROGRAM_AMP_PHASE);
     reg_check(EVT_COUNT);
+
+    step("codes that use every bit, each beside the eight codes one bit away, which match nothing");
+    send_event(EVENT_STOP);
+    pointers_loose = 1;
+    rearm_buffers();
+    for (int set = 0; set < 2; set++) begin
+      logic [7:0] codes [5] = CODE_SETS[set];
+      reg_write(EVT_CODES, {codes[3], codes[2], codes[1], codes[0]});
+      reg_write(EVT_CODE_CAPTURE, 32'(codes[4]));
+      wait_frames(2);
+
+      // stopped and armed, so a false start, freeze or trigger shows
+      send_near_misses(codes[0]);
+      send_near_misses(codes[3]);
+      send_near_misses(codes[4]);
+      wait_frames(8);
+      check_event_state();
+
+      send_event(codes[0]);
+      wait_frames(3);
+      wait_program_waiting();
+      check_event_state();
+
+      // waiting, so a false stop or advance shows
+      send_near_misses(codes[1]);
+      send_near_misses(codes[2]);
+      wait_frames(2);
+      check_event_state();
+
+      send_event(codes[2]);
+      while (program_waiting())
+        @(core_stepped);
+      wait_program_waiting();
+      check_event_state();
+
+      send_event(codes[1]);
+      send_event(codes[3]);
+      send_event(codes[4]);
+      wait_frames(12);
+      check_event_state();
+      rearm_buffers();
+    end
+    reg_write(EVT_CODES, 32'h0403_0201);
+    reg_write(EVT_CODE_CAPTURE, 32'h05);
+  endtask
+
+  task automatic send_near_misses(logic [7:0] code);
+    for (int b = 0; b < 8; b++)
+      send_event(code ^ (8'h01 << b));
+  endtask
+
+  task automatic check_event_state();
+    reg_check(EVT_COUNT);
+    status_check(TOP_STATUS);
+    for (int c = 0; c < CAVITIES; c++)
+      status_check(cavity_address(c, CAVITY_STATUS));
+  endtask
+
+  task automatic rearm_buffers();
+    reg_write(PM_COMMAND, 32'h2);
+    for (int c = 0; c < CAVITIES; c++)
+      reg_write(cavity_address(c, CAPTURE_COMMAND), 32'h2);
+    wait_frames(COMMAND_FRAMES + 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2255,9 +2513,9 @@ module anhinga_tb;
     wait_frames(4);
     reg_check(cavity_address(3, CAVITY_STATUS));
 
-    step("rearm by register: recording resumes in one of two frames");
+    step("rearm by register, in cavity 1 with the trigger bit set too: recording resumes in one of two frames");
     for (int c = 0; c < 3; c++)
-      reg_write(cavity_address(c, CAPTURE_COMMAND), 32'h2);
+      reg_write(cavity_address(c, CAPTURE_COMMAND), c == 1 ? 32'h3 : 32'h2);
     reg_write(PM_COMMAND, 32'h3);
     wait_frames(20);
     send_event(EVENT_CAPTURE);
@@ -2325,6 +2583,7 @@ module anhinga_tb;
       "register_map": run_register_map();
       "table_access": run_table_access();
       "capture": run_capture();
+      "quadrature": run_quadrature();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
