@@ -156,6 +156,20 @@ SH = floor(log2(R^3)): 6 for R = 4 and 5, 7 for R = 6, 8 for R = 7, 9 for
 R = 8. The remaining gain R^3 / 2^SH (1 for R = 4 and 8, up to 1.95 for R = 5)
 is folded into the calibration gains by software.
 
+Demodulation image
+~~~~~~~~~~~~~~~~~~
+
+Mixing a real sample with the NCO gives the wanted I/Q value and an image of
+equal size at twice the NCO frequency. The CIC has its nulls at multiples of
+the frame rate (14.375 MHz at R = 8), while the NCO sweeps, so the image is
+only partly removed. The sweep range of the ring is 2 to 10 MHz. A constant
+gap voltage must give a calibrated voltage whose magnitude stays within 1% of
+its mean over the whole sweep. The design as it stands passes the image with
+the CIC's gain at twice the NCO frequency, which is 0.68 at 2 MHz, 0.05 at
+5 MHz and 0.012 at 10 MHz for R = 8, so it misses this requirement below about
+10 MHz. The rejection that meets it must follow the frequency word and fit in
+the reserve of the loop latency budget. The miss is listed as open.
+
 Frequency bin
 ~~~~~~~~~~~~~
 
