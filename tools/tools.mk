@@ -64,3 +64,9 @@ tools-present:
 	 done
 
 .PHONY: lint tools-present
+
+# Simulator of the project's own netlist checks: four states, zero delay, and
+# the SRAM models in their functional form. $(1) file list, $(2) top
+SIM ?= poppy
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) -f $(1) --top $(2)
