@@ -32,6 +32,7 @@ CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest \
         signoff-validate signoff-design signoff-bench signoff-early FORCE
