@@ -33,6 +33,7 @@ CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/image.mk
 
 .PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest \
         signoff-validate signoff-design signoff-bench signoff-early FORCE

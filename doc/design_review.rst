@@ -88,7 +88,10 @@ covers it.
      - high
      - Open. The rejection must follow the frequency word and fit in the
        reserve cycles.
-     - Not covered yet (listed in ``signoff/pending``).
+     - Own check ``make check-image``: a constant gap voltage at nine points
+       from 2 to 10 MHz, ripple of the calibrated voltage against the
+       specification's 1%. It fails as expected (71.4% at 2 MHz) and the miss
+       is listed in ``signoff/pending``.
    * - R9
      - The counterphasing term is in voltage units but is added to the drive.
        With a drive-to-voltage gain of 0.5 the loop settles at twice the

@@ -166,8 +166,8 @@ only partly removed. The sweep range of the ring is 2 to 10 MHz. A constant
 gap voltage must give a calibrated voltage whose magnitude stays within 1% of
 its mean over the whole sweep. The design as it stands passes the image with
 the CIC's gain at twice the NCO frequency, which is 0.68 at 2 MHz, 0.05 at
-5 MHz and 0.012 at 10 MHz for R = 8, so it misses this requirement below about
-10 MHz. The rejection that meets it must follow the frequency word and fit in
+5 MHz and 0.012 at 10 MHz for R = 8, so it misses this requirement from 2 to
+about 5.9 MHz and from about 9.5 to 10 MHz. The rejection that meets it must follow the frequency word and fit in
 the reserve of the loop latency budget. The miss is listed as open.
 
 Frequency bin

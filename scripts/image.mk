@@ -1,0 +1,71 @@
+# Demodulation image
+# The top's RTL runs with a constant gap voltage at exactly the NCO frequency
+# on every cavity, at each point of the sweep, and the calibrated voltage is
+# read back from the capture buffers. It stays outside the sign-off testbench,
+# whose runs must all pass, because the design misses this limit until it
+# rejects the image.
+
+IMAGE := $(BUILD)/checks/image
+IMAGE_SELFTEST := $(BUILD)/checks/selftest/image
+IMAGE_TIMEOUT ?= 120
+IMAGE_POINTS_KHZ := 2000,3000,4000,5000,6000,7000,8000,9000,10000
+IMAGE_SOURCES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+                 scripts/clock_gate.sv $(RTL) tests/image_tb.sv
+
+.PHONY: check-image check-image-selftest
+
+# one simulation: $(1) folder, $(2) plusargs
+define image_simulate
+	@mkdir -p $(1)
+	@printf '%s\n' $(IMAGE_SOURCES) > $(1)/files.f
+	@set +e; timeout $(IMAGE_TIMEOUT) $(call SIM_RUN,$(1)/files.f,image_tb) $(2) > $(1)/sim.log 2>&1; \
+	 echo $$? > $(1)/status
+endef
+
+# A run counts only if it ended by itself with exactly one verdict and the
+# bench found its own stimulus in the records. $(1) folder
+define image_read
+	@status=$$(cat $(1)/status); \
+	 grep -E '^FIGURE image_|^image: error' $(1)/sim.log || true; \
+	 test $$status -eq 0 || { tail -5 $(1)/sim.log; echo "the simulation in $(1) ended with $$status"; exit 1; }; \
+	 test "$$(grep -cxE 'IMAGE (PASS|FAIL)' $(1)/sim.log)" -eq 1 || { echo "no verdict in $(1)/sim.log"; exit 1; }; \
+	 ! grep -q '^image: error' $(1)/sim.log || { echo "the bench reported errors, see $(1)/sim.log"; exit 1; }
+endef
+
+# $(1) log, $(2) figure, $(3) and $(4) the range that it must lie in
+image_figure_in = awk -v name=$(2) -v low=$(3) -v high=$(4) \
+    '$$1 == "FIGURE" && $$2 == name { found = 1; value = $$3 } END { exit !(found && value >= low && value <= high) }' $(1)
+
+check-image: $(IMAGE_SOURCES)
+	$(call image_simulate,$(IMAGE),+points_khz=$(IMAGE_POINTS_KHZ))
+	$(call image_read,$(IMAGE))
+	@points=$$(tr ',' '\n' <<< '$(IMAGE_POINTS_KHZ)' | wc -l); \
+	 figures=$$(grep -cE '^FIGURE image_ripple_pct_[0-9.]+ [0-9.]+$$' $(IMAGE)/sim.log || true); \
+	 test $$figures -eq $$points || { echo "$$figures figures for $$points sweep points"; exit 1; }
+	@grep -qx 'IMAGE PASS' $(IMAGE)/sim.log || { echo "demodulation image over the limit, see $(IMAGE)/sim.log"; exit 1; }
+
+# The check must be seen on both sides of the limit, on the design itself.
+# - At 7.1875 MHz the image at 14.375 MHz falls exactly on the first null of
+#   the CIC, so the run must pass with a figure near 0.
+# - The same point with the gap voltage's amplitude modulated by 2% must fail
+#   with a figure of 2%, which shows that the figure is the magnitude ripple
+#   at its true scale and that a ripple in the records is not averaged away.
+# - At 7 MHz the figure is small but not 0, and a limit of 0% must fail.
+check-image-selftest: $(IMAGE_SOURCES)
+	$(call image_simulate,$(IMAGE_SELFTEST)/null,+points_khz=7187.5)
+	$(call image_read,$(IMAGE_SELFTEST)/null)
+	@grep -qx 'IMAGE PASS' $(IMAGE_SELFTEST)/null/sim.log || { echo "the check failed at the null of the CIC"; exit 1; }
+	@$(call image_figure_in,$(IMAGE_SELFTEST)/null/sim.log,image_ripple_pct_7.1875,0,0.1) \
+	 || { echo "the figure at the null of the CIC is not below 0.1%"; exit 1; }
+	$(call image_simulate,$(IMAGE_SELFTEST)/modulated,+points_khz=7187.5 +modulation_pct=2)
+	$(call image_read,$(IMAGE_SELFTEST)/modulated)
+	@grep -qx 'IMAGE FAIL' $(IMAGE_SELFTEST)/modulated/sim.log || { echo "the check passed a 2% ripple"; exit 1; }
+	@$(call image_figure_in,$(IMAGE_SELFTEST)/modulated/sim.log,image_ripple_pct_7.1875,1.8,2.2) \
+	 || { echo "a 2% ripple was not measured as 1.8 to 2.2%"; exit 1; }
+	$(call image_simulate,$(IMAGE_SELFTEST)/limit,+points_khz=7000 +limit_pct=0)
+	$(call image_read,$(IMAGE_SELFTEST)/limit)
+	@grep -qx 'IMAGE FAIL' $(IMAGE_SELFTEST)/limit/sim.log || { echo "the check passed a limit of 0%"; exit 1; }
+	@$(call image_figure_in,$(IMAGE_SELFTEST)/limit/sim.log,image_ripple_pct_7,0.0001,1) \
+	 || { echo "the figure at 7 MHz is not between 0 and 1%"; exit 1; }
+	@echo "image check passes the null of the CIC and refuses a 2% ripple and a limit of 0% as expected"
