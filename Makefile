@@ -130,3 +130,22 @@ signoff-early: $(BUILD)/cavity/5_place.odb $(anhinga_EARLY)
 	$(SIGNOFF) run signoff/anhinga.toml --early $(anhinga_EARLY) -j $(SIGNOFF_JOBS)
 
 FORCE:
+
+# Whole sign-off from a clean checkout: both levels to GDS with their
+# hand-off views, the sign-off command at each level (the partition first,
+# whose run the top's levels check reads), and the project's own checks.
+# Every step after the builds runs, and the target fails at the end if any
+# did.
+OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image
+
+signoff:
+	$(MAKE) --no-print-directory final-cavity final-anhinga handoff
+	@failed=""; \
+	 $(SIGNOFF) run signoff/cavity.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-cavity"; \
+	 $(SIGNOFF) run signoff/anhinga.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-anhinga"; \
+	 for check in $(OWN_CHECKS); do \
+	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	 done; \
+	 test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
+
+.PHONY: signoff
