@@ -118,5 +118,6 @@ covers it.
      - Core reset assertion is clocked: the synchronizer asserts and releases
        on clock edges, and the logic in front of the wrappers clears within
        the cycle that static timing checks.
-     - Testbench run ``table_reset``; the reset paths are timed as ordinary
-       paths at both levels.
+     - Testbench run ``table_reset``, and the flat timing check, which times
+       the path from the core reset register to each of the 18 SRAM enable
+       registers as an ordinary path (+2.76 ns at the slow corner).

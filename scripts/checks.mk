@@ -150,7 +150,8 @@ flat_partition_spef = $(cavity_FINAL)/cavity_$(1).spef
 flat_env = FLAT_TOP=anhinga FLAT_TOP_NETLIST=$(anhinga_FINAL)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
            FLAT_PARTITION_NETLIST=$(cavity_FINAL)/final.v FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
            FLAT_PARTITIONS="$(PARTITION_INSTANCES)" FLAT_MACROS="$(SRAMS)" FLAT_SDC=$(3) FLAT_CORNER=$(2) \
-           FLAT_REPORT=$(4)/$(1)_$(2).rpt FLAT_THREADS=$(CHECK_THREADS) SDC_MODE=$(1)
+           FLAT_REPORT=$(4)/$(1)_$(2).rpt FLAT_THREADS=$(CHECK_THREADS) SDC_MODE=$(1) \
+           FLAT_RESET_ASSERTION=$(if $(filter func,$(1)),1,0)
 flat_session = $(call flat_env,$(1),$(2),$(3),$(4)) timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) \
                -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
 
@@ -178,7 +179,9 @@ check-flat-timing-selftest: scripts/flat_timing.tcl
 	@set +e; $(call flat_session,func,slow,$(FLAT_SELFTEST)/tight.sdc,$(FLAT_SELFTEST)); status=$$?; set -e; \
 	 grep -E '^flat: .*worst slack' $(FLAT_SELFTEST)/func_slow.log || true; \
 	 test $$status -ne 0 || { echo "flat timing passed a 5 ns core clock"; exit 1; }; \
-	 grep -q '^flat: func slow FAIL$$' $(FLAT_SELFTEST)/func_slow.log || { echo "flat timing failed without a verdict"; exit 1; }
+	 grep -q '^flat: func slow FAIL$$' $(FLAT_SELFTEST)/func_slow.log || { echo "flat timing failed without a verdict"; exit 1; }; \
+	 grep -q '^flat: func slow reset assertion .* worst slack -' $(FLAT_SELFTEST)/func_slow.log \
+	   || { echo "the reset assertion check passed a 5 ns core clock"; exit 1; }
 	@echo "flat timing refuses the tightened period as expected"
 
 # Hold-buffer share

@@ -7,7 +7,9 @@ foreach name {FLAT_TOP FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLA
 }
 set corner $::env(FLAT_CORNER)
 set mode $::env(SDC_MODE)
-set_thread_count $::env(FLAT_THREADS)
+if {[llength [info commands set_thread_count]]} {
+  set_thread_count $::env(FLAT_THREADS)
+}
 
 # inputs
 foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_NETLIST) \
@@ -30,8 +32,17 @@ foreach library $libraries {
 # netlists, linked from Liberty alone
 read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-if {![link_design -no_black_boxes $::env(FLAT_TOP)]} {
-  error "flat: the design does not link, a cell is in no Liberty file"
+# The link is logged, so that a cell in no Liberty file, which would stand
+# as an empty box, fails the check.
+set link_log [file rootname $::env(FLAT_REPORT)]_link.log
+log_begin $link_log
+link_design $::env(FLAT_TOP)
+log_end
+set stream [open $link_log]
+set boxes [regexp -all -inline -line {^.*(?:black box|not found).*$} [read $stream]]
+close $stream
+if {[llength $boxes]} {
+  error "flat: the design does not link:\n[join $boxes \n]"
 }
 foreach instance $::env(FLAT_PARTITIONS) {
   set count [llength [get_cells -quiet $instance/*]]
@@ -125,6 +136,70 @@ foreach {side label} {max setup min hold} {
 if {[llength $unannotated] > 0 || $partial > 0} {
   set failed 1
 }
+# Reset assertion. The core reset asserts on a clock edge, and every SRAM
+# wrapper clears its enable register from the reset net on the next edge, so
+# the macro performs the access it had already captured and then no other,
+# whatever the logic in front of the wrapper does while it clears. That holds
+# when the reset reaches every enable register within the cycle, which is an
+# ordinary path from the core reset register, checked here one by one.
+if {[info exists ::env(FLAT_RESET_ASSERTION)] && $::env(FLAT_RESET_ASSERTION) eq "1"} {
+  set source [get_cells -quiet -hierarchical *core_reset_sync*rst_q*]
+  if {[llength $source] != 1} {
+    error "flat: expected one core reset register, found [llength $source]"
+  }
+  set macros {}
+  foreach master $::env(FLAT_MACROS) {
+    set macros [concat $macros [get_cells -quiet -hierarchical -filter "ref_name == $master"]]
+  }
+  if {[llength $macros] != 18} {
+    error "flat: found [llength $macros] SRAMs, not 18"
+  }
+  set enables {}
+  foreach macro $macros {
+    # back through the hold and repair buffers to the enable register
+    set net [get_nets -quiet -of_objects [get_pins [get_full_name $macro]/A_MEN]]
+    set register ""
+    for {set depth 0} {$depth < 40 && $net ne ""} {incr depth} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match *df* $master]} {
+        set register $cell
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+        break
+      }
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    if {$register eq ""} {
+      error "flat: no enable register found in front of [get_full_name $macro]/A_MEN"
+    }
+    lappend enables [get_pins [get_full_name $register]/D]
+  }
+  set worst 1e9
+  foreach pin $enables {
+    set paths [find_timing_paths -path_delay max -from $source -to $pin]
+    if {![llength $paths]} {
+      error "flat: the core reset does not reach [get_full_name $pin]"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin $pin
+    }
+  }
+  puts [format "flat: %s %s reset assertion into the 18 SRAM enable registers, worst slack %.3f ns" \
+    $mode $corner $worst]
+  report_checks -path_delay max -from $source -to $worst_pin -format full_clock_expanded -digits 3 >> $report
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+
 if {$failed} {
   puts "flat: $mode $corner FAIL"
   exit 1
