@@ -1,4 +1,4 @@
-# Floorplan, scan and placement of both levels, and the partition to GDS
+# Floorplan, scan, placement, routing and views of both levels
 
 FLOW_THREADS ?= 4
 FLOW_OUT ?= $(BUILD)
@@ -21,10 +21,25 @@ ANHINGA_OUT := $(FLOW_OUT)/anhinga
 # The partition as the top sees it, from its routed database.
 CAVITY_ABSTRACT := $(CAVITY_OUT)/cavity.lef $(foreach corner,slow typ fast,$(CAVITY_OUT)/cavity_$(corner).lib)
 CAVITY_FINAL := $(CAVITY_OUT)/final.def $(CAVITY_OUT)/final.v $(CAVITY_OUT)/final.gds
+ANHINGA_FINAL := $(ANHINGA_OUT)/final.def $(ANHINGA_OUT)/final.v $(ANHINGA_OUT)/final.gds
+
+# hardened blocks, clocks and macros of each level, for the GDS merge and the cell check
+anhinga_BLOCK_LEF := $(CAVITY_OUT)/cavity.lef
+anhinga_BLOCK_GDS := $(CAVITY_OUT)/final.gds
+anhinga_GDS_MERGE := ^sg13g2_
+cavity_CLOCKS := core_clk
+anhinga_CLOCKS := core_clk reg_clk
+cavity_MACROS = $(SRAMS)
+anhinga_MACROS = $(SRAMS) cavity
+
+# hand-off views of a level
+handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/$(1).lef $(FLOW_OUT)/$(1)/$(1).sdc \
+                $(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/$(1)_$(corner).lib $(FLOW_OUT)/$(1)/$(1)_$(corner).spef)
 
 .PHONY: floorplan-cavity place-cavity picture-cavity abstract-cavity \
         clock-cavity global-route-cavity route-cavity final-cavity check-cells-cavity \
-        floorplan-anhinga place-anhinga picture-anhinga \
+        floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga \
+        final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga handoff \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
@@ -38,6 +53,13 @@ final-cavity: $(CAVITY_FINAL) $(CAVITY_ABSTRACT) $(CAVITY_OUT)/final.png
 floorplan-anhinga: $(ANHINGA_OUT)/1_floorplan.odb
 place-anhinga: $(ANHINGA_OUT)/5_place.odb $(ANHINGA_OUT)/5_place_report.log
 picture-anhinga: $(ANHINGA_OUT)/place.png
+clock-anhinga: $(ANHINGA_OUT)/6_clock.odb $(ANHINGA_OUT)/6_clock_report.log
+global-route-anhinga: $(ANHINGA_OUT)/7_global_route.odb $(ANHINGA_OUT)/7_global_route_report.log
+route-anhinga: $(ANHINGA_OUT)/8_route.odb $(ANHINGA_OUT)/8_route_report.log
+final-anhinga: $(ANHINGA_FINAL) $(ANHINGA_OUT)/final.png
+handoff-cavity: $(call handoff_views,cavity)
+handoff-anhinga: $(call handoff_views,anhinga)
+handoff: handoff-cavity handoff-anhinga
 
 # environment of one stage: $(1) level, then extra settings
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
@@ -90,11 +112,10 @@ check-floorplan-$(1): $(FLOW_OUT)/$(1)/5_place.odb scripts/check_floorplan.py
 	    $(if $(filter anhinga,$(1)),--lef $(CAVITY_OUT)/cavity.lef)
 endef
 
-# Clock tree, routing and the final views. Only the partition goes past
-# placement so far.
+# Clock tree, routing and the final views
 define flow_routed_level
 $(call flow_stage,$(1),6_clock,clock,$(FLOW_OUT)/$(1)/5_place.odb $(call flow_common,$(1)) flow/lib/clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_HOOKS)/clock_tree.tcl)
-$(call flow_stage,$(1),7_global_route,route_global,$(FLOW_OUT)/$(1)/6_clock.odb $(call flow_common,$(1)) flow/lib/route_global.tcl flow/$(1)/eco.tcl)
+$(call flow_stage,$(1),7_global_route,route_global,$(FLOW_OUT)/$(1)/6_clock.odb $(call flow_common,$(1)) flow/lib/route_global.tcl flow/lib/partition_diodes.tcl flow/$(1)/eco.tcl)
 $(call flow_stage,$(1),8_route,route_detail,$(FLOW_OUT)/$(1)/7_global_route.odb $(call flow_common,$(1)) flow/lib/route_detail.tcl)
 
 $(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/8_route.odb
@@ -103,15 +124,18 @@ $(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/8_route.odb
 $(FLOW_OUT)/$(1)/final.v: $(FLOW_OUT)/$(1)/8_route.odb
 	cp $(FLOW_OUT)/$(1)/8_route.v $$@
 
-# The GDS is the routed DEF with the kit's layouts of the cells and SRAMs.
-# Some SRAM leaf cells are empty in the kit's own GDS, and a copy of one
-# from a second SRAM's GDS gets a numbered name.
-$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.def flow/lib/gds.py
+# The GDS is the routed DEF with the kit's layouts of the cells and SRAMs,
+# and at the top the partition's own GDS. Some SRAM leaf cells are empty in
+# the kit's own GDS, and a copy of one from a second SRAM's GDS gets a
+# numbered name.
+$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.def flow/lib/gds.py $($(1)_BLOCK_LEF) $($(1)_BLOCK_GDS)
 	$$(GDS_PYTHON) flow/lib/gds.py --def $(FLOW_OUT)/$(1)/final.def --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	    $$(foreach macro,$(SRAMS),--lef $$(firstword $$(wildcard $(PLATFORM_LEF)/$$(macro).lef) $$(KIT)/sg13g2_sram/lef/$$(macro).lef)) \
+	    $$(foreach lef,$($(1)_BLOCK_LEF),--lef $$(lef)) \
 	    --gds $$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $$(foreach macro,$(SRAMS),--gds $$(KIT)/sg13g2_sram/gds/$$(macro).gds) \
+	    $$(foreach gds,$($(1)_BLOCK_GDS),--gds $$(gds)) $(if $($(1)_GDS_MERGE),--merge-copies '$($(1)_GDS_MERGE)') \
 	    --allow-empty '^RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)([$$$$][0-9]+)?$$$$' \
 	    --out $$@ 2> $(FLOW_OUT)/$(1)/gds.log || { cat $(FLOW_OUT)/$(1)/gds.log; exit 1; }
 
@@ -124,24 +148,40 @@ $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/picture.tcl
 # approved cells on the routed netlist, clock nets included
 check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
 	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) \
-	    $$(foreach macro,$$(SRAMS),--macro $$(macro)) --clock core_clk
+	    $$(foreach macro,$$($(1)_MACROS),--macro $$(macro)) $$(foreach clock,$($(1)_CLOCKS),--clock $$(clock))
 endef
 
 $(eval $(call flow_level,cavity))
 $(eval $(call flow_level,anhinga))
 $(eval $(call flow_routed_level,cavity))
+$(eval $(call flow_routed_level,anhinga))
 
-# Views of the routed partition for the top, one corner a session, because a
-# session with several corners gives every view the slow clock-to-output.
-# The constraints drop their driving cell, which a view would count into
+# Views of a routed level: the abstract, the constraints as the flow reads
+# them after the tree (functional mode), and timing and parasitics of each
+# corner. Each corner has a session of its own, because a session with
+# several corners gives every view the slow clock-to-output. The timing views
+# drop the driving cell of the constraints, which a view would count into
 # every arc.
-$(CAVITY_OUT)/cavity.lef: $(CAVITY_OUT)/8_route.odb flow/lib/abstract.tcl
-	@$(call flow_env,cavity) FLOW_ABSTRACT=lef $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
-	    > $(CAVITY_OUT)/abstract_lef.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_lef.log; exit 1; }
+define flow_views
+$(FLOW_OUT)/$(1)/$(1).lef: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl
+	@$(call flow_env,$(1)) FLOW_ABSTRACT=lef $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(FLOW_OUT)/$(1)/abstract_lef.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_lef.log; exit 1; }
 
-$(CAVITY_OUT)/cavity_%.lib: $(CAVITY_OUT)/8_route.odb flow/lib/abstract.tcl
-	@$(call flow_env,cavity) SDC_NO_DRIVER=1 FLOW_CORNER=$* FLOW_ABSTRACT=lib $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
-	    > $(CAVITY_OUT)/abstract_$*.log 2>&1 || { tail -30 $(CAVITY_OUT)/abstract_$*.log; exit 1; }
+$(FLOW_OUT)/$(1)/$(1).sdc: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl $($(1)_SDC)
+	@$(call flow_env,$(1)) FLOW_ABSTRACT=sdc $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(FLOW_OUT)/$(1)/abstract_sdc.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_sdc.log; exit 1; }
+
+$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl
+	@$(call flow_env,$(1)) SDC_NO_DRIVER=1 FLOW_CORNER=$$* FLOW_ABSTRACT=lib $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(FLOW_OUT)/$(1)/abstract_$$*.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_$$*.log; exit 1; }
+
+# written in the same session as the timing view
+$(FLOW_OUT)/$(1)/$(1)_%.spef: $(FLOW_OUT)/$(1)/$(1)_%.lib
+	@test -s $$@
+endef
+
+$(eval $(call flow_views,cavity))
+$(eval $(call flow_views,anhinga))
 
 # The checker must refuse a floorplan with one cavity pin moved out of the
 # converter order.

@@ -112,3 +112,85 @@ reason = "at LOOP_RATIO = 8 the eight steps of a frame run two slices each, all 
 module = "cordic_rotate"
 text = ["if (index < CORDIC_STEPS) begin"]
 reason = "angle_of is called only inside the guard c * SLICES + s < CORDIC_STEPS, so its index is always below 14"
+
+# power
+# The supply reaches the block only at the two ends of each TopMetal2
+# strap, where the chip's own straps continue them to its pads. Feeding the
+# whole length of every strap, as the default does, would hide the drop
+# along the straps.
+[power]
+sources.VDD = [
+    ["TopMetal2", 3.0, 26.00], ["TopMetal2", 3511.5, 26.00],
+    ["TopMetal2", 3.0, 37.80], ["TopMetal2", 3511.5, 37.80],
+    ["TopMetal2", 3.0, 88.20], ["TopMetal2", 3511.5, 88.20],
+    ["TopMetal2", 3.0, 138.60], ["TopMetal2", 3511.5, 138.60],
+    ["TopMetal2", 3.0, 189.00], ["TopMetal2", 3511.5, 189.00],
+    ["TopMetal2", 3.0, 239.40], ["TopMetal2", 3511.5, 239.40],
+    ["TopMetal2", 3.0, 289.80], ["TopMetal2", 3511.5, 289.80],
+    ["TopMetal2", 3.0, 340.20], ["TopMetal2", 3511.5, 340.20],
+    ["TopMetal2", 3.0, 390.60], ["TopMetal2", 3511.5, 390.60],
+    ["TopMetal2", 3.0, 441.00], ["TopMetal2", 3511.5, 441.00],
+    ["TopMetal2", 3.0, 491.40], ["TopMetal2", 3511.5, 491.40],
+    ["TopMetal2", 3.0, 541.80], ["TopMetal2", 3511.5, 541.80],
+    ["TopMetal2", 3.0, 592.20], ["TopMetal2", 3511.5, 592.20],
+    ["TopMetal2", 3.0, 642.60], ["TopMetal2", 3511.5, 642.60],
+    ["TopMetal2", 3.0, 693.00], ["TopMetal2", 3511.5, 693.00],
+    ["TopMetal2", 3.0, 743.40], ["TopMetal2", 3511.5, 743.40],
+    ["TopMetal2", 3.0, 793.80], ["TopMetal2", 3511.5, 793.80],
+    ["TopMetal2", 3.0, 844.20], ["TopMetal2", 3511.5, 844.20],
+    ["TopMetal2", 3.0, 894.60], ["TopMetal2", 3511.5, 894.60],
+    ["TopMetal2", 3.0, 945.00], ["TopMetal2", 3511.5, 945.00],
+    ["TopMetal2", 3.0, 995.40], ["TopMetal2", 3511.5, 995.40],
+    ["TopMetal2", 3.0, 1045.80], ["TopMetal2", 3511.5, 1045.80],
+    ["TopMetal2", 3.0, 1096.20], ["TopMetal2", 3511.5, 1096.20],
+    ["TopMetal2", 3.0, 1146.60], ["TopMetal2", 3511.5, 1146.60],
+    ["TopMetal2", 3.0, 1197.00], ["TopMetal2", 3511.5, 1197.00],
+    ["TopMetal2", 3.0, 1247.40], ["TopMetal2", 3511.5, 1247.40],
+    ["TopMetal2", 3.0, 1297.80], ["TopMetal2", 3511.5, 1297.80],
+    ["TopMetal2", 3.0, 1348.20], ["TopMetal2", 3511.5, 1348.20],
+    ["TopMetal2", 3.0, 1398.60], ["TopMetal2", 3511.5, 1398.60],
+    ["TopMetal2", 3.0, 1449.00], ["TopMetal2", 3511.5, 1449.00],
+    ["TopMetal2", 3.0, 1499.40], ["TopMetal2", 3511.5, 1499.40],
+    ["TopMetal2", 3.0, 1549.80], ["TopMetal2", 3511.5, 1549.80],
+    ["TopMetal2", 3.0, 1600.20], ["TopMetal2", 3511.5, 1600.20],
+    ["TopMetal2", 3.0, 1650.60], ["TopMetal2", 3511.5, 1650.60],
+    ["TopMetal2", 3.0, 1701.00], ["TopMetal2", 3511.5, 1701.00],
+    ["TopMetal2", 3.0, 1751.40], ["TopMetal2", 3511.5, 1751.40],
+]
+sources.VSS = [
+    ["TopMetal2", 3.0, 12.60], ["TopMetal2", 3511.5, 12.60],
+    ["TopMetal2", 3.0, 63.00], ["TopMetal2", 3511.5, 63.00],
+    ["TopMetal2", 3.0, 113.40], ["TopMetal2", 3511.5, 113.40],
+    ["TopMetal2", 3.0, 163.80], ["TopMetal2", 3511.5, 163.80],
+    ["TopMetal2", 3.0, 214.20], ["TopMetal2", 3511.5, 214.20],
+    ["TopMetal2", 3.0, 264.60], ["TopMetal2", 3511.5, 264.60],
+    ["TopMetal2", 3.0, 315.00], ["TopMetal2", 3511.5, 315.00],
+    ["TopMetal2", 3.0, 365.40], ["TopMetal2", 3511.5, 365.40],
+    ["TopMetal2", 3.0, 415.80], ["TopMetal2", 3511.5, 415.80],
+    ["TopMetal2", 3.0, 466.20], ["TopMetal2", 3511.5, 466.20],
+    ["TopMetal2", 3.0, 516.60], ["TopMetal2", 3511.5, 516.60],
+    ["TopMetal2", 3.0, 567.00], ["TopMetal2", 3511.5, 567.00],
+    ["TopMetal2", 3.0, 617.40], ["TopMetal2", 3511.5, 617.40],
+    ["TopMetal2", 3.0, 667.80], ["TopMetal2", 3511.5, 667.80],
+    ["TopMetal2", 3.0, 718.20], ["TopMetal2", 3511.5, 718.20],
+    ["TopMetal2", 3.0, 768.60], ["TopMetal2", 3511.5, 768.60],
+    ["TopMetal2", 3.0, 819.00], ["TopMetal2", 3511.5, 819.00],
+    ["TopMetal2", 3.0, 869.40], ["TopMetal2", 3511.5, 869.40],
+    ["TopMetal2", 3.0, 919.80], ["TopMetal2", 3511.5, 919.80],
+    ["TopMetal2", 3.0, 970.20], ["TopMetal2", 3511.5, 970.20],
+    ["TopMetal2", 3.0, 1020.60], ["TopMetal2", 3511.5, 1020.60],
+    ["TopMetal2", 3.0, 1071.00], ["TopMetal2", 3511.5, 1071.00],
+    ["TopMetal2", 3.0, 1121.40], ["TopMetal2", 3511.5, 1121.40],
+    ["TopMetal2", 3.0, 1171.80], ["TopMetal2", 3511.5, 1171.80],
+    ["TopMetal2", 3.0, 1222.20], ["TopMetal2", 3511.5, 1222.20],
+    ["TopMetal2", 3.0, 1272.60], ["TopMetal2", 3511.5, 1272.60],
+    ["TopMetal2", 3.0, 1323.00], ["TopMetal2", 3511.5, 1323.00],
+    ["TopMetal2", 3.0, 1373.40], ["TopMetal2", 3511.5, 1373.40],
+    ["TopMetal2", 3.0, 1423.80], ["TopMetal2", 3511.5, 1423.80],
+    ["TopMetal2", 3.0, 1474.20], ["TopMetal2", 3511.5, 1474.20],
+    ["TopMetal2", 3.0, 1524.60], ["TopMetal2", 3511.5, 1524.60],
+    ["TopMetal2", 3.0, 1575.00], ["TopMetal2", 3511.5, 1575.00],
+    ["TopMetal2", 3.0, 1625.40], ["TopMetal2", 3511.5, 1625.40],
+    ["TopMetal2", 3.0, 1675.80], ["TopMetal2", 3511.5, 1675.80],
+    ["TopMetal2", 3.0, 1726.20], ["TopMetal2", 3511.5, 1726.20],
+]

@@ -1,6 +1,8 @@
-# repair margins after the clock tree
+# anhinga repair margins
 
-# Hold into the SRAM inputs needs about 0.1 ns of margin at the slow corner,
-# which the channels in front of the macros leave room for.
-set hold_margin 0.10
 set setup_margin 0.0
+set hold_margin 0.03
+
+# As in the partition, the SRAM inputs get 0.10 ns of hold margin more than
+# the other ends, as a hold uncertainty of 0.15 ns at the macros' clock pins.
+set sram_hold_uncertainty 0.15

@@ -36,9 +36,15 @@ set rail_width 0.44
 set tm1_width 2.20
 set tm1_pitch 50.40
 set tm1_offset 25.20
+# The first TopMetal2 strap (VSS, centred at y = 12.60 um) lies wholly in the
+# margin below the partitions. With an offset of 25.20 it straddled their
+# south edge and overlapped the top's TopMetal1 stripes there by 0.48 um,
+# too little for a TopVia2, which left 68 crossings on VSS without a via.
+# This offset also keeps every other strap either on the partitions' supply
+# pins or on the top's stripes, and the last one inside the core.
 set tm2_width 5.00
 set tm2_pitch 50.40
-set tm2_offset 25.20
+set tm2_offset 8.82
 set sram_m5_width 2.0
 set sram_m5_pitch 18.90
 set supply_pin_layers {TopMetal2}
@@ -46,6 +52,10 @@ set supply_pin_layers {TopMetal2}
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # placement
 set place_density 0.55

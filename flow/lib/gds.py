@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="layouts of the cells and macros")
     parser.add_argument("--map", required=True, help="layer map of the kit")
     parser.add_argument("--allow-empty", default="^$", help="cells whose layout may be empty")
+    parser.add_argument("--merge-copies", default="^$",
+                        help="cells whose numbered copies from a block's layout are merged into them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,6 +48,12 @@ def main():
     if empty:
         sys.exit("cells without a layout: " + " ".join(sorted(empty)[:20]))
 
+    # A hardened block brings its own copies of the kit's cells, which the
+    # reader renames with a number. Each copy that is identical to the kit's
+    # cell is replaced by it, so that the layout names every cell as the kit
+    # does. A copy that differs stops the merge.
+    merged = merge_copies(layout, re.compile(args.merge_copies))
+
     # The map draws each pin on the metal as well as on the pin layer, or the
     # top's wires would stop short of it. Check that, layer by layer.
     pins = 0
@@ -59,7 +67,36 @@ def main():
         pins += marks.count()
 
     layout.write(args.out)
-    print(f"gds: {top.name}, {len(list(top.each_inst()))} instances, {pins} pin shapes, written to {args.out}")
+    print(f"gds: {top.name}, {len(list(top.each_inst()))} instances, {pins} pin shapes, "
+          f"{merged} copies merged, written to {args.out}")
+
+
+def same_cell(layout, first, second):
+    for index in layout.layer_indexes():
+        shapes = [db.Region(cell.begin_shapes_rec(index)) for cell in (first, second)]
+        if not (shapes[0] ^ shapes[1]).is_empty():
+            return False
+        texts = [sorted((text.string, text.x, text.y) for text in db.Texts(cell.begin_shapes_rec(index)).each())
+                 for cell in (first, second)]
+        if texts[0] != texts[1]:
+            return False
+    return True
+
+
+def merge_copies(layout, pattern):
+    copies = []
+    for cell in layout.each_cell():
+        match = re.fullmatch(r"(.+)\$[0-9]+", cell.name)
+        if match and pattern.search(match.group(1)) and layout.has_cell(match.group(1)):
+            copies.append((cell, layout.cell(match.group(1))))
+    for copy, original in copies:
+        if not same_cell(layout, copy, original):
+            sys.exit(f"{copy.name} differs from {original.name}")
+        for parent in [layout.cell(index) for index in copy.each_parent_cell()]:
+            for instance in [each for each in parent.each_inst() if each.cell_index == copy.cell_index()]:
+                instance.cell_index = original.cell_index()
+        copy.delete()
+    return len(copies)
 
 
 if __name__ == "__main__":

@@ -13,4 +13,8 @@ foreach lef $block_lefs {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)
+set width 1400
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)

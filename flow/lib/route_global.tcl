@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 load_stage 6_clock
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
+if {[llength $block_lefs] > 0} {
+  source flow/lib/partition_diodes.tcl
+}
+
 # Metal2 and Metal3 carry most of the pin access, so they keep the most
 # room in reserve for the detailed router.
 foreach {layer adjustment} $layer_adjustments {
