@@ -146,6 +146,25 @@ proc is_sync_first_stage {inst} {
   return 0
 }
 
+# A flop whose reset pin is tied off holds no defined value after reset, so
+# a chain that ended on it would leave its scan output unknown.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 0
+  }
+  set net [$reset getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Serpentine order in columns, north to south in the first, so that a chain
 # starts near the scan ports on the north edge.
 proc serpentine {flops column} {
@@ -194,14 +213,15 @@ proc scan_stitch {} {
       set flops [lrange $ordered $first $last]
 
       # A chain that ends on a synchronizer's first stage would carry its
-      # metastable value out of the block, so the last flop that is not one
-      # moves to the end.
+      # metastable value out of the block, and one that ends on a flop
+      # without reset leaves its output unknown after reset, so the last
+      # flop that is neither moves to the end.
       set tail [expr {[llength $flops] - 1}]
-      while {$tail >= 0 && [is_sync_first_stage [lindex $flops $tail]]} {
+      while {$tail >= 0 && ([is_sync_first_stage [lindex $flops $tail]] || ![has_reset [lindex $flops $tail]])} {
         incr tail -1
       }
       if {$tail < 0} {
-        error "chain $bit holds synchronizer first stages only"
+        error "chain $bit has no flop with a reset that may end it"
       }
       set flops [concat [lreplace $flops $tail $tail] [list [lindex $flops $tail]]]
 
