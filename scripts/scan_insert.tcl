@@ -157,9 +157,32 @@ proc has_reset {inst} {
   if {$net eq "NULL"} {
     return 0
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+  # The tie may sit behind the buffers that repair put on its net.
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match *tie* $master]} {
       return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 1
     }
   }
   return 1
