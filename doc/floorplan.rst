@@ -206,15 +206,23 @@ TopMetal1 stripes, Metal5 over its SRAMs) and horizontal TopMetal2 straps of
 pins. A macro grid on each partition joins its TopMetal1 pins to the straps
 with vias only. Top signals may use Metal2 to TopMetal1.
 
-The top has no Metal5 stripes over its logic yet. With them the grid
-generator cut off the rails in the lanes between the partitions and removed
-those rows (1,222 row pieces), which the clock trunk between cavities 1 and 2
-needs. The top's grid also leaves 68 crossings of TopMetal1 and TopMetal2 on VSS
-without a via, for a reason not yet looked into.
+The top has no Metal5 stripes over its logic. With them the grid generator
+cut off the rails in the lanes between the partitions and removed those rows
+(1,222 row pieces), which the clock trunk between cavities 1 and 2 needs, and
+it left 65 crossings without a via. The first TopMetal2 VSS strap once
+straddled the partitions' south edge, where it overlapped the top's TopMetal1
+stripes by only 0.48 um, too little for a TopVia2, and 68 crossings had no
+via. The straps now start at an offset of 8.82 um, so each lies wholly on the
+partition pins, wholly on the top's stripes or off both, and every crossing
+has its via.
 
 The IR-drop limit of 3% per rail is split as 1.5% inside the partition and
 1.5% at the top. The routed partition drops 0.04% (sign-off run, fed over its
-TopMetal1 pins). The top's drop has not been computed yet.
+TopMetal1 pins). The top is fed at both ends of each TopMetal2 strap
+(x = 3.0 and 3,511.5 um), as if the chip's straps continued them to its pads,
+because feeding every strap along its whole length would hide the drop along
+the straps. Its own current then drops 0.15%, and 0.18% with 11.3 mW added
+for each partition (sign-off ``ir`` runs during the top's first pass to GDS).
 
 Scan
 ----
@@ -225,15 +233,17 @@ clock domain are ordered in columns (50 um wide in the partition, 100 um at
 the top), north to south in the first column and alternating after that, and
 the order is cut into equal chains. A chain never ends on a synchronizer's
 first stage (``*_sync.meta*``), because that would carry a metastable value
-out of the block: the last other flop moves to the end instead.
+out of the block, nor on a flop whose reset is tied off (behind any repair
+buffers), because its scan output would stay unknown after reset: the last
+other flop moves to the end instead.
 
 ========= ============ ===================================== ==================
-Level     Clock        Ports                                 Flops (first run)
+Level     Clock        Ports                                 Flops
 ========= ============ ===================================== ==================
 cavity    core_clk     ``scan_in[0]``, ``scan_out[0]``       1,084
 cavity    core_clk     ``scan_in[1]``, ``scan_out[1]``       1,085
-anhinga   core_clk     ``scan_in[8]``, ``scan_out[8]``       1,411
-anhinga   core_clk     ``scan_in[9]``, ``scan_out[9]``       1,411
+anhinga   core_clk     ``scan_in[8]``, ``scan_out[8]``       1,413
+anhinga   core_clk     ``scan_in[9]``, ``scan_out[9]``       1,413
 anhinga   reg_clk      ``scan_in[10]``, ``scan_out[10]``     92
 ========= ============ ===================================== ==================
 
@@ -242,6 +252,47 @@ Synthesis ties the test pin (``SCE``) of the clock gates that it infers low,
 so the swap joins those pins to ``scan_en`` as well (50 in the partition and
 9 at the top), which keeps every gate open during shift. The gates that the
 RTL instantiates already have ``scan_en`` there.
+
+Top to GDS
+----------
+
+The top follows the partition's stages, with the partition as a macro
+described by its LEF and its three Liberty views.
+
+The core_clk tree uses the same cells and limits as the partition's. It runs
+from the pin in the middle of the south edge up the channel between cavities
+1 and 2 and balances each partition's clock pin against the latency inside
+the partition that the views give. At the slow corner the partition clock
+pins are reached at 0.95 to 1.08 ns, and the partition's own tree adds 1.05
+to 1.19 ns, which lands its registers near the top's own (2.08 to 2.22 ns).
+reg_clk enters from the north with 31 buffers. The repair margins are the
+partition's.
+
+Top signals route on Metal2 to TopMetal1, with the partition's reserves and
+0.15 on TopMetal1. The partition's abstract carries no antenna figures, so a
+diode (``sg13g2_antennanp``) is placed beside each partition input and beside
+each top gate that a partition drives, 991 in all, before global routing.
+The GDS merge replaces the partition's copies of kit cells by the kit's own
+where they are equal, and stops on one that differs.
+
+From the top's run to GDS (router's figures, slow and fast corners loaded
+together):
+
+======================= ============ ============ ============== ============
+Figure                  5_place      6_clock      7_global_route 8_route
+======================= ============ ============ ============== ============
+Cells                   29,668       31,678       33,276         33,278
+Setup WNS slow / fast   +0.831 /     +0.990 /     +0.667 /       +0.954 /
+                        +2.881       +2.836       +2.996         +2.964
+Hold WNS slow / fast    -0.707 /     +0.327 /     +0.268 /       +0.303 /
+                        -0.294       +0.056       +0.067         +0.093
+Hold buffers (share)    0            1,413        1,863          1,863
+                                     (2.79%)      (3.46%)        (3.46%)
+======================= ============ ============ ============== ============
+
+Global routing left 28 gcell edges over the reserve by 38 tracks, all with
+free tracks, just above the partitions near x = 1,764 um. Detailed routing
+ended with no violation and no antenna violation.
 
 Partition to GDS
 ----------------

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at the slow
+corner for setup and at the worst of the slow and fast corners for hold,
+in ns. Area is standard-cell area without macros. A record of each run, with
+the reports it rests on, is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 77d4cc3
+     - both
+     - synthesis at R = 8 and R = 4
+     - synthesis
+     - R = 8 met, R = 4 -1.61 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 262,343 (cavity, R = 8)
+     - ``loop_ratio.rst``
+   * - b0f100a
+     - both
+     - first placement
+     - placement
+     - cavity +0.711, top -0.210
+     - top -0.909
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``placement.rst``
+   * - df52b97
+     - cavity
+     - flow to GDS, whole sign-off
+     - GDS
+     - +0.865 (router), +0.849 (sign-off)
+     - 0
+     - +0.032 (router), +0.067 (sign-off)
+     - 0 over physical capacity
+     - 0
+     - 330,194
+     - ``cavity_to_gds.rst``
+   * - 8370d88
+     - anhinga
+     - demodulation image, nine sweep points
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``image.rst``
+

@@ -1,0 +1,58 @@
+Top from placement to GDS
+=========================
+
+The top was taken from placement through its clock tree, global and detailed
+routing to GDS with the partition's routed views (commit 80b7f88), and then
+rebuilt at 6535e7b after the scan fix below. The partition is a macro here,
+described by its LEF and its three Liberty views.
+
+Three problems decided the flow. The first TopMetal2 VSS strap straddled the
+partitions' south edge and overlapped the top's TopMetal1 stripes by only
+0.48 um, so 68 crossings had no via. Moving the strap offset from 25.20 to
+8.82 um left every strap wholly on the partition pins, wholly on the top's
+stripes or off both, and no crossing without its via. The partition's GDS
+brought its own copies of the kit's cells, which the merge now folds back
+onto the kit's where they are equal. And two top scan chains ended on flops
+without reset (an SRAM read register and a held write-data bit), because the
+tail check looked only at a reset pin's direct driver and repair had
+buffered the tie nets, so ``scan_out[9]`` and ``scan_out[10]`` stayed
+unknown after reset in the four-state check. Following the buffers to the
+tie fixed it; that also changed the partition's chain tails and layout.
+
+======================= ============ ============ ============== ============
+Figure (router)         5_place      6_clock      7_global_route 8_route
+======================= ============ ============ ============== ============
+Cells                   29,668       31,678       33,276         33,278
+Setup WNS slow / fast   +0.831 /     +0.990 /     +0.667 /       +0.954 /
+                        +2.881       +2.836       +2.996         +2.964
+Hold WNS slow / fast    -0.707 /     +0.327 /     +0.268 /       +0.303 /
+                        -0.294       +0.056       +0.067         +0.093
+Hold buffers (share)    0            1,413        1,863          1,863
+                                     (2.79%)      (3.46%)        (3.46%)
+======================= ============ ============ ============== ============
+
+These are the figures of 80b7f88. Global routing left 28 gcell edges over
+the reserve by 38 tracks, all with free tracks. Detailed routing ended with
+no violation and no antenna violation; the stricter antenna deck of the kit
+notes found no marker in the merged GDS.
+
+At 6535e7b, ``signoff run signoff/anhinga.toml --only
+slack,electrical,clocks`` passed all three checks:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        72 of 72 items passed
+         note: timed by the project's Liberty views as given, not flat: cavity
+   PASS  clocks       24 of 24 items passed
+   figures: period_ns=8.695 setup_slack_ns=1.0001 hold_slack_ns=0.012678
+
+The worst hold is in shift mode at the fast corner. The flow repairs hold in
+functional mode only, so 12.7 ps is thin for the scan paths.
+
+A whole run of the top was started at 80b7f88 and stopped during the DRC
+deck's extra rules, after about 1 h 40 min, with no report. The checks that
+had finished by then had passed, apart from ``lvs`` on the partition
+(``inside/cavity``), which needed a whole partition run on the current GDS;
+the partition's ``--only drc,lvs`` then passed on that GDS, and the top's
+``--only lvs`` against it passed too. No whole run of the top has finished.
