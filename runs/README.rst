@@ -64,4 +64,41 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - \-
      - ``image.rst``
+   * - 80b7f88
+     - anhinga
+     - flow to GDS, first whole run (stopped in DRC)
+     - GDS
+     - +0.954 (router)
+     - 0
+     - +0.093 (router)
+     - 0 over physical capacity
+     - 0 (router)
+     - 466,373
+     - ``top_to_gds.rst``
+   * - 6535e7b
+     - cavity
+     - whole sign-off with ``--record``
+     - GDS
+     - +0.038
+     - 0
+     - +0.079
+     - \-
+     - 0
+     - 334,744
+     - ``top_to_gds.rst`` (scan fix), ``signoff.csv``
+   * - 6535e7b
+     - anhinga
+     - ``--only`` runs: timing, and all but bench, DRC and gate simulation
+     - GDS
+     - +1.000
+     - 0
+     - +0.013
+     - \-
+     - not run
+     - 464,122
+     - ``top_to_gds.rst``
+
+``signoff.csv`` is written by ``signoff run signoff/cavity.toml --record``
+and holds the partition's main figures from its whole run at 6535e7b, which
+later runs are compared with.
 

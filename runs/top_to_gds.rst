@@ -56,3 +56,21 @@ had finished by then had passed, apart from ``lvs`` on the partition
 (``inside/cavity``), which needed a whole partition run on the current GDS;
 the partition's ``--only drc,lvs`` then passed on that GDS, and the top's
 ``--only lvs`` against it passed too. No whole run of the top has finished.
+
+At 6535e7b the partition's whole run (``signoff run signoff/cavity.toml
+--record``) passed 27 checks and failed ``electrical`` on one pin
+(``rebuffer702/X``, 323.8 fF against 300 fF at the slow corner), with setup
+slack +0.038 ns and hold slack +0.079 ns. The scan fix moved the partition's
+chain tails, and the rebuilt layout lost most of the setup margin that the
+earlier build had (+0.849 ns). The top's ``--only`` run of every check but
+the bench, mutants, coverage, gate simulation, DRC and the timing above
+passed 19 checks and failed ``lvs`` only on ``inside/cavity``, because the
+partition's whole run is not a pass. Its IR drop is 0.15%.
+
+The own checks at 6535e7b: scan shift through all chains, the four-state run
+and the hold-buffer share (5.29% and 3.01%) pass at both levels. Flat timing
+passes in functional mode (setup +0.509 ns, hold +0.037 ns) and misses hold
+in shift and capture mode by 0.109 ns (slow) and 0.073 ns (fast) on one path,
+from ``scan_in[9]`` to the first flop of its chain, where the input delay
+counts from a partition register's clock in the flat view.
+
