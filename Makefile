@@ -108,8 +108,8 @@ signoff-design:
 	$(SIGNOFF) run signoff/anhinga.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_design
 
 signoff-bench:
-	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
-	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
+	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
+	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
 
 # the partition as CI places it: its netlist against the RTL, with scan held
 # off, and its cells against the approved list
