@@ -37,8 +37,8 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
                 $(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/$(1)_$(corner).lib $(FLOW_OUT)/$(1)/$(1)_$(corner).spef)
 
 .PHONY: floorplan-cavity place-cavity picture-cavity abstract-cavity \
-        clock-cavity global-route-cavity route-cavity final-cavity check-cells-cavity \
-        floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga \
+        clock-cavity global-route-cavity route-cavity eco-cavity final-cavity check-cells-cavity \
+        floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga handoff \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
 
@@ -49,6 +49,7 @@ abstract-cavity: $(CAVITY_ABSTRACT)
 clock-cavity: $(CAVITY_OUT)/6_clock.odb $(CAVITY_OUT)/6_clock_report.log
 global-route-cavity: $(CAVITY_OUT)/7_global_route.odb $(CAVITY_OUT)/7_global_route_report.log
 route-cavity: $(CAVITY_OUT)/8_route.odb $(CAVITY_OUT)/8_route_report.log
+eco-cavity: $(CAVITY_OUT)/9_eco.odb $(CAVITY_OUT)/9_eco_report.log
 final-cavity: $(CAVITY_FINAL) $(CAVITY_ABSTRACT) $(CAVITY_OUT)/final.png
 floorplan-anhinga: $(ANHINGA_OUT)/1_floorplan.odb
 place-anhinga: $(ANHINGA_OUT)/5_place.odb $(ANHINGA_OUT)/5_place_report.log
@@ -56,6 +57,7 @@ picture-anhinga: $(ANHINGA_OUT)/place.png
 clock-anhinga: $(ANHINGA_OUT)/6_clock.odb $(ANHINGA_OUT)/6_clock_report.log
 global-route-anhinga: $(ANHINGA_OUT)/7_global_route.odb $(ANHINGA_OUT)/7_global_route_report.log
 route-anhinga: $(ANHINGA_OUT)/8_route.odb $(ANHINGA_OUT)/8_route_report.log
+eco-anhinga: $(ANHINGA_OUT)/9_eco.odb $(ANHINGA_OUT)/9_eco_report.log
 final-anhinga: $(ANHINGA_FINAL) $(ANHINGA_OUT)/final.png
 handoff-cavity: $(call handoff_views,cavity)
 handoff-anhinga: $(call handoff_views,anhinga)
@@ -97,7 +99,7 @@ $(FLOW_OUT)/$(1)/%_report.log: $(FLOW_OUT)/$(1)/%.odb flow/lib/report.tcl
 	@$(call flow_env,$(1)) FLOW_STAGE=$$* $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/report.tcl \
 	    > $$@.new 2>&1 || { tail -30 $$@.new; exit 1; }
 	@mv $$@.new $$@
-	@grep -E '^(slow|fast) (max|min)$$$$|^core_clk |^tns' $$@
+	@grep -E '^([a-z]+_)?(slow|fast) (max|min)$$$$|^core_clk |^tns' $$@
 
 # The picture comes from the open tools, which read the DEF.
 $(FLOW_OUT)/$(1)/place.png: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/picture.tcl
@@ -118,11 +120,17 @@ $(call flow_stage,$(1),6_clock,clock,$(FLOW_OUT)/$(1)/5_place.odb $(call flow_co
 $(call flow_stage,$(1),7_global_route,route_global,$(FLOW_OUT)/$(1)/6_clock.odb $(call flow_common,$(1)) flow/lib/route_global.tcl flow/lib/partition_diodes.tcl flow/$(1)/eco.tcl)
 $(call flow_stage,$(1),8_route,route_detail,$(FLOW_OUT)/$(1)/7_global_route.odb $(call flow_common,$(1)) flow/lib/route_detail.tcl)
 
-$(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/8_route.odb
-	cp $(FLOW_OUT)/$(1)/8_route.def $$@
+# The repair on the routed database reads the route's parasitics, which its
+# report session extracts.
+$(FLOW_OUT)/$(1)/8_route_slow.spef $(FLOW_OUT)/$(1)/8_route_fast.spef: $(FLOW_OUT)/$(1)/8_route_report.log
+	@test -s $$@
+$(call flow_stage,$(1),9_eco,eco,$(FLOW_OUT)/$(1)/8_route.odb $(FLOW_OUT)/$(1)/8_route_slow.spef $(FLOW_OUT)/$(1)/8_route_fast.spef $(call flow_common,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl)
 
-$(FLOW_OUT)/$(1)/final.v: $(FLOW_OUT)/$(1)/8_route.odb
-	cp $(FLOW_OUT)/$(1)/8_route.v $$@
+$(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/9_eco.odb
+	cp $(FLOW_OUT)/$(1)/9_eco.def $$@
+
+$(FLOW_OUT)/$(1)/final.v: $(FLOW_OUT)/$(1)/9_eco.odb
+	cp $(FLOW_OUT)/$(1)/9_eco.v $$@
 
 # The GDS is the routed DEF with the kit's layouts of the cells and SRAMs,
 # and at the top the partition's own GDS. Some SRAM leaf cells are empty in
@@ -139,8 +147,8 @@ $(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.def flow/lib/gds.py $($(1)_BL
 	    --allow-empty '^RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)([$$$$][0-9]+)?$$$$' \
 	    --out $$@ 2> $(FLOW_OUT)/$(1)/gds.log || { cat $(FLOW_OUT)/$(1)/gds.log; exit 1; }
 
-$(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/picture.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_PARTITION=$(CAVITY_OUT) FLOW_DEF=$(FLOW_OUT)/$(1)/8_route.def FLOW_PICTURE=$$@ \
+$(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_PARTITION=$(CAVITY_OUT) FLOW_DEF=$(FLOW_OUT)/$(1)/9_eco.def FLOW_PICTURE=$$@ \
 	    $$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/picture.log; exit 1; }
 	@test -s $$@
@@ -163,15 +171,15 @@ $(eval $(call flow_routed_level,anhinga))
 # drop the driving cell of the constraints, which a view would count into
 # every arc.
 define flow_views
-$(FLOW_OUT)/$(1)/$(1).lef: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl
+$(FLOW_OUT)/$(1)/$(1).lef: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl
 	@$(call flow_env,$(1)) FLOW_ABSTRACT=lef $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(FLOW_OUT)/$(1)/abstract_lef.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_lef.log; exit 1; }
 
-$(FLOW_OUT)/$(1)/$(1).sdc: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl $($(1)_SDC)
+$(FLOW_OUT)/$(1)/$(1).sdc: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl $($(1)_SDC)
 	@$(call flow_env,$(1)) FLOW_ABSTRACT=sdc $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(FLOW_OUT)/$(1)/abstract_sdc.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_sdc.log; exit 1; }
 
-$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/8_route.odb flow/lib/abstract.tcl
+$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/kit.tcl
 	@$(call flow_env,$(1)) SDC_NO_DRIVER=1 FLOW_CORNER=$$* FLOW_ABSTRACT=lib $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(FLOW_OUT)/$(1)/abstract_$$*.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_$$*.log; exit 1; }
 

@@ -142,12 +142,12 @@ check-reset-selftest: $(SIM_CELLS) scripts/four_state.py tests/cases/doctor_netl
 # netlist and parasitics, in every mode and corner, one session each.
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
-FLAT_TOP_SPEF ?= $(anhinga_FINAL)/8_route.spef
+flat_top_spef = $(anhinga_FINAL)/anhinga_$(1).spef
 flat_partition_spef = $(cavity_FINAL)/cavity_$(1).spef
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) report folder, all may be shell
 # variables
-flat_env = FLAT_TOP=anhinga FLAT_TOP_NETLIST=$(anhinga_FINAL)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+flat_env = FLAT_TOP=anhinga FLAT_TOP_NETLIST=$(anhinga_FINAL)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
            FLAT_PARTITION_NETLIST=$(cavity_FINAL)/final.v FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
            FLAT_PARTITIONS="$(PARTITION_INSTANCES)" FLAT_MACROS="$(SRAMS)" FLAT_SDC=$(3) FLAT_CORNER=$(2) \
            FLAT_REPORT=$(4)/$(1)_$(2).rpt FLAT_THREADS=$(CHECK_THREADS) SDC_MODE=$(1) \
@@ -155,7 +155,7 @@ flat_env = FLAT_TOP=anhinga FLAT_TOP_NETLIST=$(anhinga_FINAL)/final.v FLAT_TOP_S
 flat_session = $(call flat_env,$(1),$(2),$(3),$(4)) timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) \
                -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
 
-check-flat-timing: scripts/flat_timing.tcl
+check-flat-timing: scripts/flat_timing.tcl $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_partition_spef,$(corner)))
 	@mkdir -p $(CHECKS)/flat
 	@failed=0; \
 	 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \

@@ -6,3 +6,16 @@ set hold_margin 0.03
 # As in the partition, the SRAM inputs get 0.10 ns of hold margin more than
 # the other ends, as a hold uncertainty of 0.15 ns at the macros' clock pins.
 set sram_hold_uncertainty 0.15
+
+# Repair on the routed database, as in the partition.
+set eco_cap_margin 5
+set eco_slew_margin 5
+set eco_setup_margin 0.10
+set eco_hold_margin 0.03
+# In the flat view of the chip, the port budgets count from the mean clock
+# arrival over every register, the partitions' too, and that came 0.085 ns
+# (slow) and 0.037 ns (fast) earlier than the top's own mean: the test modes'
+# hold from core_rst_n missed there while the top alone passed. The input
+# paths of core_clk's ports get 0.15 ns of hold in hand over the clock's own
+# 0.05 ns during repair.
+set input_hold_uncertainty {0.20 {core_rst_n scan_in*}}

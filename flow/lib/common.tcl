@@ -60,12 +60,51 @@ proc save_stage {name} {
   write_def $::build/$name.def
 }
 
+# A stage that repairs names the modes that it times before it sources this
+# file: the functional mode first, then the test modes, so that hold is
+# repaired on the scan and reset paths that only those modes time. Each
+# further mode gets a scene for each corner, named MODE_CORNER; the first
+# mode keeps the corners' own names.
+if {![info exists modes]} {
+  set modes {}
+}
+set scene_names $corners
+set mode_scenes_made {}
+
+proc corner_libraries {name} {
+  set libs [list $::cell_lib($name)]
+  foreach master $::sram_masters {
+    lappend libs $::kit_ref/sg13g2_sram/lib/${master}_$::sram_corner($name).lib
+  }
+  foreach lib $::block_libs($name) {
+    lappend libs $lib
+  }
+  return $libs
+}
+
 # Constraints are read into a log of their own, so that a line that matches
 # no object fails the stage instead of passing as a warning.
 proc read_constraints {} {
   set log $::build/sdc_read.log
   log_begin $log
-  read_sdc $::env(FLOW_SDC)
+  if {[llength $::modes] == 0} {
+    read_sdc $::env(FLOW_SDC)
+  } else {
+    foreach mode $::modes {
+      set_mode $mode
+      set ::env(SDC_MODE) $mode
+      read_sdc $::env(FLOW_SDC)
+      if {$mode ne [lindex $::modes 0] && $mode ni $::mode_scenes_made} {
+        foreach name $::corners {
+          define_scene ${mode}_$name -mode $mode -liberty [corner_libraries $name]
+          lappend ::scene_names ${mode}_$name
+        }
+        lappend ::mode_scenes_made $mode
+      }
+    }
+    unset ::env(SDC_MODE)
+    set_mode [lindex $::modes 0]
+  }
   log_end
   set stream [open $log]
   set text [read $stream]
@@ -75,6 +114,67 @@ proc read_constraints {} {
     error "constraints match nothing:\n[join $misses \n]"
   }
   source $::kit_platform/setRC.tcl
+}
+
+# Runs a script once in each mode of the session.
+proc in_each_mode {script} {
+  if {[llength $::modes] == 0} {
+    uplevel 1 $script
+    return
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    uplevel 1 $script
+  }
+  set_mode [lindex $::modes 0]
+}
+
+# Extraction of a routed stage as sign-off makes it, into one SPEF for each
+# corner of the session, which the timer then reads. The database is not
+# saved after this, because extraction drops the router's patches.
+proc extract_corners {stage} {
+  foreach {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build/$stage.spef
+  foreach name $::corners {
+    scale_spef $::build/$stage.spef $::build/${stage}_$name.spef $::corner_cap_scale($name)
+  }
+  read_corner_parasitics $stage
+}
+
+# Each scene reads the SPEF of its corner: the first mode's scenes carry the
+# corners' names, the others MODE_CORNER.
+proc read_corner_parasitics {stage} {
+  if {[llength $::scene_names] == 1} {
+    read_spef $::build/${stage}_$::corner.spef
+    return
+  }
+  foreach scene $::scene_names {
+    set name [lindex [split $scene _] end]
+    read_spef -corner $scene $::build/${stage}_$name.spef
+  }
+}
+
+# A copy of a SPEF with its capacitance unit scaled.
+proc scale_spef {from to scale} {
+  set in [open $from]
+  set out [open $to w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "scale_spef: no C_UNIT line in $from"
+  }
 }
 
 proc macro_instances {} {
@@ -131,7 +231,7 @@ proc tighten_sram_hold {uncertainty} {
   if {![llength $pins]} {
     error "tighten_sram_hold: no SRAM clock pin found"
   }
-  set_clock_uncertainty -hold $uncertainty $pins
+  in_each_mode {set_clock_uncertainty -hold $uncertainty $pins}
 }
 
 # Area of the standard cells, fill cells left out.
@@ -177,4 +277,23 @@ proc hold_buffer_share {} {
   set total [cell_area]
   return [format "hold buffers: %d cells, %.0f um2, %.2f %% of %.0f um2 of cells" \
     $count $area [expr {100 * $area / $total}] $total]
+}
+
+# Hold uncertainty at the clock pins of the registers that a set of input
+# ports reaches, in every mode, for repair only. $ports is a list of port
+# patterns.
+proc tighten_input_hold {uncertainty ports} {
+  set pins {}
+  set registers [get_fanout -from [get_ports $ports] -endpoints_only -only_cells]
+  foreach inst $registers {
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      lappend pins $clock_pin
+    }
+  }
+  if {![llength $pins]} {
+    error "tighten_input_hold: no register behind $ports"
+  }
+  puts "tighten_input_hold: $uncertainty ns at [llength $pins] clock pins"
+  in_each_mode {set_clock_uncertainty -hold $uncertainty $pins}
 }

@@ -42,3 +42,12 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# Extraction of a routed layout as sign-off makes it: the kit's OpenRCX
+# rules (not the flow platform's), sign-off's via resistances in ohms, and
+# each corner's scale on capacitance (maximum at slow, minimum at fast).
+# With the platform's rules and no scale, a long net read 12% less load and
+# one path 0.68 ns more slack than sign-off found.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -1,6 +1,8 @@
 # Timing of a saved stage at the slow and fast corners, with the stage's
-# own parasitics: placement, global routes, or extraction of the wires.
+# own parasitics: placement, global routes, or extraction of the wires as
+# sign-off makes it. Every mode is timed.
 set corners {slow fast}
+set modes {func shift capture}
 source flow/lib/common.tcl
 
 set stage $::env(FLOW_STAGE)
@@ -8,9 +10,7 @@ set routed [expr {[string index $stage 0] >= 8}]
 set ::clock_tree_built [expr {[string index $stage 0] >= 6}]
 load_stage $stage
 if {$routed} {
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  write_spef $build/$stage.spef
-  read_spef $build/$stage.spef
+  extract_corners $stage
 } elseif {[string index $stage 0] == 7} {
   estimate_parasitics -global_routing
 } else {
@@ -21,7 +21,7 @@ set report $build/${stage}_timing.rpt
 check_setup -verbose > $build/${stage}_check_setup.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
-foreach name $corners {
+foreach name $scene_names {
   foreach side {max min} {
     puts "$name $side"
     report_checks -path_delay $side -scenes $name -format slack_only -digits 3
@@ -29,7 +29,7 @@ foreach name $corners {
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene_names >> $report
 if {$::clock_tree_built} {
   report_clock_skew -digits 3
 }

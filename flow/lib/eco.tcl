@@ -1,0 +1,48 @@
+# Repair on the routed database: the wires as sign-off extracts them, every
+# mode at the slow and fast corners, then the nets that the repair touched
+# routed again around the others.
+set corners {slow fast}
+set modes {func shift capture}
+source flow/lib/common.tcl
+source flow/$level/eco.tcl
+
+set ::clock_tree_built 1
+load_stage 8_route
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# The parasitics come from the route's report session, because extraction
+# drops the router's patches from the database that this stage saves.
+read_corner_parasitics 8_route
+
+# Fill leaves no room for new cells until it is taken out.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+tighten_sram_hold $sram_hold_uncertainty
+if {[llength $input_hold_uncertainty]} {
+  tighten_input_hold {*}$input_hold_uncertainty
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer
+set antennas [check_antennas -report_file $build/9_eco_antenna.rpt]
+
+save_stage 9_eco
+write_verilog -remove_cells $fill_cells $build/9_eco.v
+puts [hold_buffer_share]
+
+set stream [open $build/9_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "eco: $markers router violations, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+  error "the route after the repair is not clean"
+}
