@@ -297,3 +297,28 @@ proc tighten_input_hold {uncertainty ports} {
   puts "tighten_input_hold: $uncertainty ns at [llength $pins] clock pins"
   in_each_mode {set_clock_uncertainty -hold $uncertainty $pins}
 }
+
+# Fill, detailed route and the checks of a routed stage. Fill goes in before
+# the route, so that the router sees it. Decap cells are left out because
+# they break Metal1 spacing (M1.b) beside some cells. The database is saved
+# before the checks, so that a failed route can be looked at.
+proc route_and_save {stage} {
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+
+  detailed_route -output_drc $::build/${stage}_drc.rpt -bottom_routing_layer $::min_signal_layer \
+    -top_routing_layer $::max_signal_layer
+  set antennas [check_antennas -report_file $::build/${stage}_antenna.rpt]
+
+  save_stage $stage
+  write_verilog -remove_cells $::fill_cells $::build/$stage.v
+
+  set stream [open $::build/${stage}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  puts "$stage: $markers router violations, $antennas antenna violations"
+  if {$markers > 0 || $antennas > 0} {
+    error "the route of $stage is not clean"
+  }
+}

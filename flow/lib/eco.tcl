@@ -27,22 +27,6 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
 
-filler_placement $fill_cells
-global_connect
-check_placement
-
-detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer
-set antennas [check_antennas -report_file $build/9_eco_antenna.rpt]
-
-save_stage 9_eco
-write_verilog -remove_cells $fill_cells $build/9_eco.v
 puts [hold_buffer_share]
 
-set stream [open $build/9_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $stream]]
-close $stream
-puts "eco: $markers router violations, $antennas antenna violations"
-if {$markers > 0 || $antennas > 0} {
-  error "the route after the repair is not clean"
-}
+route_and_save 9_eco
