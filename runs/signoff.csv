@@ -2,15 +2,15 @@ name,figure,value
 cavity,bench_loop_latency_cycles,32
 cavity,bench_samples_per_cycle,1
 cavity,bench_update_interval_cycles,8
-cavity,cell_area_um2,334744
+cavity,cell_area_um2,335902
 cavity,core_area_um2,1.01173e+06
 cavity,die_area_um2,1.02506e+06
 cavity,excepted_endpoints,0
 cavity,exceptions,2
-cavity,hold_slack_ns,0.079172
+cavity,hold_slack_ns,0.112049
 cavity,period_ns,8.695
-cavity,power_mw,11.4248
-cavity,setup_slack_ns,0.03824
+cavity,power_mw,11.4275
+cavity,setup_slack_ns,0.172039
 cavity,synth_cells,18194
 cavity,timed_endpoints,19548
-cavity,wire_length_um,1.11099e+06
+cavity,wire_length_um,1.11125e+06
