@@ -97,8 +97,31 @@ the reports it rests on, is in the file named in the last column.
      - not run
      - 464,122
      - ``top_to_gds.rst``
+   * - a31f552
+     - cavity
+     - extraction as sign-off reads it, repair after routing, whole sign-off
+       with ``--record``
+     - GDS
+     - +0.172
+     - 0
+     - +0.112
+     - 0 over physical capacity
+     - 0
+     - 335,902
+     - ``routed_repair.rst``, ``signoff.csv``
+   * - a31f552
+     - anhinga
+     - whole sign-off with ``--record`` (run at ce2bcc5, same layout)
+     - GDS
+     - +0.668
+     - 0
+     - +0.101
+     - 0 over physical capacity
+     - 0
+     - 463,505
+     - ``routed_repair.rst``, ``signoff.csv``
 
-``signoff.csv`` is written by ``signoff run signoff/cavity.toml --record``
-and holds the partition's main figures from its whole run at 6535e7b, which
-later runs are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
+holds each level's main figures from its last whole run (both on the layout
+of a31f552), which later runs are compared with.
 

@@ -1,4 +1,20 @@
 name,figure,value
+anhinga,bench_loop_latency_cycles,32
+anhinga,bench_samples_per_cycle,1
+anhinga,bench_update_interval_cycles,8
+anhinga,cell_area_um2,463505
+anhinga,core_area_um2,6.14089e+06
+anhinga,die_area_um2,6.17754e+06
+anhinga,excepted_endpoints,554
+anhinga,exceptions,16
+anhinga,hold_slack_ns,0.100796
+anhinga,max_delays_ns,68.695
+anhinga,period_ns,8.695
+anhinga,power_mw,58.8951
+anhinga,setup_slack_ns,0.668002
+anhinga,synth_cells,25680
+anhinga,timed_endpoints,28175
+anhinga,wire_length_um,2.18891e+06
 cavity,bench_loop_latency_cycles,32
 cavity,bench_samples_per_cycle,1
 cavity,bench_update_interval_cycles,8

@@ -74,3 +74,8 @@ in shift and capture mode by 0.109 ns (slow) and 0.073 ns (fast) on one path,
 from ``scan_in[9]`` to the first flop of its chain, where the input delay
 counts from a partition register's clock in the flat view.
 
+The flat-timing miss was read again on the same layout (commit 340f9e4,
+``build/checks/flat/shift_slow.rpt``): the failing path starts at
+``core_rst_n`` and ends at the first stage of the core reset synchronizer
+(``u_core_reset_sync.meta``), not at ``scan_in[9]`` as written above. Its
+cause and fix are in ``routed_repair.rst``.
