@@ -275,34 +275,43 @@ each top gate that a partition drives, 991 in all, before global routing.
 The GDS merge replaces the partition's copies of kit cells by the kit's own
 where they are equal, and stops on one that differs.
 
-From the top's run to GDS (router's figures, slow and fast corners loaded
-together):
+The repair after routing is the partition's, and at the top the registers
+behind ``core_rst_n`` and the core-clock scan inputs get 0.15 ns more hold
+in it. In the flat view of the chip the port budgets count from the mean
+clock arrival over every register, the partitions' included, which comes up
+to 0.085 ns earlier than the top's own mean, and the test modes' hold from
+``core_rst_n`` to its synchronizer missed there by 0.109 ns before this.
 
-======================= ============ ============ ============== ============
-Figure                  5_place      6_clock      7_global_route 8_route
-======================= ============ ============ ============== ============
-Cells                   29,668       31,678       33,276         33,278
-Setup WNS slow / fast   +0.831 /     +0.990 /     +0.667 /       +0.954 /
-                        +2.881       +2.836       +2.996         +2.964
-Hold WNS slow / fast    -0.707 /     +0.327 /     +0.268 /       +0.303 /
-                        -0.294       +0.056       +0.067         +0.093
-Hold buffers (share)    0            1,413        1,863          1,863
-                                     (2.79%)      (3.46%)        (3.46%)
-======================= ============ ============ ============== ============
+From the top's run to GDS (router's figures, commit a31f552). Every stage's
+report times the shift mode, but only ``9_eco`` repairs in it:
 
-Global routing left 28 gcell edges over the reserve by 38 tracks, all with
-free tracks, just above the partitions near x = 1,764 um. Detailed routing
-ended with no violation and no antenna violation.
+======================= ========== ========== ============== ========== ==========
+Figure                  5_place    6_clock    7_global_route 8_route    9_eco
+======================= ========== ========== ============== ========== ==========
+Cells                   29,679     31,426     32,835         32,835     33,046
+Setup slack, slow (ns)  +0.903     +1.047     +0.747         +0.467     +0.467
+Setup slack, fast (ns)  +2.879     +2.809     +2.955         +3.131     +3.131
+Hold slack, slow (ns)   -0.705     +0.276     +0.302         +0.262     +0.299
+Hold slack, fast (ns)   -0.293     +0.055     +0.056         +0.079     +0.088
+Hold slack, shift fast  -0.293     +0.011     +0.007         -0.002     +0.088
+(ns)
+Hold buffers (share)    0          1,332      1,606          1,606      1,811
+                                   (2.66%)    (3.05%)        (3.05%)    (3.36%)
+======================= ========== ========== ============== ========== ==========
+
+Global routing left 32 gcell edges over the reserve by 46 tracks, all with
+free tracks. Both routes ended with no violation and no antenna violation.
 
 Partition to GDS
 ----------------
 
-After placement the partition goes through three more stages, each saved as
+After placement the partition goes through four more stages, each saved as
 a database and a DEF in ``build/cavity``: the clock tree (``6_clock``),
-global routing (``7_global_route``) and detailed routing (``8_route``). A
-stage runs again only when the content of one of its inputs changes. Every
-stage from the clock tree on repairs with the slow and the fast corner
-loaded together, and every repair uses the approved cells only.
+global routing (``7_global_route``), detailed routing (``8_route``) and a
+repair of the routed database (``9_eco``). A stage runs again only when the
+content of one of its inputs changes. Every stage from the clock tree on
+repairs with the slow and the fast corner loaded together, and every repair
+uses the approved cells only.
 
 Clock tree
 ~~~~~~~~~~
@@ -337,6 +346,27 @@ made with short jumps to a higher layer, so the partition holds no diode. Fill c
 (``sg13g2_fill_1`` to ``_8``) go in before detailed routing. Decap cells are
 left out, because they break the Metal1 spacing rule M1.b beside some cells.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The routed stages extract the wires as sign-off does: with the kit's OpenRCX
+rules, sign-off's via resistances, and the capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one, one SPEF per corner. With the flow
+platform's rules and one SPEF for both corners, the partition's worst path
+(``u_capture.tbl_ack`` to ``u_registers.rb_rdata[12]``, on weak drivers
+across the block) read 0.68 ns better than sign-off, and a buffer at 324 fF
+against Liberty's 300 fF read 289 fF.
+
+``9_eco`` then repairs the routed database with those parasitics in the
+functional, shift and capture modes at the slow and fast corners:
+capacitance and slew with 5% in hand, setup to 0.10 ns and hold to 0.03 ns,
+with the SRAM inputs' extra margin as before. The touched nets are routed
+again around the others. The stage reads the parasitics from the route's
+report session, because extraction drops the router's patches from a
+database that is saved afterwards. The test modes matter for hold only.
+Their paths from the reset pins and the scan inputs have hold checks that
+the functional mode does not time.
+
 The routing stages read the platform's technology LEF, which is the one that
 sign-off reads. The kit's own LEF has another TopMetal1 pitch and spacing and
 another TopVia1 rule, and a DEF written against it does not load against the
@@ -354,9 +384,12 @@ File in ``build/cavity``    Content
 ``final.v``                 routed netlist, without fill cells
 ``final.gds``               layout with the kit's cell and SRAM layouts merged in
 ``cavity.lef``              abstract, every used layer blocked over the die
-``cavity_slow.lib``,        timing view of each corner, from extracted wires
-``cavity_typ.lib``,
+``cavity_slow.lib``,        timing view of each corner, from the wires extracted
+``cavity_typ.lib``,         as sign-off does, at the corner's scale
 ``cavity_fast.lib``
+``cavity_slow.spef``,       those parasitics, one file per corner
+``cavity_typ.spef``,
+``cavity_fast.spef``
 =========================== ======================================================
 
 Each Liberty view is written in a session of its own with only its corner
@@ -371,60 +404,49 @@ allowed.
 Results
 ~~~~~~~
 
-From the partition's run to GDS (``make final-cavity``) on the first
-synthesized netlist, which starts at a utilization of 52.93%. Slacks are
-from the router's own timing at the slow and fast corners, with placement
-parasitics before routing, global-route estimates at ``7_global_route`` and
-extracted wires at ``8_route``.
+From the partition's run to GDS (``make final-cavity``, commit a31f552),
+which starts at a utilization of 52.93%. Slacks are from the router's own
+timing at the slow and fast corners, with placement parasitics before
+routing, global-route estimates at ``7_global_route`` and the wires extracted
+as sign-off does from ``8_route`` on.
 
-======================= ============ ============ ============== ============
-Figure                  5_place      6_clock      7_global_route 8_route
-======================= ============ ============ ============== ============
-Cells                   20,377       22,013       22,264         22,264
-Cell area (um2)         309,834      328,425      330,194        330,194
-Utilization (with       55%          56%          57%            57%
-SRAMs)
-Setup slack, slow (ns)  +0.459       +0.809       +0.819         +0.865
-Setup slack, fast (ns)  +1.712       +1.684       +1.820         +1.925
-Hold slack, slow (ns)   -0.702       +0.154       +0.160         +0.129
-Hold slack, fast (ns)   -0.292       +0.024       +0.056         +0.032
-Total negative slack    0 / -71.3    0 / 0        0 / 0          0 / 0
-(setup / hold, ns)
-Hold buffers            0            1,244        1,439          1,439
-Hold buffer area        0            3.30%        3.71%          3.71%
+======================= ========== ========== ============== ========== ==========
+Figure                  5_place    6_clock    7_global_route 8_route    9_eco
+======================= ========== ========== ============== ========== ==========
+Cells                   20,377     22,337     22,720         22,720     22,879
+Cell area (um2)         309,827    331,937    334,744        334,744    335,902
+Setup slack, slow (ns)  +0.459     +0.477     +0.509         +0.025     +0.176
+Setup slack, fast (ns)  +1.665     +1.604     +1.762         +1.842     +1.843
+Hold slack, slow (ns)   -0.702     +0.213     +0.242         +0.229     +0.330
+Hold slack, fast (ns)   -0.292     +0.036     +0.061         +0.042     +0.083
+Hold buffers            0          1,693      2,004          2,004      2,163
+Hold buffer area        0          4.64%      5.29%          5.29%      5.61%
 (share of cell area)
-======================= ============ ============ ============== ============
+======================= ========== ========== ============== ========== ==========
 
-Placement at ``5_place`` has ideal clocks. The clock tree has 406 buffers,
-a latency of 1.05 to 1.19 ns and 136 ps of skew at the slow corner. Global
-routing ends with 292 gcell edges over their reserved capacity by 521 tracks
-in all, and none with more wires than tracks. Detailed routing ends with no
-violation of the router's rules and no antenna violation. The hold buffers
-(12,262 um2) are within the specification's limit of 10% of the cell area.
+Placement at ``5_place`` has ideal clocks, and its total negative hold slack
+is -71.3 ns before the tree. The shift and capture modes, timed from
+``8_route`` on, have the functional mode's hold slack here. Global routing
+ends with 267 gcell edges over their reserved capacity by 478 tracks in all,
+and none with more wires than tracks. Both routes end with no violation of
+the router's rules and no antenna violation. The drop from +0.509 ns at
+global routing to +0.025 ns after it is the difference between the
+estimates and the extraction, and ``9_eco`` wins back 0.15 ns of it.
 
-The sign-off timing and electrical checks on the routed partition
-(``signoff run signoff/cavity.toml --only slack,electrical``) pass in every
-mode and corner, with extracted parasitics and 5% OCV:
+The whole sign-off run of this layout (``signoff run signoff/cavity.toml
+--record``) passes all 28 checks that apply to the partition:
 
 =============================== =========== =========== ===========
 Mode, corner                    slow        typical     fast
 =============================== =========== =========== ===========
-Setup slack, func (ns)          +0.914      +1.708      +1.954
-Hold slack, func (ns)           +0.171      +0.094      +0.014
-Hold slack, shift (ns)          +0.171      +0.094      +0.014
+Setup slack, func (ns)          +0.172      +1.595      +1.907
+Hold slack, func (ns)           +0.377      +0.211      +0.112
+Hold slack, shift (ns)          +0.377      +0.211      +0.112
 =============================== =========== =========== ===========
 
-The smallest late slack is the recovery check of ``core_rst_n`` at the
-tuning loop's registers, and the worst setup path proper has +1.048 ns. The
-worst hold path at the fast corner ends at an SRAM input. The fast-corner
-hold slack of 14 ps is small, so a later change of the tree or of the
-placement near the channels should be checked at the fast corner first.
-
-A whole sign-off run of the partition (``signoff run signoff/cavity.toml``)
-passes every check but ``record``, which fails because ``runs/signoff.csv``
-has no row for the partition yet. It reports no DRC marker, a clean LVS, a
-static drop of 0.04% on the rails against the specification's 1.5% for the
-partition, and 11.3 mW at the typical corner.
+It reports no DRC marker, a clean LVS, a static drop of 0.04% on the rails
+against the specification's 1.5% for the partition, 11.4 mW at the typical
+corner, and a clock latency of 1.14 ns with 0.19 ns of skew.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~
