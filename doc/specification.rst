@@ -150,25 +150,78 @@ after reset (S_-1 = C1_-1 = C2_-1 = 0)::
     C1_k = S_k - S_(k-1)
     C2_k = C1_k - C1_(k-1)        (C1 and C2 registered at T_k)
     C3_k = C2_k - C2_(k-1)        (W-bit signed)
-    v_k  = sat18(C3_k >>> SH)     (registered at T_k + 1)
+    v_k  = sat18(C3_k >>> SH)     (into the canceller at T_k + 1)
 
 SH = floor(log2(R^3)): 6 for R = 4 and 5, 7 for R = 6, 8 for R = 7, 9 for
 R = 8. The remaining gain R^3 / 2^SH (1 for R = 4 and 8, up to 1.95 for R = 5)
 is folded into the calibration gains by software.
 
-Demodulation image
-~~~~~~~~~~~~~~~~~~
+Image canceller
+~~~~~~~~~~~~~~~
 
 Mixing a real sample with the NCO gives the wanted I/Q value and an image of
-equal size at twice the NCO frequency. The CIC has its nulls at multiples of
-the frame rate (14.375 MHz at R = 8), while the NCO sweeps, so the image is
-only partly removed. The sweep range of the ring is 2 to 10 MHz. A constant
-gap voltage must give a calibrated voltage whose magnitude stays within 1% of
-its mean over the whole sweep. The design as it stands passes the image with
-the CIC's gain at twice the NCO frequency, which is 0.68 at 2 MHz, 0.05 at
-5 MHz and 0.012 at 10 MHz for R = 8, so it misses this requirement from 2 to
-about 5.9 MHz and from about 9.5 to 10 MHz. The rejection that meets it must follow the frequency word and fit in
-the reserve of the loop latency budget. The miss is listed as open.
+equal size at twice the NCO frequency. The CIC's nulls are fixed at multiples
+of the frame rate while the NCO sweeps, so the CIC alone passes the image with
+a real gain of::
+
+    rho(f) = ( sin(R D) / (R sin D) )^3,      D = 2 pi f / f_clk = 2 pi fw / 2^32
+
+which is 0.68 at 2 MHz, 0.054 at 5 MHz and -0.012 at 10 MHz for R = 8.
+Because the CIC has linear phase, the image leaves it at the phase of its
+middle tap. For a gap voltage at the NCO frequency the CIC output is then::
+
+    v_k = B + rho * conj(B) * E_k
+
+where B is the wanted value and E_k is the unit phasor of minus twice the NCO
+angle at the middle of the CIC's 3(R - 1) + 1 taps. We subtract an estimate
+of the second term, with the previous corrected value standing in for B::
+
+    u_k = v_k - rho_k * conj(u_(k-1)) * E_k
+
+What is left is rho times the change of B over one frame. The loop through
+conj(u) has a gain of |rho|, so an error decays by that factor each frame:
+at 2 MHz (rho = 0.68) a step settles to 1% in 12 frames. Near DC the image
+falls onto the wanted value and rho nears 1, so the canceller would not
+settle, and it is switched off below 1.8 MHz. u_k takes the place of v_k in every later stage. The canceller
+is built for R = 8. At other ratios u_k = v_k and the image passes as the
+CIC leaves it.
+
+The sweep range of the ring is 2 to 10 MHz. A constant gap voltage must give
+a calibrated voltage whose magnitude stays within 1% of its mean at every
+frequency of the sweep.
+
+Middle-tap phasor. For R = 8 the middle of the 22 taps falls between the
+samples x(T_k - 17) and x(T_k - 16). With (c_a, s_a) and (c_b, s_b) the
+cosine and sine that go with those two samples (see `NCO`_)::
+
+    E_i,k = ( c_a * c_b - s_a * s_b ) >>> 15           17-bit
+    E_q,k = ( -(s_a * c_b + c_a * s_b) ) >>> 15        17-bit
+
+Gain. With n = bits 31:23 and r = bits 22:12 of fw(T_k - 8)::
+
+    rho_k = G(n) + (((G(n+1) - G(n)) * r) >>> 11)      for 8 <= n < 64
+    rho_k = 0                                          for n < 8 or n >= 64
+
+G(n) = round(8192 rho(n / 512)) for n = 8 to 64, a 15-bit signed constant
+table with G(8) = 6007 and G(64) = 0. The linear interpolation between its
+points is within 0.0007 of rho over the sweep. Below f_clk / 64 (1.8 MHz)
+and from f_clk / 8 (14.375 MHz) up, the gain is taken as 0.
+
+Correction::
+
+    W_i,k = ( u_i,(k-1) * E_i,k + u_q,(k-1) * E_q,k ) >>> 15     20-bit
+    W_q,k = ( u_i,(k-1) * E_q,k - u_q,(k-1) * E_i,k ) >>> 15     20-bit
+    P_k   = ( rho_k * W_k ) >>> 13                               20-bit, I and Q
+    u_k   = sat18( v_k - P_k )                                   at T_k + 1
+
+with u_-1 = 0. u_k is registered at T_k + 1, the edge at which v_k was
+registered before, so the canceller adds no cycle to the loop latency.
+
+The canceller relies on NCO table words of unit magnitude, as the table of
+`NCO`_ holds. E_k then has unit magnitude too. With words of magnitude above
+about 1.17 the loop gain |rho E| exceeds 1 below about 2.5 MHz, and u runs
+into its limits. A DC offset on the sample is not an image, and near
+1.8 MHz the canceller passes it about 1.5 times larger than the CIC alone.
 
 Frequency bin
 ~~~~~~~~~~~~~
@@ -190,8 +243,8 @@ bits 15:0 and g_q in bits 31:16, signed, 16,384 = 1.0 after the scaling
 below. The word is the table content when the datapath reads it, which is
 between edges T_k - 3 and T_k. Four cycles, two shared multipliers::
 
-    V_i,k = sat16((v_i,k * g_i - v_q,k * g_q) >>> 16)
-    V_q,k = sat16((v_i,k * g_q + v_q,k * g_i) >>> 16)    (at T_k + 5)
+    V_i,k = sat16((u_i,k * g_i - u_q,k * g_q) >>> 16)
+    V_q,k = sat16((u_i,k * g_q + u_q,k * g_i) >>> 16)    (at T_k + 5)
 
 The partition output registers ``volt_i`` and ``volt_q`` take V_k at
 T_k + 6, and ``volt_valid`` is high just after T_k + 6 and low otherwise.
