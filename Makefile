@@ -26,7 +26,8 @@ CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
-CI_STEPS := tools-present check-cells-selftest lint synth check-cells equiv signoff-bench
+CI_STEPS := tools-present check-cells-selftest lint check-image-gain check-image-gain-selftest synth check-cells equiv \
+            signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -136,7 +137,8 @@ FORCE:
 # whose run the top's levels check reads), and the project's own checks.
 # Every step after the builds runs, and the target fails at the end if any
 # did.
-OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image
+OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
+              check-image-gain
 
 signoff:
 	$(MAKE) --no-print-directory final-cavity final-anhinga handoff

@@ -10,6 +10,8 @@
     "rtl/nco.sv",
     "rtl/demodulator.sv",
     "rtl/cic_decimator.sv",
+    "rtl/image_gain.sv",
+    "rtl/image_canceller.sv",
     "rtl/frequency_bin.sv",
     "rtl/calibration.sv",
     "rtl/cordic_vector.sv",

@@ -73,6 +73,8 @@ module cavity
   logic signed [DEMOD_BITS-1:0] d_q;
   logic signed [DECIM_BITS-1:0] v_i;
   logic signed [DECIM_BITS-1:0] v_q;
+  logic signed [DECIM_BITS-1:0] u_i;
+  logic signed [DECIM_BITS-1:0] u_q;
   logic [7:0] bin;
   logic signed [VOLT_BITS-1:0] cal_i;
   logic signed [VOLT_BITS-1:0] cal_q;
@@ -245,6 +247,20 @@ module cavity
     .v_q(v_q)
   );
 
+  image_canceller u_canceller (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .frame_phase(frame_phase),
+    .cos(cos),
+    .sin(sin),
+    .freq_word(fw),
+    .v_i(v_i),
+    .v_q(v_q),
+    .u_i(u_i),
+    .u_q(u_q)
+  );
+
   frequency_bin u_bin (
     .clk(clk),
     .rst_n(rst_n),
@@ -261,8 +277,8 @@ module cavity
     .rst_n(rst_n),
     .scan_en(scan_en),
     .frame_phase(frame_phase),
-    .v_i(v_i),
-    .v_q(v_q),
+    .v_i(u_i),
+    .v_q(u_q),
     .bin(bin),
     .tbl_req(cal_tbl_req),
     .tbl_we(cal_tbl_we),

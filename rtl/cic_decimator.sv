@@ -1,7 +1,8 @@
 // Third-order CIC decimator by LOOP_RATIO on I and Q. The integrators run
 // every cycle in modulo arithmetic of CIC_BITS bits. The combs load once per
-// frame at the decimation edge T_k, and the scaled, saturated output follows
-// one edge later, so both banks sit behind their own clock gates.
+// frame at the decimation edge T_k behind a clock gate. The third comb, the
+// scaling and the saturation are not registered here, so v holds from just
+// after T_k for the whole frame and the image canceller loads it at T_k + 1.
 module cic_decimator
   import anhinga_pkg::*;
 (
@@ -19,28 +20,18 @@ module cic_decimator
   localparam int SCALED_BITS = CIC_BITS - CIC_SHIFT;
 
   logic comb_load;
-  logic output_load;
   logic comb_clk;
-  logic output_clk;
   logic signed [DEMOD_BITS-1:0] demod [2];
   logic signed [DECIM_BITS-1:0] decimated [2];
 
   // frame slots
   assign comb_load = frame_phase == FRAME_BITS'(LOOP_RATIO - 1);
-  assign output_load = frame_phase == '0;
 
   clock_gate u_comb_gate (
     .clk(clk),
     .enable(comb_load),
     .test_enable(scan_en),
     .gclk(comb_clk)
-  );
-
-  clock_gate u_output_gate (
-    .clk(clk),
-    .enable(output_load),
-    .test_enable(scan_en),
-    .gclk(output_clk)
   );
 
   assign demod[0] = d_i;
@@ -92,7 +83,7 @@ module cic_decimator
       end
     end
 
-    // third comb, scale and saturate at T_k + 1
+    // third comb, scale and saturate
     assign difference3 = comb2 - comb2_last;
     assign scaled = difference3[WIDTH-1:CIC_SHIFT];
 
@@ -115,14 +106,7 @@ module cic_decimator
     end
   end
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v_i <= '0;
-      v_q <= '0;
-    end else begin
-      v_i <= decimated[0];
-      v_q <= decimated[1];
-    end
-  end
+  assign v_i = decimated[0];
+  assign v_q = decimated[1];
 
 endmodule

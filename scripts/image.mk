@@ -1,9 +1,8 @@
 # Demodulation image
 # The top's RTL runs with a constant gap voltage at exactly the NCO frequency
 # on every cavity, at each point of the sweep, and the calibrated voltage is
-# read back from the capture buffers. It stays outside the sign-off testbench,
-# whose runs must all pass, because the design misses this limit until it
-# rejects the image.
+# read back from the capture buffers. It runs beside the sign-off testbench,
+# not in it.
 
 IMAGE := $(BUILD)/checks/image
 IMAGE_SELFTEST := $(BUILD)/checks/selftest/image
@@ -13,7 +12,7 @@ IMAGE_SOURCES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bis
                  $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
                  scripts/clock_gate.sv $(RTL) tests/image_tb.sv
 
-.PHONY: check-image check-image-selftest
+.PHONY: check-image check-image-selftest image-gain-table check-image-gain check-image-gain-selftest
 
 # one simulation: $(1) folder, $(2) plusargs
 define image_simulate
@@ -69,3 +68,33 @@ check-image-selftest: $(IMAGE_SOURCES)
 	@$(call image_figure_in,$(IMAGE_SELFTEST)/limit/sim.log,image_ripple_pct_7,0.0001,1) \
 	 || { echo "the figure at 7 MHz is not between 0 and 1%"; exit 1; }
 	@echo "image check passes the null of the CIC and refuses a 2% ripple and a limit of 0% as expected"
+
+# Gain table of the image canceller, written by its script
+IMAGE_GAIN_TABLE := rtl/image_gain.sv
+IMAGE_GAIN_FRESH := $(BUILD)/checks/image_gain/fresh.sv
+IMAGE_GAIN_CHECKED ?= $(IMAGE_GAIN_TABLE)
+
+image-gain-table:
+	$(PYTHON) scripts/image_gain.py --out $(IMAGE_GAIN_TABLE)
+
+check-image-gain:
+	@mkdir -p $(dir $(IMAGE_GAIN_FRESH))
+	$(PYTHON) scripts/image_gain.py --out $(IMAGE_GAIN_FRESH)
+	@diff -u $(IMAGE_GAIN_CHECKED) $(IMAGE_GAIN_FRESH) \
+	 || { echo "$(IMAGE_GAIN_CHECKED) differs from what scripts/image_gain.py writes, run make image-gain-table"; exit 1; }
+	@echo "$(IMAGE_GAIN_CHECKED) is as scripts/image_gain.py writes it"
+
+# The check must refuse a copy of the table with one entry changed by 1.
+IMAGE_GAIN_DOCTORED := $(BUILD)/checks/selftest/image_gain/doctored.sv
+
+check-image-gain-selftest:
+	@mkdir -p $(dir $(IMAGE_GAIN_DOCTORED))
+	@sed "s/15'sd6007,/15'sd6008,/" $(IMAGE_GAIN_TABLE) > $(IMAGE_GAIN_DOCTORED)
+	@! cmp -s $(IMAGE_GAIN_TABLE) $(IMAGE_GAIN_DOCTORED) || { echo "the doctored table equals the committed one"; exit 1; }
+	@set +e; $(MAKE) --no-print-directory check-image-gain IMAGE_GAIN_CHECKED=$(IMAGE_GAIN_DOCTORED) \
+	    > $(dir $(IMAGE_GAIN_DOCTORED))check.log 2>&1; status=$$?; set -e; \
+	 cat $(dir $(IMAGE_GAIN_DOCTORED))check.log; \
+	 test $$status -ne 0 || { echo "the gain table check passed a doctored table"; exit 1; }; \
+	 grep -qF "differs from what scripts/image_gain.py writes" $(dir $(IMAGE_GAIN_DOCTORED))check.log \
+	 || { echo "the gain table check failed for another reason"; exit 1; }
+	@echo "gain table check refuses a doctored table as expected"
