@@ -56,6 +56,18 @@ package anhinga_model_pkg;
   localparam int CIC_WIDTH = 18 + log2_ceil(R * R * R);
   localparam int CIC_SCALE = log2_floor(R * R * R);
 
+  // image canceller, built for R = 8 only
+  localparam bit IMAGE_CANCEL = (R == 8);
+  localparam int IMAGE_LOWEST = 8;
+  localparam int IMAGE_POINTS = 65;
+
+  // CIC gain at twice the frequency n / 512 of the clock, 8192 = 1.0
+  function automatic longint image_gain_point(int n);
+    real angle = 2.0 * $acos(-1.0) * real'(n) / 512.0;
+    real ratio = $sin(8.0 * angle) / (8.0 * $sin(angle));
+    return longint'($floor(8192.0 * ratio * ratio * ratio + 0.5));
+  endfunction
+
   // atan(2^-i) in 16-bit turns
   function automatic longint cordic_angle(int i);
     case (i)
@@ -129,6 +141,11 @@ package anhinga_model_pkg;
     longint gain_i;
     longint gain_q;
     longint bias;
+    longint image_cos;
+    longint image_sin;
+    longint image_i;
+    longint image_q;
+    longint image_gain;
   } cavity_frame_t;
 
   typedef struct {
@@ -232,6 +249,9 @@ package anhinga_model_pkg;
     longint comb2_last [4][2];
     longint decim [4][2];
 
+    // image canceller
+    longint image_gain_table [IMAGE_POINTS];
+
     // calibration
     longint cal_out_i [4];
     longint cal_out_q [4];
@@ -294,6 +314,8 @@ package anhinga_model_pkg;
         program_table[i] = '0;
         pm_table[i] = '0;
       end
+      for (int n = 0; n < IMAGE_POINTS; n++)
+        image_gain_table[n] = (n < IMAGE_LOWEST) ? 0 : image_gain_point(n);
       core_sync1 = 0;
       core_sync2 = 0;
       core_sync3 = 0;
@@ -487,6 +509,7 @@ package anhinga_model_pkg;
         decimate(c);
         demodulate(c);
         oscillate(c);
+        image_inputs(c);
         frequency_bin(c);
         cavity_inputs(c, sample[c]);
       end
@@ -548,13 +571,17 @@ package anhinga_model_pkg;
     function void decimate(int c);
       int slot;
       longint stage_out;
+      longint volt [2];
+
+      if (due(1, slot)) begin
+        for (int iq = 0; iq < 2; iq++) begin
+          stage_out = wrap(comb2[c][iq] - comb2_last[c][iq], CIC_WIDTH);
+          volt[iq] = sat(sra(stage_out, CIC_SCALE), 18);
+        end
+        cancel_image(c, slot, volt);
+      end
 
       for (int iq = 0; iq < 2; iq++) begin
-        if (due(1, slot)) begin
-          stage_out = wrap(comb2[c][iq] - comb2_last[c][iq], CIC_WIDTH);
-          decim[c][iq] = sat(sra(stage_out, CIC_SCALE), 18);
-        end
-
         if (due(0, slot)) begin
           stage_out = wrap(integ3[c][iq] - comb_last[c][iq], CIC_WIDTH);
           comb_last[c][iq] = integ3[c][iq];
@@ -567,6 +594,63 @@ package anhinga_model_pkg;
         integ2[c][iq] = wrap(integ2[c][iq] + integ1[c][iq], CIC_WIDTH);
         integ1[c][iq] = wrap(integ1[c][iq] + demod_out[c][iq], CIC_WIDTH);
       end
+    endfunction
+
+    // image gain of frequency word fw, linear between table points
+    function longint image_gain(longint fw);
+      longint n = (fw >> 23) & 511;
+      longint r = (fw >> 12) & 2047;
+      if (n < IMAGE_LOWEST || n >= IMAGE_POINTS - 1)
+        return 0;
+      return image_gain_table[n] + sra((image_gain_table[n + 1] - image_gain_table[n]) * r, 11);
+    endfunction
+
+    // Canceller inputs of frame k. nco_cos is c(now) here, and freq_in still
+    // holds fw(now - 1) because the input registers are taken last.
+    function void image_inputs(int c);
+      int slot;
+      longint cos_a, sin_a;
+
+      if (!IMAGE_CANCEL)
+        return;
+
+      if (due(-17, slot)) begin
+        cavity_frame[c][slot].image_cos = nco_cos[c];
+        cavity_frame[c][slot].image_sin = nco_sin[c];
+      end
+
+      // middle-tap phasor
+      if (due(-16, slot)) begin
+        cos_a = cavity_frame[c][slot].image_cos;
+        sin_a = cavity_frame[c][slot].image_sin;
+        cavity_frame[c][slot].image_i = wrap(sra(cos_a * nco_cos[c] - sin_a * nco_sin[c], 15), 17);
+        cavity_frame[c][slot].image_q = wrap(sra(-(sin_a * nco_cos[c] + cos_a * nco_sin[c]), 15), 17);
+      end
+
+      if (due(-7, slot))
+        cavity_frame[c][slot].image_gain = image_gain(freq_in[c]);
+    endfunction
+
+    // Image canceller. decim still holds u of the previous frame. Frames 0 and
+    // 1 have no samples at T_k - 17 and T_k - 16, so their phasor is 0.
+    function void cancel_image(int c, int slot, longint volt [2]);
+      longint phasor_i = cavity_frame[c][slot].image_i;
+      longint phasor_q = cavity_frame[c][slot].image_q;
+      longint gain = cavity_frame[c][slot].image_gain;
+      longint image_i, image_q;
+
+      if (!IMAGE_CANCEL) begin
+        decim[c][0] = volt[0];
+        decim[c][1] = volt[1];
+        return;
+      end
+
+      image_i = wrap(sra(decim[c][0] * phasor_i + decim[c][1] * phasor_q, 15), 20);
+      image_q = wrap(sra(decim[c][0] * phasor_q - decim[c][1] * phasor_i, 15), 20);
+      image_i = wrap(sra(gain * image_i, 13), 20);
+      image_q = wrap(sra(gain * image_q, 13), 20);
+      decim[c][0] = sat(volt[0] - image_i, 18);
+      decim[c][1] = sat(volt[1] - image_q, 18);
     endfunction
 
     // frequency bin

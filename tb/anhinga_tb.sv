@@ -1202,6 +1202,12 @@ module anhinga_tb;
     bit drive_high = 0;
     bit drive_low = 0;
     bit done = 0;
+    logic [3:0] canceller_limits [CAVITIES] = '{default: '0};
+    int bias_moves = 0;
+    logic [31:0] odd_word = 32'd24 << 22;
+    logic [31:0] limit_word = 32'd16 << 22;
+    bit odd_used [256];
+    bit limit_used [256];
 
     while ((near_word >> shift) > 16)
       shift++;
@@ -1295,6 +1301,80 @@ module anhinga_tb;
     if (!(tune_high && tune_low && drive_high && drive_low))
       fail($sformatf("limits reached: tuning integrator high %b, low %b, drive high %b, low %b", tune_high,
                      tune_low, drive_high, drive_low));
+
+    // Every word that the NCO reaches holds one angle at magnitude 0.83,
+    // (20133, 18333). For several quadrant pairs its middle-tap phasor sums
+    // lie exactly 16 below a multiple of 2^15, so the low bits of the
+    // canceller's products decide the phasor in many frames. The capture
+    // buffer and the bias, which follows every frame's phase, show the
+    // voltage of each frame. F is a multiple of 2^22, so few words are reached.
+    step("image canceller at F = 24 * 2^22 on an NCO table of one angle, loop open, calibration gain 2");
+    core_reset(6);
+    wait_out_of_reset();
+    set_noise(0);
+    wait_cycles(60);
+    nco_words(odd_word, 16'h0000, odd_used);
+    for (int c = 0; c < CAVITIES; c++) begin
+      foreach (odd_used[j])
+        if (odd_used[j])
+          reg_write(cavity_address(c, NCO_TABLE + 12'(j)), 32'h479D_4EA5);
+      reg_write(cavity_address(c, BIN_SHIFT), 32'd31);
+      reg_write(cavity_address(c, CAL_TABLE), complex_word(2.0 * CIC_RESIDUE, 0.0));
+      reg_write(cavity_address(c, BIAS_TABLE), bias_word(-900 + 50 * c, 0));
+      reg_write(cavity_address(c, CAVITY_CONTROL), 32'h3);
+      reg_write(cavity_address(c, TUNE_KP), 32'h0C00);
+    end
+    write_entry(0, odd_word, 16'd12000, 16'h2400);
+    send_event(EVENT_START);
+    set_noise(3);
+    for (int n = 0; n < 500; n++) begin
+      wait_frames(1);
+      for (int c = 0; c < CAVITIES; c++)
+        if (model.tune[c] != 16'(-900 + 50 * c))
+          bias_moves++;
+    end
+    if (bias_moves < 4 * 250)
+      fail($sformatf("the tuning bias left the feed-forward value in only %0d of 2000 cavity frames", bias_moves));
+    send_event(EVENT_CAPTURE);
+    wait_frames(4);
+    for (int c = 0; c < CAVITIES; c++)
+      frozen_capture(c, 0, 0, "the image canceller on an NCO table of one angle", 64);
+
+    // A table of magnitude 1.41 doubles the image canceller's phasor, so its
+    // loop gain exceeds 1 below about 2.5 MHz and its output runs into both
+    // limits. With a table of magnitude 1 we found no input that reaches them.
+    step("image canceller into both limits: NCO tables of magnitude 1.41, loop open, F = 16 * 2^22");
+    core_reset(6);
+    wait_out_of_reset();
+    set_noise(0);
+    wait_cycles(60);
+    nco_words(limit_word, 16'h0000, limit_used);
+    for (int c = 0; c < CAVITIES; c++) begin
+      foreach (limit_used[j])
+        if (limit_used[j])
+          reg_write(cavity_address(c, NCO_TABLE + 12'(j)), 32'h7FFF_7FFF);
+      reg_write(cavity_address(c, BIN_SHIFT), 32'(shift));
+      reg_write(cavity_address(c, BIAS_TABLE), bias_word(-900 + 50 * c, 0));
+      reg_write(cavity_address(c, CAVITY_CONTROL), 32'h3);
+      reg_write(cavity_address(c, TUNE_KP), 32'h0400);
+    end
+    write_entry(0, limit_word, 16'd20000, 16'h1C00);
+    send_event(EVENT_START);
+    for (int n = 0; n < 300 * R; n++) begin
+      @(core_stepped);
+      for (int c = 0; c < CAVITIES; c++)
+        for (int iq = 0; iq < 2; iq++) begin
+          if (model.decim[c][iq] == 64'sd131071)
+            canceller_limits[c] |= 4'(1 << (2 * iq));
+          if (model.decim[c][iq] == -64'sd131072)
+            canceller_limits[c] |= 4'(2 << (2 * iq));
+        end
+    end
+    if (anhinga_model_pkg::IMAGE_CANCEL)
+      for (int c = 0; c < CAVITIES; c++)
+        if (canceller_limits[c] != 4'hF)
+          fail($sformatf("cavity %0d image canceller limits reached (Q low, Q high, I low, I high): %b", c,
+                         canceller_limits[c]));
   endtask
 
   // ---------------------------------------------------------------------------
