@@ -86,12 +86,15 @@ covers it.
        2 MHz the 4 MHz image passes with a gain of 0.68 and a constant gap
        voltage reaches calibration with 68% ripple.
      - high
-     - Open. The rejection must follow the frequency word and fit in the
-       reserve cycles.
+     - Fixed. An image canceller behind the CIC subtracts the image that the
+       CIC's gain and middle-tap phase predict from the previous corrected
+       value, with the gain taken from a table by the frequency word. It
+       adds no cycle to the loop latency.
      - Own check ``make check-image``: a constant gap voltage at nine points
        from 2 to 10 MHz, ripple of the calibrated voltage against the
-       specification's 1%. It fails as expected (71.4% at 2 MHz) and the miss
-       is listed in ``signoff/pending``.
+       specification's 1%. It failed at 71.4% (2 MHz) before the fix and
+       gives 0.38% at worst after it. The quadrature run checks the
+       canceller against the model.
    * - R9
      - The counterphasing term is in voltage units but is added to the drive.
        With a drive-to-voltage gain of 0.5 the loop settles at twice the

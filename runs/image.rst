@@ -35,3 +35,38 @@ No fix is built. A rejection that follows the frequency word must fit in the
 11 reserve cycles of the loop latency budget. The miss stands in
 ``signoff/pending``. Only R = 8 and the RTL were run; the effect on the vector
 sum, the drive and the tuning phase was not measured.
+
+Canceller
+---------
+
+The specification now has an image canceller behind the CIC (section
+"Image canceller"). It subtracts rho * conj(u_(k-1)) * E_k from each
+decimated value, where rho is the CIC's gain at twice the NCO frequency,
+taken from a 65-point table by the frequency word, and E_k the phasor of the
+NCO at the CIC's middle tap. ``make check-image`` on the RTL of 5cb9183:
+
+============ ============== =========
+f (MHz)      Measured (%)   Verdict
+============ ============== =========
+2            0.384          pass
+3            0.190          pass
+4            0.082          pass
+5            0.074          pass
+6            0.067          pass
+7            0.036          pass
+8            0.045          pass
+9            0.109          pass
+10           0.046          pass
+============ ============== =========
+
+A floating-point copy of the chain gives 0.36% at 2 MHz with the NCO's
+10-bit angle and no ripple with an exact angle, so what is left comes from
+the angle. The reference model gives the same figures with the canceller
+and 71.35% at 2 MHz without it. With the sign of E_q flipped the model gives
+101%, so the check sees a wrong phasor.
+
+The first version of the table had its gain 1 at DC. The workload run's
+latency sweep, which runs at a frequency word of 0, then failed 16 times,
+because a step never decays in a loop of gain 1. The canceller is now off
+below 1.8 MHz. The effect on the vector sum, the drive and the tuning phase
+over a sweep was not measured beyond the testbench's runs.
