@@ -30,20 +30,20 @@ flop already swapped for its scan twin, plus the four macros, over the core.
 Counting the scan flops matters: each swap adds about 14.5 um2, and an
 outline sized without them would start about 3 points higher.
 
-With the first synthesized netlist (18,108 cells, 2,169 flops) the floorplan
-run gives:
+With the netlist that includes the image canceller (22,442 cells, 2,456
+flops) the floorplan run gives:
 
 =============================== ==========================================
 Quantity                        Value
 =============================== ==========================================
-Cells, scan flops counted       293,924 um2
+Cells, scan flops counted       351,193 um2
 Macros (3 x 256 x 32, 256 x 64) 241,646 um2
 Core width                      844.80 - 2 x 2.88 = 839.04 um
-Core height                     535,570 / 0.53 / 839.04 = 1,204.4 um,
-                                rounded up to 319 rows = 1,205.82 um
-Die                             844.80 x 1,213.38 um (one row of margin
+Core height                     592,839 / 0.53 / 839.04 = 1,333.1 um,
+                                rounded up to 353 rows = 1,334.34 um
+Die                             844.80 x 1,341.90 um (one row of margin
                                 at the south and north edges)
-Starting utilization            52.94%
+Starting utilization            52.95%
 =============================== ==========================================
 
 The outline is recomputed by the floorplan stage from each new netlist, so
@@ -173,7 +173,7 @@ Partition pitch                  844.80 + 24.96 = 869.76 um (1,812 tracks)
 Die width                        2 x 30.24 + 4 x 844.80 + 3 x 24.96 = 3,514.56 um
 Die height                       half the width in whole rows, 1,757.70 um
 Partition origins                (30.24 + 869.76 c, 30.24), c = 0 to 3
-Strip above the partitions       1,243.62 to 1,753.92 um, about 510 um
+Strip above the partitions       1,372.14 to 1,753.92 um, about 382 um
 ================================ =========================================
 
 The pitch is a whole number of tracks and 30.24 um is a whole number of
@@ -240,8 +240,8 @@ other flop moves to the end instead.
 ========= ============ ===================================== ==================
 Level     Clock        Ports                                 Flops
 ========= ============ ===================================== ==================
-cavity    core_clk     ``scan_in[0]``, ``scan_out[0]``       1,084
-cavity    core_clk     ``scan_in[1]``, ``scan_out[1]``       1,085
+cavity    core_clk     ``scan_in[0]``, ``scan_out[0]``       1,228
+cavity    core_clk     ``scan_in[1]``, ``scan_out[1]``       1,228
 anhinga   core_clk     ``scan_in[8]``, ``scan_out[8]``       1,413
 anhinga   core_clk     ``scan_in[9]``, ``scan_out[9]``       1,413
 anhinga   reg_clk      ``scan_in[10]``, ``scan_out[10]``     92
@@ -282,25 +282,27 @@ clock arrival over every register, the partitions' included, which comes up
 to 0.085 ns earlier than the top's own mean, and the test modes' hold from
 ``core_rst_n`` to its synchronizer missed there by 0.109 ns before this.
 
-From the top's run to GDS (router's figures, commit a31f552). Every stage's
+From the top's run to GDS (router's figures, commit 91e0b61). Every stage's
 report times the shift mode, but only ``9_eco`` repairs in it:
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   29,679     31,426     32,835         32,835     33,046
-Setup slack, slow (ns)  +0.903     +1.047     +0.747         +0.467     +0.467
-Setup slack, fast (ns)  +2.879     +2.809     +2.955         +3.131     +3.131
-Hold slack, slow (ns)   -0.705     +0.276     +0.302         +0.262     +0.299
-Hold slack, fast (ns)   -0.293     +0.055     +0.056         +0.079     +0.088
-Hold slack, shift fast  -0.293     +0.011     +0.007         -0.002     +0.088
+Cells                   29,759     30,759     33,036         33,036     33,115
+Setup slack, slow (ns)  +0.362     +1.061     +0.794         +0.717     +0.717
+Setup slack, fast (ns)  +2.921     +2.769     +2.960         +3.025     +3.025
+Hold slack, slow (ns)   -0.700     +0.259     +0.305         +0.264     +0.264
+Hold slack, fast (ns)   -0.291     +0.049     +0.062         +0.072     +0.081
+Hold slack, shift fast  -0.291     -0.046     -0.084         -0.073     +0.081
 (ns)
-Hold buffers (share)    0          1,332      1,606          1,606      1,811
-                                   (2.66%)    (3.05%)        (3.05%)    (3.36%)
+Hold buffers (share)    0          1,350      2,333          2,333      2,407
+                                   (2.72%)    (4.20%)        (4.20%)    (4.31%)
 ======================= ========== ========== ============== ========== ==========
 
-Global routing left 32 gcell edges over the reserve by 46 tracks, all with
+Global routing left 222 gcell edges over the reserve by 450 tracks, all with
 free tracks. Both routes ended with no violation and no antenna violation.
+The taller partition leaves a strip of about 382 um for the top's logic, in
+place of 510 um.
 
 Partition to GDS
 ----------------
@@ -404,49 +406,54 @@ allowed.
 Results
 ~~~~~~~
 
-From the partition's run to GDS (``make final-cavity``, commit a31f552),
-which starts at a utilization of 52.93%. Slacks are from the router's own
-timing at the slow and fast corners, with placement parasitics before
-routing, global-route estimates at ``7_global_route`` and the wires extracted
-as sign-off does from ``8_route`` on.
+From the partition's run to GDS (``make final-cavity``, commit 91e0b61, with
+the image canceller), which starts at a utilization of 52.95%. Slacks are
+from the router's own timing at the slow and fast corners, with placement
+parasitics before routing, global-route estimates at ``7_global_route`` and
+the wires extracted as sign-off does from ``8_route`` on.
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   20,377     22,337     22,720         22,720     22,879
-Cell area (um2)         309,827    331,937    334,744        334,744    335,902
-Setup slack, slow (ns)  +0.459     +0.477     +0.509         +0.025     +0.176
-Setup slack, fast (ns)  +1.665     +1.604     +1.762         +1.842     +1.843
-Hold slack, slow (ns)   -0.702     +0.213     +0.242         +0.229     +0.330
-Hold slack, fast (ns)   -0.292     +0.036     +0.061         +0.042     +0.083
-Hold buffers            0          1,693      2,004          2,004      2,163
-Hold buffer area        0          4.64%      5.29%          5.29%      5.61%
+Cells                   24,782     26,829     27,213         27,213     27,271
+Cell area (um2)         369,181    392,770    395,835        395,835    396,243
+Setup slack, slow (ns)  +0.466     +0.784     +0.958         +0.750     +0.750
+Setup slack, fast (ns)  +1.553     +1.678     +1.879         +1.859     +1.859
+Hold slack, slow (ns)   -0.717     +0.262     +0.284         +0.273     +0.273
+Hold slack, fast (ns)   -0.298     +0.056     +0.071         +0.078     +0.078
+Hold buffers            0          1,704      2,016          2,016      2,074
+Hold buffer area        0          3.91%      4.45%          4.45%      4.56%
 (share of cell area)
 ======================= ========== ========== ============== ========== ==========
 
 Placement at ``5_place`` has ideal clocks, and its total negative hold slack
-is -71.3 ns before the tree. The shift and capture modes, timed from
+is -68.3 ns before the tree. The shift and capture modes, timed from
 ``8_route`` on, have the functional mode's hold slack here. Global routing
-ends with 267 gcell edges over their reserved capacity by 478 tracks in all,
+ends with 580 gcell edges over their reserved capacity by 993 tracks in all,
 and none with more wires than tracks. Both routes end with no violation of
-the router's rules and no antenna violation. The drop from +0.509 ns at
-global routing to +0.025 ns after it is the difference between the
-estimates and the extraction, and ``9_eco`` wins back 0.15 ns of it.
+the router's rules and no antenna violation. Here the repair after routing
+only adds 58 hold buffers for its margin.
+
+On the layout of a31f552, before the canceller, the same stages read +0.509 ns
+of setup slack at global routing and +0.025 ns after extraction, and
+``9_eco`` took it back to +0.176 ns (``runs/routed_repair.rst``).
 
 The whole sign-off run of this layout (``signoff run signoff/cavity.toml
---record``) passes all 28 checks that apply to the partition:
+--record`` at 4c439a3) passes all 28 checks that apply to the partition:
 
 =============================== =========== =========== ===========
 Mode, corner                    slow        typical     fast
 =============================== =========== =========== ===========
-Setup slack, func (ns)          +0.172      +1.595      +1.907
-Hold slack, func (ns)           +0.377      +0.211      +0.112
-Hold slack, shift (ns)          +0.377      +0.211      +0.112
+Setup slack, func (ns)          +0.957      +1.546      +1.881
+Hold slack, func (ns)           +0.268      +0.144      +0.066
+Hold slack, shift (ns)          +0.268      +0.144      +0.066
 =============================== =========== =========== ===========
 
-It reports no DRC marker, a clean LVS, a static drop of 0.04% on the rails
-against the specification's 1.5% for the partition, 11.4 mW at the typical
-corner, and a clock latency of 1.14 ns with 0.19 ns of skew.
+It reports no DRC marker, a clean LVS, a static drop of 0.11% on the rails
+against the specification's 1.5% for the partition, 13.0 mW at the typical
+corner, and a clock latency of 1.34 ns with 0.16 ns of skew. The layout of
+a31f552, before the canceller, had passed in the same way with +0.172 ns of
+setup and +0.112 ns of hold slack.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~

@@ -475,7 +475,7 @@ Stage                                           Level    Cycles
 Demodulation multiply (two stages)              cavity   2
 CIC integrators (order 3)                       cavity   3
 Frame wait at the worst phase (R - 1)           cavity   7
-CIC combs and decimated output                  cavity   2
+CIC combs and image canceller output            cavity   2
 Calibration complex multiply                    cavity   4
 Partition output register                       cavity   1
 Vector sum                                      top      1

@@ -18,15 +18,15 @@ anhinga,wire_length_um,2.18891e+06
 cavity,bench_loop_latency_cycles,32
 cavity,bench_samples_per_cycle,1
 cavity,bench_update_interval_cycles,8
-cavity,cell_area_um2,335902
-cavity,core_area_um2,1.01173e+06
-cavity,die_area_um2,1.02506e+06
+cavity,cell_area_um2,396243
+cavity,core_area_um2,1.11956e+06
+cavity,die_area_um2,1.13364e+06
 cavity,excepted_endpoints,0
 cavity,exceptions,2
-cavity,hold_slack_ns,0.112049
+cavity,hold_slack_ns,0.065589
 cavity,period_ns,8.695
-cavity,power_mw,11.4275
-cavity,setup_slack_ns,0.172039
-cavity,synth_cells,18194
-cavity,timed_endpoints,19548
-cavity,wire_length_um,1.11125e+06
+cavity,power_mw,12.9517
+cavity,setup_slack_ns,0.956802
+cavity,synth_cells,22438
+cavity,timed_endpoints,22158
+cavity,wire_length_um,1.29876e+06
