@@ -120,8 +120,41 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 463,505
      - ``routed_repair.rst``, ``signoff.csv``
+   * - 5cb9183
+     - both
+     - image canceller, nine sweep points
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``image.rst``
+   * - 4c439a3
+     - cavity
+     - whole sign-off with ``--record``, with the image canceller
+     - GDS
+     - +0.957
+     - 0
+     - +0.066
+     - 0 over physical capacity
+     - 0
+     - 396,243
+     - ``signoff.csv``, ``doc/floorplan.rst``
+   * - 5742d9b
+     - anhinga
+     - whole sign-off with ``--record``, with the image canceller
+     - GDS
+     - +0.862
+     - 0
+     - +0.117
+     - 0 over physical capacity
+     - 0
+     - 466,653
+     - ``signoff.csv``, ``doc/floorplan.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both on the layout
-of a31f552), which later runs are compared with.
+with the image canceller), which later runs are compared with.
 
