@@ -92,9 +92,30 @@ Cavity partition
 Inputs
 ~~~~~~
 
-The partition registers all its inputs. x(t) is the ``sample`` pin as
+The partition registers all its inputs. y(t) is the ``sample`` pin as
 captured at edge t, fw(t) the ``freq_word`` pin and sp(t) the
 (``setpoint_i``, ``setpoint_q``) pins, captured the same way.
+
+Offset removal
+~~~~~~~~~~~~~~
+
+A converter offset on the sample would pass the mixer as a tone at the NCO
+frequency in the I/Q values, which the CIC and the image canceller do not
+remove. A first-order tracker follows the sample's mean and subtracts it one
+cycle after the input register. It runs from reset, whether or not the cavity
+runs, so it has settled long before a program starts::
+
+    m(t) = (A(t) + 2^11) >>> 12                          15-bit
+    A(t) = A(t-1) + y(t-1) - m(t-1)                      27-bit, A(-1) = 0
+    x(t) = sat14( y(t-1) - m(t-1) )                      14-bit, x(-1) = 0
+
+A stays within +-(2^25 + 2^14), so 27 bits never wrap. The tracker is a
+high-pass filter with its corner at f_clk / (2 pi 4096), 4.5 kHz, and a time
+constant of 4,096 cycles (36 us). In the sweep it shifts the phase of the
+gap voltage by at most 0.13 degrees (at 2 MHz), which the calibration table
+absorbs with the rest of the partition's phase. Because A integrates
+y - m, the mean of x is exactly 0 in steady state, and m steps between two
+neighbouring values around a fractional offset.
 
 NCO
 ~~~
@@ -465,13 +486,15 @@ Loop latency budget
 Latency counts core_clk rising edges from the edge at which the partition's
 input register captures a sample to the edge that launches the first drive
 sample computed from a loop update that includes it. A sample captured at
-edge t0 first reaches I3 at t0 + 5, so the first decimation edge that takes it
-is the first T_k at or after t0 + 6, and its drive leaves at T_k + 19. The worst
+edge t0 leaves the offset removal at t0 + 1 and first reaches I3 at t0 + 6, so
+the first decimation edge that takes it is the first T_k at or after t0 + 7,
+and its drive leaves at T_k + 19. The worst
 phase waits R - 1 cycles.
 
 =============================================== ======== ======
 Stage                                           Level    Cycles
 =============================================== ======== ======
+Offset removal                                  cavity   1
 Demodulation multiply (two stages)              cavity   2
 CIC integrators (order 3)                       cavity   3
 Frame wait at the worst phase (R - 1)           cavity   7
@@ -485,11 +508,11 @@ Top output register                             top      1
 Setpoint input register                         cavity   1
 Upconversion multiply, sum and saturation       cavity   3
 Drive output register                           cavity   1
-Reserve                                                  11
+Reserve                                                  10
 Total                                                    43
 =============================================== ======== ======
 
-The design uses 32 of the 43 cycles at R = 8. Every crossing between a
+The design uses 33 of the 43 cycles at R = 8. Every crossing between a
 partition and the top is registered on the partition side, so no
 combinational path runs through a partition.
 

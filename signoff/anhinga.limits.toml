@@ -65,3 +65,9 @@ min = 1.0
 [[goal]]
 figure = "bench_update_interval_cycles"
 max = 8
+
+# outline frozen with the RTL: 3,514.56 x 1,757.70 um
+[[goal]]
+figure = "die_area_um2"
+min = 6177441
+max = 6177641

@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline frozen with the RTL: 844.80 x 1,341.90 um
+[[goal]]
+figure = "die_area_um2"
+min = 1133537
+max = 1133737
