@@ -140,11 +140,13 @@ FORCE:
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
               check-image-gain
 
+SIGNOFF_FLAGS ?= --record
+
 signoff:
 	$(MAKE) --no-print-directory final-cavity final-anhinga handoff
 	@failed=""; \
-	 $(SIGNOFF) run signoff/cavity.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-cavity"; \
-	 $(SIGNOFF) run signoff/anhinga.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff-anhinga"; \
+	 $(SIGNOFF) run signoff/cavity.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-cavity"; \
+	 $(SIGNOFF) run signoff/anhinga.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-anhinga"; \
 	 for check in $(OWN_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	 done; \
