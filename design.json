@@ -8,6 +8,7 @@
     "rtl/partial_product.sv",
     "rtl/pipelined_product.sv",
     "rtl/nco.sv",
+    "rtl/offset_remover.sv",
     "rtl/demodulator.sv",
     "rtl/cic_decimator.sv",
     "rtl/image_gain.sv",

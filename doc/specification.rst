@@ -114,8 +114,11 @@ high-pass filter with its corner at f_clk / (2 pi 4096), 4.5 kHz, and a time
 constant of 4,096 cycles (36 us). In the sweep it shifts the phase of the
 gap voltage by at most 0.13 degrees (at 2 MHz), which the calibration table
 absorbs with the rest of the partition's phase. Because A integrates
-y - m, the mean of x is exactly 0 in steady state, and m steps between two
-neighbouring values around a fractional offset.
+y - m, the mean of x is 0 in steady state as long as x does not saturate, and
+for a constant input with a fractional offset m steps between two
+neighbouring values. A gap voltage that starts abruptly leaves a decaying
+error in m of up to its amplitude times f_clk / (2 pi f 4096), 9 LSB for an
+amplitude of 4,096 at 2 MHz, which decays with the same time constant.
 
 NCO
 ~~~

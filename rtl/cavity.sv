@@ -67,6 +67,7 @@ module cavity
   logic capture_rearm_cmd;
 
   // datapath
+  logic signed [SAMPLE_BITS-1:0] x;
   logic signed [TRIG_BITS-1:0] cos;
   logic signed [TRIG_BITS-1:0] sin;
   logic signed [DEMOD_BITS-1:0] d_i;
@@ -226,10 +227,17 @@ module cavity
   );
 
   // receive path
-  demodulator u_demodulator (
+  offset_remover u_offset (
     .clk(clk),
     .rst_n(rst_n),
     .sample(sample_q),
+    .x(x)
+  );
+
+  demodulator u_demodulator (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sample(x),
     .cos(cos),
     .sin(sin),
     .d_i(d_i),
