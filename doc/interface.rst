@@ -199,6 +199,13 @@ Offset  Name               Access Reset       Fields
 
 A CAPTURE_COMMAND write with both bits set rearms, as PM_COMMAND does.
 
+NCO table word j holds the sine (bits 31:16) and cosine (bits 15:0) of the
+angle pi/2 (j + 0.5)/256, both signed. The magnitude of every word,
+sqrt(cosine^2 + sine^2) / 32768, must lie between 0.998 and 1. The image
+canceller assumes words of unit magnitude, and the demodulation ripple
+limit of the specification holds only for tables within this tolerance.
+round(32767 sin) and the matching cosine give 0.99995 to 0.99999.
+
 Where requests meet
 -------------------
 

@@ -214,6 +214,11 @@ The sweep range of the ring is 2 to 10 MHz. A constant gap voltage must give
 a calibrated voltage whose magnitude stays within 1% of its mean at every
 frequency of the sweep.
 
+This ripple limit is met at R = 8 only. The other ratios (4 to 7) are
+counted in synthesis, not built. With the canceller off, the image there
+misses the limit by far: at R = 4 the ripple is 93% at 2 MHz and still 6.2%
+at 10 MHz.
+
 Middle-tap phasor. For R = 8 the middle of the 22 taps falls between the
 samples x(T_k - 17) and x(T_k - 16). With (c_a, s_a) and (c_b, s_b) the
 cosine and sine that go with those two samples (see `NCO`_)::
@@ -241,11 +246,31 @@ Correction::
 with u_-1 = 0. u_k is registered at T_k + 1, the edge at which v_k was
 registered before, so the canceller adds no cycle to the loop latency.
 
-The canceller relies on NCO table words of unit magnitude, as the table of
-`NCO`_ holds. E_k then has unit magnitude too. With words of magnitude above
-about 1.17 the loop gain |rho E| exceeds 1 below about 2.5 MHz, and u runs
-into its limits. A DC offset on the sample is not an image, and near
-1.8 MHz the canceller passes it about 1.5 times larger than the CIC alone.
+Table tolerance. E_k is the product of two NCO table words, so it scales
+with the square of their magnitude a, while B and its image scale with a.
+The canceller then leaves an image of about rho (1 - a^2). Every table word
+must have a magnitude sqrt(Ct^2 + St^2) / 32768 between 0.998 and 1. The
+worst point is 2 MHz, where a table at 0.998 gives 0.52% and one at 0.99
+gives 1.41%.
+
+Sample offset. An offset on the sample would leave the mixer at -f, and the
+canceller would pass it larger than the CIC alone does. The offset removal
+takes it out ahead of the mixer, so once the removal has settled a constant
+offset leaves no trace. 40 LSB on a gap amplitude of 4,096 gives the same
+ripple as no offset (0.38% at 2 MHz), while without the removal it gives
+2.79% at 2 MHz and 1.14% at 5 MHz.
+
+Harmonics. A second harmonic of the gap voltage leaves the mixer at +f and
+-3f, and the canceller mirrors one onto the other. The limit holds for a
+second harmonic of up to 0.5% of the fundamental, with the table at either
+end of its tolerance. At 2 MHz, the worst point, 0.5% gives 0.98% with a
+table at 0.998 and 0.93% with a full-scale table, and 0.52% gives 1.01% with
+the table at 0.998. The harmonic was applied in the phase that gave the most
+ripple of eight that were tried.
+
+The figures in this section come from the image check (``make check-image``
+and its self-test) on the RTL of commit 79fe95f, the R = 4 figures from the
+same check on a copy of that RTL with ``LOOP_RATIO`` set to 4.
 
 Frequency bin
 ~~~~~~~~~~~~~

@@ -226,6 +226,10 @@ package anhinga_model_pkg;
     longint freq_in [4];
     bit trigger_in [4];
 
+    // offset removal
+    longint offset_acc [4];
+    longint offset_out [4];
+
     // NCO
     longint phase_acc [4];
     longint angle_delay [4][3];
@@ -359,6 +363,9 @@ package anhinga_model_pkg;
         setpoint_i[c] = 0;
         setpoint_q[c] = 0;
         trigger_in[c] = 0;
+
+        offset_acc[c] = 0;
+        offset_out[c] = 0;
 
         phase_acc[c] = 0;
         for (int i = 0; i < 3; i++) begin
@@ -508,6 +515,7 @@ package anhinga_model_pkg;
         calibrate(c);
         decimate(c);
         demodulate(c);
+        remove_offset(c);
         oscillate(c);
         image_inputs(c);
         frequency_bin(c);
@@ -531,6 +539,14 @@ package anhinga_model_pkg;
       setpoint_i[c] = setpoint_out_i[c][15:0];
       setpoint_q[c] = setpoint_out_q[c][15:0];
       trigger_in[c] = capture_trigger;
+    endfunction
+
+    // offset removal
+    function void remove_offset(int c);
+      longint mean = sra(offset_acc[c] + 2048, 12);
+      longint difference = sample_in[c] - mean;
+      offset_acc[c] = wrap(offset_acc[c] + difference, 27);
+      offset_out[c] = sat(difference, 14);
     endfunction
 
     // NCO
@@ -562,7 +578,7 @@ package anhinga_model_pkg;
     function void demodulate(int c);
       demod_out[c][0] = sra(demod_sample[c] * demod_cos[c], 12);
       demod_out[c][1] = sra(-demod_sample[c] * demod_sin[c], 12);
-      demod_sample[c] = sample_in[c];
+      demod_sample[c] = offset_out[c];
       demod_cos[c] = nco_cos[c];
       demod_sin[c] = nco_sin[c];
     endfunction

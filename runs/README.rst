@@ -153,6 +153,18 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 466,653
      - ``signoff.csv``, ``doc/floorplan.rst``
+   * - 79fe95f
+     - anhinga
+     - image check with the table at 0.998, a sample offset and a second
+       harmonic, before and after the offset removal, and once at R = 4
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``image.rst``, ``loop_ratio.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both on the layout

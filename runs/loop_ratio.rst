@@ -40,3 +40,18 @@ The testbench passes at R = 8 and at R = 4. The R = 4 run used a scratch copy
 of the repository at commit 77d4cc3 with the package constant changed
 (``signoff run signoff/anhinga.toml --only design,bench``): all ten runs
 passed, with a loop latency of 28 cycles and an update interval of 4.
+
+Image at other ratios
+---------------------
+
+The image canceller (specification section "Image canceller") is built for
+R = 8 only, so the ripple limit on the calibrated voltage is met at R = 8
+only. The other ratios that the plan accepts (4 to 7) are counted in
+synthesis, as above, and not built. At those ratios the canceller is off and
+the CIC passes the image with a gain of 0.91 (R = 4) to 0.75 (R = 7) at
+2 MHz.
+
+The image check was run once at R = 4, on a copy of the RTL of 79fe95f with
+the package constant changed, and fails at every sweep point: 92.87% at
+2 MHz, 58.90% at 5 MHz and 6.19% at 10 MHz, against the limit of 1% (the
+whole table is in the image run record). Ratios 5 to 7 were not run.

@@ -2,12 +2,21 @@
 # The top's RTL runs with a constant gap voltage at exactly the NCO frequency
 # on every cavity, at each point of the sweep, and the calibrated voltage is
 # read back from the capture buffers. It runs beside the sign-off testbench,
-# not in it.
+# not in it. Besides the nominal sweep, it runs the NCO table at the low end
+# of its magnitude tolerance over the whole sweep, a sample offset, and a
+# second harmonic of the gap voltage at the content that the specification
+# permits, with the table at the low end, at 2 MHz, where the ripple is
+# largest.
 
 IMAGE := $(BUILD)/checks/image
 IMAGE_SELFTEST := $(BUILD)/checks/selftest/image
 IMAGE_TIMEOUT ?= 120
 IMAGE_POINTS_KHZ := 2000,3000,4000,5000,6000,7000,8000,9000,10000
+IMAGE_TABLE_SCALE := 0.998
+IMAGE_OFFSET_LSB := 40
+IMAGE_OFFSET_POINTS_KHZ := 2000,5000
+IMAGE_HARMONIC_PCT := 0.5
+IMAGE_HARMONIC_POINTS_KHZ := 2000
 IMAGE_SOURCES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
                  scripts/clock_gate.sv $(RTL) tests/image_tb.sv
@@ -36,13 +45,30 @@ endef
 image_figure_in = awk -v name=$(2) -v low=$(3) -v high=$(4) \
     '$$1 == "FIGURE" && $$2 == name { found = 1; value = $$3 } END { exit !(found && value >= low && value <= high) }' $(1)
 
+# A run passes with a figure for each of its points. $(1) folder, $(2) points
+define image_pass
+	@echo "$(notdir $(1)):"
+	$(call image_read,$(1))
+	@points=$$(tr ',' '\n' <<< '$(2)' | wc -l); \
+	 figures=$$(grep -cE '^FIGURE image_ripple_pct_[0-9.]+ [0-9.]+$$' $(1)/sim.log || true); \
+	 test $$figures -eq $$points || { echo "$$figures figures for $$points sweep points in $(1)"; exit 1; }
+	@grep -qx 'IMAGE PASS' $(1)/sim.log || { echo "demodulation image over the limit, see $(1)/sim.log"; exit 1; }
+endef
+
+# Every run is simulated before the first is judged, so that a miss leaves
+# the figures of all four.
 check-image: $(IMAGE_SOURCES)
-	$(call image_simulate,$(IMAGE),+points_khz=$(IMAGE_POINTS_KHZ))
-	$(call image_read,$(IMAGE))
-	@points=$$(tr ',' '\n' <<< '$(IMAGE_POINTS_KHZ)' | wc -l); \
-	 figures=$$(grep -cE '^FIGURE image_ripple_pct_[0-9.]+ [0-9.]+$$' $(IMAGE)/sim.log || true); \
-	 test $$figures -eq $$points || { echo "$$figures figures for $$points sweep points"; exit 1; }
-	@grep -qx 'IMAGE PASS' $(IMAGE)/sim.log || { echo "demodulation image over the limit, see $(IMAGE)/sim.log"; exit 1; }
+	$(call image_simulate,$(IMAGE)/sweep,+points_khz=$(IMAGE_POINTS_KHZ))
+	$(call image_simulate,$(IMAGE)/table,+points_khz=$(IMAGE_POINTS_KHZ) +table_scale=$(IMAGE_TABLE_SCALE))
+	$(call image_simulate,$(IMAGE)/offset,+points_khz=$(IMAGE_OFFSET_POINTS_KHZ) +offset_lsb=$(IMAGE_OFFSET_LSB))
+	$(call image_simulate,$(IMAGE)/harmonic,+points_khz=$(IMAGE_HARMONIC_POINTS_KHZ) +harmonic_pct=$(IMAGE_HARMONIC_PCT) \
+	    +table_scale=$(IMAGE_TABLE_SCALE))
+	$(call image_pass,$(IMAGE)/sweep,$(IMAGE_POINTS_KHZ))
+	$(call image_pass,$(IMAGE)/table,$(IMAGE_POINTS_KHZ))
+	@$(call image_figure_in,$(IMAGE)/table/sim.log,image_table_magnitude_max,0,$(IMAGE_TABLE_SCALE)) \
+	 || { echo "the scaled table is not at or below $(IMAGE_TABLE_SCALE)"; exit 1; }
+	$(call image_pass,$(IMAGE)/offset,$(IMAGE_OFFSET_POINTS_KHZ))
+	$(call image_pass,$(IMAGE)/harmonic,$(IMAGE_HARMONIC_POINTS_KHZ))
 
 # The check must be seen on both sides of the limit, on the design itself.
 # - At 7.1875 MHz the image at 14.375 MHz falls exactly on the first null of
@@ -51,6 +77,10 @@ check-image: $(IMAGE_SOURCES)
 #   with a figure of 2%, which shows that the figure is the magnitude ripple
 #   at its true scale and that a ripple in the records is not averaged away.
 # - At 7 MHz the figure is small but not 0, and a limit of 0% must fail.
+# - At 2 MHz an NCO table at 0.99, outside its tolerance, must fail with a
+#   figure of 1.1 to 1.8%.
+# - At 2 MHz the offset point with the offset removal held off must fail with
+#   a figure of 2 to 3.5%.
 check-image-selftest: $(IMAGE_SOURCES)
 	$(call image_simulate,$(IMAGE_SELFTEST)/null,+points_khz=7187.5)
 	$(call image_read,$(IMAGE_SELFTEST)/null)
@@ -67,7 +97,17 @@ check-image-selftest: $(IMAGE_SOURCES)
 	@grep -qx 'IMAGE FAIL' $(IMAGE_SELFTEST)/limit/sim.log || { echo "the check passed a limit of 0%"; exit 1; }
 	@$(call image_figure_in,$(IMAGE_SELFTEST)/limit/sim.log,image_ripple_pct_7,0.0001,1) \
 	 || { echo "the figure at 7 MHz is not between 0 and 1%"; exit 1; }
-	@echo "image check passes the null of the CIC and refuses a 2% ripple and a limit of 0% as expected"
+	$(call image_simulate,$(IMAGE_SELFTEST)/table,+points_khz=2000 +table_scale=0.99)
+	$(call image_read,$(IMAGE_SELFTEST)/table)
+	@grep -qx 'IMAGE FAIL' $(IMAGE_SELFTEST)/table/sim.log || { echo "the check passed a table at 0.99"; exit 1; }
+	@$(call image_figure_in,$(IMAGE_SELFTEST)/table/sim.log,image_ripple_pct_2,1.1,1.8) \
+	 || { echo "a table at 0.99 was not measured as 1.1 to 1.8% at 2 MHz"; exit 1; }
+	$(call image_simulate,$(IMAGE_SELFTEST)/offset,+points_khz=2000 +offset_lsb=$(IMAGE_OFFSET_LSB) +hold_offset_removal)
+	$(call image_read,$(IMAGE_SELFTEST)/offset)
+	@grep -qx 'IMAGE FAIL' $(IMAGE_SELFTEST)/offset/sim.log || { echo "the check passed an offset that nothing removed"; exit 1; }
+	@$(call image_figure_in,$(IMAGE_SELFTEST)/offset/sim.log,image_ripple_pct_2,2,3.5) \
+	 || { echo "an offset of $(IMAGE_OFFSET_LSB) LSB without its removal was not measured as 2 to 3.5% at 2 MHz"; exit 1; }
+	@echo "image check passes the null of the CIC and refuses a 2% ripple, a limit of 0%, a table at 0.99 and an unremoved offset as expected"
 
 # Gain table of the image canceller, written by its script
 IMAGE_GAIN_TABLE := rtl/image_gain.sv

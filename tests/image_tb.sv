@@ -39,10 +39,13 @@ module image_tb;
   localparam int UNITY_GAIN = int'(16384.0 / CIC_GAIN);
 
   // The wanted term of x * (c - j s) is half the amplitude at the table's scale.
-  localparam real EXPECTED_VOLT = AMPLITUDE / 2.0 * 32767.0 / 4096.0 * CIC_GAIN * UNITY_GAIN / 65536.0;
+  localparam real UNIT_VOLT = AMPLITUDE / 2.0 * 32767.0 / 4096.0 * CIC_GAIN * UNITY_GAIN / 65536.0;
 
-  // A record must be a frame that began well after the frequency settled.
-  localparam int SETTLE_FRAMES = 16;
+  // The offset removal sees a constant sample until the NCO starts, and its
+  // mean can then be some 400 LSB off. A record must come from a frame that
+  // began 12 of its time constants later, which leaves under 0.01 LSB, and
+  // that is long after the CIC and the canceller settled.
+  localparam int SETTLE_CYCLES = 12 * 4096;
   localparam int ACCESS_LIMIT = 200;
 
   // bench tolerances on the mean voltage, which the image averages out of
@@ -107,6 +110,9 @@ module image_tb;
   // run settings
   real limit_pct = 1.0;
   real modulation_pct = 0.0;
+  real table_scale = 1.0;
+  int offset_lsb = 0;
+  real harmonic_pct = 0.0;
   real points_khz [$];
   int errors;
 
@@ -147,9 +153,10 @@ module image_tb;
   //
   // The NCO accumulator is 0 until the program's word reaches the partition
   // input register at edge start_edge, and grows by the word every edge after:
-  // acc(t) = word * (t - start_edge). The sample captured at edge t goes with
-  // the table angle of acc(t - 4), so it is computed from that phase, at full
-  // precision, plus the cavity's offset and its own gap-voltage phase.
+  // acc(t) = word * (t - start_edge). The sample captured at edge t reaches
+  // the mixer one edge later, through the offset removal, with the table angle
+  // of acc(t - 3), so it is computed from that phase, at full precision, plus
+  // the cavity's offset and its own gap-voltage phase.
 
   logic [31:0] nco_word_now;
   longint start_edge = -1;
@@ -161,15 +168,24 @@ module image_tb;
   endfunction
 
   function automatic int gap_sample(int c, longint t);
-    real turns = accumulator_turns(t - 4) + real'(OFFSETS[c]) / 65536.0 + GAP_PHASE[c];
+    real turns = accumulator_turns(t - 3) + real'(OFFSETS[c]) / 65536.0 + GAP_PHASE[c];
     real envelope = AMPLITUDE * (1.0 + modulation_pct / 100.0 * $cos(2.0 * PI * real'(t) / (37.0 * R)));
-    return int'(envelope * $cos(2.0 * PI * turns));
+    real harmonic = AMPLITUDE * harmonic_pct / 100.0 * $cos(4.0 * PI * turns);
+    return int'(envelope * $cos(2.0 * PI * turns) + harmonic) + offset_lsb;
   endfunction
 
   // The sample for edge t goes out on the falling edge before it.
+  bit range_reported;
+
   always @(negedge core_clk) begin
-    for (int c = 0; c < CAVITIES; c++)
-      sample[c] = edge_count < 0 ? 14'sd0 : 14'(gap_sample(c, edge_count + 1));
+    for (int c = 0; c < CAVITIES; c++) begin
+      int value = edge_count < 0 ? 0 : gap_sample(c, edge_count + 1);
+      if ((value > 8191 || value < -8192) && !range_reported) begin
+        fail($sformatf("cavity %0d sample %0d outside 14 bits", c, value));
+        range_reported = 1;
+      end
+      sample[c] = 14'(value);
+    end
   end
 
   // The program amplitude is 0 and the loop is open, so every drive sample
@@ -183,6 +199,17 @@ module image_tb;
           fail($sformatf("cavity %0d drive %0d while the program amplitude is 0", c, drive[c]));
           watch_drive = 0;
         end
+  end
+
+  // The self-test takes the offset removal out by holding its accumulator at
+  // 0, which keeps its cycle, so that a sample offset reaches the mixer.
+  initial begin
+    if ($test$plusargs("hold_offset_removal")) begin
+      force dut.u_cavity0.u_offset.accumulator = '0;
+      force dut.u_cavity1.u_offset.accumulator = '0;
+      force dut.u_cavity2.u_offset.accumulator = '0;
+      force dut.u_cavity3.u_offset.accumulator = '0;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -262,10 +289,28 @@ module image_tb;
 
   function automatic logic [31:0] quarter_wave(int j);
     real angle = PI / 2.0 * (j + 0.5) / 256.0;
-    int sine = int'(32767.0 * $sin(angle));
-    int cosine = int'(32767.0 * $cos(angle));
+    int sine = int'(table_scale * 32767.0 * $sin(angle));
+    int cosine = int'(table_scale * 32767.0 * $cos(angle));
     return {16'(sine), 16'(cosine)};
   endfunction
+
+  // smallest and largest word magnitude, 32768 = 1
+  task automatic table_magnitudes();
+    real smallest = 2.0;
+    real largest = 0.0;
+    for (int j = 0; j < 256; j++) begin
+      logic [31:0] word = quarter_wave(j);
+      real sine = real'(signed'(word[31:16]));
+      real cosine = real'(signed'(word[15:0]));
+      real magnitude = $sqrt(sine * sine + cosine * cosine) / 32768.0;
+      if (magnitude < smallest)
+        smallest = magnitude;
+      if (magnitude > largest)
+        largest = magnitude;
+    end
+    $display("FIGURE image_table_magnitude_min %0.5f", smallest);
+    $display("FIGURE image_table_magnitude_max %0.5f", largest);
+  endtask
 
   function automatic logic [31:0] frequency_word(real khz);
     return 32'(longint'(khz * 1000.0 / CORE_HZ * TWO_TO_32 + 0.5));
@@ -319,6 +364,7 @@ module image_tb;
     longint step_edge;
     longint capture_edge;
     real worst = 0.0;
+    real expected_volt = UNIT_VOLT * table_scale;
 
     watch_drive = 0;
     core_reset();
@@ -341,7 +387,7 @@ module image_tb;
       step_edge++;
     start_edge = step_edge + R + 2;
 
-    wait_edge(start_edge + 4 + SETTLE_FRAMES * R);
+    wait_edge(start_edge + 4 + SETTLE_CYCLES);
     reg_read(PROGRAM_FREQ, data);
     if (data !== word)
       fail($sformatf("program frequency %h, expected %h", data, word));
@@ -395,10 +441,10 @@ module image_tb;
       phase_error = (phase_error - $floor(phase_error + 0.5)) * 360.0;
       $display("image: %s MHz cavity %0d: |V| mean %0.2f, min %0.2f, max %0.2f, %s",
                mhz_label(khz), c, mean, smallest, largest,
-               $sformatf("complex mean %0.2f (expected %0.2f), phase error %0.3f deg", mean_volt, EXPECTED_VOLT,
+               $sformatf("complex mean %0.2f (expected %0.2f), phase error %0.3f deg", mean_volt, expected_volt,
                          phase_error));
-      if (mean_volt < EXPECTED_VOLT * (1.0 - MEAN_TOLERANCE) || mean_volt > EXPECTED_VOLT * (1.0 + MEAN_TOLERANCE))
-        fail($sformatf("cavity %0d mean voltage %0.2f, the gap voltage gives %0.2f", c, mean_volt, EXPECTED_VOLT));
+      if (mean_volt < expected_volt * (1.0 - MEAN_TOLERANCE) || mean_volt > expected_volt * (1.0 + MEAN_TOLERANCE))
+        fail($sformatf("cavity %0d mean voltage %0.2f, the gap voltage gives %0.2f", c, mean_volt, expected_volt));
       if (phase_error > PHASE_TOLERANCE_DEGREES || phase_error < -PHASE_TOLERANCE_DEGREES)
         fail($sformatf("cavity %0d mean voltage %0.3f deg off the gap voltage's phase", c, phase_error));
 
@@ -420,6 +466,9 @@ module image_tb;
       sample[c] = '0;
     void'($value$plusargs("limit_pct=%f", limit_pct));
     void'($value$plusargs("modulation_pct=%f", modulation_pct));
+    void'($value$plusargs("table_scale=%f", table_scale));
+    void'($value$plusargs("offset_lsb=%d", offset_lsb));
+    void'($value$plusargs("harmonic_pct=%f", harmonic_pct));
     if ($value$plusargs("points_khz=%s", list))
       parse_points(list);
     else
@@ -442,10 +491,13 @@ module image_tb;
     reg_rst_n = 1'b1;
     wait_edge(4);
     load_tables();
+    table_magnitudes();
     worst = 0.0;
     misses = 0;
     $display("image: tables loaded at %0.1f us, limit %0.3f%%, modulation %0.3f%%", $realtime / 1000.0, limit_pct,
              modulation_pct);
+    $display("image: table scale %0.4f, sample offset %0d LSB, second harmonic %0.3f%%%s", table_scale, offset_lsb,
+             harmonic_pct, $test$plusargs("hold_offset_removal") ? ", offset removal held off" : "");
 
     foreach (points_khz[p]) begin
       real ripple;
