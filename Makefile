@@ -26,7 +26,7 @@ CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
-CI_STEPS := tools-present check-cells-selftest lint check-image-gain check-image-gain-selftest synth check-cells equiv \
+CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint check-image-gain check-image-gain-selftest synth check-cells equiv \
             signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
@@ -36,11 +36,11 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/image.mk
 
-.PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest \
+.PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest check-unloaded-selftest \
         signoff-validate signoff-design signoff-bench signoff-early FORCE
 
 help:
-	@echo "targets: ci synth synth-cavity synth-anhinga synth-count R=4 check-cells check-cells-selftest"
+	@echo "targets: ci synth synth-cavity synth-anhinga synth-count R=4 check-cells check-cells-selftest check-unloaded-selftest"
 	@echo "         lint signoff-validate signoff-design signoff-bench signoff-early equiv-cavity equiv-anhinga"
 
 ci:
@@ -96,6 +96,19 @@ check-cells-selftest: $(CELL_LISTS)
 	   grep -qF "$$expected" $(BUILD)/bad_cells.log || { echo "missed: $$expected"; exit 1; }; \
 	 done; \
 	 echo "cell check refuses tests/cases/bad_cells.v as expected"
+
+# The check must name the four cells that drive no load, and none of the
+# cells that leave an output unused by design.
+check-unloaded-selftest: $(CELL_LISTS)
+	@set +e; $(PYTHON) scripts/check_cells.py tests/cases/unloaded_cells.v --lists $(CELLS) --clock clk \
+	    > $(BUILD)/unloaded_cells.log 2>&1; status=$$?; set -e; \
+	 cat $(BUILD)/unloaded_cells.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the cell check, got $$status"; exit 1; }; \
+	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop; do \
+	   grep -q "^VIOLATION $$expected (.*) drives no load" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
+	 done; \
+	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 4 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
+	 echo "cell check refuses the four cells without load in tests/cases/unloaded_cells.v as expected"
 
 # sign-off configuration
 signoff-validate:

@@ -46,8 +46,14 @@ Die                             844.80 x 1,341.90 um (one row of margin
 Starting utilization            52.95%
 =============================== ==========================================
 
-The outline is recomputed by the floorplan stage from each new netlist, so
-these figures move with the RTL until the outline is frozen.
+The outline was frozen with the RTL at these figures. The floorplan stage
+takes the die and the core as fixed settings (``die_width``,
+``die_height``, ``core_llx``, ``core_lly``, ``core_width`` and
+``core_height`` in ``flow/cavity/setup.tcl``) rather than sizing them from
+the netlist, so a change of the RTL moves the starting utilization and
+leaves the outline alone. The floorplan check reports the utilization
+against the frozen core and fails when it strays more than half a point from
+53%.
 
 Macros
 ~~~~~~
@@ -179,7 +185,13 @@ Strip above the partitions       1,372.14 to 1,753.92 um, about 382 um
 The pitch is a whole number of tracks and 30.24 um is a whole number of
 tracks and rows, so every copy's pins land on the top's tracks in the same
 way and no channel is wider than 24.96 um. The strip height follows from the
-partition height, so it changes with the partition outline.
+partition height.
+
+This outline is frozen as well, and ``flow/anhinga/setup.tcl`` gives it as
+fixed figures, the core at (2.88, 3.78) with 3,508.80 x 1,750.14 um. The
+floorplan stage stops when the row of partitions, at the edge distance and
+gap above, no longer spans the frozen die width exactly, which is what a
+partition of another width would do.
 
 The program table sits in the north-west corner and the post-mortem buffer in
 the north-east corner, both R0 with their pins facing south into the strip.
@@ -252,6 +264,14 @@ Synthesis ties the test pin (``SCE``) of the clock gates that it infers low,
 so the swap joins those pins to ``scan_en`` as well (50 in the partition and
 9 at the top), which keeps every gate open during shift. The gates that the
 RTL instantiates already have ``scan_en`` there.
+
+Until the stitch, every swapped flop shifts its own output back in, and the
+scan output ports hang on their ties. Global placement therefore weights the
+nets by timing but keeps none of the buffers and sizes of its own repair,
+because a buffer on such an interim net drives nothing once the stitch moves
+its loads (as ``rebuffer41`` and ``rebuffer919`` once did in the
+partition). The electrical repair of ``5_place`` runs after the stitch and sees
+the chains as they are.
 
 Top to GDS
 ----------
@@ -486,11 +506,19 @@ stitching and stops on a constraint that matches nothing, an unconstrained
 endpoint, a macro that is not fixed, lies outside the core, overlaps another
 or is off the manufacturing grid, and a supply pin on no supply net. It then
 runs ``scripts/check_floorplan.py`` on the placed partition, which checks the
-starting utilization, the outline grid, the macro column, orientations,
-channels and keep-outs, the pin sides and order, the routing and supply
-layers and the scan chains. ``make check-floorplan-anhinga`` checks the top:
+die and core of the floorplan and of the placement against the frozen
+outline, the starting utilization within it, the outline grid, the macro
+column, orientations, channels and keep-outs, the pin sides and order, the
+routing and supply layers and the scan chains. ``make check-floorplan-anhinga``
+checks the top: its frozen outline (and reports the utilization within it),
 its aspect ratio, the partition row, origins and channels, the pin clusters,
 ``core_clk``, the SRAM corners, the layers and the chains. Both checks are
 seen to fail on a bad input (``make check-floorplan-selftest`` and
 ``make ci-checks-selftest``). ``make check-cells-cavity`` holds the routed
-netlist to the approved list, clock nets included.
+netlist to the approved list, clock nets included, and fails on any cell
+none of whose outputs reaches a cell input or an output port. A flop may
+leave Q or Q_N unused, and an SRAM or a partition some of its data bits,
+because these serve through the other outputs. Cells without outputs
+(fill, decap and antenna diode cells) are not judged, and a tie cell is
+judged like any other. ``make check-unloaded-selftest`` shows the rule
+failing on ``tests/cases/unloaded_cells.v``.

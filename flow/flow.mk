@@ -192,7 +192,8 @@ $(eval $(call flow_views,cavity))
 $(eval $(call flow_views,anhinga))
 
 # The checker must refuse a floorplan with one cavity pin moved out of the
-# converter order.
+# converter order, and settings whose outline is one row taller than the one
+# placed.
 check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	@sed -e '/^ *- sample\[0\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 40320 /' \
 	    $(CAVITY_OUT)/5_place.def > $(CAVITY_OUT)/moved_pin.def
@@ -203,6 +204,17 @@ check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
 	 grep -q 'sample\[0\]' $(CAVITY_OUT)/moved_pin.log || { echo "the moved pin was not named"; exit 1; }; \
 	 echo "floorplan check refuses the moved pin as expected"
+	@sed -e 's/^set die_height .*/set die_height 1345.68/' -e 's/^set core_height .*/set core_height 1338.12/' \
+	    flow/cavity/setup.tcl > $(CAVITY_OUT)/taller_outline.tcl
+	@! cmp -s $(CAVITY_OUT)/taller_outline.tcl flow/cavity/setup.tcl || { echo "the outline was not changed"; exit 1; }
+	@set +e; $(PYTHON) scripts/check_floorplan.py --level cavity --def $(CAVITY_OUT)/5_place.def \
+	    --start $(CAVITY_OUT)/2_scan_swap.def --setup $(CAVITY_OUT)/taller_outline.tcl > $(CAVITY_OUT)/taller_outline.log 2>&1; \
+	 status=$$?; set -e; \
+	 grep -E '^FAIL .*(die|core) ' $(CAVITY_OUT)/taller_outline.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
+	 grep -q '^FAIL placed die ' $(CAVITY_OUT)/taller_outline.log || { echo "the die was not refused"; exit 1; }; \
+	 grep -q '^FAIL placed core ' $(CAVITY_OUT)/taller_outline.log || { echo "the core was not refused"; exit 1; }; \
+	 echo "floorplan check refuses the taller outline as expected"
 
 # The CI checks must refuse a constraint that matches nothing and outputs
 # without a delay.

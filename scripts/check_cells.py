@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a gate netlist or a DEF against the approved cell list and the clock-tree rule."""
+"""Check a gate netlist or a DEF against the approved cell list, the clock-tree rule and the rule that every cell drives a load."""
 
 import argparse
 import collections
@@ -417,7 +417,44 @@ def check(cells, ports, use_clock, approved, clock_tree, macros, library, librar
     for name, cell in sorted(on_tree.items()):
         if cell not in clock_tree:
             violations.append(f"{name} ({cell}) is on a clock net and is not a clock-tree cell")
-    return violations, counts, len(clock_nets), len(on_tree)
+
+    unloaded = unloaded_cells(cells, ports, library)
+    for name, cell, pins in unloaded:
+        violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
+    return violations, counts, len(clock_nets), len(on_tree), len(unloaded)
+
+
+def base_pin(pin):
+    return re.sub(r"\[[0-9]+\]$", "", pin)
+
+
+def unloaded_cells(cells, ports, library):
+    """Cells none of whose outputs reaches a cell input or an output port.
+
+    A net is loaded when it reaches an input or inout of a cell, or an
+    output or inout port. A pin of a hardened block counts as a load, since
+    the netlist gives no directions for it. Only the whole cell is judged:
+    a flop serves through Q or Q_N, and an SRAM or a partition through any
+    of its data bits, so an unused complement or unused word bits are meant.
+    """
+    loaded = {net for net, (_, direction) in ports.items() if direction in ("output", "inout")}
+    for cell, _, pins in cells:
+        info = library.get(cell)
+        for pin, nets in pins.items():
+            if info is None or base_pin(pin) in info["inputs"] or base_pin(pin) in info["inouts"]:
+                loaded.update(nets)
+    loaded.discard("const")
+
+    found = []
+    for cell, name, pins in cells:
+        info = library.get(cell)
+        if info is None or not info["outputs"]:
+            continue
+        outputs = [pin for pin in pins if base_pin(pin) in info["outputs"]]
+        if any(net in loaded for pin in outputs for net in pins[pin]):
+            continue
+        found.append((name, cell, sorted(outputs) or sorted(info["outputs"])))
+    return found
 
 
 def main():
@@ -445,7 +482,7 @@ def main():
             raise Unreadable(f"{args.design}: neither .v nor .def")
         if not cells:
             raise Unreadable(f"{args.design}: no cells")
-        violations, counts, clock_net_count, tree_count = check(
+        violations, counts, clock_net_count, tree_count, unloaded_count = check(
             cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), args.clock)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"check_cells: ERROR: {error}", file=sys.stderr)
@@ -456,7 +493,7 @@ def main():
     gates = sum(count for cell, count in counts.items() if library.get(cell, {}).get("clock_gate"))
     macros = sum(count for cell, count in counts.items() if cell in args.macro)
     print(f"{args.design}: {total} cells ({flops} flops, {gates} clock gates, {macros} macros) of {len(counts)} kinds, "
-          f"{clock_net_count} clock nets, {tree_count} cells on clock nets")
+          f"{clock_net_count} clock nets, {tree_count} cells on clock nets, {unloaded_count} cells without load")
     for violation in violations:
         print(f"VIOLATION {violation}")
     print(f"check_cells: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")

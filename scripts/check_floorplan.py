@@ -420,6 +420,39 @@ def core_box(design):
             max(row[2] for row in rows), max(row[3] for row in rows))
 
 
+def frozen_outline(settings):
+    """Die and core of the level's settings, as boxes in um."""
+    die = (0.0, 0.0, float(settings["die_width"]), float(settings["die_height"]))
+    x, y = float(settings["core_llx"]), float(settings["core_lly"])
+    core = (x, y, x + float(settings["core_width"]), y + float(settings["core_height"]))
+    return die, core
+
+
+def check_outline(failures, design, settings, label):
+    """The die and the core (the rows' extent) of a DEF against the frozen outline."""
+    die, core = frozen_outline(settings)
+    placed_core = core_box(design)
+
+    def text(box):
+        return f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um at ({box[0]:.2f}, {box[1]:.2f})"
+
+    def same(first, second):
+        return all(abs(a - b) < 0.0005 for a, b in zip(first, second))
+
+    failures.check(same(design["die"], die), f"{label} die {text(design['die'])}, the frozen die is {text(die)}")
+    failures.check(same(placed_core, core), f"{label} core {text(placed_core)}, the frozen core is {text(core)}")
+
+
+def report_utilization(design, settings, lef, label):
+    """Area of every cell and macro over the frozen core."""
+    _, core = frozen_outline(settings)
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = cell_area(design, lef, design["components"])
+    print(f"{label} utilization {100 * cells / area:.2f} % ({cells:.0f} um2 of cells and macros "
+          f"over the frozen core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um)")
+    return cells / area
+
+
 def check_cavity(failures, design, start, settings, lef):
     targets = TARGETS["cavity"]
     core = core_box(design)
@@ -430,19 +463,13 @@ def check_cavity(failures, design, start, settings, lef):
     boxes = {name: placed_box(component, lef) for name, component in design["components"].items()
              if component["location"] is not None}
 
-    # outline and starting utilization
-    failures.check(float(settings["utilization"]) == targets["utilization"],
-                   f"utilization setting {settings['utilization']}, the target is {targets['utilization']}")
-    start_core = core_box(start)
-    start_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1])
-    start_cells = cell_area(start, lef, start["components"])
-    utilization = start_cells / start_area
-    print(f"starting utilization {100 * utilization:.2f} % ({start_cells:.0f} um2 of cells and macros, "
-          f"core {start_core[2] - start_core[0]:.2f} x {start_core[3] - start_core[1]:.2f} um)")
+    # frozen outline and the utilization in it
+    check_outline(failures, start, settings, "floorplan")
+    check_outline(failures, design, settings, "placed")
+    utilization = report_utilization(start, settings, lef, "starting")
     failures.check(abs(utilization - targets["utilization"]) <= targets["utilization_tolerance"],
                    f"starting utilization {100 * utilization:.2f} %, the target is {100 * targets['utilization']:.0f} %")
-    placed_cells = cell_area(design, lef, design["components"])
-    print(f"utilization as placed {100 * placed_cells / ((core[2] - core[0]) * (core[3] - core[1])):.2f} %")
+    report_utilization(design, settings, lef, "placed")
     for value, label in ((die[2] - die[0], "die width"), (core[0], "core origin x"), (core[2] - core[0], "core width")):
         failures.check(on_grid(value, TRACK_X), f"{label} {value:.3f} um is off the {TRACK_X} um grid")
     failures.check(on_grid(core[3] - core[1], ROW), f"core height {core[3] - core[1]:.3f} um is not whole rows")
@@ -498,9 +525,14 @@ def check_cavity(failures, design, start, settings, lef):
         print(f"scan chain {bit}: {len(chain)} flops")
 
 
-def check_anhinga(failures, design, settings, lef):
+def check_anhinga(failures, design, start, settings, lef):
     targets = TARGETS["anhinga"]
     die = design["die"]
+    if start is not None:
+        check_outline(failures, start, settings, "floorplan")
+        report_utilization(start, settings, lef, "starting")
+    check_outline(failures, design, settings, "placed")
+    report_utilization(design, settings, lef, "placed")
     width, height = die[2] - die[0], die[3] - die[1]
     low, high = targets["aspect"]
     print(f"die {width:.2f} x {height:.2f} um")
@@ -594,7 +626,7 @@ def main():
                 raise ValueError("the cavity needs --start for its starting utilization")
             check_cavity(failures, design, read_def(args.start), settings, lef)
         else:
-            check_anhinga(failures, design, settings, lef)
+            check_anhinga(failures, design, read_def(args.start) if args.start else None, settings, lef)
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"floorplan check of {args.level} could not run: {error!r}")
         return 2

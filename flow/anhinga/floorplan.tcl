@@ -12,28 +12,13 @@ if {[llength $partitions] != 4} {
   error "expected 4 partitions, found [llength $partitions]"
 }
 
-# Outline. Four partitions in a row along the south edge with the edge
-# distance on both sides, and the height for about 2:1 in whole rows.
+# The row of partitions, with the edge distance on both sides, must span
+# the frozen die exactly.
 lassign [macro_size [lindex $partitions 0]] partition_w partition_h
-set die_width [expr {2 * $partition_edge + 4 * $partition_w + 3 * $partition_gap}]
-set core_llx $core_margin_x
-set core_lly $core_margin_y
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-set core_rows [expr {round(($die_width / $aspect - 2 * $core_margin_y) / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: die %.2f x %.2f um, partition %.2f x %.2f um" $die_width $die_height $partition_w $partition_h]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_llx $core_lly [expr {$core_llx + $core_width}] [expr {$core_lly + $core_height}]]
-
-# tracks
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+set row_width [expr {2 * $partition_edge + 4 * $partition_w + 3 * $partition_gap}]
+if {abs($row_width - $die_width) > 0.001} {
+  error [format "the partition row needs a die %.2f um wide, the frozen die is %.2f um" $row_width $die_width]
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # The partition pitch is a whole number of tracks, so every copy's pins
 # land on the top's tracks in the same way.

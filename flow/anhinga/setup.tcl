@@ -9,13 +9,18 @@ foreach view_corner {slow typ fast} {
   set block_libs($view_corner) [list $partition_views/cavity_$view_corner.lib]
 }
 
-# outline
+# outline, frozen with the RTL
+set die_width 3514.56
+set die_height 1757.70
+set core_llx 2.88
+set core_lly 3.78
+set core_width 3508.80
+set core_height 1750.14
+
+# partition row
 set partition_edge 30.24
 set partition_gap 24.96
 set partition_corridor 50.0
-set aspect 2.0
-set core_margin_x 2.88
-set core_margin_y 3.78
 
 # macros, by instance name
 set program_pattern *program*

@@ -5,11 +5,13 @@ set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set block_lefs {}
 array set block_libs {slow {} typ {} fast {}}
 
-# outline
-set utilization 0.53
+# outline, frozen with the RTL
 set die_width 844.80
-set core_margin_x 2.88
-set core_margin_y 3.78
+set die_height 1341.90
+set core_llx 2.88
+set core_lly 3.78
+set core_width 839.04
+set core_height 1334.34
 
 # macros, by instance name
 set capture_master RM_IHPSG13_1P_256x64_c2_bm_bist
