@@ -84,7 +84,8 @@
       "+test=register_map",
       "+test=table_access",
       "+test=capture",
-      "+test=quadrature"
+      "+test=quadrature",
+      "+test=step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -462,6 +462,23 @@ multipliers gives, at T_k + 12, for I and Q alike::
 and with loop_en clear, integ = 0 and D_k = Sp(T_k + 7). integ is 0 after
 reset. LOOP_KP and LOOP_KI are the register values just after T_k + 7.
 
+Step response. With the image canceller on, the loop must settle a setpoint
+step within 1.5 times the settling time and overshoot of the same loop without
+any image. The bound is set for the testbench's cavities (gain 0.5, delays of
+2 to 5 cycles and a second tap a quarter period later, with phases close
+together, calibrated to a loop gain of 0.5 at 30 degrees) and for
+LOOP_KP = 256R and LOOP_KI = 2048R, which give a proportional gain of 0.25 and
+an integral gain of 0.125 per frame around the loop. There, an amplitude step
+from 2,000 to 6,000 at phase 0x2400 must bring the vector sum to within 1% of
+the new Sp within 119, 59 and 60 frames at 2, 5 and 10 MHz, with an overshoot
+of at most 41%, 23% and 23% of the step. Settling is counted from the first
+frame whose error takes the new Sp. The figures without an image, 79, 39 and
+40 frames and 26.8%, 14.8% and 15.0%, come from a cycle model of the
+partition and the top in which the sample is an analytic signal
+(``scripts/step_response.py --offset-removal``). A drive change first reaches
+the sum four frames after the D that carries it, and most of the 2 MHz figure
+is the stand-in's second tap, 14 cycles behind the first.
+
 Counterphasing split
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -165,6 +165,17 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - \-
      - ``image.rst``, ``loop_ratio.rst``
+   * - c5028af
+     - anhinga
+     - sum-loop step response at 2, 5 and 10 MHz with the image canceller
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``step_response.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both on the layout

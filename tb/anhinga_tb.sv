@@ -811,9 +811,10 @@ module anhinga_tb;
     return {16'(target), 16'(feed_forward)};
   endfunction
 
-  // cavity gains of magnitude 0.5 with a phase shift of their own, a few cycles late
-  task automatic set_cavities(real freq_turns);
-    real phases [CAVITIES] = '{0.05, 0.15, -0.10, 0.30};
+  // Cavity gains of magnitude 0.5 with a phase shift of their own, a few
+  // cycles late. Note that these phases, doubled, cancel in pairs, and so do
+  // the four demodulation images in the vector sum.
+  task automatic set_cavities(real freq_turns, real phases [CAVITIES] = '{0.05, 0.15, -0.10, 0.30});
     for (int c = 0; c < CAVITIES; c++)
       environment[c].set_gain(GAIN_MAGNITUDE, phases[c], freq_turns, 2 + c);
   endtask
@@ -1375,6 +1376,178 @@ module anhinga_tb;
         if (canceller_limits[c] != 4'hF)
           fail($sformatf("cavity %0d image canceller limits reached (Q low, Q high, I low, I high): %b", c,
                          canceller_limits[c]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: step
+  //
+  // An amplitude step with the loop closed through the stand-ins at 2, 5 and
+  // 10 MHz, where the image canceller is on. The stand-ins' phases lie close
+  // together, so that the four images add in the vector sum instead of
+  // cancelling. Settling and overshoot come from the design's post-mortem
+  // buffer, which records the vector sum of every frame.
+
+  localparam int STEP_POINTS = 3;
+  localparam int STEP_MHZ [STEP_POINTS] = '{2, 5, 10};
+  localparam int STEP_FROM = 2000;
+  localparam int STEP_TO = 6000;
+  localparam logic [15:0] STEP_PHASE = 16'h2400;
+  localparam int STEP_HOLD_FRAMES = 160;
+  localparam int STEP_WINDOW = 160;
+  localparam int STEP_BEFORE = 8;
+
+  // Sum loop, Step response: 1% settling in frames and overshoot in percent of the step
+  localparam int STEP_SETTLE_BOUND [STEP_POINTS] = '{119, 59, 60};
+  localparam int STEP_OVERSHOOT_BOUND [STEP_POINTS] = '{41, 23, 23};
+
+  // The first frame whose error takes the new setpoint, and the post-mortem
+  // entry that its record goes to. The loop takes Sp just after T_k + 7, and
+  // the record of frame k - 1 is already written then.
+  task automatic find_step_frame(longint setpoint_i, longint setpoint_q, output int entry,
+                                 output longint new_i, output longint new_q);
+    int slot;
+    while (1) begin
+      @(core_stepped);
+      if (!model.in_reset && model.cycle >= 10 && (model.cycle - 10) % R == 0) begin
+        slot = int'(((model.cycle - 10) / R) % anhinga_model_pkg::SLOTS);
+        new_i = model.top_frame[slot].loop_setpoint_i;
+        new_q = model.top_frame[slot].loop_setpoint_q;
+        if (new_i != setpoint_i || new_q != setpoint_q) begin
+          entry = int'(model.pm_pointer);
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_step();
+    real phases [CAVITIES] = '{0.02, 0.05, 0.08, 0.03};
+    int offsets [CAVITIES] = '{37, -23, 11, -41};
+    int loop_kp = PROPORTIONAL_GAIN;
+    logic [31:0] status;
+    logic [31:0] word;
+
+    // Converter offsets, in this run alone. Elsewhere a datapath write would
+    // land while the offset removal still settles after a reset, at an edge
+    // that the model does not know.
+    for (int c = 0; c < CAVITIES; c++)
+      environment[c].offset = offsets[c];
+    void'($value$plusargs("step_kp=%d", loop_kp));
+    if (loop_kp != PROPORTIONAL_GAIN)
+      note($sformatf("LOOP_KP %0d instead of %0d", loop_kp, PROPORTIONAL_GAIN));
+
+    power_up();
+    step("NCO tables");
+    for (int c = 0; c < CAVITIES; c++) begin
+      load_nco_full(c);
+      reg_write(cavity_address(c, BIAS_TABLE + 12'd255), bias_word(-300 + 200 * c, 0));
+    end
+    enable_tune_check();
+
+    for (int point = 0; point < STEP_POINTS; point++) begin
+      real turns = STEP_MHZ[point] / 115.0;
+      logic [31:0] freq_word = frequency_word(turns);
+      longint before_i, before_q, after_i, after_q;
+      real start_level, final_level, peak, band;
+      int step_entry;
+      int design_pointer;
+      int settle;
+      int unsettled;
+      real overshoot;
+      string label = $sformatf("%0dMHz", STEP_MHZ[point]);
+
+      step($sformatf("%0d MHz: amplitude %0d, loop closed", STEP_MHZ[point], STEP_FROM));
+      if (point > 0) begin
+        core_reset(6);
+        wait_out_of_reset();
+      end
+      set_noise(0);
+      watch_saturation = 0;
+      set_cavities(turns, phases);
+      wait_cycles(60);
+
+      // bin 255 with the reset values of BIN_BASE and BIN_SHIFT
+      for (int c = 0; c < CAVITIES; c++) begin
+        reg_write(cavity_address(c, CAL_TABLE + 12'd255), calibration_word(c, turns, GAIN_MAGNITUDE, GAIN_PHASE));
+        reg_write(cavity_address(c, CAVITY_CONTROL), 32'h1);
+      end
+      write_entry(0, freq_word, 16'(STEP_FROM), STEP_PHASE);
+      write_entry(1, freq_word, 16'(STEP_FROM), STEP_PHASE);
+      write_entry(2, freq_word, 16'(STEP_TO), STEP_PHASE);
+      reg_write(SEQ_LAST, 2);
+      reg_write(LOOP_KP, 32'(loop_kp));
+      reg_write(LOOP_KI, INTEGRAL_GAIN);
+      reg_write(TOP_CONTROL, 32'h3);
+      set_noise(2);
+      watch_saturation = 1;
+      send_event(EVENT_START);
+      wait_program_waiting();
+      wait_frames(STEP_HOLD_FRAMES);
+      before_i = model.program_setpoint_i;
+      before_q = model.program_setpoint_q;
+
+      step($sformatf("%0d MHz: ADVANCE to amplitude %0d in one frame", STEP_MHZ[point], STEP_TO));
+      fork
+        send_event(EVENT_ADVANCE);
+        find_step_frame(before_i, before_q, step_entry, after_i, after_q);
+      join
+      wait_frames(STEP_WINDOW + 2);
+      send_event(EVENT_FREEZE);
+      wait_frames(2);
+      watch_saturation = 0;
+
+      // the record window against the frozen pointer
+      reg_read(TOP_STATUS, status);
+      design_pointer = int'(status[24:16]);
+      if (!status[2])
+        fail($sformatf("%0d MHz: post-mortem buffer not frozen", STEP_MHZ[point]));
+      if ((design_pointer - step_entry + 512) % 512 < STEP_WINDOW)
+        fail($sformatf("%0d MHz: post-mortem pointer %0d holds fewer than %0d frames after entry %0d",
+                       STEP_MHZ[point], design_pointer, STEP_WINDOW, step_entry));
+
+      // sum of every frame from the design's records, each read against the model
+      start_level = $sqrt(real'(before_i) * before_i + real'(before_q) * before_q);
+      final_level = $sqrt(real'(after_i) * after_i + real'(after_q) * after_q);
+      band = 0.01 * final_level;
+      peak = 0.0;
+      settle = 0;
+      unsettled = 0;
+      for (int n = -STEP_BEFORE; n < STEP_WINDOW; n++) begin
+        real sum_i, sum_q, distance;
+        reg_read(PM_BUFFER + 16'(2 * ((step_entry + n + 512) % 512)), word);
+        sum_i = 4.0 * $signed(word[15:0]);
+        sum_q = 4.0 * $signed(word[31:16]);
+        if (n < 0) begin
+          distance = $sqrt((sum_i - before_i) ** 2 + (sum_q - before_q) ** 2);
+          if (distance > 0.01 * start_level)
+            unsettled++;
+        end else begin
+          distance = $sqrt((sum_i - after_i) ** 2 + (sum_q - after_q) ** 2);
+          if (distance > band)
+            settle = n + 1;
+          if ($sqrt(sum_i * sum_i + sum_q * sum_q) > peak)
+            peak = $sqrt(sum_i * sum_i + sum_q * sum_q);
+        end
+      end
+      overshoot = peak > final_level ? 100.0 * (peak - final_level) / (final_level - start_level) : 0.0;
+      if (unsettled > 0)
+        fail($sformatf("%0d MHz: %0d of the %0d frames before the step are more than 1%% from Sp (%0d, %0d)",
+                       STEP_MHZ[point], unsettled, STEP_BEFORE, before_i, before_q));
+
+      note($sformatf("%0d MHz: Sp from (%0d, %0d) to (%0d, %0d) at entry %0d, peak %0.0f", STEP_MHZ[point],
+                     before_i, before_q, after_i, after_q, step_entry, peak));
+      $display("FIGURE step_settle_frames_%s %0d", label, settle);
+      $display("FIGURE step_overshoot_pct_%s %0.1f", label, overshoot);
+      if (settle == STEP_WINDOW)
+        fail($sformatf("%0d MHz: not settled to 1%% in %0d frames, the bound is %0d", STEP_MHZ[point], settle,
+                       STEP_SETTLE_BOUND[point]));
+      else if (settle > STEP_SETTLE_BOUND[point])
+        fail($sformatf("%0d MHz: settling to 1%% took %0d frames, the bound is %0d", STEP_MHZ[point], settle,
+                       STEP_SETTLE_BOUND[point]));
+      if (overshoot > STEP_OVERSHOOT_BOUND[point])
+        fail($sformatf("%0d MHz: overshoot %0.1f%% of the step, the bound is %0d%%", STEP_MHZ[point], overshoot,
+                       STEP_OVERSHOOT_BOUND[point]));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2664,6 +2837,7 @@ module anhinga_tb;
       "table_access": run_table_access();
       "capture": run_capture();
       "quadrature": run_quadrature();
+      "step": run_step();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

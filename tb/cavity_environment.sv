@@ -15,6 +15,7 @@ package cavity_environment_pkg;
     longint near_gain;
     longint far_gain;
     int noise;
+    int offset;
     int saturations;
     longint history [HISTORY];
     bit [31:0] lfsr;
@@ -25,6 +26,7 @@ package cavity_environment_pkg;
       near_gain = 0;
       far_gain = 0;
       noise = 0;
+      offset = 0;
       saturations = 0;
       lfsr = 32'h1D87_2B41 ^ (32'(seed) * 32'h9E37_79B9);
       if (lfsr == 0)
@@ -45,10 +47,10 @@ package cavity_environment_pkg;
     endfunction
 
     // Gain is referred to the NCO angles that the partition pairs with the drive
-    // and with the sample, which lie 5 cycles plus the cavity delay apart.
+    // and with the sample, which lie 6 cycles plus the cavity delay apart.
     function void set_gain(real magnitude, real phase_turns, real freq_turns, int delay);
       real omega = 2.0 * PI * freq_turns;
-      real theta = 2.0 * PI * phase_turns + omega * (delay + 5);
+      real theta = 2.0 * PI * phase_turns + omega * (delay + 6);
       real target_re = magnitude * 32768.0 * $cos(theta);
       real target_im = magnitude * 32768.0 * $sin(theta);
       int quarter = int'(0.25 / freq_turns);
@@ -65,7 +67,7 @@ package cavity_environment_pkg;
 
     function void response(real freq_turns, output real re, output real im);
       real omega = 2.0 * PI * freq_turns;
-      real base = -omega * (near_delay + 5);
+      real base = -omega * (near_delay + 6);
       real spread = -omega * (far_delay - near_delay);
       real sum_re = near_gain + far_gain * $cos(spread);
       real sum_im = far_gain * $sin(spread);
@@ -89,7 +91,7 @@ package cavity_environment_pkg;
         history[i] = history[i - 1];
       history[0] = drive;
       total = near_gain * history[near_delay] + far_gain * history[far_delay];
-      value = int'((total + 16384) >>> 15) + next_noise();
+      value = int'((total + 16384) >>> 15) + offset + next_noise();
       if (value > 8191) begin
         value = 8191;
         saturations++;
