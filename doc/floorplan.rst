@@ -412,6 +412,9 @@ File in ``build/cavity``    Content
 ``cavity_slow.spef``,       those parasitics, one file per corner
 ``cavity_typ.spef``,
 ``cavity_fast.spef``
+``cavity_func.sdc``,        constraints of each mode as read after the clock
+``cavity_shift.sdc``,       tree, written by ``make handoff``
+``cavity_capture.sdc``
 =========================== ======================================================
 
 Each Liberty view is written in a session of its own with only its corner

@@ -33,13 +33,16 @@ cavity_MACROS = $(SRAMS)
 anhinga_MACROS = $(SRAMS) cavity
 
 # hand-off views of a level
-handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/$(1).lef $(FLOW_OUT)/$(1)/$(1).sdc \
-                $(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/$(1)_$(corner).lib $(FLOW_OUT)/$(1)/$(1)_$(corner).spef)
+VIEW_CORNERS := slow typ fast
+SDC_MODES := func shift capture
+handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/$(1)/$(1).lef \
+                $(foreach mode,$(SDC_MODES),$(FLOW_OUT)/$(1)/$(1)_$(mode).sdc) \
+                $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/$(1)/$(1)_$(corner).lib $(FLOW_OUT)/$(1)/$(1)_$(corner).spef)
 
 .PHONY: floorplan-cavity place-cavity picture-cavity abstract-cavity \
         clock-cavity global-route-cavity route-cavity eco-cavity final-cavity check-cells-cavity \
         floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
-        final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga handoff \
+        final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
@@ -61,7 +64,6 @@ eco-anhinga: $(ANHINGA_OUT)/9_eco.odb $(ANHINGA_OUT)/9_eco_report.log
 final-anhinga: $(ANHINGA_FINAL) $(ANHINGA_OUT)/final.png
 handoff-cavity: $(call handoff_views,cavity)
 handoff-anhinga: $(call handoff_views,anhinga)
-handoff: handoff-cavity handoff-anhinga
 
 # environment of one stage: $(1) level, then extra settings
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
@@ -164,22 +166,23 @@ $(eval $(call flow_level,anhinga))
 $(eval $(call flow_routed_level,cavity))
 $(eval $(call flow_routed_level,anhinga))
 
-# Views of a routed level: the abstract, the constraints as the flow reads
-# them after the tree (functional mode), and timing and parasitics of each
-# corner. Each corner has a session of its own, because a session with
-# several corners gives every view the slow clock-to-output. The timing views
-# drop the driving cell of the constraints, which a view would count into
-# every arc.
+# Views of a routed level: the abstract, the constraints of each mode as the
+# flow reads them after the tree, and timing and parasitics of each corner.
+# Each corner has a session of its own, because a session with several
+# corners gives every view the slow clock-to-output. The timing views are
+# written without the driving cell of the constraints, so that no view
+# counts it into its arcs.
 define flow_views
 $(FLOW_OUT)/$(1)/$(1).lef: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl
 	@$(call flow_env,$(1)) FLOW_ABSTRACT=lef $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(FLOW_OUT)/$(1)/abstract_lef.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_lef.log; exit 1; }
 
-$(FLOW_OUT)/$(1)/$(1).sdc: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl $($(1)_SDC)
-	@$(call flow_env,$(1)) FLOW_ABSTRACT=sdc $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
-	    > $(FLOW_OUT)/$(1)/abstract_sdc.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_sdc.log; exit 1; }
+$(foreach mode,$(SDC_MODES),$(FLOW_OUT)/$(1)/$(1)_$(mode).sdc): $(FLOW_OUT)/$(1)/$(1)_%.sdc: $(FLOW_OUT)/$(1)/9_eco.odb \
+        flow/lib/abstract.tcl $($(1)_SDC)
+	@$(call flow_env,$(1)) SDC_MODE=$$* FLOW_ABSTRACT=sdc $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
+	    > $(FLOW_OUT)/$(1)/abstract_sdc_$$*.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_sdc_$$*.log; exit 1; }
 
-$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/kit.tcl
+$(FLOW_OUT)/$(1)/$(1)_%.lib: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/abstract.tcl flow/lib/common.tcl flow/lib/kit.tcl $($(1)_SDC)
 	@$(call flow_env,$(1)) SDC_NO_DRIVER=1 FLOW_CORNER=$$* FLOW_ABSTRACT=lib $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/abstract.tcl \
 	    > $(FLOW_OUT)/$(1)/abstract_$$*.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/abstract_$$*.log; exit 1; }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a gate netlist or a DEF against the approved cell list, the clock-tree rule and the rule that every cell drives a load."""
+"""Check a gate netlist, a DEF or a GDS against the approved cell list, and a netlist or DEF against the clock-tree rule and the rule that every cell drives a load."""
 
 import argparse
 import collections
@@ -368,9 +368,55 @@ def read_def(path):
     return cells, ports, clock_nets
 
 
+# GDS
+
+def read_via_names(paths):
+    """Names of the vias that a DEF (VIAS) or a LEF (VIA) defines."""
+    names = set()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        if path.endswith(".def"):
+            section = re.search(r"^\s*VIAS\s+\d+\s*;(.*?)^\s*END\s+VIAS\b", text, re.S | re.M)
+            if section:
+                names.update(re.findall(r"^\s*-\s+(\S+)", section.group(1), re.M))
+        else:
+            names.update(re.findall(r"^\s*VIA\s+(\S+)", text, re.M | re.I))
+    return names
+
+
+def read_gds(path, top, via_paths):
+    """The cells placed in the top structure, one entry per instance, and the count of via instances."""
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        raise Unreadable(f"{path}: the klayout module is needed for a GDS ({error})")
+    if not via_paths:
+        raise Unreadable(f"{path}: a GDS needs --vias, the DEF and LEF that define its vias")
+    vias = read_via_names(via_paths)
+    layout = kdb.Layout()
+    layout.read(path)
+    if top is None:
+        tops = [cell.name for cell in layout.top_cells()]
+        if len(tops) != 1:
+            raise Unreadable(f"{path}: cannot tell the top among {sorted(tops)}; give --top")
+        top = tops[0]
+    if not layout.has_cell(top):
+        raise Unreadable(f"{path}: no structure {top}")
+    cells = []
+    via_count = 0
+    for instance in layout.cell(top).each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name.startswith("VIA_") and name[4:] in vias:
+            via_count += instance.size()
+            continue
+        cells.extend((name, f"{name}#{len(cells) + index}", {}) for index in range(instance.size()))
+    return cells, {}, set(), via_count
+
+
 # Rules
 
-def check(cells, ports, use_clock, approved, clock_tree, macros, library, library_macros, clocks):
+def check(cells, ports, use_clock, approved, clock_tree, macros, library, library_macros, clocks, has_nets=True):
     violations = []
     counts = collections.Counter(cell for cell, _, _ in cells)
     for cell, count in sorted(counts.items()):
@@ -418,7 +464,8 @@ def check(cells, ports, use_clock, approved, clock_tree, macros, library, librar
         if cell not in clock_tree:
             violations.append(f"{name} ({cell}) is on a clock net and is not a clock-tree cell")
 
-    unloaded = unloaded_cells(cells, ports, library)
+    # A GDS has no nets, so loads are judged on the netlists and DEFs only.
+    unloaded = unloaded_cells(cells, ports, library) if has_nets else []
     for name, cell, pins in unloaded:
         violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
     return violations, counts, len(clock_nets), len(on_tree), len(unloaded)
@@ -459,11 +506,12 @@ def unloaded_cells(cells, ports, library):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="gate netlist (.v) or DEF (.def)")
+    parser.add_argument("design", help="gate netlist (.v), DEF (.def) or GDS (.gds)")
     parser.add_argument("--lists", required=True, help="folder of approved.txt, clock_tree.txt and pins.json")
     parser.add_argument("--top", help="top module of a netlist")
     parser.add_argument("--clock", action="append", default=[], help="clock input port")
     parser.add_argument("--macro", action="append", default=[], help="macro or hardened block allowed as a cell")
+    parser.add_argument("--vias", action="append", default=[], help="DEF or LEF whose vias a GDS places as structures")
     args = parser.parse_args()
 
     try:
@@ -478,12 +526,17 @@ def main():
             cells, ports, use_clock = read_def(args.design)
         elif args.design.endswith(".v"):
             cells, ports, use_clock = read_netlist(args.design, args.top)
+        elif args.design.endswith(".gds"):
+            if args.clock:
+                raise Unreadable(f"{args.design}: a GDS has no nets, so the clock-tree rule cannot be checked on it")
+            cells, ports, use_clock, _ = read_gds(args.design, args.top, args.vias)
         else:
-            raise Unreadable(f"{args.design}: neither .v nor .def")
+            raise Unreadable(f"{args.design}: neither .v, .def nor .gds")
         if not cells:
             raise Unreadable(f"{args.design}: no cells")
         violations, counts, clock_net_count, tree_count, unloaded_count = check(
-            cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), args.clock)
+            cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), args.clock,
+            has_nets=not args.design.endswith(".gds"))
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"check_cells: ERROR: {error}", file=sys.stderr)
         return 2
@@ -492,8 +545,9 @@ def main():
     flops = sum(count for cell, count in counts.items() if library.get(cell, {}).get("flop"))
     gates = sum(count for cell, count in counts.items() if library.get(cell, {}).get("clock_gate"))
     macros = sum(count for cell, count in counts.items() if cell in args.macro)
+    loads_judged = f"{unloaded_count} cells without load" if not args.design.endswith(".gds") else "loads not judged (no nets)"
     print(f"{args.design}: {total} cells ({flops} flops, {gates} clock gates, {macros} macros) of {len(counts)} kinds, "
-          f"{clock_net_count} clock nets, {tree_count} cells on clock nets, {unloaded_count} cells without load")
+          f"{clock_net_count} clock nets, {tree_count} cells on clock nets, {loads_judged}")
     for violation in violations:
         print(f"VIOLATION {violation}")
     print(f"check_cells: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")

@@ -7,7 +7,7 @@ load_stage 9_eco
 if {$::env(FLOW_ABSTRACT) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 } elseif {$::env(FLOW_ABSTRACT) eq "sdc"} {
-  write_sdc $build/$level.sdc
+  write_sdc $build/${level}_$::env(SDC_MODE).sdc
 } else {
   # the wires as sign-off extracts them, at this corner's scale
   extract_corners view_$corner

@@ -1,19 +1,17 @@
 #!/usr/bin/env python3
-"""Write a copy of a routed DEF in which every plain buffer carries a hold buffer's name, as bad input for the hold-share check."""
+"""Write a doctored copy of a routed DEF as bad input for a layout check.
+
+By default every plain buffer gets a hold buffer's name, for the hold-share
+check. --swap-pins exchanges the placements of two pins and --remove-pin
+deletes pins, for the south pin list.
+"""
 
 import argparse
 import re
 import sys
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_path")
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-
-    with open(arguments.def_path) as handle:
-        text = handle.read()
+def rename_buffers(text):
     renamed = 0
 
     def rename(match):
@@ -24,15 +22,79 @@ def main():
     start = text.find("\nCOMPONENTS ")
     end = text.find("\nEND COMPONENTS", start)
     if start < 0 or end < 0:
-        print("doctor: no COMPONENTS section", file=sys.stderr)
-        return 1
+        raise ValueError("no COMPONENTS section")
     section = re.sub(r"^(\s*-\s+)(?!hold\d+\s)(\S+)\s+(sg13g2_buf_\d+)", rename, text[start:end], flags=re.M)
     if renamed == 0:
-        print("doctor: no buffer to rename", file=sys.stderr)
+        raise ValueError("no buffer to rename")
+    return text[:start] + section + text[end:], f"{renamed} buffers renamed"
+
+
+def pin_statements(text):
+    section = re.search(r"^PINS\s+(\d+)\s*;\n(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ValueError("no PINS section")
+    statements = re.findall(r"^\s*- .*?;\n", section.group(2), re.S | re.M)
+    return section, statements
+
+
+def find_pin(statements, name):
+    for index, statement in enumerate(statements):
+        if statement.split()[1].replace("\\", "") == name:
+            return index
+    raise ValueError(f"no pin {name}")
+
+
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*-?\d+\s+-?\d+\s*\)")
+
+
+def swap_pins(text, first, second):
+    section, statements = pin_statements(text)
+    one, other = find_pin(statements, first), find_pin(statements, second)
+    places = [PLACEMENT.search(statements[index]) for index in (one, other)]
+    if None in places:
+        raise ValueError(f"{first} or {second} has no placement")
+    statements[one] = PLACEMENT.sub(lambda _: places[1].group(0), statements[one], count=1)
+    statements[other] = PLACEMENT.sub(lambda _: places[0].group(0), statements[other], count=1)
+    body = f"PINS {section.group(1)} ;\n" + "".join(statements)
+    return text[:section.start()] + body + text[section.end(2):], f"{first} and {second} swapped"
+
+
+def remove_pins(text, names):
+    section, statements = pin_statements(text)
+    for name in names:
+        del statements[find_pin(statements, name)]
+    body = f"PINS {len(statements)} ;\n" + "".join(statements)
+    return text[:section.start()] + body + text[section.end(2):], f"{', '.join(names)} removed"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("def_path")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--swap-pins", nargs=2, metavar="PIN")
+    parser.add_argument("--remove-pin", action="append", default=[], metavar="PIN")
+    arguments = parser.parse_args()
+
+    with open(arguments.def_path) as handle:
+        text = handle.read()
+    try:
+        if arguments.swap_pins or arguments.remove_pin:
+            done = []
+            if arguments.swap_pins:
+                text, note = swap_pins(text, *arguments.swap_pins)
+                done.append(note)
+            if arguments.remove_pin:
+                text, note = remove_pins(text, arguments.remove_pin)
+                done.append(note)
+            note = ", ".join(done)
+        else:
+            text, note = rename_buffers(text)
+    except ValueError as error:
+        print(f"doctor: {error}", file=sys.stderr)
         return 1
     with open(arguments.out, "w") as handle:
-        handle.write(text[:start] + section + text[end:])
-    print(f"doctor: {renamed} buffers renamed in {arguments.out}")
+        handle.write(text)
+    print(f"doctor: {note} in {arguments.out}")
     return 0
 
 

@@ -1,0 +1,312 @@
+Chip integration
+================
+
+Anhinga-LLRF is handed to the chip as one hardened block, the top
+``anhinga``, which already contains its four cavity partitions. The block
+sits with its long side on the converter interface partition, which abuts
+its south edge and exchanges the 188 cavity signals and ``core_clk`` with it.
+Everything else (the register port, the timing events, the resets and the
+test controls) enters from the north edge. The registers, the register port
+protocol and the outcome of every access are in :doc:`interface`, and the
+design itself is in :doc:`specification`.
+
+Figures marked with a build name come from the layout and change while the
+design closes. The tables that carry them are generated, and
+``make integration-doc`` writes them again from the current build (see
+`Building the package`_).
+
+Outline and abutment
+--------------------
+
+The die is 3,514.56 x 1,757.70 um, with its core at (2.88, 3.78) um. The
+outline is frozen. The four
+partitions stand in a row 30.24 um above the south edge, and the top's logic
+and its two SRAMs fill the strip above them. The converter partition abuts
+the south edge over its whole length. All signal pins are on Metal2, drawn
+from the die edge 1.00 um inwards, and are reached from outside the die.
+Within the die, signals of the top use Metal2 to TopMetal1 up to the edge,
+and TopMetal2 carries the supply straps, so the converter must not route
+over the die.
+
+Pins
+----
+
+South edge
+~~~~~~~~~~
+
+The south pins follow the converter partition's order from west to east:
+cavity 0 to 3, each with ``sample``, ``drive``, ``tune`` and ``tune_valid``,
+and every bus least significant bit first. ``core_clk`` sits between the
+groups of cavities 1 and 2, in the middle of the channel that carries the
+clock trunk. Each cavity's group lies straight below the same pins of its
+partition. The table is generated from the top's routed DEF, and
+``build/handoff/south_pins.tsv`` lists every pin with its direction, layer,
+centre and size. The generator fails on a pin that is missing, off the south
+edge or out of this order.
+
+.. include:: south_pins.rst
+
+North edge
+~~~~~~~~~~
+
+The 119 north pins are centred on the edge at a pitch of 1.92 um on Metal2,
+in this order from west to east: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+``evt_strobe``, ``evt_code``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``, each bus least significant bit first. In build
+af1ecfb-dirty they span x = 1,644.00 to 1,870.56 um. The LEF in the
+package gives the exact shapes.
+
+Clocks
+------
+
+=========== ==================================== ===================== ==============================
+Clock       Source                               Period                Domain
+=========== ==================================== ===================== ==============================
+core_clk    converter partition, south edge      8.695 ns (115 MHz)    everything but the register
+                                                                       port front end
+reg_clk     north edge                           20 ns (50 MHz)        register port front end
+=========== ==================================== ===================== ==============================
+
+The clocks are asynchronous to each other, and neither is divided or
+generated inside the block. In the scan modes both run at 40 ns (25 MHz).
+The block contains its own clock trees, so the chip delivers each clock to
+one pin and balances its own registers against the latency in the table.
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin, so a register outside that talks to the
+block must be clocked at about the block's mean latency for the budget to
+hold.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin latency
+   :end-before: .. end latency
+
+The earliest and latest figures are the first and last register clock
+arrival of each level, with the partitions' own trees included in the top's.
+The top's core_clk tree balances each partition's clock pin against the
+latency of the partition's view.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized in its own domain by two registers and a third that drives the
+domain's reset, so it asserts and releases on clock edges, and its clock
+must run while it is asserted (Anhinga-LLRF specification, Resets).
+
+============= =============== ================================ ==============================
+Pin           Clears          Minimum width                    Reaches the registers
+============= =============== ================================ ==============================
+core_rst_n    core_clk domain 8 core_clk cycles (70 ns)        after the third edge at which
+              of the top and                                   it is sampled low
+              all four
+              partitions
+reg_rst_n     reg_clk domain  1 reg_clk cycle                  likewise, in reg_clk
+              (register port
+              front end)
+============= =============== ================================ ==============================
+
+The partitions get the top's synchronized core reset, never the pin. The
+two resets may be asserted and released in any order, and each may be
+applied alone. What each does to an access in progress, and the first access
+after it, is in the Resets table of :doc:`interface`. SRAM contents survive
+a core reset. With ``test_mode`` high the reset pins drive the resets
+directly, bypassing the synchronizers, so that the tester controls them.
+``test_mode`` must be held low in normal operation.
+
+Scan
+----
+
+Scan is full at both levels and each chain stays in one clock domain. The
+top brings each partition's two chains to its own ports, so the block has
+eleven chains: bits 2c and 2c + 1 of ``scan_in`` and ``scan_out`` are the
+chains of partition c (c = 0 to 3), bits 8 and 9 the top's core_clk chains
+and bit 10 its reg_clk chain. The clock gates are open while ``scan_en`` is
+high.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+Each partition chain appears four times, once per partition, so core_clk
+has ten chains and reg_clk one.
+
+======== ======= ========= ==================================================
+Mode     scan_en test_mode Clocks
+======== ======= ========= ==================================================
+func     0       0         core_clk 8.695 ns, reg_clk 20 ns
+shift    1       1         both 40 ns (25 MHz)
+capture  0       1         both 40 ns
+======== ======= ========= ==================================================
+
+``make check-scan`` shifts a pattern through every chain of the final
+netlists of both levels.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no power switch. Its supply
+pins are the top's horizontal TopMetal2 straps, which run over the whole die
+width. The chip's straps are expected to continue them to its pads at both
+ends, as the IR analysis below assumes. The partitions' TopMetal1 stripes
+are joined to the straps inside the block.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% inside the
+partition and 1.5% at the top (Anhinga-LLRF specification, Floorplan and
+power), and the chip's grid from the pads to the strap ends comes on top.
+The top is judged with the supply entering only at both ends of each
+TopMetal2 strap (x = 3.0 and 3,511.5 um), so the figures include the drop
+along the straps.
+
+========== ======== ====================== =====================================
+Level      Limit    Static drop            Run
+========== ======== ====================== =====================================
+cavity     1.5%     0.11%                  sign-off ``ir``, whole run at 4c439a3
+anhinga    1.5%     0.20%                  sign-off ``ir``, whole run at 5742d9b
+========== ======== ====================== =====================================
+
+These two figures are from the recorded sign-off runs, not from the build
+that the generated tables name. The next whole sign-off run
+(``signoff run signoff/cavity.toml`` and ``signoff/anhinga.toml``) gives
+them again in its ``ir`` check.
+
+Port budgets
+------------
+
+Every budget is an input or output delay against the port's clock, counted
+from the mean clock arrival at the block's registers, with 0.26 ns of setup
+and 50 ps of hold uncertainty and 5% OCV inside. The block assumes an
+``sg13g2_buf_4`` driving each input and 20 fF on each output, and no net
+drives more than 8 loads. The reasons for each exception are in the
+constraint files (``constraints/anhinga.sdc``).
+
+=============================== ======== =========================== =====================================
+Ports                           Clock    func: input and output      shift and capture
+                                         delay, max / min (ns)
+=============================== ======== =========================== =====================================
+South: ``cav*_sample``          core_clk 3.1 / 0.0                   10.0 / 0.0 against 40 ns
+South: ``cav*_drive``,          core_clk 3.1 / 0.0                   10.0 / 0.0 against 40 ns
+``cav*_tune``,
+``cav*_tune_valid``
+North: ``reg_req``, ``reg_we``, reg_clk  9.0 / 0.0                   10.0 / 0.0 against 40 ns
+``reg_addr``, ``reg_wdata``,
+``reg_ack``, ``reg_rdata``
+``scan_in[9:0]``,               core_clk 4.348 / 0.0 (half period)   10.0 / 0.0 against 40 ns
+``scan_out[9:0]``
+``scan_in[10]``,                reg_clk  10.0 / 0.0 (half period)    10.0 / 0.0 against 40 ns
+``scan_out[10]``
+``evt_strobe``, ``evt_code``    none     at most 8.695 ns to the     at most 40 ns, no hold
+                                         first register, no hold
+``core_rst_n``                  none     at most 8.695 ns, no hold   10.0 / 0.0 against core_clk
+``reg_rst_n``                   none     at most 20 ns, no hold      10.0 / 0.0 against reg_clk
+``scan_en``, ``test_mode``      static   held by mode                held by mode
+=============================== ======== =========================== =====================================
+
+Inside the top, each partition has its own budgets against the top (3.5 ns
+on its south pins, 5.0 ns in and 6.0 ns out on its north pins). The top's
+sign-off and ``make check-flat-timing`` cover them, and they matter only to
+someone who times a partition alone.
+
+Views
+-----
+
+``make handoff`` puts every view of both levels into ``build/handoff``. The
+partition's files are needed only to time the top's netlist flat, because
+the top's netlist, GDS and views already contain the partitions.
+
+============================== ===========================================================
+File                           Content
+============================== ===========================================================
+``anhinga.gds``                layout, with the partition's and the kit's cell layouts
+                               merged in
+``anhinga.v``                  final netlist, scan inserted, without fill cells. The
+                               partitions are instances of module ``cavity``, whose
+                               netlist is ``cavity.v``
+``anhinga.lef``                abstract, every used layer blocked over the die
+``anhinga_slow.lib``,          timing model of each corner, in the functional mode
+``anhinga_typ.lib``,
+``anhinga_fast.lib``
+``anhinga_slow.spef``,         parasitics of the top's own nets at each corner's scale
+``anhinga_typ.spef``,
+``anhinga_fast.spef``
+``anhinga_func.sdc``,          constraints of each mode as the layout was closed to them
+``anhinga_shift.sdc``,
+``anhinga_capture.sdc``
+``anhinga_cells.rpt``          approved-list report of every netlist and the GDS
+``south_pins.tsv``             south pin list
+``cavity.*``                   the same views of the partition
+``MANIFEST.tsv``               every file with its size, SHA-256 and the build it came from
+============================== ===========================================================
+
+The corners are those of the kit: slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C, with the SRAMs' view at -55 C).
+
+======================== ============ =======================================================
+Check                    Corner       Views
+======================== ============ =======================================================
+Setup, func              slow         ``anhinga_slow.lib``, with the clocks and budgets above
+Hold, func               slow, fast   ``anhinga_slow.lib`` and ``anhinga_fast.lib``
+Typical timing, power    typical      ``anhinga_typ.lib``
+Setup and hold, shift    as above     both netlists with the SPEF of both levels at the corner
+and capture                           and ``anhinga_shift.sdc`` or ``anhinga_capture.sdc``
+======================== ============ =======================================================
+
+The Liberty views are written in the functional mode, one corner per session
+and without the constraints' driving cell. They carry no arcs on ``scan_en``
+and ``test_mode``, which the modes hold by case analysis, and no hold arc on
+the reset and event inputs. The test modes are therefore timed on the
+netlists, as ``make check-flat-timing`` does. The SDC files are written
+after the clock tree and name one register clock pin of the level as the
+reference of every port delay, so they apply to the level's own netlist with
+its SPEF and not to the Liberty view. ``constraints/`` holds the sources
+with the reasons for each exception.
+
+Limits for integration
+----------------------
+
+* The NCO table of each cavity must hold words of unit magnitude: with C and
+  S the cosine and sine of a word, sqrt(C^2 + S^2) / 32768 must lie between
+  0.998 and 1. The image canceller relies on it, and words above about 1.17
+  make it unstable below about 2.5 MHz (Anhinga-LLRF specification, Image
+  canceller). Software loads the tables, and nothing in the block checks
+  them.
+* Timing events must keep the strobe high for at least three core_clk
+  cycles and low for three, with ``evt_code`` held while the strobe is high
+  (Anhinga-LLRF specification, Events).
+* The register port follows the protocol of :doc:`interface`: a request and
+  its address and data are held until ``reg_ack``.
+* ``core_rst_n`` is held low for at least 8 core_clk cycles, and
+  ``reg_rst_n`` for at least one reg_clk cycle, with the clocks running.
+* ``test_mode`` and ``scan_en`` are held low outside test.
+* The loop latency from a sample pin to a drive pin is budgeted inside the
+  block (Anhinga-LLRF specification, Loop latency budget). The converter's
+  own latency is outside that budget.
+
+Building the package
+--------------------
+
+From a clean checkout, with the kit and the tools that the README names::
+
+    make handoff FLOW_THREADS=4
+
+builds both levels to GDS where ``build`` does not hold them yet, writes
+their views, checks the south pins and the approved list, and ends with
+``build/handoff/MANIFEST.tsv``. The manifest names the build by
+``git describe --always --dirty``, and calls it dirty when the checkout has
+any change, untracked files included, so the target must run in a git
+checkout. A failed pin or cell check stops the target. Every file but the
+GDS comes out byte for byte the same from the same sources; the GDS differs
+only in the dates that its records carry. The generated tables of this document are written again from the
+current build by::
+
+    make integration-doc
+
+which rewrites ``doc/south_pins.rst`` and ``doc/integration_figures.rst``.
+The IR-drop figures come from the whole sign-off runs and are copied by
+hand. ``make handoff-selftest`` shows that the pin list fails on a swapped
+and on a missing pin, and that the cell report fails on cells outside the
+list in a netlist and in a GDS.
