@@ -212,29 +212,82 @@ resets and the test controls.
 Power grid
 ~~~~~~~~~~
 
-The top has the partition's lower grid over its own area (Metal1 rails,
-TopMetal1 stripes, Metal5 over its SRAMs) and horizontal TopMetal2 straps of
-5.00 um at a pitch of 50.40 um over the whole die, which are also its supply
-pins. A macro grid on each partition joins its TopMetal1 pins to the straps
-with vias only. Top signals may use Metal2 to TopMetal1.
+The top has the partition's lower grid over its own area and horizontal
+TopMetal2 straps over the whole die, which are also its supply pins:
 
-The top has no Metal5 stripes over its logic. With them the grid generator
-cut off the rails in the lanes between the partitions and removed those rows
-(1,222 row pieces), which the clock trunk between cavities 1 and 2 needs, and
-it left 65 crossings without a via. The first TopMetal2 VSS strap once
-straddled the partitions' south edge, where it overlapped the top's TopMetal1
-stripes by only 0.48 um, too little for a TopVia2, and 68 crossings had no
-via. The straps now start at an offset of 8.82 um, so each lies wholly on the
-partition pins, wholly on the top's stripes or off both, and every crossing
-has its via.
+================ ============ ======== ======= ======== ==========================
+Layer            Direction    Width    Pitch   Offset   Use
+================ ============ ======== ======= ======== ==========================
+Metal1           horizontal   0.44     3.78             cell rails
+Metal5           horizontal   1.60     75.60   20.79    stripes over the logic
+Metal5           horizontal   2.00     18.90   9.45     over each SRAM
+TopMetal1        vertical     2.20     48.32   10.88    stripes, each VDD stripe
+                                                        8.00 um east of its VSS
+                                                        stripe
+TopMetal2        horizontal   5.00     50.40   8.82     straps and supply pins
+TopMetal2        horizontal   5.00             18.22    one VDD strap below the
+                                                        partitions
+================ ============ ======== ======= ======== ==========================
+
+Offsets are from the core's lower left corner to the centre of the first
+stripe, VSS first. The lower layers are joined as in the partition, and
+TopMetal1 joins TopMetal2 wherever they cross. A macro grid on each partition
+joins its TopMetal1 pins to the straps with vias only. The core grid stops at
+the 4 um keep-outs of the partitions, as it does at the SRAMs. Top signals may
+use Metal2 to TopMetal1.
+
+The lanes set the TopMetal1 stripes. Between two partitions the rows are only
+16.32 um wide (879.36 to 895.68 um in the lane between cavities 0 and 1), and
+in the side margins 23.04 um. With the partition's even spread of 25.20 um
+between a VSS and a VDD stripe, the lane between cavities 0 and 1 and the east
+margin held only a VSS stripe, the lane between cavities 2 and 3 only a VDD
+stripe, and the lane between cavities 1 and 2 and the west margin none at all,
+so their rails reached nothing. We take a pitch of 48.32 um instead, which is
+1/18 of the partition pitch (869.76 um), and put each VDD stripe 8.00 um east
+of its VSS stripe. Every lane and both side margins then hold the same pair
+(x = 883.52 and 891.52 um in the first lane, 4.16 um inside its rows), and
+the strip above the partitions has a pair every 48.32 um.
+
+Without Metal5 stripes the grid generator had patched those lanes by itself,
+with a TopMetal1 strap of each missing net along every lane and margin and a
+VDD strap at y = 26.00 um below the partitions. With the Metal5 stripes added
+it made no such patch. It found 213 pieces of VDD and 115 of VSS cut off,
+built the grid again and removed 1,362 row pieces (26,078 um of rows), among
+them every row of the west margin and of the lane between cavities 1 and 2,
+which the clock trunk needs. The floorplan stage of both levels now stops when
+the grid leaves the rows shorter than it found them. With the old stripes and
+Metal5 it stops on the 26,078.40 um.
+
+A strap that overlaps the end of a TopMetal1 stripe by less than a TopVia2
+with its enclosure (1.90 um) gets no via there. Each strap therefore lies
+wholly on the partitions' supply pins (y = 33.80 to 1,368.99 um), wholly on
+the top's stripes, or across the lane and margin stripes alone. The VSS strap
+at y = 1,373.40 um had overlapped the strip's stripes, which started at
+1,375.42 um, by 0.48 um, and 68 crossings had no via. With the core grid held
+off the partitions' keep-outs, the strip's stripes start at 1,379.07 um (VSS)
+and 1,382.85 um (VDD), so that strap meets the lane and margin stripes only.
+The margin below the partitions holds the first VSS strap and a VDD strap of
+its own at y = 22.00 um, which crosses the short TopMetal1 stripes there, so
+that the port buffers in that margin need not draw their current along the
+rails to the nearest lane.
 
 The IR-drop limit of 3% per rail is split as 1.5% inside the partition and
-1.5% at the top. The routed partition drops 0.04% (sign-off run, fed over its
-TopMetal1 pins). The top is fed at both ends of each TopMetal2 strap
-(x = 3.0 and 3,511.5 um), as if the chip's straps continued them to its pads,
-because feeding every strap along its whole length would hide the drop along
-the straps. Its own current then drops 0.15%, and 0.18% with 11.3 mW added
-for each partition (sign-off ``ir`` runs during the top's first pass to GDS).
+1.5% at the top. The routed partition drops 0.11% (its whole sign-off run at
+4c439a3, fed over its TopMetal1 pins). The top is fed at both ends of each
+TopMetal2 strap (x = 3.0 and 3,511.5 um), as if the chip's straps continued
+them to its pads, because feeding every strap along its whole length would
+hide the drop along the straps. Sign-off's ``ir`` check on the routed top
+(``--only grid,ir,routing``) gives:
+
+======== ============================= =============================
+Rail     Grid without Metal5 (af1ecfb) This grid
+======== ============================= =============================
+VDD      0.166% (1.99 mV)              0.148% (1.78 mV)
+VSS      0.176% (2.11 mV)              0.159% (1.91 mV)
+======== ============================= =============================
+
+The worst points lie in the middle of the strip, where the drop along the
+straps from the die edges dominates.
 
 Scan
 ----

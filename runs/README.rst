@@ -176,6 +176,17 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - \-
      - ``step_response.rst``
+   * - af1ecfb + top grid
+     - anhinga
+     - Metal5 and lane stripes in the top's grid, sign-off ``grid,ir,routing``
+     - GDS
+     - +0.376 (router)
+     - 0
+     - +0.101 (router)
+     - 7 edges with more wires than free tracks
+     - 0
+     - 469,064
+     - ``top_grid.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both on the layout

@@ -120,7 +120,7 @@ reason = "angle_of is called only inside the guard c * SLICES + s < CORDIC_STEPS
 # along the straps.
 [power]
 sources.VDD = [
-    ["TopMetal2", 3.0, 26.00], ["TopMetal2", 3511.5, 26.00],
+    ["TopMetal2", 3.0, 22.00], ["TopMetal2", 3511.5, 22.00],
     ["TopMetal2", 3.0, 37.80], ["TopMetal2", 3511.5, 37.80],
     ["TopMetal2", 3.0, 88.20], ["TopMetal2", 3511.5, 88.20],
     ["TopMetal2", 3.0, 138.60], ["TopMetal2", 3511.5, 138.60],

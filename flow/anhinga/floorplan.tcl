@@ -54,10 +54,13 @@ foreach inst [macro_instances] {
 source flow/anhinga/pins.tcl
 
 # Top grid. TopMetal2 straps run over the whole die, and a grid on each
-# partition joins them to its TopMetal1 supply pins.
+# partition joins them to its TopMetal1 supply pins. The core grid stops at
+# the partitions' keep-outs, as it does at the SRAMs.
 source flow/lib/power_grid.tcl
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_margin_offset \
+  -nets VDD -number_of_straps 1
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
-define_pdn_grid -name partition -macro -cells $partition_master -grid_over_boundary
+define_pdn_grid -name partition -macro -cells $partition_master -halo $macro_halo -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
-pdngen
+build_power_grid

@@ -34,22 +34,28 @@ set north_pin_pitch 1.92
 set pin_size {0.20 1.00}
 
 # grid
-# The top has no Metal5 stripes in its core grid yet. With them the grid
-# generator cuts off the rails in the lanes between the partitions and drops
-# those rows, where the clock trunk needs its buffers.
+# The partition's lower grid, with the TopMetal1 stripes set by the lanes.
+# The rows between two partitions are 16.32 um wide, too narrow for a VSS
+# and a VDD stripe at an even spread. A pitch of 1/18 of the partition pitch
+# (869.76 um), with each VDD stripe 8.00 um east of its VSS stripe, puts the
+# same pair into the rows of every lane and of both side margins.
 set rail_width 0.44
+set m5_width 1.60
+set m5_pitch 75.60
+set m5_offset 20.79
 set tm1_width 2.20
-set tm1_pitch 50.40
-set tm1_offset 25.20
-# The first TopMetal2 strap (VSS, centred at y = 12.60 um) lies wholly in the
-# margin below the partitions. With an offset of 25.20 it straddled their
-# south edge and overlapped the top's TopMetal1 stripes there by 0.48 um,
-# too little for a TopVia2, which left 68 crossings on VSS without a via.
-# This offset also keeps every other strap either on the partitions' supply
-# pins or on the top's stripes, and the last one inside the core.
+set tm1_pitch 48.32
+set tm1_spacing 5.80
+set tm1_offset 10.88
+# Each TopMetal2 strap lies wholly on the partitions' supply pins, wholly on
+# the top's stripes, or across the lane stripes alone, because a strap that
+# overlaps a stripe end by less than a TopVia2 gets no via there. The margin
+# below the partitions holds the first VSS strap and a VDD strap of its own
+# at y = 22.00 um.
 set tm2_width 5.00
 set tm2_pitch 50.40
 set tm2_offset 8.82
+set tm2_margin_offset 18.22
 set sram_m5_width 2.0
 set sram_m5_pitch 18.90
 set supply_pin_layers {TopMetal2}

@@ -44,4 +44,4 @@ foreach inst [macro_instances] {
 
 source flow/cavity/pins.tcl
 source flow/lib/power_grid.tcl
-pdngen
+build_power_grid
