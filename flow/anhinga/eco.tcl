@@ -17,5 +17,9 @@ set eco_hold_margin 0.03
 # (slow) and 0.037 ns (fast) earlier than the top's own mean: the test modes'
 # hold from core_rst_n missed there while the top alone passed. The input
 # paths of core_clk's ports get 0.15 ns of hold in hand over the clock's own
-# 0.05 ns during repair.
-set input_hold_uncertainty {0.20 {core_rst_n scan_in*}}
+# 0.05 ns during repair. The cavity sample pins run through two buffers
+# straight into the partitions' sample registers, and the flat view read
+# them 0.056 ns thinner than the top did, so every partition input gets
+# 0.10 ns in hand at the partition's clock pin. Pairs are applied in order,
+# and the last one wins at the partitions, which the scan inputs reach too.
+set input_hold_uncertainty {0.20 {core_rst_n scan_in*} 0.15 {cav*_sample*}}

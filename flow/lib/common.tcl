@@ -113,7 +113,52 @@ proc read_constraints {} {
   if {[llength $misses] > 0} {
     error "constraints match nothing:\n[join $misses \n]"
   }
-  source $::kit_platform/setRC.tcl
+  set_wire_model
+}
+
+# Wire values of the estimates before routing. Each layer has the mean
+# capacitance per um that sign-off's extraction (the kit's OpenRCX rules)
+# gave the routed wires of both levels, and the rules' resistance of a
+# minimum-width wire. Vias have sign-off's resistances. Placement sees one
+# value per direction, weighted by the routed length on each layer (Metal3
+# and Metal5 run along x, Metal2 and Metal4 along y). TopMetal1 carries too
+# little of the top's wire for a fit, so it has the rules' value for a wire
+# over Metal5 with no neighbour within 5 um. Signals never run on Metal1,
+# whose pin shapes belong to the cells' own capacitance.
+array set wire_layer_rc {
+  Metal1    {0.69  0.0}
+  Metal2    {0.44  0.140}
+  Metal3    {0.44  0.190}
+  Metal4    {0.44  0.125}
+  Metal5    {0.44  0.170}
+  TopMetal1 {0.011 0.100}
+}
+array set wire_direction_rc {
+  x {0.44 0.180}
+  y {0.44 0.130}
+}
+
+# The values are in ohm and fF per um, and the timer's units are kohm and
+# pF. Every corner gets the slow corner's scale on capacitance, because
+# setup at the slow corner is what the repairs before routing chase. The
+# estimator takes set_layer_rc -corner, but once two corners differ it
+# builds other trees for short nets, whose capacitance then read twice what
+# sign-off extracts.
+proc set_wire_model {} {
+  set scale $::corner_cap_scale(slow)
+  foreach {layer values} [array get ::wire_layer_rc] {
+    lassign $values ohms farads
+    set_layer_rc -layer $layer -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * $scale * 1e-3}]
+  }
+  foreach {layer ohms} $::via_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+    }
+  }
+  lassign $::wire_direction_rc(x) x_ohms x_farads
+  lassign $::wire_direction_rc(y) y_ohms y_farads
+  set_wire_rc -signal -clock -h_resistance [expr {$x_ohms * 1e-3}] -h_capacitance [expr {$x_farads * $scale * 1e-3}] \
+    -v_resistance [expr {$y_ohms * 1e-3}] -v_capacitance [expr {$y_farads * $scale * 1e-3}]
 }
 
 # Runs a script once in each mode of the session.
@@ -281,14 +326,22 @@ proc hold_buffer_share {} {
 
 # Hold uncertainty at the clock pins of the registers that a set of input
 # ports reaches, in every mode, for repair only. $ports is a list of port
-# patterns.
+# patterns. A hardened partition among them gets it at its clock input,
+# which every input of that partition then shares.
 proc tighten_input_hold {uncertainty ports} {
   set pins {}
   set registers [get_fanout -from [get_ports $ports] -endpoints_only -only_cells]
   foreach inst $registers {
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin] && [[[[ord::get_db_block] findInst [get_full_name $inst]] getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]]} {
+          lappend clock_pin $pin
+        }
+      }
+    }
     if {[llength $clock_pin]} {
-      lappend pins $clock_pin
+      lappend pins {*}$clock_pin
     }
   }
   if {![llength $pins]} {

@@ -20,8 +20,8 @@ global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 tighten_sram_hold $sram_hold_uncertainty
-if {[llength $input_hold_uncertainty]} {
-  tighten_input_hold {*}$input_hold_uncertainty
+foreach {uncertainty ports} $input_hold_uncertainty {
+  tighten_input_hold $uncertainty $ports
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

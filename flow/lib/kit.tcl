@@ -19,9 +19,13 @@ proc sram_lef {master} {
   }
   return $lef
 }
-set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Cell timing from the platform's Liberty (revision 0.1.3), which sign-off
+# reads, not the kit's (0.1.4). They differ in eleven cells, among them
+# a21oi, a22oi, o21ai and the scan flops, and on the partition's worst
+# setup path the kit's read 0.28 ns worse than sign-off.
+set cell_lib(slow) $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C

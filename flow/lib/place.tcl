@@ -6,6 +6,20 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Sign-off wants a buffer on every input port that switches. A port that
+# global placement had already buffered gets none from buffer_ports, and
+# setup repair after the clock tree took such a buffer out on seven
+# evt_code pins at the top, so those buffers are kept from repair.
+foreach port [get_ports -filter "direction == input"] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set cell [get_cells -of_objects $loads]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![string match input* [get_full_name $cell]]} {
+      set_dont_touch $cell
+    }
+  }
+}
 repair_design
 report_design_area
 
