@@ -88,6 +88,45 @@ f (MHz)   Measured  Measured  Model,       Model,       Bound      Bound
 10        40        15.1      41           15.3         60         23
 ========= ========= ========= ============ ============ ========== ==========
 
+The offset removal then still settled while the step run wrote its
+calibration and program, about 60 cycles after each core reset, and each
+point ran inside the tracker's decaying transient. The run now waits after
+every reset until the tracker's output is exactly 0 (see ``tb/README.rst``),
+as every other run does, and the converter offsets are on in all runs. With
+``signoff run signoff/anhinga.toml --only lock,design,bench -j 4`` all twelve
+runs passed, and the step figures moved by at most two frames:
+
+========= ================== ================== ================== ==================
+f (MHz)   Settling before    Overshoot before   Settling with the  Overshoot with the
+          the wait (frames)  the wait (%)       wait (frames)      wait (%)
+========= ================== ================== ================== ==================
+2         100                36.0               98                 36.0
+5         39                 15.1               38                 15.0
+10        40                 15.1               40                 15.1
+========= ================== ================== ================== ==================
+
+::
+
+    FIGURE step_settle_frames_2MHz 98
+    FIGURE step_overshoot_pct_2MHz 36.0
+    FIGURE step_settle_frames_5MHz 38
+    FIGURE step_overshoot_pct_5MHz 15.0
+    FIGURE step_settle_frames_10MHz 40
+    FIGURE step_overshoot_pct_10MHz 15.1
+    BENCH PASS
+
+In a copy of the testbench with the wait cut back to the former 60 cycles,
+seven runs failed on drive or tune mismatches (capture, counterphase, events,
+freq_sweep, quadrature, register_map, and workload in its latency sweep),
+for example ``cavity 0 drive -5, model 0`` in counterphase. The step run
+still passed there, only because of where its writes happened to land.
+
+The workload run failed on c5028af, before any offset was added to it, because
+a step of its latency sweep stays in the offset removal's accumulator and the
+design never came back to the shadow model. The shadow is now copied from the
+model on the edge before each step, and the run gives 26 to 33 cycles over the
+eight sample positions (``FIGURE loop_latency_cycles 33``).
+
 The loop settles with the canceller on at every point. At 5 and 10 MHz,
 where rho is 0.054 and -0.012, the canceller changes nothing that the figures
 show. At 2 MHz (rho = 0.68) it adds about 15 frames of settling and 9 points
@@ -127,15 +166,8 @@ Not checked
   cavity's delay and the loop gains that software sets give other figures.
 * Only amplitude steps at one phase were run. The model shows 83 to 86 frames
   and 31.5% to 34% at 2 MHz for program phases of 0 to 0.6 turns.
-* The offsets are added in the step run alone. In the other runs a datapath
-  register write made within about 18,000 cycles of a reset lands while the
-  offset removal still settles, at an edge that the model does not know, and
-  with the offsets on six of them failed on drive or tune mismatches of a few
-  LSB (capture, counterphase, events, freq_sweep, quadrature, register_map).
-  Those runs need to wait for the offset removal to settle after each reset.
-* On c5028af the workload run fails without any offset: after the one-sample
-  step of its latency sweep, the offset removal's mean differs from the
-  shadow model's for thousands of cycles, so the design never returns to the
-  shadow.
+* The model columns were not recomputed for the settled start.
+  ``scripts/step_response.py`` takes the offset removal as one more cycle,
+  not as a tracker with a transient.
 * Frequencies between the three points, and the band edge at 1.8 MHz where
   rho is largest (0.73), were not run.

@@ -70,6 +70,12 @@ module anhinga_tb;
   localparam real GAIN_PHASE = 30.0 / 360.0;
   localparam int ACCESS_LIMIT = 120;
 
+  // Converter offsets of the stand-ins, in LSB. The offset removal reaches
+  // the largest of them 17,571 cycles after a core reset, so a wait longer
+  // than this limit is a fault.
+  localparam int CONVERTER_OFFSET [CAVITIES] = '{37, -23, 11, -41};
+  localparam int SETTLE_LIMIT = 6 * 4096;
+
   // Loop gains act once per frame, so they scale with R to keep the loop's
   // bandwidth in core cycles, and hold times are counted in frames of R cycles.
   localparam int PROPORTIONAL_GAIN = 256 * R;
@@ -710,6 +716,41 @@ module anhinga_tb;
       environment[c].clear();
       environment[c].saturations = 0;
     end
+    wait_offset_settled();
+  endtask
+
+  // The offset removal starts from 0 at every core reset. With the cavities
+  // stopped and no noise, its output becomes exactly 0 once its rounded mean
+  // equals the stand-in's offset, and it stays there. Until then the
+  // demodulator sees the decaying offset, and a datapath write, which lands
+  // at an edge that the interface leaves free, would change values that the
+  // model computes at another edge. So every run waits for this after a core
+  // reset and before its first such write.
+  function automatic bit offset_settled();
+    if (model.in_reset)
+      return 0;
+    for (int c = 0; c < CAVITIES; c++)
+      if (model.offset_out[c] != 0 || (model.offset_acc[c] + 2048) >>> 12 != longint'(environment[c].offset))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_offset_settled();
+    int waited = 0;
+
+    while (!offset_settled() && waited < SETTLE_LIMIT) begin
+      @(core_stepped);
+      waited++;
+    end
+    if (!offset_settled()) begin
+      fail($sformatf("offset removal not settled %0d cycles after the reset", waited));
+      return;
+    end
+    note($sformatf("offset removal settled, %0d cycles waited", waited));
+
+    // demodulator, CIC combs and calibration drain
+    wait_frames(4);
+    wait_cycles(16);
   endtask
 
   // tune is the bias word of the current bin, so it is checked once that word is loaded
@@ -877,6 +918,17 @@ module anhinga_tb;
   // model. After a core reset the loop latency is measured at every phase of
   // the frame against a shadow model that never saw the one-sample step.
 
+  // A step of 8,000 leaves about 2 LSB in the offset removal's mean, which
+  // decays over 4,096 cycles and shows as a few LSB of drive.
+  localparam int STEP_RESIDUE = 16;
+
+  function automatic bit drive_near_shadow(int limit);
+    for (int c = 0; c < CAVITIES; c++)
+      if (int'(drive[c]) - int'(shadow.drive[c]) > limit || int'(shadow.drive[c]) - int'(drive[c]) > limit)
+        return 0;
+    return 1;
+  endfunction
+
   task automatic run_workload();
     real center = 1.0 / (2 * R);
     logic [31:0] center_word = frequency_word(center);
@@ -890,6 +942,8 @@ module anhinga_tb;
     int latency [R];
     int model_latency [R];
     int worst = 0;
+    int quiet;
+    int slowest_return = 0;
     string text;
 
     while ((longint'(center_word) * 6 / 10 >> shift) > 40)
@@ -990,7 +1044,7 @@ module anhinga_tb;
       environment[c].set_taps(3277, 0, 2 + c, 3 + c);
       environment[c].noise = 0;
     end
-    wait_cycles(60);
+    wait_offset_settled();
     for (int c = 0; c < CAVITIES; c++)
       reg_write(cavity_address(c, CAVITY_CONTROL), 32'h1);
     reg_write(LOOP_KP, 8192);
@@ -1009,6 +1063,12 @@ module anhinga_tb;
         longint first = (longint'(model.cycle) / R + 3) * R + 2 - 6 - m;
         while (longint'(model.cycle) != first - 1)
           @(core_stepped);
+
+        // A step stays in the offset removal's accumulator for thousands of
+        // cycles, so the design never returns to a shadow that missed an
+        // earlier step. The shadow starts again as a copy of the model, which
+        // the design matches, on the edge before each step.
+        shadow = new model;
         for (int c = 0; c < CAVITIES; c++)
           perturbation[c] = trial == 0 ? 8000 : -8000;
         latency_found = -1;
@@ -1024,13 +1084,23 @@ module anhinga_tb;
           latency[m] = latency_found;
         if (model_latency_found >= 0 && model_latency_found < model_latency[m])
           model_latency[m] = model_latency_found;
-        wait_cycles(2 * R);
-        while (agree_run < 4 * R && longint'(model.cycle) < first + 40 * R)
-          @(core_stepped);
-        if (agree_run < 4 * R)
-          fail($sformatf("design did not return to the shadow model after the step at phase %0d", m));
+
+        // The loop settles again, up to the few LSB of drive that the step
+        // leaves in the offset removal's mean, before the next step.
+        quiet = 0;
+        for (int n = 1; n <= 40 * R && quiet < 4 * R; n++) begin
+          @(negedge core_clk);
+          quiet = drive_near_shadow(STEP_RESIDUE) ? quiet + 1 : 0;
+          if (quiet == 4 * R && n > slowest_return)
+            slowest_return = n;
+        end
+        if (quiet < 4 * R)
+          fail($sformatf("drive not back within %0d LSB of the shadow model after the step at phase %0d",
+                         STEP_RESIDUE, m));
       end
     end
+    note($sformatf("drive back within %0d LSB of the shadow model for %0d cycles, at most %0d cycles after a step",
+                   STEP_RESIDUE, 4 * R, slowest_return));
 
     text = "";
     for (int m = 0; m < R; m++) begin
@@ -1313,7 +1383,7 @@ module anhinga_tb;
     core_reset(6);
     wait_out_of_reset();
     set_noise(0);
-    wait_cycles(60);
+    wait_offset_settled();
     nco_words(odd_word, 16'h0000, odd_used);
     for (int c = 0; c < CAVITIES; c++) begin
       foreach (odd_used[j])
@@ -1348,7 +1418,7 @@ module anhinga_tb;
     core_reset(6);
     wait_out_of_reset();
     set_noise(0);
-    wait_cycles(60);
+    wait_offset_settled();
     nco_words(limit_word, 16'h0000, limit_used);
     for (int c = 0; c < CAVITIES; c++) begin
       foreach (limit_used[j])
@@ -1422,16 +1492,10 @@ module anhinga_tb;
 
   task automatic run_step();
     real phases [CAVITIES] = '{0.02, 0.05, 0.08, 0.03};
-    int offsets [CAVITIES] = '{37, -23, 11, -41};
     int loop_kp = PROPORTIONAL_GAIN;
     logic [31:0] status;
     logic [31:0] word;
 
-    // Converter offsets, in this run alone. Elsewhere a datapath write would
-    // land while the offset removal still settles after a reset, at an edge
-    // that the model does not know.
-    for (int c = 0; c < CAVITIES; c++)
-      environment[c].offset = offsets[c];
     void'($value$plusargs("step_kp=%d", loop_kp));
     if (loop_kp != PROPORTIONAL_GAIN)
       note($sformatf("LOOP_KP %0d instead of %0d", loop_kp, PROPORTIONAL_GAIN));
@@ -1464,7 +1528,8 @@ module anhinga_tb;
       set_noise(0);
       watch_saturation = 0;
       set_cavities(turns, phases);
-      wait_cycles(60);
+      if (point > 0)
+        wait_offset_settled();
 
       // bin 255 with the reset values of BIN_BASE and BIN_SHIFT
       for (int c = 0; c < CAVITIES; c++) begin
@@ -2791,6 +2856,27 @@ module anhinga_tb;
       frozen_capture(c, 2 * COMMAND_FRAMES, COMMAND_FRAMES, "a trigger by register", 12);
     frozen_post_mortem(2 * COMMAND_FRAMES, COMMAND_FRAMES, "a freeze by register", 12);
     reg_check(cavity_address(3, CAVITY_STATUS));
+
+    // The offset removal's first thousands of cycles after a reset reach the
+    // pins only through a running cavity, and elsewhere every run waits them
+    // out. Here each cavity is started by the first writes after a reset, at
+    // the zero frequency of the stopped program, where drive stays 0 and the
+    // image canceller is off. The landing edge of each start is free, but it
+    // leaves the CIC after three frames, so only later records are compared.
+    step("offset removal in its first 500 cycles after a core reset, through the capture buffer");
+    for (int c = 0; c < CAVITIES; c++) begin
+      reg_write(cavity_address(c, NCO_TABLE), nco_word(0));
+      reg_write(cavity_address(c, CAL_TABLE + 12'd255), complex_word(CIC_RESIDUE, 0.0));
+    end
+    core_reset(6);
+    wait_out_of_reset();
+    for (int c = 0; c < CAVITIES; c++)
+      reg_write(cavity_address(c, CAVITY_CONTROL), 32'h1);
+    wait_frames(40);
+    send_event(EVENT_CAPTURE);
+    wait_frames(4);
+    for (int c = 0; c < CAVITIES; c++)
+      frozen_capture(c, 0, 0, "a trigger event while the offset removal settles", 24);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2802,6 +2888,7 @@ module anhinga_tb;
     model = new();
     for (int c = 0; c < CAVITIES; c++) begin
       environment[c] = new(c + 1);
+      environment[c].offset = CONVERTER_OFFSET[c];
       sample[c] = '0;
       shadow_sample[c] = '0;
       last_valid_edge[c] = -1;
