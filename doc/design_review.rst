@@ -5,7 +5,10 @@ The plan was reviewed before any design work by engineers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults below, each with its failing case. A
 second reading of the plan and the requirements found the cases R8 to R11.
-The table keeps each fault, its severity, the fix and the test or run that
+The image canceller that fixed R8 changed the architecture, so it was
+reviewed again on its own, with the requirements, the specification and the
+RTL, by a reviewer who had no part in it. That review found R12 to R15. The
+table keeps each fault, its severity, the fix and the test or run that
 covers it.
 
 .. list-table::
@@ -124,3 +127,62 @@ covers it.
      - Testbench run ``table_reset``, and the flat timing check, which times
        the path from the core reset register to each of the 18 SRAM enable
        registers as an ordinary path (+2.76 ns at the slow corner).
+   * - R12
+     - The canceller's phasor E is the product of two NCO table words, which
+       software loads, so E scales with the square of the table magnitude a
+       while the wanted value and its image scale with a. The image is left
+       at about rho (1 - a^2): 1.2% ripple at 2 MHz for a = 0.99 and 34% for
+       a table scaled to 0.707. No document limited the table words.
+     - high
+     - Fixed by a stated tolerance. The interface and the specification
+       require every table word to have a magnitude between 0.998 and 1,
+       and the image check shows the limit across it.
+     - ``make check-image``: the sweep with the table at 0.998 passes
+       (0.52% at 2 MHz, the worst point). Its self-test runs the table at
+       0.99 and must see it fail (1.41%).
+   * - R13
+     - The specification allows R = 4 to 8, but the canceller is built for
+       R = 8 only. At 2 MHz the CIC passes the image with rho = 0.91 (R = 4)
+       to 0.75 (R = 7), so any other ratio misses the 1% ripple limit by
+       far.
+     - medium
+     - Stated. The specification and the loop-ratio record say that the
+       limit is met at R = 8 only and that the other ratios are counted in
+       synthesis, not built.
+     - ``make check-image`` on a copy of the RTL at R = 4 fails at every
+       point, 93% at 2 MHz and 6.2% at 10 MHz (loop-ratio record).
+   * - R14
+     - A DC offset on the sample leaves the mixer at -f, and the one-frame
+       recursion passes it 1.43 times larger than the CIC alone at 2 MHz.
+       8 LSB of offset on a gap amplitude of 819 LSB gives 2.5% ripple. A
+       second harmonic gets a mirror term. No document stated the offset or
+       harmonic content that the design tolerates.
+     - medium
+     - Fixed. An offset removal ahead of the mixer (a first-order tracker
+       with a time constant of 4,096 cycles, one cycle of the latency
+       reserve) takes out any constant offset. The specification states
+       that the limit holds for a second harmonic of up to 0.5%.
+     - ``make check-image``: 40 LSB of offset on a gap amplitude of 4,096
+       gives 0.38% at 2 MHz and 0.07% at 5 MHz, and 2.79% and 1.14% with
+       the removal held in the self-test. A second harmonic of 0.5% with
+       the table at 0.998 gives 0.98% at 2 MHz. The testbench's cavity
+       stand-ins carry a constant offset each, so every run exercises the
+       removal against the model.
+
+   * - R15
+     - The canceller is a recursion of gain rho inside the sum loop. Its
+       mirror term returns to the carrier through the real drive. Whether
+       the closed loop stays stable and settles with it was not worked out,
+       and the bit-accurate comparison of design and model cannot show it,
+       since both share the behaviour.
+     - medium
+     - Shown. The specification bounds the settling time and overshoot of
+       a setpoint step with the canceller on to 1.5 times those of the same
+       loop without any image, from a cycle model of the loop.
+     - Testbench run ``step``: an amplitude step at 2, 5 and 10 MHz with the
+       loop closed through the cavity stand-ins, whose phases lie close
+       together so that the four images add in the sum. On the RTL of
+       4d3c433 it settles to 1% in 98, 38 and 40 frames with 36%, 15% and
+       15% overshoot, against 119, 59 and 60 frames and 41%, 23% and 23%.
+       With three times the proportional gain, written by register, the run
+       fails.
