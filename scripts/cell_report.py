@@ -57,8 +57,9 @@ def main():
             if not cells:
                 raise check_cells.Unreadable(f"{path}: no cells")
             clocks = args.clock if via_count is None else []
-            violations, counts, clock_nets, on_tree = check_cells.check(
-                cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), clocks)
+            violations, counts, clock_nets, on_tree, _ = check_cells.check(
+                cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), clocks,
+                has_nets=via_count is None)
             results.append((name, path, counts, violations, clock_nets, on_tree, via_count))
     except (check_cells.Unreadable, OSError, ValueError, KeyError) as error:
         print(f"cell_report: ERROR: {error}", file=sys.stderr)
