@@ -19,10 +19,12 @@ HOLD_SHARE_LIMIT := 10
 
 .PHONY: checks checks-selftest check-scan check-scan-cavity check-scan-anhinga check-scan-selftest \
         check-reset check-reset-cavity check-reset-anhinga check-reset-selftest \
-        check-flat-timing check-flat-timing-selftest check-hold-share check-hold-share-selftest
+        check-flat-timing check-flat-timing-selftest check-hold-share check-hold-share-selftest \
+        check-spef-nets check-spef-nets-selftest
 
-checks: check-scan check-reset check-flat-timing check-hold-share
-checks-selftest: check-scan-selftest check-reset-selftest check-flat-timing-selftest check-hold-share-selftest
+checks: check-scan check-reset check-flat-timing check-hold-share check-spef-nets
+checks-selftest: check-scan-selftest check-reset-selftest check-flat-timing-selftest check-hold-share-selftest \
+                 check-spef-nets-selftest
 
 # Cell models
 # The simulator runs the netlists on models made from the Liberty functions.
@@ -204,3 +206,26 @@ check-hold-share-selftest: scripts/check_hold_share.py tests/cases/doctor_def.py
 	 test $$status -eq 1 || { echo "expected exit 1 from the hold-share check, got $$status"; exit 1; }; \
 	 grep -q 'over the limit' $(HOLD_SELFTEST)/check.log || { echo "the check did not report the share"; exit 1; }
 	@echo "hold-share check refuses the doctored layout as expected"
+
+# Routed nets in the flow's extraction
+# Sign-off's extraction reads the top's DEF with one net partly open, where
+# the drawn wires join (runs/route_order.rst). This check stands in for that
+# item: every net of both levels' final SPEFs, written from the flow's own
+# extraction of the routed database, must join all its pins through its
+# resistors.
+SPEF_CORNERS := slow typ fast
+
+check-spef-nets: scripts/check_spef_nets.py
+	$(PYTHON) scripts/check_spef_nets.py $(foreach level,cavity anhinga,$(foreach corner,$(SPEF_CORNERS),$($(level)_FINAL)/$(level)_$(corner).spef))
+
+# The top's slow SPEF with the resistors of one net taken out must fail.
+SPEF_SELFTEST := $(CHECKS)/selftest/spef
+
+check-spef-nets-selftest: scripts/check_spef_nets.py tests/cases/doctor_spef.py
+	@mkdir -p $(SPEF_SELFTEST)
+	$(PYTHON) tests/cases/doctor_spef.py $(anhinga_FINAL)/anhinga_slow.spef --out $(SPEF_SELFTEST)/anhinga_slow.spef
+	@set +e; $(PYTHON) scripts/check_spef_nets.py $(SPEF_SELFTEST)/anhinga_slow.spef > $(SPEF_SELFTEST)/check.log 2>&1; \
+	 status=$$?; set -e; cat $(SPEF_SELFTEST)/check.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the SPEF net check, got $$status"; exit 1; }; \
+	 grep -q '^SPLIT ' $(SPEF_SELFTEST)/check.log || { echo "the check named no net"; exit 1; }
+	@echo "SPEF net check refuses the doctored SPEF as expected"
