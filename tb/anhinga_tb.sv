@@ -1502,8 +1502,12 @@ module anhinga_tb;
 
     power_up();
     step("NCO tables");
+    // Bin 0 is read while the program holds F at 0, so its words are loaded
+    // too: an SRAM word that was never written is unknown in a netlist.
     for (int c = 0; c < CAVITIES; c++) begin
       load_nco_full(c);
+      reg_write(cavity_address(c, BIAS_TABLE), bias_word(100 * c - 150, 0));
+      reg_write(cavity_address(c, CAL_TABLE), complex_word(CIC_RESIDUE, 0.0));
       reg_write(cavity_address(c, BIAS_TABLE + 12'd255), bias_word(-300 + 200 * c, 0));
     end
     enable_tune_check();
