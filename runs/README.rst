@@ -187,8 +187,45 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 469,064
      - ``top_grid.rst``
+   * - af1ecfb + wire model
+     - both
+     - wire model before routing from the extraction, sign-off's cell
+       Liberty in the flow, sample-pin hold margin at the top, sign-off
+       ``--only timing``
+     - GDS
+     - cavity +0.935, top +0.987 (sign-off)
+     - 0
+     - cavity +0.076, top +0.100 (sign-off)
+     - \-
+     - \-
+     - \-
+     - ``wire_model.rst``
+   * - bdcbdca
+     - both
+     - ``make signoff`` from a clean checkout: partition SIGNOFF PASS, top
+       SIGNOFF FAIL (``gatesim``, ``parasitics``)
+     - GDS
+     - cavity +1.006, top +0.833
+     - 0
+     - cavity +0.064, top +0.074
+     - 11 edges over free tracks (top)
+     - 0
+     - 405,165 (cavity), 462,939 (top)
+     - ``closure.rst``, ``route_order.rst``
+   * - 2a35bff
+     - both
+     - ``make signoff`` from a clean checkout: partition SIGNOFF PASS, top
+       SIGNOFF OPEN (``parasitics`` pending as a tool fault)
+     - GDS
+     - cavity +1.006, top +0.833
+     - 0
+     - cavity +0.064, top +0.074
+     - 11 edges over free tracks (top)
+     - 0
+     - 405,165 (cavity), 462,939 (top)
+     - ``closure.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
-holds each level's main figures from its last whole run (both on the layout
-with the image canceller), which later runs are compared with.
+holds each level's main figures from its last whole run (both from
+``make signoff`` at 2a35bff), which later runs are compared with.
 

@@ -315,3 +315,42 @@ What was not checked
 * The layer values were fitted on this layout only. A layout with other
   congestion will have other mean capacitances, mostly on Metal2 and
   Metal3, where neighbours at minimum spacing dominate.
+
+On the closing build
+--------------------
+
+The closing build (``make signoff`` at 2a35bff) also holds the offset
+removal, the fixed outlines, the placement without the placer's own repair
+and the top's new grid. There the same comparison reads the stages
+pessimistic. Router's slack at the slow corner in the functional mode,
+against sign-off's on the same endpoint (ns):
+
+============================================== ======== ============== ======= ========
+Endpoint                                       6_clock  7_global_route 9_eco   Sign-off
+============================================== ======== ============== ======= ========
+cavity ``u_tuning.u_setpoint_angle.y[16]``              +0.814         +0.900  +1.006
+cavity ``rb_rdata[14]`` (port)                          +0.826         +0.876  +1.011
+cavity ``u_nco.phase[31]``                              +0.831         +0.922  +1.036
+cavity ``u_calibration.sum_real[33]``          +0.932                          +1.134
+cavity ``u_tuning.u_kp_product.upper[22]``     +0.943                          +1.106
+top ``u_setpoint_q.product[17]``                        +0.473         +0.796  +0.903
+top ``u_cordic.y[17]``                         +1.096   +0.561                 +0.968
+top ``u_setpoint_q.u_stage1.high_partial[23]``                         +0.782  +0.886
+top ``u_square_root.remainder[17]``            +1.048                          +1.273
+============================================== ======== ============== ======= ========
+
+After routing the router reads 0.10 to 0.14 ns below sign-off on every
+endpoint listed, where on af1ecfb it read within 0.01 ns. Before routing the
+partition reads 0.16 to 0.30 ns low and the top up to 0.43 ns low at global
+route, against the 0.1 ns that we aimed at. The offset of the routed stage
+is the same on register and port paths. On the partition's path to
+``u_tuning.u_setpoint_angle.y[16]`` (45 cells) both clock arrivals agree
+within 2 ps, and the data arrives 0.105 ns later in the router
+(8.544 ns against 8.439 ns): each net's load reads 3 to 4% above sign-off's
+(35 fF against 33.8 fF at the output of ``_20901_``), which is the router's
+heavier extraction noted below, and the small delays add up over the long
+path. Before routing the estimate carries the same offset and more; at the
+top the global route also has 11 gcell edges over their free tracks near the
+lane between partitions 2 and 3, where routes detour, which was not traced
+further. The aim of about 0.1 ns before routing is therefore not met on the
+closing build; every stage errs on the safe side.

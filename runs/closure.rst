@@ -1,0 +1,101 @@
+Closure: make signoff from a clean checkout
+===========================================
+
+The design was closed as one build: ``make signoff`` in a fresh clone with an
+empty ``build`` folder and an empty home, at one commit. The target
+synthesizes both levels, takes them to GDS with their views and the hand-off
+package, runs ``signoff run ... --record`` on the partition and then on the
+top, and then every own check (scan shift, reset from unknown, flat timing in
+every mode and corner, the hold-buffer share, the SPEF net check, the cells
+of both levels, the floorplans, the image check and its gain table). Two such
+runs were made.
+
+First run, bdcbdca
+------------------
+
+The partition signed off (SIGNOFF PASS, 28 checks). The top failed two
+checks, and every own check passed::
+
+    FAIL  parasitics   0 of 3 items passed, 205 s
+            fail slow_1p08V_125C: 1 of 32227 loaded nets have no or partial parasitics (unrouted or open?): _05328_
+    FAIL  gatesim      22 of 24 items passed, 668 s
+            fail synth/test=step: fails from seed1, seed2, seed3, ones: BENCH FAIL [step] core cycle 44689 (edge 44701,
+            388719896): cavity 0 tune -14917, model 0, after: [step] core cycle 44689: -- 2 MHz: amplitude 2000, loop closed
+    SIGNOFF FAIL anhinga (not signed off): 27 passed; failed: gatesim, parasitics
+
+* ``gatesim``: the testbench's ``step`` run read bin 0 of the bias and
+  calibration tables while the program held F at 0 and had loaded only
+  bin 255. The RTL simulation starts its SRAMs at 0, the model assumes 0, and
+  the netlist simulations start them from random and all-ones states, so the
+  tuning output differed. The run now loads bin 0 as the other runs do
+  (2a35bff). ``signoff run signoff/anhinga.toml --only gatesim`` on the same
+  layout then passed 24 of 24.
+* ``parasitics``: sign-off's reader cuts one routed net of the router's DEF,
+  although its wires join (``route_order.rst``). The item is listed in
+  ``signoff/pending`` as a fault of the command, and ``make check-spef-nets``
+  stands in for it.
+
+The top's DRC with the deck's extra rules ran 44 minutes and reported
+nothing, and LVS was clean.
+
+Second run, 2a35bff
+-------------------
+
+``make signoff`` ended with exit 0 after 85 minutes 40 seconds (371 minutes of
+CPU): both levels built, the partition signed off, the top's only open item
+is the pending one, and every own check passed::
+
+    SIGNOFF PASS cavity: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN anhinga (not signed off): 28 passed; open: parasitics; not applicable: lock, frozen, rebuilt, faults, record
+
+``lock`` is not applicable in a clone that stands alone, because there is
+nothing beside it to compare with; ``make signoff-validate`` and the lock
+check of the working copy passed on the same files.
+
+================================== ============================ ============================
+Figure                             cavity                       anhinga
+================================== ============================ ============================
+Setup slack, func, slow/typ/fast   +1.006 / +1.589 / +1.908 ns  +0.833 / +2.576 / +3.167 ns
+Hold slack, func, slow/typ/fast    +0.222 / +0.128 / +0.064 ns  +0.357 / +0.193 / +0.102 ns
+Hold slack, shift, slow/typ/fast   +0.222 / +0.128 / +0.064 ns  +0.253 / +0.144 / +0.074 ns
+Static IR drop, VDD / VSS          0.037% / 0.037%              0.181% / 0.180%
+DRC markers, LVS                   0, clean                     0 (extra rules), clean
+Power, typical corner              12.9 mW                      66.1 mW
+Clock latency, skew                1.33 ns, 0.14 ns             2.06 ns, 0.27 ns
+Cells (synthesis, placed)          22,620, 27,711               25,680, 32,613
+Mutants caught (all, control)      29 / 30, 17 / 20             27 / 30, 20 / 20
+Line and branch coverage           100%, 100%                   100%, 100%
+Loop latency (bench)               33 cycles                    33 cycles
+Step 2, 5, 10 MHz (bench)          \-                           100, 38, 40 frames;
+                                                                36%, 15%, 15.1%
+================================== ============================ ============================
+
+The own checks, from the same log::
+
+    SCAN PASS (2 chains of 1,248 and 1,249 flops in the partition; 11 at the top)
+    RESET PASS (both levels)
+    flat: func slow setup worst slack 0.782 ns, 0 violating endpoints
+    flat: shift fast hold worst slack 0.074 ns, 0 violating endpoints
+    hold share: cavity: 2011 hold buffers, 17959 um2, 4.43% of 405165 um2 of cells, within the limit of 10%
+    hold share: anhinga: 1616 hold buffers, 13592 um2, 2.94% of 462939 um2 of cells, within the limit of 10%
+    check_spef_nets: PASS
+    build/cavity/final.v: 27715 cells (2497 flops, 73 clock gates, 4 macros) of 46 kinds, ..., 0 cells without load
+    build/anhinga/final.v: 32619 cells (2918 flops, 36 clock gates, 6 macros) of 48 kinds, ..., 0 cells without load
+    floorplan check of cavity: PASS (0 misses)
+    floorplan check of anhinga: PASS (0 misses)
+    FIGURE image_ripple_pct_worst 0.3786 (sweep), 0.5237 (table at 0.998), 0.3786 (40 LSB offset), 0.9841 (second harmonic 0.5%)
+
+The layout is the same as in the first run (the DEFs of both levels have the
+same SHA-256 in both clones and in the working copy's build), so the
+``parasitics`` item reads the same net open. The 2 MHz step settles in 100
+frames here against 98 in the first run. The only change between the two
+runs that reaches the bench is that the step run now loads bin 0 of the bias
+and calibration tables; how that moves the settling by two frames was not
+traced. The bound is 119 frames.
+
+Not run or not covered
+----------------------
+
+* ``signoff run --release`` was not run: the pending row fails it.
+* The flat timing check reads the flow's SPEFs, not sign-off's.
+* The top's ``parasitics`` item stays open (``route_order.rst``).
