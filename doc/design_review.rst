@@ -181,8 +181,9 @@ covers it.
        loop without any image, from a cycle model of the loop.
      - Testbench run ``step``: an amplitude step at 2, 5 and 10 MHz with the
        loop closed through the cavity stand-ins, whose phases lie close
-       together so that the four images add in the sum. On the RTL of
-       4d3c433 it settles to 1% in 98, 38 and 40 frames with 36%, 15% and
-       15% overshoot, against 119, 59 and 60 frames and 41%, 23% and 23%.
+       together so that the four images add in the sum. In ``make signoff``
+       at 2a35bff it settles to 1% in 100, 38 and 40 frames with 36%, 15%
+       and 15.1% overshoot, against 119, 59 and 60 frames and 41%, 23% and
+       23%.
        With three times the proportional gain, written by register, the run
        fails.

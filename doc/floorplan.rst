@@ -272,19 +272,21 @@ that the port buffers in that margin need not draw their current along the
 rails to the nearest lane.
 
 The IR-drop limit of 3% per rail is split as 1.5% inside the partition and
-1.5% at the top. The routed partition drops 0.11% (its whole sign-off run at
-4c439a3, fed over its TopMetal1 pins). The top is fed at both ends of each
-TopMetal2 strap (x = 3.0 and 3,511.5 um), as if the chip's straps continued
-them to its pads, because feeding every strap along its whole length would
-hide the drop along the straps. Sign-off's ``ir`` check on the routed top
-(``--only grid,ir,routing``) gives:
+1.5% at the top. The partition is fed over its TopMetal1 pins. The top is
+fed at both ends of each TopMetal2 strap (x = 3.0 and 3,511.5 um), as if the
+chip's straps continued them to its pads, because feeding every strap along
+its whole length would hide the drop along the straps. Sign-off's ``ir``
+check gives:
 
-======== ============================= =============================
-Rail     Grid without Metal5 (af1ecfb) This grid
-======== ============================= =============================
-VDD      0.166% (1.99 mV)              0.148% (1.78 mV)
-VSS      0.176% (2.11 mV)              0.159% (1.91 mV)
-======== ============================= =============================
+========= ======== ========================== ============================
+Level     Rail     Grid without Metal5 at the This grid (``make signoff``
+                   top (af1ecfb, ``--only``)  at 2a35bff)
+========= ======== ========================== ============================
+cavity    VDD      \-                         0.037% (0.45 mV)
+cavity    VSS      \-                         0.037% (0.45 mV)
+anhinga   VDD      0.166% (1.99 mV)           0.181% (2.17 mV)
+anhinga   VSS      0.176% (2.11 mV)           0.180% (2.16 mV)
+========= ======== ========================== ============================
 
 The worst points lie in the middle of the strip, where the drop along the
 straps from the die edges dominates.
@@ -355,25 +357,28 @@ clock arrival over every register, the partitions' included, which comes up
 to 0.085 ns earlier than the top's own mean, and the test modes' hold from
 ``core_rst_n`` to its synchronizer missed there by 0.109 ns before this.
 
-From the top's run to GDS (router's figures, commit 91e0b61). Every stage's
-report times the shift mode, but only ``9_eco`` repairs in it:
+From the top's run to GDS (router's figures, the build of ``make signoff``
+at 2a35bff). Every stage's report times the shift mode, but only ``9_eco``
+repairs in it:
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   29,759     30,759     33,036         33,036     33,115
-Setup slack, slow (ns)  +0.362     +1.061     +0.794         +0.717     +0.717
-Setup slack, fast (ns)  +2.921     +2.769     +2.960         +3.025     +3.025
-Hold slack, slow (ns)   -0.700     +0.259     +0.305         +0.264     +0.264
-Hold slack, fast (ns)   -0.291     +0.049     +0.062         +0.072     +0.081
-Hold slack, shift fast  -0.291     -0.046     -0.084         -0.073     +0.081
+Cells                   28,982     30,861     32,488         32,490     32,613
+Setup slack, slow (ns)  +0.116     +1.048     +0.473         +0.782     +0.782
+Setup slack, fast (ns)  +2.695     +3.042     +2.975         +3.141     +3.145
+Hold slack, slow (ns)   -0.702     +0.358     +0.349         +0.340     +0.355
+Hold slack, fast (ns)   -0.291     +0.097     +0.095         +0.016     +0.100
+Hold slack, shift fast  -0.291     +0.019     -0.043         -0.025     +0.063
 (ns)
-Hold buffers (share)    0          1,350      2,333          2,333      2,407
-                                   (2.72%)    (4.20%)        (4.20%)    (4.31%)
+Hold buffers (share)    0          1,059      1,494          1,494      1,616
+                                   (2.09%)    (2.75%)        (2.75%)    (2.94%)
 ======================= ========== ========== ============== ========== ==========
 
-Global routing left 222 gcell edges over the reserve by 450 tracks, all with
-free tracks. Both routes ended with no violation and no antenna violation.
+Global routing left 376 gcell edges over the reserve by 926 tracks, and 11
+of them, at the north end of the lane between partitions 2 and 3, with more
+wires than free tracks. Both routes ended with no violation and no antenna
+violation.
 The taller partition leaves a strip of about 382 um for the top's logic, in
 place of 510 um.
 
@@ -482,71 +487,75 @@ allowed.
 Results
 ~~~~~~~
 
-From the partition's run to GDS (``make final-cavity``, commit 91e0b61, with
-the image canceller), which starts at a utilization of 52.95%. Slacks are
-from the router's own timing at the slow and fast corners, with placement
-parasitics before routing, global-route estimates at ``7_global_route`` and
-the wires extracted as sign-off does from ``8_route`` on.
+From the partition's run to GDS in the build of ``make signoff`` at 2a35bff,
+which starts at a utilization of 53.35%. Slacks are from the router's own
+timing at the slow and fast corners, with placement parasitics before
+routing, global-route estimates at ``7_global_route`` and the wires extracted
+as sign-off does from ``8_route`` on.
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   24,782     26,829     27,213         27,213     27,271
-Cell area (um2)         369,181    392,770    395,835        395,835    396,243
-Setup slack, slow (ns)  +0.466     +0.784     +0.958         +0.750     +0.750
-Setup slack, fast (ns)  +1.553     +1.678     +1.879         +1.859     +1.859
-Hold slack, slow (ns)   -0.717     +0.262     +0.284         +0.273     +0.273
-Hold slack, fast (ns)   -0.298     +0.056     +0.071         +0.078     +0.078
-Hold buffers            0          1,704      2,016          2,016      2,074
-Hold buffer area        0          3.91%      4.45%          4.45%      4.56%
+Cells                   24,895     27,223     27,676         27,676     27,711
+Cell area (um2)         374,819    400,959    404,916        404,916    405,165
+Setup slack, slow (ns)  +0.202     +0.932     +0.814         +0.876     +0.876
+Setup slack, fast (ns)  +1.714     +1.843     +1.759         +1.859     +1.859
+Hold slack, slow (ns)   -0.680     +0.112     +0.159         +0.179     +0.179
+Hold slack, fast (ns)   -0.283     +0.017     +0.034         +0.051     +0.053
+Hold buffers            0          1,805      1,976          1,976      2,011
+Hold buffer area        0          4.11%      4.37%          4.37%      4.43%
 (share of cell area)
 ======================= ========== ========== ============== ========== ==========
 
 Placement at ``5_place`` has ideal clocks, and its total negative hold slack
-is -68.3 ns before the tree. The shift and capture modes, timed from
-``8_route`` on, have the functional mode's hold slack here. Global routing
-ends with 580 gcell edges over their reserved capacity by 993 tracks in all,
-and none with more wires than tracks. Both routes end with no violation of
+is -72.1 ns before the tree. The shift and capture modes have the
+functional mode's hold slack here. Global routing ends with 408 gcell edges
+over their reserved capacity by 850 tracks in all, and none with more wires
+than tracks. Both routes end with no violation of
 the router's rules and no antenna violation. Here the repair after routing
-only adds 58 hold buffers for its margin.
+only adds 35 hold buffers for its margin. The wire model before routing is
+set from the extraction (``runs/wire_model.rst``), so the stages before
+routing read slack close to the extracted stages.
 
 On the layout of a31f552, before the canceller, the same stages read +0.509 ns
 of setup slack at global routing and +0.025 ns after extraction, and
 ``9_eco`` took it back to +0.176 ns (``runs/routed_repair.rst``).
 
-The whole sign-off run of this layout (``signoff run signoff/cavity.toml
---record`` at 4c439a3) passes all 28 checks that apply to the partition:
+The whole sign-off run of this layout in ``make signoff`` at 2a35bff
+(``signoff run signoff/cavity.toml --record``) passes all 28 checks that
+apply to the partition:
 
 =============================== =========== =========== ===========
 Mode, corner                    slow        typical     fast
 =============================== =========== =========== ===========
-Setup slack, func (ns)          +0.957      +1.546      +1.881
-Hold slack, func (ns)           +0.268      +0.144      +0.066
-Hold slack, shift (ns)          +0.268      +0.144      +0.066
+Setup slack, func (ns)          +1.006      +1.589      +1.908
+Hold slack, func (ns)           +0.222      +0.128      +0.064
+Hold slack, shift (ns)          +0.222      +0.128      +0.064
 =============================== =========== =========== ===========
 
-It reports no DRC marker, a clean LVS, a static drop of 0.11% on the rails
-against the specification's 1.5% for the partition, 13.0 mW at the typical
-corner, and a clock latency of 1.34 ns with 0.16 ns of skew. The layout of
-a31f552, before the canceller, had passed in the same way with +0.172 ns of
-setup and +0.112 ns of hold slack.
+It reports no DRC marker, a clean LVS, a static drop of 0.037% on each rail
+against the specification's 1.5% for the partition, 12.9 mW at the typical
+corner, and a clock latency of 1.33 ns with 0.14 ns of skew. The layout of
+4c439a3, before the offset removal and the new wire model, had passed in the
+same way with +0.957 ns of setup and +0.066 ns of hold slack.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~
 
 From ``make place-anhinga`` on the synthesized netlist of the top, with
-the routed partition's timing views, ideal clocks and placement parasitics.
-Paths inside the partitions are not in these figures.
+the routed partition's timing views, ideal clocks and placement parasitics
+(build of ``make signoff`` at 2a35bff). Paths inside the partitions are not
+in these figures.
 
 ============================ ==================================
 Figure                       anhinga
 ============================ ==================================
-Cells after placement        29,677, 2 SRAMs and 4 partitions
+Cells after placement        28,982, 2 SRAMs and 4 partitions
 Core (um)                    3,508.80 x 1,750.14
-Setup slack, slow (ns)       +0.835
-Hold slack, slow (ns)        -0.697, program SRAM inputs
-Hold slack, fast (ns)        -0.290
-Total negative hold slack    -58.9 ns
+Setup slack, slow (ns)       +0.116
+Hold slack, slow (ns)        -0.702, program SRAM inputs
+Hold slack, fast (ns)        -0.291
+Total negative hold slack    -57.1 ns
 ============================ ==================================
 
 The hold misses are into the SRAM inputs, as they were in the partition

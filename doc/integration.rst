@@ -162,17 +162,17 @@ The top is judged with the supply entering only at both ends of each
 TopMetal2 strap (x = 3.0 and 3,511.5 um), so the figures include the drop
 along the straps.
 
-========== ======== ====================== =====================================
-Level      Limit    Static drop            Run
-========== ======== ====================== =====================================
-cavity     1.5%     0.11%                  sign-off ``ir``, whole run at 4c439a3
-anhinga    1.5%     0.20%                  sign-off ``ir``, whole run at 5742d9b
-========== ======== ====================== =====================================
+========== ======== ====================== ===========================================
+Level      Limit    Static drop, worst     Run
+                    rail
+========== ======== ====================== ===========================================
+cavity     1.5%     0.037%                 sign-off ``ir`` in ``make signoff`` at 2a35bff
+anhinga    1.5%     0.181%                 sign-off ``ir`` in ``make signoff`` at 2a35bff
+========== ======== ====================== ===========================================
 
-These two figures are from the recorded sign-off runs, not from the build
-that the generated tables name. The next whole sign-off run
-(``signoff run signoff/cavity.toml`` and ``signoff/anhinga.toml``) gives
-them again in its ``ir`` check.
+These two figures come from the whole sign-off runs of ``make signoff``, not
+from the generated tables. Each later whole run gives them again in its
+``ir`` check.
 
 Port budgets
 ------------
@@ -270,10 +270,13 @@ Limits for integration
 
 * The NCO table of each cavity must hold words of unit magnitude: with C and
   S the cosine and sine of a word, sqrt(C^2 + S^2) / 32768 must lie between
-  0.998 and 1. The image canceller relies on it, and words above about 1.17
-  make it unstable below about 2.5 MHz (Anhinga-LLRF specification, Image
-  canceller). Software loads the tables, and nothing in the block checks
-  them.
+  0.998 and 1, or the demodulation ripple exceeds 1% near 2 MHz
+  (Anhinga-LLRF specification, Image canceller). Software loads the tables,
+  and nothing in the block checks them.
+* The ripple limit holds for a second harmonic of the gap voltage of up to
+  0.5% of the fundamental. A constant converter offset is removed inside each
+  partition, with a time constant of 4,096 core cycles (Anhinga-LLRF
+  specification, Offset removal).
 * Timing events must keep the strobe high for at least three core_clk
   cycles and low for three, with ``evt_code`` held while the strobe is high
   (Anhinga-LLRF specification, Events).
