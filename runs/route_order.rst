@@ -54,3 +54,16 @@ of the flow's SPEF with one net's resistors taken out (its self-test).
 Not checked: whether other DEF readers share the fault, and why OpenROAD's
 reader joins the 149,232 other paths of this DEF that start ahead of their
 branch point but not this one.
+
+Tried again
+-----------
+
+``signoff run signoff/anhinga.toml --only parasitics`` on the layout of
+``make signoff`` at 2a35bff, with sign-off 1.6d, still reads ``_05328_``
+partly open at all three corners (110 s). The reader rebuilds each net's
+connectivity from its shapes, joining every pair of touching segments and
+then removing the loops that this makes. At the point (1820.16, 1710.66)
+four Metal2 segments and a Via1 of ``_05328_`` meet, so many of those
+joins are redundant, and which of them survive depends on the path order;
+with the router's order the branch to ``_29115_/A`` is left without one.
+This reading comes from the reader's source, not from a trace of the run.
