@@ -43,7 +43,7 @@ include scripts/handoff.mk
 help:
 	@echo "targets: ci synth synth-cavity synth-anhinga synth-count R=4 check-cells check-cells-selftest check-unloaded-selftest"
 	@echo "         lint signoff-validate signoff-design signoff-bench signoff-early equiv-cavity equiv-anhinga"
-	@echo "         final-cavity final-anhinga handoff integration-doc handoff-selftest"
+	@echo "         final-cavity final-anhinga handoff check-handoff integration-doc handoff-selftest"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
@@ -153,7 +153,7 @@ FORCE:
 # Every step after the builds runs, and the target fails at the end if any
 # did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain
+              check-image-gain check-handoff
 
 SIGNOFF_FLAGS ?= --record
 

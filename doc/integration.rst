@@ -54,8 +54,8 @@ in this order from west to east: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
 ``evt_strobe``, ``evt_code``, ``core_rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in`` and ``scan_out``, each bus least significant bit first. In build
-af1ecfb-dirty they span x = 1,644.00 to 1,870.56 um. The LEF in the
-package gives the exact shapes.
+2a35bff they span x = 1,644.00 to 1,870.56 um. The LEF in the package gives
+the exact shapes.
 
 Clocks
 ------
@@ -146,10 +146,13 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, with no power switch. Its supply
-pins are the top's horizontal TopMetal2 straps, which run over the whole die
-width. The chip's straps are expected to continue them to its pads at both
-ends, as the IR analysis below assumes. The partitions' TopMetal1 stripes
-are joined to the straps inside the block.
+pins are the top's horizontal TopMetal2 straps, which run from one core edge
+to the other (the Extent column below), so they stop 2.88 um short of the
+west and east die edges. The abstract blocks TopMetal2 over the whole die,
+and the chip's straps must therefore reach 2.88 um into the die to land on
+the pin shapes. They are expected to continue the straps to the chip's pads
+at both ends, as the IR analysis below assumes. The partitions' TopMetal1
+stripes are joined to the straps inside the block.
 
 .. include:: integration_figures.rst
    :start-after: .. begin supply
@@ -243,7 +246,30 @@ File                           Content
 ============================== ===========================================================
 
 The corners are those of the kit: slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C, with the SRAMs' view at -55 C).
+25 C) and fast (1.32 V, -40 C, with the SRAMs' view at -55 C). The views were
+made with these libraries, and the chip must time the block with the same
+ones:
+
+========= =============================================== ===================================================
+Corner    Standard cells, in the platform's ``lib``        SRAMs, in the kit's ``sg13g2_sram/lib``
+========= =============================================== ===================================================
+slow      ``sg13g2_stdcell_slow_1p08V_125C.lib``           ``RM_IHPSG13_1P_*_c2_bm_bist_slow_1p08V_125C.lib``
+typical   ``sg13g2_stdcell_typ_1p20V_25C.lib``             ``RM_IHPSG13_1P_*_c2_bm_bist_typ_1p20V_25C.lib``
+fast      ``sg13g2_stdcell_fast_1p32V_m40C.lib``           ``RM_IHPSG13_1P_*_c2_bm_bist_fast_1p32V_m55C.lib``
+========= =============================================== ===================================================
+
+The platform is ``$FLOW_HOME/platforms/ihp-sg13g2`` and the kit
+``$PDK_ROOT/ihp-sg13g2/libs.ref``. Note that the standard cells come from the
+platform (revision 0.1.3), which sign-off reads, and not from the kit
+(0.1.4). The two differ in eleven cells, and with the kit's the partition's
+worst setup path reads about 0.28 ns worse. The SRAMs are the 256x32 and
+256x64 macros in the partition and the 512x64 macro at the top.
+
+The GDS holds the kit's layouts of every standard cell and SRAM it uses,
+under the kit's own names, so a chip that merges its own copies of the kit's
+cells can keep either. Some SRAM leaf cells that are empty in one SRAM's GDS
+are taken from another's and carry a numbered name (for example
+``RM_IHPSG13_1P_BITKIT_16x2_EDGE_TB$1``).
 
 ======================== ============ =======================================================
 Check                    Corner       Views
@@ -264,6 +290,61 @@ after the clock tree and name one register clock pin of the level as the
 reference of every port delay, so they apply to the level's own netlist with
 its SPEF and not to the Liberty view. ``constraints/`` holds the sources
 with the reasons for each exception.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is read on its own, with its netlist, the SPEF of the corner
+and the constraints of the mode. The top is read flat, with both netlists,
+the top's SPEF, and the partition's SPEF once for each of the four instances
+``u_cavity0`` to ``u_cavity3``. In OpenROAD's timer (``sta``), the top at the
+fast corner in the shift mode reads as follows (the three SRAM Liberty files
+of the corner are read like the first)::
+
+    read_liberty sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+    read_verilog cavity.v
+    read_verilog anhinga.v
+    link_design anhinga
+    read_spef anhinga_fast.spef
+    foreach instance {u_cavity0 u_cavity1 u_cavity2 u_cavity3} {
+      read_spef -path $instance cavity_fast.spef
+    }
+    read_sdc anhinga_shift.sdc
+    report_checks -path_delay min
+
+Every driver must then be annotated (``report_parasitic_annotation``), and no
+line of the SDC may warn of an object that is not found. The three SPEF
+files of a level differ only in their ``*C_UNIT`` line (1.12 pF at slow, 1 pF
+at typical and 0.88 pF at fast), which scales every capacitance, and the
+resistance is the same at every corner. A reader that ignores the factor
+takes every corner at the typical capacitance. The partition's worst setup
+slack at slow then reads 1.028 ns instead of 0.900 ns. The top's netlist read with the
+partition's Liberty view in place of ``cavity.v`` and its SPEF gave the same
+worst slack in the functional mode as the flat read, within 1 ps at slow and
+fast.
+
+``make check-handoff`` reads the package this way, from ``build/handoff``
+and the libraries above alone, in every mode at the corners of the check
+table. It also loads each Liberty view with its LEF in OpenROAD and compares
+their pins, checks that each GDS has the level as its only top cell with the
+LEF's size, compares the south pin list with the LEF, and recomputes every
+size and checksum of the manifest. The worst slack that it found:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin readback
+   :end-before: .. end readback
+
+These figures come from the open timer with the package's SPEF and the 5%
+OCV of the constraints. Sign-off extracts the routed DEF itself, so its
+figures in the README differ from these by up to about 0.1 ns. The flat
+timing check of the README reads the constraint sources, which choose the
+reference register of the port budgets again in each session from that
+session's registers and corner. The package's SDC keeps the register chosen
+when it was written, at the slow corner and with the partitions as views.
+The two therefore differ by a few picoseconds on paths from and to the
+ports (worst hold in the shift mode at fast: 0.063 ns here, 0.074 ns in the
+flat check, both from build 96097bc).
 
 Limits for integration
 ----------------------
@@ -292,13 +373,24 @@ Limits for integration
 Building the package
 --------------------
 
-From a clean checkout, with the kit and the tools that the README names::
+From a clean checkout, with the kit, the platform and the tools that the
+README names (``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` where they are
+not at their defaults)::
 
     make handoff FLOW_THREADS=4
+    make -j2 check-handoff
 
-builds both levels to GDS where ``build`` does not hold them yet, writes
-their views, checks the south pins and the approved list, and ends with
-``build/handoff/MANIFEST.tsv``. The manifest names the build by
+The first target needs no other before it. It builds both levels to GDS
+where ``build`` does not hold them yet, writes their views, checks the south
+pins and the approved list, and ends with ``build/handoff/MANIFEST.tsv``.
+``FLOW_THREADS`` sets the threads of each layout step and ``SYNTH_THREADS``
+(8 unless given) those of synthesis. On 4 layout threads the package took
+6 and 10 minutes in two builds from a clean clone on a shared machine. In the
+slower one, synthesis took 15 seconds for the partition and 24 for the top,
+the partition's layout, views and reports about 3 minutes, and the top's
+about 6. The second target reads the package back as described above, with
+``CHECK_THREADS`` (4) threads per timer session, in about 6 minutes with two
+sessions side by side (``runs/handoff_trial.rst``). The manifest names the build by
 ``git describe --always --dirty``, and calls it dirty when the checkout has
 any change, untracked files included, so the target must run in a git
 checkout. A failed pin or cell check stops the target. Every file but the
@@ -308,8 +400,13 @@ current build by::
 
     make integration-doc
 
-which rewrites ``doc/south_pins.rst`` and ``doc/integration_figures.rst``.
+which rewrites ``doc/south_pins.rst`` and ``doc/integration_figures.rst``,
+and runs the read-back first where its results are missing or older than
+the package.
 The IR-drop figures come from the whole sign-off runs and are copied by
 hand. ``make handoff-selftest`` shows that the pin list fails on a swapped
-and on a missing pin, and that the cell report fails on cells outside the
-list in a netlist and in a GDS.
+and on a missing pin, that the cell report fails on cells outside the
+list in a netlist and in a GDS, and that the read-back fails on a SPEF
+without one net, on constraints with a reference pin that the netlist lacks,
+on an abstract without one pin, on a netlist that its manifest entry does
+not match and on a GDS whose top cell has another name.

@@ -224,6 +224,18 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 405,165 (cavity), 462,939 (top)
      - ``closure.rst``, ``signoff.csv``
+   * - 96097bc
+     - both
+     - hand-off trial from a fresh clone: ``make handoff`` and the package
+       read back in the open timer
+     - GDS
+     - cavity +0.900, top +0.782 (read-back)
+     - 0
+     - cavity +0.053, top +0.063 (read-back)
+     - \-
+     - \-
+     - \-
+     - ``handoff_trial.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from

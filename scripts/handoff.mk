@@ -15,7 +15,8 @@ SOUTH_BUSES := sample drive tune tune_valid
 south_pins = $(PYTHON) scripts/south_pins.py --def $(1) --netlist $(ANHINGA_OUT)/final.v --top anhinga \
              --order $(SOUTH_ORDER) --buses $(SOUTH_BUSES)
 
-.PHONY: handoff handoff-selftest check-south-pins-selftest check-cell-report-selftest integration-doc
+.PHONY: handoff handoff-selftest check-south-pins-selftest check-cell-report-selftest integration-doc \
+        check-handoff check-handoff-selftest
 
 # files of one level
 handoff_files = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).v $(HANDOFF)/$(1).lef $(HANDOFF)/$(1)_cells.rpt \
@@ -71,13 +72,113 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) FORCE
 	   done; } > $@.new
 	@mv $@.new $@
 
+# Package read back as an integrator reads it
+# OpenROAD and its timer read the package folder and the libraries that the
+# integration notes name, never the flow's own files. Each level is timed in
+# every mode at the corners of the notes, one session each, and the top flat
+# with every partition copy linked from the partition's netlist and SPEF.
+STA ?= sta
+HANDOFF_CHECK := $(BUILD)/handoff_check
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+READBACK_SESSIONS := func_slow func_typ func_fast shift_slow shift_fast capture_slow capture_fast
+cell_corner_slow := slow_1p08V_125C
+cell_corner_typ := typ_1p20V_25C
+cell_corner_fast := fast_1p32V_m40C
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+corner_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(cell_corner_$(1)).lib \
+              $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(macro)_$(sram_corner_$(1)).lib)
+
+# $(1) package folder, $(2) level, $(3) mode, $(4) corner, $(5) result
+readback_session = READBACK_DIR=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
+                   READBACK_LIBS="$(call corner_libs,$(4))" READBACK_OUT=$(5) \
+                   timeout $(CHECK_TIMEOUT) $(STA) -threads $(CHECK_THREADS) -no_splash -exit scripts/handoff_readback.tcl
+
+define readback_rule
+$(HANDOFF_CHECK)/$(1)_$(2).tsv: $(HANDOFF)/$(1).v $(HANDOFF)/cavity.v $(HANDOFF)/$(1)_$(word 2,$(subst _, ,$(2))).spef \
+        $(HANDOFF)/cavity_$(word 2,$(subst _, ,$(2))).spef $(HANDOFF)/$(1)_$(word 1,$(subst _, ,$(2))).sdc scripts/handoff_readback.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$$(call readback_session,$(HANDOFF),$(1),$(word 1,$(subst _, ,$(2))),$(word 2,$(subst _, ,$(2))),$$@) \
+	    > $(HANDOFF_CHECK)/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_CHECK)/$(1)_$(2).log; exit 1; }
+	@grep '^readback: .* setup' $(HANDOFF_CHECK)/$(1)_$(2).log
+	@test -s $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(READBACK_SESSIONS),$(eval $(call readback_rule,$(level),$(session)))))
+
+READBACK_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(READBACK_SESSIONS),$(HANDOFF_CHECK)/$(level)_$(session).tsv))
+
+$(HANDOFF_CHECK)/readback.tsv: $(READBACK_RESULTS)
+	@{ printf 'level\tmode\tcorner\tsetup_ns\thold_ns\tunannotated\tpartial\tpartitions\n'; cat $^; } > $@
+
+$(HANDOFF_CHECK)/views.ok: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).lef \
+        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(level)_$(corner).lib)) scripts/handoff_views.tcl
+	@mkdir -p $(@D)
+	@VIEWS_DIR=$(HANDOFF) VIEWS_TECH_LEF=$(TECH_VIAS) VIEWS_LEVELS="$(HANDOFF_LEVELS)" VIEWS_CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF_CHECK)/views.log 2>&1 \
+	    || { grep -E '^views:|Error' $(HANDOFF_CHECK)/views.log; exit 1; }
+	@grep '^views:' $(HANDOFF_CHECK)/views.log
+	@touch $@
+
+handoff_package = $(GDS_PYTHON) scripts/handoff_package.py --folder $(1) $(foreach level,$(HANDOFF_LEVELS),--level $(level)) \
+                  --top anhinga --expect $(notdir $(HANDOFF_FILES))
+
+check-handoff: handoff $(HANDOFF_CHECK)/views.ok $(HANDOFF_CHECK)/readback.tsv scripts/handoff_package.py
+	$(call handoff_package,$(HANDOFF))
+	@column -t $(HANDOFF_CHECK)/readback.tsv
+
+# The read-back must refuse the partition's SPEF without one net and its
+# constraints with a reference pin that the netlist lacks; the views must
+# refuse an abstract without one pin; the package must refuse a file that
+# its manifest does not match and a GDS whose top cell has another name.
+HANDOFF_SELFTEST := $(BUILD)/checks/selftest/handoff
+
+check-handoff-selftest: handoff scripts/handoff_readback.tcl scripts/handoff_views.tcl scripts/handoff_package.py
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/spef $(HANDOFF_SELFTEST)/sdc $(HANDOFF_SELFTEST)/lef
+	@ln -s $(abspath $(HANDOFF)/cavity.v $(HANDOFF)/cavity_func.sdc) $(HANDOFF_SELFTEST)/spef/
+	@awk '/^\*D_NET /{ nets++ } nets == 100 && /^\*D_NET /{ skip = 1 } !skip; skip && /^\*END/{ skip = 0 }' \
+	    $(HANDOFF)/cavity_slow.spef > $(HANDOFF_SELFTEST)/spef/cavity_slow.spef
+	@ln -s $(abspath $(HANDOFF)/cavity.v $(HANDOFF)/cavity_slow.spef) $(HANDOFF_SELFTEST)/sdc/
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	    $(HANDOFF)/cavity_func.sdc > $(HANDOFF_SELFTEST)/sdc/cavity_func.sdc
+	@for case in spef:'1 unannotated' sdc:'no_such_register/CLK. not found'; do \
+	   name=$${case%%:*}; expected=$${case#*:}; \
+	   set +e; $(call readback_session,$(HANDOFF_SELFTEST)/$$name,cavity,func,slow,$(HANDOFF_SELFTEST)/$$name.tsv) \
+	       > $(HANDOFF_SELFTEST)/$$name.log 2>&1; status=$$?; set -e; \
+	   grep -E '^readback:|not found' $(HANDOFF_SELFTEST)/$$name.log | head -3; \
+	   test $$status -ne 0 || { echo "the read-back passed the bad $$name"; exit 1; }; \
+	   grep -q "$$expected" $(HANDOFF_SELFTEST)/$$name.log || { echo "the bad $$name was not named"; exit 1; }; \
+	 done
+	@ln -s $(abspath $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cavity_$(corner).lib)) $(HANDOFF_SELFTEST)/lef/
+	@awk '/^  PIN sample\[3\]$$/{ skip = 1 } !skip; skip && /^  END sample\[3\]$$/{ skip = 0 }' \
+	    $(HANDOFF)/cavity.lef > $(HANDOFF_SELFTEST)/lef/cavity.lef
+	@set +e; VIEWS_DIR=$(HANDOFF_SELFTEST)/lef VIEWS_TECH_LEF=$(TECH_VIAS) VIEWS_LEVELS=cavity VIEWS_CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF_SELFTEST)/lef.log 2>&1; status=$$?; set -e; \
+	 grep '^views:' $(HANDOFF_SELFTEST)/lef.log | head -3; \
+	 test $$status -ne 0 || { echo "the views check passed the abstract without a pin"; exit 1; }; \
+	 grep -q 'sample\[3\] is in the Liberty only' $(HANDOFF_SELFTEST)/lef.log || { echo "the missing pin was not named"; exit 1; }
+	@mkdir -p $(HANDOFF_SELFTEST)/package
+	@ln -s $(abspath $(filter-out %/cavity.v %/anhinga.gds,$(HANDOFF_FILES)) $(HANDOFF)/MANIFEST.tsv) $(HANDOFF_SELFTEST)/package/
+	@sed 's/^endmodule/ endmodule/' $(HANDOFF)/cavity.v > $(HANDOFF_SELFTEST)/package/cavity.v
+	@$(GDS_PYTHON) tests/cases/doctor_gds.py $(HANDOFF)/anhinga.gds --rename anhinga anhinga_top \
+	    --out $(HANDOFF_SELFTEST)/package/anhinga.gds
+	@set +e; $(call handoff_package,$(HANDOFF_SELFTEST)/package) > $(HANDOFF_SELFTEST)/package.log 2>&1; status=$$?; set -e; \
+	 cat $(HANDOFF_SELFTEST)/package.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the package check, got $$status"; exit 1; }; \
+	 grep -q 'cavity.v has .* bytes' $(HANDOFF_SELFTEST)/package.log || { echo "the changed netlist was not named"; exit 1; }; \
+	 grep -q 'anhinga.gds has the top cells anhinga_top' $(HANDOFF_SELFTEST)/package.log || { echo "the renamed top cell was not named"; exit 1; }
+	@echo "package check refuses the bad SPEF, constraints, abstract, netlist and GDS as expected"
+
 # Tables of doc/integration.rst from the current build: the south pins by
-# bus, and the clock latency of the timing views, the supply pins and the
-# scan chains.
-integration-doc: $(ANHINGA_OUT)/final.def $(ANHINGA_OUT)/final.v $(CAVITY_OUT)/final.def \
+# bus, and the clock latency of the timing views, the supply pins, the scan
+# chains and the timing of the package as read back.
+integration-doc: $(ANHINGA_OUT)/final.def $(ANHINGA_OUT)/final.v $(CAVITY_OUT)/final.def $(HANDOFF_CHECK)/readback.tsv \
         $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/$(level)/$(level)_$(corner).lib))
 	$(call south_pins,$(ANHINGA_OUT)/final.def) --build $(BUILD_NAME) --rst doc/south_pins.rst
 	$(PYTHON) scripts/integration_figures.py --build $(BUILD_NAME) --rst doc/integration_figures.rst \
+	    --readback $(HANDOFF_CHECK)/readback.tsv \
 	    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),--view $(level):$(corner)=$(FLOW_OUT)/$(level)/$(level)_$(corner).lib)) \
 	    $(foreach level,$(HANDOFF_LEVELS),--supply-def $(level)=$(FLOW_OUT)/$(level)/final.def) \
 	    $(foreach level,$(HANDOFF_LEVELS),--scan-log $(level)=$(FLOW_OUT)/$(level)/4_scan_stitch.log)
@@ -125,5 +226,5 @@ check-cell-report-selftest: $(CELL_LISTS) $(CAVITY_OUT)/final.gds $(CAVITY_OUT)/
 	 grep -qE 'sg13g2_dlygate4sd3_1 +OUTSIDE' $(CELL_REPORT_SELFTEST)/gds.rpt || { echo "missed the renamed cell in the GDS"; exit 1; }
 	@echo "cell report refuses the planted cells and the doctored GDS as expected"
 
-handoff-selftest: check-south-pins-selftest check-cell-report-selftest
+handoff-selftest: check-south-pins-selftest check-cell-report-selftest check-handoff-selftest
 checks-selftest: handoff-selftest

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout figures of the integration notes: clock latency of the timing views, supply straps and scan chains."""
+"""Layout figures of the integration notes: clock latency of the timing views, supply straps, scan chains and the package's timing."""
 
 import argparse
 import bisect
@@ -94,6 +94,8 @@ def supply_straps(path):
         horizontal = all(box[2] - box[0] > box[3] - box[1] for box in boxes)
         low, high = (1, 3) if horizontal else (0, 2)
         centres = sorted((box[low] + box[high]) / 2 for box in boxes)
+        along = (0, 2) if horizontal else (1, 3)
+        span = f"{min(box[along[0]] for box in boxes):,.2f} to {max(box[along[1]] for box in boxes):,.2f}"
         widths = sorted({round(box[high] - box[low], 3) for box in boxes})
         steps = collections.Counter(round(second - first, 3) for first, second in zip(centres, centres[1:]))
         pitch = steps.most_common(1)[0][0] if steps else 0.0
@@ -102,7 +104,7 @@ def supply_straps(path):
         if extra:
             spread += ", and " + ", ".join(f"{value:,.2f}" for value in extra)
         rows.append((net, layer, "horizontal" if horizontal else "vertical", str(len(centres)),
-                     ", ".join(f"{width:.2f}" for width in widths), f"{pitch:.2f}" if pitch else "", spread))
+                     ", ".join(f"{width:.2f}" for width in widths), f"{pitch:.2f}" if pitch else "", spread, span))
     return rows
 
 
@@ -116,6 +118,18 @@ def longest_run(centres, pitch):
         if len(run) > len(best):
             best = run
     return best, [value for value in centres if value not in best]
+
+
+# Timing of the package as the read-back found it
+
+def readback(path):
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle]
+    if not rows or rows[0][:5] != ["level", "mode", "corner", "setup_ns", "hold_ns"] or len(rows) < 2:
+        raise netlist.Unreadable(f"{path}: no read-back results")
+    if any(len(row) < 5 for row in rows[1:]):
+        raise netlist.Unreadable(f"{path}: a read-back row has fewer than five fields")
+    return [(row[0], row[1], row[2], f"{float(row[3]):.3f}", f"{float(row[4]):.3f}") for row in rows[1:]]
 
 
 # Scan chains from the stitch logs
@@ -134,6 +148,7 @@ def main():
                         help="timing view of a level at a corner")
     parser.add_argument("--supply-def", action="append", required=True, metavar="LEVEL=DEF")
     parser.add_argument("--scan-log", action="append", required=True, metavar="LEVEL=LOG")
+    parser.add_argument("--readback", required=True, help="results of the package read-back")
     parser.add_argument("--transition", type=float, default=0.1, help="input transition at the clock pins (ns)")
     parser.add_argument("--build", default="unknown")
     parser.add_argument("--rst", required=True)
@@ -154,6 +169,7 @@ def main():
                 latency_rows.append((level, pin, corner, f"{pair['min']:.3f}", f"{pair['max']:.3f}"))
         strap_rows = [(level,) + row for level, path in pairs(args.supply_def) for row in supply_straps(path)]
         chain_rows = [row for level, path in pairs(args.scan_log) for row in scan_chains(level, path)]
+        readback_rows = readback(args.readback)
     except (netlist.Unreadable, OSError, ValueError, AttributeError) as error:
         print(f"integration_figures: ERROR: {error}", file=sys.stderr)
         return 2
@@ -171,14 +187,17 @@ def main():
     lines += rst_table(("Level", "Clock pin", "Corner", "Earliest (ns)", "Latest (ns)"), latency_rows)
     lines += ["", ".. end latency", "", ".. begin supply", "",
               f"Supply pins in the routed DEF of build {args.build}, in um from the die's lower left corner:", ""]
-    lines += rst_table(("Level", "Net", "Layer", "Direction", "Count", "Width", "Pitch", "Centres"), strap_rows)
+    lines += rst_table(("Level", "Net", "Layer", "Direction", "Count", "Width", "Pitch", "Centres", "Extent"), strap_rows)
     lines += ["", ".. end supply", "", ".. begin chains", "",
               f"Scan chains as the scan stitch of build {args.build} reported them:", ""]
     lines += rst_table(("Level", "Chain", "Clock", "Flops"), chain_rows)
-    lines += ["", ".. end chains"]
+    lines += ["", ".. end chains", "", ".. begin readback", "",
+              f"Worst slack of the package of build {args.build}, read back in the open timer:", ""]
+    lines += rst_table(("Level", "Mode", "Corner", "Setup (ns)", "Hold (ns)"), readback_rows)
+    lines += ["", ".. end readback"]
     with open(args.rst, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for row in latency_rows + strap_rows + chain_rows:
+    for row in latency_rows + strap_rows + chain_rows + readback_rows:
         print("integration_figures: " + " | ".join(row))
     return 0
 
