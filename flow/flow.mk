@@ -43,7 +43,8 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
         clock-cavity global-route-cavity route-cavity eco-cavity final-cavity check-cells-cavity \
         floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
-        check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow
+        check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow \
+        stage-slack-cavity stage-slack-anhinga
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
 place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_report.log
@@ -103,6 +104,21 @@ $(FLOW_OUT)/$(1)/%_report.log: $(FLOW_OUT)/$(1)/%.odb flow/lib/report.tcl
 	@mv $$@.new $$@
 	@grep -E '^([a-z]+_)?(slow|fast) (max|min)$$$$|^core_clk |^tns' $$@
 
+# Slack of sign-off's worst endpoints at every stage, each stage timed as
+# its report times it, against sign-off's own. SIGNOFF_OUT is the folder of
+# a run of sign-off's timing groups on this level's layout.
+stage-slack-$(1): $(FLOW_OUT)/$(1)/9_eco_slow.spef $(FLOW_OUT)/$(1)/8_route_slow.spef scripts/stage_slack.py scripts/stage_slack.tcl
+	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT names no sign-off run"; exit 1; }
+	@$$(PYTHON) scripts/stage_slack.py endpoints $(SIGNOFF_OUT) > $(FLOW_OUT)/$(1)/stage_slack_endpoints.tsv
+	@rm -f $(FLOW_OUT)/$(1)/stage_slack.tsv
+	@for stage in 5_place 6_clock 7_global_route 8_route 9_eco; do \
+	   $(call flow_env,$(1)) FLOW_STAGE=$$$$stage STAGE_ENDPOINTS=$(FLOW_OUT)/$(1)/stage_slack_endpoints.tsv \
+	       $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit scripts/stage_slack.tcl > $(FLOW_OUT)/$(1)/stage_slack_$$$$stage.log 2>&1 \
+	     || { tail -20 $(FLOW_OUT)/$(1)/stage_slack_$$$$stage.log; exit 1; }; \
+	   grep '^slack' $(FLOW_OUT)/$(1)/stage_slack_$$$$stage.log >> $(FLOW_OUT)/$(1)/stage_slack.tsv; \
+	 done
+	@$$(PYTHON) scripts/stage_slack.py table $(FLOW_OUT)/$(1)/stage_slack_endpoints.tsv $(FLOW_OUT)/$(1)/stage_slack.tsv
+
 # The picture comes from the open tools, which read the DEF.
 $(FLOW_OUT)/$(1)/place.png: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/picture.tcl
 	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_PARTITION=$(CAVITY_OUT) FLOW_DEF=$(FLOW_OUT)/$(1)/5_place.def FLOW_PICTURE=$$@ \
@@ -116,16 +132,27 @@ check-floorplan-$(1): $(FLOW_OUT)/$(1)/5_place.odb scripts/check_floorplan.py
 	    $(if $(filter anhinga,$(1)),--lef $(CAVITY_OUT)/cavity.lef)
 endef
 
+# Extraction of a routed stage in the open tools, which read its DEF.
+# $(1) level, $(2) stage
+define flow_extract
+$(FLOW_OUT)/$(1)/$(2)_slow.spef $(FLOW_OUT)/$(1)/$(2)_typ.spef $(FLOW_OUT)/$(1)/$(2)_fast.spef &: $(FLOW_OUT)/$(1)/$(2).odb \
+        flow/lib/extract.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
+	@$(call flow_env,$(1)) FLOW_STAGE=$(2) $$(OPENROAD) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/extract.tcl \
+	    > $(FLOW_OUT)/$(1)/$(2)_extract.log 2>&1 || { tail -30 $(FLOW_OUT)/$(1)/$(2)_extract.log; exit 1; }
+
+$(FLOW_OUT)/$(1)/$(2)_report.log: $(FLOW_OUT)/$(1)/$(2)_slow.spef $(FLOW_OUT)/$(1)/$(2)_fast.spef
+endef
+
 # Clock tree, routing and the final views
 define flow_routed_level
 $(call flow_stage,$(1),6_clock,clock,$(FLOW_OUT)/$(1)/5_place.odb $(call flow_common,$(1)) flow/lib/clock.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(FLOW_HOOKS)/clock_tree.tcl)
 $(call flow_stage,$(1),7_global_route,route_global,$(FLOW_OUT)/$(1)/6_clock.odb $(call flow_common,$(1)) flow/lib/route_global.tcl flow/lib/partition_diodes.tcl flow/$(1)/eco.tcl)
 $(call flow_stage,$(1),8_route,route_detail,$(FLOW_OUT)/$(1)/7_global_route.odb $(call flow_common,$(1)) flow/lib/route_detail.tcl)
 
-# The repair on the routed database reads the route's parasitics, which its
-# report session extracts.
-$(FLOW_OUT)/$(1)/8_route_slow.spef $(FLOW_OUT)/$(1)/8_route_fast.spef: $(FLOW_OUT)/$(1)/8_route_report.log
-	@test -s $$@
+# The repair on the routed database and the reports of both routed stages
+# read sign-off's extraction of them.
+$(call flow_extract,$(1),8_route)
+$(call flow_extract,$(1),9_eco)
 $(call flow_stage,$(1),9_eco,eco,$(FLOW_OUT)/$(1)/8_route.odb $(FLOW_OUT)/$(1)/8_route_slow.spef $(FLOW_OUT)/$(1)/8_route_fast.spef $(call flow_common,$(1)) flow/lib/eco.tcl flow/$(1)/eco.tcl)
 
 $(FLOW_OUT)/$(1)/final.def: $(FLOW_OUT)/$(1)/9_eco.odb

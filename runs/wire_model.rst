@@ -321,36 +321,339 @@ On the closing build
 
 The closing build (``make signoff`` at 2a35bff) also holds the offset
 removal, the fixed outlines, the placement without the placer's own repair
-and the top's new grid. There the same comparison reads the stages
-pessimistic. Router's slack at the slow corner in the functional mode,
-against sign-off's on the same endpoint (ns):
+and the top's new grid. On it the stages read sign-off's slack mostly too
+low: the routed stages by up to 0.14 ns, global routing by 0.13 to 0.21 ns
+in the partition and by up to 0.43 ns at the top. We rebuilt that layout from
+96097bc (``make final-cavity final-anhinga`` at 8 threads, the "before"
+runs below) and it gave sign-off's figures of 2a35bff exactly, then
+rebuilt it with the changes below ("after"). Sign-off's figures come from
+``signoff run signoff/NAME.toml --only timing`` on the routed layout of the
+same run.
 
-============================================== ======== ============== ======= ========
-Endpoint                                       6_clock  7_global_route 9_eco   Sign-off
-============================================== ======== ============== ======= ========
-cavity ``u_tuning.u_setpoint_angle.y[16]``              +0.814         +0.900  +1.006
-cavity ``rb_rdata[14]`` (port)                          +0.826         +0.876  +1.011
-cavity ``u_nco.phase[31]``                              +0.831         +0.922  +1.036
-cavity ``u_calibration.sum_real[33]``          +0.932                          +1.134
-cavity ``u_tuning.u_kp_product.upper[22]``     +0.943                          +1.106
-top ``u_setpoint_q.product[17]``                        +0.473         +0.796  +0.903
-top ``u_cordic.y[17]``                         +1.096   +0.561                 +0.968
-top ``u_setpoint_q.u_stage1.high_partial[23]``                         +0.782  +0.886
-top ``u_square_root.remainder[17]``            +1.048                          +1.273
-============================================== ======== ============== ======= ========
+Cause
+~~~~~
 
-After routing the router reads 0.10 to 0.14 ns below sign-off on every
-endpoint listed, where on af1ecfb it read within 0.01 ns. Before routing the
-partition reads 0.16 to 0.30 ns low and the top up to 0.43 ns low at global
-route, against the 0.1 ns that we aimed at. The offset of the routed stage
-is the same on register and port paths. On the partition's path to
-``u_tuning.u_setpoint_angle.y[16]`` (45 cells) both clock arrivals agree
-within 2 ps, and the data arrives 0.105 ns later in the router
-(8.544 ns against 8.439 ns): each net's load reads 3 to 4% above sign-off's
-(35 fF against 33.8 fF at the output of ``_20901_``), which is the router's
-heavier extraction noted below, and the small delays add up over the long
-path. Before routing the estimate carries the same offset and more; at the
-top the global route also has 11 gcell edges over their free tracks near the
-lane between partitions 2 and 3, where routes detour, which was not traced
-further. The aim of about 0.1 ns before routing is therefore not met on the
-closing build; every stage errs on the safe side.
+The routed stages did not extract as sign-off does. The flow ran the kit's
+rules with sign-off's via resistances and scale, but in the router's own
+extractor, whose engine is not OpenROAD's. On the partition's ``8_route``
+DEF it read 210,591 fF of wire against 203,285 fF from OpenROAD's
+extraction of the same DEF, which equals sign-off's SPEF net for net:
+
+=============== ============== ==============
+Net size        partition      top
+=============== ============== ==============
+under 5 fF      +11.1%         +10.8%
+5 to 20 fF      +4.3%          +3.6%
+20 to 80 fF     +1.0%          +0.7%
+over 80 fF      +0.4%          +0.4%
+all nets        +3.6%          +2.0%
+=============== ============== ==============
+
+That is about 0.2 fF on every net (median 0.18 fF under 5 fF), and
+resistance agrees within 0.5%. None of ``-cc_model`` (5, 10, 20),
+``-context_depth`` (5, 10), ``-coupling_threshold`` (0, 1 fF) or
+``-lef_res`` changes the capacitance, and ``-context_depth 1`` only brings
+it to +2.2%. With OpenROAD's extraction the partition's ``8_route`` reads
+every setup endpoint of sign-off's list but the output port within 1 ps of
+sign-off (``u_tuning.u_setpoint_angle.y[16]`` +1.006 ns against +0.900 ns
+before).
+
+The output ports read low for two further reasons. The constraints count a
+port budget from the register whose clock arrives nearest the mean, and they
+pick it from the timing at hand when they are read. Every stage read them
+before any wire was known. On the partition's ``8_route`` that picked
+``u_calibration.sum_real[20]``, whose routed clock comes 0.05 ns earlier
+than at sign-off's ``u_nco.phase[12]``. The router's timer also counts an
+output budget from the early clock arrival at that register, with credit
+for the common clock path, where sign-off counts from the late one. On
+``rb_rdata[14]`` the router required the data at 3.697 ns and sign-off at
+3.831 ns.
+
+Before routing, the global-route estimate read the capacitance of signal
+nets 9.4%, 6.2%, 2.4% and 5.0% above sign-off in the partition (under 5,
+5 to 20, 20 to 80 and over 80 fF) and 9.4%, 6.9%, 9.5% and 10.3% above at
+the top, with the same netlist timed on both. The two levels err for
+different reasons:
+
+* In the partition the layer values themselves read nets under 20 fF 6%
+  to 7% heavy on their routed wires (the layout is not the one that they
+  were fitted on), and the estimate draws the routed length (1,333 mm
+  against 1,342 mm).
+* At the top the layer values read the routed wires within 3%, but the
+  estimate draws 2,656 mm of wire where the router lays 2,474 mm and the
+  global routes' guides hold 2,463 mm, most of the difference on Metal5
+  (1,095 mm against 910 mm).
+* Clock nets read 20% to 35% heavy at both levels. The tree's wires
+  extract at 0.12 to 0.13 fF/um on every layer.
+
+The estimate's resistance reads nets under 5 fF 23% high and nets over
+80 fF 15% to 20% low, from the vias and layers that it assumes. The routed
+wires themselves give the rules' 0.44 ohm/um and sign-off's 20 ohm vias
+exactly, so this was left.
+
+Fix
+~~~
+
+* ``flow/lib/extract.tcl`` extracts ``8_route`` and ``9_eco`` in OpenROAD
+  from their DEF, with the same rules, via resistances and scale. The stage
+  reports and the repair after routing read its SPEF files. At both levels
+  the SPEF files of ``9_eco`` equal sign-off's line for line, apart from
+  the date. The timing views still take the router's extraction, because
+  sign-off's extractor once read one net of the top's DEF partly open and
+  ``make check-spef-nets`` needs an extraction that joins every pin.
+* Every stage that times with a clock tree reads its constraints again once
+  its wires are estimated or extracted (``load_timed_stage``, and the clock
+  tree, global-route and ECO stages), so the port budgets count from the
+  register that sign-off would pick on those wires.
+* The layer values are fitted again, this time to what the estimator itself
+  draws. We estimated each level's ``7_global_route`` once per layer with
+  1 fF/um on that layer alone, which gives each net's estimated length per
+  layer, and fitted sign-off's capacitance of each signal net of
+  ``8_route`` (same netlist) to those lengths, weighted by one over the
+  square root of the net's capacitance, so that the many short nets count
+  without being swamped by the few long ones. Fitted alone, the two levels
+  gave nearly the same values (partition 0.144, 0.159, 0.133, 0.140 fF/um
+  on Metal2 to Metal5, top 0.142, 0.157, 0.143, 0.141), so both share one
+  fit. Placement's two directions and the clock nets' own values at
+  placement are fitted in the same way to the placement estimate.
+
+=============== ============== ==============
+Value (fF/um)   before         after
+=============== ============== ==============
+Metal2          0.140          0.143
+Metal3          0.190          0.158
+Metal4          0.125          0.137
+Metal5          0.170          0.142
+TopMetal1       0.100          0.100
+placement x     0.180          0.180
+placement y     0.130          0.143
+clock x, y      0.180, 0.130   0.135, 0.122
+=============== ============== ==============
+
+On the layout that they were fitted on, the fit gives 1.00, 0.97, 0.99 and
+0.99 times sign-off's capacitance by net size in the partition and 1.01,
+0.99, 0.98 and 0.95 at the top. On the new layouts of the after runs the
+global-route estimate reads all nets at 0.99, 0.99, 1.00 and 0.97 times
+sign-off (partition) and 1.02, 1.01, 0.98 and 0.94 (top).
+
+Results
+~~~~~~~
+
+Columns 5 to 9 are ``5_place`` to ``9_eco``, each timed as its report times
+it. ``make stage-slack-LEVEL SIGNOFF_OUT=FOLDER`` makes the after tables
+(``scripts/stage_slack.py`` and ``scripts/stage_slack.tcl``). The before
+tables are the same timing with the flow as it was. The change moves the
+placement, so the two runs have different worst endpoints.
+
+Partition before:
+
+===== ================================================= ======== ======== ======== ======== ======== ========
+Check Endpoint                                          5        6        7        8        9        sign-off
+===== ================================================= ======== ======== ======== ======== ======== ========
+setup ``u_tuning.u_setpoint_angle.y[16]$_DFFE_PN0P_/D``   +0.799   +0.952   +0.814   +0.900   +0.900   +1.006
+setup ``rb_rdata[14]``                                    +0.692   +1.030   +0.826   +0.876   +0.876   +1.011
+setup ``u_tuning.u_setpoint_angle.z[15]$_DFFE_PN0P_/D``   +0.878   +0.972   +0.887   +0.935   +0.935   +1.035
+setup ``u_nco.phase[31]$_DFF_PN0_/D``                     +1.215   +0.962   +0.831   +0.922   +0.922   +1.036
+setup ``u_canceller.g_cancel.estimate[19]$_DFF_PN0_/D``   +0.762   +1.007   +0.908   +0.952   +0.952   +1.041
+setup ``u_tuning.u_ki_product.upper[21]$_DFF_PN0_/D``     +0.778   +0.984   +0.883   +0.961   +0.961   +1.042
+setup ``u_tuning.u_ki_product.upper[22]$_DFF_PN0_/D``     +0.801   +0.970   +0.886   +0.986   +0.986   +1.060
+setup ``u_tuning.u_setpoint_angle.y[17]$_DFFE_PN0P_/D``   +0.859   +1.000   +0.863   +0.954   +0.954   +1.064
+setup ``u_tuning.u_setpoint_angle.x[17]$_DFFE_PN0P_/D``   +1.082   +0.969   +0.851   +0.961   +0.961   +1.064
+setup ``u_calibration.u_product_b.low[26]$_DFF_PN0_/D``   +0.865   +1.001   +0.895   +0.981   +0.981   +1.067
+hold  ``sp_i[12]$_DFF_PN0_/D``                            +0.087   +0.024   +0.038   +0.053   +0.053   +0.064
+hold  ``sp_q[12]$_DFF_PN0_/D``                            +0.095   +0.032   +0.040   +0.054   +0.054   +0.065
+hold  ``sp_i[8]$_DFF_PN0_/D``                             +0.090   +0.027   +0.039   +0.056   +0.056   +0.066
+hold  ``sp_i[9]$_DFF_PN0_/D``                             +0.090   +0.027   +0.040   +0.055   +0.055   +0.066
+hold  ``frame_q$_DFF_PN0_/D``                             +0.095   +0.028   +0.040   +0.055   +0.055   +0.066
+===== ================================================= ======== ======== ======== ======== ======== ========
+
+Partition after:
+
+===== ================================================= ======== ======== ======== ======== ======== ========
+Check Endpoint                                          5        6        7        8        9        sign-off
+===== ================================================= ======== ======== ======== ======== ======== ========
+setup ``u_registers.rb_rdata[17]$_DFF_PN0_/D``            +0.996   +1.959   +1.280   +0.867   +0.867   +0.869
+setup ``rb_rdata[9]``                                     +0.679   +1.058   +0.906   +0.900   +0.900   +0.966
+setup ``u_nco.u_table.en_q$_SDFF_PP0_/D``                 +1.464   +1.217   +0.938   +0.987   +0.987   +0.986
+setup ``u_tuning.u_ki_product.upper[21]$_DFF_PN0_/D``     +0.801   +1.032   +0.942   +1.018   +1.018   +1.019
+setup ``u_tuning.u_kp_product.lower[23]$_DFF_PN0_/D``     +0.844   +0.920   +0.959   +1.029   +1.029   +1.029
+setup ``rb_rdata[13]``                                    +0.672   +1.055   +1.096   +0.979   +0.977   +1.044
+setup ``rb_rdata[15]``                                    +0.626   +1.030   +0.969   +0.983   +0.982   +1.049
+setup ``u_tuning.u_ki_product.upper[22]$_DFF_PN0_/D``     +0.822   +1.067   +0.994   +1.060   +1.060   +1.061
+setup ``u_canceller.g_cancel.estimate[19]$_DFF_PN0_/D``   +0.762   +1.014   +1.004   +1.066   +1.066   +1.067
+setup ``u_upconverter.u_product_q.low[23]$_DFF_PN0_/D``   +1.127   +1.212   +0.986   +1.072   +1.072   +1.072
+hold  ``sp_q[7]$_DFF_PN0_/D``                             +0.122   +0.052   +0.077   +0.071   +0.071   +0.071
+hold  ``sp_i[7]$_DFF_PN0_/D``                             +0.092   +0.045   +0.076   +0.072   +0.072   +0.072
+hold  ``sp_i[9]$_DFF_PN0_/D``                             +0.092   +0.044   +0.075   +0.073   +0.073   +0.073
+hold  ``sp_i[11]$_DFF_PN0_/D``                            +0.094   +0.046   +0.077   +0.073   +0.073   +0.073
+hold  ``sp_q[9]$_DFF_PN0_/D``                             +0.125   +0.055   +0.081   +0.074   +0.074   +0.074
+===== ================================================= ======== ======== ======== ======== ======== ========
+
+Top before:
+
+===== =========================================================================== ======== ======== ======== ======== ======== ========
+Check Endpoint                                                                    5        6        7        8        9        sign-off
+===== =========================================================================== ======== ======== ======== ======== ======== ========
+setup ``u_post_mortem.u_buffer.rdata[3]$_DFF_P_/D``                                 +0.620   +1.084   +0.813   +0.860   +0.860   +0.833
+setup ``u_program_setpoint.u_cordic.x[15]$_DFF_PP0_/D``                             +0.891   +1.206   +0.621   +0.798   +0.798   +0.853
+setup ``u_program_setpoint.u_setpoint_q.u_stage1.high_partial[22]$_DFFE_PP0P_/D``   +0.884   +1.283   +0.777   +0.796   +0.796   +0.880
+setup ``u_program_setpoint.u_setpoint_q.u_stage1.high_partial[23]$_DFFE_PP0P_/D``   +0.700   +1.121   +0.695   +0.782   +0.782   +0.886
+setup ``u_program_setpoint.u_gain_iq.high_partial[23]$_DFFE_PP0P_/D``               +0.787   +1.353   +0.663   +0.825   +0.825   +0.902
+setup ``u_program_setpoint.u_setpoint_q.product[17]$_DFFE_PP0P_/D``                 +1.473   +1.271   +0.473   +0.796   +0.796   +0.903
+setup ``u_program_setpoint.u_gain_iq.low_partial[25]$_DFFE_PP0P_/D``                +0.116   +1.373   +0.691   +0.848   +0.848   +0.909
+setup ``u_program_setpoint.u_gain_iq.low_partial[24]$_DFFE_PP0P_/D``                +0.145   +1.404   +0.718   +0.883   +0.883   +0.942
+setup ``u_program_setpoint.u_gain_iq.low_partial[23]$_DFFE_PP0P_/D``                +0.180   +1.411   +0.728   +0.895   +0.895   +0.953
+setup ``u_program_setpoint.u_cordic.y[17]$_DFF_PP0_/D``                             +0.575   +1.096   +0.561   +0.871   +0.871   +0.968
+hold  ``u_program_setpoint.root_low[6]$_DFF_PP0_/SCD``                              +0.199   +0.136   +0.104   +0.100   +0.100   +0.102
+hold  ``u_sum_loop.integral_q[27]$_DFF_PP0_/SCD``                                   +0.199   +0.130   +0.133   +0.107   +0.107   +0.104
+hold  ``u_sum_loop.sum_i[15]$_DFF_PP0_/SCD``                                        +0.189   +0.147   +0.113   +0.104   +0.104   +0.105
+hold  ``u_sum_loop.sum_i[5]$_DFF_PP0_/SCD``                                         +0.200   +0.156   +0.122   +0.103   +0.103   +0.105
+hold  ``u_sum_loop.sum_i[14]$_DFF_PP0_/SCD``                                        +0.188   +0.145   +0.108   +0.105   +0.104   +0.106
+===== =========================================================================== ======== ======== ======== ======== ======== ========
+
+Top after:
+
+===== ========================================================================== ======== ======== ======== ======== ======== ========
+Check Endpoint                                                                   5        6        7        8        9        sign-off
+===== ========================================================================== ======== ======== ======== ======== ======== ========
+setup ``u_top_registers.acc_rdata[21]$_DFF_PP0_/D``                                +0.786   +1.823   +1.524   +0.890   +0.890   +0.890
+setup ``u_top_registers.acc_rdata[4]$_DFF_PP0_/D``                                 +1.675   +1.905   +1.536   +1.009   +1.009   +1.009
+setup ``u_program_setpoint.u_cordic.y[17]$_DFF_PP0_/D``                            +0.542   +1.219   +0.980   +1.098   +1.098   +1.098
+setup ``u_program_setpoint.u_cordic.x[17]$_DFF_PP0_/D``                            +0.862   +1.431   +0.980   +1.102   +1.102   +1.103
+setup ``u_program_setpoint.u_cordic.y[10]$_DFF_PP0_/D``                            +0.907   +1.144   +0.952   +1.121   +1.121   +1.121
+setup ``u_top_registers.acc_rdata[9]$_DFF_PP0_/D``                                 +0.214   +1.655   +1.598   +1.125   +1.125   +1.125
+setup ``u_program_setpoint.u_cordic.x[12]$_DFF_PP0_/D``                            +0.895   +1.575   +1.036   +1.139   +1.139   +1.140
+setup ``u_program_setpoint.u_setpoint_q.u_stage1.low_partial[23]$_DFFE_PP0P_/D``   +0.252   +1.408   +0.999   +1.152   +1.152   +1.152
+setup ``u_top_registers.acc_rdata[31]$_DFF_PP0_/D``                                +1.014   +2.000   +1.782   +1.153   +1.153   +1.153
+setup ``u_top_registers.acc_rdata[23]$_DFF_PP0_/D``                                +0.925   +1.896   +1.596   +1.160   +1.160   +1.159
+hold  ``u_sum_loop.drive_i[3]$_DFF_PP0_/SCD``                                      +0.198   +0.135   +0.100   +0.109   +0.109   +0.109
+hold  ``u_sum_loop.drive_i[14]$_DFF_PP0_/SCD``                                     +0.207   +0.143   +0.107   +0.113   +0.113   +0.113
+hold  ``u_register_port.held_wdata[9]$_DFFE_PP_/D``                                +0.153   +0.118   +0.118   +0.115   +0.115   +0.115
+hold  ``u_program_setpoint.amplitude_second[12]$_DFF_PP0_/SCD``                    +0.180   +0.121   +0.081   +0.116   +0.116   +0.116
+hold  ``u_post_mortem.held_sum_i[12]$_DFF_PP0_/SCD``                               +0.191   +0.137   +0.103   +0.116   +0.116   +0.116
+===== ========================================================================== ======== ======== ======== ======== ======== ========
+
+The routed stages now read every listed endpoint within 1 ps of sign-off
+at both levels, setup and hold, input ports included. The partition's
+output ports still read 0.066 ns low (``rb_rdata[9]``, ``[13]`` and
+``[15]``), the router's timer taking the early clock arrival at the
+budget's register. Its choice of register also differs
+(``u_canceller.g_cancel.phasor_i[7]`` against sign-off's
+``u_calibration.factor_b[4]``).
+
+At ``7_global_route``, 9 of the partition's 10 setup endpoints read within
+-0.09 and +0.05 ns of sign-off, and the five program setpoint endpoints at
+the top read 0.10 to 0.17 ns low. Before, every endpoint read low, by 0.13
+to 0.21 ns in the partition and by 0.02 to 0.43 ns at the top. Hold at
+``7_global_route`` reads within -0.035 and +0.007 ns at both levels.
+
+The aim of 0.1 ns is not met on the register read paths. The partition's
+``u_registers.rb_rdata[17]`` reads 0.41 ns high and the top's
+``u_top_registers.acc_rdata`` endpoints 0.44 to 0.63 ns high, and both
+run long nets, driven by small cells, through dense wiring. On the path to
+``acc_rdata[21]`` the net of ``load_slew43912`` has 756 um in the global
+routes and 756 um routed, mostly on Metal5, and reads 133 fF in the
+estimate against 172 fF at sign-off (0.157 against 0.203 fF/um nominal).
+Five more nets on the path read 11% to 24% light and two read 7% and 28%
+heavy, and the data arrives 0.45 ns early. In the partition two nets of 126 and 159 fF read 11% and 7%
+light behind 1.4 ns stages. No single value per layer follows the density
+around a net: on nets over 80 fF the estimate spreads from 0.85 to 1.13
+times sign-off in the partition and from 0.80 to 1.09 at the top (10th to
+90th percentile), about its mean of 0.97 and 0.94. Before, the heavier
+values hid that spread behind a pessimism of 0.1 to 0.2 ns on every path.
+
+``6_clock`` reads 7 of the partition's endpoints and one of the top's
+within 0.11 ns of sign-off, and the others 0.12 to 1.09 ns high. Before, it
+read every partition endpoint within 0.10 ns and the top's 0.13 to 0.46 ns
+high. The placement estimate cannot see detours, and reads nets over 80 fF
+at a median of 0.84 (partition) and 0.91 (top) times sign-off.
+``5_place`` has ideal clocks and is no predictor.
+
+The repairs before routing act on these readings even where every endpoint
+meets, because the router's setup repair also resizes cells on paths that
+meet. In the after runs the clock-tree stage removed 576 buffers, resized
+2,274 cells and added 443 buffers in the partition (before, it resized
+1,236 cells), and at the top it started from -0.354 ns and removed 1,188
+buffers, resized 3,715 cells and added 749 (before, it started from
+-0.100 ns and resized 1,590). The global-route stage resized 464 cells in
+the partition (105 before), starting from ``u_registers.rb_rdata[17]`` at
++0.871 ns, and none at the top. Sign-off's setup slack of the partition
+fell from +1.006 ns to +0.869 ns on that new worst path (``rb_addr_q[9]``
+to ``u_registers.rb_rdata[17]``), and the top's rose from +0.833 ns to
++0.890 ns. Both layouts moved with the values, from global placement on,
+so the two runs differ by more than their wires.
+
+Whole-level figures (router's, and sign-off's timing checks):
+
+========================== ========== ========== ========== ==========
+Figure                     cavity     cavity     anhinga    anhinga
+                           before     after      before     after
+========================== ========== ========== ========== ==========
+Setup, 7_global_route      +0.814     +0.906     +0.473     +0.839
+Setup, 8_route             +0.876     +0.867     +0.782     +0.890
+Setup, sign-off            +1.006     +0.869     +0.833     +0.890
+Hold fast, 8_route         +0.051     +0.070     +0.016     +0.076
+Hold fast, 9_eco           +0.053     +0.071     +0.100     +0.109
+Hold, sign-off             +0.064     +0.071     +0.074     +0.073
+Hold buffers, 9_eco        2,011      1,636      1,616      1,468
+                           (4.43%)    (3.54%)    (2.94%)    (2.71%)
+========================== ========== ========== ========== ==========
+
+Sign-off's timing groups pass at both levels after the change (8 checks
+each). At the top its parasitics check, which failed before on the net
+that the pending row names, passes on the new layout.
+
+=================================== ======================= =======================
+``9_eco``                           before                  after
+=================================== ======================= =======================
+cavity, capacitance and slew        nothing                 nothing
+cavity, setup                       nothing (+0.876)        nothing (+0.867)
+cavity, hold                        3 resized, 35 buffers   6 resized, 56 buffers
+cavity, hold fast 8 to 9            +0.051 to +0.053        +0.070 to +0.071
+top, capacitance and slew           1 resized, 2 buffers    2 resized, 4 buffers
+                                    on 1 net                on 2 nets
+top, setup                          nothing (+0.782)        nothing (+0.890)
+top, hold                           9 resized, 122 buffers  157 buffers
+top, hold fast 8 to 9               +0.016 to +0.100        +0.076 to +0.109
+top, hold shift fast 8 to 9         -0.025 to +0.100        +0.015 to +0.109
+=================================== ======================= =======================
+
+The router left no violation on ``8_route`` or ``9_eco`` at either level
+in either run.
+
+Congestion at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' north edge lies at y = 1372.1 um, and the lane between
+partitions 2 and 3 spans x = 2614.6 to 2639.5 um. The gcells over their
+free tracks sit at the north end of that lane and in the strip just north
+of it (y = 1303 to 1454 um), and the nets in them are the program
+setpoint's multipliers (``u_program_setpoint.u_setpoint_q`` and ``_i``,
+first stage), cavity 3's setpoint (``g_setpoint[3].held_q``) and clock
+nets. The detailed router clears them in both runs.
+
+============================================ ============== ==============
+Global route of the top                      before         after
+============================================ ============== ==============
+Edges over adjusted capacity, first route    376 (926       247 (846
+                                             tracks)        tracks)
+Edges over free tracks, after repair         11             36
+Boxes in the congestion report after repair  287 (93)       178 (65)
+(of them at x = 2500 to 2800, y = 1300 to
+1450 um)
+============================================ ============== ==============
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* Only sign-off's timing groups ran. The flat timing check, the scan,
+  reset and hold-share checks and a whole sign-off were not run on the new
+  layouts.
+* The values were fitted on the before layouts and checked on the after
+  ones, one run of each level. Their spread on long nets was not reduced.
+* The fast corner's estimates still take the slow scale on capacitance.
+* The router's timer still reads output budgets from the early clock
+  arrival, 0.066 ns low on the partition's outputs. We did not look for a
+  setting that changes it.
+* The estimate's resistance was not fitted.
+* The congestion near lane 2 to 3 was located, not relieved.

@@ -15,8 +15,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
-# Port budgets follow the tree, so the constraints are read again.
+# Port budgets follow the tree, so the constraints are read again, once
+# the tree's wires are estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_skew

@@ -55,6 +55,31 @@ proc load_stage {name} {
   read_constraints
 }
 
+# A saved stage with the wires that it is timed on: placement, global routes,
+# or the SPEF files of flow/lib/extract.tcl.
+proc stage_parasitics {stage} {
+  set step [string index $stage 0]
+  if {$step >= 8} {
+    read_corner_parasitics $stage
+  } elseif {$step == 7} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick from the timing at hand. Read without wires,
+# they picked one that the partition's route reached 0.05 ns early, so they
+# are read again once the wires are in, and the wires after them.
+proc load_timed_stage {stage} {
+  set ::clock_tree_built [expr {[string index $stage 0] >= 6}]
+  load_stage $stage
+  stage_parasitics $stage
+  read_constraints
+  stage_parasitics $stage
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
@@ -116,26 +141,34 @@ proc read_constraints {} {
   set_wire_model
 }
 
-# Wire values of the estimates before routing. Each layer has the mean
-# capacitance per um that sign-off's extraction (the kit's OpenRCX rules)
-# gave the routed wires of both levels, and the rules' resistance of a
-# minimum-width wire. Vias have sign-off's resistances. Placement sees one
-# value per direction, weighted by the routed length on each layer (Metal3
-# and Metal5 run along x, Metal2 and Metal4 along y). TopMetal1 carries too
-# little of the top's wire for a fit, so it has the rules' value for a wire
-# over Metal5 with no neighbour within 5 um. Signals never run on Metal1,
-# whose pin shapes belong to the cells' own capacitance.
+# Wire values of the estimates before routing. Each layer's capacitance is
+# fitted to sign-off's extraction of the routed signal nets of both levels:
+# each net's capacitance against the lengths per layer that the global-route
+# estimate itself gives that net, weighted by one over the square root of the
+# net's capacitance. The estimate's own lengths are used, not the routed ones,
+# because at the top it draws 7% more wire than the router lays. Placement
+# sees one value per direction, fitted in the same way to the placement
+# estimate, and clock nets get their own, because the tree's wires have more
+# room around them. TopMetal1 carries too little of the top's wire for a fit,
+# so it has the rules' value for a wire over Metal5 with no neighbour within
+# 5 um. Resistance is the rules' value of a minimum-width wire, and vias have
+# sign-off's resistances. Signals never run on Metal1, whose pin shapes
+# belong to the cells' own capacitance.
 array set wire_layer_rc {
   Metal1    {0.69  0.0}
-  Metal2    {0.44  0.140}
-  Metal3    {0.44  0.190}
-  Metal4    {0.44  0.125}
-  Metal5    {0.44  0.170}
+  Metal2    {0.44  0.143}
+  Metal3    {0.44  0.158}
+  Metal4    {0.44  0.137}
+  Metal5    {0.44  0.142}
   TopMetal1 {0.011 0.100}
 }
 array set wire_direction_rc {
   x {0.44 0.180}
-  y {0.44 0.130}
+  y {0.44 0.143}
+}
+array set clock_direction_rc {
+  x {0.44 0.135}
+  y {0.44 0.122}
 }
 
 # The values are in ohm and fF per um, and the timer's units are kohm and
@@ -155,10 +188,13 @@ proc set_wire_model {} {
       set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
     }
   }
-  lassign $::wire_direction_rc(x) x_ohms x_farads
-  lassign $::wire_direction_rc(y) y_ohms y_farads
-  set_wire_rc -signal -clock -h_resistance [expr {$x_ohms * 1e-3}] -h_capacitance [expr {$x_farads * $scale * 1e-3}] \
-    -v_resistance [expr {$y_ohms * 1e-3}] -v_capacitance [expr {$y_farads * $scale * 1e-3}]
+  foreach {kind values} [list -signal [array get ::wire_direction_rc] -clock [array get ::clock_direction_rc]] {
+    array set direction $values
+    lassign $direction(x) x_ohms x_farads
+    lassign $direction(y) y_ohms y_farads
+    set_wire_rc $kind -h_resistance [expr {$x_ohms * 1e-3}] -h_capacitance [expr {$x_farads * $scale * 1e-3}] \
+      -v_resistance [expr {$y_ohms * 1e-3}] -v_capacitance [expr {$y_farads * $scale * 1e-3}]
+  }
 }
 
 # Runs a script once in each mode of the session.
@@ -174,19 +210,13 @@ proc in_each_mode {script} {
   set_mode [lindex $::modes 0]
 }
 
-# Extraction of a routed stage as sign-off makes it, into one SPEF for each
-# corner of the session, which the timer then reads. The database is not
+# The views take the router's own extraction, because sign-off's extractor
+# reads one net of the top's DEF partly open and make check-spef-nets needs
+# an extraction that joins every pin of every net. It reads about 3.6% more
+# capacitance than sign-off's, mostly on short nets. The database is not
 # saved after this, because extraction drops the router's patches.
 proc extract_corners {stage} {
-  foreach {layer ohms} $::via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $::build/$stage.spef
-  foreach name $::corners {
-    scale_spef $::build/$stage.spef $::build/${stage}_$name.spef $::corner_cap_scale($name)
-  }
+  extract_to_spef $stage $::corners
   read_corner_parasitics $stage
 }
 
@@ -200,25 +230,6 @@ proc read_corner_parasitics {stage} {
   foreach scene $::scene_names {
     set name [lindex [split $scene _] end]
     read_spef -corner $scene $::build/${stage}_$name.spef
-  }
-}
-
-# A copy of a SPEF with its capacitance unit scaled.
-proc scale_spef {from to scale} {
-  set in [open $from]
-  set out [open $to w]
-  set scaled 0
-  while {[gets $in line] >= 0} {
-    if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
-      set line "*C_UNIT [expr {$value * $scale}] $unit"
-      set scaled 1
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-  if {!$scaled} {
-    error "scale_spef: no C_UNIT line in $from"
   }
 }
 

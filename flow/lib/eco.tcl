@@ -10,8 +10,10 @@ set ::clock_tree_built 1
 load_stage 8_route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
-# The parasitics come from the route's report session, because extraction
-# drops the router's patches from the database that this stage saves.
+# The parasitics are sign-off's extraction of the route, made beside this
+# session. The port budgets are read again on them.
+read_corner_parasitics 8_route
+read_constraints
 read_corner_parasitics 8_route
 
 # Fill leaves no room for new cells until it is taken out.

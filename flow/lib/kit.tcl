@@ -55,3 +55,35 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# one SPEF for each of the given corners
+proc extract_to_spef {stage corners} {
+  foreach {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build/$stage.spef
+  foreach name $corners {
+    scale_spef $::build/$stage.spef $::build/${stage}_$name.spef $::corner_cap_scale($name)
+  }
+}
+
+# A copy of a SPEF with its capacitance unit scaled.
+proc scale_spef {from to scale} {
+  set in [open $from]
+  set out [open $to w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "scale_spef: no C_UNIT line in $from"
+  }
+}

@@ -6,16 +6,7 @@ set modes {func shift capture}
 source flow/lib/common.tcl
 
 set stage $::env(FLOW_STAGE)
-set routed [expr {[string index $stage 0] >= 8}]
-set ::clock_tree_built [expr {[string index $stage 0] >= 6}]
-load_stage $stage
-if {$routed} {
-  extract_corners $stage
-} elseif {[string index $stage 0] == 7} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+load_timed_stage $stage
 
 set report $build/${stage}_timing.rpt
 check_setup -verbose > $build/${stage}_check_setup.rpt

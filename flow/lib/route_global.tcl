@@ -17,7 +17,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $build/7_congestion.rpt
 
-# repair on the routes
+# repair on the routes, with the port budgets read again on their wires
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
