@@ -9,7 +9,7 @@ if {$::env(FLOW_ABSTRACT) eq "lef"} {
 } elseif {$::env(FLOW_ABSTRACT) eq "sdc"} {
   write_sdc $build/${level}_$::env(SDC_MODE).sdc
 } else {
-  # the wires as sign-off extracts them, at this corner's scale
+  # the wires with the kit's rules and sign-off's via resistances, at this corner's scale
   extract_corners view_$corner
   file rename -force $build/view_${corner}_$corner.spef $build/${level}_$corner.spef
   file delete $build/view_$corner.spef
