@@ -16,6 +16,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's own ports, which the top's testbench drives only as the
+# top does: strobes and accesses at the edges around the core reset.
+[[extra_bench]]
+top = "cavity_tb"
+files = ["tb/cavity_tb.sv"]
+plusargs = ["+test=reset_edges"]
+
 # Port budgets of the partition, derived from the top's in its constraints.
 # Every port meets a register on the partition side.
 [[timing.port]]
