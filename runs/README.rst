@@ -236,6 +236,19 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - \-
      - ``handoff_trial.rst``
+   * - 345a3b3
+     - both
+     - estimates from the extraction rules at ``6_clock`` and
+       ``7_global_route``, timed on the saved stages only, sign-off
+       ``--only timing``
+     - GDS (unchanged)
+     - cavity +0.869, top +0.890 (sign-off)
+     - 0
+     - cavity +0.071, top +0.073 (sign-off)
+     - \-
+     - \-
+     - \-
+     - ``wire_model.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from

@@ -6,6 +6,13 @@ source flow/lib/common.tcl
 set stage $::env(FLOW_STAGE)
 load_timed_stage $stage
 
+# Another wire model for the estimated stages, for comparison only. The
+# file is sourced after the constraints, whose reading sets the flow's own.
+if {[info exists ::env(STAGE_HOOK)]} {
+  source $::env(STAGE_HOOK)
+  stage_parasitics $stage
+}
+
 # Each line names the side, the scene and the endpoint, and may end with a
 # figure that is not read here.
 set stream [open $::env(STAGE_ENDPOINTS)]
