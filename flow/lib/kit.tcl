@@ -69,7 +69,9 @@ proc extract_to_spef {stage corners} {
   }
 }
 
-# A copy of a SPEF with its capacitance unit scaled.
+# A copy of a SPEF with its capacitance unit scaled. The date line is
+# blanked, because the stages after it are redone when the content of the
+# file changes.
 proc scale_spef {from to scale} {
   set in [open $from]
   set out [open $to w]
@@ -78,6 +80,8 @@ proc scale_spef {from to scale} {
     if {!$scaled && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)$} $line -> value unit]} {
       set line "*C_UNIT [expr {$value * $scale}] $unit"
       set scaled 1
+    } elseif {[string match {\*DATE *} $line]} {
+      set line {*DATE ""}
     }
     puts $out $line
   }
