@@ -280,12 +280,12 @@ check gives:
 
 ========= ======== ========================== ============================
 Level     Rail     Grid without Metal5 at the This grid (``make signoff``
-                   top (af1ecfb, ``--only``)  at 2a35bff)
+                   top (af1ecfb, ``--only``)  at 10cd2a0)
 ========= ======== ========================== ============================
-cavity    VDD      \-                         0.037% (0.45 mV)
-cavity    VSS      \-                         0.037% (0.45 mV)
-anhinga   VDD      0.166% (1.99 mV)           0.181% (2.17 mV)
-anhinga   VSS      0.176% (2.11 mV)           0.180% (2.16 mV)
+cavity    VDD      \-                         0.043% (0.51 mV)
+cavity    VSS      \-                         0.040% (0.48 mV)
+anhinga   VDD      0.166% (1.99 mV)           0.183% (2.20 mV)
+anhinga   VSS      0.176% (2.11 mV)           0.178% (2.14 mV)
 ========= ======== ========================== ============================
 
 The worst points lie in the middle of the strip, where the drop along the
@@ -302,13 +302,14 @@ the order is cut into equal chains. A chain never ends on a synchronizer's
 first stage (``*_sync.meta*``), because that would carry a metastable value
 out of the block, nor on a flop whose reset is tied off (behind any repair
 buffers), because its scan output would stay unknown after reset: the last
-other flop moves to the end instead.
+other flop moves to the end instead. The stitch in the build of ``make
+signoff`` at 10cd2a0 gives these chains:
 
 ========= ============ ===================================== ==================
 Level     Clock        Ports                                 Flops
 ========= ============ ===================================== ==================
-cavity    core_clk     ``scan_in[0]``, ``scan_out[0]``       1,228
-cavity    core_clk     ``scan_in[1]``, ``scan_out[1]``       1,228
+cavity    core_clk     ``scan_in[0]``, ``scan_out[0]``       1,248
+cavity    core_clk     ``scan_in[1]``, ``scan_out[1]``       1,249
 anhinga   core_clk     ``scan_in[8]``, ``scan_out[8]``       1,413
 anhinga   core_clk     ``scan_in[9]``, ``scan_out[9]``       1,413
 anhinga   reg_clk      ``scan_in[10]``, ``scan_out[10]``     92
@@ -337,47 +338,55 @@ described by its LEF and its three Liberty views.
 The core_clk tree uses the same cells and limits as the partition's. It runs
 from the pin in the middle of the south edge up the channel between cavities
 1 and 2 and balances each partition's clock pin against the latency inside
-the partition that the views give. At the slow corner the partition clock
-pins are reached at 0.95 to 1.08 ns, and the partition's own tree adds 1.05
-to 1.19 ns, which lands its registers near the top's own (2.08 to 2.22 ns).
-reg_clk enters from the north with 31 buffers. The repair margins are the
-partition's.
+the partition that the views give. The repair margins are the partition's.
+
+In the timing views of the build of ``make signoff`` at 10cd2a0, the
+partition's own tree adds 1.04 to 1.28 ns behind its clock pin at the slow
+corner, and the top's registers are reached at 1.71 to 2.08 ns. reg_clk
+enters from the north with 25 buffers.
 
 Top signals route on Metal2 to TopMetal1, with the partition's reserves and
 0.15 on TopMetal1. The partition's abstract carries no antenna figures, so a
 diode (``sg13g2_antennanp``) is placed beside each partition input and beside
-each top gate that a partition drives, 991 in all, before global routing.
+each top gate that a partition drives, before global routing (1,047 in the
+build of ``make signoff`` at 10cd2a0).
 The GDS merge replaces the partition's copies of kit cells by the kit's own
 where they are equal, and stops on one that differs.
 
 The repair after routing is the partition's, and at the top the registers
 behind ``core_rst_n`` and the core-clock scan inputs get 0.15 ns more hold
-in it. In the flat view of the chip the port budgets count from the mean
+in it.
+
+In the flat view of the chip the port budgets count from the mean
 clock arrival over every register, the partitions' included, which comes up
 to 0.085 ns earlier than the top's own mean, and the test modes' hold from
 ``core_rst_n`` to its synchronizer missed there by 0.109 ns before this.
 
 From the top's run to GDS (router's figures, the build of ``make signoff``
-at 2a35bff). Every stage's report times the shift mode, but only ``9_eco``
+at 10cd2a0). Every stage's report times the shift mode, but only ``9_eco``
 repairs in it:
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   28,982     30,861     32,488         32,490     32,613
-Setup slack, slow (ns)  +0.116     +1.048     +0.473         +0.782     +0.782
-Setup slack, fast (ns)  +2.695     +3.042     +2.975         +3.141     +3.145
-Hold slack, slow (ns)   -0.702     +0.358     +0.349         +0.340     +0.355
-Hold slack, fast (ns)   -0.291     +0.097     +0.095         +0.016     +0.100
-Hold slack, shift fast  -0.291     +0.019     -0.043         -0.025     +0.063
+Cells                   29,081     30,207     31,767         31,770     31,930
+Setup slack, slow (ns)  -0.218     +1.126     +0.839         +0.890     +0.890
+Setup slack, fast (ns)  +2.683     +2.957     +3.031         +3.105     +3.105
+Hold slack, slow (ns)   -0.694     +0.360     +0.357         +0.367     +0.367
+Hold slack, fast (ns)   -0.288     +0.106     +0.080         +0.076     +0.109
+Hold slack, shift fast  -0.288     +0.026     +0.005         +0.015     +0.074
 (ns)
-Hold buffers (share)    0          1,059      1,494          1,494      1,616
-                                   (2.09%)    (2.75%)        (2.75%)    (2.94%)
+Hold buffers (share)    0          976        1,311          1,311      1,468
+                                   (1.96%)    (2.47%)        (2.47%)    (2.71%)
 ======================= ========== ========== ============== ========== ==========
 
-Global routing left 376 gcell edges over the reserve by 926 tracks, and 11
-of them, at the north end of the lane between partitions 2 and 3, with more
-wires than free tracks. Both routes ended with no violation and no antenna
+The setup miss at ``5_place`` is on ideal clocks and placement estimates, and
+the clock-tree stage repairs it (see Placement of the top below). Global
+routing leaves 247 gcell edges over the reserve by 846 tracks, and 36 of them
+with more wires than free tracks, where the build at 2a35bff had 11. They lie
+at the north end of the lane between partitions 2 and 3 and in the strip just
+north of it, and the repair on the global routes leaves all 36. The detailed
+router clears them, and both routes end with no violation and no antenna
 violation.
 The taller partition leaves a strip of about 382 um for the top's logic, in
 place of 510 um.
@@ -420,30 +429,33 @@ share of each layer in reserve for the detailed router: 0.65 on Metal2, 0.50
 on Metal3 and 0.15 on Metal4 and Metal5. Metal2 and Metal3 carry most of the
 pin access, and the reserve there keeps the detailed route short. Timing is
 repaired once more on the global routes, and antennas are repaired with
-``sg13g2_antennanp`` diodes at a margin of 30%. On the global routes no net
-needed a diode. The detailed router cured the 60 violations that its routes
-made with short jumps to a higher layer, so the partition holds no diode. Fill cells
+``sg13g2_antennanp`` diodes at a margin of 30%. In the build of ``make
+signoff`` at 10cd2a0 no net needed a diode on the global routes, and the
+detailed router cured the 63 violations that its routes made with 64 short
+jumps to a higher layer, so the partition holds no diode. Fill cells
 (``sg13g2_fill_1`` to ``_8``) go in before detailed routing. Decap cells are
 left out, because they break the Metal1 spacing rule M1.b beside some cells.
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-The routed stages extract the wires as sign-off does: with the kit's OpenRCX
-rules, sign-off's via resistances, and the capacitance scaled by 1.12 at the
-slow corner and 0.88 at the fast one, one SPEF per corner. With the flow
-platform's rules and one SPEF for both corners, the partition's worst path
-(``u_capture.tbl_ack`` to ``u_registers.rb_rdata[12]``, on weak drivers
-across the block) read 0.68 ns better than sign-off, and a buffer at 324 fF
-against Liberty's 300 fF read 289 fF.
+The routed stages extract the wires as sign-off does, with OpenROAD's
+extractor on the stage's DEF, the kit's OpenRCX rules, sign-off's via
+resistances, and the capacitance scaled by 1.12 at the slow corner and 0.88
+at the fast one, one SPEF per corner. With the flow platform's rules and
+one SPEF for both corners, the partition's worst path (``u_capture.tbl_ack``
+to ``u_registers.rb_rdata[12]``, on weak drivers across the block) read
+0.68 ns better than sign-off, and a buffer at 324 fF against Liberty's
+300 fF read 289 fF.
 
 ``9_eco`` then repairs the routed database with those parasitics in the
 functional, shift and capture modes at the slow and fast corners:
 capacitance and slew with 5% in hand, setup to 0.10 ns and hold to 0.03 ns,
 with the SRAM inputs' extra margin as before. The touched nets are routed
-again around the others. The stage reads the parasitics from the route's
-report session, because extraction drops the router's patches from a
-database that is saved afterwards. The test modes matter for hold only.
+again around the others. The stage reads the SPEF files extracted from the
+route's DEF and then reads the constraints again on them, so that the port
+budgets count from the register that sign-off would pick on those wires.
+The test modes matter for hold only.
 Their paths from the reset pins and the scan inputs have hold checks that
 the functional mode does not time.
 
@@ -464,8 +476,8 @@ File in ``build/cavity``    Content
 ``final.v``                 routed netlist, without fill cells
 ``final.gds``               layout with the kit's cell and SRAM layouts merged in
 ``cavity.lef``              abstract, every used layer blocked over the die
-``cavity_slow.lib``,        timing view of each corner, from the wires extracted
-``cavity_typ.lib``,         as sign-off does, at the corner's scale
+``cavity_slow.lib``,        timing view of each corner, from the router's own
+``cavity_typ.lib``,         extraction with the kit's rules, at the corner's scale
 ``cavity_fast.lib``
 ``cavity_slow.spef``,       those parasitics, one file per corner
 ``cavity_typ.spef``,
@@ -475,9 +487,13 @@ File in ``build/cavity``    Content
 ``cavity_capture.sdc``
 =========================== ======================================================
 
-Each Liberty view is written in a session of its own with only its corner
-loaded, because a session with several corners gives every view the slow
-clock-to-output. The constraints are read without their driving cell, which
+The views take the router's extraction, because OpenROAD's once read one
+net of the top's DEF partly open and ``make check-spef-nets`` needs every
+pin of every net joined. The router's extraction reads 3.6% more
+capacitance than sign-off's in the partition, most of it on nets under
+5 fF. Each Liberty view is written in a session of its own with only its
+corner loaded, because a session with several corners gives every view the
+slow clock-to-output. The constraints are read without their driving cell, which
 the view would otherwise count into every arc. The GDS is streamed from the
 DEF with the kit's layer map, which draws each pin on its metal as well as on
 the pin layer, and the merge stops on any placed cell without a layout. A few
@@ -487,81 +503,98 @@ allowed.
 Results
 ~~~~~~~
 
-From the partition's run to GDS in the build of ``make signoff`` at 2a35bff,
+From the partition's run to GDS in the build of ``make signoff`` at 10cd2a0,
 which starts at a utilization of 53.35%. Slacks are from the router's own
 timing at the slow and fast corners, with placement parasitics before
 routing, global-route estimates at ``7_global_route`` and the wires extracted
-as sign-off does from ``8_route`` on.
+as sign-off does from ``8_route`` on. Every stage from the clock tree on
+reads the constraints again on its own wires, so the port budgets count from
+the register that sign-off would pick on them.
 
 ======================= ========== ========== ============== ========== ==========
 Figure                  5_place    6_clock    7_global_route 8_route    9_eco
 ======================= ========== ========== ============== ========== ==========
-Cells                   24,895     27,223     27,676         27,676     27,711
-Cell area (um2)         374,819    400,959    404,916        404,916    405,165
-Setup slack, slow (ns)  +0.202     +0.932     +0.814         +0.876     +0.876
-Setup slack, fast (ns)  +1.714     +1.843     +1.759         +1.859     +1.859
-Hold slack, slow (ns)   -0.680     +0.112     +0.159         +0.179     +0.179
-Hold slack, fast (ns)   -0.283     +0.017     +0.034         +0.051     +0.053
-Hold buffers            0          1,805      1,976          1,976      2,011
-Hold buffer area        0          4.11%      4.37%          4.37%      4.43%
+Cells                   24,945     26,850     27,084         27,084     27,140
+Cell area (um2)         375,227    397,027    398,099        398,099    398,489
+Setup slack, slow (ns)  +0.371     +0.919     +0.906         +0.867     +0.867
+Setup slack, fast (ns)  +1.670     +1.806     +1.755         +1.830     +1.830
+Hold slack, slow (ns)   -0.680     +0.166     +0.213         +0.214     +0.214
+Hold slack, fast (ns)   -0.283     +0.044     +0.073         +0.070     +0.071
+Hold buffers            0          1,472      1,580          1,580      1,636
+Hold buffer area        0          3.25%      3.44%          3.44%      3.54%
 (share of cell area)
 ======================= ========== ========== ============== ========== ==========
 
 Placement at ``5_place`` has ideal clocks, and its total negative hold slack
-is -72.1 ns before the tree. The shift and capture modes have the
-functional mode's hold slack here. Global routing ends with 408 gcell edges
-over their reserved capacity by 850 tracks in all, and none with more wires
+is -71.2 ns before the tree. The shift and capture modes have the
+functional mode's hold slack here. Global routing ends with 386 gcell edges
+over their reserved capacity by 876 tracks in all, and none with more wires
 than tracks. Both routes end with no violation of
 the router's rules and no antenna violation. Here the repair after routing
-only adds 35 hold buffers for its margin. The wire model before routing is
-set from the extraction (``runs/wire_model.rst``), so the stages before
-routing read slack close to the extracted stages.
+only resizes 6 cells and adds 56 hold buffers for its margin.
+
+The layer values of the wire model before routing are fitted to sign-off's
+extraction (run record "Wire estimates before routing, and hold on the
+cavity sample pins", section "On the closing build").
+At ``7_global_route`` they read 9 of sign-off's 10 worst setup endpoints
+within -0.09 and +0.05 ns, and hold within 0.035 ns. The register read
+paths are the exception. Long nets driven by small cells through dense
+wiring read light before routing, so ``u_registers.rb_rdata[17]`` reads
+0.41 ns above sign-off at global routing and up to 1.09 ns above it at the
+clock tree. The extracted stages read sign-off's register endpoints within
+1 ps, and the output ports 0.066 ns low.
 
 On the layout of a31f552, before the canceller, the same stages read +0.509 ns
 of setup slack at global routing and +0.025 ns after extraction, and
 ``9_eco`` took it back to +0.176 ns (``runs/routed_repair.rst``).
 
-The whole sign-off run of this layout in ``make signoff`` at 2a35bff
-(``signoff run signoff/cavity.toml --record``) passes all 28 checks that
+The whole sign-off run of this layout in ``make signoff`` at 10cd2a0
+(``signoff run signoff/cavity.toml --record``) passes all 29 checks that
 apply to the partition:
 
 =============================== =========== =========== ===========
 Mode, corner                    slow        typical     fast
 =============================== =========== =========== ===========
-Setup slack, func (ns)          +1.006      +1.589      +1.908
-Hold slack, func (ns)           +0.222      +0.128      +0.064
-Hold slack, shift (ns)          +0.222      +0.128      +0.064
+Setup slack, func (ns)          +0.869      +1.540      +1.858
+Hold slack, func (ns)           +0.215      +0.132      +0.071
+Hold slack, shift (ns)          +0.215      +0.132      +0.071
 =============================== =========== =========== ===========
 
-It reports no DRC marker, a clean LVS, a static drop of 0.037% on each rail
-against the specification's 1.5% for the partition, 12.9 mW at the typical
-corner, and a clock latency of 1.33 ns with 0.14 ns of skew. The layout of
-4c439a3, before the offset removal and the new wire model, had passed in the
-same way with +0.957 ns of setup and +0.066 ns of hold slack.
+It reports no DRC marker, a clean LVS, a static drop of 0.043% (VDD) and
+0.040% (VSS) against the specification's 1.5% for the partition, 12.9 mW at
+the typical corner, and a clock latency of 1.21 ns with 0.17 ns of skew. The
+layout of 2a35bff, before the routed stages were extracted as sign-off
+extracts them, had passed in the same way with +1.006 ns of setup and
++0.064 ns of hold slack.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~
 
 From ``make place-anhinga`` on the synthesized netlist of the top, with
 the routed partition's timing views, ideal clocks and placement parasitics
-(build of ``make signoff`` at 2a35bff). Paths inside the partitions are not
+(build of ``make signoff`` at 10cd2a0). Paths inside the partitions are not
 in these figures.
 
 ============================ ==================================
 Figure                       anhinga
 ============================ ==================================
-Cells after placement        28,982, 2 SRAMs and 4 partitions
+Cells after placement        29,081, 2 SRAMs and 4 partitions
 Core (um)                    3,508.80 x 1,750.14
-Setup slack, slow (ns)       +0.116
-Hold slack, slow (ns)        -0.702, program SRAM inputs
-Hold slack, fast (ns)        -0.291
-Total negative hold slack    -57.1 ns
+Setup slack, slow (ns)       -0.218, program setpoint multiplier
+Total negative setup slack   -0.658 ns
+Hold slack, slow (ns)        -0.694, program SRAM inputs
+Hold slack, fast (ns)        -0.288
+Total negative hold slack    -56.1 ns
 ============================ ==================================
 
-The hold misses are into the SRAM inputs, as they were in the partition
-before its clock tree, and are left for the top's hold repair. These figures
-are from the top's netlist with its own clock gating (25,686 cells and 36
-clock gates after synthesis).
+The setup misses are four endpoints of one multiplier
+(``u_program_setpoint.u_gain_iq.low_partial[21]`` and ``[23]`` to ``[25]``,
+all from ``u_program_setpoint.gain_third_i[4]``). Placement repairs only
+slew, capacitance and fanout, and the setup repair of the clock-tree stage
+takes the worst path to +1.126 ns. The hold misses are into the SRAM inputs,
+as they were in the partition before its clock tree, and are left for the
+top's hold repair. These figures are from the top's netlist with its own
+clock gating (25,686 cells and 36 clock gates after synthesis).
 
 Checks
 ------

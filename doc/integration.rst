@@ -54,7 +54,7 @@ in this order from west to east: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
 ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
 ``evt_strobe``, ``evt_code``, ``core_rst_n``, ``test_mode``, ``scan_en``,
 ``scan_in`` and ``scan_out``, each bus least significant bit first. In build
-2a35bff they span x = 1,644.00 to 1,870.56 um. The LEF in the package gives
+10cd2a0 they span x = 1,644.00 to 1,870.56 um. The LEF in the package gives
 the exact shapes.
 
 Clocks
@@ -169,8 +169,8 @@ along the straps.
 Level      Limit    Static drop, worst     Run
                     rail
 ========== ======== ====================== ===========================================
-cavity     1.5%     0.037%                 sign-off ``ir`` in ``make signoff`` at 2a35bff
-anhinga    1.5%     0.181%                 sign-off ``ir`` in ``make signoff`` at 2a35bff
+cavity     1.5%     0.043%                 sign-off ``ir`` in ``make signoff`` at 10cd2a0
+anhinga    1.5%     0.183%                 sign-off ``ir`` in ``make signoff`` at 10cd2a0
 ========== ======== ====================== ===========================================
 
 These two figures come from the whole sign-off runs of ``make signoff``, not
@@ -319,7 +319,7 @@ files of a level differ only in their ``*C_UNIT`` line (1.12 pF at slow, 1 pF
 at typical and 0.88 pF at fast), which scales every capacitance, and the
 resistance is the same at every corner. A reader that ignores the factor
 takes every corner at the typical capacitance. The partition's worst setup
-slack at slow then reads 1.028 ns instead of 0.900 ns. The top's netlist read with the
+slack at slow then read 1.028 ns instead of 0.900 ns in build 96097bc. The top's netlist read with the
 partition's Liberty view in place of ``cavity.v`` and its SPEF gave the same
 worst slack in the functional mode as the flat read, within 1 ps at slow and
 fast.
@@ -343,8 +343,8 @@ reference register of the port budgets again in each session from that
 session's registers and corner. The package's SDC keeps the register chosen
 when it was written, at the slow corner and with the partitions as views.
 The two therefore differ by a few picoseconds on paths from and to the
-ports (worst hold in the shift mode at fast: 0.063 ns here, 0.074 ns in the
-flat check, both from build 96097bc).
+ports (worst hold in the shift mode at fast: 0.072 ns here, 0.074 ns in the
+flat check, both from build 10cd2a0).
 
 Limits for integration
 ----------------------

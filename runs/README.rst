@@ -249,8 +249,21 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - \-
      - ``wire_model.rst``
+   * - 10cd2a0
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels,
+       every own check passing; then ``signoff run --release`` at both
+       levels: SIGNOFF PASS at both
+     - GDS
+     - cavity +0.869, top +0.890
+     - 0
+     - cavity +0.071, top +0.073
+     - 36 edges over free tracks (top)
+     - 0
+     - 398,489 (cavity), 455,458 (top)
+     - ``closure.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
-``make signoff`` at 2a35bff), which later runs are compared with.
+``make signoff`` at 10cd2a0), which later runs are compared with.
 

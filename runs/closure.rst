@@ -7,8 +7,8 @@ synthesizes both levels, takes them to GDS with their views and the hand-off
 package, runs ``signoff run ... --record`` on the partition and then on the
 top, and then every own check (scan shift, reset from unknown, flat timing in
 every mode and corner, the hold-buffer share, the SPEF net check, the cells
-of both levels, the floorplans, the image check and its gain table). Two such
-runs were made.
+of both levels, the floorplans, the image check and its gain table). Three
+such runs were made.
 
 First run, bdcbdca
 ------------------
@@ -93,9 +93,89 @@ runs that reaches the bench is that the step run now loads bin 0 of the bias
 and calibration tables; how that moves the settling by two frames was not
 traced. The bound is 119 frames.
 
+Third run, 10cd2a0
+------------------
+
+Since 2a35bff the flow extracts its routed stages with OpenROAD as sign-off
+does, reads the port budgets again on each stage's wires and has new wire
+values before routing (``wire_model.rst``); the top's hand-off package is read
+back by ``make check-handoff``, now one of the own checks; and the partition
+has a testbench of its own for the mutants. These moved the placement and
+routes of both levels.
+
+The clone stood beside the project's lock, so ``lock`` ran. Its first
+``make signoff`` passed ``--record --release`` together, which sign-off
+refuses ("CI and releases compare figures with the record"); both runs
+stopped at once, after the clone's build. ``make signoff`` was then run
+again in the same clone with ``--record`` (and ``SIGNOFF_JOBS=14``). It
+found every stage of that build up to date by content and took 94 minutes
+for the two whole runs and the own checks::
+
+    SIGNOFF PASS cavity: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+================================== ============================ ============================
+Figure                             cavity                       anhinga
+================================== ============================ ============================
+Setup slack, func, slow/typ/fast   +0.869 / +1.540 / +1.858 ns  +0.890 / +2.464 / +3.110 ns
+Hold slack, func, slow/typ/fast    +0.215 / +0.132 / +0.071 ns  +0.367 / +0.200 / +0.109 ns
+Hold slack, shift, slow/typ/fast   +0.215 / +0.132 / +0.071 ns  +0.251 / +0.144 / +0.073 ns
+Static IR drop, VDD / VSS          0.043% / 0.040%              0.183% / 0.178%
+DRC markers, LVS                   0, clean                     0 (extra rules), clean
+Power, typical corner              12.9 mW                      65.1 mW
+Clock latency, skew                1.21 ns, 0.17 ns             1.90 ns, 0.23 ns
+Cells (synthesis, placed)          22,620, 27,140               25,680, 31,930
+Mutants caught (all, control)      29 / 30, 18 / 20             27 / 30, 20 / 20
+Line and branch coverage           100%, 100%                   100%, 100%
+Loop latency (bench)               33 cycles                    33 cycles
+Step 2, 5, 10 MHz (bench)          \-                           100, 38, 40 frames;
+                                                                36%, 15%, 15.1%
+================================== ============================ ============================
+
+The partition's control mutants count 18 of 20 with its own testbench and
+17 of 20 by the top's bench alone, which is what binds at a release. The
+top's DRC took 3,512 s of the run.
+
+The own checks, from the same log::
+
+    SCAN PASS (both levels), RESET PASS (both levels)
+    flat: func slow setup worst slack 0.893 ns, 0 violating endpoints
+    flat: shift fast hold worst slack 0.074 ns, 0 violating endpoints
+    hold share: cavity: 1636 hold buffers, 14105 um2, 3.54% of 398489 um2 of cells, within the limit of 10%
+    hold share: anhinga: 1468 hold buffers, 12365 um2, 2.71% of 455458 um2 of cells, within the limit of 10%
+    check_spef_nets: PASS
+    build/cavity/final.v: 27144 cells (2497 flops, 73 clock gates, 4 macros) of 45 kinds, ..., 0 cells without load
+    build/anhinga/final.v: 31936 cells (2918 flops, 36 clock gates, 6 macros) of 48 kinds, ..., 0 cells without load
+    floorplan check of cavity: PASS (0 misses), starting utilization 53.35 %
+    floorplan check of anhinga: PASS (0 misses)
+    FIGURE image_ripple_pct_2 0.3786
+    package: 27 files in the manifest of build 10cd2a0-dirty
+    package: PASS
+
+The package's manifest names the build ``10cd2a0-dirty``. The only change in
+the clone was ``runs/signoff.csv``, which the run's own ``--record`` had
+written before ``check-handoff`` wrote the manifest again, so every file of
+the package comes from 10cd2a0 as committed.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same build,
+the partition first, each compared with the record that ``make signoff`` had
+just written::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 612 s and 994 s. Their figures equal the record's. At a release
+only the top's bench counts for the partition's mutants and coverage, which
+gives 29 of 30 and 17 of 20 mutants and 100% of lines and branches.
+
 Not run or not covered
 ----------------------
 
-* ``signoff run --release`` was not run: the pending row fails it.
+* ``signoff run --release`` was not run on the layouts of bdcbdca and
+  2a35bff, where the pending row failed it.
 * The flat timing check reads the flow's SPEFs, not sign-off's.
-* The top's ``parasitics`` item stays open (``route_order.rst``).
+* The top's ``parasitics`` item was open on the layout of bdcbdca and
+  2a35bff and passes on that of 10cd2a0 (``route_order.rst``).

@@ -67,3 +67,16 @@ four Metal2 segments and a Via1 of ``_05328_`` meet, so many of those
 joins are redundant, and which of them survive depends on the path order;
 with the router's order the branch to ``_29115_/A`` is left without one.
 This reading comes from the reader's source, not from a trace of the run.
+
+On the layout of 10cd2a0
+------------------------
+
+The flow now extracts its routed stages with OpenROAD as sign-off does and
+reads the port budgets again on each stage's wires
+(``wire_model.rst``), which changed the placement and the routes of the top.
+On that layout sign-off's ``parasitics`` passes at all three corners, in the
+timing groups run on the layout and in the whole run of ``make signoff`` at
+10cd2a0, so the row was taken out of ``signoff/pending``. Nothing was done
+to the layout or the DEF for this. The fault is the reader's, and another
+layout can meet it again; ``make check-spef-nets`` still checks every net of
+the hand-off SPEF files, which come from the router's own extraction.
