@@ -171,6 +171,9 @@ They took 612 s and 994 s. Their figures equal the record's. At a release
 only the top's bench counts for the partition's mutants and coverage, which
 gives 29 of 30 and 17 of 20 mutants and 100% of lines and branches.
 
+``.ci/run`` on a clean clone of e45b4cb, which holds these records, with an
+empty home and ``CI=true``, passed in 817 s.
+
 Not run or not covered
 ----------------------
 
