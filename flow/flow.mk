@@ -44,7 +44,7 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
         floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow \
-        stage-slack-cavity stage-slack-anhinga
+        stage-slack-cavity stage-slack-anhinga wire-spread-cavity wire-spread-anhinga
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
 place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_report.log
@@ -118,6 +118,19 @@ stage-slack-$(1): $(FLOW_OUT)/$(1)/9_eco_slow.spef $(FLOW_OUT)/$(1)/8_route_slow
 	   grep '^slack' $(FLOW_OUT)/$(1)/stage_slack_$$$$stage.log >> $(FLOW_OUT)/$(1)/stage_slack.tsv; \
 	 done
 	@$$(PYTHON) scripts/stage_slack.py table $(FLOW_OUT)/$(1)/stage_slack_endpoints.tsv $(FLOW_OUT)/$(1)/stage_slack.tsv
+
+# Spread of each net's capacitance between the global-route estimate and
+# sign-off's extraction, and what it follows (runs/wire_model.rst).
+# SIGNOFF_OUT is the folder of a sign-off run on this level's layout.
+wire-spread-$(1): $(FLOW_OUT)/$(1)/7_global_route.odb $(FLOW_OUT)/$(1)/final.def scripts/wire_spread.py scripts/wire_spread.tcl
+	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT names no sign-off run"; exit 1; }
+	@mkdir -p $(FLOW_OUT)/$(1)/wire_spread
+	@$(call flow_env,$(1)) SPREAD_DIR=$(FLOW_OUT)/$(1)/wire_spread $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit \
+	    scripts/wire_spread.tcl > $(FLOW_OUT)/$(1)/wire_spread/dump.log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/wire_spread/dump.log; exit 1; }
+	@$$(PYTHON) scripts/wire_spread.py --estimate $(FLOW_OUT)/$(1)/wire_spread/estimate_slow.spef \
+	    --signoff $$$$(ls $(SIGNOFF_OUT)/parasitics/slow_*.spef) --guides $(FLOW_OUT)/$(1)/wire_spread/guides.txt \
+	    --layers $(FLOW_OUT)/$(1)/wire_spread/layer_values.tsv --macros $(FLOW_OUT)/$(1)/wire_spread/macros.tsv \
+	    --def $(FLOW_OUT)/$(1)/final.def
 
 # The picture comes from the open tools, which read the DEF.
 $(FLOW_OUT)/$(1)/place.png: $(FLOW_OUT)/$(1)/5_place.odb flow/lib/picture.tcl

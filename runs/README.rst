@@ -262,6 +262,19 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 398,489 (cavity), 455,458 (top)
      - ``closure.rst``, ``signoff.csv``
+   * - 10cd2a0 layout
+     - both
+     - capacitance of every net, global-route estimate against sign-off's
+       extraction, with guide occupancy and coupled share
+       (``make wire-spread-LEVEL``), no build change
+     - GDS (unchanged)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``wire_model.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
