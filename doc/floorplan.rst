@@ -346,10 +346,16 @@ corner, and the top's registers are reached at 1.71 to 2.08 ns. reg_clk
 enters from the north with 25 buffers.
 
 Top signals route on Metal2 to TopMetal1, with the partition's reserves and
-0.15 on TopMetal1. The partition's abstract carries no antenna figures, so a
-diode (``sg13g2_antennanp``) is placed beside each partition input and beside
+0.15 on TopMetal1. A gate inside a partition meets the top's wires through
+the partition's own metal, which the top's router knows only from the
+antenna figures of the partition's LEF, and the kit's antenna deck counts a
+gate as protected once any diffusion joins its net on any layer. So a diode
+(``sg13g2_antennanp``) is placed beside each partition input and beside
 each top gate that a partition drives, before global routing (1,047 in the
-build of ``make signoff`` at 10cd2a0).
+build of ``make signoff`` at 10cd2a0). ``make check-antenna`` shows that
+they are needed: with a diode protecting a gate only from the layer that
+joins it, the top's GDS has no antenna marker, and 116 nets break the rules
+once the diodes are taken out (``runs/closure.rst``).
 The GDS merge replaces the partition's copies of kit cells by the kit's own
 where they are equal, and stops on one that differs.
 

@@ -271,6 +271,14 @@ cells can keep either. Some SRAM leaf cells that are empty in one SRAM's GDS
 are taken from another's and carry a numbered name (for example
 ``RM_IHPSG13_1P_BITKIT_16x2_EDGE_TB$1``).
 
+The top's GDS passes the kit's DRC deck with its extra rules, and a
+stricter copy of the kit's antenna deck in which a diode protects a gate
+only from the layer that joins them (``make check-antenna``, build 10cd2a0).
+The gates inside the partitions that the top's wires reach are protected by
+diodes in the top, beside each partition input. The block's LEF gives each
+of its pins the antenna figures of the metal, gates and diffusion behind it,
+for the chip's router to count its own wires against.
+
 ======================== ============ =======================================================
 Check                    Corner       Views
 ======================== ============ =======================================================

@@ -263,6 +263,20 @@ the reports it rests on, is in the file named in the last column.
      - 398,489 (cavity), 455,458 (top)
      - ``closure.rst``, ``signoff.csv``
    * - 10cd2a0 layout
+     - top
+     - ``make check-antenna``: the top's GDS in a copy of the kit's antenna
+       deck where a diode protects only from the layer that joins it, no
+       marker; 478 markers on 116 nets with the partition diodes taken out
+       (self-test)
+     - GDS (unchanged)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure.rst``
+   * - 10cd2a0 layout
      - both
      - capacitance of every net, global-route estimate against sign-off's
        extraction, with guide occupancy and coupled share

@@ -174,6 +174,28 @@ gives 29 of 30 and 17 of 20 mutants and 100% of lines and branches.
 ``.ci/run`` on a clean clone of e45b4cb, which holds these records, with an
 empty home and ``CI=true``, passed in 817 s.
 
+Antennas across the partitions' edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the kit's antenna rules, which join every layer of a
+net before they look for a diode, so a gate whose diode or driver is
+reached only through a higher metal counts as protected on every layer
+below it. The top's gates inside the partitions are such gates, which is
+why the top places a diode beside each partition input. ``make
+check-antenna`` (after the release, added to ``make checks``) runs a
+run-time copy of the kit's deck in which a diode protects a gate only from
+the layer that joins it (``scripts/antenna_deck.py``), on the top's merged
+GDS, and fails on any marker. On the build of 10cd2a0 it took 25 minutes::
+
+    PASS antenna: 0 markers in 31 rules on anhinga
+
+Its self-test (``make check-antenna-selftest``) takes the 1,049
+``sg13g2_antennanp`` diodes out of the same GDS, and the check then fails
+with 478 markers on 116 nets (Ant.b on Metal3 34, Metal4 96, Metal5 to
+TopMetal2 116 each), so the diodes are needed and the check sees their
+absence. The self-test takes as long as the check and is not part of CI.
+``make signoff`` at 10cd2a0 ran without this check.
+
 Not run or not covered
 ----------------------
 

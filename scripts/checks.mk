@@ -20,9 +20,9 @@ HOLD_SHARE_LIMIT := 10
 .PHONY: checks checks-selftest check-scan check-scan-cavity check-scan-anhinga check-scan-selftest \
         check-reset check-reset-cavity check-reset-anhinga check-reset-selftest \
         check-flat-timing check-flat-timing-selftest check-hold-share check-hold-share-selftest \
-        check-spef-nets check-spef-nets-selftest
+        check-spef-nets check-spef-nets-selftest check-antenna check-antenna-selftest
 
-checks: check-scan check-reset check-flat-timing check-hold-share check-spef-nets
+checks: check-scan check-reset check-flat-timing check-hold-share check-spef-nets check-antenna
 checks-selftest: check-scan-selftest check-reset-selftest check-flat-timing-selftest check-hold-share-selftest \
                  check-spef-nets-selftest
 
@@ -229,3 +229,46 @@ check-spef-nets-selftest: scripts/check_spef_nets.py tests/cases/doctor_spef.py
 	 test $$status -eq 1 || { echo "expected exit 1 from the SPEF net check, got $$status"; exit 1; }; \
 	 grep -q '^SPLIT ' $(SPEF_SELFTEST)/check.log || { echo "the check named no net"; exit 1; }
 	@echo "SPEF net check refuses the doctored SPEF as expected"
+
+# Antennas across the partitions' edges
+# The top's router knows a partition's metal only from its abstract, so the
+# top places a diode beside each partition input and each gate that a
+# partition drives (flow/lib/partition_diodes.tcl). The kit's deck joins every layer of a net
+# before it looks for a diode, and so passes a gate whose diode is reached
+# only through a higher metal. This check runs a run-time copy of the kit's
+# deck in which a diode protects only from the layer that joins it
+# (scripts/antenna_deck.py) on the top's merged GDS, and fails on any marker.
+ANTENNA := $(CHECKS)/antenna
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KLAYOUT ?= klayout
+ANTENNA_TIMEOUT ?= 5400
+# $(1) GDS, $(2) folder
+antenna_run = mkdir -p $(2) && rm -f $(2)/antenna.lyrdb && \
+              timeout $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=anhinga \
+              -rd report=$(abspath $(2))/antenna.lyrdb > $(2)/antenna.log 2>&1
+
+$(ANTENNA)/strict.drc: $(KIT_ANTENNA_DECK) scripts/antenna_deck.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/antenna_deck.py $(KIT_ANTENNA_DECK) --out $@
+
+$(ANTENNA)/anhinga/antenna.lyrdb: $(anhinga_FINAL)/final.gds $(ANTENNA)/strict.drc
+	@$(call antenna_run,$<,$(@D)) || { tail -20 $(@D)/antenna.log; rm -f $@; exit 1; }
+	@test -s $@
+
+check-antenna: $(ANTENNA)/anhinga/antenna.lyrdb scripts/check_antenna.py
+	$(PYTHON) scripts/check_antenna.py $< --top anhinga
+
+# The top's GDS with every partition diode taken out must fail. It takes as
+# long as the check itself (about 25 minutes), so it is not part of CI.
+ANTENNA_SELFTEST := $(CHECKS)/selftest/antenna
+
+check-antenna-selftest: $(anhinga_FINAL)/final.gds $(ANTENNA)/strict.drc scripts/check_antenna.py tests/cases/doctor_gds.py
+	@mkdir -p $(ANTENNA_SELFTEST)
+	$(GDS_PYTHON) tests/cases/doctor_gds.py $(anhinga_FINAL)/final.gds --remove-instances sg13g2_antennanp \
+	    --out $(ANTENNA_SELFTEST)/no_diodes.gds
+	@$(call antenna_run,$(ANTENNA_SELFTEST)/no_diodes.gds,$(ANTENNA_SELFTEST)) || { tail -20 $(ANTENNA_SELFTEST)/antenna.log; exit 1; }
+	@set +e; $(PYTHON) scripts/check_antenna.py $(ANTENNA_SELFTEST)/antenna.lyrdb --top anhinga > $(ANTENNA_SELFTEST)/check.log 2>&1; \
+	 status=$$?; set -e; cat $(ANTENNA_SELFTEST)/check.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the antenna check, got $$status"; exit 1; }; \
+	 grep -q '^MARKER ' $(ANTENNA_SELFTEST)/check.log || { echo "the check named no marker"; exit 1; }
+	@echo "antenna check refuses the top without its partition diodes as expected"

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Write a copy of a GDS in which one structure carries another cell's name, as bad input for the cell report."""
+"""Write a copy of a GDS in which one structure carries another cell's name, as bad input for the cell
+report, or from whose top structure every instance of one cell is taken out, as bad input for the
+antenna check."""
 
 import argparse
 import sys
@@ -10,12 +12,30 @@ import klayout.db as kdb
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
-    parser.add_argument("--rename", nargs=2, required=True, metavar=("FROM", "TO"))
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--rename", nargs=2, metavar=("FROM", "TO"))
+    action.add_argument("--remove-instances", metavar="CELL")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     layout = kdb.Layout()
     layout.read(arguments.gds)
+    if arguments.remove_instances:
+        name = arguments.remove_instances
+        if not layout.has_cell(name):
+            print(f"doctor: no structure {name} in {arguments.gds}", file=sys.stderr)
+            return 1
+        index = layout.cell(name).cell_index()
+        top = layout.top_cell()
+        doomed = [instance for instance in top.each_inst() if instance.cell_index == index]
+        if not doomed:
+            print(f"doctor: {top.name} places no {name}", file=sys.stderr)
+            return 1
+        for instance in doomed:
+            instance.delete()
+        layout.write(arguments.out)
+        print(f"doctor: {len(doomed)} instances of {name} taken out of {top.name} in {arguments.out}")
+        return 0
     old, new = arguments.rename
     if not layout.has_cell(old):
         print(f"doctor: no structure {old} in {arguments.gds}", file=sys.stderr)
