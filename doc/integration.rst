@@ -399,9 +399,10 @@ the partition's layout, views and reports about 3 minutes, and the top's
 about 6. The second target reads the package back as described above, with
 ``CHECK_THREADS`` (4) threads per timer session, in about 6 minutes with two
 sessions side by side (``runs/handoff_trial.rst``). The manifest names the build by
-``git describe --always --dirty``, and calls it dirty when the checkout has
-any change, untracked files included, so the target must run in a git
-checkout. A failed pin or cell check stops the target. Every file but the
+``git describe --always``, and calls it dirty when the checkout has any
+change outside ``runs/``, untracked files included, so the target must run in
+a git checkout. ``runs/`` is left out because a sign-off run with
+``--record`` writes its record there before the package is listed. A failed pin or cell check stops the target. Every file but the
 GDS comes out byte for byte the same from the same sources; the GDS differs
 only in the dates that its records carry. The generated tables of this document are written again from the
 current build by::

@@ -5,9 +5,10 @@ HANDOFF_LEVELS := cavity anhinga
 TECH_VIAS := $(PLATFORM_LEF)/sg13g2_tech.lef
 
 # The build is named by its commit, and called dirty when the checkout has
-# any change, untracked files included.
-BUILD_NAME = $(shell name=$$(git describe --always --dirty 2>/dev/null) && \
-               { test -z "$$(git status --porcelain 2>/dev/null)" || name=$${name%-dirty}-dirty; echo $$name; })
+# any change, untracked files included, outside runs/, whose records a
+# sign-off run with --record writes before the package is listed.
+BUILD_NAME = $(shell name=$$(git describe --always 2>/dev/null) && \
+               { test -z "$$(git status --porcelain -- . ':(exclude)runs' 2>/dev/null)" || name=$$name-dirty; echo $$name; })
 
 # south edge, west to east, in the converter partition's order
 SOUTH_ORDER := 'cav0_*' 'cav1_*' core_clk 'cav2_*' 'cav3_*'
