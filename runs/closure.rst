@@ -193,7 +193,10 @@ Its self-test (``make check-antenna-selftest``) takes the 1,049
 ``sg13g2_antennanp`` diodes out of the same GDS, and the check then fails
 with 478 markers on 116 nets (Ant.b on Metal3 34, Metal4 96, Metal5 to
 TopMetal2 116 each), so the diodes are needed and the check sees their
-absence. The self-test takes as long as the check and is not part of CI.
+absence. The kit's deck as installed, run once by hand on the same GDS
+without diodes (``klayout -b -r`` with the deck unchanged, 27 minutes),
+found no marker, so only this check sees those nets. The self-test takes as
+long as the check and is not part of CI.
 ``make signoff`` at 10cd2a0 ran without this check.
 
 Not run or not covered
