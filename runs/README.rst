@@ -290,7 +290,22 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - ``wire_model.rst``
 
+   * - 990a46d
+     - both
+     - ``make signoff`` from a clean checkout on a replaced machine, with the
+       antenna check among the own checks: SIGNOFF PASS at both levels,
+       every own check passing, the record unchanged
+     - GDS
+     - cavity +0.869, top +0.890
+     - 0
+     - cavity +0.071, top +0.073
+     - 36 edges over free tracks (top)
+     - 0
+     - 398,489 (cavity), 455,458 (top)
+     - ``closure.rst``, ``signoff.csv``
+
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
-``make signoff`` at 10cd2a0), which later runs are compared with.
+``make signoff`` at 10cd2a0, written again unchanged by ``make signoff`` at
+990a46d), which later runs are compared with.
 

@@ -7,7 +7,7 @@ synthesizes both levels, takes them to GDS with their views and the hand-off
 package, runs ``signoff run ... --record`` on the partition and then on the
 top, and then every own check (scan shift, reset from unknown, flat timing in
 every mode and corner, the hold-buffer share, the SPEF net check, the cells
-of both levels, the floorplans, the image check and its gain table). Three
+of both levels, the floorplans, the image check and its gain table). Four
 such runs were made.
 
 First run, bdcbdca
@@ -198,6 +198,53 @@ without diodes (``klayout -b -r`` with the deck unchanged, 27 minutes),
 found no marker, so only this check sees those nets. The self-test takes as
 long as the check and is not part of CI.
 ``make signoff`` at 10cd2a0 ran without this check.
+
+Fourth run, 990a46d, on a replaced machine
+------------------------------------------
+
+The machine that built the release was replaced by a new one of the same
+kind, with the same tool versions (``tools/README.rst``) and nothing left in
+its caches. ``make signoff`` ran in a fresh clone of 990a46d beside the
+project's lock, with an empty ``build`` folder, an empty home and
+``SIGNOFF_JOBS=14``. The run now includes ``check-antenna`` among the own
+checks. It ended with exit 0 after 4,120 s::
+
+    SIGNOFF PASS cavity: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its ``--record`` wrote ``signoff.csv`` with the same contents as the run at
+10cd2a0, so every figure of the table above holds for this build too. The
+sign-off DRC took 726 s for the partition and 1,650 s for the top, with the
+extra rules. The own checks, from the same log::
+
+    SCAN PASS (both levels), RESET PASS (both levels)
+    flat: func slow setup worst slack 0.893 ns, 0 violating endpoints
+    flat: func fast hold worst slack 0.091 ns, 0 violating endpoints
+    flat: shift fast hold worst slack 0.074 ns, 0 violating endpoints
+    hold share: cavity: 1636 hold buffers, 14105 um2, 3.54% of 398489 um2 of cells, within the limit of 10%
+    hold share: anhinga: 1468 hold buffers, 12365 um2, 2.71% of 455458 um2 of cells, within the limit of 10%
+    check_spef_nets: PASS
+    PASS antenna: 0 markers in 31 rules on anhinga
+    build/cavity/final.v: 27144 cells (2497 flops, 73 clock gates, 4 macros) of 45 kinds, ..., 0 cells without load
+    build/anhinga/final.v: 31936 cells (2918 flops, 36 clock gates, 6 macros) of 48 kinds, ..., 0 cells without load
+    floorplan check of cavity: PASS (0 misses), starting utilization 53.35 %
+    floorplan check of anhinga: PASS (0 misses)
+    FIGURE image_ripple_pct_worst 0.3786 (sweep), 0.5237 (table at 0.998), 0.3786 (offset), 0.9841 (second harmonic)
+    package: 27 files in the manifest of build 990a46d
+    package: PASS
+
+This time the manifest names the build ``990a46d`` with no ``-dirty``
+suffix, because the build name now ignores ``runs/`` (2188254). The antenna
+check took about 17 minutes of the run. The routed layouts have these
+SHA-256 prefixes, for comparison with later builds: partition
+``final.def`` d7a3ee85, ``final.v`` ca6562be; top ``final.def`` b4b02655,
+``final.v`` 102f5eaa. The layouts of 10cd2a0 had no recorded checksums, so
+they were not compared byte for byte with this build. Their sign-off
+figures, wire length included, are equal. ``signoff run --release`` was not
+run again on this build.
+
+``.ci/run`` on a clean clone of 990a46d, with an empty home and
+``CI=true``, passed in 452 s on the same machine.
 
 Not run or not covered
 ----------------------
