@@ -294,7 +294,8 @@ the reports it rests on, is in the file named in the last column.
      - both
      - ``make signoff`` from a clean checkout on a replaced machine, with the
        antenna check among the own checks: SIGNOFF PASS at both levels,
-       every own check passing, the record unchanged
+       every own check passing, the record unchanged; then
+       ``signoff run --release`` at both levels: SIGNOFF PASS at both
      - GDS
      - cavity +0.869, top +0.890
      - 0

@@ -240,11 +240,19 @@ SHA-256 prefixes, for comparison with later builds: partition
 ``final.def`` d7a3ee85, ``final.v`` ca6562be; top ``final.def`` b4b02655,
 ``final.v`` 102f5eaa. The layouts of 10cd2a0 had no recorded checksums, so
 they were not compared byte for byte with this build. Their sign-off
-figures, wire length included, are equal. ``signoff run --release`` was not
-run again on this build.
+figures, wire length included, are equal.
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same
+build, the partition first::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 403 s and 559 s.
 
 ``.ci/run`` on a clean clone of 990a46d, with an empty home and
-``CI=true``, passed in 452 s on the same machine.
+``CI=true``, passed in 452 s on the same machine, and on one of 82194e4,
+which holds this record, in 476 s.
 
 Not run or not covered
 ----------------------
