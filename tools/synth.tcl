@@ -39,6 +39,11 @@ set read_options [list -top [dict get $settings top]]
 foreach module [dict get $settings blackbox] {
     lappend read_options -blackbox $module
 }
+# Units kept as modules, with logic still optimized over their borders, for
+# the area table; the netlist of the flow is built flat.
+if {[dict exists $settings units] && [dict get $settings units]} {
+    set_keep_hierarchy -all -across
+}
 read_rtl {*}$read_options {*}[dict get $settings files]
 
 set_reset_inputs [dict get $settings resets]

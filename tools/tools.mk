@@ -9,14 +9,14 @@ SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 
 # synthesis of one level
 # $(1) level, $(2) output folder, $(3) RTL files, $(4) SDC, $(5) black boxes,
-# $(6) reset inputs
+# $(6) reset inputs, $(7) further settings of synth.tcl
 # The hash covers the content of every input and the settings, so a build is
 # redone when one of them changes and never for a date alone.
 define synth_level
 $(2)/synth.hash: FORCE $(CELLS)/dont_use.txt
 	@mkdir -p $$(@D)
 	@{ $$(GATESYN) --version; \
-	   echo "$(1) $(SYNTH_THREADS) $(SYNTH_CLOCK_GATE) $(5) $(6)"; \
+	   echo "$(1) $(SYNTH_THREADS) $(SYNTH_CLOCK_GATE) $(5) $(6)$(if $(7), $(7))"; \
 	   echo "$(3)"; \
 	   sha256sum $(3) $(4) $$(SYNTH_SCRIPT) $$(CELLS)/dont_use.txt $$(STD_SLOW_LIB) $$(SRAM_SLOW_LIBS) $$(TECH_LEF) $$(SIGNOFF_SDC); \
 	 } > $$@.new
@@ -29,7 +29,7 @@ $(2)/synth.v: $(2)/synth.hash
 	    top $(1) out $(2) threads $$(SYNTH_THREADS) mode func \
 	    files "$(3)" resets "$(6)" sdc $(4) sdc_dir $$(dir $$(SIGNOFF_SDC)) blackbox "$(5)" \
 	    std_lib $$(STD_SLOW_LIB) macro_libs "$$(SRAM_SLOW_LIBS)" tech_lef $$(TECH_LEF) \
-	    dont_use $$(CELLS)/dont_use.txt clock_gate $$(SYNTH_CLOCK_GATE) \
+	    dont_use $$(CELLS)/dont_use.txt clock_gate $$(SYNTH_CLOCK_GATE) $(7) \
 	    > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^registers|^area|^worst slack' $(2)/synth.log || true
 	@test -s $$@
@@ -37,6 +37,15 @@ endef
 
 $(eval $(call synth_level,cavity,$(BUILD)/cavity,$(RTL),constraints/cavity.sdc,,core_rst_n))
 $(eval $(call synth_level,anhinga,$(BUILD)/anhinga,$(RTL),constraints/anhinga.sdc,cavity,core_rst_n reg_rst_n))
+
+# Each level with its modules kept apart, for the area table alone. The flow
+# never reads these netlists.
+$(eval $(call synth_level,cavity,$(BUILD)/units/cavity,$(RTL),constraints/cavity.sdc,,core_rst_n,units 1))
+$(eval $(call synth_level,anhinga,$(BUILD)/units/anhinga,$(RTL),constraints/anhinga.sdc,cavity,core_rst_n reg_rst_n,units 1))
+
+synth-units: $(BUILD)/units/cavity/synth.v $(BUILD)/units/anhinga/synth.v
+
+.PHONY: synth-units
 
 # the same from a copy of the RTL with another loop ratio
 $(foreach ratio,4 5 6 7 8,$(eval $(call synth_level,cavity,$(BUILD)/ratio$(ratio)/cavity,$(patsubst rtl/%,$(BUILD)/ratio$(ratio)/rtl/%,$(RTL)),constraints/cavity.sdc,,core_rst_n)))
