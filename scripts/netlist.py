@@ -1,5 +1,6 @@
-"""Readers for Liberty cell functions and flat gate netlists, shared by the scan and reset checks."""
+"""Readers for Liberty, gate netlists, LEF and DEF, shared by the project's checks and reports."""
 
+import collections
 import re
 
 
@@ -330,3 +331,66 @@ def parse_modules(words, path):
                 raise Unreadable(f"{path}: cannot read the statement at '{word}' in {module.name}")
         position += 1
         yield module
+
+
+# LEF and DEF
+
+class Master(collections.namedtuple("Master", "width height kind subclass")):
+    """A LEF macro's size in microns and its CLASS, such as CORE SPACER or BLOCK."""
+
+    @property
+    def area(self):
+        return self.width * self.height
+
+
+def read_lef_masters(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        found = {}
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2 and name is None:
+                    name = words[1]
+                    found = {}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE" and len(words) >= 4 and "size" not in found:
+                    found["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and len(words) >= 2 and "class" not in found:
+                    subclass = words[2].rstrip(";") if len(words) > 2 else ""
+                    found["class"] = (words[1].rstrip(";"), subclass)
+                elif words == ["END", name]:
+                    if "size" not in found or "class" not in found:
+                        raise Unreadable(f"{path}: MACRO {name} has no SIZE or CLASS")
+                    masters[name] = Master(*found["size"], *found["class"])
+                    name = None
+        if name is not None:
+            raise Unreadable(f"{path}: MACRO {name} is not closed")
+    if not masters:
+        raise Unreadable(f"no MACRO in {', '.join(paths)}")
+    return masters
+
+
+def read_def_components(path):
+    """(instance, master) of every component, with the escapes taken out of the names."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not match:
+        raise Unreadable(f"{path}: no COMPONENTS section")
+    components = []
+    for statement in match.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split()
+        if words[0] != "-" or len(words) < 3:
+            raise Unreadable(f"{path}: cannot read the component '{statement[:60]}'")
+        components.append((words[1].replace("\\", ""), words[2]))
+    if len(components) != int(match.group(1)):
+        raise Unreadable(f"{path}: {len(components)} components read, the section declares {match.group(1)}")
+    return components
