@@ -246,6 +246,58 @@ Correction::
 with u_-1 = 0. u_k is registered at T_k + 1, the edge at which v_k was
 registered before, so the canceller adds no cycle to the loop latency.
 
+Schedule. At R = 8 the canceller and the calibration share two multipliers,
+A and B, which take the frame's 15 products in 16 slots. Both are 20 x 17-bit
+signed. The first stage registers a product in two parts, split at bit 8 of
+the 17-bit factor, and the edge after it adds the two parts and, where a
+formula sums two products, the other multiplier's product as well. The
+20-bit operand is u (18-bit), W (20-bit), a middle-tap cosine or sine
+(17-bit) or the gain table's slope G(n + 1) - G(n) (10-bit). The 17-bit factor
+is g (16-bit), E, the other middle tap, rho (15-bit) or r (11-bit, unsigned).
+Sums are kept modulo 2^35. That is exact for the calibration, and for the
+canceller it gives the 17-bit and 20-bit wrap of the formulas, because each
+result is a field of its sum below bit 35. Each shift and each saturation is
+applied to the full sum, and the negation of E_q comes before its shift, so
+the results are those of the formulas above.
+
+The frame's work is spread over two frames. While frame k is calibrated, the
+same slots build the correction of frame k + 1 from u_k and the phasor of
+frame k + 2 from the middle taps, which are c(T_k - 1) and s(T_k - 1) (c_a
+and s_a, held from T_k) and c(T_k) and s(T_k) (c_b and s_b, held from
+T_k + 1). Each row gives what loads at one edge:
+
+========= ================= ================= =====================================
+Edge      Multiplier A      Multiplier B      Other registers
+========= ================= ================= =====================================
+T_k + 1   idle              slope * r         u_k, c_b and s_b, E_q,k+1,
+                                              rho_k+1 = G(n), g
+T_k + 2   u_i,k * g_i       u_q,k * g_q       rho_k+1 interpolated
+T_k + 3   u_i,k * g_q       u_q,k * g_i       real sum of V_k
+T_k + 4   u_i,k * E_i,k+1   u_q,k * E_q,k+1   imaginary sum of V_k
+T_k + 5   u_i,k * E_q,k+1   u_q,k * E_i,k+1   V_k, W_i,k+1
+T_k + 6   c_a * c_b         s_a * s_b         ``volt_i``, ``volt_q``,
+                                              ``volt_valid``, W_q,k+1
+T_k + 7   rho_k+1 * W_i,k+1 rho_k+1 * W_q,k+1 E_i,k+2
+T_k + 8   c_a * s_b         s_a * c_b         P_k+1, c_a and s_a
+========= ================= ================= =====================================
+
+n and r are those of fw(T_k), which is fw(T_(k+1) - 8). One adder finishes
+the sums at T_k + 3 (A - B), T_k + 4 (A + B), T_k + 5 (A + B), T_k + 6
+(A - B), T_k + 7 (A - B) and T_k + 1 (-A - B). At T_k + 8 each multiplier's
+product gives one part of P_k+1 on its own, and at T_k + 2 multiplier B's
+product is added to the gain. The correction of frame k + 1 is complete at
+T_k + 8, one edge before u_k+1 loads. Every output register keeps its edge:
+u_k at T_k + 1, V_k at T_k + 5 and the ``volt`` registers at T_k + 6, so the
+loop latency does not change.
+
+A core reset clears both first stages and every register in the table, and
+the frame phase restarts as after power-up. A reset in mid-frame therefore
+drops the products in flight, and no product taken before the reset reaches a
+register after it. Edges 0 to 2 end frame -1 and work on cleared registers,
+which gives W_0 = 0, P_0 = 0 and E_1 = 0, the values that u_-1 = 0 and the
+absent samples before edge 0 give in the formulas. Frame 0 then follows the
+table from edge T_0 + 1 = 3.
+
 Table tolerance. E_k is the product of two NCO table words, so it scales
 with the square of their magnitude a, while B and its image scale with a.
 The canceller then leaves an image of about rho (1 - a^2). Every table word
@@ -290,13 +342,21 @@ Calibration
 The calibration table word of bin b_k holds the gain g = (g_i, g_q), g_i in
 bits 15:0 and g_q in bits 31:16, signed, 16,384 = 1.0 after the scaling
 below. The word is the table content when the datapath reads it, which is
-between edges T_k - 3 and T_k. Four cycles, two shared multipliers::
+between edges T_k - 3 and T_k. Four cycles::
 
     V_i,k = sat16((u_i,k * g_i - u_q,k * g_q) >>> 16)
     V_q,k = sat16((u_i,k * g_q + u_q,k * g_i) >>> 16)    (at T_k + 5)
 
 The partition output registers ``volt_i`` and ``volt_q`` take V_k at
 T_k + 6, and ``volt_valid`` is high just after T_k + 6 and low otherwise.
+
+The gain word is held from T_k + 1. The real-part products are taken at
+T_k + 2 and the imaginary-part products at T_k + 3, their sums load at
+T_k + 3 and T_k + 4, and the saturated V_k at T_k + 5. At R = 8 these
+products run on the two multipliers of the image canceller, in the slots
+given in its schedule (see `Image canceller`_). At other ratios the canceller
+is not built, and the calibration has two 18 x 16-bit multipliers of its own
+in the same slots.
 
 Tuning loop
 ~~~~~~~~~~~
@@ -334,6 +394,38 @@ values just after T_k + 6. The ``tune`` output register takes the bias at
 edge T_k + R + 8 and ``tune_valid`` is high for the cycle after that edge, in
 every frame. The CORDIC runs as an iterative engine that finishes within R - 1
 cycles, so a smaller R makes it wider.
+
+Schedule. The two gain products share one 16 x 16-bit signed multiplier,
+whose first stage registers the product in two parts, split at bit 8 of e.
+The engines start at T_k + 7 and their angles are ready just after
+T_k + R + 5, so the multiplier takes TUNE_KI * e at T_k + R + 6 and
+TUNE_KP * e at T_k + R + 7. The KI product is completed into a 32-bit register
+at T_k + R + 7. The KP product is never registered whole. Its two parts go
+straight into the bias sum at T_k + R + 8, and because the shift by 12 is
+taken after the full sum, the bias is the one given above. The ``tune``
+output keeps its edge and every value.
+
+======================== ============= =======================================
+Edge                     Multiplier    Registers
+======================== ============= =======================================
+T_k + 4                                bias word of bin b_k
+T_k + 7                                TUNE_KP, TUNE_KI, ff, run and tune_en
+                                       of frame k, both engines take V_k and
+                                       sp(T_k + 6)
+T_k + 8 to T_k + R + 5                 engine iterations
+T_k + R + 6              TUNE_KI * e
+T_k + R + 7              TUNE_KP * e   KI product, ff and the run and
+                                       tune_en bits held for the output
+T_k + R + 8                            tacc and ``tune`` (``tune_valid``
+                                       high just after)
+======================== ============= =======================================
+
+The KP product at T_k + R + 7 takes frame k's gain at the same edge at which
+frame k + 1's gain loads, so the gains need no second copy. A core reset
+clears the first stage and the KI product register with the rest of the loop.
+Products taken before T_0 + R + 6 belong to no frame, and the counter that
+holds ``tune`` until T_0 + R + 8 keeps them from the output, as it does at
+power-up. A reset in mid-frame drops the frame in flight in the same way.
 
 Upconverter
 ~~~~~~~~~~~
