@@ -1,9 +1,9 @@
 // Complex gain of the frequency bin applied to the decimated voltage. The
-// table word of bin b_k is read in the slot that ends at T_k and held in the
-// factor registers from T_k + 1. Two multipliers start the real-part products
-// at T_k + 2 and the imaginary-part products at T_k + 3, one adder finishes
-// each pair one edge later, and both saturated results load at T_k + 5.
-// Register accesses wait in a request register for any cycle but the read slot.
+// table word of bin b_k is held in the factor registers from T_k + 1, the
+// products are taken at T_k + 2 and T_k + 3, and both saturated results load
+// at T_k + 5. At R = 8 the image canceller's multipliers take the products and
+// keep the sums, at other ratios two multipliers of our own. Register
+// accesses wait in a request register for any cycle but the read slot.
 module calibration
   import anhinga_pkg::*;
 (
@@ -11,8 +11,12 @@ module calibration
   input  logic rst_n,
   input  logic scan_en,
   input  logic [FRAME_BITS-1:0] frame_phase,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [DECIM_BITS-1:0] v_i,
   input  logic signed [DECIM_BITS-1:0] v_q,
+  input  logic signed [DECIM_BITS+16:0] shared_sum_real,
+  input  logic signed [DECIM_BITS+16:0] shared_sum_imag,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0] bin,
   input  logic tbl_req,
   input  logic tbl_we,
@@ -20,25 +24,20 @@ module calibration
   input  logic [31:0] tbl_wdata,
   output logic tbl_ack,
   output logic [31:0] tbl_rdata,
+  output logic signed [15:0] factor_a,
+  output logic signed [15:0] factor_b,
   output logic signed [15:0] cal_i,
   output logic signed [15:0] cal_q
 );
 
   localparam int PRODUCT_BITS = DECIM_BITS + 16;
-  localparam int PART_BITS = DECIM_BITS + 9;
 
   logic read_slot;
   logic gain_load;
-  logic product_load;
   logic swap_load;
-  logic real_load;
-  logic imag_load;
   logic result_load;
   logic request_clk;
   logic gain_clk;
-  logic product_clk;
-  logic real_clk;
-  logic imag_clk;
   logic result_clk;
   logic pending;
   logic pending_we;
@@ -51,16 +50,6 @@ module calibration
   logic table_we;
   logic [7:0] table_addr;
   logic [31:0] table_rdata;
-  logic signed [15:0] factor_a;
-  logic signed [15:0] factor_b;
-  logic signed [PART_BITS-1:0] low_a;
-  logic signed [PART_BITS-2:0] high_a;
-  logic signed [PART_BITS-1:0] low_b;
-  logic signed [PART_BITS-2:0] high_b;
-  logic signed [PRODUCT_BITS-1:0] product_a;
-  logic signed [PRODUCT_BITS-1:0] product_b;
-  logic signed [PRODUCT_BITS-1:0] addend;
-  logic signed [PRODUCT_BITS:0] sum_next;
   logic signed [PRODUCT_BITS:0] sum_real;
   logic signed [PRODUCT_BITS:0] sum_imag;
   logic signed [15:0] saturated_real;
@@ -70,9 +59,6 @@ module calibration
   assign read_slot = frame_phase == FRAME_BITS'(LOOP_RATIO - 3);
   assign gain_load = frame_phase == FRAME_BITS'(0);
   assign swap_load = frame_phase == FRAME_BITS'(1);
-  assign real_load = frame_phase == FRAME_BITS'(2);
-  assign product_load = swap_load | real_load;
-  assign imag_load = frame_phase == FRAME_BITS'(3);
   assign result_load = frame_phase == FRAME_BITS'(4 % LOOP_RATIO);
 
   // register request
@@ -150,75 +136,101 @@ module calibration
     end
   end
 
-  // partial products at T_k + 2 and T_k + 3
-  clock_gate u_product_gate (
-    .clk(clk),
-    .enable(product_load),
-    .test_enable(scan_en),
-    .gclk(product_clk)
-  );
+  if (LOOP_RATIO == 8) begin : g_shared
+    assign sum_real = shared_sum_real;
+    assign sum_imag = shared_sum_imag;
+  end else begin : g_own
+    localparam int PART_BITS = DECIM_BITS + 9;
 
-  partial_product #(
-    .A_BITS(DECIM_BITS),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_product_a (
-    .clk(product_clk),
-    .rst_n(rst_n),
-    .a(v_i),
-    .b(factor_a),
-    .low(low_a),
-    .high(high_a)
-  );
+    logic product_load;
+    logic real_load;
+    logic imag_load;
+    logic product_clk;
+    logic real_clk;
+    logic imag_clk;
+    logic signed [PART_BITS-1:0] low_a;
+    logic signed [PART_BITS-2:0] high_a;
+    logic signed [PART_BITS-1:0] low_b;
+    logic signed [PART_BITS-2:0] high_b;
+    logic signed [PRODUCT_BITS-1:0] product_a;
+    logic signed [PRODUCT_BITS-1:0] product_b;
+    logic signed [PRODUCT_BITS-1:0] addend;
+    logic signed [PRODUCT_BITS:0] sum_next;
 
-  partial_product #(
-    .A_BITS(DECIM_BITS),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_product_b (
-    .clk(product_clk),
-    .rst_n(rst_n),
-    .a(v_q),
-    .b(factor_b),
-    .low(low_b),
-    .high(high_b)
-  );
+    assign real_load = frame_phase == FRAME_BITS'(2);
+    assign imag_load = frame_phase == FRAME_BITS'(3);
+    assign product_load = swap_load | real_load;
 
-  assign product_a = (PRODUCT_BITS'(high_a) <<< 8) + PRODUCT_BITS'(low_a);
-  assign product_b = (PRODUCT_BITS'(high_b) <<< 8) + PRODUCT_BITS'(low_b);
+    // partial products at T_k + 2 and T_k + 3
+    clock_gate u_product_gate (
+      .clk(clk),
+      .enable(product_load),
+      .test_enable(scan_en),
+      .gclk(product_clk)
+    );
 
-  // Products summed at T_k + 3 and T_k + 4. One adder serves both sums and
-  // subtracts in the first of the two cycles.
-  assign addend = real_load ? ~product_b : product_b;
-  assign sum_next = (PRODUCT_BITS + 1)'(product_a) + (PRODUCT_BITS + 1)'(addend) + (PRODUCT_BITS + 1)'(real_load);
+    partial_product #(
+      .A_BITS(DECIM_BITS),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_product_a (
+      .clk(product_clk),
+      .rst_n(rst_n),
+      .a(v_i),
+      .b(factor_a),
+      .low(low_a),
+      .high(high_a)
+    );
 
-  clock_gate u_real_gate (
-    .clk(clk),
-    .enable(real_load),
-    .test_enable(scan_en),
-    .gclk(real_clk)
-  );
+    partial_product #(
+      .A_BITS(DECIM_BITS),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_product_b (
+      .clk(product_clk),
+      .rst_n(rst_n),
+      .a(v_q),
+      .b(factor_b),
+      .low(low_b),
+      .high(high_b)
+    );
 
-  always_ff @(posedge real_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_real <= '0;
-    end else begin
-      sum_real <= sum_next;
+    assign product_a = (PRODUCT_BITS'(high_a) <<< 8) + PRODUCT_BITS'(low_a);
+    assign product_b = (PRODUCT_BITS'(high_b) <<< 8) + PRODUCT_BITS'(low_b);
+
+    // Products summed at T_k + 3 and T_k + 4. One adder serves both sums and
+    // subtracts in the first of the two cycles.
+    assign addend = real_load ? ~product_b : product_b;
+    assign sum_next = (PRODUCT_BITS + 1)'(product_a) + (PRODUCT_BITS + 1)'(addend) + (PRODUCT_BITS + 1)'(real_load);
+
+    clock_gate u_real_gate (
+      .clk(clk),
+      .enable(real_load),
+      .test_enable(scan_en),
+      .gclk(real_clk)
+    );
+
+    always_ff @(posedge real_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_real <= '0;
+      end else begin
+        sum_real <= sum_next;
+      end
     end
-  end
 
-  clock_gate u_imag_gate (
-    .clk(clk),
-    .enable(imag_load),
-    .test_enable(scan_en),
-    .gclk(imag_clk)
-  );
+    clock_gate u_imag_gate (
+      .clk(clk),
+      .enable(imag_load),
+      .test_enable(scan_en),
+      .gclk(imag_clk)
+    );
 
-  always_ff @(posedge imag_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_imag <= '0;
-    end else begin
-      sum_imag <= sum_next;
+    always_ff @(posedge imag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_imag <= '0;
+      end else begin
+        sum_imag <= sum_next;
+      end
     end
   end
 

@@ -79,6 +79,10 @@ module cavity
   logic [7:0] bin;
   logic signed [VOLT_BITS-1:0] cal_i;
   logic signed [VOLT_BITS-1:0] cal_q;
+  logic signed [15:0] cal_factor_a;
+  logic signed [15:0] cal_factor_b;
+  logic signed [DECIM_BITS+16:0] cal_sum_real;
+  logic signed [DECIM_BITS+16:0] cal_sum_imag;
 
   // capture
   logic capture_trigger_any;
@@ -263,10 +267,14 @@ module cavity
     .cos(cos),
     .sin(sin),
     .freq_word(fw),
+    .cal_factor_a(cal_factor_a),
+    .cal_factor_b(cal_factor_b),
     .v_i(v_i),
     .v_q(v_q),
     .u_i(u_i),
-    .u_q(u_q)
+    .u_q(u_q),
+    .cal_sum_real(cal_sum_real),
+    .cal_sum_imag(cal_sum_imag)
   );
 
   frequency_bin u_bin (
@@ -287,6 +295,8 @@ module cavity
     .frame_phase(frame_phase),
     .v_i(u_i),
     .v_q(u_q),
+    .shared_sum_real(cal_sum_real),
+    .shared_sum_imag(cal_sum_imag),
     .bin(bin),
     .tbl_req(cal_tbl_req),
     .tbl_we(cal_tbl_we),
@@ -294,6 +304,8 @@ module cavity
     .tbl_wdata(cal_tbl_wdata),
     .tbl_ack(cal_tbl_ack),
     .tbl_rdata(cal_tbl_rdata),
+    .factor_a(cal_factor_a),
+    .factor_b(cal_factor_b),
     .cal_i(cal_i),
     .cal_q(cal_q)
   );
