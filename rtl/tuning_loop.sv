@@ -210,13 +210,18 @@ module tuning_loop
     .angle(setpoint_angle)
   );
 
-  // phase error and gain products, T_k + R + 6 and T_k + R + 7
+  // Phase error and the gain products on one multiplier, KI at T_k + R + 6
+  // and KP at T_k + R + 7. The KI product is completed at T_k + R + 7, while
+  // the KP parts go straight into the bias sum.
   logic product_clk;
   logic signed [15:0] error;
-  logic signed [31:0] kp_product;
+  logic signed [15:0] gain_operand;
+  logic signed [23:0] kp_upper;
+  logic signed [23:0] kp_lower;
   logic signed [31:0] ki_product;
 
   assign error = volt_angle - setpoint_angle;
+  assign gain_operand = multiply_edge ? ki_frame : kp_frame;
 
   clock_gate u_product_gate (
     .clk(clk),
@@ -225,19 +230,14 @@ module tuning_loop
     .gclk(product_clk)
   );
 
-  pipelined_product u_kp_product (
+  pipelined_product u_product (
     .clk(product_clk),
+    .product_clk(frame_clk),
     .rst_n(rst_n),
-    .a(kp_frame),
+    .a(gain_operand),
     .b(error),
-    .product(kp_product)
-  );
-
-  pipelined_product u_ki_product (
-    .clk(product_clk),
-    .rst_n(rst_n),
-    .a(ki_frame),
-    .b(error),
+    .upper(kp_upper),
+    .lower(kp_lower),
     .product(ki_product)
   );
 
@@ -245,6 +245,7 @@ module tuning_loop
   logic signed [31:0] tacc;
   logic signed [32:0] tacc_sum;
   logic signed [31:0] tacc_next;
+  logic signed [32:0] bias_wide;
   logic signed [20:0] bias_sum;
   logic signed [15:0] bias;
 
@@ -260,7 +261,10 @@ module tuning_loop
     end
   end
 
-  assign bias_sum = 21'(ff_hold) + 21'(kp_product >>> 12) + 21'(tacc_next >>> 16);
+  // The KP product is summed with ff and the integral at their weight 2^12,
+  // and the shift comes after the whole sum, so its fraction still carries.
+  assign bias_wide = (33'(ff_hold) <<< 12) + (33'(tacc_next >>> 16) <<< 12) + (33'(kp_upper) <<< 8) + 33'(kp_lower);
+  assign bias_sum = bias_wide[32:12];
 
   always_comb begin
     if (bias_sum > 21'sh0_7FFF) begin
