@@ -290,6 +290,10 @@ T_k + 8, one edge before u_k+1 loads. Every output register keeps its edge:
 u_k at T_k + 1, V_k at T_k + 5 and the ``volt`` registers at T_k + 6, so the
 loop latency does not change.
 
+The real sum of V_k and W_i,k+1 are held in one register. The calibration
+takes the sum at T_k + 5, the edge at which W_i,k+1 replaces it, and the
+imaginary sum and W_q,k+1 share a second register in the same way.
+
 A core reset clears both first stages and every register in the table, and
 the frame phase restarts as after power-up. A reset in mid-frame therefore
 drops the products in flight, and no product taken before the reset reaches a
