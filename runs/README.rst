@@ -304,6 +304,19 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 398,489 (cavity), 455,458 (top)
      - ``closure.rst``, ``signoff.csv``
+   * - 5e277ba
+     - cavity
+     - shared multipliers in the canceller, calibration and tuning loop:
+       synthesis, equivalence, unit testbenches, sign-off testbench and
+       mutants at both levels
+     - synthesis
+     - +0.04 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 278,014 (319,331 at d9cf1ec)
+     - ``shared_multipliers.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
