@@ -98,9 +98,10 @@ valid in that cycle for a read (and 0 for a write). The master drops
 address and data. An access begins at the first rising edge of reg_clk at
 which ``reg_req`` is high and the port is idle, and the port is idle again a
 few cycles after ``reg_ack``. The master must not change an access before its
-acknowledge. An access to a top register is acknowledged about 6 reg_clk cycles
-after reg_req is sampled, a partition register 7 to 14 and a table up to
-about 16.
+acknowledge. At release 1.0 an access to a top register is acknowledged
+about 6 reg_clk cycles after reg_req is sampled, a partition register 7 to 14
+and a table up to about 16. Where `Read latency`_ adds a core cycle, the
+acknowledge can come one reg_clk cycle later.
 
 Inside, the reg_clk front end crosses to core_clk with a four-phase level
 handshake. The front end raises a request level and holds it until it sees
@@ -118,6 +119,39 @@ The top reaches each partition over its own register bus on core_clk.
 ``rb_wdata`` valid in that cycle. The partition answers with ``rb_ack`` high
 for one cycle and ``rb_rdata`` valid in that cycle, within 16 cycles. Only one
 access is outstanding at a time.
+
+Read latency
+~~~~~~~~~~~~
+
+We count the core side of an access from the core edge at which the port
+issues it (``acc_req`` rises) to the edge at which the answer comes back to
+the port (``acc_ack`` rises). The port then needs its own crossing cycles
+on both sides. The figure depends on the target alone, and for a table on
+whether the access meets the unit's datapath slot, which gives the larger
+figure. A write takes as long as a read, except a post-mortem write, which
+is answered like a top register.
+
+================================================ =========== ===========
+Target                                           Release 1.0 Release 1.1
+================================================ =========== ===========
+Top register, or an unmapped top address         2           3
+Partition register, or an unmapped cavity offset 5           6
+NCO table                                        8           8
+Calibration table, bias table                    9 or 10     9 or 10
+Capture buffer                                   9 or 10     10 or 11
+Program table                                    7 to 9      8 to 10
+Post-mortem buffer read                          7 or 8      8 or 9
+================================================ =========== ===========
+
+From release 1.1 the top's registers, the partition's registers, the
+capture buffer, the program table and the post-mortem buffer each register
+their read data one core cycle before they answer (Specification, Register
+read-back). A read returns exactly the value that it returned at release
+1.0, and only its acknowledge comes one core cycle later. The NCO,
+calibration and bias tables answer from the read register beside their SRAM,
+as before. At the partition's own ports every figure is 4 cycles less,
+counted from the edge that samples ``rb_req`` to the edge that raises
+``rb_ack``.
 
 Address map
 -----------
@@ -274,6 +308,43 @@ SEQ_COMMAND start in the same frame give one start. A STOP and a START taken
 at the same step edge give the START. A capture trigger while a capture
 buffer is frozen or counting is ignored by that buffer, and likewise for the
 post-mortem freeze.
+
+Register read-back stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read stage of release 1.1 loads at the edge at which release 1.0 loaded
+the answer register behind its unit, and the answer register loads one edge
+later. The cycle between the two is the stage cycle. At the top the stage
+edge of a top register is 2 cycles after ``acc_req`` rises, and in the
+partition that of a partition register is the edge after the one that
+samples ``rb_req``.
+
+=================================== ==========================================================
+Case in the stage cycle             Outcome
+=================================== ==========================================================
+core reset                          The stage, the unit's acknowledge and the core side of the
+                                    port return to reset, and the access is not acknowledged
+                                    yet. The front end still holds the request, so the core
+                                    performs the access once more after the reset and it is
+                                    acknowledged once (see `Resets`_). A write has already
+                                    landed at the stage edge and is therefore performed twice.
+                                    A register that the reset clears loses the first write,
+                                    and a table word is written twice with the same data.
+                                    Release 1.0 behaved the same for a reset between a write
+                                    and its acknowledge, a window that is now one cycle longer.
+register write                      Cannot happen. Only one access is outstanding, and the port
+                                    issues the next one after the acknowledge. The write of the
+                                    access itself lands at the stage edge, on the same edge as
+                                    at release 1.0, and its stage holds 0.
+datapath update of a read value     The read returns the value held just before the stage
+                                    edge. An update at the stage edge or in the stage cycle is
+                                    seen only by a later read. A partition STATUS read whose
+                                    stage edge is the record edge T_k + 7, for example, returns
+                                    the capture pointer from before that record. A table read
+                                    returns the word as its SRAM read it, and a record written
+                                    after that read is not seen. Both are the values of
+                                    release 1.0.
+=================================== ==========================================================
 
 Register bus against the sequencer and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

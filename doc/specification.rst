@@ -654,6 +654,55 @@ and the top joins it from TopMetal2 straps. The static IR-drop limit of 3% is
 shared out as 1.5% in the partition and 1.5% at the top, because the drops
 add. :doc:`floorplan` derives the outlines, macro positions, pins and grid.
 
+Register read-back
+------------------
+
+A register access reaches the core as one ``acc_req`` pulse from the register
+port, and top_registers answers it with ``acc_ack`` and ``acc_rdata``. Only one
+access is outstanding at a time. In release 1.0 each level read back through
+one multiplexer that decoded the held address and chose among the read data
+of every unit in the cycle before its answer register. In the sign-off run
+of release 1.0 those multiplexers were the worst setup paths of both levels,
+``rb_addr_q[9]`` to ``u_registers.rb_rdata[17]`` in the partition and
+``u_post_mortem.request_addr[0]`` to ``u_top_registers.acc_rdata[21]`` at
+the top, each on small cells that drive long nets with slow transitions.
+
+From release 1.1 each unit whose read data comes out of logic registers it
+one cycle before it answers, near the unit, and the read-back multiplexer
+of each level starts from registers. The staged units are the top's
+registers, the partition's registers, the capture buffer, the program table
+and the post-mortem buffer. The NCO, calibration and bias tables answer from
+the read register beside their SRAM, which their acknowledge selects, and the
+partitions answer the top from their ``rb_rdata`` output registers, which are
+0 outside the acknowledge cycle. No stage takes an SRAM slot, so the slots of
+the datapath and of register accesses stay as in release 1.0.
+
+The edges of an access to a register, with ``acc_req`` high just after edge
+a:
+
+====== =================================================== ==================================
+Edge   Release 1.1                                         Release 1.0
+====== =================================================== ==================================
+a + 1  target decoded at the top                           the same
+a + 2  top register: read stage loads, a write lands.      top register: ``acc_ack`` and
+       Partition or table: its request leaves the top.     ``acc_rdata``
+a + 3  top register: ``acc_ack`` and ``acc_rdata``.        partition: input registers take
+       Partition: input registers take the bus access      the bus access
+a + 4  partition register: read stage loads, a write lands partition: ``rb_ack`` and ``rb_rdata``
+a + 5  partition: ``rb_ack`` and ``rb_rdata``              ``acc_ack`` and ``acc_rdata``
+a + 6  ``acc_ack`` and ``acc_rdata``                       \-
+====== =================================================== ==================================
+
+A staged table loads its read stage at the edge after its SRAM read register
+holds the word, and its acknowledge rises at the same edge, one edge later
+than in release 1.0. The capture buffer stages the addressed half of the
+word, and the program table and the post-mortem buffer stage the addressed
+half during a read and 0 otherwise. Each read stage therefore samples its
+value at the edge at which release 1.0 loaded its answer register, so every
+read returns the same value as before. The latencies of every target and
+the outcome of a reset or an update in the stage cycle are given in
+:doc:`interface`.
+
 Register map
 ------------
 
