@@ -680,18 +680,21 @@ the datapath and of register accesses stay as in release 1.0.
 The edges of an access to a register, with ``acc_req`` high just after edge
 a:
 
-====== =================================================== ==================================
-Edge   Release 1.1                                         Release 1.0
-====== =================================================== ==================================
-a + 1  target decoded at the top                           the same
-a + 2  top register: read stage loads, a write lands.      top register: ``acc_ack`` and
-       Partition or table: its request leaves the top.     ``acc_rdata``
-a + 3  top register: ``acc_ack`` and ``acc_rdata``.        partition: input registers take
-       Partition: input registers take the bus access      the bus access
-a + 4  partition register: read stage loads, a write lands partition: ``rb_ack`` and ``rb_rdata``
-a + 5  partition: ``rb_ack`` and ``rb_rdata``              ``acc_ack`` and ``acc_rdata``
-a + 6  ``acc_ack`` and ``acc_rdata``                       \-
-====== =================================================== ==================================
+====== ======================================== ========================================
+Edge   Top register                             Partition register
+====== ======================================== ========================================
+a + 1  target decoded                           target decoded
+a + 2  read stage loads, a write lands          ``rb_req`` leaves the top
+a + 3  ``acc_ack`` and ``acc_rdata``            the partition's input registers take the
+                                                access
+a + 4                                           read stage loads, a write lands
+a + 5                                           ``rb_ack`` and ``rb_rdata``
+a + 6                                           ``acc_ack`` and ``acc_rdata``
+====== ======================================== ========================================
+
+Release 1.0 had no read stage. Its answer registers loaded at the stage
+edges, a + 2 for ``acc_rdata`` at the top and a + 4 for ``rb_rdata`` in the
+partition, and every later edge of the table came one edge earlier.
 
 A staged table loads its read stage at the edge after its SRAM read register
 holds the word, and its acknowledge rises at the same edge, one edge later
