@@ -667,15 +667,19 @@ of release 1.0 those multiplexers were the worst setup paths of both levels,
 ``u_post_mortem.request_addr[0]`` to ``u_top_registers.acc_rdata[21]`` at
 the top, each on small cells that drive long nets with slow transitions.
 
-From release 1.1 each unit whose read data comes out of logic registers it
-one cycle before it answers, near the unit, and the read-back multiplexer
-of each level starts from registers. The staged units are the top's
-registers, the partition's registers, the capture buffer, the program table
-and the post-mortem buffer. The NCO, calibration and bias tables answer from
-the read register beside their SRAM, which their acknowledge selects, and the
-partitions answer the top from their ``rb_rdata`` output registers, which are
-0 outside the acknowledge cycle. No stage takes an SRAM slot, so the slots of
-the datapath and of register accesses stay as in release 1.0.
+From release 1.1 every input of the read-back multiplexers is a register,
+and their selects are registers too. The capture buffer, the program table
+and the post-mortem buffer register the addressed half of their word one
+cycle before they answer, the program table and the post-mortem buffer with
+0 outside a read answer. The partition decodes a register read into one
+select per register one cycle before it answers. The top decodes its own
+registers in the cycle after ``acc_req``, with the target, so they answer as
+before. The NCO, calibration and bias tables answer from the read register
+beside their SRAM, which their acknowledge selects, and the partitions answer
+the top from their ``rb_rdata`` output registers. Of the words at the top's
+multiplexer only that of the unit being accessed can be nonzero, so it is a
+plain OR. No stage takes an SRAM slot, so the slots of the datapath and of register
+accesses stay as in release 1.0.
 
 The edges of an access to a register, with ``acc_req`` high just after edge
 a:
@@ -683,28 +687,29 @@ a:
 ====== ======================================== ========================================
 Edge   Top register                             Partition register
 ====== ======================================== ========================================
-a + 1  target decoded                           target decoded
-a + 2  read stage loads, a write lands          ``rb_req`` leaves the top
-a + 3  ``acc_ack`` and ``acc_rdata``            the partition's input registers take the
+a + 1  target and read selects decoded          target decoded
+a + 2  ``acc_ack`` and ``acc_rdata``, a write   ``rb_req`` leaves the top
+       lands
+a + 3                                           the partition's input registers take the
                                                 access
-a + 4                                           read stage loads, a write lands
+a + 4                                           read selects load, a write lands
 a + 5                                           ``rb_ack`` and ``rb_rdata``
 a + 6                                           ``acc_ack`` and ``acc_rdata``
 ====== ======================================== ========================================
 
-Release 1.0 had no read stage. Its answer registers loaded at the stage
-edges, a + 2 for ``acc_rdata`` at the top and a + 4 for ``rb_rdata`` in the
-partition, and every later edge of the table came one edge earlier.
+Release 1.0 loaded ``rb_rdata`` at a + 4, straight from a decode of the
+partition's input register, and ``acc_ack`` followed at a + 5. A partition
+register read now takes its value one edge later than at 1.0, which changes
+the result only for the fields that the datapath moves (STATUS, BIN and
+TUNE), since no write can land in between. A top register reads the same
+edge as before.
 
 A staged table loads its read stage at the edge after its SRAM read register
 holds the word, and its acknowledge rises at the same edge, one edge later
-than in release 1.0. The capture buffer stages the addressed half of the
-word, and the program table and the post-mortem buffer stage the addressed
-half during a read and 0 otherwise. Each read stage therefore samples its
-value at the edge at which release 1.0 loaded its answer register, so every
-read returns the same value as before. The latencies of every target and
-the outcome of a reset or an update in the stage cycle are given in
-:doc:`interface`.
+than in release 1.0. The stage samples the word at the edge at which
+release 1.0 loaded its answer register, so a table read returns the same
+value as before. The latencies of every target and the outcome of a reset or
+an update in the stage cycle are given in :doc:`interface`.
 
 Register map
 ------------
