@@ -100,7 +100,7 @@ module capture_buffer
   logic pending_we;
   logic [8:0] pending_addr;
   logic serve;
-  logic [1:0] serve_delay;
+  logic [2:0] serve_delay;
 
   assign serve = pending && !record_slot;
 
@@ -138,17 +138,20 @@ module capture_buffer
     .rdata(buffer_rdata)
   );
 
-  // acknowledge with the addressed half
+  // acknowledge with the addressed half, one edge after the read register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       serve_delay <= '0;
       tbl_ack <= 1'b0;
     end else begin
-      serve_delay <= {serve_delay[0], serve};
-      tbl_ack <= serve_delay[1];
+      serve_delay <= {serve_delay[1:0], serve};
+      tbl_ack <= serve_delay[2];
     end
   end
 
-  assign tbl_rdata = pending_addr[0] ? buffer_rdata[63:32] : buffer_rdata[31:0];
+  // read stage, picked by tbl_ack
+  always_ff @(posedge clk) begin
+    tbl_rdata <= pending_addr[0] ? buffer_rdata[63:32] : buffer_rdata[31:0];
+  end
 
 endmodule

@@ -1,6 +1,8 @@
-// Register slave of one cavity. A register access is answered at the edge
-// after rb_req, and a table access is passed on to the unit that owns the
-// table and answered at the edge after that unit's acknowledge.
+// Register slave of one cavity. A register access is decoded at the edge
+// after rb_req and answered at the next edge, and a table access is passed
+// on to the unit that owns the table and answered at the edge after that
+// unit's acknowledge. The read-back multiplexer picks among registers only,
+// with no address decode in front of it.
 module cavity_registers
   import anhinga_pkg::*;
 (
@@ -157,33 +159,45 @@ module cavity_registers
   end
 
   // register reads
+  // The selects of a read load at the edge after rb_req and the answer at
+  // the next, so STATUS, BIN and TUNE are read one edge after the decode.
+  // Nothing else can change in between, since only one access is open.
+  logic register_answer;
+  logic [11:0] read_select;
   logic [31:0] register_data;
 
-  always_comb begin
-    register_data = '0;
-    case (rb_addr)
-      ID: register_data = CAVITY_ID;
-      CONTROL: register_data[1:0] = {tune_en, run};
-      STATUS: begin
-        register_data[0] = table_busy;
-        register_data[1] = capture_frozen;
-        register_data[15:8] = capture_pointer;
-      end
-      PHASE_OFFSET: register_data[15:0] = phase_offset;
-      BIN_BASE: register_data = bin_base;
-      BIN_SHIFT: register_data[4:0] = bin_shift;
-      TUNE_KP: register_data[15:0] = tune_kp;
-      TUNE_KI: register_data[15:0] = tune_ki;
-      CAPTURE_POST: register_data[7:0] = capture_post;
-      BIN: register_data[7:0] = bin;
-      TUNE: register_data[15:0] = tune;
-      default: ;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_answer <= 1'b0;
+    end else begin
+      register_answer <= rb_req && !table_select;
+    end
   end
+
+  // The selects load at every edge and are 0 outside a register read, so they
+  // need no reset. The CAPTURE_COMMAND select is never read and is dropped.
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 12; offset++) begin
+      read_select[offset] <= rb_req && !rb_we && rb_addr == 12'(offset);
+    end
+  end
+
+  assign register_data = ({32{read_select[ID]}} & CAVITY_ID)
+                       | ({32{read_select[CONTROL]}} & {30'h0, tune_en, run})
+                       | ({32{read_select[STATUS]}} & {16'h0, capture_pointer, 6'h0, capture_frozen, table_busy})
+                       | ({32{read_select[PHASE_OFFSET]}} & {16'h0, phase_offset})
+                       | ({32{read_select[BIN_BASE]}} & bin_base)
+                       | ({32{read_select[BIN_SHIFT]}} & {27'h0, bin_shift})
+                       | ({32{read_select[TUNE_KP]}} & {16'h0, tune_kp})
+                       | ({32{read_select[TUNE_KI]}} & {16'h0, tune_ki})
+                       | ({32{read_select[CAPTURE_POST]}} & {24'h0, capture_post})
+                       | ({32{read_select[BIN]}} & {24'h0, bin})
+                       | ({32{read_select[TUNE]}} & {16'h0, tune});
 
   // table answers
   logic table_read;
   logic table_ack;
+  logic nco_pick;
   logic [31:0] table_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,36 +210,22 @@ module cavity_registers
 
   assign table_ack = nco_tbl_ack || cal_tbl_ack || bias_tbl_ack || capture_tbl_ack;
 
-  always_comb begin
-    table_data = '0;
-    if (nco_tbl_ack && !nco_tbl_refused) begin
-      table_data = nco_tbl_rdata;
-    end
-    if (cal_tbl_ack) begin
-      table_data = cal_tbl_rdata;
-    end
-    if (bias_tbl_ack) begin
-      table_data = bias_tbl_rdata;
-    end
-    if (capture_tbl_ack) begin
-      table_data = capture_tbl_rdata;
-    end
-  end
+  // One access is outstanding at a time, so at most one acknowledge is high
+  // and the answering table's data can be picked with an AND-OR.
+  assign nco_pick = nco_tbl_ack && !nco_tbl_refused;
+  assign table_data = ({32{nco_pick}} & nco_tbl_rdata)
+                    | ({32{cal_tbl_ack}} & cal_tbl_rdata)
+                    | ({32{bias_tbl_ack}} & bias_tbl_rdata)
+                    | ({32{capture_tbl_ack}} & capture_tbl_rdata);
 
   // acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_ack <= 1'b0;
       rb_rdata <= '0;
-    end else if (rb_req && !table_select) begin
-      rb_ack <= 1'b1;
-      rb_rdata <= rb_we ? 32'h0 : register_data;
-    end else if (table_ack) begin
-      rb_ack <= 1'b1;
-      rb_rdata <= table_read ? table_data : 32'h0;
     end else begin
-      rb_ack <= 1'b0;
-      rb_rdata <= '0;
+      rb_ack <= register_answer || table_ack;
+      rb_rdata <= register_data | (table_read ? table_data : 32'h0);
     end
   end
 

@@ -49,7 +49,8 @@ module post_mortem (
   logic read_issued;
   logic issued_late;
   logic read_late;
-  logic read_ack;
+  logic answer_ready;
+  logic read_ready;
   logic unused_bits;
   logic sram_en;
   logic sram_we;
@@ -130,8 +131,9 @@ module post_mortem (
       read_issued <= 1'b0;
       issued_late <= 1'b0;
       read_late <= 1'b0;
+      answer_ready <= 1'b0;
+      read_ready <= 1'b0;
       tbl_ack <= 1'b0;
-      read_ack <= 1'b0;
     end else begin
       if (tbl_req) begin
         request_pending <= 1'b1;
@@ -144,8 +146,9 @@ module post_mortem (
       read_issued <= read_issue;
       issued_late <= issued;
       read_late <= read_issued;
-      tbl_ack <= issued_late;
-      read_ack <= read_late;
+      answer_ready <= issued_late;
+      read_ready <= read_late;
+      tbl_ack <= answer_ready;
     end
   end
 
@@ -165,7 +168,12 @@ module post_mortem (
     .rdata(sram_rdata)
   );
 
-  assign tbl_rdata = !read_ack ? 32'd0 : (request_addr[0] ? sram_rdata[63:32] : sram_rdata[31:0]);
+  // The read stage loads at every edge and holds 0 outside a read answer,
+  // so it needs no reset.
+  always_ff @(posedge clk) begin
+    tbl_rdata <= !read_ready ? 32'd0 : (request_addr[0] ? sram_rdata[63:32] : sram_rdata[31:0]);
+  end
+
   assign unused_bits = ^{tbl_wdata, sum_i[1:0], sum_q[1:0], drive_i[1:0], drive_q[1:0]};
 
 endmodule

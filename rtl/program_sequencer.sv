@@ -89,7 +89,8 @@ module program_sequencer (
   logic issued_late;
   logic read_issued;
   logic read_late;
-  logic read_ack;
+  logic answer_ready;
+  logic read_ready;
   logic fetch_first;
   logic fetch_ahead;
   logic sram_en;
@@ -326,8 +327,9 @@ module program_sequencer (
       read_issued <= 1'b0;
       issued_late <= 1'b0;
       read_late <= 1'b0;
+      answer_ready <= 1'b0;
+      read_ready <= 1'b0;
       tbl_ack <= 1'b0;
-      read_ack <= 1'b0;
     end else begin
       if (tbl_req) begin
         request_pending <= 1'b1;
@@ -338,8 +340,9 @@ module program_sequencer (
       read_issued <= issue && !request_write;
       issued_late <= issued;
       read_late <= read_issued;
-      tbl_ack <= issued_late;
-      read_ack <= read_late;
+      answer_ready <= issued_late;
+      read_ready <= read_late;
+      tbl_ack <= answer_ready;
     end
   end
 
@@ -371,6 +374,10 @@ module program_sequencer (
     .rdata(sram_rdata)
   );
 
-  assign tbl_rdata = !read_ack ? 32'd0 : (request_addr[0] ? sram_rdata[63:32] : sram_rdata[31:0]);
+  // The read stage loads at every edge and holds 0 outside a read answer,
+  // so it needs no reset.
+  always_ff @(posedge clk) begin
+    tbl_rdata <= !read_ready ? 32'd0 : (request_addr[0] ? sram_rdata[63:32] : sram_rdata[31:0]);
+  end
 
 endmodule

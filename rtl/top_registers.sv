@@ -2,9 +2,12 @@
 //
 // One access at a time arrives from the register port, and its address and
 // data stay put until the next acc_req. We decode the target in the cycle
-// after acc_req and write or read a top register in the next, so local
-// accesses answer two cycles after acc_req. Table and partition accesses send
-// a one-cycle request and answer in the cycle after the unit's acknowledge.
+// after acc_req, one select per top register among them, and write or read a
+// top register in the next, so local accesses answer two cycles after
+// acc_req. Table and partition accesses send a one-cycle request and answer in
+// the cycle after the unit's acknowledge. Every other unit answers from
+// registers that hold 0 outside its answer, so the read-back multiplexer is
+// an AND-OR of registers.
 module top_registers
   import anhinga_pkg::*;
 (
@@ -107,6 +110,7 @@ module top_registers
   logic answer;
   logic top_write;
   logic [4:0] index;
+  logic [16:0] read_select;
   logic [31:0] register_read;
   logic [31:0] response;
   logic response_clk;
@@ -154,46 +158,34 @@ module top_registers
   assign index = acc_addr[4:0];
   assign top_write = decoded & acc_we & top_select;
 
-  // top register read
-  always_comb begin
-    case (index)
-      ADDR_ID: register_read = TOP_ID;
-      ADDR_CONTROL: register_read = {30'h0, seq_wait, loop_en};
-      ADDR_STATUS: register_read = {7'h00, pm_pointer, 3'h0, seq_entry, 1'b0, pm_frozen, seq_waiting, seq_running};
-      ADDR_LOOP_KP: register_read = {16'h0000, loop_kp};
-      ADDR_LOOP_KI: register_read = {16'h0000, loop_ki};
-      ADDR_AMIN: register_read = {16'h0000, amin};
-      ADDR_DRIVE_GAIN: register_read = {drive_gain_q, drive_gain_i};
-      ADDR_SEQ_LAST: register_read = {23'h000000, seq_last};
-      ADDR_SEQ_SHIFT: register_read = {28'h0000000, seq_shift};
-      ADDR_EVT_CODES: register_read = {code_freeze, code_advance, code_stop, code_start};
-      ADDR_EVT_CODE_CAPTURE: register_read = {24'h000000, code_capture};
-      ADDR_EVT_COUNT: register_read = {16'h0000, evt_count};
-      ADDR_PM_POST: register_read = {23'h000000, pm_post};
-      ADDR_PROGRAM_FREQ: register_read = program_freq;
-      ADDR_PROGRAM_AMP_PHASE: register_read = {program_phase, program_amplitude};
-      default: register_read = '0;
-    endcase
+  // The read selects follow the held address and need no reset, because the
+  // answer register loads only with an acknowledge.
+  always_ff @(posedge clk) begin
+    for (int address = 0; address < 17; address++) begin
+      read_select[address] <= acc_addr == 16'(address);
+    end
   end
 
+  // top register read
+  assign register_read = ({32{read_select[ADDR_ID]}} & TOP_ID)
+                       | ({32{read_select[ADDR_CONTROL]}} & {30'h0, seq_wait, loop_en})
+                       | ({32{read_select[ADDR_STATUS]}} & {7'h00, pm_pointer, 3'h0, seq_entry, 1'b0, pm_frozen, seq_waiting, seq_running})
+                       | ({32{read_select[ADDR_LOOP_KP]}} & {16'h0000, loop_kp})
+                       | ({32{read_select[ADDR_LOOP_KI]}} & {16'h0000, loop_ki})
+                       | ({32{read_select[ADDR_AMIN]}} & {16'h0000, amin})
+                       | ({32{read_select[ADDR_DRIVE_GAIN]}} & {drive_gain_q, drive_gain_i})
+                       | ({32{read_select[ADDR_SEQ_LAST]}} & {23'h000000, seq_last})
+                       | ({32{read_select[ADDR_SEQ_SHIFT]}} & {28'h0000000, seq_shift})
+                       | ({32{read_select[ADDR_EVT_CODES]}} & {code_freeze, code_advance, code_stop, code_start})
+                       | ({32{read_select[ADDR_EVT_CODE_CAPTURE]}} & {24'h000000, code_capture})
+                       | ({32{read_select[ADDR_EVT_COUNT]}} & {16'h0000, evt_count})
+                       | ({32{read_select[ADDR_PM_POST]}} & {23'h000000, pm_post})
+                       | ({32{read_select[ADDR_PROGRAM_FREQ]}} & program_freq)
+                       | ({32{read_select[ADDR_PROGRAM_AMP_PHASE]}} & {program_phase, program_amplitude});
+
   // response data, zero for an unmapped address
-  always_comb begin
-    response = '0;
-    if (top_select) begin
-      response = register_read;
-    end
-    if (program_select) begin
-      response = prog_tbl_rdata;
-    end
-    if (post_mortem_select) begin
-      response = pm_tbl_rdata;
-    end
-    for (int c = 0; c < 4; c++) begin
-      if (cavity_select[c]) begin
-        response = rb_rdata[c];
-      end
-    end
-  end
+  assign response = register_read | prog_tbl_rdata | pm_tbl_rdata
+                  | rb_rdata[0] | rb_rdata[1] | rb_rdata[2] | rb_rdata[3];
 
   assign remote_ack = (program_select & prog_tbl_ack) | (post_mortem_select & pm_tbl_ack) | |(cavity_select & rb_ack);
   assign answer = (decoded & local_select) | remote_ack;
