@@ -26,8 +26,8 @@ CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
-CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint check-image-gain check-image-gain-selftest synth check-cells equiv \
-            signoff-bench
+CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint check-image-gain check-image-gain-selftest \
+            check-readback check-readback-selftest synth check-cells equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/image.mk
+include scripts/readback.mk
 include scripts/handoff.mk
 
 .PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest check-unloaded-selftest \
