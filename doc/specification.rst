@@ -444,6 +444,98 @@ The per-cavity share is h = A >> 1. With AMIN unsigned 16-bit::
 K = (K_i, K_q) is the DRIVE_GAIN register, 16,384 = 1.0. AMIN and K are the
 register values just after T_k + 1.
 
+Schedule. The path runs on one shared multiplier with a signed 18-bit operand
+a and a signed 17-bit operand b, wide enough for every product below. Its
+first stage registers the partial products a * b[7:0] (b[7:0] unsigned) and
+a * b[16:8] at the issue edge. At the next edge, the landing edge, its second
+stage registers S = P + X into the product's own register, where
+P = a * b (35-bit) and X is 0, 2^15 - 1 or the accumulator ACC. The schedule
+is built for R = 8. Each frame needs eight products, so the multiplier issues
+one in every cycle, and every cycle phase belongs to one product of one of the
+three frames in flight.
+
+The four products of K w are reduced to three. With
+c = (m * u_s + 2^15 - 1) >>> 15, the ceiling of m u_s / 2^15, we have
+w_i = -c exactly, and in exact arithmetic::
+
+    G1  = (w_q - c) * K_i
+    G2  = c * (K_i - K_q)
+    G3  = -(K_i + K_q) * w_q
+    Q_i = sat16((G1 + G3) >>> 14)
+    Q_q = sat16((G1 + G2) >>> 14)
+
+This gives the Q of the formulas above for every input, because G1 + G3 and
+G1 + G2 are exactly K_i w_i - K_q w_q and K_i w_q + K_q w_i. Each operand
+stays in range: w_q - c and -(K_i + K_q) fit 18 bits, and K_i - K_q fits 17.
+
+For frame k, the products are issued and land as follows:
+
+========= ============ ================= ========= ====== ======= ==========================
+Product   a            b                 X         Issue  Landing Landing register
+========= ============ ================= ========= ====== ======= ==========================
+Radicand  AMIN + h     AMIN - h, 0 if    0         T_k+3  T_k+4   radicand = S (32-bit)
+                       h >= AMIN
+c         m            u_s               2^15 - 1  T_k+13 T_k+14  c = S >>> 15 (17-bit)
+w_q       m            u_c               0         T_k+14 T_k+15  w_q = S >>> 15 (17-bit)
+Sp_i      A            u_c               0         T_k+16 T_k+17  Sp_i hold = S >>> 14
+Sp_q      A            u_s               0         T_k+17 T_k+18  Sp_q hold = S >>> 14
+G1        w_q - c      K_i               0         T_k+18 T_k+19  ACC = S (35-bit)
+G2        c            K_i - K_q         ACC       T_k+20 T_k+21  Q_q hold = sat16(S >>> 14)
+G3        -(K_i + K_q) w_q               ACC       T_k+23 T_k+24  Q_i output = sat16(S >>> 14)
+========= ============ ================= ========= ====== ======= ==========================
+
+The operands come from registers that hold frame k long enough for these
+issue edges:
+
+=========================== ====== ============================================
+Register                    Width  Loads at (frame k)
+=========================== ====== ============================================
+quadrant, first A stage     2, 16  T_k+1
+AMIN + h, AMIN - h          17, 16 T_k+2 (AMIN just after T_k+1)
+first K stage (K_i, K_q)    32     T_k+2 (K just after T_k+1)
+unit phasor u_c, u_s        17, 17 T_k+9 (CORDIC result, folded)
+second A stage              16     T_k+9
+second K stage              32     T_k+10
+m                           16     T_k+12 (last square root step)
+w_q - c                     18     T_k+17
+third K stage               51     T_k+17 (K_i, K_i - K_q, -(K_i + K_q))
+=========================== ====== ============================================
+
+The square root takes its radicand from the radicand register (T_k+4 to
+T_k+12) and runs its steps in the cycles ending T_k+5 to T_k+12, and the
+CORDIC runs in the cycles of frame k, as before. Sp and Q are registered at
+T_k+24 = T_k+3R: quad_i from the landing of G3, and setpoint_i, setpoint_q and
+quad_q from their hold registers.
+
+Seen from one frame of time, the multiplier serves the three frames in flight
+as in this table, where the cycle ends at the edge given:
+
+============= =================== ==============================================
+Cycle ends at Multiplier issues   Registers that load at that edge
+============= =================== ==============================================
+T_k+1         Sp_q of frame k-2   Sp_i hold (k-2), w_q - c and third K stage
+                                  (k-2), unit phasor and second A stage (k-1),
+                                  quadrant and first A stage (k)
+T_k+2         G1 of frame k-2     Sp_q hold (k-2), second K stage (k-1),
+                                  AMIN + h, AMIN - h and first K stage (k)
+T_k+3         radicand of k       ACC (k-2)
+T_k+4         G2 of frame k-2     m (k-1), radicand (k)
+T_k+5         c of frame k-1      Q_q hold (k-2)
+T_k+6         w_q of frame k-1    c (k-1)
+T_k+7         G3 of frame k-2     w_q (k-1)
+T_k+8         Sp_i of frame k-1   Sp and Q outputs (k-2)
+============= =================== ==============================================
+
+A core reset clears every register of the path at once, the partial products,
+ACC and the hold registers included, and the frame strobe restarts with
+T_0 = 2. The slots of frames -2 and -1 then multiply cleared operands
+(c = (2^15 - 1) >>> 15 = 0), so Sp and Q load 0 at edges 10 and 18 and take
+frame 0 at edge 26, as without sharing. Nothing of a frame from before the
+reset reaches an output.
+
+At the other ratios (4 to 7), which are counted in synthesis only, every
+product keeps a multiplier of its own and the schedule above does not apply.
+
 Sum loop
 ~~~~~~~~
 
