@@ -528,10 +528,10 @@ T_k+8         Sp_i of frame k-1   Sp and Q outputs (k-2)
 
 A core reset clears every register of the path at once, the partial products,
 ACC and the hold registers included, and the frame strobe restarts with
-T_0 = 2. The slots of frames -2 and -1 then multiply cleared operands
-(c = (2^15 - 1) >>> 15 = 0), so Sp and Q load 0 at edges 10 and 18 and take
-frame 0 at edge 26, as without sharing. Nothing of a frame from before the
-reset reaches an output.
+T_0 = 2. The slots of frames -3 to -1 then multiply cleared operands
+(c = (2^15 - 1) >>> 15 = 0), so Sp and Q load 0 at edges 2, 10 and 18 and
+take frame 0 at edge 26, as without sharing. Nothing of a frame from before
+the reset reaches an output.
 
 At the other ratios (4 to 7), which are counted in synthesis only, every
 product keeps a multiplier of its own and the schedule above does not apply.
