@@ -1,8 +1,9 @@
 // Program setpoint Sp and quadrature term Q from the program amplitude and
 // phase, three frames in flight. The CORDIC rotation runs in the first frame
-// and the square root of (AMIN - h)(AMIN + h) from T_k+5 to T_k+R+4, so A u
-// and m j u start at T_k+2R+1. The second stage of the K w product is the Q
-// output register, loaded with Sp at T_k+3R.
+// and the square root of (AMIN - h)(AMIN + h) from T_k+5 to T_k+R+4, and Sp
+// and Q are registered at T_k+3R. At R = 8 one multiplier issues a product in
+// every cycle and K w takes three products through an accumulator; at other
+// ratios each product has a multiplier of its own.
 module program_setpoint (
   input  logic clk,
   input  logic rst_n,
@@ -27,9 +28,6 @@ module program_setpoint (
   // cycle phase ahead of each load edge T_k+e is (e-1) mod R
   localparam logic [FB-1:0] PROGRAM_PHASE = FB'(0);
   localparam logic [FB-1:0] GAIN_PHASE = FB'(1);
-  localparam logic [FB-1:0] RADICAND_ISSUE = FB'(2);
-  localparam logic [FB-1:0] PRODUCT_ISSUE = FB'(0);
-  localparam logic [FB-1:0] QUAD_ISSUE = FB'(R - 2);
   localparam logic [FB-1:0] OUTPUT_PHASE = FB'(R - 1);
   localparam int ROOT_OFFSET = R - 4;
 
@@ -44,8 +42,6 @@ module program_setpoint (
   logic signed [15:0] gain_first_q;
   logic signed [15:0] gain_second_i;
   logic signed [15:0] gain_second_q;
-  logic signed [15:0] gain_third_i;
-  logic signed [15:0] gain_third_q;
 
   logic signed [17:0] cordic_x;
   logic signed [17:0] cordic_y;
@@ -53,31 +49,14 @@ module program_setpoint (
   logic signed [15:0] sine;
   logic signed [16:0] unit_c;
   logic signed [16:0] unit_s;
-  logic signed [16:0] unit_minus_s;
 
   logic [15:0] share;
   logic [15:0] root_low;
   logic [16:0] root_high;
-  logic [31:0] radicand_product;
+  logic [31:0] radicand;
   logic [FB:0] root_sum;
   logic [FB-1:0] root_step;
   logic [15:0] root;
-
-  logic signed [17:0] setpoint_product_i;
-  logic signed [17:0] setpoint_product_q;
-  logic signed [16:0] quad_w_i;
-  logic signed [16:0] quad_w_q;
-
-  logic signed [25:0] low_ii;
-  logic signed [24:0] high_ii;
-  logic signed [25:0] low_qq;
-  logic signed [24:0] high_qq;
-  logic signed [25:0] low_iq;
-  logic signed [24:0] high_iq;
-  logic signed [25:0] low_qi;
-  logic signed [24:0] high_qi;
-  logic signed [33:0] quad_sum_i;
-  logic signed [33:0] quad_sum_q;
 
   // stage gates
   clock_gate u_program_gate (
@@ -120,15 +99,11 @@ module program_setpoint (
       gain_first_q <= '0;
       gain_second_i <= '0;
       gain_second_q <= '0;
-      gain_third_i <= '0;
-      gain_third_q <= '0;
     end else begin
       gain_first_i <= drive_gain_i;
       gain_first_q <= drive_gain_q;
       gain_second_i <= gain_first_i;
       gain_second_q <= gain_first_q;
-      gain_third_i <= gain_second_i;
-      gain_third_q <= gain_second_q;
     end
   end
 
@@ -149,34 +124,29 @@ module program_setpoint (
     if (!rst_n) begin
       unit_c <= '0;
       unit_s <= '0;
-      unit_minus_s <= '0;
     end else begin
       case (quadrant)
         2'd0: begin
           unit_c <= 17'(cosine);
           unit_s <= 17'(sine);
-          unit_minus_s <= -17'(sine);
         end
         2'd1: begin
           unit_c <= -17'(sine);
           unit_s <= 17'(cosine);
-          unit_minus_s <= -17'(cosine);
         end
         2'd2: begin
           unit_c <= -17'(cosine);
           unit_s <= -17'(sine);
-          unit_minus_s <= 17'(sine);
         end
         default: begin
           unit_c <= 17'(sine);
           unit_s <= -17'(cosine);
-          unit_minus_s <= 17'(cosine);
         end
       endcase
     end
   end
 
-  // radicand (AMIN - h)(AMIN + h), zero once h reaches AMIN
+  // radicand factors (AMIN - h) and (AMIN + h), the first zero once h reaches AMIN
   assign share = {1'b0, amplitude[15:1]};
 
   always_ff @(posedge gain_clk or negedge rst_n) begin
@@ -189,19 +159,6 @@ module program_setpoint (
     end
   end
 
-  top_multiplier #(
-    .A_BITS(17),
-    .B_BITS(18),
-    .OUT_BITS(32)
-  ) u_radicand (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == RADICAND_ISSUE),
-    .a(signed'({1'b0, root_low})),
-    .b(signed'({1'b0, root_high})),
-    .product(radicand_product)
-  );
-
   // square root steps at T_k+5 .. T_k+R+4
   assign root_sum = (FB+1)'(frame_phase) + (FB+1)'(ROOT_OFFSET);
   assign root_step = (root_sum >= (FB+1)'(R)) ? FB'(root_sum - (FB+1)'(R)) : FB'(root_sum);
@@ -210,139 +167,356 @@ module program_setpoint (
     .clk(clk),
     .rst_n(rst_n),
     .step(root_step),
-    .radicand(radicand_product),
+    .radicand(radicand),
     .root(root)
   );
 
-  // products A u and m j u
-  top_multiplier #(
-    .A_BITS(17),
-    .B_BITS(17),
-    .OUT_SHIFT(14),
-    .OUT_BITS(18)
-  ) u_setpoint_i (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == PRODUCT_ISSUE),
-    .a(signed'({1'b0, amplitude_second})),
-    .b(unit_c),
-    .product(setpoint_product_i)
-  );
+  if (R == 8) begin : g_shared
+    // Cycle phase of each landing, one more than the phase of its issue
+    localparam logic [FB-1:0] ACCUMULATOR_PHASE = FB'(2);
+    localparam logic [FB-1:0] RADICAND_PHASE = FB'(3);
+    localparam logic [FB-1:0] QUAD_HOLD_PHASE = FB'(4);
+    localparam logic [FB-1:0] CEILING_PHASE = FB'(5);
+    localparam logic [FB-1:0] QUAD_W_PHASE = FB'(6);
+    localparam logic signed [34:0] ROUND_UP = 35'sd32767;
 
-  top_multiplier #(
-    .A_BITS(17),
-    .B_BITS(17),
-    .OUT_SHIFT(14),
-    .OUT_BITS(18)
-  ) u_setpoint_q (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == PRODUCT_ISSUE),
-    .a(signed'({1'b0, amplitude_second})),
-    .b(unit_s),
-    .product(setpoint_product_q)
-  );
+    logic signed [15:0] gain_third_i;
+    logic signed [16:0] gain_difference;
+    logic signed [17:0] gain_negative_sum;
+    logic signed [16:0] quad_c;
+    logic signed [16:0] quad_w_q;
+    logic signed [17:0] quad_w_difference;
 
-  top_multiplier #(
-    .A_BITS(17),
-    .B_BITS(17),
-    .OUT_SHIFT(15),
-    .OUT_BITS(17)
-  ) u_quad_w_i (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == PRODUCT_ISSUE),
-    .a(signed'({1'b0, root})),
-    .b(unit_minus_s),
-    .product(quad_w_i)
-  );
+    logic signed [17:0] operand_a;
+    logic signed [16:0] operand_b;
+    logic signed [26:0] low_partial;
+    logic signed [26:0] high_partial;
+    logic signed [34:0] addend;
+    logic signed [34:0] product_sum;
+    logic signed [34:0] accumulator;
+    logic signed [17:0] setpoint_hold_i;
+    logic signed [17:0] setpoint_hold_q;
+    logic signed [15:0] quad_hold_q;
 
-  top_multiplier #(
-    .A_BITS(17),
-    .B_BITS(17),
-    .OUT_SHIFT(15),
-    .OUT_BITS(17)
-  ) u_quad_w_q (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == PRODUCT_ISSUE),
-    .a(signed'({1'b0, root})),
-    .b(unit_c),
-    .product(quad_w_q)
-  );
+    // operands of K w, loaded at T_k+17
+    always_ff @(posedge program_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_third_i <= '0;
+        gain_difference <= '0;
+        gain_negative_sum <= '0;
+        quad_w_difference <= '0;
+      end else begin
+        gain_third_i <= gain_second_i;
+        gain_difference <= 17'(gain_second_i) - 17'(gain_second_q);
+        gain_negative_sum <= -(18'(gain_second_i) + 18'(gain_second_q));
+        quad_w_difference <= 18'(quad_w_q) - 18'(quad_c);
+      end
+    end
 
-  // gain product K w, first stage
-  split_multiplier #(
-    .A_BITS(17),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_gain_ii (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == QUAD_ISSUE),
-    .a(quad_w_i),
-    .b(gain_third_i),
-    .low_partial(low_ii),
-    .high_partial(high_ii)
-  );
+    // operands by issue phase
+    always_comb begin
+      case (frame_phase)
+        3'd0: begin
+          operand_a = signed'({2'b00, amplitude_second});
+          operand_b = unit_s;
+        end
+        3'd1: begin
+          operand_a = quad_w_difference;
+          operand_b = 17'(gain_third_i);
+        end
+        3'd2: begin
+          operand_a = signed'({1'b0, root_high});
+          operand_b = signed'({1'b0, root_low});
+        end
+        3'd3: begin
+          operand_a = 18'(quad_c);
+          operand_b = gain_difference;
+        end
+        3'd4: begin
+          operand_a = signed'({2'b00, root});
+          operand_b = unit_s;
+        end
+        3'd5: begin
+          operand_a = signed'({2'b00, root});
+          operand_b = unit_c;
+        end
+        3'd6: begin
+          operand_a = gain_negative_sum;
+          operand_b = quad_w_q;
+        end
+        default: begin
+          operand_a = signed'({2'b00, amplitude_second});
+          operand_b = unit_c;
+        end
+      endcase
+    end
 
-  split_multiplier #(
-    .A_BITS(17),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_gain_qq (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == QUAD_ISSUE),
-    .a(quad_w_q),
-    .b(gain_third_q),
-    .low_partial(low_qq),
-    .high_partial(high_qq)
-  );
+    // first stage, issued in every cycle
+    split_multiplier #(
+      .A_BITS(18),
+      .B_BITS(17),
+      .LOW_BITS(8)
+    ) u_multiplier (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(1'b1),
+      .a(operand_a),
+      .b(operand_b),
+      .low_partial(low_partial),
+      .high_partial(high_partial)
+    );
 
-  split_multiplier #(
-    .A_BITS(17),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_gain_iq (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == QUAD_ISSUE),
-    .a(quad_w_q),
-    .b(gain_third_i),
-    .low_partial(low_iq),
-    .high_partial(high_iq)
-  );
+    // second stage, with the addend of the landing product
+    always_comb begin
+      case (frame_phase)
+        QUAD_HOLD_PHASE, OUTPUT_PHASE: addend = accumulator;
+        CEILING_PHASE: addend = ROUND_UP;
+        default: addend = '0;
+      endcase
+    end
 
-  split_multiplier #(
-    .A_BITS(17),
-    .B_BITS(16),
-    .LOW_BITS(8)
-  ) u_gain_qi (
-    .clk(clk),
-    .rst_n(rst_n),
-    .issue(frame_phase == QUAD_ISSUE),
-    .a(quad_w_i),
-    .b(gain_third_q),
-    .low_partial(low_qi),
-    .high_partial(high_qi)
-  );
+    assign product_sum = (35'(high_partial) <<< 8) + 35'(low_partial) + addend;
 
-  // second stage: sums of the partial products
-  assign quad_sum_i = (34'(high_ii) <<< 8) + 34'(low_ii) - (34'(high_qq) <<< 8) - 34'(low_qq);
-  assign quad_sum_q = (34'(high_iq) <<< 8) + 34'(low_iq) + (34'(high_qi) <<< 8) + 34'(low_qi);
+    // landing registers
+    always_ff @(posedge program_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        setpoint_hold_i <= '0;
+      end else begin
+        setpoint_hold_i <= 18'(product_sum >>> 14);
+      end
+    end
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      setpoint_i <= '0;
-      setpoint_q <= '0;
-      quad_i <= '0;
-      quad_q <= '0;
-    end else begin
-      setpoint_i <= setpoint_product_i;
-      setpoint_q <= setpoint_product_q;
-      quad_i <= saturate16(20'(quad_sum_i >>> 14));
-      quad_q <= saturate16(20'(quad_sum_q >>> 14));
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        setpoint_hold_q <= '0;
+      end else begin
+        setpoint_hold_q <= 18'(product_sum >>> 14);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator <= '0;
+        radicand <= '0;
+        quad_hold_q <= '0;
+        quad_c <= '0;
+        quad_w_q <= '0;
+      end else begin
+        case (frame_phase)
+          ACCUMULATOR_PHASE: accumulator <= product_sum;
+          RADICAND_PHASE: radicand <= product_sum[31:0];
+          QUAD_HOLD_PHASE: quad_hold_q <= saturate16(20'(product_sum >>> 14));
+          CEILING_PHASE: quad_c <= 17'(product_sum >>> 15);
+          QUAD_W_PHASE: quad_w_q <= 17'(product_sum >>> 15);
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        setpoint_i <= '0;
+        setpoint_q <= '0;
+        quad_i <= '0;
+        quad_q <= '0;
+      end else begin
+        setpoint_i <= setpoint_hold_i;
+        setpoint_q <= setpoint_hold_q;
+        quad_i <= saturate16(20'(product_sum >>> 14));
+        quad_q <= quad_hold_q;
+      end
+    end
+  end else begin : g_separate
+    localparam logic [FB-1:0] RADICAND_ISSUE = FB'(2);
+    localparam logic [FB-1:0] PRODUCT_ISSUE = FB'(0);
+    localparam logic [FB-1:0] QUAD_ISSUE = FB'(R - 2);
+
+    logic signed [15:0] gain_third_i;
+    logic signed [15:0] gain_third_q;
+    logic signed [16:0] unit_minus_s;
+
+    logic signed [17:0] setpoint_product_i;
+    logic signed [17:0] setpoint_product_q;
+    logic signed [16:0] quad_w_i;
+    logic signed [16:0] quad_w_q;
+
+    logic signed [25:0] low_ii;
+    logic signed [24:0] high_ii;
+    logic signed [25:0] low_qq;
+    logic signed [24:0] high_qq;
+    logic signed [25:0] low_iq;
+    logic signed [24:0] high_iq;
+    logic signed [25:0] low_qi;
+    logic signed [24:0] high_qi;
+    logic signed [33:0] quad_sum_i;
+    logic signed [33:0] quad_sum_q;
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_third_i <= '0;
+        gain_third_q <= '0;
+      end else begin
+        gain_third_i <= gain_second_i;
+        gain_third_q <= gain_second_q;
+      end
+    end
+
+    always_ff @(posedge program_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_minus_s <= '0;
+      end else begin
+        case (quadrant)
+          2'd0: unit_minus_s <= -17'(sine);
+          2'd1: unit_minus_s <= -17'(cosine);
+          2'd2: unit_minus_s <= 17'(sine);
+          default: unit_minus_s <= 17'(cosine);
+        endcase
+      end
+    end
+
+    top_multiplier #(
+      .A_BITS(17),
+      .B_BITS(18),
+      .OUT_BITS(32)
+    ) u_radicand (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == RADICAND_ISSUE),
+      .a(signed'({1'b0, root_low})),
+      .b(signed'({1'b0, root_high})),
+      .product(radicand)
+    );
+
+    // products A u and m j u
+    top_multiplier #(
+      .A_BITS(17),
+      .B_BITS(17),
+      .OUT_SHIFT(14),
+      .OUT_BITS(18)
+    ) u_setpoint_i (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == PRODUCT_ISSUE),
+      .a(signed'({1'b0, amplitude_second})),
+      .b(unit_c),
+      .product(setpoint_product_i)
+    );
+
+    top_multiplier #(
+      .A_BITS(17),
+      .B_BITS(17),
+      .OUT_SHIFT(14),
+      .OUT_BITS(18)
+    ) u_setpoint_q (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == PRODUCT_ISSUE),
+      .a(signed'({1'b0, amplitude_second})),
+      .b(unit_s),
+      .product(setpoint_product_q)
+    );
+
+    top_multiplier #(
+      .A_BITS(17),
+      .B_BITS(17),
+      .OUT_SHIFT(15),
+      .OUT_BITS(17)
+    ) u_quad_w_i (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == PRODUCT_ISSUE),
+      .a(signed'({1'b0, root})),
+      .b(unit_minus_s),
+      .product(quad_w_i)
+    );
+
+    top_multiplier #(
+      .A_BITS(17),
+      .B_BITS(17),
+      .OUT_SHIFT(15),
+      .OUT_BITS(17)
+    ) u_quad_w_q (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == PRODUCT_ISSUE),
+      .a(signed'({1'b0, root})),
+      .b(unit_c),
+      .product(quad_w_q)
+    );
+
+    // gain product K w, first stage
+    split_multiplier #(
+      .A_BITS(17),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_gain_ii (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == QUAD_ISSUE),
+      .a(quad_w_i),
+      .b(gain_third_i),
+      .low_partial(low_ii),
+      .high_partial(high_ii)
+    );
+
+    split_multiplier #(
+      .A_BITS(17),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_gain_qq (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == QUAD_ISSUE),
+      .a(quad_w_q),
+      .b(gain_third_q),
+      .low_partial(low_qq),
+      .high_partial(high_qq)
+    );
+
+    split_multiplier #(
+      .A_BITS(17),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_gain_iq (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == QUAD_ISSUE),
+      .a(quad_w_q),
+      .b(gain_third_i),
+      .low_partial(low_iq),
+      .high_partial(high_iq)
+    );
+
+    split_multiplier #(
+      .A_BITS(17),
+      .B_BITS(16),
+      .LOW_BITS(8)
+    ) u_gain_qi (
+      .clk(clk),
+      .rst_n(rst_n),
+      .issue(frame_phase == QUAD_ISSUE),
+      .a(quad_w_i),
+      .b(gain_third_q),
+      .low_partial(low_qi),
+      .high_partial(high_qi)
+    );
+
+    // second stage: sums of the partial products
+    assign quad_sum_i = (34'(high_ii) <<< 8) + 34'(low_ii) - (34'(high_qq) <<< 8) - 34'(low_qq);
+    assign quad_sum_q = (34'(high_iq) <<< 8) + 34'(low_iq) + (34'(high_qi) <<< 8) + 34'(low_qi);
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        setpoint_i <= '0;
+        setpoint_q <= '0;
+        quad_i <= '0;
+        quad_q <= '0;
+      end else begin
+        setpoint_i <= setpoint_product_i;
+        setpoint_q <= setpoint_product_q;
+        quad_i <= saturate16(20'(quad_sum_i >>> 14));
+        quad_q <= saturate16(20'(quad_sum_q >>> 14));
+      end
     end
   end
 
