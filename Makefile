@@ -36,6 +36,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/image.mk
 include scripts/handoff.mk
+include scripts/units_top.mk
 
 .PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest check-unloaded-selftest \
         signoff-validate signoff-design signoff-bench signoff-early FORCE
@@ -44,6 +45,7 @@ help:
 	@echo "targets: ci synth synth-cavity synth-anhinga synth-count R=4 check-cells check-cells-selftest check-unloaded-selftest"
 	@echo "         lint signoff-validate signoff-design signoff-bench signoff-early equiv-cavity equiv-anhinga"
 	@echo "         final-cavity final-anhinga handoff check-handoff integration-doc handoff-selftest"
+	@echo "         unit-setpoint unit-setpoint-selftest"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
