@@ -122,6 +122,9 @@ module program_sequencer (
   end
 
   // step arithmetic
+  assign step_f = sum_f + 48'(diff_f);
+  assign step_a = sum_a + 32'(diff_a);
+  assign step_p = sum_p + 32'(diff_p);
   assign count_next = 17'(count) + 17'd1;
   assign segment_end = (count_next >> seq_shift) != 17'd0;
   assign shifted_f = 32'(step_f >>> seq_shift);
@@ -131,18 +134,6 @@ module program_sequencer (
 
   // A start completes like the end of a segment, with entry 0 as the next point.
   assign load_segment = step_edge && (fetching || (!take_start && !take_stop && running && !waiting && segment_end));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_f <= '0;
-      step_a <= '0;
-      step_p <= '0;
-    end else begin
-      step_f <= sum_f + 48'(diff_f);
-      step_a <= sum_a + 32'(diff_a);
-      step_p <= sum_p + 32'(diff_p);
-    end
-  end
 
   // sequencer state
   clock_gate u_step_gate (
