@@ -574,14 +574,18 @@ is the stand-in's second tap, 14 cycles behind the first.
 Counterphasing split
 ~~~~~~~~~~~~~~~~~~~~
 
-At T_k + 13, with Q the register value just after T_k + 12::
+The top's setpoint output registers take, at T_k + 14, with Q the register
+value just after T_k + 12::
 
     cavities 0 and 2:  sat16((D_k >>> 2) + Q)
     cavities 1 and 3:  sat16((D_k >>> 2) - Q)
 
-for I and Q alike. The top's setpoint output registers take these at
-T_k + 14, the partitions' input registers at T_k + 15, and the first drive
-sample from them leaves at T_k + 19.
+for I and Q alike. The split has no register of its own. Its sums are formed
+in the cycle ending T_k + 14 from D_k, which the sum loop holds from T_k + 12
+to T_k + R + 12, and from Q, which changes only at the edges T_j and so still
+has its value of just after T_k + 12. The partitions' input registers take
+the setpoints at T_k + 15, and the first drive sample from them leaves at
+T_k + 19.
 
 Post-mortem buffer
 ~~~~~~~~~~~~~~~~~~
@@ -640,8 +644,8 @@ Calibration complex multiply                    cavity   4
 Partition output register                       cavity   1
 Vector sum                                      top      1
 PI error, gains and integrator                  top      5
-Counterphasing split                            top      1
-Top output register                             top      1
+D held for the setpoint edge                    top      1
+Counterphasing split and top output register    top      1
 Setpoint input register                         cavity   1
 Upconversion multiply, sum and saturation       cavity   3
 Drive output register                           cavity   1

@@ -351,10 +351,6 @@ module anhinga
   );
 
   counterphase_split u_counterphase_split (
-    .clk(core_clk),
-    .rst_n(core_reset_n),
-    .scan_en(scan_en),
-    .frame_phase(frame_phase),
     .drive_i(drive_i),
     .drive_q(drive_q),
     .quad_i(quad_i),

@@ -1,9 +1,6 @@
-// Counterphasing split of the drive into the plus and minus cavity pairs
+// Counterphasing split of the drive into the plus and minus cavity pairs,
+// registered by the top's setpoint output registers
 module counterphase_split (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic scan_en,
-  input  logic [anhinga_pkg::FRAME_BITS-1:0] frame_phase,
   input  logic [17:0] drive_i,
   input  logic [17:0] drive_q,
   input  logic [15:0] quad_i,
@@ -14,11 +11,6 @@ module counterphase_split (
   output logic [15:0] minus_q
 );
 
-  import anhinga_pkg::*;
-
-  // update edge T_k+13
-  localparam logic [FRAME_BITS-1:0] SPLIT_PHASE = FRAME_BITS'(12 % LOOP_RATIO);
-
   logic signed [15:0] share_i;
   logic signed [15:0] share_q;
   logic signed [16:0] plus_sum_i;
@@ -26,7 +18,6 @@ module counterphase_split (
   logic signed [16:0] minus_sum_i;
   logic signed [16:0] minus_sum_q;
   logic unused_fraction;
-  logic split_clk;
 
   assign share_i = drive_i[17:2];
   assign share_q = drive_q[17:2];
@@ -37,26 +28,10 @@ module counterphase_split (
   assign minus_sum_i = 17'(share_i) - 17'(signed'(quad_i));
   assign minus_sum_q = 17'(share_q) - 17'(signed'(quad_q));
 
-  clock_gate u_split_gate (
-    .clk(clk),
-    .enable(frame_phase == SPLIT_PHASE),
-    .test_enable(scan_en),
-    .gclk(split_clk)
-  );
-
-  always_ff @(posedge split_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plus_i <= '0;
-      plus_q <= '0;
-      minus_i <= '0;
-      minus_q <= '0;
-    end else begin
-      plus_i <= saturate16(plus_sum_i);
-      plus_q <= saturate16(plus_sum_q);
-      minus_i <= saturate16(minus_sum_i);
-      minus_q <= saturate16(minus_sum_q);
-    end
-  end
+  assign plus_i = saturate16(plus_sum_i);
+  assign plus_q = saturate16(plus_sum_q);
+  assign minus_i = saturate16(minus_sum_i);
+  assign minus_q = saturate16(minus_sum_q);
 
   function automatic logic [15:0] saturate16(input logic signed [16:0] value);
     if (value > 17'sd32767) begin
