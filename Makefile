@@ -26,7 +26,8 @@ CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
-CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest check-readback check-readback-selftest \
+CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
+            check-readback check-readback-selftest \
             check-image-gain check-image-gain-selftest synth check-cells equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
@@ -39,6 +40,7 @@ include scripts/units.mk
 include scripts/readback.mk
 include scripts/handoff.mk
 include scripts/area.mk
+include scripts/units_top.mk
 
 .PHONY: help ci cells synth synth-cavity synth-anhinga synth-count equiv check-cells check-cells-selftest check-unloaded-selftest \
         signoff-validate signoff-design signoff-bench signoff-early FORCE
@@ -49,6 +51,7 @@ help:
 	@echo "         final-cavity final-anhinga handoff check-handoff integration-doc handoff-selftest"
 	@echo "         synth-units area-table area-table-selftest"
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
+	@echo "         unit-setpoint unit-setpoint-selftest"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
