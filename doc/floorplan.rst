@@ -406,7 +406,9 @@ global routing (``7_global_route``), detailed routing (``8_route``) and a
 repair of the routed database (``9_eco``). A stage runs again only when the
 content of one of its inputs changes. Every stage from the clock tree on
 repairs with the slow and the fast corner loaded together, and every repair
-uses the approved cells only.
+uses the approved cells only. From global placement on, setup repair gives
+the slack beyond its target back for area and power, by smaller cells and
+fewer buffers on paths that meet the clock with room to spare.
 
 Clock tree
 ~~~~~~~~~~
@@ -420,12 +422,27 @@ mean arrival that the port budgets count from. The constraints are then read
 again with the tree in place, so that the port delays count from the mean
 arrival, and timing is repaired: setup first, then hold.
 
+The SRAMs need 0.37 to 0.91 ns of hold on their data and address pins at
+the slow corner (0.06 to 0.36 ns at the fast one), and their inputs come
+straight from the wrapper registers. With a balanced tree every such pin
+took a chain of about eight buffers, 1,600 hold buffers in each partition
+and 1,100 at the top in release 1.0. The tree therefore builds the SRAM
+clock pins 1.1 ns ahead of the registers: the clock stage gives those pins
+a latency of -1.1 ns before the tree is built, and the tree builder makes
+that skew with its own cells and then removes the latency. The write paths
+into the macros have about 7 ns to spare, and the read paths out of them,
+where the macro's own clock-to-output of 5.2 to 6.5 ns sits, gain the 1.1
+ns. In the partition the registers now lie at 1.05 to 1.76 ns and the
+macro clock pins at 0.58 ns (slow corner, after the tree).
+
 Hold is repaired with 0.03 ns of margin everywhere and 0.10 ns more at the
-SRAM inputs. The macros need 0.4 to 1.0 ns of hold at the slow corner and
-their estimate before routing is the least sure, so the repair holds their
-clock pins to a hold uncertainty of 0.15 ns. Without delay cells a path into
-an SRAM takes a chain of up to seven buffers. The test pins of all clock
-gates are on ``scan_en``, which drives a buffer tree within the fanout limit.
+SRAM inputs, whose estimate before routing is the least sure, so the repair
+holds their clock pins to a hold uncertainty of 0.15 ns. The repair pads
+only the ends that miss that margin. Left to itself, the router's hold
+repair also pads ends that meet it narrowly, and on the top's global routes
+it spent 1,179 buffers on 73 missing ends and left the worst at +0.085 ns. The test pins of
+all clock gates are on ``scan_en``, which drives a buffer tree within the
+fanout limit.
 
 Routing
 ~~~~~~~

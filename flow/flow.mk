@@ -72,7 +72,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREA
            FLOW_DONT_USE=$(CELLS)/dont_use.txt FLOW_HOME=$(FLOW_HOME)
 
 # Inputs that every stage of a level reads.
-flow_common = flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
+flow_common = flow/lib/common.tcl flow/lib/kit.tcl $(FLOW_HOOKS)/repair.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
               $(if $(filter anhinga,$(1)),$(CAVITY_ABSTRACT))
 
 # One stage of the router. A stage is redone when the content of one of its

@@ -10,3 +10,10 @@ set clock_cluster_size 8
 # port registers would drift from the mean arrival that the port budgets
 # count from.
 set clock_max_skew 0.15
+
+# The SRAM inputs need up to 0.91 ns of hold at the slow corner, which took
+# about eight hold buffers on each data and address pin with a balanced
+# tree. The macro clock pins are therefore built 1.1 ns ahead of the
+# registers, which the write paths into the macros can spare and the read
+# paths out of them gain.
+set sram_clock_advance 1.1

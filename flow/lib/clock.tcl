@@ -11,6 +11,10 @@ set clock_tree_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)/clock_tree.tcl
 }
+# SRAM clock pins ahead of the registers that drive them
+if {[info exists sram_clock_advance]} {
+  in_each_mode {set_clock_latency [expr {-$sram_clock_advance}] [sram_clock_pins]}
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
@@ -27,7 +31,7 @@ report_clock_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 tighten_sram_hold $sram_hold_uncertainty
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

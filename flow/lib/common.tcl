@@ -48,10 +48,16 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# Options of the router's own for hold repair, set by its hook file.
+set hold_repair_options {}
+
 # Stages after the clock tree set ::clock_tree_built first, so that the
 # port budgets count from the tree's mean arrival.
 proc load_stage {name} {
   read_db $::build/$name.odb
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/repair.tcl
+  }
   read_constraints
 }
 
@@ -275,9 +281,20 @@ proc snap_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
 }
 
+# The scan enable is constant in every mode, so the timer gives its nets no
+# edges and electrical repair leaves them. It switches between shift and
+# capture all the same, and sign-off holds its pins to the transition
+# limit, so its nets are repaired once more with the case analysis lifted.
+# The caller reads its parasitics again afterwards.
+proc repair_scan_enable {args} {
+  in_each_mode {unset_case_analysis [get_ports $::scan_enable_port]}
+  repair_design {*}$args
+  read_constraints
+}
+
 # Hold uncertainty at the SRAM clock pins during repair, to keep margin on
 # the macro inputs only.
-proc tighten_sram_hold {uncertainty} {
+proc sram_clock_pins {} {
   set pins {}
   foreach macro [macro_instances] {
     if {[string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
@@ -285,8 +302,13 @@ proc tighten_sram_hold {uncertainty} {
     }
   }
   if {![llength $pins]} {
-    error "tighten_sram_hold: no SRAM clock pin found"
+    error "no SRAM clock pin found"
   }
+  return $pins
+}
+
+proc tighten_sram_hold {uncertainty} {
+  set pins [sram_clock_pins]
   in_each_mode {set_clock_uncertainty -hold $uncertainty $pins}
 }
 

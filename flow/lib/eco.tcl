@@ -20,12 +20,14 @@ read_corner_parasitics 8_route
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+repair_scan_enable -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+read_corner_parasitics 8_route
 repair_timing -setup -setup_margin $eco_setup_margin
 tighten_sram_hold $sram_hold_uncertainty
 foreach {uncertainty ports} $input_hold_uncertainty {
   tighten_input_hold $uncertainty $ports
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
 

@@ -21,6 +21,8 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 repair_design
+repair_scan_enable
+estimate_parasitics -placement
 report_design_area
 
 # legal rows
