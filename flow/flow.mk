@@ -235,8 +235,8 @@ $(eval $(call flow_views,cavity))
 $(eval $(call flow_views,anhinga))
 
 # The checker must refuse a floorplan with one cavity pin moved out of the
-# converter order, and settings whose outline is one row taller than the one
-# placed.
+# converter order, settings whose outline is one row taller than the one
+# placed, and a start fuller than an outline drawn for 40 %.
 check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	@sed -e '/^ *- sample\[0\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 40320 /' \
 	    $(CAVITY_OUT)/5_place.def > $(CAVITY_OUT)/moved_pin.def
@@ -258,6 +258,13 @@ check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	 grep -q '^FAIL placed die ' $(CAVITY_OUT)/taller_outline.log || { echo "the die was not refused"; exit 1; }; \
 	 grep -q '^FAIL placed core ' $(CAVITY_OUT)/taller_outline.log || { echo "the core was not refused"; exit 1; }; \
 	 echo "floorplan check refuses the taller outline as expected"
+	@set +e; $(PYTHON) scripts/check_floorplan.py --level cavity --def $(CAVITY_OUT)/5_place.def \
+	    --start $(CAVITY_OUT)/2_scan_swap.def --setup flow/cavity/setup.tcl --utilization 0.40 \
+	    > $(CAVITY_OUT)/fuller_start.log 2>&1; status=$$?; set -e; \
+	 grep -E '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
+	 grep -q '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || { echo "the start was not refused"; exit 1; }; \
+	 echo "floorplan check refuses a start over an outline drawn for 40 % as expected"
 
 # The CI checks must refuse a constraint that matches nothing and outputs
 # without a delay.

@@ -466,9 +466,14 @@ def check_cavity(failures, design, start, settings, lef):
     # frozen outline and the utilization in it
     check_outline(failures, start, settings, "floorplan")
     check_outline(failures, design, settings, "placed")
+    # The outline was drawn for the target at the RTL freeze and stays frozen,
+    # because the chip integrates it, so later netlists may start emptier but
+    # never fuller.
     utilization = report_utilization(start, settings, lef, "starting")
-    failures.check(abs(utilization - targets["utilization"]) <= targets["utilization_tolerance"],
-                   f"starting utilization {100 * utilization:.2f} %, the target is {100 * targets['utilization']:.0f} %")
+    limit = targets["utilization"] + targets["utilization_tolerance"]
+    failures.check(utilization <= limit,
+                   f"starting utilization {100 * utilization:.2f} %, over the {100 * targets['utilization']:.0f} % "
+                   f"at which the frozen outline was drawn")
     report_utilization(design, settings, lef, "placed")
     for value, label in ((die[2] - die[0], "die width"), (core[0], "core origin x"), (core[2] - core[0], "core width")):
         failures.check(on_grid(value, TRACK_X), f"{label} {value:.3f} um is off the {TRACK_X} um grid")
@@ -605,7 +610,10 @@ def main():
     parser.add_argument("--start", help="DEF of the scan-inserted floorplan, for the starting utilization")
     parser.add_argument("--setup", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--utilization", type=float, help="another starting utilization target, for the self-test")
     args = parser.parse_args()
+    if args.utilization is not None:
+        TARGETS["cavity"]["utilization"] = args.utilization
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef")]
