@@ -194,7 +194,8 @@ check-hold-share: scripts/check_hold_share.py
 	    --lef $(CHECK_PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(SRAMS),--lef $(call sram_lef,$(macro))) \
 	    --lef $(cavity_FINAL)/cavity.lef
 
-# The partition with every plain buffer named as a hold buffer must fail.
+# The partition with every combinational cell named as a hold buffer must
+# fail.
 HOLD_SELFTEST := $(CHECKS)/selftest/hold
 
 check-hold-share-selftest: scripts/check_hold_share.py tests/cases/doctor_def.py

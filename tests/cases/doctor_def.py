@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write a doctored copy of a routed DEF as bad input for a layout check.
 
-By default every plain buffer gets a hold buffer's name, for the hold-share
-check. --swap-pins exchanges the placements of two pins and --remove-pin
+By default every combinational cell gets a hold buffer's name, for the
+hold-share check; the plain buffers alone came to under its limit once the
+flow stopped padding hold. --swap-pins exchanges the placements of two pins and --remove-pin
 deletes pins, for the south pin list.
 """
 
@@ -23,10 +24,11 @@ def rename_buffers(text):
     end = text.find("\nEND COMPONENTS", start)
     if start < 0 or end < 0:
         raise ValueError("no COMPONENTS section")
-    section = re.sub(r"^(\s*-\s+)(?!hold\d+\s)(\S+)\s+(sg13g2_buf_\d+)", rename, text[start:end], flags=re.M)
+    section = re.sub(r"^(\s*-\s+)(?!hold\d+\s)(\S+)\s+(sg13g2_(?!fill|tie|s?df|s?lgcp|antenna)\w+)", rename,
+                     text[start:end], flags=re.M)
     if renamed == 0:
-        raise ValueError("no buffer to rename")
-    return text[:start] + section + text[end:], f"{renamed} buffers renamed"
+        raise ValueError("no cell to rename")
+    return text[:start] + section + text[end:], f"{renamed} cells renamed"
 
 
 def pin_statements(text):
