@@ -2,13 +2,16 @@
 # the layout. The current build's column reads AREA_BUILD and the synthesis
 # by unit in build/units. AREA_COLUMNS puts other builds before it, as
 # LABEL=BUILD pairs, each with its synthesis by unit in BUILD/units unless
-# AREA_COLUMN_UNITS names another folder (LABEL=FOLDER).
+# AREA_COLUMN_UNITS names another folder (LABEL=FOLDER). AREA_DESCRIPTIONS
+# says what each build is (LABEL=TEXT, separated by semicolons), in place
+# of its folder.
 
 AREA_TABLE ?= runs/area.rst
 AREA_LABEL ?= current
 AREA_BUILD ?= $(BUILD)
 AREA_COLUMNS ?=
 AREA_COLUMN_UNITS ?=
+AREA_DESCRIPTIONS ?=
 AREA_UNITS := $(BUILD)/units
 
 AREA_LIBRARY := --lib $(STD_SLOW_LIB) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -22,7 +25,7 @@ AREA_INPUTS := $(foreach level,cavity anhinga,$(AREA_BUILD)/$(level)/synth.v $(A
                $(AREA_BUILD)/cavity/cavity.lef
 
 # the command as given, for the table's first line
-AREA_SETTINGS := $(foreach variable,AREA_LABEL AREA_BUILD AREA_COLUMNS AREA_COLUMN_UNITS,\
+AREA_SETTINGS := $(foreach variable,AREA_LABEL $(if $(AREA_DESCRIPTIONS),,AREA_BUILD AREA_COLUMNS AREA_COLUMN_UNITS),\
                    $(if $(filter command line,$(origin $(variable))),$(variable)='$($(variable))'))
 AREA_COMMAND := make area-table $(strip $(AREA_SETTINGS))
 
@@ -31,6 +34,7 @@ AREA_COMMAND := make area-table $(strip $(AREA_SETTINGS))
 area-table: $(AREA_INPUTS) scripts/area_table.py scripts/netlist.py
 	$(PYTHON) scripts/area_table.py $(foreach column,$(AREA_COLUMNS),--column $(column)) \
 	    $(foreach units,$(AREA_COLUMN_UNITS),--units $(units)) \
+	    $(if $(AREA_DESCRIPTIONS),--describe "$(AREA_DESCRIPTIONS)") \
 	    --column $(AREA_LABEL)=$(AREA_BUILD) --units $(AREA_LABEL)=$(AREA_UNITS) \
 	    $(AREA_LIBRARY) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
 

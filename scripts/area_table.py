@@ -283,10 +283,11 @@ def layout_level(path, library, partition_masters, synthesized):
 # Columns
 
 class Column:
-    def __init__(self, label, build, units):
+    def __init__(self, label, build, units, description=None):
         self.label = label
         self.build = build
         self.units = units
+        self.description = description
 
     def inputs(self):
         paths = [os.path.join(self.build, PARTITION, f"{PARTITION}.lef")]
@@ -496,7 +497,8 @@ def write_report(path, columns, library, command):
                        "and cell, and their areas are the cells' LEF footprints. Resizing and the scan flops are "
                        "area changes of cells that kept their synthesized names and are already counted in the "
                        "rows above them. The requirements count the placed cells without fill and taps.")
-    rows = [[column.label, f"``{column.build}``", f"``{column.units}``"] for column in columns]
+    rows = [[column.label, column.description or f"``{column.build}``",
+             "the same sources" if column.description else f"``{column.units}``"] for column in columns]
     lines += rst_table(["Column", "Build", "Units synthesis"], rows)
     lines.append("")
     for level in LEVELS:
@@ -528,6 +530,8 @@ def main():
     parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of an SRAM")
     parser.add_argument("--lef", required=True, help="LEF of the standard cells")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of an SRAM")
+    parser.add_argument("--describe", action="append", default=[], metavar="LABEL=TEXT[;LABEL=TEXT]",
+                        help="what a column's build is, in place of its folder in the table")
     parser.add_argument("--command", default="scripts/area_table.py", help="command named in the header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -541,7 +545,13 @@ def main():
         unknown = set(units) - set(labels)
         if unknown:
             raise Unreadable(f"--units for no column: {', '.join(sorted(unknown))}")
-        columns = [Column(label, build, units.get(label, os.path.join(build, "units"))) for label, build in pairs]
+        descriptions = dict(parse_pairs([item for text in args.describe for item in text.split(";") if item.strip()],
+                                        "--describe"))
+        unknown = set(descriptions) - set(labels)
+        if unknown:
+            raise Unreadable(f"--describe for no column: {', '.join(sorted(unknown))}")
+        columns = [Column(label, build, units.get(label, os.path.join(build, "units")), descriptions.get(label))
+                   for label, build in pairs]
         check_files([args.lib, args.lef] + args.macro_lib + args.macro_lef)
         library = Library(args.lib, args.macro_lib, args.lef, args.macro_lef)
         for column in columns:
