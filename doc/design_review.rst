@@ -187,3 +187,68 @@ covers it.
        23%.
        With three times the proportional gain, written by register, the run
        fails.
+
+Review of the shared arithmetic and the read-back stage
+--------------------------------------------------------
+
+Release 1.1 recovers area without changing what the block does. Before its
+RTL was changed, the new frame schedules were written into the
+specification: the image canceller and the calibration on one pair of
+shared multipliers, the tuning loop's two gain products on one, the program
+setpoint path on a single multiplier with the drive-gain product cut from
+four products to three, and a register stage ahead of each read-back
+multiplexer. A reviewer who had no part in them got the requirements, the
+specification, the RTL, the reference model and the testbench of release
+1.0. The reviewer worked cases across frame boundaries, a core reset and a
+register access in mid-frame and in the cycle of the added stage, table
+access, scan capture and the counterphasing switch, and checked the widths
+and rounding of every shared operand against the specification's formulas,
+the three-product form in 212,005 cases. No fault was shown. Two points of
+wording were corrected: Sp and Q also load 0 at edge 2 after a core reset,
+and the release 1.0 column of the read-back edges gave only the top
+register's answer.
+
+Four amendments came after that reading: the partition's read stage became
+one registered select per register, the calibration sums share their
+registers with the next frame's W, the program sequencer forms its step sums
+in the step cycle, and the setpoint output registers take the counterphasing
+sums directly. A second reading by another reviewer with no part in them ran
+release 1.0 and the new RTL side by side in the simulator, with the same
+stimulus at the pins: 575,000 core cycles in each of ten runs at R = 4 to 8
+and in test mode, with random core resets, about 2,000 register accesses a
+run at every frame phase, and the program amplitude crossing 4 AMIN both
+ways. The drive and tuning pins never differed. It showed no fault, and the
+one difference it found at the register port is row R16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - A core reset that takes effect in the cycle that the partition's read
+       stage adds falls after the acknowledge of release 1.0 but before that
+       of release 1.1. Release 1.0 answers a read of CONTROL with the value
+       from before the reset, release 1.1 drops the acknowledge, performs
+       the read again after the reset and answers 0. STATUS, BIN and TUNE
+       are also read one core edge later.
+     - low
+     - None. The register port never acknowledges an access whose domain is
+       in reset, so a read caught by the reset is performed again, as the
+       interface states for every read that meets a core reset. The window
+       is one core cycle longer, and the fields that the datapath moves are
+       sampled one edge later, which the asynchronous port cannot tell
+       apart.
+     - The interface, Register read-back stage, states both outcomes. The
+       testbench's reset_core run resets the core in mid-traffic against the
+       model's window of values, and ``make check-readback`` checks every
+       register's answer and latency.
+
+Not covered by either reading: the timing of the new multiplexers, which the
+sign-off runs cover, the four-state run on the new stages without reset,
+which ``make check-reset`` covers on the netlists, a frame strobe that comes
+early, and the scan chains' contents.
