@@ -51,9 +51,17 @@ takes the die and the core as fixed settings (``die_width``,
 ``die_height``, ``core_llx``, ``core_lly``, ``core_width`` and
 ``core_height`` in ``flow/cavity/setup.tcl``) rather than sizing them from
 the netlist, so a change of the RTL moves the starting utilization and
-leaves the outline alone. The floorplan check reports the utilization
-against the frozen core and fails when it strays more than half a point from
-53%.
+leaves the outline alone.
+
+Release 1.1 shares the partition's multipliers and leaves 19,236 cells after
+synthesis where release 1.0 had 22,624, so the same outline now starts at
+49.71% (``make signoff`` at c81d3fa). The outline stays frozen all the same,
+because the chip integrates it: its LEF, its pins and its place in the top
+are those of release 1.0, and a smaller partition would move every pin and
+channel that the chip has planned around. The floorplan check reports the
+utilization against the frozen core and fails when it is more than half a
+point over the 53% at which the outline was drawn. Up to release 1.0 it also
+failed more than half a point under it.
 
 Macros
 ~~~~~~

@@ -169,7 +169,7 @@ All arithmetic is modulo 2^W with W = 18 + ceil(log2(R^3)) (27 for R = 8,
     I3(t) = I3(t-1) + I2(t-1)
 
 The combs run once per frame. With S_k = I3(T_k - 1) and all comb registers 0
-after reset (S_-1 = C1_-1 = C2_-1 = 0)::
+after reset (``S_-1 = C1_-1 = C2_-1 = 0``)::
 
     C1_k = S_k - S_(k-1)
     C2_k = C1_k - C1_(k-1)        (C1 and C2 registered at T_k)
@@ -203,7 +203,7 @@ of the second term, with the previous corrected value standing in for B::
     u_k = v_k - rho_k * conj(u_(k-1)) * E_k
 
 What is left is rho times the change of B over one frame. The loop through
-conj(u) has a gain of |rho|, so an error decays by that factor each frame:
+conj(u) has a gain of ``|rho|``, so an error decays by that factor each frame:
 at 2 MHz (rho = 0.68) a step settles to 1% in 12 frames. Near DC the image
 falls onto the wanted value and rho nears 1, so the canceller would not
 settle, and it is switched off below 1.8 MHz. u_k takes the place of v_k in every later stage. The canceller
@@ -243,7 +243,7 @@ Correction::
     P_k   = ( rho_k * W_k ) >>> 13                               20-bit, I and Q
     u_k   = sat18( v_k - P_k )                                   at T_k + 1
 
-with u_-1 = 0. u_k is registered at T_k + 1, the edge at which v_k was
+with ``u_-1 = 0``. u_k is registered at T_k + 1, the edge at which v_k was
 registered before, so the canceller adds no cycle to the loop latency.
 
 Schedule. At R = 8 the canceller and the calibration share two multipliers,
@@ -298,7 +298,7 @@ A core reset clears both first stages and every register in the table, and
 the frame phase restarts as after power-up. A reset in mid-frame therefore
 drops the products in flight, and no product taken before the reset reaches a
 register after it. Edges 0 to 2 end frame -1 and work on cleared registers,
-which gives W_0 = 0, P_0 = 0 and E_1 = 0, the values that u_-1 = 0 and the
+which gives W_0 = 0, P_0 = 0 and E_1 = 0, the values that ``u_-1 = 0`` and the
 absent samples before edge 0 give in the formulas. Frame 0 then follows the
 table from edge T_0 + 1 = 3.
 
@@ -813,13 +813,13 @@ The clocks are asynchronous. They meet in the register port and the event
 input only. The decimated logic runs on core_clk with the frame strobe, so
 there is no divided clock.
 
-====== ======= ========= =================================
-Mode   scan_en test_mode clocks
-====== ======= ========= =================================
-func   0       0         core_clk 8.695 ns, reg_clk 20 ns
-shift  1       1         both 40 ns
-capture 0      1         both 40 ns
-====== ======= ========= =================================
+======= ======= ========= =================================
+Mode    scan_en test_mode clocks
+======= ======= ========= =================================
+func    0       0         core_clk 8.695 ns, reg_clk 20 ns
+shift   1       1         both 40 ns
+capture 0       1         both 40 ns
+======= ======= ========= =================================
 
 Setup uncertainty is 0.26 ns and hold uncertainty 50 ps in every mode, with
 5% OCV. Setup is closed at the slow corner (1.08 V, 125 C) and hold at the
