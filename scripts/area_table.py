@@ -181,9 +181,9 @@ def synthesis_level(level, units_path, flat_path, library):
                 rest_instances.append(instance.name)
         assigned[instance.name] = label
         rows[label].update(counts)
-    for label, name in UNITS[level]:
-        if name not in assigned:
-            raise Unreadable(f"{units_path}: {level} has no instance {name} ({label})")
+    # A unit without registers can leave no instance of its own: synthesis
+    # then groups its logic with the level's glue, and the table says so.
+    absent = [label for label, name in UNITS[level] if name not in assigned]
     if sum(rows.values(), collections.Counter()) != total:
         raise Unreadable(f"{units_path}: the units of {level} do not add up to the netlist")
 
@@ -196,7 +196,7 @@ def synthesis_level(level, units_path, flat_path, library):
         flat_total = leaf_counts(flat, level, library, {}, level)
     except Unreadable as error:
         raise Unreadable(f"{flat_path}: {error}")
-    return {"rows": rows, "total": total, "flat": flat_total, "rest": rest_instances,
+    return {"rows": rows, "total": total, "flat": flat_total, "rest": rest_instances, "absent": absent,
             "flat_masters": {instance.name: instance.master for instance in flat[level].instances}}
 
 
@@ -392,6 +392,10 @@ def synthesis_section(level, columns, library):
         lines += rst_table(["Unit", "Macro or partition", "um2 each"] + [f"{column.label} count" for column in columns],
                            right_aligned(macro_rows, 2))
         lines.append("")
+    for column in columns:
+        for label in column.synthesis[level]["absent"]:
+            lines += paragraph(f"In column {column.label} the synthesis by unit left no instance of {label}: "
+                               f"its logic, which holds no register, is counted in {REST[level]}.")
     rest = sorted(set().union(*(column.synthesis[level]["rest"] for column in columns)))
     named = ", ".join(f"``{name}``" for name in rest)
     others = {0: ".", 1: f" and the instance {named}."}.get(len(rest), f" and the instances {named}.")
