@@ -69,8 +69,10 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_outside -max 3.5 $south_outputs
     set_output_delay {*}$core_outside -min 0.0 $south_outputs
 
-    # North edge. Each of these pins meets a register on our side, so the
-    # top gets the larger share of the 8.695 ns period:
+    # North edge. Each of these pins meets a register on our side, the
+    # register bus's request, write flag and address also through the
+    # small decode of the read selects, so the top gets the larger share of
+    # the 8.695 ns period:
     #   inputs:  top register and up to 1.4 mm of buffered wire, 5.0 ns,
     #            which leaves us 8.695 - 5.0 - 0.26 = 3.4 ns
     #   outputs: our register, then the top's wires and the four-way vector

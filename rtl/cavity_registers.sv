@@ -1,8 +1,9 @@
-// Register slave of one cavity. A register access is decoded at the edge
-// after rb_req and answered at the next edge, and a table access is passed
-// on to the unit that owns the table and answered at the edge after that
-// unit's acknowledge. The read-back multiplexer picks among registers only,
-// with no address decode in front of it.
+// Register slave of one cavity. A register access is answered at the edge
+// after rb_req, and a table access is passed on to the unit that owns the
+// table and answered at the edge after that unit's acknowledge. The read
+// selects are decoded from the partition's pins and load with rb_req, so
+// the read-back multiplexer picks among registers only, with no address
+// decode in front of it, and adds no cycle.
 module cavity_registers
   import anhinga_pkg::*;
 (
@@ -12,6 +13,9 @@ module cavity_registers
   input  logic rb_we,
   input  logic [11:0] rb_addr,
   input  logic [31:0] rb_wdata,
+  input  logic pin_req,
+  input  logic pin_we,
+  input  logic [11:0] pin_addr,
   output logic rb_ack,
   output logic [31:0] rb_rdata,
   output logic run,
@@ -159,26 +163,15 @@ module cavity_registers
   end
 
   // register reads
-  // The selects of a read load at the edge after rb_req and the answer at
-  // the next, so STATUS, BIN and TUNE are read one edge after the decode.
-  // Nothing else can change in between, since only one access is open.
-  logic register_answer;
   logic [11:0] read_select;
   logic [31:0] register_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      register_answer <= 1'b0;
-    end else begin
-      register_answer <= rb_req && !table_select;
-    end
-  end
-
-  // The selects load at every edge and are 0 outside a register read, so they
-  // need no reset. The CAPTURE_COMMAND select is never read and is dropped.
+  // The pins are one cycle ahead of rb_req, so the selects of a read load at
+  // the edge that loads rb_req and are 0 outside a register read; they need
+  // no reset. The CAPTURE_COMMAND select is never read and is dropped.
   always_ff @(posedge clk) begin
     for (int offset = 0; offset < 12; offset++) begin
-      read_select[offset] <= rb_req && !rb_we && rb_addr == 12'(offset);
+      read_select[offset] <= pin_req && !pin_we && pin_addr == 12'(offset);
     end
   end
 
@@ -224,7 +217,7 @@ module cavity_registers
       rb_ack <= 1'b0;
       rb_rdata <= '0;
     end else begin
-      rb_ack <= register_answer || table_ack;
+      rb_ack <= (rb_req && !table_select) || table_ack;
       rb_rdata <= register_data | (table_read ? table_data : 32'h0);
     end
   end

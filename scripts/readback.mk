@@ -1,8 +1,8 @@
 # Register read-back of the partition
 # The unit testbench drives cavity_registers at its ports: every register
-# written and read back, each answer two edges after the request, writes
-# answered with 0, the datapath fields read one edge after the decode, and
-# the table answers. The self-test gives it a copy whose read selects ignore
+# written and read back, each answer at the edge after the one that loads
+# the partition's input registers, writes answered with 0, the datapath
+# fields read at the answer edge, and the table answers. The self-test gives it a copy whose read selects ignore
 # the write flag, which must fail.
 
 READBACK := $(BUILD)/checks/readback
@@ -21,7 +21,7 @@ check-readback: $(READBACK_SOURCES)
 
 check-readback-selftest: $(READBACK_SOURCES)
 	@mkdir -p $(READBACK_SELFTEST)
-	sed 's/rb_req \&\& !rb_we \&\& rb_addr == /rb_req \&\& rb_addr == /' rtl/cavity_registers.sv > $(READBACK_SELFTEST)/cavity_registers.sv
+	sed 's/pin_req \&\& !pin_we \&\& pin_addr == /pin_req \&\& pin_addr == /' rtl/cavity_registers.sv > $(READBACK_SELFTEST)/cavity_registers.sv
 	@! cmp -s rtl/cavity_registers.sv $(READBACK_SELFTEST)/cavity_registers.sv || { echo "the self-test's edit matched nothing"; exit 1; }
 	@printf '%s\n' rtl/anhinga_pkg.sv $(READBACK_SELFTEST)/cavity_registers.sv tests/readback_tb.sv > $(READBACK_SELFTEST)/files.f
 	@set +e; timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(READBACK_SELFTEST)/files.f,readback_tb) > $(READBACK_SELFTEST)/sim.log 2>&1; \

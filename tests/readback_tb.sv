@@ -58,13 +58,37 @@ module readback_tb;
   wire [8:0] capture_addr;
   wire [31:0] table_wdata [4];
 
+  // The bench drives the partition's pins, and these registers take them as
+  // the partition's input registers do.
+  logic rb_req_q;
+  logic rb_we_q;
+  logic [11:0] rb_addr_q;
+  logic [31:0] rb_wdata_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_req_q <= 1'b0;
+      rb_we_q <= 1'b0;
+      rb_addr_q <= '0;
+      rb_wdata_q <= '0;
+    end else begin
+      rb_req_q <= rb_req;
+      rb_we_q <= rb_we;
+      rb_addr_q <= rb_addr;
+      rb_wdata_q <= rb_wdata;
+    end
+  end
+
   cavity_registers dut (
     .clk(clk),
     .rst_n(rst_n),
-    .rb_req(rb_req),
-    .rb_we(rb_we),
-    .rb_addr(rb_addr),
-    .rb_wdata(rb_wdata),
+    .rb_req(rb_req_q),
+    .rb_we(rb_we_q),
+    .rb_addr(rb_addr_q),
+    .rb_wdata(rb_wdata_q),
+    .pin_req(rb_req),
+    .pin_we(rb_we),
+    .pin_addr(rb_addr),
     .rb_ack(rb_ack),
     .rb_rdata(rb_rdata),
     .run(run),
@@ -127,9 +151,9 @@ module readback_tb;
     $display("readback: edge %0d: %s", edge_count, message);
   endfunction
 
-  // One access. rb_req stands for the partition's input register and is
-  // driven for one cycle from a falling edge. The next rising edge loads the
-  // read selects, and rb_ack must be high just after the one after that.
+  // One access. The pins are driven for one cycle from a falling edge. The
+  // next rising edge loads the input registers and the read selects, and
+  // rb_ack must be high just after the one after that, as at release 1.0.
   task automatic access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                         input int wait_edges, output logic [31:0] data);
     longint request_edge;
@@ -203,9 +227,10 @@ module readback_tb;
       fail($sformatf("table access to %03h gave %08h, expected %08h", addr, data, expected));
   endtask
 
-  // A read of a field that the datapath moves returns its value just after
-  // the edge that loads the read selects. `change_at` is 1 to move the field
-  // just after that edge and 2 just after the answer edge.
+  // A read of a field that the datapath moves returns its value just before
+  // the answer edge, as at release 1.0. `change_at` is 1 to move the field
+  // just after the edge that loads the input registers and 2 just after the
+  // answer edge.
   task automatic datapath_read(input int change_at, input logic [7:0] first_bin, input logic [7:0] second_bin,
                                input logic [7:0] expected);
     logic [31:0] data;
