@@ -218,7 +218,8 @@ stimulus at the pins: 575,000 core cycles in each of ten runs at R = 4 to 8
 and in test mode, with random core resets, about 2,000 register accesses a
 run at every frame phase, and the program amplitude crossing 4 AMIN both
 ways. The drive and tuning pins never differed. It showed no fault, and the
-one difference it found at the register port is row R16.
+one difference it found at the register port, which it judged allowed, is
+row R16, which the testbench then showed to be a fault.
 
 .. list-table::
    :header-rows: 1
@@ -230,23 +231,22 @@ one difference it found at the register port is row R16.
      - Fix
      - Covered by
    * - R16
-     - A core reset that takes effect in the cycle that the partition's read
-       stage adds falls after the acknowledge of release 1.0 but before that
-       of release 1.1. Release 1.0 answers a read of CONTROL with the value
-       from before the reset, release 1.1 drops the acknowledge, performs
-       the read again after the reset and answers 0. STATUS, BIN and TUNE
-       are also read one core edge later.
-     - low
-     - None. The register port never acknowledges an access whose domain is
-       in reset, so a read caught by the reset is performed again, as the
-       interface states for every read that meets a core reset. The window
-       is one core cycle longer, and the fields that the datapath moves are
-       sampled one edge later, which the asynchronous port cannot tell
-       apart.
-     - The interface, Register read-back stage, states both outcomes. The
-       testbench's reset_core run resets the core in mid-traffic against the
-       model's window of values, and ``make check-readback`` checks every
-       register's answer and latency.
+     - The partition's first read stage decoded a register read from its
+       input registers and answered one edge later than release 1.0. A core
+       reset that takes effect in that added cycle finds the access not yet
+       acknowledged, so the port performs it again after the reset: a read
+       of CONTROL answers 0 where release 1.0 answered 2, the value before
+       the reset. STATUS, BIN and TUNE were also read one core edge later.
+       The reading found the difference and judged it allowed by the
+       interface; the testbench's reset_core run failed on it in the
+       gate-level runs of sign-off (seed 3, ``make signoff`` at c81d3fa).
+     - medium
+     - Fixed. The partition decodes its read selects from its pins, one
+       cycle ahead of its input registers, so every register answers on the
+       edge and with the value of release 1.0.
+     - Sign-off's gate-level runs of reset_core at every seed, and
+       ``make check-readback``, which checks every register's answer and its
+       edge.
 
 Not covered by either reading: the timing of the new multiplexers, which the
 sign-off runs cover, the four-state run on the new stages without reset,

@@ -135,7 +135,7 @@ is answered like a top register.
 Target                                           Release 1.0 Release 1.1
 ================================================ =========== ===========
 Top register, or an unmapped top address         2           2
-Partition register, or an unmapped cavity offset 5           6
+Partition register, or an unmapped cavity offset 5           5
 NCO table                                        8           8
 Calibration table, bias table                    9 or 10     9 or 10
 Capture buffer                                   9 or 10     10 or 11
@@ -144,15 +144,13 @@ Post-mortem buffer read                          7 or 8      8 or 9
 ================================================ =========== ===========
 
 From release 1.1 the capture buffer, the program table and the post-mortem
-buffer register their read data one core cycle before they answer, and the
-partition decodes a register read into one select per register one cycle
-before it answers (Specification, Register read-back). The top decodes its
-own registers in the cycle that it already spends on the target, so they
-answer as before. A table or a top register reads exactly as at release 1.0,
-and so does every partition register but STATUS, BIN and TUNE, which are
-read one core edge later (see `Register read-back stage`_). The NCO,
-calibration and bias tables answer from the read register beside their
-SRAM, as before. At the partition's own ports every figure is 4 cycles
+buffer register their read data one core cycle before they answer
+(Specification, Register read-back). The partition decodes a register read
+from its pins into one select per register, which loads with its input
+registers, and the top decodes its own registers in the cycle that it
+already spends on the target, so every register answers on the edge and
+with the value of release 1.0. The NCO, calibration and bias tables answer
+from the read register beside their SRAM, as before. At the partition's own ports every figure is 4 cycles
 less, counted from the edge that samples ``rb_req`` to the edge that raises
 ``rb_ack``.
 
@@ -316,11 +314,10 @@ Register read-back stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each unit that release 1.1 stages answers one core edge after its stage
-edge, and the cycle between the two is the stage cycle. In the partition
-the stage edge of a register access is the edge after the one that samples
-``rb_req``, at which its read selects load and a write lands. The capture
-buffer, the program table and the post-mortem buffer load their read stage
-at the edge after their SRAM read register holds the word.
+edge, and the cycle between the two is the stage cycle. The capture buffer,
+the program table and the post-mortem buffer load their read stage at the
+edge after their SRAM read register holds the word. Registers have no stage
+cycle.
 
 =================================== ==========================================================
 Case in the stage cycle             Outcome
@@ -329,25 +326,18 @@ core reset                          The stage, the unit's acknowledge and the co
                                     port return to reset, and the access is not acknowledged
                                     yet. The front end still holds the request, so the core
                                     performs the access once more after the reset and it is
-                                    acknowledged once (see `Resets`_). A write has landed by
-                                    the stage edge and is therefore performed twice.
-                                    A register that the reset clears loses the first write,
-                                    and a table word is written twice with the same data.
-                                    Release 1.0 behaved the same for a reset between a write
-                                    and its acknowledge, a window that is now one cycle longer.
+                                    acknowledged once (see `Resets`_). A table write has landed
+                                    by the stage edge and is therefore performed twice with the
+                                    same data. Release 1.0 behaved the same for a reset between
+                                    a write and its acknowledge, a window that is now one cycle
+                                    longer for these three units.
 register write                      Cannot happen. Only one access is outstanding, and the port
                                     issues the next one after the acknowledge. The write of the
-                                    access itself lands at the stage edge, on the same edge as
-                                    at release 1.0, and its answer carries 0.
-datapath update of a read value     A partition register read returns the value held just after
-                                    the stage edge. An update at the stage edge is seen, one at
-                                    the answer edge is not. Release 1.0 read the value one edge
-                                    earlier, so where STATUS, BIN or TUNE changes at the stage
-                                    edge the read now returns the new value. A STATUS read
-                                    whose stage edge is the record edge T_k + 7, for example,
-                                    returns the capture pointer after that record. A table read
-                                    returns the word as its SRAM read it, and a record written
-                                    after that read is not seen, as at release 1.0.
+                                    access itself lands on the same edge as at release 1.0, and
+                                    its answer carries 0.
+datapath update of a read value     A table read returns the word as its SRAM read it, and a
+                                    record written after that read is not seen, as at release
+                                    1.0.
 =================================== ==========================================================
 
 Register bus against the sequencer and buffers

@@ -863,8 +863,8 @@ From release 1.1 every input of the read-back multiplexers is a register,
 and their selects are registers too. The capture buffer, the program table
 and the post-mortem buffer register the addressed half of their word one
 cycle before they answer, the program table and the post-mortem buffer with
-0 outside a read answer. The partition decodes a register read into one
-select per register one cycle before it answers. The top decodes its own
+0 outside a read answer. The partition decodes a register read from its
+pins into one select per register, which loads with its input registers. The top decodes its own
 registers in the cycle after ``acc_req``, with the target, so they answer as
 before. The NCO, calibration and bias tables answer from the read register
 beside their SRAM, which their acknowledge selects, and the partitions answer
@@ -883,18 +883,20 @@ a + 1  target and read selects decoded          target decoded
 a + 2  ``acc_ack`` and ``acc_rdata``, a write   ``rb_req`` leaves the top
        lands
 a + 3                                           the partition's input registers take the
-                                                access
-a + 4                                           read selects load, a write lands
-a + 5                                           ``rb_ack`` and ``rb_rdata``
-a + 6                                           ``acc_ack`` and ``acc_rdata``
+                                                access, and its read selects load,
+                                                decoded from its pins
+a + 4                                           ``rb_ack`` and ``rb_rdata``, a write
+                                                lands
+a + 5                                           ``acc_ack`` and ``acc_rdata``
 ====== ======================================== ========================================
 
-Release 1.0 loaded ``rb_rdata`` at a + 4, straight from a decode of the
-partition's input register, and ``acc_ack`` followed at a + 5. A partition
-register read now takes its value one edge later than at 1.0, which changes
-the result only for the fields that the datapath moves (STATUS, BIN and
-TUNE), since no write can land in between. A top register reads the same
-edge as before.
+Every register answers on the edge and with the value of release 1.0. In
+the partition the selects are decoded from the pins, one cycle ahead of the
+input registers, so they add no cycle. A first form decoded them from the
+input registers and answered one edge later, and the testbench's reset_core
+run then failed on the partition's netlists (a core reset that fell in the
+added cycle had a CONTROL read performed again after it, where release 1.0
+had answered it before the reset), so it was not kept.
 
 A staged table loads its read stage at the edge after its SRAM read register
 holds the word, and its acknowledge rises at the same edge, one edge later
