@@ -12,17 +12,17 @@ Top ports
 South edge, from west to east in the converter partition's order. All are
 timed against core_clk with 3.1 ns of input and output delay.
 
-==================== ========= ===== ==============================================
-Port                 Direction Width Function
-==================== ========= ===== ==============================================
-``cav0_sample``      in        14    gap-voltage sample of cavity 0, signed
-``cav0_drive``       out       16    drive sample of cavity 0, signed
-``cav0_tune``        out       16    tuning bias setpoint of cavity 0, signed
-``cav0_tune_valid``  out       1     high for one cycle when cav0_tune is new
-``cav1_*``           ...             the same for cavity 1
-``core_clk``         in        1     core clock, between the cavity 1 and 2 groups
-``cav2_*``, ``cav3_*`` ...           the same for cavities 2 and 3
-==================== ========= ===== ==============================================
+======================== ========= ===== ==============================================
+Port                     Direction Width Function
+======================== ========= ===== ==============================================
+``cav0_sample``          in        14    gap-voltage sample of cavity 0, signed
+``cav0_drive``           out       16    drive sample of cavity 0, signed
+``cav0_tune``            out       16    tuning bias setpoint of cavity 0, signed
+``cav0_tune_valid``      out       1     high for one cycle when cav0_tune is new
+``cav1_*``               ...             the same for cavity 1
+``core_clk``             in        1     core clock, between the cavity 1 and 2 groups
+``cav2_*``, ``cav3_*``   ...             the same for cavities 2 and 3
+======================== ========= ===== ==============================================
 
 North edge. The register port is timed against reg_clk with 9 ns of input
 and output delay. The event inputs, the resets and the test controls are
@@ -58,34 +58,34 @@ Partition ports
 All partition outputs come from registers, and all inputs go into registers,
 except the clock, the reset and the test controls.
 
-================== ========= ===== ===================================================
-Port               Direction Width Function
-================== ========= ===== ===================================================
-``sample``         in        14    south: gap-voltage sample
-``drive``          out       16    south: drive sample
-``tune``           out       16    south: tuning bias setpoint
-``tune_valid``     out       1     south: tune is new
-``core_clk``       in        1     north: core clock
-``core_rst_n``     in        1     north: synchronized core reset from the top
-``frame``          in        1     north: frame strobe
-``freq_word``      in        32    north: program frequency word
-``setpoint_i``     in        16    north: drive setpoint, real part
-``setpoint_q``     in        16    north: drive setpoint, imaginary part
-``volt_i``         out       16    north: calibrated voltage, real part
-``volt_q``         out       16    north: calibrated voltage, imaginary part
-``volt_valid``     out       1     north: volt is new
-``rb_req``         in        1     north: register bus request, one cycle
-``rb_we``          in        1     north: register bus write
-``rb_addr``        in        12    north: register bus word address
-``rb_wdata``       in        32    north: register bus write data
-``rb_ack``         out       1     north: register bus acknowledge, one cycle
-``rb_rdata``       out       32    north: register bus read data
-``capture_trigger`` in       1     north: capture trigger strobe from the event decode
-``scan_en``        in        1     north: scan shift enable
-``test_mode``      in        1     north: test mode
-``scan_in``        in        2     north: scan chain inputs
-``scan_out``       out       2     north: scan chain outputs
-================== ========= ===== ===================================================
+==================== ========= ===== ===================================================
+Port                 Direction Width Function
+==================== ========= ===== ===================================================
+``sample``           in        14    south: gap-voltage sample
+``drive``            out       16    south: drive sample
+``tune``             out       16    south: tuning bias setpoint
+``tune_valid``       out       1     south: tune is new
+``core_clk``         in        1     north: core clock
+``core_rst_n``       in        1     north: synchronized core reset from the top
+``frame``            in        1     north: frame strobe
+``freq_word``        in        32    north: program frequency word
+``setpoint_i``       in        16    north: drive setpoint, real part
+``setpoint_q``       in        16    north: drive setpoint, imaginary part
+``volt_i``           out       16    north: calibrated voltage, real part
+``volt_q``           out       16    north: calibrated voltage, imaginary part
+``volt_valid``       out       1     north: volt is new
+``rb_req``           in        1     north: register bus request, one cycle
+``rb_we``            in        1     north: register bus write
+``rb_addr``          in        12    north: register bus word address
+``rb_wdata``         in        32    north: register bus write data
+``rb_ack``           out       1     north: register bus acknowledge, one cycle
+``rb_rdata``         out       32    north: register bus read data
+``capture_trigger``  in        1     north: capture trigger strobe from the event decode
+``scan_en``          in        1     north: scan shift enable
+``test_mode``        in        1     north: test mode
+``scan_in``          in        2     north: scan chain inputs
+``scan_out``         out       2     north: scan chain outputs
+==================== ========= ===== ===================================================
 
 Register port
 -------------
