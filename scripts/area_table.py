@@ -464,9 +464,27 @@ def chip_section(columns, library):
         count = placed(column.layout[level]["final"])[0]
         return count - column.layout[level]["final"]["counts"]["partition"]
 
-    for label, pick in (("Standard cells after synthesis", synthesized), ("SRAM macros", macros),
-                        ("Placed cells, all but fill and taps", placed_count)):
+    def synthesized_area(column, level):
+        return standard(column.synthesis[level]["flat"], library)[1]
+
+    def standard_cells(column, level):
+        return sum(column.layout[level]["final"]["counts"][kind] for kind, _ in CLASSES)
+
+    def standard_area(column, level):
+        return sum(column.layout[level]["final"]["areas"][kind] for kind, _ in CLASSES)
+
+    for label, pick in (("Standard cells after synthesis", synthesized),
+                        ("Standard-cell area after synthesis (um2)", synthesized_area),
+                        ("SRAM macros", macros),
+                        ("Placed cells, all but fill and taps", placed_count),
+                        ("Standard cells in the final layouts", standard_cells),
+                        ("Standard-cell area in the final layouts (um2)", standard_area)):
         rows.append([label] + [number(chip(column, pick)) for column in columns])
+    first = columns[0]
+    for label, pick in (("Placed standard cells against the first column (%)", standard_cells),
+                        ("Placed standard-cell area against the first column (%)", standard_area)):
+        base = chip(first, pick)
+        rows.append([label] + [f"{100 * (chip(column, pick) - base) / base:+.1f}" for column in columns])
     lines += rst_table(["Figure"] + [column.label for column in columns], right_aligned(rows, 1))
     lines.append("")
     return lines
