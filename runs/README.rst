@@ -317,9 +317,59 @@ the reports it rests on, is in the file named in the last column.
      - \-
      - 278,014 (319,331 at d9cf1ec)
      - ``shared_multipliers.rst``
+   * - 4d18418
+     - both
+     - candidate A: the flow's SRAM clock advance, hold and setup repair
+       settings and transition limits on the RTL of 1.0, to GDS
+     - GDS
+     - placement: cavity +0.527, top +0.298
+     - 0 (placement)
+     - \-
+     - \-
+     - \-
+     - 386,650 (cavity), 459,597 (top); hold buffers 53 and 291
+     - ``recovery.rst``, ``area.rst``
+   * - 8e2985d, 4e2f136
+     - both
+     - candidates B and C: the shared multipliers of the partition, then of
+       the top as well, with the flow of 1.0, to GDS
+     - GDS
+     - placement: cavity +0.475, top -0.788 (B), -0.632 (C)
+     - top -4.202 (B), -2.035 (C) at placement
+     - \-
+     - \-
+     - \-
+     - 359,177 (cavity), 467,335 (top, B), 332,639 (top, C)
+     - ``recovery.rst``, ``area.rst``
+   * - c81d3fa
+     - both
+     - ``make signoff`` from a clean checkout, stopped during the top's
+       sign-off: the partition failed ``gatesim`` (reset_core, seed 3) on
+       its first read stage
+     - GDS
+     - cavity +0.361 (sign-off, earlier build of 677edc2)
+     - 0
+     - cavity +0.044
+     - 0 edges over free tracks
+     - 0
+     - \-
+     - ``closure.rst``
+   * - dc0246a
+     - both
+     - release 1.1: ``make signoff`` from a clean checkout, SIGNOFF PASS at
+       both levels with every own check; then ``signoff run --release``
+     - GDS
+     - cavity +0.413, top +0.846
+     - 0
+     - cavity +0.042, top +0.078
+     - 0 edges over free tracks
+     - 0
+     - 342,960 (cavity), 327,205 (top)
+     - ``closure.rst``, ``recovery.rst``, ``area.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
-``make signoff`` at 10cd2a0, written again unchanged by ``make signoff`` at
-990a46d), which later runs are compared with.
+``make signoff`` at dc0246a, release 1.1), which later runs are compared
+with. The run at 10cd2a0 wrote it for release 1.0, and the one at 990a46d
+wrote the same figures again.
 

@@ -7,7 +7,7 @@ synthesizes both levels, takes them to GDS with their views and the hand-off
 package, runs ``signoff run ... --record`` on the partition and then on the
 top, and then every own check (scan shift, reset from unknown, flat timing in
 every mode and corner, the hold-buffer share, the SPEF net check, the cells
-of both levels, the floorplans, the image check and its gain table). Four
+of both levels, the floorplans, the image check and its gain table). Five
 such runs were made.
 
 First run, bdcbdca
@@ -253,6 +253,114 @@ They took 403 s and 559 s.
 ``.ci/run`` on a clean clone of 990a46d, with an empty home and
 ``CI=true``, passed in 452 s on the same machine, and on one of 82194e4,
 which holds this record, in 476 s.
+
+Fifth run, dc0246a, release 1.1
+-------------------------------
+
+Release 1.1 shares the arithmetic that runs once a frame, reads back through
+registers, and changes the flow's clock tree and repair
+(``runs/recovery.rst``). ``make signoff`` ran in a fresh clone of dc0246a
+beside the project's lock, with an empty ``build`` folder, an empty home
+and ``SIGNOFF_JOBS=12``. It ended with exit 0 after 3,848 s::
+
+    SIGNOFF PASS cavity: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The sign-off DRC took 742 s for the partition and 1,487 s for the top, with
+the extra rules. Sign-off's figures against release 1.0's run:
+
+=========================================== ================ ================
+Figure                                      cavity           anhinga
+=========================================== ================ ================
+Setup slack, slow corner (ns)               +0.869 to +0.413 +0.890 to +0.846
+Hold slack, worst mode and corner (ns)      +0.071 to +0.042 +0.073 to +0.078
+Power, typical corner (mW)                  12.88 to 13.00   65.07 to 62.87
+Static IR drop (%)                          0.043 to 0.038   0.183 to 0.178
+Placed cells                                27,144 to 22,151 31,936 to 20,572
+Cell area (um2)                             398,489 to       455,458 to
+                                            342,960          327,205
+Mutants, all and control                    29/30, 18/20     27/30, 19/20
+=========================================== ================ ================
+
+The partition's worst setup ends are the read selects decoded from its
+pins (+0.413 ns, ``rb_addr[8]`` to ``u_registers.read_select[4]``, within
+the 3.4 ns that the north input budget leaves it), the capture buffer's
+SRAM enable (+0.430 ns) and the tuning loop's CORDIC (+0.432 ns). At 1.0
+the worst was the read-back multiplexer at +0.869 ns with every other path
+further off, and setup repair now gives slack beyond its target back for
+area, so the paths end nearer it. Hold repair now pads only the ends that
+miss its margin of 0.03 ns, which leaves the partition at +0.042 ns.
+
+The surviving mutants: in the partition the capture buffer's SRAM enable
+held at 1 (all), and the calibration table's SRAM enable held at 1 and a
+CORDIC busy flag held at 1 (control), as at 1.0; at the top the request
+synchronizer's first stage without reset and a partial product's low bit
+inverted, as at 1.0, a clock gate's clock inverted at the program setpoint
+path's gain registers (which then load half a cycle early with the same
+values, read by nothing at that edge), and the CORDIC busy flag (control).
+The partition's read selects ignoring the write flag, which survived a run
+of the first read stage, were not drawn in this run; ``make
+check-readback`` fails on them.
+
+The own checks, from the same log::
+
+    SCAN PASS (both levels, 2 + 11 chains), RESET PASS (both levels)
+    flat: func slow setup worst slack 0.346 ns, 0 violating endpoints
+    flat: capture fast hold worst slack 0.078 ns, 0 violating endpoints
+    hold share: cavity: 57 hold buffers, 415 um2, 0.12% of 342960 um2 of cells, within the limit of 10%
+    hold share: anhinga: 340 hold buffers, 2562 um2, 0.78% of 327205 um2 of cells, within the limit of 10%
+    check_spef_nets: PASS
+    PASS antenna: 0 markers in 31 rules on anhinga
+    build/cavity/final.v: 22155 cells (2359 flops, 67 clock gates, 4 macros) of 47 kinds, ..., 0 cells without load
+    build/anhinga/final.v: 20578 cells (2522 flops, 26 clock gates, 6 macros) of 46 kinds, ..., 0 cells without load
+    floorplan check of cavity: PASS (0 misses), starting utilization 49.68 %
+    floorplan check of anhinga: PASS (0 misses)
+    FIGURE image_ripple_pct_worst 0.3786 (sweep), 0.5237 (table at 0.998), 0.3786 (offset), 0.9841 (second harmonic)
+    package: 27 files in the manifest of build dc0246a
+    package: PASS
+
+The pins that the chip sees were compared with those of release 1.0's
+build (990a46d) by hand: the south pin list that ``scripts/south_pins.py``
+writes from each top's routed DEF is the same file byte for byte (189 pins,
+and the hand-off's copy equals it), the PINS sections of both levels' final
+DEF agree in every pin's name, direction, layer, shape and place (310 at the
+top, 235 in the partition), and so do the pins of the partition's LEF.
+
+The routed layouts have these SHA-256 prefixes: partition ``final.def``
+2e28cf5c, ``final.v`` 52dd7d34; top ``final.def`` dc32e7d3, ``final.v``
+d275d036.
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same
+build, the partition first::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 355 s and 482 s.
+
+``.ci/run`` on a clean clone of dc0246a, with an empty home and
+``CI=true``, passed in 522 s.
+
+A run at c81d3fa, before it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make signoff`` of this work ran at c81d3fa, whose partition
+decoded its read selects from its input registers and answered a register
+read one edge later than 1.0. Its partition failed one check::
+
+    FAIL  gatesim      20 of 22 items passed, 379 s
+        fail synth/test=reset_core: fails from seed3: BENCH FAIL [reset_core] core cycle 68 ...:
+            read of 4001 returned 00000000, model held 00000002 (compared under ffffffff)
+
+The testbench's step "a request already pending when the reset starts"
+reads CONTROL across a core reset. With the added cycle, the reset fell
+before the acknowledge, so the port performed the read again after the
+reset and got CONTROL's reset value, where 1.0 had answered before it. The
+bench check on the RTL passed; the gate-level runs start every register
+from a drawn state, and only seed 3 of the three seeds met the case. a1a7cef decodes the selects from
+the pins, which removes the cycle; sign-off's gate-level runs then passed
+all 22 items on the partition's netlists of that commit. The run was
+stopped while the top's sign-off ran, and its own checks were not run.
 
 Not run or not covered
 ----------------------

@@ -1,38 +1,38 @@
 name,figure,value
 anhinga,bench_loop_latency_cycles,33
 anhinga,bench_samples_per_cycle,1
-anhinga,bench_step_overshoot_pct_10MHz,15.1
+anhinga,bench_step_overshoot_pct_10MHz,15.2
 anhinga,bench_step_overshoot_pct_2MHz,36
 anhinga,bench_step_overshoot_pct_5MHz,15
 anhinga,bench_step_settle_frames_10MHz,40
 anhinga,bench_step_settle_frames_2MHz,100
 anhinga,bench_step_settle_frames_5MHz,38
 anhinga,bench_update_interval_cycles,8
-anhinga,cell_area_um2,455458
+anhinga,cell_area_um2,327205
 anhinga,core_area_um2,6.14089e+06
 anhinga,die_area_um2,6.17754e+06
 anhinga,excepted_endpoints,554
 anhinga,exceptions,16
-anhinga,hold_slack_ns,0.073204
+anhinga,hold_slack_ns,0.078006
 anhinga,max_delays_ns,68.695
 anhinga,period_ns,8.695
-anhinga,power_mw,65.0667
-anhinga,setup_slack_ns,0.8898
-anhinga,synth_cells,25680
-anhinga,timed_endpoints,28175
-anhinga,wire_length_um,2.37107e+06
+anhinga,power_mw,62.8743
+anhinga,setup_slack_ns,0.846051
+anhinga,synth_cells,15282
+anhinga,timed_endpoints,24344
+anhinga,wire_length_um,1.74395e+06
 cavity,bench_loop_latency_cycles,33
 cavity,bench_samples_per_cycle,1
 cavity,bench_update_interval_cycles,8
-cavity,cell_area_um2,398489
+cavity,cell_area_um2,342960
 cavity,core_area_um2,1.11956e+06
 cavity,die_area_um2,1.13364e+06
 cavity,excepted_endpoints,0
 cavity,exceptions,2
-cavity,hold_slack_ns,0.070646
+cavity,hold_slack_ns,0.042404
 cavity,period_ns,8.695
-cavity,power_mw,12.8818
-cavity,setup_slack_ns,0.868591
-cavity,synth_cells,22620
-cavity,timed_endpoints,22527
-cavity,wire_length_um,1.31865e+06
+cavity,power_mw,13.0023
+cavity,setup_slack_ns,0.412536
+cavity,synth_cells,19185
+cavity,timed_endpoints,21138
+cavity,wire_length_um,1.21793e+06
