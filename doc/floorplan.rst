@@ -53,9 +53,9 @@ takes the die and the core as fixed settings (``die_width``,
 the netlist, so a change of the RTL moves the starting utilization and
 leaves the outline alone.
 
-Release 1.1 shares the partition's multipliers and leaves 19,236 cells after
-synthesis where release 1.0 had 22,624, so the same outline now starts at
-49.71% (``make signoff`` at c81d3fa). The outline stays frozen all the same,
+Release 1.1 shares the partition's multipliers and leaves 19,185 cells after
+synthesis where release 1.0 had 22,620, so the same outline now starts at
+49.68% (``make signoff`` at dc0246a). The outline stays frozen all the same,
 because the chip integrates it: its LEF, its pins and its place in the top
 are those of release 1.0, and a smaller partition would move every pin and
 channel that the chip has planned around. The floorplan check reports the
@@ -597,6 +597,41 @@ the typical corner, and a clock latency of 1.21 ns with 0.17 ns of skew. The
 layout of 2a35bff, before the routed stages were extracted as sign-off
 extracts them, had passed in the same way with +1.006 ns of setup and
 +0.064 ns of hold slack.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tables above come from release 1.0. Release 1.1 shares the multipliers
+that run once a frame and changes the clock tree and the repair (Clock tree
+above, ``runs/recovery.rst``). From the build of ``make signoff`` at
+dc0246a, with the same timing as above (slow corner for setup, and the
+functional mode; sign-off's own figures are in ``runs/closure.rst``):
+
+============ ============== ========== ========== ========== ==========
+Level        Stage          Setup (ns) Hold, slow Hold, fast Hold
+                                       (ns)       (ns)       buffers
+============ ============== ========== ========== ========== ==========
+cavity       5_place        +0.356     -0.715     -0.297     0
+cavity       6_clock        +0.265     +0.161     +0.032     19
+cavity       7_global_route +0.329     +0.164     +0.034     19
+cavity       8_route        +0.415     +0.173     +0.040     19
+cavity       9_eco          +0.415     +0.173     +0.040     57
+anhinga      5_place        +0.409     -0.710     -0.295     0
+anhinga      6_clock        +0.366     +0.293     +0.032     17
+anhinga      7_global_route +0.821     +0.328     +0.035     215
+anhinga      8_route        +0.845     +0.261     +0.066     215
+anhinga      9_eco          +0.845     +0.285     +0.094     340
+============ ============== ========== ========== ========== ==========
+
+The partition starts at 49.68% and ends with 22,151 standard cells and
+342,960 um2; the top with 20,572 and 327,205 um2. Global routing ends with
+no gcell edge over its free tracks at either level. The top's 36 such edges
+of release 1.0, at the north end of the lane between partitions 2 and 3,
+went with the program setpoint path's eight multipliers; 53 edges of the
+top and 208 of the partition use part of the reserve that the layer
+adjustments keep. The hold buffers that the top's eco stage adds are on
+the output ports that the partitions drive, the sample pins into the
+partitions and the SRAM inputs.
 
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~

@@ -84,7 +84,10 @@ hold.
 The earliest and latest figures are the first and last register clock
 arrival of each level, with the partitions' own trees included in the top's.
 The top's core_clk tree balances each partition's clock pin against the
-latency of the partition's view.
+latency of the partition's view. From release 1.1 the SRAM clock pins are
+built 1.1 ns ahead of the registers at both levels, so the earliest figure
+of core_clk is an SRAM's and the registers lie near the latest; the port
+budgets count from the registers' mean arrival, as before.
 
 Resets
 ------
@@ -169,8 +172,8 @@ along the straps.
 Level      Limit    Static drop, worst     Run
                     rail
 ========== ======== ====================== ===========================================
-cavity     1.5%     0.043%                 sign-off ``ir`` in ``make signoff`` at 10cd2a0
-anhinga    1.5%     0.183%                 sign-off ``ir`` in ``make signoff`` at 10cd2a0
+cavity     1.5%     0.038%                 sign-off ``ir`` in ``make signoff`` at dc0246a
+anhinga    1.5%     0.178%                 sign-off ``ir`` in ``make signoff`` at dc0246a
 ========== ======== ====================== ===========================================
 
 These two figures come from the whole sign-off runs of ``make signoff``, not
@@ -273,7 +276,8 @@ are taken from another's and carry a numbered name (for example
 
 The top's GDS passes the kit's DRC deck with its extra rules, and a
 stricter copy of the kit's antenna deck in which a diode protects a gate
-only from the layer that joins them (``make check-antenna``, build 10cd2a0).
+only from the layer that joins them (``make check-antenna``, builds 10cd2a0
+and dc0246a).
 The gates inside the partitions that the top's wires reach are protected by
 diodes in the top, beside each partition input. The block's LEF gives each
 of its pins the antenna figures of the metal, gates and diffusion behind it,
@@ -351,8 +355,8 @@ reference register of the port budgets again in each session from that
 session's registers and corner. The package's SDC keeps the register chosen
 when it was written, at the slow corner and with the partitions as views.
 The two therefore differ by a few picoseconds on paths from and to the
-ports (worst hold in the shift mode at fast: 0.072 ns here, 0.074 ns in the
-flat check, both from build 10cd2a0).
+ports (worst hold in the shift mode at fast: 0.079 ns here, 0.078 ns in the
+flat check, both from build dc0246a).
 
 Limits for integration
 ----------------------

@@ -1,7 +1,125 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Anhinga-LLRF is commit 10cd2a0, tagged ``v1.0``. It holds the
+A release of Anhinga-LLRF is named by its commit. Tags do not travel with
+the repository as it lands, so the table below is the record.
+
+======= ======== ========== =====================================================
+Release Commit   Date       Figures from
+======= ======== ========== =====================================================
+1.0     10cd2a0  2026-12-21 ``make signoff`` from a clean checkout of 10cd2a0
+                            (``runs/closure.rst``, Third run), confirmed at
+                            990a46d on a replaced machine (Fourth run)
+1.1     dc0246a  2026-12-21 ``make signoff`` from a clean checkout of dc0246a
+                            (``runs/closure.rst``, Fifth run)
+======= ======== ========== =====================================================
+
+To rebuild a release, check out its commit into a clean folder and run
+``make signoff`` there, with the kit and the tools at the versions that
+``tools/README.rst`` of that commit names. Release 1.0, for example::
+
+    git clone <repository> anhinga-1.0
+    cd anhinga-1.0
+    git checkout 10cd2a0
+    make signoff
+
+The commits after a release that change only documents, records and scripts
+that ``make signoff`` does not run leave its build as it was. ``make signoff`` at
+990a46d rebuilt release 1.0 with the same layout checksums
+(``runs/closure.rst``, Fourth run).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit dc0246a. It holds the same block as release 1.0, with
+the same outlines, pins, clocks, modes, LEF pins and south pin list, so it
+drops into the chip where 1.0 stands. Every pin behaves cycle for cycle and
+bit for bit as at 1.0, but that a read of the capture buffer, program table
+or post-mortem buffer can be acknowledged one reg_clk cycle later. It
+recovers area and power
+(``runs/recovery.rst``):
+
+* The image canceller and the calibration share one pair of multipliers, the
+  tuning loop's two gain products one multiplier, and the program setpoint
+  path all its products one multiplier, each across the frame of eight
+  cycles (Anhinga-LLRF specification, the units' sections).
+* Every input of the read-back multiplexers is a register, which took them
+  off the worst setup paths of both levels (Specification, Register
+  read-back). A capture buffer, program table or post-mortem read is
+  answered one core cycle later (Interface, Read latency).
+* The flow builds the SRAM clock pins 1.1 ns ahead of the registers, pads
+  hold only where it misses, gives spare setup slack back for area, and
+  repairs the scan enable's transitions. The constraints limit transitions
+  to 0.87 ns on data and 0.35 ns on clocks.
+
+``make signoff`` ran from a clean checkout of dc0246a, and
+``signoff run --release`` then ran on the same build at both levels
+(``runs/closure.rst``, Fifth run):
+
+============ ============================================ =================
+Level        Run                                          Verdict
+============ ============================================ =================
+cavity       ``signoff run signoff/cavity.toml --record`` SIGNOFF PASS (29)
+             in ``make signoff``
+anhinga      ``signoff run signoff/anhinga.toml           SIGNOFF PASS (30)
+             --record`` in ``make signoff``
+cavity       ``signoff run signoff/cavity.toml            SIGNOFF PASS (30)
+             --release``
+anhinga      ``signoff run signoff/anhinga.toml           SIGNOFF PASS (31)
+             --release``
+============ ============================================ =================
+
+Every own check of ``make signoff`` passed as well (scan shift, reset from
+an unknown state, flat timing in every mode and corner, the hold-buffer
+share, the SPEF nets, antennas across the partitions' edges, the cells of
+both levels, the floorplans, the image check and the hand-off read-back),
+and ``signoff/pending`` is empty.
+
+What 1.1 changes against 1.0, both from their ``make signoff`` runs:
+
+=========================================== ================ ================
+Figure                                      cavity           anhinga
+=========================================== ================ ================
+Cells after synthesis                       22,620 to 19,185 25,680 to 15,282
+Standard cells in the final layout          27,140 to 22,151 31,930 to 20,572
+Standard-cell area in the final layout      398,489 to       455,458 to
+(um2)                                       342,960 (-13.9%) 327,205 (-28.2%)
+Hold buffers                                1,636 to 57      1,468 to 340
+Power, typical corner (mW)                  12.88 to 13.00   65.07 to 62.87
+Setup slack, slow corner (ns)               +0.869 to +0.413 +0.890 to +0.846
+Hold slack, worst mode and corner (ns)      +0.071 to +0.042 +0.073 to +0.078
+Static IR drop, worst rail                  0.043% to 0.038% 0.183% to 0.178%
+=========================================== ================ ================
+
+Over the whole design (four partitions and the top) the placed standard
+cells fall from 140,490 to 109,176 (-22.3%) and their area from 2,049,416
+to 1,699,044 um2 (-17.1%), and the cells after synthesis from 116,160 to
+92,022 (``runs/area.rst``). The top's power counts its four partitions.
+
+What 1.1 leaves open:
+
+* The partition uses 0.12 mW (0.9%) more at the typical corner than at 1.0.
+  Its read stages (the capture buffer's 32 flops and the twelve register
+  selects, clocked in every cycle) cost about 0.22 mW, which the shared
+  multipliers and the tuning loop only partly make up, and the partition's
+  clock tree came out between 3.83 and 4.32 mW in builds that differ only
+  in those stages. Three builds were measured (``runs/recovery.rst``), and
+  this release's is the best.
+* The partition starts at 49.68% of its frozen outline, below the 53% at
+  which it was drawn, and the floorplan check holds the start only to at
+  most 53%.
+* The setup slack of the partition and the hold slack of both levels are
+  thinner than at 1.0, by design of the repair (``runs/recovery.rst``).
+* The open items of release 1.0 below still hold. Global routing now ends
+  with no gcell edge over its free tracks at either level, where 1.0's top
+  had 36.
+
+
+Release 1.0
+-----------
+
+Release 1.0 of Anhinga-LLRF is commit 10cd2a0, tagged ``v1.0`` in the working
+copy where it was made. It holds the
 block of the specification at a core clock of 115 MHz, the top ``anhinga``
 with its four ``cavity`` partitions, closed on IHP SG13G2 with the approved
 cell list. ``make signoff`` ran from a clean checkout of that commit, and
@@ -9,7 +127,7 @@ cell list. ``make signoff`` ran from a clean checkout of that commit, and
 (``runs/closure.rst``).
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL, the testbench, the constraints, the flow and
 the documents. ``make handoff`` builds the package for the chip from a clean
@@ -27,7 +145,7 @@ for the chip integrator, :doc:`interface` the register port and its map, and
 :doc:`specification` the design.
 
 Sign-off
---------
+~~~~~~~~
 
 ============ ============================================ =================
 Level        Run                                          Verdict
@@ -65,7 +183,7 @@ share, the SPEF nets, the cells of both levels, the floorplans, the image
 check and the hand-off read-back.
 
 What it leaves open
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The README's list of open items holds at this release. In short:
 
