@@ -339,7 +339,8 @@ build, the partition first::
 They took 355 s and 482 s.
 
 ``.ci/run`` on a clean clone of dc0246a, with an empty home and
-``CI=true``, passed in 522 s.
+``CI=true``, passed in 522 s, and on one of 5246121, which holds these
+records, in 451 s.
 
 A run at c81d3fa, before it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
