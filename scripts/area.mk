@@ -12,6 +12,8 @@ AREA_BUILD ?= $(BUILD)
 AREA_COLUMNS ?=
 AREA_COLUMN_UNITS ?=
 AREA_DESCRIPTIONS ?=
+# hand-written text that the table ends with
+AREA_NOTES ?= runs/area_notes.rst
 AREA_UNITS := $(BUILD)/units
 
 AREA_LIBRARY := --lib $(STD_SLOW_LIB) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -31,10 +33,11 @@ AREA_COMMAND := make area-table $(strip $(AREA_SETTINGS))
 
 .PHONY: area-table area-table-selftest
 
-area-table: $(AREA_INPUTS) scripts/area_table.py scripts/netlist.py
+area-table: $(AREA_INPUTS) scripts/area_table.py scripts/netlist.py $(AREA_NOTES)
 	$(PYTHON) scripts/area_table.py $(foreach column,$(AREA_COLUMNS),--column $(column)) \
 	    $(foreach units,$(AREA_COLUMN_UNITS),--units $(units)) \
 	    $(if $(AREA_DESCRIPTIONS),--describe "$(AREA_DESCRIPTIONS)") \
+	    $(if $(AREA_NOTES),--notes $(AREA_NOTES)) \
 	    --column $(AREA_LABEL)=$(AREA_BUILD) --units $(AREA_LABEL)=$(AREA_UNITS) \
 	    $(AREA_LIBRARY) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
 
