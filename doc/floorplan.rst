@@ -63,6 +63,15 @@ utilization against the frozen core and fails when it is more than half a
 point over the 53% at which the outline was drawn. Up to release 1.0 it also
 failed more than half a point under it.
 
+From release 1.2 the check holds the start within a band of one point either
+side of the figure recorded for the frozen outline, 49.68% at release 1.1,
+so 48.68% to 50.68%, and still fails over 53.5%. A netlist that lost logic
+by mistake starts low and fails: the image canceller alone is about five
+points of the core. The revision cells of release 1.2 add 0.03 points, and
+the spare cells come after the start, so the recorded figure stands. Only a
+release that changes the RTL on purpose may record a new figure, in this
+section and in the check's setting, and its release notes say so.
+
 Macros
 ~~~~~~
 
@@ -661,6 +670,138 @@ takes the worst path to +1.126 ns. The hold misses are into the SRAM inputs,
 as they were in the partition before its clock tree, and are left for the
 top's hold repair. These figures are from the top's netlist with its own
 clock gating (25,686 cells and 36 clock gates after synthesis).
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry spare cells and revision cells, so that a
+functional change after the masks are made needs new masks only for the
+wiring layers (Specification, Identification and revision).
+
+Spare cells
+~~~~~~~~~~~
+
+A functional change of a few registers needs registers with a reset, the
+gates of their input cones (two- and three-input gates, an and-or-invert, an
+or-and-invert, a multiplexer for an enable or a select, an XOR for a compare
+or a parity), inverters for polarity and a strong buffer to drive a long
+net. Each cluster holds one such set, all from the approved list, with a
+tie-low cell for every eight inputs, since the kit's fanout limit of 8 binds
+tie cells too:
+
+================== ===== ============= =============================================
+Cell               Count Area (um2)    For
+================== ===== ============= =============================================
+sg13g2_dfrbpq_1    2     97.98         a new or retimed register with its reset
+sg13g2_nand2_1     2     14.52         input cones
+sg13g2_nor2_1      2     14.52         input cones
+sg13g2_nand3_1     1     9.07          input cones
+sg13g2_nor3_1      1     9.07          input cones
+sg13g2_a21oi_1     1     9.07          and-or-invert
+sg13g2_o21ai_1     1     9.07          or-and-invert
+sg13g2_mux2_1      1     18.14         an enable or a select
+sg13g2_xor2_1      1     14.52         a compare or a parity
+sg13g2_inv_1       2     10.89         polarity
+sg13g2_buf_4       1     14.52         a long net
+sg13g2_tielo       5     36.29         the 34 inputs, at most 8 on each
+================== ===== ============= =============================================
+
+A cluster is 20 cells and 257.6 um2. Each level has 20 clusters, 5,153
+um2: about 1.5% of the partition's standard-cell area at release 1.1
+(342,960 um2) and 1.6% of the top's (327,205 um2). The records of each
+release give the figures of its own layout.
+
+The clusters stand on a grid over the standard-cell rows of every region:
+in the partition the west half beside the macro column and the north part
+above it, in four columns and five rows; at the top the strip above the
+partitions, between and under the two SRAMs, in ten columns and two rows.
+Every register of a level lies within 250 um of the centre of a cluster,
+measured along x plus y; the records give the largest distance of each
+layout.
+
+How they are built
+~~~~~~~~~~~~~~~~~~
+
+* The placement stage inserts them after scan stitching and before the
+  electrical repair and legalization, at their grid points, and the
+  legalizer puts each cell on the nearest free sites. They never reach the
+  scan chains, which are stitched before them.
+* Every input is tied low through the cluster's tie cells, and every
+  output is left open. A spare flop so holds its reset, with its clock pin
+  low: the spare flops are not on the clock tree and take no clock power.
+  A change that uses one joins its clock pin to a leaf net of the tree that
+  drives fewer than eight sinks, within reach, and times hold on it like any
+  new path (see the rules below).
+* Names say what a cell is: ``spare_cNN_KIND_I`` for cluster NN, with its
+  tie nets ``spare_cNN_tie_J``.
+* Spare cells and their tie nets are set dont_touch, so that the electrical
+  and timing repair neither sizes, buffers nor removes them; the tree builder
+  does not see them, since their clock pins are tied.
+* The project's own check that every cell drives a load lists the spare
+  cells and the revision cells by name as a class of their own and still
+  fails any other cell without a load. The area table gives them as a class,
+  and the layout picture of each level marks the clusters.
+* Their leakage at the typical corner comes from the Liberty (about 3 nW a
+  cluster) and the records give it apart from the power of the rest.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Each level has 24 revision cells, each a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` side by side, with the bit's net on one of them. Both are
+dont_touch from synthesis on, and the placement stage moves the unused cell
+of each pair beside the used one before legalization, so that the wire that
+sets the bit is a few microns long. The cell that is not used drives no net.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell of the release where it is, at its
+size and orientation, fill included, and changes only wires and vias on
+Metal1 to Metal4 and the cuts Via1 to Via3. Metal5 and above, with Via4 and
+the higher cuts, stay as released: they carry the partition's power grid
+and SRAM straps and the top's straps. The pins, their order and the outline
+stay too, so the change drops into the chip without a new floorplan.
+
+A functional change becomes a patch in five steps:
+
+#. Change the RTL and synthesize it as for a release.
+#. Compare the new netlist with the released one and take the registers
+   whose input cones differ, with their cones back to unchanged registers,
+   ports and nets (register names match; gate and net names do not).
+#. Map each cone onto the spare cells of the nearest clusters: a gate for
+   each gate, an inverter pair where polarity differs, the buffer for a net
+   longer than about 400 um, and a spare flop for a new register, joined to
+   a nearby leaf of the clock tree with free fanout.
+#. Write the patch: the nets to open and join, pin by pin, and the revision
+   cells' new values (the metal field raised by one, and the build setting
+   of the same value).
+#. Run the metal-only stage, then prove the result against the new RTL with
+   equivalence and sign it off with the ``[frozen]`` configuration.
+
+The stage (``make metal-eco-LEVEL``) takes the routed database of a release
+and the patch, opens and joins the pins that it names, removes the wires of
+every net that it touches, routes those nets again with the layers above
+Metal4 held as they are, and writes the final views and GDS of the variant
+into a folder of its own beside the release's build. The sign-off
+configuration of the variant holds a ``[frozen]`` section with the
+release's final layout as its start, keeping the base layers, pins, pin
+order and outline, and allowing wiring on Metal1 to Metal4 and Via1 to
+Via3 alone.
+
+Rules for a patch, each from a risk that the stage cannot see:
+
+* Hold: a spare flop joined to a leaf of the tree gets that leaf's latency.
+  A path that reaches it from a register on the same leaf has only its own
+  cells as hold margin; put spare inverters or buffers in series where the
+  stage's hold report shows less than 0.1 ns.
+* Antennas: a spare input joined to a long net can break the antenna rule,
+  and a metal-only change cannot add a diode. The stage runs the antenna
+  check; a violation is mended by a spare buffer near the input.
+* Scan: a spare flop is outside the chains, so a register built from one is
+  not tested by scan, and the change's record says so.
+* The revision cells of the level change with every patch, so that software
+  can tell the masks apart.
 
 Checks
 ------

@@ -199,7 +199,15 @@ Address Name               Access Reset       Fields
 0x000E  PM_COMMAND         W      \-          bit 0 freeze, bit 1 rearm
 0x000F  PROGRAM_FREQ       R      0           program F of the current frame
 0x0010  PROGRAM_AMP_PHASE  R      0           bits 15:0 A, bits 31:16 P
+0x0013  REVISION           R      0x00010200  bits 23:16 major, 15:8 minor, 7:0 metal revision
 ======= ================== ====== =========== =================================================
+
+``ID`` names the register map and ``REVISION`` the release; the values in
+the reset column are those of release 1.2 with metal revision 0
+(Specification, Identification and revision). ``REVISION`` is new at
+release 1.2, at an address that map 1.0 leaves unmapped, so 1.0 and 1.1 read
+0 there. Its metal field is set by the wiring of the level's revision cells
+and changes with each metal-only change of that level.
 
 Reading a write-only register returns 0. A SEQ_COMMAND write with several
 bits set takes them in the order start, stop, advance, as a single pending
@@ -226,6 +234,7 @@ Offset  Name               Access Reset       Fields
 0x009   CAPTURE_COMMAND    W      \-          bit 0 trigger, bit 1 rearm
 0x00A   BIN                R      0           bits 7:0, bin of the latest frame
 0x00B   TUNE               R      0           bits 15:0, latest bias
+0x00D   REVISION           R      0x00010200  bits 23:16 major, 15:8 minor, 7:0 metal revision
 0x100   NCO table          RW                 words 0 to 255
 0x200   calibration table  RW                 words 0 to 255
 0x300   bias table         RW                 words 0 to 255
@@ -233,6 +242,9 @@ Offset  Name               Access Reset       Fields
 ======= ================== ====== =========== =================================================
 
 A CAPTURE_COMMAND write with both bits set rearms, as PM_COMMAND does.
+
+The partition's ``REVISION`` at offset 0x00D reads the same in all four
+cavities, since they are one layout.
 
 NCO table word j holds the sine (bits 31:16) and cosine (bits 15:0) of the
 angle pi/2 (j + 0.5)/256, both signed. The magnitude of every word,

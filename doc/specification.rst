@@ -905,6 +905,55 @@ release 1.0 loaded its answer register, so a table read returns the same
 value as before. The latencies of every target and the outcome of a reset or
 an update in the stage cycle are given in :doc:`interface`.
 
+Identification and revision
+---------------------------
+
+Each level has two read-only registers that name it (:doc:`interface` gives
+their addresses).
+
+``ID`` names the register map: the level (``AN`` at the top, ``CA`` in a
+partition, in bits 31:16) and the version of the map (bits 15:0, 0x0100 for
+map 1.0). Its value stays 0x414E0100 at the top and 0x43410100 in a
+partition as long as every address of map 1.0 keeps its meaning. Adding a
+register at an address that map 1.0 leaves unmapped keeps the version, so
+release 1.2 keeps both values; software tells the map by ``ID``.
+
+``REVISION`` names the release of the design, from release 1.2 on:
+
+=========== ============ ===============================================
+Bits        Field        Meaning
+=========== ============ ===============================================
+31:24                    0
+23:16       major        release major number, 1 at release 1.2
+15:8        minor        release minor number, 2 at release 1.2
+7:0         metal        metal revision, 0 for the first masks of a
+                         release, raised by each metal-only change
+=========== ============ ===============================================
+
+Release 1.2 reads 0x00010200 at both levels. A level that has had a
+metal-only change reads a metal field of its own, so the top and each
+partition report their own revision (the four partitions are one layout and
+read alike). Releases 1.0 and 1.1 have no ``REVISION``: the address reads 0,
+which no release from 1.2 on gives, since its major field is not 0.
+
+Each of the 24 field bits comes from a revision cell of its own, a tie-high
+and a tie-low cell of the approved list standing side by side, with the
+bit's net joined to one of the two by wiring below Metal5. A metal-only
+change sets any bit to either value by moving that wire to the other cell,
+with no cell added, moved or removed. Bits 31:24 are constant 0 and have no
+cell. In the RTL each revision cell instantiates both tie cells and takes
+the value of its bit from a parameter; the major and minor numbers are
+package constants and the metal numbers are the build settings
+``ANHINGA_METAL_REVISION`` and ``CAVITY_METAL_REVISION`` (0 unless the build
+of a metal-only change sets them), so a change of the metal field needs no
+edit of the RTL. Synthesis and the layout keep both cells of every pair and
+never fold the bit's constant into the logic that reads it, so the read
+multiplexer takes each bit from its net as from any register.
+
+``REVISION`` is read like the other registers of its level: it answers on
+the same edge as ``ID`` (:doc:`interface`, Read latency), ignores writes,
+and is not reset, since it holds no state.
+
 Register map
 ------------
 
