@@ -789,6 +789,53 @@ release's final layout as its start, keeping the base layers, pins, pin
 order and outline, and allowing wiring on Metal1 to Metal4 and Via1 to
 Via3 alone.
 
+A patch is a text file for each level, ``eco/NAME/cavity.patch`` and
+``eco/NAME/anhinga.patch``, with one edit a line and ``#`` for comments:
+
+=========================== ==================================================
+Line                        Edit
+=========================== ==================================================
+``disconnect INST PIN``     takes the pin off its net
+``connect INST PIN NET``    joins a pin that is on no net to the net
+``create_net NAME``         adds a net without pins
+``revision metal N``        moves the net of each of the eight metal bits to
+                            the tie cell of that bit of ``N``
+=========================== ==================================================
+
+A pin must be taken off its net before it joins another, so every move
+stands in the patch as two lines. ``make metal-eco-cavity ECO=NAME`` and
+``make metal-eco-anhinga ECO=NAME`` write the change into
+``build/eco/NAME/cavity`` and ``build/eco/NAME/anhinga``: the DEF, the
+netlist and the GDS, the timing report of every mode and corner, the setup
+and hold slack through each touched net (``9_eco_nets_timing.rpt``), and
+for the partition its LEF and a Liberty view per corner. The top's change
+reads the partition's change, and its GDS holds the partition's new GDS.
+``build/eco/NAME/cavity.json`` and ``anhinga.json`` are the designs for
+sign-off, with the patches' metal revisions as the build settings of the
+RTL.
+
+The router, asked to route a few nets on a routed layout, moves wires of
+other nets to make room, and it routes a net anew wherever its wire lies
+above the top routing layer that it is given. So the stage does not route
+in the release's database. It reads the release's DEF, applies the patch,
+and turns every net that the patch did not touch into a special net whose
+wires are fixed shapes. Only the touched nets are then routed, globally
+and in detail, on Metal2 to Metal4. Their entries replace theirs in the
+release's DEF, and every other line of that DEF stays as released. A
+second session reads the result, runs the router's DRC check and the
+antenna check, and writes the database from which the release's own make
+rules build the views, reports and GDS.
+
+The stage fails when the route adds or removes a cell or leaves a
+violation, when the antenna check finds one, when the new DEF differs from
+the release's in a cell, pin, supply wire or untouched net, or on Metal5,
+Via4 or above (``scripts/def_compare.py``), and when the partition's LEF
+differs from the release's in a pin or obstruction
+(``scripts/lef_compare.py``). The order of the supply pins in the LEF
+follows the DEF and is not compared. In sign-off's ``[frozen]`` section,
+``layers`` names the layers that must stay as they were, so the
+configurations of a change list Via4, Metal5 and the layers above them.
+
 Rules for a patch, each from a risk that the stage cannot see:
 
 * Hold: a spare flop joined to a leaf of the tree gets that leaf's latency.

@@ -293,3 +293,100 @@ ci-flow: $(CAVITY_OUT)/4_scan_stitch.odb $(CAVITY_OUT)/5_place.odb
 	@$(MAKE) --no-print-directory check-floorplan-cavity check-floorplan-selftest ci-checks-selftest
 
 CI_STEPS += ci-flow
+
+# Metal-only change of a release: the patch eco/ECO/LEVEL.patch applied to
+# the release's routed layout of the level, with its wiring, views and GDS
+# in build/eco/ECO/LEVEL. The top's change reads the partition's.
+ECO ?= trial
+ECO_OUT := $(BUILD)/eco/$(ECO)
+ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_report.log,$(ECO_OUT)/cavity/$(file)) \
+                    $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
+ECO_VIEWS_anhinga := $(foreach file,final.def final.v final.gds 9_eco_report.log,$(ECO_OUT)/anhinga/$(file))
+ECO_PARTITION_VIEWS := $(ECO_OUT)/cavity/cavity.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
+
+.PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-compare-selftest
+
+# The views, reports and GDS of a change come from the release's own rules,
+# run on the change's folder. Its database is never remade there: the stage
+# below empties the level's folder whenever it runs.
+eco_views = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) -o $(ECO_OUT)/cavity/9_eco.odb -o $(ECO_OUT)/anhinga/9_eco.odb
+
+# The change's design for sign-off: the level's design with the metal
+# revisions of the patches as the build settings of the RTL.
+$(ECO_OUT)/cavity.json: designs/cavity.json eco/$(ECO)/cavity.patch scripts/eco_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py designs/cavity.json --patch CAVITY_METAL_REVISION=eco/$(ECO)/cavity.patch --out $@
+
+$(ECO_OUT)/anhinga.json: design.json eco/$(ECO)/anhinga.patch eco/$(ECO)/cavity.patch scripts/eco_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py design.json --patch ANHINGA_METAL_REVISION=eco/$(ECO)/anhinga.patch \
+	    --patch CAVITY_METAL_REVISION=eco/$(ECO)/cavity.patch --out $@
+
+ifeq ($(FLOW_OUT),$(BUILD))
+# $(1) level, $(2) further inputs
+define metal_eco_level
+$(ECO_OUT)/$(1)/metal_eco.hash: eco/$(ECO)/$(1).patch $(BUILD)/$(1)/final.def flow/lib/metal_eco.tcl flow/lib/metal_eco_check.tcl \
+        flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
+        $(FLOW_HOOKS)/repair.tcl $(FLOW_HOOKS)/metal_eco.tcl scripts/def_compare.py $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# The route, then the checks on the spliced DEF, then the comparison with
+# the release: only the touched nets may differ, and only on Metal1 to
+# Metal4 and Via1 to Via3.
+$(ECO_OUT)/$(1)/9_eco.odb: $(ECO_OUT)/$(1)/metal_eco.hash
+	@echo "$(1): metal-only change $(ECO)"
+	@find $(ECO_OUT)/$(1) -mindepth 1 ! -name metal_eco.hash -delete
+	@$(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITION=$(ECO_OUT)/cavity \
+	    ECO_START=$(BUILD)/$(1)/final.def ECO_PATCH=eco/$(ECO)/$(1).patch \
+	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco.tcl \
+	    > $(ECO_OUT)/$(1)/metal_eco.log 2>&1 || { tail -30 $(ECO_OUT)/$(1)/metal_eco.log; exit 1; }
+	@$(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITION=$(ECO_OUT)/cavity \
+	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco_check.tcl \
+	    > $(ECO_OUT)/$(1)/metal_eco_check.log 2>&1 || { tail -30 $(ECO_OUT)/$(1)/metal_eco_check.log; exit 1; }
+	@grep -h '^metal eco:' $(ECO_OUT)/$(1)/metal_eco.log $(ECO_OUT)/$(1)/metal_eco_check.log
+	@$$(PYTHON) scripts/def_compare.py $(BUILD)/$(1)/final.def $(ECO_OUT)/$(1)/9_eco.def --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    --nets $(ECO_OUT)/$(1)/9_eco_nets.txt --layers $(ECO_LAYERS) > $(ECO_OUT)/$(1)/def_compare.log \
+	    || { cat $(ECO_OUT)/$(1)/def_compare.log; exit 1; }
+	@grep -E '^(nets with|items that|def compare)' $(ECO_OUT)/$(1)/def_compare.log
+endef
+
+$(eval $(call metal_eco_level,cavity,))
+$(eval $(call metal_eco_level,anhinga,$(ECO_PARTITION_VIEWS)))
+
+# setup and hold through every touched net, on the change's extraction
+eco_nets_timing = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITION=$(ECO_OUT)/cavity \
+    $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco_report.tcl > $(ECO_OUT)/$(1)/metal_eco_report.log 2>&1 \
+    || { tail -30 $(ECO_OUT)/$(1)/metal_eco_report.log; exit 1; }; cat $(ECO_OUT)/$(1)/9_eco_nets_timing.rpt
+
+metal-eco-cavity: $(CAVITY_OUT)/cavity.lef
+	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity/9_eco.odb
+	@$(eco_views) $(ECO_VIEWS_cavity)
+	@$(call eco_nets_timing,cavity)
+	@$(PYTHON) scripts/lef_compare.py $(CAVITY_OUT)/cavity.lef $(ECO_OUT)/cavity/cavity.lef
+	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity.json
+
+metal-eco-anhinga: metal-eco-cavity
+	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga/9_eco.odb
+	@$(eco_views) $(ECO_VIEWS_anhinga)
+	@$(call eco_nets_timing,anhinga)
+	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga.json
+endif
+
+# The comparison of a change with its release must refuse a Metal5 wire
+# taken off a net that the change did not touch.
+metal-eco-compare-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py
+	@mkdir -p $(BUILD)/eco/selftest
+	@sed -E '0,/^ +NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/{//d}' $(CAVITY_OUT)/final.def > $(BUILD)/eco/selftest/moved_metal5.def
+	@! cmp -s $(BUILD)/eco/selftest/moved_metal5.def $(CAVITY_OUT)/final.def || { echo "no Metal5 wire was taken off"; exit 1; }
+	@: > $(BUILD)/eco/selftest/no_nets.txt
+	@set +e; $(PYTHON) scripts/def_compare.py $(CAVITY_OUT)/final.def $(BUILD)/eco/selftest/moved_metal5.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --nets $(BUILD)/eco/selftest/no_nets.txt --layers $(ECO_LAYERS) \
+	    > $(BUILD)/eco/selftest/moved_metal5.log 2>&1; status=$$?; set -e; \
+	 grep -E '^FAIL' $(BUILD)/eco/selftest/moved_metal5.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the DEF comparison, got $$status"; exit 1; }; \
+	 grep -q '^FAIL net .* differs on Metal5' $(BUILD)/eco/selftest/moved_metal5.log || { echo "the Metal5 change was not named"; exit 1; }; \
+	 grep -q '^FAIL net .* differs but was not touched' $(BUILD)/eco/selftest/moved_metal5.log || { echo "the untouched net was not named"; exit 1; }; \
+	 echo "DEF comparison refuses the Metal5 wire taken off an untouched net as expected"
