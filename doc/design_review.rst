@@ -252,3 +252,137 @@ Not covered by either reading: the timing of the new multiplexers, which the
 sign-off runs cover, the four-state run on the new stages without reset,
 which ``make check-reset`` covers on the netlists, a frame strobe that comes
 early, and the scan chains' contents.
+
+Release 1.2
+-----------
+
+Before the RTL and the flow of release 1.2 changed, its plan (the
+specification's Identification and revision, the two ``REVISION`` rows of
+the interface and the floorplan's Spare cells and metal-only changes) was
+read once by a reviewer who had no part in it, with the requirements, the
+RTL, the flow, the own checks and the locked testbench. The reading hunted
+faults across scan chains and shift, reset, the clock tree and its power,
+equivalence and the RTL check, structure, LVS and antennas on the tie nets,
+the testbench's register-map runs and hold on a flop that a change joins to
+the tree. It ran the timing tools on a small netlist with a spare flop and
+measured distances, nets and latencies on the layout of release 1.1. It
+reported fourteen findings. The rows below are the serious ones, and the
+plan was corrected for each before the RTL and the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The plan tied the spare flops' clock pins low. Timing then reports an
+       unclocked register pin for each (``spare_c00_dfrbpq_0/CLK`` in a
+       small netlist), which sign-off's constrained check refuses, and CI's
+       early sign-off of the placed partition would fail on 40 of them.
+     - high
+     - Each cluster has a spare clock gate on ``core_clk`` with its enable
+       and test enable tied low, and the two spare flops behind it. The
+       flops are timed and never toggle.
+     - Sign-off's constrained, clocks and slack checks on the layouts of
+       release 1.2, and CI's early sign-off of the placed partition.
+   * - R18
+     - The plan said that only the grid and straps lie on Metal5. In the
+       layout of release 1.1, 1,545 of 22,440 partition nets and 3,053 of
+       20,244 top nets have Metal5 wires, so rerouting a touched net of that
+       kind changes Metal5, which a metal-only change was to keep.
+     - high
+     - A patch may touch only nets with no wiring above Metal4, and the
+       stage refuses one that names such a net.
+     - The trial's sign-off with ``[frozen]`` allowing Metal1 to Metal4 and
+       Via1 to Via3 alone.
+   * - R19
+     - The scan shift check counts every flop of a level and fails unless
+       all are on chains, so the spare flops fail it.
+     - high
+     - The scan checks leave out flops named as spares and still fail on
+       any other flop off a chain.
+     - ``make check-scan`` on the layouts of release 1.2 and its self-test.
+   * - R20
+     - With clusters only in the partition's west half and north part, 37
+       registers of the SRAM channels lie over 250 um from any cluster (404
+       um for ``u_nco.u_table.wdata_q[31]``), and a 10 x 2 grid at the top
+       leaves 268.5 um.
+     - medium
+     - Four of the partition's clusters stand in the channels, and the bound
+       is 300 um at both levels.
+     - ``make check-spares-LEVEL`` on each layout.
+   * - R21
+     - Joining a spare flop needs more than a free leaf: the clock domain,
+       the gating, a latency that suits hold within a spread of 1.05 to
+       1.76 ns, and the synchronized reset. A cluster had no tie-high for a
+       constant 1.
+     - medium
+     - The patch rules give each, and every cluster has a tie-high cell.
+     - The rules of the floorplan. The trial joins no spare flop, which its
+       record lists.
+   * - R22
+     - The metal revision's build setting must reach synthesis, equivalence
+       and sign-off alike. With the release's design description, sign-off
+       reads the RTL with metal revision 0 against a netlist with 1. A
+       change in the partition also needs the top built and signed off
+       again on the new partition.
+     - medium
+     - The variant's own design description sets the build settings, and
+       the plan says how the top follows a partition change.
+     - The trial's sign-off at both levels, the top's levels check on the
+       partition's variant included.
+   * - R23
+     - Nothing tested ``REVISION``: the locked testbench never reads 0x0013
+       or offset 0x00D, and the model returned 0 there.
+     - medium
+     - A test outside the testbench reads ``REVISION`` and ``ID`` at both
+       levels, on the RTL and on the netlists, and the model answers
+       ``REVISION``.
+     - ``make check-revision`` and its self-test in CI, and the same test
+       on the final netlists in ``make signoff``.
+   * - R24
+     - A metal-only change leaves the cells of the old cone without a load,
+       which the cell check fails, and an opened input would float.
+     - medium
+     - A patch lists those cells, and ties their inputs.
+     - The rule of the floorplan. The trial retires no cell, which its
+       record lists.
+   * - R25
+     - Spare flops without scan cannot be tested by scan once used, where
+       the specification asks for full scan.
+     - medium
+     - The spare flops are the scan twin (``sg13g2_sdfrbpq_1``), which a
+       metal change can splice into a chain, and the specification states
+       that spares hold no state of the design.
+     - The specification's Clocks and modes, and ``make check-spares-LEVEL``
+       for the cell kinds.
+   * - R26
+     - CI's equivalence of the placed partition had never met extra
+       registers.
+     - medium
+     - None needed if it passes.
+     - ``make ci`` on the flow of release 1.2.
+   * - R27
+     - The floorplan check's band had no self-test below it, its old bound
+       over 53.5% could no longer trigger, and the figure that it holds
+       could move with the synthesis tool.
+     - low
+     - A self-test on each side of the band, the old bound dropped, and a
+       rule for recording a new figure.
+     - ``make check-floorplan-selftest``.
+   * - R28
+     - The revision cells' name pattern may not match the flat names, a bit's
+       net could feed other logic, and later placement could move the pair
+       apart.
+     - low
+     - The placement stage fails unless it finds exactly 48 revision cells,
+       and locks them. Each bit's net has only its read register as a load.
+     - ``make check-spares-LEVEL``.
+
+Not covered by the reading or its rows: the mapping of a synthesized cone
+onto the spare mix, which only a real change will exercise, and the power
+of the spare clock gates, which the records of release 1.2 give.

@@ -65,12 +65,15 @@ failed more than half a point under it.
 
 From release 1.2 the check holds the start within a band of one point either
 side of the figure recorded for the frozen outline, 49.68% at release 1.1,
-so 48.68% to 50.68%, and still fails over 53.5%. A netlist that lost logic
-by mistake starts low and fails: the image canceller alone is about five
-points of the core. The revision cells of release 1.2 add 0.03 points, and
-the spare cells come after the start, so the recorded figure stands. Only a
-release that changes the RTL on purpose may record a new figure, in this
-section and in the check's setting, and its release notes say so.
+so 48.68% to 50.68%. A netlist that lost logic by mistake starts low and
+fails: the image canceller alone is about five points of the core. A loss
+or gain of less than a point (about 11,000 um2, a small unit such as the
+frequency bin) passes, and the equivalence and RTL checks are what catch
+it. The revision cells and their read path of release 1.2 add about 0.07
+points, and the spare cells come after the start, so the recorded figure
+stands. Only a release that changes the RTL on purpose, or the synthesis
+tool or its settings, may record a new figure, in this section and in the
+check's setting, and its release notes say so.
 
 Macros
 ~~~~~~
@@ -685,14 +688,15 @@ A functional change of a few registers needs registers with a reset, the
 gates of their input cones (two- and three-input gates, an and-or-invert, an
 or-and-invert, a multiplexer for an enable or a select, an XOR for a compare
 or a parity), inverters for polarity and a strong buffer to drive a long
-net. Each cluster holds one such set, all from the approved list, with a
-tie-low cell for every eight inputs, since the kit's fanout limit of 8 binds
-tie cells too:
+net. Each cluster holds one such set, all from the approved list:
 
 ================== ===== ============= =============================================
 Cell               Count Area (um2)    For
 ================== ===== ============= =============================================
-sg13g2_dfrbpq_1    2     97.98         a new or retimed register with its reset
+sg13g2_sdfrbpq_1   2     127.01        a new or retimed register with its reset,
+                                       which a metal change can also splice into
+                                       a nearby scan chain
+sg13g2_slgcp_1     1     30.84         the clock of the two spare flops, held off
 sg13g2_nand2_1     2     14.52         input cones
 sg13g2_nor2_1      2     14.52         input cones
 sg13g2_nand3_1     1     9.07          input cones
@@ -703,21 +707,25 @@ sg13g2_mux2_1      1     18.14         an enable or a select
 sg13g2_xor2_1      1     14.52         a compare or a parity
 sg13g2_inv_1       2     10.89         polarity
 sg13g2_buf_4       1     14.52         a long net
-sg13g2_tielo       5     36.29         the 34 inputs, at most 8 on each
+sg13g2_tiehi       1     7.26          a constant 1 for the change, open until then
+sg13g2_tielo       5     36.29         the 38 tied inputs, at most 8 on each,
+                                       since the kit's fanout limit binds tie
+                                       cells too
 ================== ===== ============= =============================================
 
-A cluster is 20 cells and 257.6 um2. Each level has 20 clusters, 5,153
-um2: about 1.5% of the partition's standard-cell area at release 1.1
-(342,960 um2) and 1.6% of the top's (327,205 um2). The records of each
-release give the figures of its own layout.
+A cluster is 22 cells and 334.8 um2. Each level has 20 clusters, 6,696
+um2: about 2.0% of the partition's standard-cell area at release 1.1
+(342,960 um2) and of the top's (327,205 um2). The records of each release
+give the figures of its own layout.
 
-The clusters stand on a grid over the standard-cell rows of every region:
-in the partition the west half beside the macro column and the north part
-above it, in four columns and five rows; at the top the strip above the
-partitions, between and under the two SRAMs, in ten columns and two rows.
-Every register of a level lies within 250 um of the centre of a cluster,
-measured along x plus y; the records give the largest distance of each
-layout.
+The clusters stand on the standard-cell rows of every region. In the
+partition 16 stand in four columns and four rows over the west half beside
+the macro column and the north part above it, and two in each SRAM channel,
+in its east half, where the tables' read and write registers sit. At the
+top they stand in ten columns and two rows over the strip above the
+partitions, clear of the two SRAMs. Every register of a level lies within
+300 um of the centre of a cluster, measured along x plus y; the records give
+the largest distance of each layout.
 
 How they are built
 ~~~~~~~~~~~~~~~~~~
@@ -725,33 +733,45 @@ How they are built
 * The placement stage inserts them after scan stitching and before the
   electrical repair and legalization, at their grid points, and the
   legalizer puts each cell on the nearest free sites. They never reach the
-  scan chains, which are stitched before them.
-* Every input is tied low through the cluster's tie cells, and every
-  output is left open. A spare flop so holds its reset, with its clock pin
-  low: the spare flops are not on the clock tree and take no clock power.
-  A change that uses one joins its clock pin to a leaf net of the tree that
-  drives fewer than eight sinks, within reach, and times hold on it like any
-  new path (see the rules below).
+  scan chains, which are stitched before them, and the scan checks leave
+  out flops named as spares.
+* Every input is tied low through the cluster's tie-low cells, and every
+  output is left open, but for the clock gate's. A spare flop so holds its
+  reset. Its clock pin is on the cluster's spare clock gate, whose clock pin
+  is on ``core_clk`` and whose enable and test enable are tied low. A flop
+  with a tied clock pin is an unclocked register, which the timing checks
+  refuse, so the gate holds the clock instead. The tree builder balances
+  the gate like the design's own, and the flops behind it never toggle: the
+  spares cost the clock power of 20 gate clock pins a level and their share
+  of the tree, which the records give apart with their leakage.
+* A change that uses a spare flop moves the gate's enable to the cluster's
+  tie-high cell and the flop's reset to the synchronized reset of its
+  domain. Spare flops exist only in ``core_clk``; a ``reg_clk`` register at
+  the top needs its gate's clock pin moved to a ``reg_clk`` leaf.
 * Names say what a cell is: ``spare_cNN_KIND_I`` for cluster NN, with its
-  tie nets ``spare_cNN_tie_J``.
-* Spare cells and their tie nets are set dont_touch, so that the electrical
-  and timing repair neither sizes, buffers nor removes them; the tree builder
-  does not see them, since their clock pins are tied.
+  tie nets ``spare_cNN_tie_J`` and the gated clock ``spare_cNN_clock``.
+* The spare gates, inverters, buffers and tie cells and their tie nets are
+  set dont_touch, so that the electrical and timing repair neither sizes,
+  buffers nor removes them. The spare flops and the spare clock gate are
+  left free, because the tree builder stops on a dont_touch sink, and the
+  repair has no path through them to work on.
 * The project's own check that every cell drives a load lists the spare
   cells and the revision cells by name as a class of their own and still
   fails any other cell without a load. The area table gives them as a class,
   and the layout picture of each level marks the clusters.
-* Their leakage at the typical corner comes from the Liberty (about 3 nW a
-  cluster) and the records give it apart from the power of the rest.
+* Their leakage at the typical corner comes from the Liberty (about 3.9 nW a
+  cluster).
 
 Revision cells
 ~~~~~~~~~~~~~~
 
 Each level has 24 revision cells, each a ``sg13g2_tiehi`` and a
-``sg13g2_tielo`` side by side, with the bit's net on one of them. Both are
-dont_touch from synthesis on, and the placement stage moves the unused cell
-of each pair beside the used one before legalization, so that the wire that
-sets the bit is a few microns long. The cell that is not used drives no net.
+``sg13g2_tielo`` side by side, with the bit's net on one of them and on no
+load but its read register's input. Both are dont_touch from synthesis on.
+The placement stage fails unless it finds exactly 48 such cells, moves the
+unused cell of each pair beside the used one before legalization, so that
+the wire that sets the bit is a few microns long, and then locks both in
+place for the later stages. The cell that is not used drives no net.
 
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -759,9 +779,13 @@ The metal-only change
 A metal-only change keeps every cell of the release where it is, at its
 size and orientation, fill included, and changes only wires and vias on
 Metal1 to Metal4 and the cuts Via1 to Via3. Metal5 and above, with Via4 and
-the higher cuts, stay as released: they carry the partition's power grid
-and SRAM straps and the top's straps. The pins, their order and the outline
-stay too, so the change drops into the chip without a new floorplan.
+the higher cuts, stay as released. They carry the partition's grid and SRAM
+straps and the top's straps, and signal wires as well: about one net in
+fifteen in the partition has a Metal5 segment, and so do a seventh of the
+top's. A net that a patch touches must therefore have no wiring above
+Metal4 in the release, and the stage refuses a patch that names one. The
+pins, their order and the outline stay too, so the change drops into the
+chip without a new floorplan.
 
 A functional change becomes a patch in five steps:
 
@@ -769,13 +793,16 @@ A functional change becomes a patch in five steps:
 #. Compare the new netlist with the released one and take the registers
    whose input cones differ, with their cones back to unchanged registers,
    ports and nets (register names match; gate and net names do not).
-#. Map each cone onto the spare cells of the nearest clusters: a gate for
-   each gate, an inverter pair where polarity differs, the buffer for a net
-   longer than about 400 um, and a spare flop for a new register, joined to
-   a nearby leaf of the clock tree with free fanout.
-#. Write the patch: the nets to open and join, pin by pin, and the revision
-   cells' new values (the metal field raised by one, and the build setting
-   of the same value).
+#. Synthesize those cones again with every cell but the spare mix set
+   dont-use, and map the result onto the spare cells of the nearest
+   clusters: the buffer for a net longer than about 400 um, and a spare
+   flop for a new register. A cluster holds two flops and fourteen gates,
+   so a larger cone takes several clusters.
+#. Write the patch: the pins to open and join, the cells that the change
+   leaves without a load (their inputs go to a tie net, and the variant's
+   cell check takes them as a class), and the revision cells' new values
+   (the metal field raised by one, and the build setting of the same
+   value).
 #. Run the metal-only stage, then prove the result against the new RTL with
    equivalence and sign it off with the ``[frozen]`` configuration.
 
@@ -785,21 +812,34 @@ every net that it touches, routes those nets again with the layers above
 Metal4 held as they are, and writes the final views and GDS of the variant
 into a folder of its own beside the release's build. The sign-off
 configuration of the variant holds a ``[frozen]`` section with the
-release's final layout as its start, keeping the base layers, pins, pin
-order and outline, and allowing wiring on Metal1 to Metal4 and Via1 to
-Via3 alone.
+release's final layout as its start, keeping the ports, base layers, pins,
+pin order and outline, and allowing wiring on Metal1 to Metal4 and Via1 to
+Via3 alone. Its design description sets the build settings of the metal
+revision, which reach synthesis, equivalence and sign-off alike.
+
+A change in the partition changes its GDS and may change its timing views,
+so the top is built again on them (its own patch raises at least its own
+metal field) and signed off with the partition's variant, whose sign-off
+run the top's levels check reads.
 
 Rules for a patch, each from a risk that the stage cannot see:
 
-* Hold: a spare flop joined to a leaf of the tree gets that leaf's latency.
-  A path that reaches it from a register on the same leaf has only its own
-  cells as hold margin; put spare inverters or buffers in series where the
-  stage's hold report shows less than 0.1 ns.
+* Clock: a spare flop is joined by moving its gate's enable to the tie-high
+  cell. Its clock then has the latency of the gate's leaf, which lies within
+  the spread of the level's registers (1.05 to 1.76 ns at the slow corner in
+  the partition at release 1.1), so a path from an early register needs
+  hold margin of its own: put spare inverters or buffers in series where the
+  stage's hold report shows less than 0.1 ns. A register at a port must
+  also meet the sign-off bound on its clock arrival.
+* Reset: the flop's reset pin moves from the tie net to the synchronized
+  reset of its domain, after the test-mode bypass, on a net with fewer than
+  eight loads.
 * Antennas: a spare input joined to a long net can break the antenna rule,
   and a metal-only change cannot add a diode. The stage runs the antenna
   check; a violation is mended by a spare buffer near the input.
 * Scan: a spare flop is outside the chains, so a register built from one is
-  not tested by scan, and the change's record says so.
+  not tested by scan until a change splices it into a chain through its
+  scan data and enable pins, which the record of the change says.
 * The revision cells of the level change with every patch, so that software
   can tell the masks apart.
 
