@@ -859,8 +859,8 @@ second session reads the result, runs the router's DRC check and the
 antenna check, and writes the database from which the release's own make
 rules build the views, reports and GDS.
 
-The stage fails when the route adds or removes a cell or leaves a
-violation, when the antenna check finds one, when the new DEF differs from
+The stage fails when a touched net has wiring above Metal4 in the
+release, when the route adds or removes a cell or leaves a violation, when the antenna check finds one, when the new DEF differs from
 the release's in a cell, pin, supply wire or untouched net, or on Metal5,
 Via4 or above (``scripts/def_compare.py``), and when the partition's LEF
 differs from the release's in a pin or obstruction

@@ -197,6 +197,41 @@ proc hold_net {net} {
   $net setSpecial
 }
 
+# The highest routing level that a wire reaches, vias included.
+proc wire_top_level {wire} {
+  set top 0
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
+# A touched net must have no wire above the change's top layer in the
+# release, because its new route could not put that wiring back.
+set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+set too_high {}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_top_level $wire] > $eco_top_level} {
+    lappend too_high $name
+  }
+}
+if {[llength $too_high] > 0} {
+  error "patch: [llength $too_high] touched nets have wiring above $eco_top_layer in the release: [join $too_high]"
+}
+
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
