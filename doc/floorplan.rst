@@ -853,7 +853,13 @@ above the top routing layer that it is given. So the stage does not route
 in the release's database. It reads the release's DEF, applies the patch,
 and turns every net that the patch did not touch into a special net whose
 wires are fixed shapes. Only the touched nets are then routed, globally
-and in detail, on Metal2 to Metal4. Their entries replace theirs in the
+and in detail, on Metal2 to Metal4. A pin that was open in the release,
+such as a spare cell's output or the unused cell of a revision pair, may
+lie under other nets' wires, and the router found no way into such a pin
+while they were held. So a net with a wire or via on Metal1 or Metal2
+within 1 um of such a pin is routed again with the touched nets, unless it
+is a clock net or has wiring above Metal4, and the stage names these
+neighbours in its log. Their entries replace theirs in the
 release's DEF, and every other line of that DEF stays as released. A
 second session reads the result, runs the router's DRC check and the
 antenna check, and writes the database from which the release's own make

@@ -60,12 +60,17 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
+# Pins that were open in the release, which its route may have covered.
+set opened [dict create]
+set new_pins {}
+
 proc disconnect_pin {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
   }
   touch $net
+  dict set ::opened $iterm 1
   $iterm disconnect
 }
 
@@ -73,6 +78,9 @@ proc connect_pin {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still on\
       [[$iterm getNet] getName]; disconnect it first"
+  }
+  if {![dict exists $::opened $iterm]} {
+    lappend ::new_pins $iterm
   }
   $iterm connect $net
   touch $net
@@ -173,47 +181,92 @@ if {[dict size $touched] == 0} {
 # anew that has wire above its top layer. So each held net becomes a
 # special net with its wiring as fixed shapes, and only the touched nets
 # are left for it to route.
-proc hold_net {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-}
-
-# The highest routing level that a wire reaches, vias included.
-proc wire_top_level {wire} {
-  set top 0
+proc wire_shapes {wire} {
+  set found {}
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   $shapes begin $wire
   while {[$shapes next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
         set via [$shape getVia]
       }
-      set layer [$via getTopLayer]
+      lappend found [list via $via [$shape getViaXY] $box \
+        [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
     } else {
-      set layer [$shape getTechLayer]
+      set level [[$shape getTechLayer] getRoutingLevel]
+      lappend found [list wire [$shape getTechLayer] {} $box $level $level]
     }
-    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $found
+}
+
+proc hold_net {net shapes} {
+  if {[llength $shapes] > 0} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      lassign $shape kind object origin box
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $object {*}$origin NONE
+      } else {
+        odb::dbSBox_create $swire $object {*}$box NONE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setSpecial
+}
+
+# A pin that was open in the release may lie under the wires of other
+# nets, which the router cannot move here. Such a neighbour, with a wire or
+# via on Metal1 or Metal2 within a micron of the pin, is routed again with
+# the touched nets, unless it is a clock net or has wiring above the
+# change's top layer.
+set room [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set grid [expr {10 * $room}]
+set pin_cells [dict create]
+foreach iterm $new_pins {
+  set bounds [$iterm getBBox]
+  set box [list [expr {[$bounds xMin] - $room}] [expr {[$bounds yMin] - $room}] \
+    [expr {[$bounds xMax] + $room}] [expr {[$bounds yMax] + $room}]]
+  lassign $box x0 y0 x1 y1
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      dict lappend pin_cells $gx,$gy $box
+    }
+  }
+}
+
+proc near_new_pin {shapes} {
+  foreach shape $shapes {
+    lassign $shape kind object origin box bottom top
+    if {$bottom > 2} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {$x0 / $::grid}]} {$gx <= $x1 / $::grid} {incr gx} {
+      for {set gy [expr {$y0 / $::grid}]} {$gy <= $y1 / $::grid} {incr gy} {
+        if {![dict exists $::pin_cells $gx,$gy]} {
+          continue
+        }
+        foreach pin [dict get $::pin_cells $gx,$gy] {
+          lassign $pin px0 py0 px1 py1
+          if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc top_level {shapes} {
+  set top 0
+  foreach shape $shapes {
+    set top [expr {max($top, [lindex $shape 5])}]
   }
   return $top
 }
@@ -224,7 +277,7 @@ set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel
 set too_high {}
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL" && [wire_top_level $wire] > $eco_top_level} {
+  if {$wire ne "NULL" && [top_level [wire_shapes $wire]] > $eco_top_level} {
     lappend too_high $name
   }
 }
@@ -233,20 +286,29 @@ if {[llength $too_high] > 0} {
 }
 
 set held {}
+set neighbours {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set wire [$net getWire]
+  set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+  if {![dict exists $touched [$net getName]] && [llength $new_pins] > 0 && [$net getSigType] ne "CLOCK"
+      && [near_new_pin $shapes] && [top_level $shapes] <= $eco_top_level} {
+    touch $net
+    lappend neighbours [$net getName]
+  }
   if {[dict exists $touched [$net getName]]} {
-    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   } else {
-    hold_net $net
+    hold_net $net $shapes
     lappend held $net
   }
 }
+puts "metal eco: [llength $new_pins] pins that were open, [llength $neighbours] neighbours of them routed again\
+  [join $neighbours]"
 puts "metal eco: [dict size $touched] nets to route, [llength $held] held"
 set stream [open $build/9_eco_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
