@@ -19,6 +19,7 @@
     "rtl/tuning_loop.sv",
     "rtl/upconverter.sv",
     "rtl/capture_buffer.sv",
+    "rtl/revision_cell.sv",
     "rtl/cavity_registers.sv",
     "rtl/cavity.sv",
     "rtl/sync_2ff.sv",

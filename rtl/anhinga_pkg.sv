@@ -39,6 +39,23 @@ package anhinga_pkg;
   localparam logic [31:0] TOP_ID = 32'h414E_0100;
   localparam logic [31:0] CAVITY_ID = 32'h4341_0100;
 
+  // The metal revision of each level is a build setting, 0 unless the build
+  // of a metal-only change defines it.
+`ifndef ANHINGA_METAL_REVISION
+`define ANHINGA_METAL_REVISION 0
+`endif
+`ifndef CAVITY_METAL_REVISION
+`define CAVITY_METAL_REVISION 0
+`endif
+
+  // release and metal revision
+  localparam logic [7:0] RELEASE_MAJOR = 8'd1;
+  localparam logic [7:0] RELEASE_MINOR = 8'd2;
+  localparam logic [7:0] TOP_METAL = 8'(`ANHINGA_METAL_REVISION);
+  localparam logic [7:0] CAVITY_METAL = 8'(`CAVITY_METAL_REVISION);
+  localparam logic [23:0] TOP_REVISION = {RELEASE_MAJOR, RELEASE_MINOR, TOP_METAL};
+  localparam logic [23:0] CAVITY_REVISION = {RELEASE_MAJOR, RELEASE_MINOR, CAVITY_METAL};
+
   // CORDIC angles atan(2^-i) in 16-bit turns
   localparam int CORDIC_STEPS = 14;
   localparam int VECTOR_STEPS = 12;

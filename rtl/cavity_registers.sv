@@ -2,8 +2,8 @@
 // after rb_req, and a table access is passed on to the unit that owns the
 // table and answered at the edge after that unit's acknowledge. The read
 // selects are decoded from the partition's pins and load with rb_req, so
-// the read-back multiplexer picks among registers only, with no address
-// decode in front of it, and adds no cycle.
+// the read-back multiplexer picks among registers and the revision cells
+// only, with no address decode in front of it, and adds no cycle.
 module cavity_registers
   import anhinga_pkg::*;
 (
@@ -72,6 +72,7 @@ module cavity_registers
   localparam logic [11:0] CAPTURE_COMMAND = 12'h009;
   localparam logic [11:0] BIN = 12'h00A;
   localparam logic [11:0] TUNE = 12'h00B;
+  localparam logic [11:0] REVISION = 12'h00D;
 
   // table decode
   logic nco_select;
@@ -164,6 +165,8 @@ module cavity_registers
 
   // register reads
   logic [11:0] read_select;
+  logic revision_select;
+  logic [23:0] revision;
   logic [31:0] register_data;
 
   // The pins are one cycle ahead of rb_req, so the selects of a read load at
@@ -173,6 +176,16 @@ module cavity_registers
     for (int offset = 0; offset < 12; offset++) begin
       read_select[offset] <= pin_req && !pin_we && pin_addr == 12'(offset);
     end
+    revision_select <= pin_req && !pin_we && pin_addr == REVISION;
+  end
+
+  // revision cells
+  for (genvar position = 0; position < 24; position++) begin : g_revision
+    revision_cell #(
+      .VALUE(CAVITY_REVISION[position])
+    ) u_revision (
+      .level(revision[position])
+    );
   end
 
   assign register_data = ({32{read_select[ID]}} & CAVITY_ID)
@@ -185,7 +198,8 @@ module cavity_registers
                        | ({32{read_select[TUNE_KI]}} & {16'h0, tune_ki})
                        | ({32{read_select[CAPTURE_POST]}} & {24'h0, capture_post})
                        | ({32{read_select[BIN]}} & {24'h0, bin})
-                       | ({32{read_select[TUNE]}} & {16'h0, tune});
+                       | ({32{read_select[TUNE]}} & {16'h0, tune})
+                       | ({32{revision_select}} & {8'h0, revision});
 
   // table answers
   logic table_read;

@@ -99,6 +99,7 @@ module top_registers
   localparam logic [4:0] ADDR_PM_COMMAND = 5'h0E;
   localparam logic [4:0] ADDR_PROGRAM_FREQ = 5'h0F;
   localparam logic [4:0] ADDR_PROGRAM_AMP_PHASE = 5'h10;
+  localparam logic [4:0] ADDR_REVISION = 5'h13;
 
   logic decoded;
   logic top_select;
@@ -111,6 +112,8 @@ module top_registers
   logic top_write;
   logic [4:0] index;
   logic [16:0] read_select;
+  logic revision_select;
+  logic [23:0] revision;
   logic [31:0] register_read;
   logic [31:0] response;
   logic response_clk;
@@ -164,6 +167,16 @@ module top_registers
     for (int address = 0; address < 17; address++) begin
       read_select[address] <= acc_addr == 16'(address);
     end
+    revision_select <= acc_addr == 16'(ADDR_REVISION);
+  end
+
+  // revision cells
+  for (genvar position = 0; position < 24; position++) begin : g_revision
+    revision_cell #(
+      .VALUE(TOP_REVISION[position])
+    ) u_revision (
+      .level(revision[position])
+    );
   end
 
   // top register read
@@ -181,7 +194,8 @@ module top_registers
                        | ({32{read_select[ADDR_EVT_COUNT]}} & {16'h0000, evt_count})
                        | ({32{read_select[ADDR_PM_POST]}} & {23'h000000, pm_post})
                        | ({32{read_select[ADDR_PROGRAM_FREQ]}} & program_freq)
-                       | ({32{read_select[ADDR_PROGRAM_AMP_PHASE]}} & {program_phase, program_amplitude});
+                       | ({32{read_select[ADDR_PROGRAM_AMP_PHASE]}} & {program_phase, program_amplitude})
+                       | ({32{revision_select}} & {8'h00, revision});
 
   // response data, zero for an unmapped address
   assign response = register_read | prog_tbl_rdata | pm_tbl_rdata

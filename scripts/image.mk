@@ -19,7 +19,7 @@ IMAGE_HARMONIC_PCT := 0.5
 IMAGE_HARMONIC_POINTS_KHZ := 2000
 IMAGE_SOURCES := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(foreach macro,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
-                 scripts/clock_gate.sv $(RTL) tests/image_tb.sv
+                 $(SIM_CELLS) $(RTL) tests/image_tb.sv
 
 .PHONY: check-image check-image-selftest image-gain-table check-image-gain check-image-gain-selftest
 
