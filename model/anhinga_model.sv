@@ -1157,6 +1157,7 @@ package anhinga_model_pkg;
           12'h008: return {24'b0, capture_post[c]};
           12'h00A: return {24'b0, bin[c]};
           12'h00B: return {16'b0, tune[c]};
+          12'h00D: return {8'b0, CAVITY_REVISION};
           default: return 0;
         endcase
       end
@@ -1182,6 +1183,7 @@ package anhinga_model_pkg;
         16'h000D: return {23'b0, pm_post};
         16'h000F: return program_freq;
         16'h0010: return {program_phase, program_amp};
+        16'h0013: return {8'b0, TOP_REVISION};
         default: return 0;
       endcase
     endfunction
