@@ -18,6 +18,7 @@ module readback_tb;
   localparam logic [11:0] CAPTURE_COMMAND = 12'h009;
   localparam logic [11:0] BIN = 12'h00A;
   localparam logic [11:0] TUNE = 12'h00B;
+  localparam logic [11:0] REVISION = 12'h00D;
   localparam logic [11:0] UNMAPPED = 12'h0F0;
   localparam logic [11:0] NCO_WORD = 12'h105;
   localparam logic [11:0] CAL_WORD = 12'h2A0;
@@ -266,6 +267,7 @@ module readback_tb;
 
     // reset values and read-only registers
     expect_register(ID, 32'h4341_0100);
+    expect_register(REVISION, 32'h0001_0200);
     expect_register(CONTROL, '0);
     expect_register(STATUS, '0);
     expect_register(UNMAPPED, '0);
@@ -288,6 +290,7 @@ module readback_tb;
     write_register(CAPTURE_COMMAND, 32'h0000_0000);
     write_register(BIN, 32'hFFFF_FFFF);
     write_register(TUNE, 32'hFFFF_FFFF);
+    write_register(REVISION, 32'hFFFF_FFFF);
     write_register(UNMAPPED, 32'hFFFF_FFFF);
 
     // read back, bits outside the fields 0
@@ -303,6 +306,7 @@ module readback_tb;
     expect_register(CAPTURE_COMMAND, '0);
     expect_register(BIN, 32'h0000_009C);
     expect_register(TUNE, 32'h0000_B00B);
+    expect_register(REVISION, 32'h0001_0200);
     expect_register(UNMAPPED, '0);
     if (run !== 1'b0 || tune_en !== 1'b1 || phase_offset !== 16'hA5C3)
       fail("CONTROL or PHASE_OFFSET fields wrong");
