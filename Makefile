@@ -107,18 +107,21 @@ check-cells-selftest: $(CELL_LISTS)
 	 done; \
 	 echo "cell check refuses tests/cases/bad_cells.v as expected"
 
-# The check must name the four cells that drive no load, and none of the
-# cells that leave an output unused by design.
+# The check must name the five cells that drive no load, and none of the
+# cells that leave an output unused by design, among them the unused tie of
+# a revision cell.
 check-unloaded-selftest: $(CELL_LISTS)
 	@set +e; $(PYTHON) scripts/check_cells.py tests/cases/unloaded_cells.v --lists $(CELLS) --clock clk \
 	    > $(BUILD)/unloaded_cells.log 2>&1; status=$$?; set -e; \
 	 cat $(BUILD)/unloaded_cells.log; \
 	 test $$status -eq 1 || { echo "expected exit 1 from the cell check, got $$status"; exit 1; }; \
-	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop; do \
-	   grep -q "^VIOLATION $$expected (.*) drives no load" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
+	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop 'u_registers.g_revision[1].u_revision.u_high'; do \
+	   grep -qF "VIOLATION $$expected (" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
 	 done; \
-	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 4 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
-	 echo "cell check refuses the four cells without load in tests/cases/unloaded_cells.v as expected"
+	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 5 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
+	 grep -qxF 'REVISION_TIE u_registers.g_revision[0].u_revision.u_high (sg13g2_tiehi) drives no load' $(BUILD)/unloaded_cells.log \
+	 || { echo "the unused revision tie is not listed"; exit 1; }; \
+	 echo "cell check refuses the five cells without load in tests/cases/unloaded_cells.v as expected"
 
 # sign-off configuration
 signoff-validate:

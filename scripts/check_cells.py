@@ -416,6 +416,13 @@ def read_gds(path, top, via_paths):
 
 # Rules
 
+# Each bit of REVISION has a tie-high and a tie-low cell, and the one that
+# does not set the bit drives nothing, so that a metal-only change can move
+# the bit to it.
+REVISION_TIE = re.compile(r"(^|[./])g_revision\[\d+\]\.u_revision\.u_(high|low)$")
+REVISION_TIE_CELLS = {"sg13g2_tiehi", "sg13g2_tielo"}
+
+
 def check(cells, ports, use_clock, approved, clock_tree, macros, library, library_macros, clocks, has_nets=True):
     violations = []
     counts = collections.Counter(cell for cell, _, _ in cells)
@@ -466,9 +473,13 @@ def check(cells, ports, use_clock, approved, clock_tree, macros, library, librar
 
     # A GDS has no nets, so loads are judged on the netlists and DEFs only.
     unloaded = unloaded_cells(cells, ports, library) if has_nets else []
+    revision_ties = []
     for name, cell, pins in unloaded:
-        violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
-    return violations, counts, len(clock_nets), len(on_tree), len(unloaded)
+        if cell in REVISION_TIE_CELLS and REVISION_TIE.search(name):
+            revision_ties.append(f"{name} ({cell})")
+        else:
+            violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
+    return violations, counts, len(clock_nets), len(on_tree), len(unloaded) - len(revision_ties), revision_ties
 
 
 def base_pin(pin):
@@ -534,7 +545,7 @@ def main():
             raise Unreadable(f"{args.design}: neither .v, .def nor .gds")
         if not cells:
             raise Unreadable(f"{args.design}: no cells")
-        violations, counts, clock_net_count, tree_count, unloaded_count = check(
+        violations, counts, clock_net_count, tree_count, unloaded_count, revision_ties = check(
             cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), args.clock,
             has_nets=not args.design.endswith(".gds"))
     except (Unreadable, OSError, ValueError, KeyError) as error:
@@ -545,9 +556,12 @@ def main():
     flops = sum(count for cell, count in counts.items() if library.get(cell, {}).get("flop"))
     gates = sum(count for cell, count in counts.items() if library.get(cell, {}).get("clock_gate"))
     macros = sum(count for cell, count in counts.items() if cell in args.macro)
-    loads_judged = f"{unloaded_count} cells without load" if not args.design.endswith(".gds") else "loads not judged (no nets)"
+    loads_judged = (f"{unloaded_count} cells without load, {len(revision_ties)} unused revision ties"
+                    if not args.design.endswith(".gds") else "loads not judged (no nets)")
     print(f"{args.design}: {total} cells ({flops} flops, {gates} clock gates, {macros} macros) of {len(counts)} kinds, "
           f"{clock_net_count} clock nets, {tree_count} cells on clock nets, {loads_judged}")
+    for tie in revision_ties:
+        print(f"REVISION_TIE {tie} drives no load")
     for violation in violations:
         print(f"VIOLATION {violation}")
     print(f"check_cells: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")
