@@ -1,5 +1,5 @@
 # Synthesis of one level with gatesyn; tools.mk passes the settings as pairs of words
-set settings [dict merge {blackbox {} threads 8 mode func} $argv]
+set settings [dict merge {blackbox {} defines {} threads 8 mode func} $argv]
 foreach key {top out files resets sdc std_lib macro_libs tech_lef dont_use clock_gate sdc_dir} {
     if {![dict exists $settings $key]} {
         error "synth.tcl: missing setting '$key'"
@@ -39,6 +39,10 @@ set read_options [list -top [dict get $settings top]]
 foreach module [dict get $settings blackbox] {
     lappend read_options -blackbox $module
 }
+# build settings such as a level's metal revision, as NAME=VALUE
+foreach define [dict get $settings defines] {
+    lappend read_options -define $define
+}
 # Units kept as modules, with logic still optimized over their borders, for
 # the area table; the netlist of the flow is built flat.
 if {[dict exists $settings units] && [dict get $settings units]} {
@@ -60,6 +64,15 @@ set_clock_gating -cells [dict get $settings clock_gate]
 # constraints of the functional mode
 set ::env(SDC_MODE) [dict get $settings mode]
 read_sdc -read_dir [dict get $settings sdc_dir] [dict get $settings sdc]
+
+# Both tie cells of every revision cell stay, so that a metal-only change
+# can join the bit's net to the other one. Without dont_touch the cell that
+# drives nothing is removed.
+set revision_cells [get_cells -hierarchical {*.u_revision}]
+if {[llength $revision_cells] != 24} {
+    error "synth.tcl: [llength $revision_cells] revision cells found, where each level has 24"
+}
+set_dont_touch $revision_cells
 
 synthesize -stages $out/stages
 write_hints $out/hints

@@ -7,6 +7,13 @@ FLOW_HOOKS ?= tools/hooks
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 
+# The metal revision of each level is a build setting, unset (0) in a
+# release build; the build of a metal-only change sets it on the command
+# line, as in make synth-cavity CAVITY_METAL_REVISION=1.
+METAL_REVISION_SETTING_cavity := CAVITY_METAL_REVISION
+METAL_REVISION_SETTING_anhinga := ANHINGA_METAL_REVISION
+synth_defines = $(foreach setting,$(METAL_REVISION_SETTING_$(1)),$(if $($(setting)),$(setting)=$($(setting))))
+
 # synthesis of one level
 # $(1) level, $(2) output folder, $(3) RTL files, $(4) SDC, $(5) black boxes,
 # $(6) reset inputs, $(7) further settings of synth.tcl
@@ -16,7 +23,7 @@ define synth_level
 $(2)/synth.hash: FORCE $(CELLS)/dont_use.txt
 	@mkdir -p $$(@D)
 	@{ $$(GATESYN) --version; \
-	   echo "$(1) $(SYNTH_THREADS) $(SYNTH_CLOCK_GATE) $(5) $(6)$(if $(7), $(7))"; \
+	   echo "$(1) $(SYNTH_THREADS) $(SYNTH_CLOCK_GATE) $(5) $(6)$(if $(7), $(7)) defines $$(call synth_defines,$(1))"; \
 	   echo "$(3)"; \
 	   sha256sum $(3) $(4) $$(SYNTH_SCRIPT) $$(CELLS)/dont_use.txt $$(STD_SLOW_LIB) $$(SRAM_SLOW_LIBS) $$(TECH_LEF) $$(SIGNOFF_SDC); \
 	 } > $$@.new
@@ -27,7 +34,7 @@ $(2)/synth.v: $(2)/synth.hash
 	@rm -f $$@
 	@$$(GATESYN) --run-record $(2)/synth.run.json $$(SYNTH_SCRIPT) \
 	    top $(1) out $(2) threads $$(SYNTH_THREADS) mode func \
-	    files "$(3)" resets "$(6)" sdc $(4) sdc_dir $$(dir $$(SIGNOFF_SDC)) blackbox "$(5)" \
+	    files "$(3)" resets "$(6)" sdc $(4) sdc_dir $$(dir $$(SIGNOFF_SDC)) blackbox "$(5)" defines "$$(call synth_defines,$(1))" \
 	    std_lib $$(STD_SLOW_LIB) macro_libs "$$(SRAM_SLOW_LIBS)" tech_lef $$(TECH_LEF) \
 	    dont_use $$(CELLS)/dont_use.txt clock_gate $$(SYNTH_CLOCK_GATE) $(7) \
 	    > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
@@ -63,7 +70,7 @@ $(BUILD)/lint.ok: $(RTL) $(CELLS)/stubs.v tools/tools.mk
 # one, and the flow passes its own.
 equiv-%: $(BUILD)/%/synth.v
 	tools/eqcheck.sh $* $(or $(NETLIST),$(BUILD)/$*/synth.v) $(BUILD)/$*/hints $(BUILD)/eqcheck/$* \
-	    $(SYNTH_THREADS) $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) -- $(RTL)
+	    $(SYNTH_THREADS) $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) -- $(foreach define,$(call synth_defines,$*),-D $(define)) $(RTL)
 
 # The tools come with the machine and cannot be installed from a registry, so
 # a missing one stops CI here.
