@@ -38,6 +38,7 @@ include scripts/checks.mk
 include scripts/image.mk
 include scripts/units.mk
 include scripts/readback.mk
+include scripts/revision.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk
@@ -52,6 +53,7 @@ help:
 	@echo "         synth-units area-table area-table-selftest"
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
 	@echo "         unit-setpoint unit-setpoint-selftest"
+	@echo "         check-revision check-revision-selftest check-revision-netlist check-revision-final"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
