@@ -27,8 +27,8 @@ CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.tx
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
-            check-readback check-readback-selftest \
-            check-image-gain check-image-gain-selftest synth check-cells equiv signoff-bench
+            check-readback check-readback-selftest check-revision check-revision-selftest \
+            check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -163,7 +163,7 @@ FORCE:
 # Every step after the builds runs, and the target fails at the end if any
 # did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff
+              check-image-gain check-handoff check-revision-final
 
 SIGNOFF_FLAGS ?= --record
 
