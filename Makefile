@@ -27,8 +27,8 @@ CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.tx
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
-            check-readback check-readback-selftest \
-            check-image-gain check-image-gain-selftest synth check-cells equiv signoff-bench
+            check-readback check-readback-selftest check-revision check-revision-selftest \
+            check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -38,6 +38,7 @@ include scripts/checks.mk
 include scripts/image.mk
 include scripts/units.mk
 include scripts/readback.mk
+include scripts/revision.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk
@@ -52,6 +53,7 @@ help:
 	@echo "         synth-units area-table area-table-selftest"
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
 	@echo "         unit-setpoint unit-setpoint-selftest"
+	@echo "         check-revision check-revision-selftest check-revision-netlist check-revision-final"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
@@ -164,7 +166,7 @@ FORCE:
 # Every step after the builds runs, and the target fails at the end if any
 # did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff
+              check-image-gain check-handoff check-revision-final
 
 SIGNOFF_FLAGS ?= --record
 
