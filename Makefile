@@ -27,8 +27,8 @@ CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.tx
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
-            check-readback check-readback-selftest \
-            check-image-gain check-image-gain-selftest synth check-cells equiv signoff-bench
+            check-readback check-readback-selftest check-revision check-revision-selftest \
+            check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -38,6 +38,7 @@ include scripts/checks.mk
 include scripts/image.mk
 include scripts/units.mk
 include scripts/readback.mk
+include scripts/revision.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk
@@ -52,6 +53,7 @@ help:
 	@echo "         synth-units area-table area-table-selftest"
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
 	@echo "         unit-setpoint unit-setpoint-selftest"
+	@echo "         check-revision check-revision-selftest check-revision-netlist check-revision-final"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
@@ -107,18 +109,21 @@ check-cells-selftest: $(CELL_LISTS)
 	 done; \
 	 echo "cell check refuses tests/cases/bad_cells.v as expected"
 
-# The check must name the four cells that drive no load, and none of the
-# cells that leave an output unused by design.
+# The check must name the five cells that drive no load, and none of the
+# cells that leave an output unused by design, among them the unused tie of
+# a revision cell.
 check-unloaded-selftest: $(CELL_LISTS)
 	@set +e; $(PYTHON) scripts/check_cells.py tests/cases/unloaded_cells.v --lists $(CELLS) --clock clk \
 	    > $(BUILD)/unloaded_cells.log 2>&1; status=$$?; set -e; \
 	 cat $(BUILD)/unloaded_cells.log; \
 	 test $$status -eq 1 || { echo "expected exit 1 from the cell check, got $$status"; exit 1; }; \
-	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop; do \
-	   grep -q "^VIOLATION $$expected (.*) drives no load" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
+	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop 'u_registers.g_revision[1].u_revision.u_high'; do \
+	   grep -qF "VIOLATION $$expected (" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
 	 done; \
-	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 4 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
-	 echo "cell check refuses the four cells without load in tests/cases/unloaded_cells.v as expected"
+	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 5 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
+	 grep -qxF 'REVISION_TIE u_registers.g_revision[0].u_revision.u_high (sg13g2_tiehi) drives no load' $(BUILD)/unloaded_cells.log \
+	 || { echo "the unused revision tie is not listed"; exit 1; }; \
+	 echo "cell check refuses the five cells without load in tests/cases/unloaded_cells.v as expected"
 
 # sign-off configuration
 signoff-validate:
@@ -161,7 +166,7 @@ FORCE:
 # Every step after the builds runs, and the target fails at the end if any
 # did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff
+              check-image-gain check-handoff check-revision-final
 
 SIGNOFF_FLAGS ?= --record
 
