@@ -312,6 +312,15 @@ ECO_PARTITION_VIEWS := $(ECO_OUT)/cavity/cavity.lef $(foreach corner,$(VIEW_CORN
 # below empties the level's folder whenever it runs.
 eco_views = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) -o $(ECO_OUT)/cavity/9_eco.odb -o $(ECO_OUT)/anhinga/9_eco.odb
 
+# The change's RTL is the release's with the patches' metal revisions as
+# build settings, synthesized as for a release for sign-off's comparison
+# with the change's netlist.
+eco_metal_revision = $(shell sed -n 's/^ *revision metal \([0-9][0-9]*\).*/\1/p' eco/$(ECO)/$(1).patch 2>/dev/null)
+$(eval $(call synth_level,cavity,$(ECO_OUT)/synth/cavity,$(RTL),constraints/cavity.sdc,,core_rst_n))
+$(eval $(call synth_level,anhinga,$(ECO_OUT)/synth/anhinga,$(RTL),constraints/anhinga.sdc,cavity,core_rst_n reg_rst_n))
+$(ECO_OUT)/synth/cavity/synth.hash $(ECO_OUT)/synth/cavity/synth.v: CAVITY_METAL_REVISION = $(call eco_metal_revision,cavity)
+$(ECO_OUT)/synth/anhinga/synth.hash $(ECO_OUT)/synth/anhinga/synth.v: ANHINGA_METAL_REVISION = $(call eco_metal_revision,anhinga)
+
 # The change's design for sign-off: the level's design with the metal
 # revisions of the patches as the build settings of the RTL.
 $(ECO_OUT)/cavity.json: designs/cavity.json eco/$(ECO)/cavity.patch scripts/eco_design.py
@@ -366,13 +375,13 @@ metal-eco-cavity: $(CAVITY_OUT)/cavity.lef
 	@$(eco_views) $(ECO_VIEWS_cavity)
 	@$(call eco_nets_timing,cavity)
 	@$(PYTHON) scripts/lef_compare.py $(CAVITY_OUT)/cavity.lef $(ECO_OUT)/cavity/cavity.lef
-	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity.json
+	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity.json $(ECO_OUT)/synth/cavity/synth.v
 
 metal-eco-anhinga: metal-eco-cavity
 	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga/9_eco.odb
 	@$(eco_views) $(ECO_VIEWS_anhinga)
 	@$(call eco_nets_timing,anhinga)
-	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga.json
+	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga.json $(ECO_OUT)/synth/anhinga/synth.v
 endif
 
 # The comparison of a change with its release must refuse a Metal5 wire
