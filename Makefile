@@ -161,20 +161,22 @@ signoff-early: $(BUILD)/cavity/5_place.odb $(anhinga_EARLY)
 FORCE:
 
 # Whole sign-off from a clean checkout: both levels to GDS with their
-# hand-off views, the sign-off command at each level (the partition first,
-# whose run the top's levels check reads), and the project's own checks.
-# Every step after the builds runs, and the target fails at the end if any
-# did.
+# hand-off views, the metal-only change ECO on them, the sign-off command
+# at each level and on each level's change (the partition first, whose run
+# the top's levels check reads), and the project's own checks. Every step
+# after the builds runs, and the target fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff check-revision-final
+              check-image-gain check-handoff check-revision-final metal-eco-check-cells metal-eco-compare-selftest
 
 SIGNOFF_FLAGS ?= --record
 
 signoff:
-	$(MAKE) --no-print-directory final-cavity final-anhinga handoff
+	$(MAKE) --no-print-directory final-cavity final-anhinga handoff metal-eco-anhinga
 	@failed=""; \
 	 $(SIGNOFF) run signoff/cavity.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-cavity"; \
 	 $(SIGNOFF) run signoff/anhinga.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-anhinga"; \
+	 $(SIGNOFF) run signoff/cavity_eco.toml -D eco=$(ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-cavity-eco"; \
+	 $(SIGNOFF) run signoff/anhinga_eco.toml -D eco=$(ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-anhinga-eco"; \
 	 for check in $(OWN_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	 done; \

@@ -305,7 +305,7 @@ ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_
 ECO_VIEWS_anhinga := $(foreach file,final.def final.v final.gds 9_eco_report.log,$(ECO_OUT)/anhinga/$(file))
 ECO_PARTITION_VIEWS := $(ECO_OUT)/cavity/cavity.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
 
-.PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-compare-selftest
+.PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-check-cells metal-eco-compare-selftest
 
 # The views, reports and GDS of a change come from the release's own rules,
 # run on the change's folder. Its database is never remade there: the stage
@@ -383,6 +383,10 @@ metal-eco-anhinga: metal-eco-cavity
 	@$(call eco_nets_timing,anhinga)
 	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga.json $(ECO_OUT)/synth/anhinga/synth.v
 endif
+
+# approved cells on the change's netlists
+metal-eco-check-cells:
+	@$(eco_views) check-cells-cavity check-cells-anhinga
 
 # The comparison of a change with its release must refuse a Metal5 wire
 # taken off a net that the change did not touch.
