@@ -95,7 +95,7 @@ $(call flow_stage,$(1),1_floorplan,floorplan,$($(1)_NETLIST) $(call flow_common,
 $(call flow_stage,$(1),2_scan_swap,scan_swap,$(FLOW_OUT)/$(1)/1_floorplan.odb $(call flow_common,$(1)) flow/lib/scan_swap.tcl scripts/scan_insert.tcl)
 $(call flow_stage,$(1),3_global_place,global_place,$(FLOW_OUT)/$(1)/2_scan_swap.odb $(call flow_common,$(1)) flow/lib/global_place.tcl)
 $(call flow_stage,$(1),4_scan_stitch,scan_stitch,$(FLOW_OUT)/$(1)/3_global_place.odb $(call flow_common,$(1)) flow/lib/scan_stitch.tcl scripts/scan_insert.tcl)
-$(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl)
+$(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl flow/lib/spares.tcl flow/$(1)/spares.tcl)
 
 # timing of a stage at the slow and fast corners
 $(FLOW_OUT)/$(1)/%_report.log: $(FLOW_OUT)/$(1)/%.odb flow/lib/report.tcl

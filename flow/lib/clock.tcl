@@ -37,4 +37,17 @@ check_placement -verbose
 
 puts [hold_buffer_share]
 
+# The spare flops' clock pins stay on their tie nets, off the tree.
+set spare_clocks [get_pins -quiet spare_c*/CLK]
+if {![llength $spare_clocks]} {
+  error "no spare flop found"
+}
+foreach pin $spare_clocks {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![string match spare_c*_tie_* $net]} {
+    error "spare flop pin [get_full_name $pin] is on $net, not on its tie net"
+  }
+}
+puts "spares: [llength $spare_clocks] spare flop clock pins on their tie nets"
+
 save_stage 6_clock

@@ -1,7 +1,11 @@
 source flow/lib/common.tcl
+source flow/$level/spares.tcl
 
 load_stage 4_scan_stitch
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# The chains are stitched, so the spares stay out of them.
+source flow/lib/spares.tcl
 
 # electrical repair
 estimate_parasitics -placement
