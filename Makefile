@@ -25,6 +25,10 @@ RTL := rtl/anhinga_pkg.sv $(filter-out rtl/anhinga_pkg.sv,$(sort $(wildcard rtl/
 CELLS := $(BUILD)/cells
 CELL_LISTS := $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/clock_tree.txt $(CELLS)/pins.json $(CELLS)/stubs.v
 
+# Instance pattern of the revision cells, whose unused tie cells drive
+# nothing. The placement stage's setting is the only copy.
+REVISION_CELLS := $(shell sed -n 's/^set revision_pattern {\(.*\)}$$/\1/p' flow/lib/spares.tcl)
+
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
             check-readback check-readback-selftest \
@@ -80,7 +84,7 @@ synth-count: FORCE
 	@grep -q 'LOOP_RATIO = $(R);' $(RATIO)/rtl/anhinga_pkg.sv || { echo "LOOP_RATIO not found in the package"; exit 1; }
 	@$(MAKE) --no-print-directory $(RATIO)/cavity/synth.v $(RATIO)/anhinga/synth.v $(CELL_LISTS)
 	@for level in cavity anhinga; do \
-	   $(PYTHON) scripts/check_cells.py $(RATIO)/$$level/synth.v --lists $(CELLS) --top $$level \
+	   $(PYTHON) scripts/check_cells.py $(RATIO)/$$level/synth.v --lists $(CELLS) --top $$level --revision-cells '$(REVISION_CELLS)' \
 	       $(foreach macro,$(SRAMS) cavity,--macro $(macro)) --clock core_clk $$( [ $$level = anhinga ] && echo --clock reg_clk ) \
 	     | sed -n 1p; \
 	 done
@@ -89,9 +93,9 @@ synth-count: FORCE
 CHECKED_NETLISTS := $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v
 
 check-cells: $(CELL_LISTS) $(CHECKED_NETLISTS)
-	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/synth.v --lists $(CELLS) --top cavity \
+	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/synth.v --lists $(CELLS) --top cavity --revision-cells '$(REVISION_CELLS)' \
 	    $(foreach macro,$(SRAMS),--macro $(macro)) --clock core_clk
-	$(PYTHON) scripts/check_cells.py $(BUILD)/anhinga/synth.v --lists $(CELLS) --top anhinga \
+	$(PYTHON) scripts/check_cells.py $(BUILD)/anhinga/synth.v --lists $(CELLS) --top anhinga --revision-cells '$(REVISION_CELLS)' \
 	    $(foreach macro,$(SRAMS) cavity,--macro $(macro)) --clock core_clk --clock reg_clk
 
 # The check must refuse the planted cells: a delay cell, a four-input gate and
@@ -107,18 +111,24 @@ check-cells-selftest: $(CELL_LISTS)
 	 done; \
 	 echo "cell check refuses tests/cases/bad_cells.v as expected"
 
-# The check must name the four cells that drive no load, and none of the
-# cells that leave an output unused by design.
+# The check must name the five cells that drive no load, among them a tie
+# cell and a buffer named as spares but not as the plan names them, and none
+# of the cells that leave an output unused by design. The spare cells and
+# the unused tie cell of the revision cell are listed as their classes.
 check-unloaded-selftest: $(CELL_LISTS)
 	@set +e; $(PYTHON) scripts/check_cells.py tests/cases/unloaded_cells.v --lists $(CELLS) --clock clk \
-	    > $(BUILD)/unloaded_cells.log 2>&1; status=$$?; set -e; \
+	    --revision-cells '*revision*' > $(BUILD)/unloaded_cells.log 2>&1; status=$$?; set -e; \
 	 cat $(BUILD)/unloaded_cells.log; \
 	 test $$status -eq 1 || { echo "expected exit 1 from the cell check, got $$status"; exit 1; }; \
-	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop; do \
+	 for expected in u_dangling_buffer u_open_inverter u_spare_tie u_lost_flop spare_c01_nand2_0; do \
 	   grep -q "^VIOLATION $$expected (.*) drives no load" $(BUILD)/unloaded_cells.log || { echo "missed: $$expected"; exit 1; }; \
 	 done; \
-	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 4 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
-	 echo "cell check refuses the four cells without load in tests/cases/unloaded_cells.v as expected"
+	 test $$(grep -c '^VIOLATION' $(BUILD)/unloaded_cells.log) -eq 5 || { echo "a cell meant to leave an output unused was refused"; exit 1; }; \
+	 for expected in 'SPARE spare_c00_nand2_0 ' 'SPARE spare_c00_dfrbpq_0 ' 'REVISION u_revision_bit_0_low ' \
+	                 '2 spare cells drive no load' '1 revision cells drive no load'; do \
+	   grep -qF "$$expected" $(BUILD)/unloaded_cells.log || { echo "not listed: $$expected"; exit 1; }; \
+	 done; \
+	 echo "cell check refuses the five cells without load in tests/cases/unloaded_cells.v and lists the spare and revision cells as expected"
 
 # sign-off configuration
 signoff-validate:
@@ -141,7 +151,7 @@ equiv-placed: $(BUILD)/cavity/5_place.odb
 	$(MAKE) --no-print-directory equiv-cavity NETLIST=$(BUILD)/cavity/5_place.v EQUIV_SCAN=1
 
 check-cells-placed: $(CELL_LISTS) $(BUILD)/cavity/5_place.odb
-	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/5_place.def --lists $(CELLS) --top cavity \
+	$(PYTHON) scripts/check_cells.py $(BUILD)/cavity/5_place.def --lists $(CELLS) --top cavity --revision-cells '$(REVISION_CELLS)' \
 	    $(foreach macro,$(SRAMS),--macro $(macro)) --clock core_clk
 
 # Constraints and taps of each level on its placed DEF, or on its netlist

@@ -197,7 +197,7 @@ $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/picture.tcl
 
 # approved cells on the routed netlist, clock nets included
 check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
-	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) \
+	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) --revision-cells '$$(REVISION_CELLS)' \
 	    $$(foreach macro,$$($(1)_MACROS),--macro $$(macro)) $$(foreach clock,$($(1)_CLOCKS),--clock $$(clock))
 endef
 

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import json
 import os
 import re
@@ -416,7 +417,31 @@ def read_gds(path, top, via_paths):
 
 # Rules
 
-def check(cells, ports, use_clock, approved, clock_tree, macros, library, library_macros, clocks, has_nets=True):
+# Spare cells are named spare_cNN_KIND_I, and each kind is one cell of the
+# kit at any drive. Revision cells are the tie cells whose instance names
+# match the pattern given. Both may drive nothing by design.
+SPARE_NAME = re.compile(r"^spare_c[0-9]{2}_([a-z0-9]+)_[0-9]+$")
+SPARE_KINDS = {
+    "dfrbpq": r"sg13g2_dfrbpq_[0-9]+", "nand2": r"sg13g2_nand2_[0-9]+", "nor2": r"sg13g2_nor2_[0-9]+",
+    "nand3": r"sg13g2_nand3_[0-9]+", "nor3": r"sg13g2_nor3_[0-9]+", "a21oi": r"sg13g2_a21oi_[0-9]+",
+    "o21ai": r"sg13g2_o21ai_[0-9]+", "mux2": r"sg13g2_mux2_[0-9]+", "xor2": r"sg13g2_xor2_[0-9]+",
+    "inv": r"sg13g2_inv_[0-9]+", "buf": r"sg13g2_buf_[0-9]+", "tielo": r"sg13g2_tielo",
+}
+REVISION_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def unloaded_class(name, cell, revision_pattern):
+    """'spare' or 'revision' for a cell that may drive nothing, else None."""
+    match = SPARE_NAME.match(name)
+    if match and match.group(1) in SPARE_KINDS and re.fullmatch(SPARE_KINDS[match.group(1)], cell):
+        return "spare"
+    if revision_pattern and cell in REVISION_CELLS and fnmatch.fnmatchcase(name, revision_pattern):
+        return "revision"
+    return None
+
+
+def check(cells, ports, use_clock, approved, clock_tree, macros, library, library_macros, clocks, has_nets=True,
+          revision_pattern=None):
     violations = []
     counts = collections.Counter(cell for cell, _, _ in cells)
     for cell, count in sorted(counts.items()):
@@ -466,9 +491,14 @@ def check(cells, ports, use_clock, approved, clock_tree, macros, library, librar
 
     # A GDS has no nets, so loads are judged on the netlists and DEFs only.
     unloaded = unloaded_cells(cells, ports, library) if has_nets else []
+    meant = collections.defaultdict(list)
     for name, cell, pins in unloaded:
-        violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
-    return violations, counts, len(clock_nets), len(on_tree), len(unloaded)
+        kind = unloaded_class(name, cell, revision_pattern)
+        if kind:
+            meant[kind].append((name, cell))
+        else:
+            violations.append(f"{name} ({cell}) drives no load from {', '.join(pins)}")
+    return violations, counts, len(clock_nets), len(on_tree), len(unloaded), meant
 
 
 def base_pin(pin):
@@ -512,6 +542,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock input port")
     parser.add_argument("--macro", action="append", default=[], help="macro or hardened block allowed as a cell")
     parser.add_argument("--vias", action="append", default=[], help="DEF or LEF whose vias a GDS places as structures")
+    parser.add_argument("--revision-cells", metavar="PATTERN",
+                        help="instance name pattern of the revision cells, whose unused tie cells drive nothing")
     args = parser.parse_args()
 
     try:
@@ -534,9 +566,11 @@ def main():
             raise Unreadable(f"{args.design}: neither .v, .def nor .gds")
         if not cells:
             raise Unreadable(f"{args.design}: no cells")
-        violations, counts, clock_net_count, tree_count, unloaded_count = check(
+        if args.revision_cells is not None and not args.revision_cells.strip():
+            raise Unreadable("--revision-cells is empty")
+        violations, counts, clock_net_count, tree_count, unloaded_count, meant = check(
             cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), args.clock,
-            has_nets=not args.design.endswith(".gds"))
+            has_nets=not args.design.endswith(".gds"), revision_pattern=args.revision_cells)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"check_cells: ERROR: {error}", file=sys.stderr)
         return 2
@@ -545,9 +579,15 @@ def main():
     flops = sum(count for cell, count in counts.items() if library.get(cell, {}).get("flop"))
     gates = sum(count for cell, count in counts.items() if library.get(cell, {}).get("clock_gate"))
     macros = sum(count for cell, count in counts.items() if cell in args.macro)
-    loads_judged = f"{unloaded_count} cells without load" if not args.design.endswith(".gds") else "loads not judged (no nets)"
+    loads_judged = (f"{unloaded_count} cells without load ({len(meant['spare'])} spare, {len(meant['revision'])} revision)"
+                    if not args.design.endswith(".gds") else "loads not judged (no nets)")
     print(f"{args.design}: {total} cells ({flops} flops, {gates} clock gates, {macros} macros) of {len(counts)} kinds, "
           f"{clock_net_count} clock nets, {tree_count} cells on clock nets, {loads_judged}")
+    for kind, label in (("spare", "SPARE"), ("revision", "REVISION")):
+        for name, cell in sorted(meant[kind]):
+            print(f"{label} {name} ({cell}) drives no load, as a {kind} cell")
+        if meant[kind]:
+            print(f"{len(meant[kind])} {kind} cells drive no load by design")
     for violation in violations:
         print(f"VIOLATION {violation}")
     print(f"check_cells: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")
