@@ -8,6 +8,7 @@ import os
 import re
 import sys
 
+from check_cells import unloaded_class
 from netlist import Unreadable, read_cells, read_verilog
 
 PATTERN_BITS = 64
@@ -153,9 +154,13 @@ class Level:
             names = self.modules[instance.master].bits("scan_out")
             net = instance.connections["scan_out"][names.index(f"scan_out[{index}]")]
 
-    def flop_count(self):
-        return sum(1 for instance in self.module.instances
-                   if instance.master in self.cells and self.cells[instance.master].flop)
+    def flops(self):
+        return [instance for instance in self.module.instances
+                if instance.master in self.cells and self.cells[instance.master].flop]
+
+    def spare_flops(self):
+        """The spare flops, which stay out of the chains by design."""
+        return [instance for instance in self.flops() if unloaded_class(instance.name, instance.master, None) == "spare"]
 
 
 def describe(entry):
@@ -178,9 +183,15 @@ def trace_level(name, modules, cells, partition_chains):
         if end != f"scan_out[{index}]":
             raise Unreadable(f"chain from {port} ends at {end}")
         chains[index] = (length, inversions, segments)
-    own = level.flop_count()
+    spares = {instance.name for instance in level.spare_flops()}
+    chained_spares = sorted(member for member in members if member in spares)
+    if chained_spares:
+        raise Unreadable(f"{name}: the spare flops {', '.join(chained_spares[:3])} are on a chain")
+    own = len(level.flops()) - len(spares)
     if len(members) != own:
-        raise Unreadable(f"{name}: {own - len(members)} of {own} flops are on no chain")
+        raise Unreadable(f"{name}: {own - len(members)} of {own} flops are on no chain, spare flops left out")
+    if spares:
+        print(f"scan: {name}: {len(spares)} spare flops on no chain, as planned")
     return chains
 
 
