@@ -171,7 +171,7 @@ FORCE:
 # Every step after the builds runs, and the target fails at the end if any
 # did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff
+              check-image-gain check-handoff check-spares-cavity check-spares-anhinga check-spares-selftest
 
 SIGNOFF_FLAGS ?= --record
 

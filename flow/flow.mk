@@ -44,6 +44,7 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
         floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow \
+        check-spares-cavity check-spares-anhinga check-spares-selftest \
         stage-slack-cavity stage-slack-anhinga wire-spread-cavity wire-spread-anhinga
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
@@ -199,7 +200,35 @@ $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/picture.tcl
 check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
 	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) --revision-cells '$$(REVISION_CELLS)' \
 	    $$(foreach macro,$$($(1)_MACROS),--macro $$(macro)) $$(foreach clock,$($(1)_CLOCKS),--clock $$(clock))
+
+# spare cells of the routed level against the plan
+check-spares-$(1): $(FLOW_OUT)/$(1)/final.def scripts/check_spares.py scripts/check_floorplan.py scripts/netlist.py
+	$$(PYTHON) scripts/check_spares.py --level $(1) --def $(FLOW_OUT)/$(1)/final.def --setup flow/$(1)/setup.tcl \
+	    --lib $$(STD_SLOW_LIB) $$(call spare_lefs,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock))
 endef
+
+spare_lefs = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+             $(foreach macro,$(SRAMS),--lef $(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef)) \
+             $(foreach lef,$($(1)_BLOCK_LEF),--lef $(lef))
+
+# The spare check must refuse the routed partition with cluster 07 taken out
+# and an input of a spare on the clock tree: too few clusters, an input off
+# its tie nets and on a clock net, and registers out of reach.
+SPARES_SELFTEST := $(CAVITY_OUT)/spares_selftest
+
+check-spares-selftest: $(CAVITY_OUT)/final.def scripts/check_spares.py tests/cases/doctor_def.py
+	@mkdir -p $(SPARES_SELFTEST)
+	$(PYTHON) tests/cases/doctor_def.py $(CAVITY_OUT)/final.def --remove-instances '^spare_c07_' \
+	    --move-pin spare_c02_nand2_0 A clknet_0_core_clk --out $(SPARES_SELFTEST)/cavity.def
+	@set +e; $(PYTHON) scripts/check_spares.py --level cavity --def $(SPARES_SELFTEST)/cavity.def --setup flow/cavity/setup.tcl \
+	    --lib $(STD_SLOW_LIB) $(call spare_lefs,cavity) --clock core_clk > $(SPARES_SELFTEST)/check.log 2>&1; status=$$?; set -e; \
+	 grep -E '^(FAIL|spares:|reach:)' $(SPARES_SELFTEST)/check.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the spare check, got $$status"; exit 1; }; \
+	 for expected in 'FAIL clusters ' 'FAIL input spare_c02_nand2_0/A is on clknet_0_core_clk' \
+	                 'FAIL spare pins on clock nets' 'FAIL register '; do \
+	   grep -qF "$$expected" $(SPARES_SELFTEST)/check.log || { echo "not refused: $$expected"; exit 1; }; \
+	 done
+	@echo "spare check refuses the doctored partition as expected"
 
 $(eval $(call flow_level,cavity))
 $(eval $(call flow_level,anhinga))

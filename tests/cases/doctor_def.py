@@ -4,7 +4,9 @@
 By default every combinational cell gets a hold buffer's name, for the
 hold-share check; the plain buffers alone came to under its limit once the
 flow stopped padding hold. --swap-pins exchanges the placements of two pins and --remove-pin
-deletes pins, for the south pin list.
+deletes pins, for the south pin list. --remove-instances deletes the
+components whose names match, with their pins on every net, and --move-pin
+takes a cell pin off its net and puts it on another, for the spare check.
 """
 
 import argparse
@@ -69,18 +71,72 @@ def remove_pins(text, names):
     return text[:section.start()] + body + text[section.end(2):], f"{', '.join(names)} removed"
 
 
+def section(text, name):
+    match = re.search(rf"^{name}\s+(\d+)\s*;\n(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no {name} section")
+    return match, re.findall(r"^\s*- .*?;\n", match.group(2), re.S | re.M)
+
+
+def replace_section(text, name, match, statements):
+    body = f"{name} {len(statements)} ;\n" + "".join(statements)
+    return text[:match.start()] + body + text[match.end(2):]
+
+
+def connection(instance, pin):
+    return re.compile(rf"\(\s*{re.escape(instance)}\s+{re.escape(pin)}\s*\)\s*")
+
+
+def remove_instances(text, pattern):
+    match, statements = section(text, "COMPONENTS")
+    names = [statement.split()[1].replace("\\", "") for statement in statements]
+    removed = {name for name in names if re.search(pattern, name)}
+    if not removed:
+        raise ValueError(f"no component matches {pattern}")
+    kept = [statement for statement, name in zip(statements, names) if name not in removed]
+    text = replace_section(text, "COMPONENTS", match, kept)
+    match, statements = section(text, "NETS")
+    pins = re.compile(r"\(\s*(\S+)\s+\S+\s*\)\s*")
+    statements = [pins.sub(lambda found: "" if found.group(1).replace("\\", "") in removed else found.group(0), statement)
+                  for statement in statements]
+    return replace_section(text, "NETS", match, statements), f"{len(removed)} components matching {pattern} removed"
+
+
+def move_pin(text, instance, pin, net):
+    match, statements = section(text, "NETS")
+    pattern = connection(instance, pin)
+    statements = [pattern.sub("", statement, count=1) for statement in statements]
+    target = [index for index, statement in enumerate(statements) if statement.split()[1] == net]
+    if len(target) != 1:
+        raise ValueError(f"no net {net}")
+    head = re.match(r"^(\s*-\s+\S+\s+)", statements[target[0]])
+    statements[target[0]] = head.group(1) + f"( {instance} {pin} ) " + statements[target[0]][head.end():]
+    return replace_section(text, "NETS", match, statements), f"{instance}/{pin} moved to {net}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_path")
     parser.add_argument("--out", required=True)
     parser.add_argument("--swap-pins", nargs=2, metavar="PIN")
     parser.add_argument("--remove-pin", action="append", default=[], metavar="PIN")
+    parser.add_argument("--remove-instances", metavar="REGEX")
+    parser.add_argument("--move-pin", nargs=3, metavar=("INSTANCE", "PIN", "NET"))
     arguments = parser.parse_args()
 
     with open(arguments.def_path) as handle:
         text = handle.read()
     try:
-        if arguments.swap_pins or arguments.remove_pin:
+        if arguments.remove_instances or arguments.move_pin:
+            done = []
+            if arguments.remove_instances:
+                text, note = remove_instances(text, arguments.remove_instances)
+                done.append(note)
+            if arguments.move_pin:
+                text, note = move_pin(text, *arguments.move_pin)
+                done.append(note)
+            note = ", ".join(done)
+        elif arguments.swap_pins or arguments.remove_pin:
             done = []
             if arguments.swap_pins:
                 text, note = swap_pins(text, *arguments.swap_pins)
