@@ -265,7 +265,8 @@ $(eval $(call flow_views,anhinga))
 
 # The checker must refuse a floorplan with one cavity pin moved out of the
 # converter order, settings whose outline is one row taller than the one
-# placed, and a start fuller than an outline drawn for 40 %.
+# placed, a start fuller than an outline drawn for 40 %, and a start without
+# the image canceller's registers, below the band around the recorded start.
 check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	@sed -e '/^ *- sample\[0\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 40320 /' \
 	    $(CAVITY_OUT)/5_place.def > $(CAVITY_OUT)/moved_pin.def
@@ -292,8 +293,16 @@ check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	    > $(CAVITY_OUT)/fuller_start.log 2>&1; status=$$?; set -e; \
 	 grep -E '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || true; \
 	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
-	 grep -q '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || { echo "the start was not refused"; exit 1; }; \
+	 grep -q '^FAIL starting utilization .*, over the 40 %' $(CAVITY_OUT)/fuller_start.log || { echo "the start was not refused"; exit 1; }; \
 	 echo "floorplan check refuses a start over an outline drawn for 40 % as expected"
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- u_canceller\./d}' $(CAVITY_OUT)/2_scan_swap.def > $(CAVITY_OUT)/no_canceller.def
+	@! cmp -s $(CAVITY_OUT)/no_canceller.def $(CAVITY_OUT)/2_scan_swap.def || { echo "no cell of the canceller was removed"; exit 1; }
+	@set +e; $(PYTHON) scripts/check_floorplan.py --level cavity --def $(CAVITY_OUT)/5_place.def \
+	    --start $(CAVITY_OUT)/no_canceller.def --setup flow/cavity/setup.tcl > $(CAVITY_OUT)/no_canceller.log 2>&1; status=$$?; set -e; \
+	 grep -E '^FAIL starting utilization' $(CAVITY_OUT)/no_canceller.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
+	 grep -q '^FAIL starting utilization .*, outside ' $(CAVITY_OUT)/no_canceller.log || { echo "the start below the band was not refused"; exit 1; }; \
+	 echo "floorplan check refuses a start without the image canceller's registers as expected"
 
 # The CI checks must refuse a constraint that matches nothing and outputs
 # without a delay.

@@ -11,6 +11,10 @@ TARGETS = {
     "cavity": {
         "utilization": 0.53,
         "utilization_tolerance": 0.005,
+        # start recorded for the frozen outline at release 1.1, and the band
+        # around it that a netlist must start in
+        "start_recorded": 0.4968,
+        "start_band": 0.01,
         "corridor_um": (40.0, 60.0),
         "channel_um": 40.0,
         "scan_chains": 2,
@@ -474,6 +478,13 @@ def check_cavity(failures, design, start, settings, lef):
     failures.check(utilization <= limit,
                    f"starting utilization {100 * utilization:.2f} %, over the {100 * targets['utilization']:.0f} % "
                    f"at which the frozen outline was drawn")
+    # A netlist that lost or gained logic by mistake starts outside the band
+    # around the recorded start.
+    low = targets["start_recorded"] - targets["start_band"]
+    high = targets["start_recorded"] + targets["start_band"]
+    failures.check(low - 5e-5 <= utilization <= high + 5e-5,
+                   f"starting utilization {100 * utilization:.2f} %, outside {100 * low:.2f} to {100 * high:.2f} % "
+                   f"around the {100 * targets['start_recorded']:.2f} % recorded for the frozen outline")
     report_utilization(design, settings, lef, "placed")
     for value, label in ((die[2] - die[0], "die width"), (core[0], "core origin x"), (core[2] - core[0], "core width")):
         failures.check(on_grid(value, TRACK_X), f"{label} {value:.3f} um is off the {TRACK_X} um grid")
