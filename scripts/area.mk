@@ -37,7 +37,7 @@ area-table: $(AREA_INPUTS) scripts/area_table.py scripts/netlist.py $(AREA_NOTES
 	$(PYTHON) scripts/area_table.py $(foreach column,$(AREA_COLUMNS),--column $(column)) \
 	    $(foreach units,$(AREA_COLUMN_UNITS),--units $(units)) \
 	    $(if $(AREA_DESCRIPTIONS),--describe "$(AREA_DESCRIPTIONS)") \
-	    $(if $(AREA_NOTES),--notes $(AREA_NOTES)) \
+	    $(if $(AREA_NOTES),--notes $(AREA_NOTES)) --revision-cells '$(REVISION_CELLS)' \
 	    --column $(AREA_LABEL)=$(AREA_BUILD) --units $(AREA_LABEL)=$(AREA_UNITS) \
 	    $(AREA_LIBRARY) --command "$(AREA_COMMAND)" --out $(AREA_TABLE)
 
@@ -82,7 +82,8 @@ area-table-selftest: $(AREA_INPUTS) scripts/area_table.py scripts/netlist.py \
 	   || { echo "the checksum of rtl/nco.sv was not changed"; exit 1; }
 	@for case in $(AREA_CASES); do \
 	   folder=$(AREA_SELFTEST)/$$case; \
-	   set +e; $(PYTHON) scripts/area_table.py --column $$case=$$folder $(AREA_LIBRARY) --out $$folder/area.rst \
+	   set +e; $(PYTHON) scripts/area_table.py --column $$case=$$folder $(AREA_LIBRARY) --revision-cells '$(REVISION_CELLS)' \
+	       --out $$folder/area.rst \
 	       > $$folder/table.log 2>&1; status=$$?; set -e; \
 	   cat $$folder/table.log; \
 	   test $$status -eq 1 || { echo "expected exit 1 from the area table on $$case, got $$status"; exit 1; }; \

@@ -8,6 +8,7 @@ import re
 import sys
 import textwrap
 
+from check_cells import unloaded_class
 from integration_figures import rst_table
 from netlist import Unreadable, read_cells, read_def_components, read_lef_masters, read_verilog
 
@@ -56,6 +57,8 @@ CLASSES = [
     ("flops", "Flops"),
     ("clock gates", "Clock gates"),
     ("tie", "Tie cells"),
+    ("spare", "Spare cells"),
+    ("revision", "Revision cells"),
     ("rebuilt", "Logic rebuilt by timing repair"),
     ("repair", "Repair buffers"),
     ("hold", "Hold buffers"),
@@ -70,6 +73,9 @@ Class                               Instance
 Logic, flops, clock gates           named as in the synthesized netlist, by the
                                     Liberty function of its present cell
 Tie cells                           a cell whose Liberty output is a constant
+Spare cells                         ``spare_c<NN>_<kind>_<I>``, a cell of that kind
+Revision cells                      a tie cell whose name matches the revision
+                                    cells' pattern of the flow's settings
 Logic rebuilt by timing repair      ``remap<N>``
 Repair buffers                      ``load_slew<N>``, ``fanout<N>``, ``rebuffer<N>``,
                                     ``split<N>``, ``wire<N>``, ``max_<kind><N>``,
@@ -208,7 +214,7 @@ def standard(counts, library):
 
 # Layout
 
-def classify(name, master, library, partition_masters, synthesized):
+def classify(name, master, library, partition_masters, synthesized, revision_pattern=None):
     view = library.masters.get(master) or partition_masters.get(master)
     if view is None:
         raise Unreadable(f"{name} is a {master}, which no LEF given defines")
@@ -229,6 +235,9 @@ def classify(name, master, library, partition_masters, synthesized):
     cell = library.cells.get(master)
     if cell is None:
         raise Unreadable(f"{name} is a {master}, which the Liberty does not define")
+    designed = unloaded_class(name, master, revision_pattern)
+    if designed:
+        return designed
     if library.is_tie(master):
         return "tie"
     if name in synthesized:
@@ -249,7 +258,7 @@ def classify(name, master, library, partition_masters, synthesized):
     raise Unreadable(f"cannot classify {name} ({master})")
 
 
-def layout_level(path, library, partition_masters, synthesized):
+def layout_level(path, library, partition_masters, synthesized, revision_pattern=None):
     counts = collections.Counter()
     areas = collections.Counter()
     present = set()
@@ -257,7 +266,7 @@ def layout_level(path, library, partition_masters, synthesized):
     resized = {"logic": [0, 0.0], "scan": [0, 0.0]}
     for name, master in read_def_components(path):
         try:
-            kind = classify(name, master, library, partition_masters, synthesized)
+            kind = classify(name, master, library, partition_masters, synthesized, revision_pattern)
         except Unreadable as error:
             raise Unreadable(f"{path}: {error}")
         view = library.masters.get(master) or partition_masters[master]
@@ -296,7 +305,7 @@ class Column:
             paths += [os.path.join(self.build, level, name) for name in ("synth.v", "synth.hash", "5_place.def", "final.def")]
         return paths
 
-    def read(self, library):
+    def read(self, library, revision_pattern=None):
         check_files(self.inputs())
         partition_masters = read_lef_masters([os.path.join(self.build, PARTITION, f"{PARTITION}.lef")])
         if PARTITION not in partition_masters:
@@ -314,7 +323,7 @@ class Column:
                                         os.path.join(self.build, level, "synth.v"), library)
             self.synthesis[level] = synthesis
             self.layout[level] = {stage: layout_level(os.path.join(self.build, level, f"{stage}.def"), library,
-                                                      partition_masters, synthesis["flat_masters"])
+                                                      partition_masters, synthesis["flat_masters"], revision_pattern)
                                   for stage in ("5_place", "final")}
 
 
@@ -561,6 +570,7 @@ def main():
     parser.add_argument("--describe", action="append", default=[], metavar="LABEL=TEXT[;LABEL=TEXT]",
                         help="what a column's build is, in place of its folder in the table")
     parser.add_argument("--notes", help="hand-written text appended after the tables")
+    parser.add_argument("--revision-cells", metavar="PATTERN", help="instance name pattern of the revision cells")
     parser.add_argument("--command", default="scripts/area_table.py", help="command named in the header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -583,8 +593,10 @@ def main():
                    for label, build in pairs]
         check_files([args.lib, args.lef] + args.macro_lib + args.macro_lef)
         library = Library(args.lib, args.macro_lib, args.lef, args.macro_lef)
+        if args.revision_cells is not None and not args.revision_cells.strip():
+            raise Unreadable("--revision-cells is empty")
         for column in columns:
-            column.read(library)
+            column.read(library, args.revision_cells)
             print(f"area table: {column.label}: read {column.build} and {column.units}")
         if args.notes:
             check_files([args.notes])
