@@ -719,6 +719,18 @@ Every register of a level lies within 250 um of the centre of a cluster,
 measured along x plus y; the records give the largest distance of each
 layout.
 
+The partition's grid is even over the core, and the two points that fall on
+the calibration table move into the channel above it. The top's strip is
+only 378 um tall, and with its two rows at a quarter and three quarters of
+its height a register at its edge, halfway between two columns, would lie
+175 + 94 um from the nearest cluster. The top's rows therefore stand 50 um
+inside the strip and the north row is shifted by half a column, which keeps
+every point of the strip between the SRAMs within 230 um. The four points of
+that row under the SRAMs move below their keep-outs, and the strip's far
+corners under the SRAMs then lie up to 258 um from a cluster, so the check
+on the registers themselves decides. The settings are in
+``flow/cavity/spares.tcl`` and ``flow/anhinga/spares.tcl``.
+
 How they are built
 ~~~~~~~~~~~~~~~~~~
 
@@ -826,4 +838,17 @@ leave Q or Q_N unused, and an SRAM or a partition some of its data bits,
 because these serve through the other outputs. Cells without outputs
 (fill, decap and antenna diode cells) are not judged, and a tie cell is
 judged like any other. ``make check-unloaded-selftest`` shows the rule
-failing on ``tests/cases/unloaded_cells.v``.
+failing on ``tests/cases/unloaded_cells.v``, which also holds spare and
+revision cells that it lists as their classes.
+
+``make check-spares-cavity`` and ``make check-spares-anhinga`` hold the
+final DEF of each level to the spare cells above: 20 clusters of the mix in
+the table, named as planned, every input on a tie net of its own cluster with
+at most 8 loads, every output open, no spare on a scan chain or a clock net,
+and every register within 250 um of a cluster centre. They print the largest
+distance and the spares' share of the standard-cell area.
+``make check-spares-selftest`` removes cluster 07 from the partition's final
+DEF and puts an input of a spare on the clock tree, and the check must name
+all three faults and the registers left out of reach. The scan check leaves
+the spare flops out of the flops that the chains must cover and fails on a
+spare flop in a chain.

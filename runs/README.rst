@@ -366,6 +366,18 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 342,960 (cavity), 327,205 (top)
      - ``closure.rst``, ``recovery.rst``, ``area.rst``, ``signoff.csv``
+   * - 192b050
+     - both
+     - spare cells in the placement stage, on the RTL of release 1.1 (top
+       also built without its spares as a control)
+     - GDS
+     - cavity +0.389, top +0.400 (control +0.658)
+     - 0
+     - cavity +0.029, top +0.075
+     - 131 (cavity), 73 (top) edges into the reserve
+     - 0
+     - 347,873 (cavity), 332,349 (top)
+     - ``spare_cells.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from
