@@ -44,6 +44,7 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
         floorplan-anhinga place-anhinga picture-anhinga clock-anhinga global-route-anhinga route-anhinga eco-anhinga \
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow \
+        check-spares-cavity check-spares-anhinga check-spares-selftest \
         stage-slack-cavity stage-slack-anhinga wire-spread-cavity wire-spread-anhinga
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
@@ -95,7 +96,7 @@ $(call flow_stage,$(1),1_floorplan,floorplan,$($(1)_NETLIST) $(call flow_common,
 $(call flow_stage,$(1),2_scan_swap,scan_swap,$(FLOW_OUT)/$(1)/1_floorplan.odb $(call flow_common,$(1)) flow/lib/scan_swap.tcl scripts/scan_insert.tcl)
 $(call flow_stage,$(1),3_global_place,global_place,$(FLOW_OUT)/$(1)/2_scan_swap.odb $(call flow_common,$(1)) flow/lib/global_place.tcl)
 $(call flow_stage,$(1),4_scan_stitch,scan_stitch,$(FLOW_OUT)/$(1)/3_global_place.odb $(call flow_common,$(1)) flow/lib/scan_stitch.tcl scripts/scan_insert.tcl)
-$(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl)
+$(call flow_stage,$(1),5_place,place,$(FLOW_OUT)/$(1)/4_scan_stitch.odb $(call flow_common,$(1)) flow/lib/place.tcl flow/lib/spares.tcl flow/$(1)/spares.tcl)
 
 # timing of a stage at the slow and fast corners
 $(FLOW_OUT)/$(1)/%_report.log: $(FLOW_OUT)/$(1)/%.odb flow/lib/report.tcl
@@ -197,9 +198,37 @@ $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/9_eco.odb flow/lib/picture.tcl
 
 # approved cells on the routed netlist, clock nets included
 check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
-	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) \
+	$$(PYTHON) scripts/check_cells.py $(FLOW_OUT)/$(1)/final.v --lists $$(CELLS) --top $(1) --revision-cells '$$(REVISION_CELLS)' \
 	    $$(foreach macro,$$($(1)_MACROS),--macro $$(macro)) $$(foreach clock,$($(1)_CLOCKS),--clock $$(clock))
+
+# spare cells of the routed level against the plan
+check-spares-$(1): $(FLOW_OUT)/$(1)/final.def scripts/check_spares.py scripts/check_floorplan.py scripts/netlist.py
+	$$(PYTHON) scripts/check_spares.py --level $(1) --def $(FLOW_OUT)/$(1)/final.def --setup flow/$(1)/setup.tcl \
+	    --lib $$(STD_SLOW_LIB) $$(call spare_lefs,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock))
 endef
+
+spare_lefs = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+             $(foreach macro,$(SRAMS),--lef $(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef)) \
+             $(foreach lef,$($(1)_BLOCK_LEF),--lef $(lef))
+
+# The spare check must refuse the routed partition with cluster 07 taken out
+# and an input of a spare on the clock tree: too few clusters, an input off
+# its tie nets and on a clock net, and registers out of reach.
+SPARES_SELFTEST := $(CAVITY_OUT)/spares_selftest
+
+check-spares-selftest: $(CAVITY_OUT)/final.def scripts/check_spares.py tests/cases/doctor_def.py
+	@mkdir -p $(SPARES_SELFTEST)
+	$(PYTHON) tests/cases/doctor_def.py $(CAVITY_OUT)/final.def --remove-instances '^spare_c07_' \
+	    --move-pin spare_c02_nand2_0 A clknet_0_core_clk --out $(SPARES_SELFTEST)/cavity.def
+	@set +e; $(PYTHON) scripts/check_spares.py --level cavity --def $(SPARES_SELFTEST)/cavity.def --setup flow/cavity/setup.tcl \
+	    --lib $(STD_SLOW_LIB) $(call spare_lefs,cavity) --clock core_clk > $(SPARES_SELFTEST)/check.log 2>&1; status=$$?; set -e; \
+	 grep -E '^(FAIL|spares:|reach:)' $(SPARES_SELFTEST)/check.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the spare check, got $$status"; exit 1; }; \
+	 for expected in 'FAIL clusters ' 'FAIL input spare_c02_nand2_0/A is on clknet_0_core_clk' \
+	                 'FAIL spare pins on clock nets' 'FAIL register '; do \
+	   grep -qF "$$expected" $(SPARES_SELFTEST)/check.log || { echo "not refused: $$expected"; exit 1; }; \
+	 done
+	@echo "spare check refuses the doctored partition as expected"
 
 $(eval $(call flow_level,cavity))
 $(eval $(call flow_level,anhinga))
@@ -236,7 +265,8 @@ $(eval $(call flow_views,anhinga))
 
 # The checker must refuse a floorplan with one cavity pin moved out of the
 # converter order, settings whose outline is one row taller than the one
-# placed, and a start fuller than an outline drawn for 40 %.
+# placed, a start fuller than an outline drawn for 40 %, and a start without
+# the image canceller's registers, below the band around the recorded start.
 check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	@sed -e '/^ *- sample\[0\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 40320 /' \
 	    $(CAVITY_OUT)/5_place.def > $(CAVITY_OUT)/moved_pin.def
@@ -263,8 +293,16 @@ check-floorplan-selftest: $(CAVITY_OUT)/5_place.odb scripts/check_floorplan.py
 	    > $(CAVITY_OUT)/fuller_start.log 2>&1; status=$$?; set -e; \
 	 grep -E '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || true; \
 	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
-	 grep -q '^FAIL starting utilization' $(CAVITY_OUT)/fuller_start.log || { echo "the start was not refused"; exit 1; }; \
+	 grep -q '^FAIL starting utilization .*, over the 40 %' $(CAVITY_OUT)/fuller_start.log || { echo "the start was not refused"; exit 1; }; \
 	 echo "floorplan check refuses a start over an outline drawn for 40 % as expected"
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- u_canceller\./d}' $(CAVITY_OUT)/2_scan_swap.def > $(CAVITY_OUT)/no_canceller.def
+	@! cmp -s $(CAVITY_OUT)/no_canceller.def $(CAVITY_OUT)/2_scan_swap.def || { echo "no cell of the canceller was removed"; exit 1; }
+	@set +e; $(PYTHON) scripts/check_floorplan.py --level cavity --def $(CAVITY_OUT)/5_place.def \
+	    --start $(CAVITY_OUT)/no_canceller.def --setup flow/cavity/setup.tcl > $(CAVITY_OUT)/no_canceller.log 2>&1; status=$$?; set -e; \
+	 grep -E '^FAIL starting utilization' $(CAVITY_OUT)/no_canceller.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the floorplan check, got $$status"; exit 1; }; \
+	 grep -q '^FAIL starting utilization .*, outside ' $(CAVITY_OUT)/no_canceller.log || { echo "the start below the band was not refused"; exit 1; }; \
+	 echo "floorplan check refuses a start without the image canceller's registers as expected"
 
 # The CI checks must refuse a constraint that matches nothing and outputs
 # without a delay.

@@ -1,11 +1,11 @@
 // Netlist with cells that drive no load, beside cells that are meant to leave an output unused
-module unloaded_cells(clk, a, b, q, y, z);
+module unloaded_cells(clk, a, b, q, y, y2);
   input clk;
   input a;
   input b;
   output q;
   output y;
-  output z;
+  output y2;
   wire high;
   wire spare_low;
   wire dangling;
@@ -15,11 +15,10 @@ module unloaded_cells(clk, a, b, q, y, z);
   wire late;
   wire lost_true;
   wire lost_complement;
-  wire revision_high;
-  wire revision_low;
-  wire revision_lost;
+  wire spare_tie;
+  wire revision_bit;
 
-  // no load, one of them named as a revision cell but no tie
+  // no load
   sg13g2_buf_2 u_dangling_buffer (
     .A(a),
     .X(dangling)
@@ -38,13 +37,14 @@ module unloaded_cells(clk, a, b, q, y, z);
     .Q(lost_true),
     .Q_N(lost_complement)
   );
-  sg13g2_buf_2 \u_registers.g_revision[1].u_revision.u_high  (
-    .A(a),
-    .X(revision_lost)
+  // a spare's name on a cell of another kind
+  sg13g2_buf_2 spare_c01_nand2_0 (
+    .A(spare_tie),
+    .X()
   );
 
-  // meant: one flop output of two, a used tie, a buffer on a port, the
-  // unused tie of a revision cell, and cells without outputs
+  // meant: one flop output of two, a used tie, a buffer on a port, and
+  // cells without outputs
   sg13g2_tiehi u_tie (
     .L_HI(high)
   );
@@ -71,17 +71,35 @@ module unloaded_cells(clk, a, b, q, y, z);
     .A(late),
     .X(y)
   );
-  sg13g2_tiehi \u_registers.g_revision[0].u_revision.u_high  (
-    .L_HI(revision_high)
+  sg13g2_xor2_1 u_revision_reader (
+    .A(revision_bit),
+    .B(late),
+    .X(y2)
   );
-  sg13g2_tielo \u_registers.g_revision[0].u_revision.u_low  (
-    .L_LO(revision_low)
+
+  // meant: spare cells with open outputs, and the unused tie cell of a
+  // revision cell
+  sg13g2_tielo spare_c00_tielo_0 (
+    .L_LO(spare_tie)
   );
-  sg13g2_and2_1 u_revision_read (
-    .A(revision_low),
-    .B(b),
-    .X(z)
+  sg13g2_nand2_1 spare_c00_nand2_0 (
+    .A(spare_tie),
+    .B(spare_tie),
+    .Y()
   );
+  sg13g2_dfrbpq_1 spare_c00_dfrbpq_0 (
+    .CLK(spare_tie),
+    .D(spare_tie),
+    .RESET_B(spare_tie),
+    .Q()
+  );
+  sg13g2_tiehi u_revision_bit_0_high (
+    .L_HI(revision_bit)
+  );
+  sg13g2_tielo u_revision_bit_0_low (
+    .L_LO()
+  );
+
   sg13g2_antennanp u_diode (
     .A(a)
   );
