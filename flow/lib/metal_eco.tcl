@@ -60,8 +60,9 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
-# Pins that were open in the release, which its route may have covered.
-set opened [dict create]
+# Pins that were on a routed net in the release. Any other pin that the
+# patch joins may lie under the release's wires.
+set routed_pins [dict create]
 set new_pins {}
 
 proc disconnect_pin {iterm} {
@@ -70,7 +71,9 @@ proc disconnect_pin {iterm} {
     error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
   }
   touch $net
-  dict set ::opened $iterm 1
+  if {[$net getWire] ne "NULL"} {
+    dict set ::routed_pins $iterm 1
+  }
   $iterm disconnect
 }
 
@@ -79,7 +82,7 @@ proc connect_pin {iterm net} {
     error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still on\
       [[$iterm getNet] getName]; disconnect it first"
   }
-  if {![dict exists $::opened $iterm]} {
+  if {![dict exists $::routed_pins $iterm]} {
     lappend ::new_pins $iterm
   }
   $iterm connect $net
@@ -89,7 +92,7 @@ proc connect_pin {iterm net} {
 # Revision cells of the level by bit: each is a tie-high and a tie-low
 # cell whose names differ only in their last part, and the bit is the last
 # index in the rest of the name.
-set revision_cell_pattern {*g_revision*}
+set revision_cell_pattern {*revision*}
 
 proc revision_cells {} {
   set cells [dict create]
@@ -110,8 +113,14 @@ proc revision_cells {} {
   return $cells
 }
 
-# The metal field is bits 7:0 of REVISION. Each bit's net moves to the tie
-# cell of its new value, and the cell that it leaves drives no net.
+# The metal field is bits 7:0 of REVISION. The bit's net, the one with a
+# load, moves to the tie cell of its new value. The other cell's output is
+# on no net or on a net of its own without a load, which moves the other
+# way.
+proc has_load {net} {
+  return [expr {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)}]
+}
+
 proc set_metal_revision {value} {
   if {![string is integer -strict $value] || $value < 0 || $value > 255} {
     error "patch: metal revision $value is not 0 to 255"
@@ -124,16 +133,22 @@ proc set_metal_revision {value} {
     }
     set high [[dict get $pair sg13g2_tiehi] findITerm L_HI]
     set low [[dict get $pair sg13g2_tielo] findITerm L_LO]
-    set nets [lsearch -all -inline -not [list [$high getNet] [$low getNet]] NULL]
-    if {[llength $nets] != 1} {
-      error "revision: bit $bit has [llength $nets] nets on its tie cells, expected one"
-    }
     lassign [expr {($value >> $bit) & 1 ? [list $high $low] : [list $low $high]}] wanted other
-    if {[$wanted getNet] eq "NULL"} {
-      disconnect_pin $other
-      connect_pin $wanted [lindex $nets 0]
-      puts "revision: bit $bit ([[lindex $nets 0] getName]) moves to [[$wanted getInst] getName]"
+    if {[has_load [$wanted getNet]] && ![has_load [$other getNet]]} {
+      continue
     }
+    if {![has_load [$other getNet]] || [has_load [$wanted getNet]]} {
+      error "revision: bit $bit has a loaded net on [expr {[has_load [$wanted getNet]] ? "both" : "neither"}] of its tie cells"
+    }
+    set bit_net [$other getNet]
+    set idle_net [$wanted getNet]
+    disconnect_pin $other
+    if {$idle_net ne "NULL"} {
+      disconnect_pin $wanted
+      connect_pin $other $idle_net
+    }
+    connect_pin $wanted $bit_net
+    puts "revision: bit $bit ([$bit_net getName]) moves to [[$wanted getInst] getName]"
   }
 }
 
