@@ -783,7 +783,9 @@ load but its read register's input. Both are dont_touch from synthesis on.
 The placement stage fails unless it finds exactly 48 such cells, moves the
 unused cell of each pair beside the used one before legalization, so that
 the wire that sets the bit is a few microns long, and then locks both in
-place for the later stages. The cell that is not used drives no net.
+place for the later stages. The cell that is not used drives a net of its
+own with no load, which synthesis leaves in place, and a metal-only change
+moves that net to the other cell when it moves the bit.
 
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -818,8 +820,8 @@ A functional change becomes a patch in five steps:
 #. Run the metal-only stage, then prove the result against the new RTL with
    equivalence and sign it off with the ``[frozen]`` configuration.
 
-The stage (``make metal-eco-LEVEL``) takes the routed database of a release
-and the patch, opens and joins the pins that it names, removes the wires of
+The stage (``make metal-eco-LEVEL``) takes the routed layout of a release
+(its final DEF) and the patch, opens and joins the pins that it names, removes the wires of
 every net that it touches, routes those nets again with the layers above
 Metal4 held as they are, and writes the final views and GDS of the variant
 into a folder of its own beside the release's build. The sign-off

@@ -378,6 +378,19 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 347,873 (cavity), 332,349 (top)
      - ``spare_cells.rst``
+   * - 0a3aee1
+     - both
+     - metal-only change trial on the build of 5a5f922: metal revision 1 at
+       both levels, and a carry of the partition through two spare
+       inverters
+     - GDS of the change
+     - cavity +0.292, top +0.919 (as the release)
+     - 0
+     - cavity +0.039, top +0.082 (as the release)
+     - \-
+     - 0
+     - as the release, no cell added
+     - ``metal_eco.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from

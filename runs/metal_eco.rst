@@ -1,0 +1,111 @@
+Metal-only change: the stage and its trial
+==========================================
+
+The stage ``make metal-eco-LEVEL ECO=NAME`` was first built on the routed
+layouts of release 1.1 with patches that only swap the two inputs of a
+NAND2, and then run with ``eco/trial`` on the build of 5a5f922, which holds
+the spare cells and the revision cells of release 1.2. The trial sets the
+metal revision to 1 at both levels and, in the partition, takes the carry
+into ``u_cic.g_channel[1].integ2[23]`` through the two spare inverters of
+cluster 17.
+
+Why the stage routes in a scratch session
+-----------------------------------------
+
+The first form routed the touched nets in the release's database, as the
+stock ECO does: ``global_route -start_incremental``, the edits, the wires
+of the touched nets destroyed, ``global_route -end_incremental`` and
+``detailed_route``. A swap on one NAND2 changed only its two nets. To see a
+larger change, we destroyed the wires of 54 nets spread over the partition
+and routed them again the same way. The DEF comparison then read::
+
+    nets with other wiring: 25 ...
+    items that differ by layer: Metal1 12, Metal2 275, Metal3 259, Metal4 71, Metal5 15, Via1 12, Via2 103, Via3 33, Via4 7
+    FAIL net net14893 differs on Metal5
+
+The router put two of the nets back on Metal5, with other wires than
+before. It cannot be held below Metal5 for those nets alone, because its top
+layer is one setting for every net, and with Metal4 as the top it routes
+every net with Metal5 wire anew. The stage therefore turns every net that
+the patch does not touch into a special net with fixed shapes, routes the
+touched nets on Metal2 to Metal4, and splices their entries into the
+release's DEF (``doc/floorplan.rst``, The metal-only change).
+
+Two more faults showed on the way:
+
+* With every other net held, the router found no way into the input of a
+  spare inverter that stood where the release had a fill cell
+  (``DRT-0073 No access point for spare_c00_inv_0/A``). A pin that was open
+  in the release had no access kept for it, so the stage now routes again
+  every net with a wire or via on Metal1 or Metal2 within 1 um of such a
+  pin, unless it is a clock net or reaches above Metal4.
+* The unused tie cell of a revision pair drives a net of its own without a
+  load, where the plan expected no net, and the first form of
+  ``revision metal`` refused the pair. It now moves that net to the other
+  cell.
+
+Sign-off's ``[frozen]`` section reads ``layers`` as the layers that must
+not change. With Metal1 to Metal4 and Via1 to Via3 listed, the swap failed
+``layer/Metal2`` and four more items, and with Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 listed it passed.
+
+Results
+-------
+
+Each figure of the change is read from its own build in ``build/eco``.
+Timing is the stage's report on the change's extraction, at the slow
+corner for setup and the fast corner for hold, in ns. The release figures
+come from the same reports on the release's ``9_eco``.
+
+============================ ============== ============== ============== ==============
+Figure                       Cavity, swap   Top, swap      Cavity, trial  Top, trial
+                             on 1.1         on 1.1         on 5a5f922     on 5a5f922
+============================ ============== ============== ============== ==============
+Nets the patch touches       2              2              6              2
+Neighbours routed again      0              0              4              1
+Nets rerouted (sign-off)     2              not kept       9              2
+Items changed by layer       M1 4, M2 45,   M1 6, M2 48,   M1 18, M2 144, M1 4, M2 12,
+(start against result)       M3 36, M4 3,   M3 37, V1 6,   M3 143, M4 36, M3 8, V1 4,
+                             V1 4, V2 17,   V2 18          V1 18, V2 58,  V2 4
+                             V3 2                          V3 22
+Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged
+Cells added, removed,        0              0              0              0
+resized, moved
+Router DRC (stage, sign-off) 0, 0           0, 0           0, 0           0, 0
+Antenna violations           0              0              0              0
+Setup WNS, release / change  0.415 / 0.415  not read /     0.292 / 0.292  0.919 / 0.919
+                                            0.845
+Hold WNS, release / change   0.040 / 0.040  not read /     0.039 / 0.039  0.082 / 0.082
+                                            0.094
+Stage alone, whole target    not timed,     not timed,     7 s, 28 s      8 s, 56 s
+(seconds)                    40 s           58 s
+============================ ============== ============== ============== ==============
+
+The whole target includes the views, extraction, reports and GDS, and at
+the top a pass over the partition's change that finds it up to date.
+
+In the trial the carry's net ``_11584_`` has 7.006 ns of setup slack and
+0.330 ns of hold slack in the release, and 6.907 and 0.367 ns through the
+two inverters. The four neighbours moved by at most 0.033 ns of setup and
+0.008 ns of hold. The partition's LEF is the release's pin by pin. Sign-off
+ran ``--only frozen,routing,antenna`` on both trial levels
+(``build/so_eco_cavity``, ``build/so_eco_anhinga``) and every item passed,
+with ``nets_rerouted`` of 9 and 2 and every cell figure 0. At both levels
+``--only equiv,rtl`` passed against the trial's RTL, with 369 of 7,923
+(partition) and 113 of 8,830 (top) compare points of ``rtl`` on random
+cycles, the shared multipliers' partial products. As a control, ``equiv``
+of the partition's change against the release's netlist failed on
+``u_registers.rb_rdata[0]`` alone, the read of the metal bit that the trial
+sets. ``make metal-eco-check-cells`` passed on both netlists of the
+change, with 298 spare cells without a load in the partition, two fewer
+than in the release, and 300 at the top.
+
+Not run
+-------
+
+The other checks of sign-off on the trial (bench, gate simulation,
+structure, crossings, timing, power, DRC and LVS, levels) were not run.
+``make signoff`` now runs them, and its next run is the first full one.
+The trial patch names cells and nets of this build (``_28468_``,
+``_11584_``), so a change of the RTL or the flow before release 1.2 needs
+the trial chosen again.
