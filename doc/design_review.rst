@@ -281,14 +281,18 @@ plan was corrected for each before the RTL and the flow changed.
    * - R17
      - The plan tied the spare flops' clock pins low. Timing then reports an
        unclocked register pin for each (``spare_c00_dfrbpq_0/CLK`` in a
-       small netlist), which sign-off's constrained check refuses, and CI's
-       early sign-off of the placed partition would fail on 40 of them.
+       small netlist), which the reading took sign-off's constrained check
+       to refuse, so that CI's early sign-off of the placed partition would
+       fail on 40 of them.
      - high
-     - Each cluster has a spare clock gate on ``core_clk`` with its enable
-       and test enable tied low, and the two spare flops behind it. The
-       flops are timed and never toggle.
-     - Sign-off's constrained, clocks and slack checks on the layouts of
-       release 1.2, and CI's early sign-off of the placed partition.
+     - Not a fault of sign-off. Its constrained and clocks checks, run on the
+       partition built with 40 spare flops whose clock pins are tied, pass:
+       no register clock pin without a clock and no register clocked in no
+       mode. The clocks stay tied, with no clock power, and the spare clock
+       gate that the reading proposed was not built. The project's own CI
+       constraint check passes on the same placement.
+     - That run (``--only constrained,clocks,slack,structure``), sign-off
+       on the layouts of release 1.2, and CI's early sign-off.
    * - R18
      - The plan said that only the grid and straps lie on Metal5. In the
        layout of release 1.1, 1,545 of 22,440 partition nets and 3,053 of
@@ -312,8 +316,9 @@ plan was corrected for each before the RTL and the flow changed.
        um for ``u_nco.u_table.wdata_q[31]``), and a 10 x 2 grid at the top
        leaves 268.5 um.
      - medium
-     - Four of the partition's clusters stand in the channels, and the bound
-       is 300 um at both levels.
+     - The partition's clusters stand on a grid over the whole core, which
+       puts some in the channels, the top's rows are staggered, and the
+       bound is 300 um at both levels.
      - ``make check-spares-LEVEL`` on each layout.
    * - R21
      - Joining a spare flop needs more than a free leaf: the clock domain,
@@ -384,5 +389,5 @@ plan was corrected for each before the RTL and the flow changed.
      - ``make check-spares-LEVEL``.
 
 Not covered by the reading or its rows: the mapping of a synthesized cone
-onto the spare mix, which only a real change will exercise, and the power
-of the spare clock gates, which the records of release 1.2 give.
+onto the spare mix, which only a real change will exercise, and a spare
+flop joined to the tree, which the trial does not do.

@@ -696,7 +696,6 @@ Cell               Count Area (um2)    For
 sg13g2_sdfrbpq_1   2     127.01        a new or retimed register with its reset,
                                        which a metal change can also splice into
                                        a nearby scan chain
-sg13g2_slgcp_1     1     30.84         the clock of the two spare flops, held off
 sg13g2_nand2_1     2     14.52         input cones
 sg13g2_nor2_1      2     14.52         input cones
 sg13g2_nand3_1     1     9.07          input cones
@@ -713,17 +712,16 @@ sg13g2_tielo       5     36.29         the 38 tied inputs, at most 8 on each,
                                        cells too
 ================== ===== ============= =============================================
 
-A cluster is 22 cells and 334.8 um2. Each level has 20 clusters, 6,696
-um2: about 2.0% of the partition's standard-cell area at release 1.1
-(342,960 um2) and of the top's (327,205 um2). The records of each release
-give the figures of its own layout.
+A cluster is 21 cells and 293.9 um2. Each level has 20 clusters, 5,879
+um2: about 1.7% of the partition's standard-cell area at release 1.1
+(342,960 um2) and 1.8% of the top's (327,205 um2). The records of each
+release give the figures of its own layout.
 
 The clusters stand on the standard-cell rows of every region. In the
-partition 16 stand in four columns and four rows over the west half beside
-the macro column and the north part above it, and two in each SRAM channel,
-in its east half, where the tables' read and write registers sit. At the
-top they stand in ten columns and two rows over the strip above the
-partitions, clear of the two SRAMs. Every register of a level lies within
+partition they stand on a grid of four columns and five rows over the whole
+core, so that the SRAM channels, where the tables' read and write registers
+sit, get theirs too. At the top they stand in ten columns and two rows over
+the strip above the partitions, clear of the two SRAMs. Every register of a level lies within
 300 um of the centre of a cluster, measured along x plus y; the records give
 the largest distance of each layout.
 
@@ -747,39 +745,31 @@ How they are built
   legalizer puts each cell on the nearest free sites. They never reach the
   scan chains, which are stitched before them, and the scan checks leave
   out flops named as spares.
-* Every input is tied low through the cluster's tie-low cells, and every
-  output is left open, but for the clock gate's. A spare flop so holds its
-  reset. Its clock pin is on the cluster's spare clock gate, whose clock pin
-  is on ``core_clk`` and whose enable and test enable are tied low. A flop
-  with a tied clock pin is an unclocked register, which the timing checks
-  refuse, so the gate holds the clock instead. The tree builder balances
-  the gate like the design's own, and the flops behind it never toggle: the
-  spares cost the clock power of 20 gate clock pins a level and their share
-  of the tree, which the records give apart with their leakage.
-* A change that uses a spare flop moves the gate's enable to the cluster's
-  tie-high cell and the flop's reset to the synchronized reset of its
-  domain. Spare flops exist only in ``core_clk``; a ``reg_clk`` register at
-  the top needs its gate's clock pin moved to a ``reg_clk`` leaf.
+* Every input is tied low through the cluster's tie-low cells, the spare
+  flops' clock pins included, and every output is left open. A spare flop
+  so holds its reset and takes no clock power, and the tree builder never
+  sees it. Sign-off's timing checks accept a register whose clock pin is
+  tied (no register clock pin without a clock, no register clocked in no
+  mode, in a run on the partition with its spares). A change that uses a
+  spare flop adds it to a leaf net of the tree as a new sink (see the rules
+  below).
 * Names say what a cell is: ``spare_cNN_KIND_I`` for cluster NN, with its
-  tie nets ``spare_cNN_tie_J`` and the gated clock ``spare_cNN_clock``.
-* The spare gates, inverters, buffers and tie cells and their tie nets are
-  set dont_touch, so that the electrical and timing repair neither sizes,
-  buffers nor removes them. The spare flops and the spare clock gate are
-  left free, because the tree builder stops on a dont_touch sink, and the
-  repair has no path through them to work on.
+  tie nets ``spare_cNN_tie_J``.
+* Spare cells and their tie nets are set dont_touch, so that the electrical
+  and timing repair neither sizes, buffers nor removes them.
 * The project's own check that every cell drives a load lists the spare
   cells and the revision cells by name as a class of their own and still
   fails any other cell without a load. The area table gives them as a class,
   and the layout picture of each level marks the clusters.
-* Their leakage at the typical corner comes from the Liberty (about 3.9 nW a
-  cluster).
+* Their leakage at the typical corner comes from the Liberty (about 3.4 nW a
+  cluster), and the records give it apart from the power of the rest.
 
 Revision cells
 ~~~~~~~~~~~~~~
 
 Each level has 24 revision cells, each a ``sg13g2_tiehi`` and a
-``sg13g2_tielo`` side by side, with the bit's net on one of them and on no
-load but its read register's input. Both are dont_touch from synthesis on.
+``sg13g2_tielo`` side by side, with the bit's net on one of them and read
+only by the read multiplexer of its register. Both are dont_touch from synthesis on.
 The placement stage fails unless it finds exactly 48 such cells, moves the
 unused cell of each pair beside the used one before legalization, so that
 the wire that sets the bit is a few microns long, and then locks both in
@@ -836,8 +826,9 @@ run the top's levels check reads.
 
 Rules for a patch, each from a risk that the stage cannot see:
 
-* Clock: a spare flop is joined by moving its gate's enable to the tie-high
-  cell. Its clock then has the latency of the gate's leaf, which lies within
+* Clock: a spare flop joins the tree on a leaf net of its clock domain and
+  gating that drives fewer than eight sinks (the fanout limit), near it. Its
+  clock then has the latency of that leaf, which lies within
   the spread of the level's registers (1.05 to 1.76 ns at the slow corner in
   the partition at release 1.1), so a path from an early register needs
   hold margin of its own: put spare inverters or buffers in series where the

@@ -834,9 +834,9 @@ enable.
 
 Every register of the design is on a chain. The spare flops that the layout
 adds from release 1.2 (:doc:`floorplan`, Spare cells) hold no state of the
-design: they sit in reset behind a clock gate that is held off, outside the
-chains, until a metal-only change uses one, and that change's record says
-whether it also splices the flop into a chain.
+design: they sit in reset with their clock pins tied, outside the chains,
+until a metal-only change uses one, and that change's record says whether
+it also splices the flop into a chain.
 
 Floorplan and power
 -------------------

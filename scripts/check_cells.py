@@ -422,10 +422,10 @@ def read_gds(path, top, via_paths):
 # match the pattern given. Both may drive nothing by design.
 SPARE_NAME = re.compile(r"^spare_c[0-9]{2}_([a-z0-9]+)_[0-9]+$")
 SPARE_KINDS = {
-    "dfrbpq": r"sg13g2_dfrbpq_[0-9]+", "nand2": r"sg13g2_nand2_[0-9]+", "nor2": r"sg13g2_nor2_[0-9]+",
+    "dfrbpq": r"sg13g2_dfrbpq_[0-9]+", "sdfrbpq": r"sg13g2_sdfrbpq_[0-9]+", "nand2": r"sg13g2_nand2_[0-9]+", "nor2": r"sg13g2_nor2_[0-9]+",
     "nand3": r"sg13g2_nand3_[0-9]+", "nor3": r"sg13g2_nor3_[0-9]+", "a21oi": r"sg13g2_a21oi_[0-9]+",
     "o21ai": r"sg13g2_o21ai_[0-9]+", "mux2": r"sg13g2_mux2_[0-9]+", "xor2": r"sg13g2_xor2_[0-9]+",
-    "inv": r"sg13g2_inv_[0-9]+", "buf": r"sg13g2_buf_[0-9]+", "tielo": r"sg13g2_tielo",
+    "inv": r"sg13g2_inv_[0-9]+", "buf": r"sg13g2_buf_[0-9]+", "tielo": r"sg13g2_tielo", "tiehi": r"sg13g2_tiehi",
 }
 REVISION_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 

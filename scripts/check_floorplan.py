@@ -35,6 +35,9 @@ TARGETS = {
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_MASTERS = re.compile(r"^sg13g2_sdfrbpq?_[0-9]+$")
+# Spare flops are scan twins too, but stay off the chains until a metal-only
+# change uses one.
+SPARE_FLOP = re.compile(r"^spare_c[0-9]{2}_sdfrbpq_[0-9]+$")
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_[0-9]+$")
 CLOCK_PASS = re.compile(r"^sg13g2_(buf|inv)_[0-9]+$")
 TRACK_X = 0.48
@@ -326,7 +329,8 @@ def trace_chains(failures, design, lef, settings, expected):
     for net, connections in design["nets"].items():
         for connection in connections:
             net_of[connection] = net
-    flops = {name for name, component in design["components"].items() if SCAN_MASTERS.match(component["master"])}
+    flops = {name for name, component in design["components"].items()
+             if SCAN_MASTERS.match(component["master"]) and not SPARE_FLOP.match(name)}
     seen = set()
     chains = []
     bits = sorted(int(match.group(1)) for name in design["pins"]

@@ -12,7 +12,7 @@ from netlist import Unreadable, read_cells, read_lef_masters
 # The plan's figures
 CLUSTERS = 20
 MIX = {
-    "dfrbpq": ("sg13g2_dfrbpq_1", 2),
+    "sdfrbpq": ("sg13g2_sdfrbpq_1", 2),
     "nand2": ("sg13g2_nand2_1", 2),
     "nor2": ("sg13g2_nor2_1", 2),
     "nand3": ("sg13g2_nand3_1", 1),
@@ -23,10 +23,11 @@ MIX = {
     "xor2": ("sg13g2_xor2_1", 1),
     "inv": ("sg13g2_inv_1", 2),
     "buf": ("sg13g2_buf_4", 1),
+    "tiehi": ("sg13g2_tiehi", 1),
     "tielo": ("sg13g2_tielo", 5),
 }
 TIE_FANOUT = 8
-REACH_UM = 250.0
+REACH_UM = 300.0
 
 SPARE_NAME = re.compile(r"^spare_c([0-9]{2})_([a-z0-9]+)_([0-9]+)$")
 TIE_NET = re.compile(r"^spare_c([0-9]{2})_tie_([0-9]+)$")

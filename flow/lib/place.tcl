@@ -34,6 +34,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The revision cells stay where the pairs now stand, so that later
+# legalization cannot part them.
+foreach inst $revision_cells {
+  $inst setPlacementStatus LOCKED
+}
+
 save_stage 5_place
 
 # netlist of the placed design, for the equivalence check

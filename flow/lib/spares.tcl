@@ -2,7 +2,7 @@
 
 # cluster contents, the same at both levels
 set spare_mix {
-  dfrbpq sg13g2_dfrbpq_1 2
+  sdfrbpq sg13g2_sdfrbpq_1 2
   nand2  sg13g2_nand2_1  2
   nor2   sg13g2_nor2_1   2
   nand3  sg13g2_nand3_1  1
@@ -13,6 +13,7 @@ set spare_mix {
   xor2   sg13g2_xor2_1   1
   inv    sg13g2_inv_1    2
   buf    sg13g2_buf_4    1
+  tiehi  sg13g2_tiehi    1
 }
 set spare_tie_master sg13g2_tielo
 set spare_ties 5
@@ -21,8 +22,8 @@ set spare_tie_fanout 8
 # The revision cells are the tie cells found by name. A level in which none
 # match passes only while revision_pairs_optional is 1, and any other count
 # than the level's revision_pairs fails.
-set revision_pattern {*revision*}
-set revision_pairs_optional 1
+set revision_pattern {*g_revision*u_revision.u_*}
+set revision_pairs_optional 0
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
