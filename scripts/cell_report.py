@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="SRAM or hardened block allowed as a cell")
     parser.add_argument("--vias", action="append", default=[], help="DEF or LEF whose vias the GDS places")
     parser.add_argument("--build", default="unknown", help="build name for the header")
+    parser.add_argument("--revision-cells", help="instance pattern of the revision cells, whose unused tie cells drive nothing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,9 +58,9 @@ def main():
             if not cells:
                 raise check_cells.Unreadable(f"{path}: no cells")
             clocks = args.clock if via_count is None else []
-            violations, counts, clock_nets, on_tree, _ = check_cells.check(
+            violations, counts, clock_nets, on_tree, _, _ = check_cells.check(
                 cells, ports, use_clock, approved, clock_tree, set(args.macro), library, set(views["macros"]), clocks,
-                has_nets=via_count is None)
+                has_nets=via_count is None, revision_pattern=args.revision_cells)
             results.append((name, path, counts, violations, clock_nets, on_tree, via_count))
     except (check_cells.Unreadable, OSError, ValueError, KeyError) as error:
         print(f"cell_report: ERROR: {error}", file=sys.stderr)

@@ -49,7 +49,7 @@ $(HANDOFF)/$(1)_cells.rpt: $(CELL_LISTS) $($(1)_NETLIST) $(FLOW_OUT)/$(1)/5_plac
 	    --stage synthesis=$($(1)_NETLIST) --stage placed=$(FLOW_OUT)/$(1)/5_place.v --stage final=$(FLOW_OUT)/$(1)/final.v \
 	    --stage gds=$(FLOW_OUT)/$(1)/final.gds --vias $(FLOW_OUT)/$(1)/final.def --vias $(TECH_VIAS) \
 	    $$(foreach macro,$$($(1)_MACROS),--macro $$(macro)) $$(foreach clock,$($(1)_CLOCKS),--clock $$(clock)) \
-	    --out $$@.new || { cat $$@.new 2>/dev/null; exit 1; }
+	    --revision-cells '$(REVISION_CELLS)' --out $$@.new || { cat $$@.new 2>/dev/null; exit 1; }
 	@mv $$@.new $$@
 endef
 
