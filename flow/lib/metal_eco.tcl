@@ -92,7 +92,7 @@ proc connect_pin {iterm net} {
 # Revision cells of the level by bit: each is a tie-high and a tie-low
 # cell whose names differ only in their last part, and the bit is the last
 # index in the rest of the name.
-set revision_cell_pattern {*revision*}
+set revision_cell_pattern {*g_revision*u_revision.u_*}
 
 proc revision_cells {} {
   set cells [dict create]
