@@ -3,8 +3,9 @@ Metal-only change: the stage and its trial
 
 The stage ``make metal-eco-LEVEL ECO=NAME`` was first built on the routed
 layouts of release 1.1 with patches that only swap the two inputs of a
-NAND2, and then run with ``eco/trial`` on the build of 5a5f922, which holds
-the spare cells and the revision cells of release 1.2. The trial sets the
+NAND2, and then run with ``eco/trial`` on the build of f256df3, which holds
+the spare cells and the revision cells of release 1.2 (scan-twin spare
+flops with tied clock pins, a tie-high cell in each cluster). The trial sets the
 metal revision to 1 at both levels and, in the partition, takes the carry
 into ``u_cic.g_channel[1].integ2[23]`` through the two spare inverters of
 cluster 17.
@@ -59,46 +60,52 @@ come from the same reports on the release's ``9_eco``.
 
 ============================ ============== ============== ============== ==============
 Figure                       Cavity, swap   Top, swap      Cavity, trial  Top, trial
-                             on 1.1         on 1.1         on 5a5f922     on 5a5f922
+                             on 1.1         on 1.1         on f256df3     on f256df3
 ============================ ============== ============== ============== ==============
 Nets the patch touches       2              2              6              2
 Neighbours routed again      0              0              4              1
 Nets rerouted (sign-off)     2              not kept       9              2
-Items changed by layer       M1 4, M2 45,   M1 6, M2 48,   M1 18, M2 144, M1 4, M2 12,
-(start against result)       M3 36, M4 3,   M3 37, V1 6,   M3 143, M4 36, M3 8, V1 4,
-                             V1 4, V2 17,   V2 18          V1 18, V2 58,  V2 4
-                             V3 2                          V3 22
+Items changed by layer       M1 4, M2 45,   M1 6, M2 48,   M1 24, M2 136, M1 8, M2 34,
+(start against result)       M3 36, M4 3,   M3 37, V1 6,   M3 120, M4 21, M3 27, M4 7,
+                             V1 4, V2 17,   V2 18          V1 24, V2 49,  V1 8, V2 10,
+                             V3 2                          V3 13          V3 4
 Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged
 Cells added, removed,        0              0              0              0
 resized, moved
 Router DRC (stage, sign-off) 0, 0           0, 0           0, 0           0, 0
 Antenna violations           0              0              0              0
-Setup WNS, release / change  0.415 / 0.415  not read /     0.292 / 0.292  0.919 / 0.919
+Setup WNS, release / change  0.415 / 0.415  not read /     0.367 / 0.367  0.798 / 0.798
                                             0.845
-Hold WNS, release / change   0.040 / 0.040  not read /     0.039 / 0.039  0.082 / 0.082
+Hold WNS, release / change   0.040 / 0.040  not read /     0.040 / 0.040  0.092 / 0.092
                                             0.094
-Stage alone, whole target    not timed,     not timed,     7 s, 28 s      8 s, 56 s
+Stage alone, whole target    not timed,     not timed,     10 s, 41 s     9 s, 60 s
 (seconds)                    40 s           58 s
 ============================ ============== ============== ============== ==============
 
 The whole target includes the views, extraction, reports and GDS, and at
 the top a pass over the partition's change that finds it up to date.
 
-In the trial the carry's net ``_11584_`` has 7.006 ns of setup slack and
-0.330 ns of hold slack in the release, and 6.907 and 0.367 ns through the
-two inverters. The four neighbours moved by at most 0.033 ns of setup and
-0.008 ns of hold. The partition's LEF is the release's pin by pin. Sign-off
-ran ``--only frozen,routing,antenna`` on both trial levels
-(``build/so_eco_cavity``, ``build/so_eco_anhinga``) and every item passed,
-with ``nets_rerouted`` of 9 and 2 and every cell figure 0. At both levels
-``--only equiv,rtl`` passed against the trial's RTL, with 369 of 7,923
-(partition) and 113 of 8,830 (top) compare points of ``rtl`` on random
-cycles, the shared multipliers' partial products. As a control, ``equiv``
-of the partition's change against the release's netlist failed on
-``u_registers.rb_rdata[0]`` alone, the read of the metal bit that the trial
-sets. ``make metal-eco-check-cells`` passed on both netlists of the
-change, with 298 spare cells without a load in the partition, two fewer
-than in the release, and 300 at the top.
+In the trial the carry's net ``_11584_`` has 7.093 ns of setup slack and
+0.331 ns of hold slack in the release, and 6.979 and 0.372 ns through the
+two inverters. The four neighbours moved by at most 0.018 ns of setup and
+0.002 ns of hold. At the top, the neighbour ``_08517_`` is untimed in the
+release and reads 5.263 ns of setup in the change: it selects the read of
+``acc_rdata[0]``, whose revision bit was a constant 0 that the timer
+propagates, and is a constant 1 now. The partition's LEF is the release's
+pin by pin.
+
+Sign-off ran ``--only frozen,routing,antenna,equiv,rtl`` on both trial
+levels (``build/so_eco_cavity``, ``build/so_eco_anhinga``, about 4 minutes
+each), and every item passed, with ``nets_rerouted`` of 9 and 2, every cell
+figure 0 and no router violation. ``rtl`` left 256 of 7,923 (partition) and
+113 of 8,830 (top) compare points on random cycles, the shared multipliers'
+partial products. An earlier run of the same trial on the build of
+5a5f922, before the spare flops became scan twins, passed the same checks.
+On that build, as a control, ``equiv`` of the partition's change against
+the release's netlist failed on ``u_registers.rb_rdata[0]`` alone, the read
+of the metal bit that the trial sets. ``make metal-eco-check-cells`` passed
+on both netlists of the change, with 318 spare cells without a load in the
+partition, two fewer than the release's 320, and 320 at the top.
 
 Not run
 -------
