@@ -67,10 +67,43 @@ logged parasitics {
     read_spef -path [get_full_name $partition] $dir/cavity_$corner.spef
   }
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "readback: cannot read the parasitic annotation report:\n$annotation"
+}
+
+# An output that drives no load has no wire to annotate: the open outputs of
+# the spare cells and the unused tie of each revision cell.
+set unannotated 0
+set open_outputs 0
+set section {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "readback: cannot find the unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {[llength $net]} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $loads]} {
+    incr unannotated
+  } else {
+    incr open_outputs
+  }
+}
+if {$unannotated + $open_outputs != $listed} {
+  error "readback: $listed unannotated drivers reported, [expr {$unannotated + $open_outputs}] read"
 }
 
 # constraints of the mode
@@ -95,7 +128,7 @@ set stream [open $out w]
 puts $stream [join [list $level $mode $corner $setup $hold $unannotated $partial [llength $partitions]] \t]
 close $stream
 puts "readback: $level $mode $corner setup $setup ns ($setup_count violating), hold $hold ns ($hold_count violating),\
-  $unannotated unannotated and $partial partly annotated drivers"
+  $unannotated unannotated and $partial partly annotated drivers, $open_outputs open outputs"
 if {$unannotated > 0 || $partial > 0 || $setup_count > 0 || $hold_count > 0} {
   file delete $out
   puts "readback: $level $mode $corner FAIL"
