@@ -2,7 +2,10 @@
 
 # The approved list allows only clock gates, and buffers and inverters of
 # drive 4 and up, on a clock. Liberty's fanout limit of 8 binds the leaves.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# Below the root the tree takes drive 4 and 8 only: with drive 16 allowed it
+# placed 85 such buffers on loads that drive 8 serves, each with twice the
+# internal power, and the tree took a third of the partition's power.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_4 sg13g2_inv_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 
