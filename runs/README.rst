@@ -378,15 +378,14 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 347,873 (cavity), 332,349 (top)
      - ``spare_cells.rst``
-   * - 1bc948f
+   * - f5e7ac9
      - both
-     - metal-only change trial on the build of f256df3: metal revision 1 at
-       both levels, and a carry of the partition through two spare
-       inverters
+     - metal-only change trial: metal revision 1 at both levels, and a
+       carry of the partition through two spare inverters
      - GDS of the change
-     - cavity +0.367, top +0.798 (as the release)
+     - cavity +0.748, top +0.321 (as the release)
      - 0
-     - cavity +0.040, top +0.092 (as the release)
+     - cavity +0.060, top +0.087 (as the release)
      - \-
      - 0
      - as the release, no cell added

@@ -3,9 +3,10 @@ Metal-only change: the stage and its trial
 
 The stage ``make metal-eco-LEVEL ECO=NAME`` was first built on the routed
 layouts of release 1.1 with patches that only swap the two inputs of a
-NAND2, and then run with ``eco/trial`` on the build of f256df3, which holds
+NAND2, and then run with ``eco/trial`` on the build of f5e7ac9, which holds
 the spare cells and the revision cells of release 1.2 (scan-twin spare
-flops with tied clock pins, a tie-high cell in each cluster). The trial sets the
+flops with tied clock pins, a tie-high cell in each cluster) and the
+partition's clock tree of drive 4 and 8. The trial sets the
 metal revision to 1 at both levels and, in the partition, takes the carry
 into ``u_cic.g_channel[1].integ2[23]`` through the two spare inverters of
 cluster 17.
@@ -60,51 +61,51 @@ come from the same reports on the release's ``9_eco``.
 
 ============================ ============== ============== ============== ==============
 Figure                       Cavity, swap   Top, swap      Cavity, trial  Top, trial
-                             on 1.1         on 1.1         on f256df3     on f256df3
+                             on 1.1         on 1.1         on f5e7ac9     on f5e7ac9
 ============================ ============== ============== ============== ==============
 Nets the patch touches       2              2              6              2
-Neighbours routed again      0              0              4              1
-Nets rerouted (sign-off)     2              not kept       9              2
-Items changed by layer       M1 4, M2 45,   M1 6, M2 48,   M1 24, M2 136, M1 8, M2 34,
-(start against result)       M3 36, M4 3,   M3 37, V1 6,   M3 120, M4 21, M3 27, M4 7,
-                             V1 4, V2 17,   V2 18          V1 24, V2 49,  V1 8, V2 10,
-                             V3 2                          V3 13          V3 4
+Neighbours routed again      0              0              5              3
+Nets rerouted (sign-off)     2              not kept       10             4
+Items changed by layer       M1 4, M2 45,   M1 6, M2 48,   M1 26, M2 163, M1 14, M2 102,
+(start against result)       M3 36, M4 3,   M3 37, V1 6,   M3 164, M4 41, M3 84, M4 30,
+                             V1 4, V2 17,   V2 18          V1 26, V2 61,  V1 14, V2 33,
+                             V3 2                          V3 26          V3 16
 Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged
 Cells added, removed,        0              0              0              0
 resized, moved
 Router DRC (stage, sign-off) 0, 0           0, 0           0, 0           0, 0
 Antenna violations           0              0              0              0
-Setup WNS, release / change  0.415 / 0.415  not read /     0.367 / 0.367  0.798 / 0.798
+Setup WNS, release / change  0.415 / 0.415  not read /     0.748 / 0.748  0.321 / 0.321
                                             0.845
-Hold WNS, release / change   0.040 / 0.040  not read /     0.040 / 0.040  0.092 / 0.092
+Hold WNS, release / change   0.040 / 0.040  not read /     0.060 / 0.060  0.087 / 0.087
                                             0.094
-Stage alone, whole target    not timed,     not timed,     10 s, 41 s     9 s, 60 s
+Stage alone, whole target    not timed,     not timed,     7 s, 33 s      8 s, 56 s
 (seconds)                    40 s           58 s
 ============================ ============== ============== ============== ==============
 
 The whole target includes the views, extraction, reports and GDS, and at
-the top a pass over the partition's change that finds it up to date.
+the top a pass over the partition's change that finds it up to date. The
+stage gives the same DEF byte for byte when it runs again.
 
-In the trial the carry's net ``_11584_`` has 7.093 ns of setup slack and
-0.331 ns of hold slack in the release, and 6.979 and 0.372 ns through the
-two inverters. The four neighbours moved by at most 0.018 ns of setup and
-0.002 ns of hold. At the top, the neighbour ``_08517_`` is untimed in the
-release and reads 5.263 ns of setup in the change: it selects the read of
-``acc_rdata[0]``, whose revision bit was a constant 0 that the timer
-propagates, and is a constant 1 now. The partition's LEF is the release's
-pin by pin.
+In the trial the carry's net ``_11584_`` has 7.029 ns of setup slack and
+0.336 ns of hold slack in the release, and 6.911 and 0.376 ns through the
+two inverters. The five neighbours in the partition moved by at most
+0.011 ns of setup and 0.003 ns of hold, and the three at the top by at most
+0.045 ns of setup and 0.008 ns of hold. The partition's LEF is the
+release's pin by pin.
 
 Sign-off ran ``--only frozen,routing,antenna,equiv,rtl`` on both trial
 levels (``build/so_eco_cavity``, ``build/so_eco_anhinga``, about 4 minutes
-each), and every item passed, with ``nets_rerouted`` of 9 and 2, every cell
-figure 0 and no router violation. ``rtl`` left 256 of 7,923 (partition) and
-113 of 8,830 (top) compare points on random cycles, the shared multipliers'
-partial products. An earlier run of the same trial on the build of
-5a5f922, before the spare flops became scan twins, passed the same checks.
-On that build, as a control, ``equiv`` of the partition's change against
-the release's netlist failed on ``u_registers.rb_rdata[0]`` alone, the read
-of the metal bit that the trial sets. ``make metal-eco-check-cells`` passed
-on both netlists of the change, with 318 spare cells without a load in the
+each), and every item passed, with ``nets_rerouted`` of 10 and 4, every
+cell figure 0 and no router violation. ``rtl`` left 256 of 7,923
+(partition) and 113 of 8,830 (top) compare points on random cycles, the
+shared multipliers' partial products. Earlier runs of the same trial on
+the builds of 5a5f922 and f256df3, before the spare flops became scan twins
+and before the partition's new clock tree, passed the same checks. On
+5a5f922, as a control, ``equiv`` of the partition's change against the
+release's netlist failed on ``u_registers.rb_rdata[0]`` alone, the read of
+the metal bit that the trial sets. ``make metal-eco-check-cells`` passed on
+both netlists of the change, with 318 spare cells without a load in the
 partition, two fewer than the release's 320, and 320 at the top.
 
 Not run
