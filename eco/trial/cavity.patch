@@ -5,7 +5,7 @@ revision metal 1
 
 # The carry into u_cic.g_channel[1].integ2[23] goes through the two spare
 # inverters of cluster 17, which leaves the function as it was. The path
-# has about 7.1 ns of setup slack at the slow corner.
+# has about 7 ns of setup slack at the slow corner.
 disconnect spare_c17_inv_0 A
 disconnect spare_c17_inv_1 A
 disconnect _28468_ B
