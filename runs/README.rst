@@ -390,10 +390,36 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - as the release, no cell added
      - ``metal_eco.rst``
+   * - 301c9b1
+     - cavity
+     - the partition's clock tree from buffers of drive 4 and 8 below the
+       root, judged in sign-off's timing and power groups
+     - GDS
+     - cavity +0.749 (first build +0.367)
+     - 0
+     - cavity +0.061
+     - \-
+     - 0
+     - 351,036 (cavity); power 12.65 mW (first build 13.20)
+     - ``spare_cells.rst``
+   * - 817b8b4
+     - both
+     - release 1.2: ``make signoff`` from a clean checkout, with the trial
+       of the metal-only change at both levels; then ``signoff run
+       --release``
+     - GDS
+     - cavity +0.749, top +0.322
+     - 0
+     - cavity +0.061, top +0.087
+     - not read
+     - 0
+     - 351,036 (cavity), 332,463 (top)
+     - ``closure.rst``, ``area.rst``, ``metal_eco.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
-holds each level's main figures from its last whole run (both from
-``make signoff`` at dc0246a, release 1.1), which later runs are compared
-with. The run at 10cd2a0 wrote it for release 1.0, and the one at 990a46d
+holds each level's main figures from its last whole run (all four from
+``make signoff`` at 817b8b4, release 1.2, the trial's levels as
+``cavity-eco`` and ``anhinga-eco``), which later runs are compared with.
+The run at dc0246a wrote it for release 1.1. The run at 10cd2a0 wrote it for release 1.0, and the one at 990a46d
 wrote the same figures again.
 

@@ -1,3 +1,30 @@
+Aim of release 1.2
+------------------
+
+Release 1.2 adds 20 clusters of spare cells and 24 revision cells to each
+level and was to cost no power at the typical corner beyond their leakage.
+Column 1.2 is the build of 817b8b4, whose layout is that of its ``make
+signoff`` run, and column 1.1 a build of dc0246a from a clean checkout,
+whose layouts are release 1.1's byte for byte.
+
+=================================== ========= ================== ======
+Figure                              1.1       1.2                Aim
+=================================== ========= ================== ======
+Power, partition (mW)               13.00     12.65              met
+Power, top with its partitions (mW) 62.87     61.03              met
+Spare and revision cells' leakage,            69 nW a level
+typical corner
+=================================== ========= ================== ======
+
+The power figures are sign-off's on the testbench's workload, from the
+``make signoff`` runs at dc0246a and 817b8b4. The spares and revision
+cells hold still and take no clock, so their leakage is all they cost, and
+the rest of each level's change comes from the build. A first build of the
+partition took 13.20 mW, 0.17 mW more than release 1.1 in its clock tree
+alone, which had placed 85 buffers of drive 16. Built with drive 4 and 8
+below the root, the tree takes 3.69 mW against 4.08 mW at release 1.1, and
+the partition's logic 0.04 mW more (``runs/spare_cells.rst``).
+
 Aim of release 1.1
 ------------------
 

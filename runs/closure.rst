@@ -363,6 +363,98 @@ the pins, which removes the cycle; sign-off's gate-level runs then passed
 all 22 items on the partition's netlists of that commit. The run was
 stopped while the top's sign-off ran, and its own checks were not run.
 
+Sixth run, 817b8b4, release 1.2
+--------------------------------
+
+Release 1.2 adds the ``REVISION`` register with its revision cells, 20
+spare clusters a level, the partition's clock tree of drive 4 and 8, and
+the metal-only change stage with its trial (``runs/spare_cells.rst``,
+``runs/metal_eco.rst``). ``make signoff`` ran in a fresh clone of 817b8b4
+with an empty ``build`` folder, an empty home and ``SIGNOFF_JOBS=10``. The
+clone stood in a cache folder away from the project's lock, so sign-off
+found no lock and gave ``lock`` as not applicable; ``signoff lock`` passes
+in the working copy. It ended with exit 0 after 4,040 s::
+
+    SIGNOFF PASS cavity: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS cavity-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga-eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The sign-off DRC took 493 s for the partition and 1,014 s for the top, with
+the extra rules, and as long again for the trial's levels. Sign-off's
+figures against release 1.1's run:
+
+=========================================== ================ ================
+Figure                                      cavity           anhinga
+=========================================== ================ ================
+Setup slack, slow corner (ns)               +0.413 to +0.749 +0.846 to +0.322
+Hold slack, worst mode and corner (ns)      +0.042 to +0.061 +0.078 to +0.087
+Power, typical corner (mW)                  13.00 to 12.65   62.87 to 61.03
+Static IR drop (%)                          0.038 to 0.038   0.178 to 0.173
+Placed cells                                22,151 to 22,791 20,572 to 21,114
+Cell area (um2)                             342,960 to       327,205 to
+                                            351,036          332,463
+Mutants, all and control                    29/30, 18/20     27/30, 19/20
+=========================================== ================ ================
+
+The top's worst setup path runs from ``frame_phase[2]`` to
+``u_program_setpoint.g_shared.u_multiplier.high_partial[25]`` through 28
+cells, in the middle of the strip where the spare clusters now take rows
+(``runs/spare_cells.rst``). The trial's levels read the release's slacks
+and power to the picosecond and microwatt, with ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0,
+``nets_rerouted`` 10 in the partition and 4 at the top, and every frozen
+item passing (ports, base layers, pins, pin order, outline, and Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 with 0 changes). The
+surviving mutants are those of release 1.1.
+
+The own checks, from the same log::
+
+    SCAN PASS (both levels), RESET PASS (both levels)
+    flat: func slow setup worst slack 0.258 ns, 0 violating endpoints
+    flat: func fast hold worst slack 0.087 ns, 0 violating endpoints
+    hold share: cavity: 93 hold buffers, 733 um2, 0.21% of 351036 um2 of cells, within the limit of 10%
+    hold share: anhinga: 514 hold buffers, 4053 um2, 1.22% of 332463 um2 of cells, within the limit of 10%
+    check_spef_nets: PASS
+    PASS antenna: 0 markers in 31 rules on anhinga
+    build/cavity/final.v: 22795 cells (2400 flops, 67 clock gates, 4 macros) of 44 kinds, ..., 344 cells without load (320 spare, 24 revision)
+    build/anhinga/final.v: 21120 cells (2563 flops, 26 clock gates, 6 macros) of 48 kinds, ..., 344 cells without load (320 spare, 24 revision)
+    build/eco/trial/cavity/final.v: ..., 342 cells without load (318 spare, 24 revision)
+    floorplan check of cavity: PASS (0 misses), starting utilization 49.68 %
+    floorplan check of anhinga: PASS (0 misses)
+    spares: 20 clusters, 420 cells, 760 inputs tied, 5878.7 um2, 1.67 % of 351036 um2 of standard cells
+    reach: 2360 registers, the farthest u_cic.g_channel[0].comb1[16]$_DFF_PN0_ at 226.7 um from cluster 16
+    spares: 20 clusters, 420 cells, 760 inputs tied, 5878.7 um2, 1.77 % of 332463 um2 of standard cells
+    reach: 2523 registers, the farthest u_post_mortem.held_sum_q[11]$_DFF_PP0_ at 231.9 um from cluster 08
+    REVISION PASS (final netlists of both levels)
+    FIGURE image_ripple_pct_worst 0.3786 (sweep), 0.5237 (table at 0.998), 0.3786 (offset), 0.9841 (second harmonic)
+    package: 27 files in the manifest of build 817b8b4
+    DEF comparison refuses the Metal5 wire taken off an untouched net as expected
+
+The pins that the chip sees were compared with those of release 1.1's
+layout, rebuilt from a clean checkout of dc0246a with its recorded
+checksums: the south pin list that ``scripts/south_pins.py`` writes is the
+same file byte for byte, the PINS sections of both levels' final DEF are
+the same bytes, and so are the pin and obstruction sections of both levels'
+LEF once the ``ANTENNA`` lines are left out. Those lines give each pin's
+gate, diffusion and metal areas behind it, which follow the new wiring, so
+the LEF files as a whole differ.
+
+The routed layouts have these SHA-256 prefixes: partition ``final.def``
+2a59e3ae, ``final.v`` 1cf3927c; top ``final.def`` 32504b8a, ``final.v``
+b4b80bb6; the trial's ``final.def`` 8e71055d (partition) and d899b003 (top).
+In the same session release 1.1 (dc0246a) and release 1.0 (10cd2a0) were
+built again from clean checkouts and gave their recorded ``final.def``
+checksums at both levels (2e28cf5c and dc32e7d3, d7a3ee85 and b4b02655).
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same
+build, moved into a folder beside the lock, the partition first::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 255 s and 343 s, and ``lock`` passed in both.
+
 Not run or not covered
 ----------------------
 

@@ -3,7 +3,8 @@ Metal-only change: the stage and its trial
 
 The stage ``make metal-eco-LEVEL ECO=NAME`` was first built on the routed
 layouts of release 1.1 with patches that only swap the two inputs of a
-NAND2, and then run with ``eco/trial`` on the build of f5e7ac9, which holds
+NAND2, and then run with ``eco/trial`` on the build of f5e7ac9, whose
+layouts are those of release 1.2 (817b8b4) and which holds
 the spare cells and the revision cells of release 1.2 (scan-twin spare
 flops with tied clock pins, a tie-high cell in each cluster) and the
 partition's clock tree of drive 4 and 8. The trial sets the
@@ -108,12 +109,66 @@ the metal bit that the trial sets. ``make metal-eco-check-cells`` passed on
 both netlists of the change, with 318 spare cells without a load in the
 partition, two fewer than the release's 320, and 320 at the top.
 
-Not run
--------
+The whole sign-off of the trial
+-------------------------------
 
-The other checks of sign-off on the trial (bench, gate simulation,
-structure, crossings, timing, power, DRC and LVS, levels) were not run.
-``make signoff`` now runs them, and its next run is the first full one.
-The trial patch names cells and nets of this build (``_28468_``,
-``_11584_``), so a change of the RTL or the flow before release 1.2 needs
-the trial chosen again.
+``make signoff`` at 817b8b4 built the trial on the release's layouts and
+ran sign-off whole on both of its levels (``runs/closure.rst``, Sixth
+run)::
+
+    SIGNOFF PASS cavity-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga-eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+Bench, mutants, coverage and gate-level runs, equivalence with the RTL
+built with the metal revisions of the patches, the RTL check, structure,
+crossings, timing, power, IR drop, DRC with the top's extra rules, LVS, and
+the top's levels check on the partition's trial all passed. The frozen
+figures, against the release's final DEF of each level:
+
+============================ ========== ==========
+Figure                       cavity-eco anhinga-eco
+============================ ========== ==========
+Cells added                  0          0
+Cells removed                0          0
+Cells resized                0          0
+Cells moved                  0          0
+Nets rerouted                10         4
+Frozen items (ports, base    11 of 11   11 of 11
+layers, pins, pin order,     pass       pass
+outline, Via4 and up)
+Setup slack (ns), release    +0.749,    +0.322,
+and change                   +0.749     +0.322
+Hold slack (ns), release     +0.061,    +0.087,
+and change                   +0.061     +0.087
+Power, typical (mW),         12.650,    61.027,
+release and change           12.651     61.028
+============================ ========== ==========
+
+The layers that changed are Metal1 to Metal4 and Via1 to Via3, as the
+stage's comparison above gives them. ``lock`` was not applicable because the
+clone stood away from the project's lock.
+
+What the trial could not show
+-----------------------------
+
+The trial passes one net through two spare gates and moves revision bits.
+It does not show:
+
+* A spare flop joined to the clock. No spare flop is on the tree, so the
+  trial neither adds a sink to a leaf net nor meets the hold of a path into
+  such a flop, whose clock arrives with the leaf's latency. The rules for
+  it are in ``doc/floorplan.rst`` (The metal-only change), untried.
+* A change at the top that reaches into a partition. The partition's
+  patch here is its own, and the top's touches only its revision cells, so
+  a change whose cone crosses the partition's pins, which would need both
+  patches to agree on a port's function, was not made.
+* A cell left without a load by a change, which the rules tie and list,
+  and a spare buffer that mends an antenna fault. The trial retires no cell
+  and met no antenna fault.
+* A net with wiring above Metal4. The stage refuses such a net, so a change
+  that must touch one (about one partition net in fifteen) cannot be made
+  metal-only within Metal1 to Metal4, and would need Metal5 opened in the
+  frozen set.
+* A spare flop spliced into a scan chain through its scan pins.
+* The mapping of a synthesized cone onto the spare mix: the trial's patch
+  was written by hand.

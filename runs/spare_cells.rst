@@ -132,3 +132,49 @@ which the RTL does not hold yet. The revision step was run only in a scratch
 session on a copy of the partition's ``4_scan_stitch`` with 24 made-up pairs,
 where it moved each unused cell beside its pair and set both dont_touch, and
 with 23 pairs, where it stopped as it should.
+
+The release build
+-----------------
+
+After the plan's reading the mix changed (scan-twin spare flops, a tie-high
+cell in each cluster), the spare check's bound became 300 um, and the RTL
+brought the revision cells, so the layout above is not release 1.2's. The
+build of 301c9b1 has the revision cells and the final mix, and a first
+build before it showed the partition's power at 13.20 mW in sign-off's
+timing and power groups, against 13.00 mW at release 1.1. Its clock tree
+alone had grown by 0.17 mW: the tree builder had placed 85 buffers of drive
+16 (53 at release 1.1), each with twice the internal power of one of drive
+8, on leaves that drive 8 serves. With the partition's tree built from
+buffers and inverters of drive 4 and 8 below its root, the same groups
+read:
+
+============================== ============== ============== ==============
+Figure (partition)             1.1, dc0246a   first build    301c9b1
+============================== ============== ============== ==============
+Power, typical corner (mW)     13.00          13.20          12.65
+Clock tree cells' power (mW)   4.08           4.25           3.69
+Drive-16 clock buffers         53             85             39
+Setup slack, slow (ns)         +0.413         +0.367         +0.749
+Hold slack, fast (ns)          +0.042         +0.041         +0.061
+============================== ============== ============== ==============
+
+The release's ``make signoff`` at 817b8b4 has the same layout as 301c9b1
+and gave the same figures (``runs/closure.rst``, Sixth run). Its spare
+figures:
+
+============================== ============== ==============
+Figure                         cavity         anhinga
+============================== ============== ==============
+Spare cells, clusters          420, 20        420, 20
+Spare area (um2), share        5,879, 1.67%   5,879, 1.77%
+Revision cells                 48             48
+Farthest register from a       226.7 um       231.9 um
+cluster centre (x plus y)
+Spare and revision leakage     69 nW          69 nW
+============================== ============== ==============
+
+The top's setup slack is +0.322 ns at sign-off, against +0.846 at release
+1.1. The worst path runs from ``frame_phase[2]`` through the program
+setpoint path's shared multiplier, in the middle of the strip where the
+spare clusters now take rows, as the control build above showed (+0.658
+ns without the top's spares).
