@@ -391,3 +391,21 @@ plan was corrected for each before the RTL and the flow changed.
 Not covered by the reading or its rows: the mapping of a synthesized cone
 onto the spare mix, which only a real change will exercise, and a spare
 flop joined to the tree, which the trial does not do.
+
+The runs that cover the rows, from ``make signoff`` at 817b8b4
+(``runs/closure.rst``, Sixth run) unless named: sign-off's constrained,
+clocks and slack checks pass at both levels with every spare flop's clock
+pin tied, and CI's early sign-off passes on the placed partition (R17,
+R26 with CI's equivalence of the placed netlist). The trial's sign-off
+passes at both levels, its frozen check with Via4, Metal5 and above
+unchanged, 10 and 4 nets rerouted and no cell added, removed, moved or
+resized, and the top's levels check on the partition's trial (R18, R22).
+``make check-scan`` passes with 40 spare flops a level off the chains
+(R19). ``make check-spares-LEVEL`` finds the farthest register 226.7 um
+from a cluster in the partition and 231.9 um at the top, every spare of
+the planned kind, and exactly 24 revision cells a level (R20, R25, R28).
+``make check-revision`` and its self-test pass in CI, and the final
+netlists read 0x00010200 at both levels (R23). ``make
+check-floorplan-selftest`` refuses a start without the image canceller's
+registers (47.89%) and one over an outline drawn for 40% (R27). R21 and
+R24 rest on the written rules, which no run has exercised.

@@ -645,6 +645,20 @@ adjustments keep. The hold buffers that the top's eco stage adds are on
 the output ports that the partitions drive, the sample pins into the
 partitions and the SRAM inputs.
 
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the spare and revision cells to both levels in the same
+outlines (``make signoff`` at 817b8b4). The partition starts at 49.68% as
+before and ends with 22,791 placed cells and 351,036 um2 of cells, the top
+with 21,114 and 332,463 um2. The spares take 5,879 um2 a level (1.67% and
+1.77% of the cells' area), and every register lies within 231.9 um of a
+cluster. The partition's clock tree now takes buffers of drive 4 and 8
+below its root, which lowered its power from 4.08 to 3.69 mW
+(``runs/spare_cells.rst``). The pins of both levels, their LEF shapes and
+the south pin list are those of release 1.1. The LEF's antenna figures of
+the pins differ, since they describe the wiring behind each pin.
+
 Placement of the top
 ~~~~~~~~~~~~~~~~~~~~
 

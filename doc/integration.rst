@@ -172,8 +172,8 @@ along the straps.
 Level      Limit    Static drop, worst     Run
                     rail
 ========== ======== ====================== ===========================================
-cavity     1.5%     0.038%                 sign-off ``ir`` in ``make signoff`` at dc0246a
-anhinga    1.5%     0.178%                 sign-off ``ir`` in ``make signoff`` at dc0246a
+cavity     1.5%     0.038%                 sign-off ``ir`` in ``make signoff`` at 817b8b4
+anhinga    1.5%     0.173%                 sign-off ``ir`` in ``make signoff`` at 817b8b4
 ========== ======== ====================== ===========================================
 
 These two figures come from the whole sign-off runs of ``make signoff``, not
@@ -276,8 +276,8 @@ are taken from another's and carry a numbered name (for example
 
 The top's GDS passes the kit's DRC deck with its extra rules, and a
 stricter copy of the kit's antenna deck in which a diode protects a gate
-only from the layer that joins them (``make check-antenna``, builds 10cd2a0
-and dc0246a).
+only from the layer that joins them (``make check-antenna``, builds 10cd2a0,
+dc0246a and 817b8b4).
 The gates inside the partitions that the top's wires reach are protected by
 diodes in the top, beside each partition input. The block's LEF gives each
 of its pins the antenna figures of the metal, gates and diffusion behind it,
@@ -355,8 +355,61 @@ reference register of the port budgets again in each session from that
 session's registers and corner. The package's SDC keeps the register chosen
 when it was written, at the slow corner and with the partitions as views.
 The two therefore differ by a few picoseconds on paths from and to the
-ports (worst hold in the shift mode at fast: 0.079 ns here, 0.078 ns in the
-flat check, both from build dc0246a).
+ports (worst hold in the shift mode at fast: 0.079 ns here and 0.078 ns in
+the flat check at build dc0246a, 0.087 ns in both at build 817b8b4).
+
+Identification
+--------------
+
+Software tells the block and its masks apart by two read-only registers at
+each level (:doc:`interface`). ``ID`` names the register map and keeps its
+value while the map keeps its addresses. ``REVISION`` (top address 0x0013,
+offset 0x00D in each cavity) gives the release's major and minor numbers
+and the metal revision of that level, and reads 0x00010200 at release 1.2.
+Releases 1.0 and 1.1 read 0 there.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels hold 20 clusters of spare cells, spread so
+that every register lies within 300 um of one (:doc:`floorplan`, Spare
+cells). The layout pictures mark them with boxes. Each cluster has two
+scan flops with reset, fourteen gates (two- and three-input NAND and NOR,
+an AOI, an OAI, a multiplexer, an XOR, two inverters, a drive-4 buffer), a
+tie-high cell and five tie-low cells. Their names are ``spare_cNN_KIND_I``
+and their tie nets ``spare_cNN_tie_J``, in the netlists, DEF and GDS of the
+package. Every input is tied low, every output is open, and the spare
+flops' clock pins are tied too, so they hold their reset and take no clock
+power. They are not on the scan chains.
+
+A functional change of either level after the masks are made needs new
+masks for Metal1 to Metal4 and Via1 to Via3 only. Metal5 and above, every
+cell, the pins and the outline stay, so the block's LEF and its place in the
+chip do not change. The change is made in the block's repository:
+
+#. Write the patch (``eco/NAME/cavity.patch``, ``eco/NAME/anhinga.patch``):
+   the pins to open and join, with the level's metal revision raised by
+   one. ``eco/trial`` is the example. The rules of a patch are in
+   :doc:`floorplan` (The metal-only change).
+#. ``make metal-eco-anhinga ECO=NAME`` applies it to the release's layout,
+   routes only the nets it touches, and writes the change's final views,
+   timing views and GDS into ``build/eco/NAME``. Both levels take a patch,
+   and the partition's is applied first, because the top reads its views. The stage stops on a cell added or moved, a net that
+   has wiring above Metal4, a router or antenna fault, or a LEF pin that
+   differs.
+#. ``signoff run signoff/cavity_eco.toml -D eco=NAME`` and then
+   ``signoff run signoff/anhinga_eco.toml -D eco=NAME`` sign the change off
+   against the RTL built with the new metal revisions, with a frozen check
+   against the release's layout that holds the cells, pins, pin order,
+   outline and Metal5 and above. ``make signoff ECO=NAME`` runs the release
+   and the change together.
+
+The chip team then takes the change's ``anhinga.gds`` and, for flat timing,
+its netlists and parasitics, in place of the release's. Its timing models
+and LEF have the release's pins. The trial of release 1.2, which sets the
+metal revision to 1 at both levels and passes one partition net through
+two spare inverters, is recorded in ``runs/metal_eco.rst`` and is not a
+release.
 
 Limits for integration
 ----------------------

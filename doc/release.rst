@@ -12,6 +12,8 @@ Release Commit   Date       Figures from
                             990a46d on a replaced machine (Fourth run)
 1.1     dc0246a  2026-12-21 ``make signoff`` from a clean checkout of dc0246a
                             (``runs/closure.rst``, Fifth run)
+1.2     817b8b4  2026-12-21 ``make signoff`` from a clean checkout of 817b8b4
+                            (``runs/closure.rst``, Sixth run)
 ======= ======== ========== =====================================================
 
 To rebuild a release, check out its commit into a clean folder and run
@@ -27,6 +29,101 @@ The commits after a release that change only documents, records and scripts
 that ``make signoff`` does not run leave its build as it was. ``make signoff`` at
 990a46d rebuilt release 1.0 with the same layout checksums
 (``runs/closure.rst``, Fourth run).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 817b8b4. It holds the block of release 1.1 with the
+same outlines, pins, clocks, modes, LEF pins and south pin list, so it
+drops into the chip where 1.1 stands, and every pin behaves as at 1.1. It
+is ready for a functional change after the masks are made:
+
+* A read-only ``REVISION`` register at both levels (top address 0x0013,
+  offset 0x00D in each cavity) gives the release and the metal revision of
+  its level, and reads 0x00010200. Each of its 24 bits comes from a
+  revision cell, a tie-high and a tie-low cell side by side, whose value a
+  change of the wiring sets (Specification, Identification and revision).
+  ``ID`` keeps its value and names the register map.
+* Each level holds 20 clusters of spare cells, 420 cells and 5,879 um2, with
+  every register within 300 um of a cluster (``doc/floorplan.rst``, Spare
+  cells). Their inputs and clock pins are tied, their outputs open, and
+  they are off the scan chains and the clock tree.
+* ``make metal-eco-LEVEL ECO=NAME`` applies a patch to the release's routed
+  layout and reroutes only the nets it touches on Metal1 to Metal4, and
+  ``signoff/cavity_eco.toml`` and ``signoff/anhinga_eco.toml`` sign the
+  change off with a frozen check against the release. The trial patch in
+  ``eco/trial`` sets the metal revision to 1 at both levels and passes a
+  partition net through two spare inverters (``runs/metal_eco.rst``). It is
+  not a release.
+* The partition's clock tree takes buffers of drive 4 and 8 below its root,
+  which lowers its power (``runs/spare_cells.rst``).
+* The floorplan check holds the partition's start within a point of the
+  49.68% recorded for its frozen outline.
+
+``make signoff`` ran from a clean checkout of 817b8b4 (``runs/closure.rst``,
+Sixth run), and ``signoff run --release`` then ran on the same build at
+both levels:
+
+============ ================================================ =================
+Level        Run                                              Verdict
+============ ================================================ =================
+cavity       ``signoff run signoff/cavity.toml --record``     SIGNOFF PASS (28)
+             in ``make signoff``
+anhinga      ``signoff run signoff/anhinga.toml --record``    SIGNOFF PASS (29)
+             in ``make signoff``
+cavity-eco   ``signoff run signoff/cavity_eco.toml --record`` SIGNOFF PASS (29)
+             in ``make signoff``, the trial
+anhinga-eco  ``signoff run signoff/anhinga_eco.toml           SIGNOFF PASS (30)
+             --record`` in ``make signoff``, the trial
+cavity       ``signoff run signoff/cavity.toml --release``    SIGNOFF PASS (30)
+anhinga      ``signoff run signoff/anhinga.toml --release``   SIGNOFF PASS (31)
+============ ================================================ =================
+
+The clean checkout stood apart from the project's lock, so the runs of
+``make signoff`` found no lock to compare and give ``lock`` as not
+applicable. ``signoff lock`` passes in the working copy, and the release
+runs ran in a checkout beside the lock. Every own check of ``make signoff``
+passed as well, and ``signoff/pending`` is empty.
+
+What 1.2 changes against 1.1, both from their ``make signoff`` runs:
+
+=========================================== ================ ================
+Figure                                      cavity           anhinga
+=========================================== ================ ================
+Cells after synthesis                       19,185 to 19,336 15,282 to 15,295
+Standard cells in the final layout          22,151 to 22,791 20,572 to 21,114
+Standard-cell area in the final layout      342,960 to       327,205 to
+(um2)                                       351,036 (+2.4%)  332,463 (+1.6%)
+Spare and revision cells, area (um2)        6,227            6,227
+Hold buffers                                57 to 93         340 to 514
+Power, typical corner (mW)                  13.00 to 12.65   62.87 to 61.03
+Spare and revision cells' leakage           69 nW            69 nW
+Setup slack, slow corner (ns)               +0.413 to +0.749 +0.846 to +0.322
+Hold slack, worst mode and corner (ns)      +0.042 to +0.061 +0.078 to +0.087
+Static IR drop, worst rail                  0.038% to 0.038% 0.178% to 0.173%
+=========================================== ================ ================
+
+Over the whole design the placed standard cells rise from 109,176 to
+112,278 (+2.8%) and their area from 1,699,044 to 1,736,606 um2 (+2.2%)
+(``runs/area.rst``). The top's power counts its four partitions.
+
+What 1.2 leaves open:
+
+* The top's setup slack falls from +0.846 to +0.322 ns, on the program
+  setpoint path's shared multiplier in the middle of the strip, where the
+  spare clusters now take rows. A build of the top on the new partition
+  views without its own spares had +0.658 ns (``runs/spare_cells.rst``).
+  Flat timing falls from +0.346 to +0.258 ns.
+* The top places 514 hold buffers (1.22% of its cell area) against 340,
+  mostly on the partitions' outputs, whose timing views changed with the
+  partition.
+* The trial leaves untried a spare flop joined to the clock tree, a change
+  at the top that reaches into a partition, a cell retired by a change and
+  a net with wiring above Metal4, which the stage refuses
+  (``runs/metal_eco.rst``).
+* The partition's start of 49.68% stays below the 53% at which its
+  outline was drawn, and the open items of releases 1.1 and 1.0 below still
+  hold, but for the partition's power, which is now under 1.0's.
 
 Release 1.1
 -----------
