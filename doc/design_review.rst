@@ -376,8 +376,9 @@ plan was corrected for each before the RTL and the flow changed.
        over 53.5% could no longer trigger, and the figure that it holds
        could move with the synthesis tool.
      - low
-     - A self-test on each side of the band, the old bound dropped, and a
-       rule for recording a new figure.
+     - A self-test below the band beside the one over an outline drawn for
+       40%, and a rule for recording a new figure. The old bound stays in
+       the check, where the band now decides.
      - ``make check-floorplan-selftest``.
    * - R28
      - The revision cells' name pattern may not match the flat names, a bit's
