@@ -455,6 +455,10 @@ build, moved into a folder beside the lock, the partition first::
 
 They took 255 s and 343 s, and ``lock`` passed in both.
 
+``.ci/run`` on a clean clone of 817b8b4, with an empty home and
+``CI=true``, passed in 337 s, and on one of 6246c63, which holds these
+records, in 308 s.
+
 Not run or not covered
 ----------------------
 
