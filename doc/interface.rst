@@ -181,8 +181,9 @@ Address Name               Access Reset       Fields
 ======= ================== ====== =========== =================================================
 0x0000  ID                 R      0x414E0100  block identifier
 0x0001  CONTROL            RW     0           bit 0 loop_en, bit 1 seq_wait
-0x0002  STATUS             R      0           bit 0 seq running, bit 1 seq waiting,
-                                              bit 2 post-mortem frozen, bits 12:4 entry j,
+0x0002  STATUS             R/W1C  0           bit 0 seq running, bit 1 seq waiting,
+                                              bit 2 post-mortem frozen, bit 3 loop_sat
+                                              (write 1 to clear), bits 12:4 entry j,
                                               bits 24:16 post-mortem pointer
 0x0003  LOOP_KP            RW     0           bits 15:0, signed
 0x0004  LOOP_KI            RW     0           bits 15:0, signed
@@ -209,6 +210,13 @@ release 1.2, at an address that map 1.0 leaves unmapped, so 1.0 and 1.1 read
 0 there. Its metal field is set by the wiring of the level's revision cells
 and changes with each metal-only change of that level.
 
+Bit 3 of the top's ``STATUS``, ``loop_sat``, is the only bit of that
+register that a write changes. The other bits ignore writes, so software
+clears the flag with a write of 0x8 and leaves the sequencer and the
+post-mortem buffer alone. The flags of both levels are new at release
+1.2.1 at bits that earlier releases read as 0, so ``ID`` keeps its value
+(Specification, Saturation flags).
+
 Reading a write-only register returns 0. A SEQ_COMMAND write with several
 bits set takes them in the order start, stop, advance, as a single pending
 command of the first. A PM_COMMAND write with both bits set rearms.
@@ -224,7 +232,8 @@ Offset  Name               Access Reset       Fields
 0x000   ID                 R      0x43410100  partition identifier
 0x001   CONTROL            RW     0           bit 0 run, bit 1 tune_en
 0x002   STATUS             R/W1C  0           bit 0 table_busy (write 1 to clear),
-                                              bit 1 capture frozen, bits 15:8 capture pointer
+                                              bit 1 capture frozen, bit 2 drive_sat (write 1
+                                              to clear), bits 15:8 capture pointer
 0x003   PHASE_OFFSET       RW     0           bits 15:0, 16-bit angle
 0x004   BIN_BASE           RW     0           bits 31:0
 0x005   BIN_SHIFT          RW     0           bits 4:0

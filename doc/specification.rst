@@ -960,6 +960,36 @@ multiplexer takes each bit from its net as from any register.
 the same edge as ``ID`` (:doc:`interface`, Read latency), ignores writes,
 and is not reset, since it holds no state.
 
+Saturation flags
+----------------
+
+Each level keeps a sticky flag in its ``STATUS`` register that tells
+software when its arithmetic clipped. Without it a saturated drive or loop
+shows only as a cavity voltage that misses its setpoint.
+
+In a partition, ``drive_sat`` (bit 2) is set at every edge at which the
+upconverter's sat16 changes the drive sample, that is, at which the
+saturation stage loads a value whose unclamped form lies outside the 16-bit
+range. That edge is one edge before the clamped sample reaches the
+``drive`` register, so for drive(t) the flag is set at edge t - 1.
+
+At the top, ``loop_sat`` (bit 3) is set at each loop update at which
+sat32 of the integrator or sat18 of D changes the value, for I or Q. The
+integrator loads at T_k + 11 and D at T_k + 12, so an integrator
+saturation sets the flag at T_k + 11 and a drive saturation at T_k + 12.
+With CONTROL.loop_en clear the loop neither integrates nor saturates, and
+the flag is not set.
+
+Both flags are 0 after ``core_rst_n`` and cleared by a write of 1 to their
+bit, at the edge at which the write lands (:doc:`interface`, Read
+latency). A saturation at that same edge leaves the flag set, so no
+saturation is lost between a read and the clearing write. A read returns
+the flag as it stands just before the edge at which the level's answer
+register loads (``rb_rdata`` in a partition, ``acc_rdata`` at the top).
+
+Release 1.2.1 adds both flags to the layout of release 1.2 by a metal-only
+change, with spare cells of the level's spare clusters and no new cell.
+
 Register map
 ------------
 

@@ -220,6 +220,7 @@ package anhinga_model_pkg;
     logic [15:0] tune_ki [4];
     logic [7:0] capture_post [4];
     bit table_busy [4];
+    bit drive_sat [4];
 
     // cavity input registers
     longint sample_in [4];
@@ -295,6 +296,7 @@ package anhinga_model_pkg;
 
     // sum loop and split
     longint loop_integ_i, loop_integ_q;
+    bit loop_sat;
     longint split_plus_i, split_plus_q, split_minus_i, split_minus_q;
     longint setpoint_out_i [4];
     longint setpoint_out_q [4];
@@ -357,6 +359,7 @@ package anhinga_model_pkg;
         tune_ki[c] = 0;
         capture_post[c] = 0;
         table_busy[c] = 0;
+        drive_sat[c] = 0;
 
         sample_in[c] = 0;
         freq_in[c] = 0;
@@ -454,6 +457,7 @@ package anhinga_model_pkg;
       sum_q = 0;
       loop_integ_i = 0;
       loop_integ_q = 0;
+      loop_sat = 0;
       drive_total_i = 0;
       drive_total_q = 0;
       split_plus_i = 0;
@@ -747,7 +751,14 @@ package anhinga_model_pkg;
 
     // upconverter
     function void upconvert(int c);
+      longint next_drive;
+
       drive[c] = 16'(sat(sra(up_sp_i[c][2] * up_cos[c][2] - up_sp_q[c][2] * up_sin[c][2], 15), 16));
+
+      // The flag rises with the saturation stage, one edge ahead of the drive register.
+      next_drive = sra(up_sp_i[c][1] * up_cos[c][1] - up_sp_q[c][1] * up_sin[c][1], 15);
+      if (next_drive != sat(next_drive, 16))
+        drive_sat[c] = 1;
       for (int i = 2; i > 0; i--) begin
         up_sp_i[c][i] = up_sp_i[c][i - 1];
         up_sp_q[c][i] = up_sp_q[c][i - 1];
@@ -864,14 +875,26 @@ package anhinga_model_pkg;
       int slot;
       longint total_i, total_q;
 
+      // The integrator loads at T_k + 11, one edge ahead of D.
+      if (due(11, slot) && top_frame[slot].loop_en) begin
+        longint integ_i, integ_q;
+        integ_i = loop_integ_i + sra(top_frame[slot].loop_ki * top_frame[slot].error_i, 4);
+        integ_q = loop_integ_q + sra(top_frame[slot].loop_ki * top_frame[slot].error_q, 4);
+        if (integ_i != sat(integ_i, 32) || integ_q != sat(integ_q, 32))
+          loop_sat = 1;
+      end
+
       if (due(12, slot)) begin
         if (top_frame[slot].loop_en) begin
+          longint unclamped_i, unclamped_q;
           loop_integ_i = sat(loop_integ_i + sra(top_frame[slot].loop_ki * top_frame[slot].error_i, 4), 32);
           loop_integ_q = sat(loop_integ_q + sra(top_frame[slot].loop_ki * top_frame[slot].error_q, 4), 32);
-          drive_total_i = 18'(sat(sra(top_frame[slot].loop_kp * top_frame[slot].error_i, 12)
-                                  + sra(loop_integ_i, 12), 18));
-          drive_total_q = 18'(sat(sra(top_frame[slot].loop_kp * top_frame[slot].error_q, 12)
-                                  + sra(loop_integ_q, 12), 18));
+          unclamped_i = sra(top_frame[slot].loop_kp * top_frame[slot].error_i, 12) + sra(loop_integ_i, 12);
+          unclamped_q = sra(top_frame[slot].loop_kp * top_frame[slot].error_q, 12) + sra(loop_integ_q, 12);
+          if (unclamped_i != sat(unclamped_i, 18) || unclamped_q != sat(unclamped_q, 18))
+            loop_sat = 1;
+          drive_total_i = 18'(sat(unclamped_i, 18));
+          drive_total_q = 18'(sat(unclamped_q, 18));
         end else begin
           loop_integ_i = 0;
           loop_integ_q = 0;
@@ -1068,7 +1091,12 @@ package anhinga_model_pkg;
         end else begin
           case (offset)
             12'h001: begin run[c] = data[0]; tune_en[c] = data[1]; end
-            12'h002: if (data[0]) table_busy[c] = 0;
+            12'h002: begin
+              if (data[0])
+                table_busy[c] = 0;
+              if (data[2])
+                drive_sat[c] = 0;
+            end
             12'h003: phase_offset[c] = data[15:0];
             12'h004: bin_base[c] = data;
             12'h005: bin_shift[c] = data[4:0];
@@ -1097,6 +1125,7 @@ package anhinga_model_pkg;
 
       case (addr)
         16'h0001: begin loop_en = data[0]; seq_wait = data[1]; end
+        16'h0002: if (data[3]) loop_sat = 0;
         16'h0003: loop_kp = data[15:0];
         16'h0004: loop_ki = data[15:0];
         16'h0005: amin = data[15:0];
@@ -1148,7 +1177,7 @@ package anhinga_model_pkg;
         case (offset)
           12'h000: return 32'h4341_0100;
           12'h001: return {30'b0, tune_en[c], run[c]};
-          12'h002: return {16'b0, capture_pointer[c], 6'b0, capture_frozen[c], table_busy[c]};
+          12'h002: return {16'b0, capture_pointer[c], 5'b0, drive_sat[c], capture_frozen[c], table_busy[c]};
           12'h003: return {16'b0, phase_offset[c]};
           12'h004: return bin_base[c];
           12'h005: return {27'b0, bin_shift[c]};
@@ -1170,7 +1199,7 @@ package anhinga_model_pkg;
       case (addr)
         16'h0000: return 32'h414E_0100;
         16'h0001: return {30'b0, seq_wait, loop_en};
-        16'h0002: return {7'b0, pm_pointer, 3'b0, seq_entry[8:0], 1'b0, pm_frozen, seq_waiting, seq_running};
+        16'h0002: return {7'b0, pm_pointer, 3'b0, seq_entry[8:0], loop_sat, pm_frozen, seq_waiting, seq_running};
         16'h0003: return {16'b0, loop_kp};
         16'h0004: return {16'b0, loop_ki};
         16'h0005: return {16'b0, amin};
