@@ -88,6 +88,7 @@ module cavity
   logic capture_trigger_any;
   logic capture_frozen;
   logic [7:0] capture_pointer;
+  logic drive_saturating;
 
   // table ports
   logic nco_tbl_req;
@@ -188,6 +189,7 @@ module cavity
     .tune(tune),
     .capture_frozen(capture_frozen),
     .capture_pointer(capture_pointer),
+    .drive_saturating(drive_saturating),
     .nco_tbl_req(nco_tbl_req),
     .nco_tbl_we(nco_tbl_we),
     .nco_tbl_addr(nco_tbl_addr),
@@ -411,7 +413,8 @@ module cavity
     .sp_q(sp_q),
     .cos(cos),
     .sin(sin),
-    .drive(drive)
+    .drive(drive),
+    .saturating(drive_saturating)
   );
 
 endmodule

@@ -32,6 +32,7 @@ module cavity_registers
   input  logic [15:0] tune,
   input  logic capture_frozen,
   input  logic [7:0] capture_pointer,
+  input  logic drive_saturating,
   output logic nco_tbl_req,
   output logic nco_tbl_we,
   output logic [7:0] nco_tbl_addr,
@@ -111,6 +112,7 @@ module cavity_registers
   // register writes
   logic write;
   logic table_busy;
+  logic drive_sat;
 
   assign write = rb_req && rb_we;
 
@@ -163,6 +165,17 @@ module cavity_registers
     end
   end
 
+  // A saturation at the clearing edge wins, so that none is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_sat <= 1'b0;
+    end else if (drive_saturating) begin
+      drive_sat <= 1'b1;
+    end else if (write && rb_addr == STATUS && rb_wdata[2]) begin
+      drive_sat <= 1'b0;
+    end
+  end
+
   // register reads
   logic [11:0] read_select;
   logic revision_select;
@@ -190,7 +203,7 @@ module cavity_registers
 
   assign register_data = ({32{read_select[ID]}} & CAVITY_ID)
                        | ({32{read_select[CONTROL]}} & {30'h0, tune_en, run})
-                       | ({32{read_select[STATUS]}} & {16'h0, capture_pointer, 6'h0, capture_frozen, table_busy})
+                       | ({32{read_select[STATUS]}} & {16'h0, capture_pointer, 5'h0, drive_sat, capture_frozen, table_busy})
                        | ({32{read_select[PHASE_OFFSET]}} & {16'h0, phase_offset})
                        | ({32{read_select[BIN_BASE]}} & bin_base)
                        | ({32{read_select[BIN_SHIFT]}} & {27'h0, bin_shift})

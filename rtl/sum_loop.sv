@@ -26,7 +26,8 @@ module sum_loop (
   output logic [17:0] sum_i,
   output logic [17:0] sum_q,
   output logic [17:0] drive_i,
-  output logic [17:0] drive_q
+  output logic [17:0] drive_q,
+  output logic saturating
 );
 
   import anhinga_pkg::*;
@@ -174,6 +175,12 @@ module sum_loop (
     end
   end
 
+  // A loop update saturates where the integrator's 33-bit sum leaves 32 bits
+  // or the drive's 23-bit sum leaves 18 bits, for I or Q.
+  assign saturating = enabled
+                    & (((frame_phase == INTEGRATOR_PHASE) & (overflow32(integral_sum_i) | overflow32(integral_sum_q)))
+                     | ((frame_phase == DRIVE_PHASE) & (overflow18(drive_sum_i) | overflow18(drive_sum_q))));
+
   // drive
   assign drive_sum_i = 23'(product_i >>> 8) + 23'(integral_i >>> 12);
   assign drive_sum_q = 23'(product_q >>> 8) + 23'(integral_q >>> 12);
@@ -206,6 +213,14 @@ module sum_loop (
       return 18'h20000;
     end
     return value[17:0];
+  endfunction
+
+  function automatic logic overflow18(input logic signed [22:0] value);
+    return !(&value[22:17] || !(|value[22:17]));
+  endfunction
+
+  function automatic logic overflow32(input logic signed [32:0] value);
+    return value[32] != value[31];
   endfunction
 
   function automatic logic [31:0] saturate32(input logic signed [32:0] value);

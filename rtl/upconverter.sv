@@ -6,7 +6,8 @@ module upconverter (
   input  logic signed [15:0] sp_q,
   input  logic signed [16:0] cos,
   input  logic signed [16:0] sin,
-  output logic signed [15:0] drive
+  output logic signed [15:0] drive,
+  output logic saturating
 );
 
   logic signed [24:0] low_i;
@@ -62,6 +63,7 @@ module upconverter (
 
   // shift by 15 and saturate
   assign top_bits = difference[32:30];
+  assign saturating = top_bits != 3'b000 && top_bits != 3'b111;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
