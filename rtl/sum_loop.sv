@@ -215,12 +215,13 @@ module sum_loop (
     return value[17:0];
   endfunction
 
+  // the clamps' own comparisons, which the saturation stages share
   function automatic logic overflow18(input logic signed [22:0] value);
-    return !(&value[22:17] || !(|value[22:17]));
+    return value > 23'sd131071 || value < -23'sd131072;
   endfunction
 
   function automatic logic overflow32(input logic signed [32:0] value);
-    return value[32] != value[31];
+    return value > 33'sh0_7FFF_FFFF || value < -33'sh0_8000_0000;
   endfunction
 
   function automatic logic [31:0] saturate32(input logic signed [32:0] value);
