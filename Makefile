@@ -37,6 +37,7 @@ CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint unit
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
 include tools/tools.mk
+include scripts/release_base.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/image.mk

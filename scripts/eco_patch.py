@@ -1,0 +1,1001 @@
+#!/usr/bin/env python3
+"""Derive a metal-only patch from a changed RTL's netlist and a release's layout."""
+
+import argparse
+import fnmatch
+import random
+import re
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+from pathlib import Path
+
+WIDTH = 2048
+SEGMENT = 256
+MASK = (1 << WIDTH) - 1
+SPARE_NAME = re.compile(r'^spare_c(\d+)_([a-z0-9]+)_(\d+)$')
+SPARE_LOGIC = ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_nand3_1', 'sg13g2_nor3_1',
+               'sg13g2_a21oi_1', 'sg13g2_o21ai_1', 'sg13g2_mux2_1', 'sg13g2_xor2_1', 'sg13g2_buf_4']
+SPARE_FLOP = 'sg13g2_sdfrbpq_1'
+MAX_FANOUT = 8
+
+
+class Failure(Exception):
+    pass
+
+
+# Liberty
+
+def liberty_groups(text, start, end):
+    """Yield (kind, name, body_start, body_end) of the groups directly inside text[start:end]."""
+    pattern = re.compile(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+    position = start
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return
+        depth = 1
+        index = match.end()
+        while depth:
+            character = text[index]
+            if character == '{':
+                depth += 1
+            elif character == '}':
+                depth -= 1
+            index += 1
+        yield match.group(1), match.group(2), match.end(), index - 1
+        position = index
+
+
+def read_liberty(path):
+    text = Path(path).read_text()
+    library = next(liberty_groups(text, 0, len(text)))
+    cells = {}
+    for kind, name, start, end in liberty_groups(text, library[2], library[3]):
+        if kind != 'cell':
+            continue
+        body = text[start:end]
+        sequential = bool(re.search(r'\b(ff|latch|statetable)\s*\(', body))
+        pins = {}
+        next_state = None
+        state_names = ()
+        for pin_kind, pin_name, pin_start, pin_end in liberty_groups(text, start, end):
+            pin_body = text[pin_start:pin_end]
+            if pin_kind == 'pin':
+                direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                pins[pin_name] = (direction.group(1) if direction else 'input',
+                                  function.group(1) if function else None)
+            elif pin_kind == 'ff':
+                state_names = tuple(part.strip() for part in pin_name.split(','))
+                found = re.search(r'next_state\s*:\s*"([^"]*)"', pin_body)
+                next_state = found.group(1) if found else None
+        cells[name] = {'pins': pins, 'sequential': sequential, 'next_state': next_state, 'state': state_names}
+    return cells
+
+
+def parse_function(text):
+    """Liberty function to a nested tuple: ('not', x), ('and', a, b), ('or', ..), ('xor', ..), pin name or constant."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!&|^()'*+]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def parse_or():
+        node = parse_xor()
+        while peek() in ('|', '+'):
+            take()
+            node = ('or', node, parse_xor())
+        return node
+
+    def parse_xor():
+        node = parse_and()
+        while peek() == '^':
+            take()
+            node = ('xor', node, parse_and())
+        return node
+
+    def parse_and():
+        node = parse_unary()
+        while peek() is not None and peek() not in ('|', '+', '^', ')'):
+            if peek() in ('&', '*'):
+                take()
+            node = ('and', node, parse_unary())
+        return node
+
+    def parse_unary():
+        token = take()
+        if token == '!':
+            node = ('not', parse_unary())
+        elif token == '(':
+            node = parse_or()
+            if take() != ')':
+                raise Failure(f'liberty function {text!r}: no closing parenthesis')
+        elif token in ('0', '1'):
+            node = ('const', int(token))
+        else:
+            node = token
+        while peek() == "'":
+            take()
+            node = ('not', node)
+        return node
+
+    node = parse_or()
+    if position != len(tokens):
+        raise Failure(f'liberty function {text!r} not read to its end')
+    return node
+
+
+def evaluate(node, values):
+    if isinstance(node, str):
+        return values[node]
+    kind = node[0]
+    if kind == 'const':
+        return MASK if node[1] else 0
+    if kind == 'not':
+        return ~evaluate(node[1], values) & MASK
+    left = evaluate(node[1], values)
+    right = evaluate(node[2], values)
+    if kind == 'and':
+        return left & right
+    if kind == 'or':
+        return left | right
+    return left ^ right
+
+
+# Verilog netlists as written by synthesis and the router
+
+class Netlist:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        text = re.sub(r'//[^\n]*', '', text)
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        module = re.search(r'\bmodule\s+(\S+?)\s*\((.*?)\)\s*;(.*?)\bendmodule', text, re.S)
+        if not module:
+            raise Failure(f'{path}: no module')
+        self.name = module.group(1)
+        body = module.group(3)
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        self.widths = {}
+        for statement in self.statements(body):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            keyword = words[0]
+            if keyword in ('input', 'output', 'inout', 'wire'):
+                rest = words[1] if len(words) > 1 else ''
+                bus = re.match(r'\[(\d+):(\d+)\]\s*(.*)$', rest, re.S)
+                names = bus.group(3) if bus else rest
+                for name in [part.strip() for part in names.split(',') if part.strip()]:
+                    bits = [name] if not bus else [f'{name}[{index}]' for index in
+                                                   self.bit_range(int(bus.group(1)), int(bus.group(2)))]
+                    if bus:
+                        self.widths[name] = (int(bus.group(1)), int(bus.group(2)))
+                    if keyword == 'input':
+                        self.inputs += bits
+                    elif keyword == 'output':
+                        self.outputs += bits
+                continue
+            if keyword == 'assign':
+                raise Failure(f'{path}: assign statements are not read: {statement[:80]}')
+            instance = re.match(r'(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$', statement, re.S)
+            if not instance:
+                raise Failure(f'{path}: cannot read statement {statement[:80]!r}')
+            cell, name, connections = instance.group(1), instance.group(2).strip(), instance.group(3)
+            name = name.lstrip('\\')
+            pins = {}
+            for pin, expression in re.findall(r'\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)', connections):
+                pins[pin] = self.expand(expression.strip())
+            self.instances[name] = (cell, pins)
+
+    @staticmethod
+    def bit_range(high, low):
+        step = -1 if high >= low else 1
+        return list(range(high, low + step, step))
+
+    @staticmethod
+    def statements(body):
+        current = []
+        for token in re.findall(r'\\\S+\s|[^;\\]+|;|\\', body):
+            if token == ';':
+                yield ''.join(current).strip()
+                current = []
+            else:
+                current.append(token)
+
+    def expand(self, expression):
+        if not expression:
+            return []
+        if expression.startswith('{'):
+            parts = re.findall(r"\\\S+\s|[^,\s{}]+", expression[1:-1])
+            nets = []
+            for part in parts:
+                nets += self.expand(part.strip())
+            return nets
+        if re.match(r"\d+'[bh]", expression):
+            width, value = re.match(r"(\d+)'([bh][0-9a-fA-F]+)", expression).groups()
+            number = int(value[1:], 2 if value[0] == 'b' else 16)
+            return [f"1'b{(number >> index) & 1}" for index in reversed(range(int(width)))]
+        name = expression.lstrip('\\').strip()
+        bus = re.match(r'^(\S+)\[(\d+):(\d+)\]$', name)
+        if bus:
+            return [f'{bus.group(1)}[{index}]' for index in self.bit_range(int(bus.group(2)), int(bus.group(3)))]
+        if name in self.widths:
+            high, low = self.widths[name]
+            return [f'{name}[{index}]' for index in self.bit_range(high, low)]
+        return [name]
+
+
+# Signatures by random simulation. Registers, latches, clock gates and
+# macros are cut points, named by instance and pin, so that both netlists
+# see the same values wherever a register keeps its name.
+
+def pattern(key, seed):
+    """Random values with a bias that changes by segment, so that wide ORs and ANDs of
+    registers still show every input in some patterns."""
+    generator = random.Random(f'{seed}:{key}')
+    value = 0
+    for segment, (kind, count) in enumerate([('and', 1), ('and', 2), ('and', 3), ('and', 4),
+                                             ('and', 6), ('or', 2), ('or', 3), ('or', 5)]):
+        bits = (1 << SEGMENT) - 1 if kind == 'and' else 0
+        for _ in range(count):
+            word = generator.getrandbits(SEGMENT)
+            bits = bits & word if kind == 'and' else bits | word
+        value |= bits << (segment * SEGMENT)
+    return value
+
+
+class Simulation:
+    def __init__(self, netlist, cells, holds, seed, forced=None):
+        self.netlist = netlist
+        self.cells = cells
+        self.forced = forced or {}
+        self.values = {"1'b0": 0, "1'b1": MASK}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.functions = {}
+        known = set(netlist.inputs)
+        for name, (cell, pins) in netlist.instances.items():
+            model = cells.get(cell)
+            if model:
+                for pin, nets in pins.items():
+                    if model['pins'].get(pin, ('input', None))[0] == 'output':
+                        known.update(nets)
+        for name, (cell, pins) in netlist.instances.items():
+            model = cells.get(cell)
+            for pin, nets in pins.items():
+                for position, net in enumerate(nets):
+                    if model:
+                        direction = model['pins'].get(pin, ('input', None))[0]
+                    else:
+                        direction = 'input' if net in known or net.startswith("1'b") else 'output'
+                    key = pin if len(nets) == 1 else f'{pin}[{len(nets) - 1 - position}]'
+                    if direction == 'output':
+                        self.driver[net] = (name, key)
+                    else:
+                        self.loads[net].append((name, key))
+        self.holds = holds
+        for port in netlist.inputs:
+            self.values[port] = holds.get(port, pattern(('port', port), seed))
+        self.seed = seed
+
+    def function(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.functions:
+            self.functions[key] = parse_function(self.cells[cell]['pins'][pin][1])
+        return self.functions[key]
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            cell, pins = self.netlist.instances[instance]
+            model = self.cells.get(cell)
+            if model is None or model['sequential'] or instance in self.forced:
+                forced = self.forced.get(instance)
+                self.values[current] = forced if forced is not None else pattern((instance, pin), self.seed)
+                if model and model['sequential'] and model['pins'].get(pin, (None, None))[1] and forced is None:
+                    # QN of a register is the complement of its Q
+                    text = model['pins'][pin][1]
+                    if text.strip() in model['state'][1:2]:
+                        self.values[current] = ~pattern((instance, 'Q'), self.seed) & MASK
+                stack.pop()
+                continue
+            inputs = {}
+            missing = False
+            for input_pin, (direction, _) in model['pins'].items():
+                if direction != 'input':
+                    continue
+                nets = pins.get(input_pin)
+                if not nets:
+                    inputs[input_pin] = 0
+                    continue
+                if nets[0] not in self.values:
+                    stack.append(nets[0])
+                    missing = True
+                else:
+                    inputs[input_pin] = self.values[nets[0]]
+            if missing:
+                if len(stack) > 200000:
+                    raise Failure(f'combinational loop through {current}')
+                continue
+            self.values[current] = evaluate(self.function(cell, pin), inputs)
+            stack.pop()
+        return self.values[net]
+
+    def next_state(self, instance):
+        cell, pins = self.netlist.instances[instance]
+        model = self.cells[cell]
+        values = {}
+        for pin, (direction, _) in model['pins'].items():
+            if direction == 'input':
+                nets = pins.get(pin)
+                values[pin] = self.value(nets[0]) if nets else 0
+        return evaluate(parse_function(model['next_state']), values)
+
+
+# Layout
+
+def read_placement(def_path):
+    text = Path(def_path).read_text()
+    section = re.search(r'\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS', text, re.S)
+    places = {}
+    for name, x, y in re.findall(r'-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)',
+                                 section.group(1)):
+        places[name.replace('\\', '')] = (int(x), int(y))
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    spelled = {}
+    for name in re.findall(r'(?m)^\s*-\s+(\S+)', section.group(1)):
+        spelled[name.replace('\\', '')] = name
+    nets = re.search(r'\nNETS \d+ ;(.*?)\nEND NETS', text, re.S)
+    for name in re.findall(r'(?m)^\s*-\s+(\S+)', nets.group(1)):
+        spelled[name.replace('\\', '')] = name
+    return places, units, spelled
+
+
+# A match found by simulation is taken only once a SAT proof over the two
+# cones, with the registers' outputs as free inputs, shows it to hold.
+
+def cone_assigns(simulation, net, prefix, leaves):
+    """Verilog assignments of the combinational cone in front of net, its leaves named by register pin."""
+    netlist = simulation.netlist
+    cells = simulation.cells
+    assigns = []
+    names = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in names:
+            stack.pop()
+            continue
+        if current in ("1'b0", "1'b1"):
+            names[current] = current
+            stack.pop()
+            continue
+        if current in simulation.values and current in netlist.inputs:
+            held = simulation.values[current]
+            if held in (0, MASK) and current in simulation.holds:
+                names[current] = "1'b1" if held else "1'b0"
+            else:
+                names[current] = leaves.setdefault(('port', current), f'l{len(leaves)}')
+            stack.pop()
+            continue
+        if current not in simulation.driver:
+            names[current] = "1'b0"
+            stack.pop()
+            continue
+        instance, pin = simulation.driver[current]
+        cell, pins = netlist.instances[instance]
+        model = cells.get(cell)
+        if model is None or model['sequential']:
+            names[current] = leaves.setdefault((instance, pin), f'l{len(leaves)}')
+            stack.pop()
+            continue
+        waiting = [pins[input_pin][0] for input_pin, (direction, _) in model['pins'].items()
+                   if direction == 'input' and pins.get(input_pin) and pins[input_pin][0] not in names]
+        if waiting:
+            stack += waiting
+            continue
+        inputs = {input_pin: (names[pins[input_pin][0]] if pins.get(input_pin) else "1'b0")
+                  for input_pin, (direction, _) in model['pins'].items() if direction == 'input'}
+        names[current] = f'{prefix}{len(assigns)}'
+        assigns.append((names[current], verilog(simulation.function(cell, pin), inputs)))
+        stack.pop()
+    return assigns, names[net]
+
+
+def prove(new_sim, new_net, old_sim, old_expression, work):
+    """old_expression: a function of old nets given as (text with {net} fields, [nets])."""
+    leaves = {}
+    new_assigns, new_name = cone_assigns(new_sim, new_net, 'n', leaves)
+    old_assigns = []
+    old_names = []
+    for net in old_expression[1]:
+        assigns, name = cone_assigns(old_sim, net, f'o{len(old_names)}_', leaves)
+        old_assigns += assigns
+        old_names.append(name)
+    wires = [name for name, _ in new_assigns + old_assigns]
+    source = work / 'proof.v'
+    ports = ', '.join([f'input {name}' for name in sorted(set(leaves.values()))] + ['output miter'])
+    body = ''.join(f'  wire {name};\n' for name in wires)
+    body += ''.join(f'  assign {name} = {text};\n' for name, text in new_assigns + old_assigns)
+    body += f'  assign miter = {new_name} ^ ({old_expression[0].format(*old_names)});\n'
+    source.write_text(f'module proof({ports});\n{body}endmodule\n')
+    result = subprocess.run(['yosys', '-q', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -verify'],
+                            capture_output=True, text=True)
+    return result.returncode == 0
+
+
+# Mapping of a small function onto the spare cell types
+
+def verilog(node, names):
+    if isinstance(node, str):
+        return names[node]
+    kind = node[0]
+    if kind == 'const':
+        return f"1'b{node[1]}"
+    if kind == 'not':
+        return f'~({verilog(node[1], names)})'
+    operator = {'and': '&', 'or': '|', 'xor': '^'}[kind]
+    return f'({verilog(node[1], names)} {operator} {verilog(node[2], names)})'
+
+
+def map_function(assigns, inputs, liberty, work):
+    """Map the cone (assignments over inputs x0.. to y) onto the spare cell types."""
+    ports = ', '.join(f'input x{index}' for index in range(len(inputs)))
+    wires = ''.join(f'  wire {left};\n' for left, _ in assigns if left != 'y')
+    body = ''.join(f'  assign {left} = {right};\n' for left, right in assigns)
+    source = work / 'cone.v'
+    source.write_text(f'module cone({ports}, output y);\n{wires}{body}endmodule\n')
+    mapped = work / 'cone_mapped.v'
+    allowed = set(SPARE_LOGIC)
+    cells = read_liberty(liberty)
+    banned = sorted(name for name in cells if name not in allowed)
+    ban_file = work / 'dont_use.txt'
+    ban_file.write_text(''.join(f'-dont_use {name}\n' for name in banned))
+    script = (f'read_verilog {source}; synth -top cone -flatten; '
+              f'abc -liberty {liberty} ' + ' '.join(f'-dont_use {name}' for name in banned) +
+              f'; opt_clean; write_verilog -noattr {mapped}')
+    result = subprocess.run(['yosys', '-q', '-p', script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f'mapping of a cone failed: {result.stderr[-400:]}')
+    return Path(mapped).read_text()
+
+
+# Patch
+
+class Patch:
+    def __init__(self, old, places, units):
+        self.old = old
+        self.places = places
+        self.units = units
+        self.lines = []
+        self.used = set()
+        self.counter = defaultdict(int)
+        self.spares = defaultdict(list)
+        self.tapped = defaultdict(int)
+        for name, (cell, pins) in old.instances.items():
+            match = SPARE_NAME.match(name)
+            if match and name in places:
+                self.spares[cell].append((int(match.group(1)), name))
+        self.clusters = defaultdict(list)
+        for cell, names in self.spares.items():
+            for cluster, name in names:
+                self.clusters[cluster].append(places[name])
+        self.centres = {cluster: (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+                        for cluster, spots in self.clusters.items()}
+
+    def distance(self, a, b):
+        return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / self.units
+
+    def nearest_clusters(self, spot):
+        return sorted(self.centres, key=lambda cluster: self.distance(self.centres[cluster], spot))
+
+    def take(self, cell, clusters):
+        for cluster in clusters:
+            for number, name in sorted(self.spares[cell]):
+                if number == cluster and name not in self.used:
+                    self.used.add(name)
+                    return name
+        raise Failure(f'no free spare {cell} in any cluster')
+
+    def net(self, stem):
+        self.counter[stem] += 1
+        name = f'eco_{stem}_{self.counter[stem]}'
+        self.lines.append(f'create_net {name}')
+        return name
+
+    def connect(self, instance, pin, net):
+        cell, pins = self.old.instances[instance]
+        if pins.get(pin):
+            self.lines.append(f'disconnect {instance} {pin}')
+        self.lines.append(f'connect {instance} {pin} {net}')
+
+    def comment(self, text):
+        self.lines.append('')
+        self.lines += [f'# {line}' for line in text.split('\n')]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--old', required=True, help="the release's final netlist")
+    parser.add_argument('--new', required=True, help="the changed RTL's netlist after synthesis")
+    parser.add_argument('--def', dest='def_path', required=True, help="the release's final DEF")
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--hold', action='append', default=[], help='PORT=0|1 held in functional mode')
+    parser.add_argument('--inserted', action='append', default=[],
+                        help='output ports that the layout adds or rewires (glob), not compared')
+    parser.add_argument('--metal', type=int, help='metal revision that the patch sets')
+    parser.add_argument('--title', default='Metal-only change')
+    parser.add_argument('--stem', default='change', help='stem of new net names')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--seed', default='eco')
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    old = Netlist(arguments.old)
+    new = Netlist(arguments.new)
+    if old.name != new.name:
+        raise Failure(f'the netlists hold {old.name} and {new.name}')
+    holds = {}
+    for hold in arguments.hold:
+        port, value = hold.split('=')
+        holds[port] = MASK if value == '1' else 0
+    places, units, spelled = read_placement(arguments.def_path)
+    report = []
+
+    old_sim = Simulation(old, cells, holds, arguments.seed)
+    new_sim = Simulation(new, cells, holds, arguments.seed)
+
+    def registers(netlist):
+        found = {}
+        for name, (cell, _) in netlist.instances.items():
+            model = cells.get(cell)
+            if model and model['next_state'] and not SPARE_NAME.match(name):
+                found[name] = cell
+        return found
+
+    old_registers = registers(old)
+    new_registers = registers(new)
+    added = sorted(set(new_registers) - set(old_registers))
+    removed = sorted(set(old_registers) - set(new_registers))
+    if removed:
+        raise Failure(f'{len(removed)} registers of the release are gone from the new netlist: {removed[:5]}')
+    changed = [name for name in sorted(set(new_registers) & set(old_registers))
+               if new_sim.next_state(name) != old_sim.next_state(name)]
+    outputs = [port for port in new.outputs if new_sim.value(port) != old_sim.value(port)
+               and not any(fnmatch.fnmatchcase(port, glob) for glob in arguments.inserted)]
+    report.append(f'registers: {len(new_registers)} in the new netlist, {len(added)} added, {len(changed)} with a new next state')
+    report += [f'added register {name}' for name in added] + [f'changed register {name}' for name in changed]
+    if outputs:
+        raise Failure(f'outputs that change without a register: {outputs[:5]}')
+    if not added and not changed:
+        raise Failure('the new netlist has the release\'s function')
+
+    # old nets by signature, either polarity
+    candidates = defaultdict(list)
+    for net in list(old_sim.driver) + old.inputs:
+        if net.startswith('spare_c'):
+            continue
+        value = old_sim.value(net)
+        if value in (0, MASK):
+            continue
+        candidates[value].append((net, False))
+        candidates[~value & MASK].append((net, True))
+    table = {}
+    spot_of_use = {}
+
+    proofs = {'run': 0, 'failed': 0}
+    proven = {}
+
+    def proven_options(node, tries=3):
+        """Release nets, either polarity and with room for a load, proved to be the node."""
+        if node not in proven:
+            options = sorted((inverted, len(old_sim.loads[net]), net) for net, inverted in candidates[new_sim.value(node)]
+                             if len(old_sim.loads[net]) < MAX_FANOUT)
+            found = []
+            for inverted, _, net in options[:tries]:
+                proofs['run'] += 1
+                if prove(new_sim, node, old_sim, ('~{0}' if inverted else '{0}', [net]), work):
+                    found.append((net, inverted))
+                else:
+                    proofs['failed'] += 1
+            proven[node] = found
+        return proven[node]
+
+    def pick(node, spot=None):
+        """The proved release net of a node: the true polarity first, then the nearest."""
+        options = []
+        for net, inverted in proven_options(node):
+            place = old_driver_place(net) if net in old_sim.driver else None
+            distance = patch.distance(place, spot) if place and spot else 0
+            options.append((inverted, distance, net))
+        if not options:
+            raise Failure(f'no release net with fewer than {MAX_FANOUT} loads is proved to be {node}')
+        inverted, _, net = min(options)
+        return net, inverted
+
+    for value in candidates:
+        table[value] = candidates[value][0]
+
+    added_q = {}
+    for name in added:
+        _, pins = new.instances[name]
+        added_q[pins['Q'][0]] = name
+
+    def old_driver_place(net):
+        if net in old_sim.driver:
+            return places.get(old_sim.driver[net][0])
+        return None
+
+    patch = Patch(old, places, units)
+    work = Path(tempfile.mkdtemp(prefix='eco_patch_'))
+    if arguments.metal is not None:
+        patch.comment('metal revision')
+        patch.lines.append(f'revision metal {arguments.metal}')
+
+    spare_flop_of = {}
+
+    # the cone of new logic in front of a net: gates back to nets of the
+    # release (either polarity) and the new registers' outputs
+    # Release nets in the fanout of some registers, within a depth, as a
+    # pool in which a node of the new netlist may be an AND or OR of two.
+    def release_pool(registers, depth=30, limit=4000):
+        pool = []
+        seen = set()
+        frontier = []
+        for register in registers:
+            if register in old.instances:
+                cell, pins = old.instances[register]
+                frontier += [nets[0] for pin, nets in pins.items()
+                             if nets and cells[cell]['pins'].get(pin, ('input',))[0] == 'output']
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen or len(pool) >= limit:
+                    continue
+                seen.add(net)
+                pool.append(net)
+                for load, _ in old_sim.loads[net]:
+                    cell, pins = old.instances[load]
+                    model = cells.get(cell)
+                    if not model or model['sequential']:
+                        continue
+                    following += [nets[0] for pin, nets in pins.items()
+                                  if nets and model['pins'].get(pin, ('input',))[0] == 'output']
+            frontier = following
+        return pool
+
+    def support(net):
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in new_sim.driver:
+                continue
+            seen.add(current)
+            instance, _ = new_sim.driver[current]
+            cell, pins = new.instances[instance]
+            model = cells.get(cell)
+            if not model or model['sequential']:
+                found.add(instance)
+                continue
+            stack += [nets[0] for pin, nets in pins.items()
+                      if nets and model['pins'].get(pin, ('input',))[0] == 'input']
+        return found
+
+    pairs = {}
+
+    def pair_match(net):
+        """Two release nets whose AND or OR, either polarity, is the node."""
+        registers = support(net)
+        if len(registers) > 96:
+            return None
+        value = new_sim.value(net)
+        options = []
+        for candidate in release_pool(registers):
+            candidate_value = old_sim.value(candidate)
+            if len(old_sim.loads[candidate]) >= MAX_FANOUT:
+                continue
+            options.append((candidate, False, candidate_value))
+            options.append((candidate, True, ~candidate_value & MASK))
+        for target, inverted_output in ((value, False), (~value & MASK, True)):
+            inside = [option for option in options if option[2] & ~target & MASK == 0 and option[2]]
+            tries = 0
+            for first in range(len(inside)):
+                for second in range(first + 1, len(inside)):
+                    if inside[first][0] != inside[second][0] and inside[first][2] | inside[second][2] == target:
+                        (a, a_inverted, _), (b, b_inverted, _) = inside[first], inside[second]
+                        text = f'({"~" if a_inverted else ""}{{0}} | {"~" if b_inverted else ""}{{1}})'
+                        proofs['run'] += 1
+                        if prove(new_sim, net, old_sim, ((f'~{text}' if inverted_output else text), [a, b]), work):
+                            return ('or', inverted_output, (a, a_inverted), (b, b_inverted))
+                        proofs['failed'] += 1
+                        tries += 1
+                        if tries >= 4:
+                            return None
+        return None
+
+    def cone(net):
+        leaves = []
+        gates = []
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            value = new_sim.value(current)
+            if current in added_q:
+                leaves.append(current)
+                continue
+            if current != net and value in table and proven_options(current):
+                leaves.append(current)
+                continue
+            if current != net and current not in pairs:
+                pairs[current] = pair_match(current)
+            if current != net and pairs[current]:
+                leaves.append(current)
+                continue
+            if current in new.inputs or current not in new_sim.driver:
+                raise Failure(f'cone of {net} reaches {current}, which has no match in the release')
+            instance, pin = new_sim.driver[current]
+            cell, pins = new.instances[instance]
+            if cells[cell]['sequential']:
+                raise Failure(f'cone of {net} reaches register {instance} without a match in the release')
+            gates.append(instance)
+            for input_pin, (direction, _) in cells[cell]['pins'].items():
+                if direction == 'input' and pins.get(input_pin):
+                    stack.append(pins[input_pin][0])
+        return sorted(leaves), gates
+
+    def truth_table(target, leaves, gates):
+        """The cone's function over its leaves, by evaluating its gates."""
+        rows = []
+        for row in range(1 << len(leaves)):
+            values = {leaf: (MASK if (row >> index) & 1 else 0) for index, leaf in enumerate(leaves)}
+
+            def value(net):
+                if net in values:
+                    return values[net]
+                instance, pin = new_sim.driver[net]
+                cell, pins = new.instances[instance]
+                inputs = {}
+                for input_pin, (direction, _) in cells[cell]['pins'].items():
+                    if direction == 'input':
+                        inputs[input_pin] = value(pins[input_pin][0]) if pins.get(input_pin) else 0
+                values[net] = evaluate(new_sim.function(cell, pin), inputs)
+                return values[net]
+            rows.append(1 if value(target) else 0)
+        return rows
+
+    # place a mapped cone on spares near a spot, returning the output net
+    def build(mapped, leaf_nets, output_net, spot, stem):
+        clusters = patch.nearest_clusters(spot)
+        wires = {}
+        body = re.search(r'module cone\((.*?)\);(.*)endmodule', mapped, re.S).group(2)
+        instances = re.findall(r'(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);', body, re.S)
+        assigns = re.findall(r'assign\s+(\S+)\s*=\s*(\S+)\s*;', body)
+        names = {}
+        for cell, instance, connections in instances:
+            names[instance] = patch.take(cell, clusters)
+        for left, right in assigns:
+            if left != 'y':
+                raise Failure(f'mapped cone assigns {left}')
+            if right.startswith('x'):
+                return leaf_nets[int(right[1:])]
+            raise Failure(f'mapped cone assigns y = {right}')
+
+        def net_for(wire):
+            wire = wire.strip().lstrip('\\')
+            if re.match(r'^x\d+$', wire):
+                return leaf_nets[int(wire[1:])]
+            if wire == 'y':
+                return output_net
+            if wire not in wires:
+                wires[wire] = patch.net(stem)
+            return wires[wire]
+        for cell, instance, connections in instances:
+            spare = names[instance]
+            for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
+                patch.connect(spare, pin, net_for(wire))
+        return output_net
+
+    def leaf_net(net, spot):
+        """A release net for a cone leaf, with an inverter where only its complement exists."""
+        if net in added_q:
+            return spare_flop_of[added_q[net]]
+        old_net, inverted = pick(net, spot)
+        return ('~', old_net) if inverted else old_net
+
+    def realize(target_net, output_net, spot, stem):
+        leaves, gates = cone(target_net)
+        if len(leaves) > 24:
+            raise Failure(f'the cone in front of {target_net} has {len(leaves)} inputs')
+        names = {target_net: 'y'}
+        for index, gate in enumerate(gates):
+            cell, pins = new.instances[gate]
+            for pin, (direction, _) in cells[cell]['pins'].items():
+                if direction == 'output' and pins.get(pin) and pins[pin][0] not in names:
+                    names[pins[pin][0]] = f'w{index}_{pin}'
+        nets = []
+
+        def input_name(old_net, inverted):
+            if old_net not in nets:
+                nets.append(old_net)
+            name = f'x{nets.index(old_net)}'
+            return f'(~{name})' if inverted else name
+
+        for leaf in leaves:
+            if leaf in pairs and pairs[leaf]:
+                operator, inverted_output, (first, first_inverted), (second, second_inverted) = pairs[leaf]
+                expression = f'({input_name(first, first_inverted)} | {input_name(second, second_inverted)})'
+                names[leaf] = f'(~{expression})' if inverted_output else expression
+                continue
+            found = leaf_net(leaf, spot)
+            if isinstance(found, tuple):
+                names[leaf] = input_name(found[1], True)
+            else:
+                names[leaf] = input_name(found, False)
+        assigns = []
+        for gate in gates:
+            cell, pins = new.instances[gate]
+            inputs = {pin: names.get(pins[pin][0], "1'b0") if pins.get(pin) else "1'b0"
+                      for pin, (direction, _) in cells[cell]['pins'].items() if direction == 'input'}
+            for pin, (direction, _) in cells[cell]['pins'].items():
+                if direction == 'output' and pins.get(pin) and pins[pin][0] in names:
+                    assigns.append((names[pins[pin][0]], verilog(new_sim.function(cell, pin), inputs)))
+        mapped = map_function(assigns, nets, arguments.liberty, work)
+        report.append(f'cone of {target_net}: {len(gates)} gates in the new netlist, {len(leaves)} cut nets, '
+                      f'inputs {", ".join(nets)}')
+        return build(mapped, nets, output_net, spot, stem), nets
+
+    # new registers on spare flops, with the clock and reset of their
+    # neighbours in the new netlist
+    plans = []
+    for name in added:
+        cell, pins = new.instances[name]
+        d_net = pins['D'][0]
+        leaves, _ = cone(d_net)
+        spots = [old_driver_place(table[new_sim.value(leaf)][0]) for leaf in leaves
+                 if leaf not in added_q and new_sim.value(leaf) in table]
+        spots = [spot for spot in spots if spot]
+        if not spots:
+            raise Failure(f'no placed input for {name}')
+        spot = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+        flop = patch.take(SPARE_FLOP, patch.nearest_clusters(spot))
+        spare_flop_of[name] = patch.net(arguments.stem)
+        plans.append((name, flop, spot, d_net))
+
+    for name, flop, spot, d_net in plans:
+        cell, pins = new.instances[name]
+        patch.comment(f'{name} on the spare flop {flop}')
+        patch.connect(flop, 'Q', spare_flop_of[name])
+        flop_place = places[flop]
+        for pin in ('CLK', 'RESET_B'):
+            siblings = [other for other, (other_cell, other_pins) in new.instances.items()
+                        if other != name and other in old.instances and other_pins.get(pin) == pins[pin]]
+            pin_nets = {}
+            for other in siblings:
+                net = old.instances[other][1][pin][0]
+                pin_nets[net] = None
+            choices = []
+            for net in pin_nets:
+                loads = len(old_sim.loads[net])
+                driver_place = old_driver_place(net)
+                if loads >= MAX_FANOUT or driver_place is None:
+                    continue
+                choices.append((patch.distance(driver_place, flop_place), net, loads))
+            if not choices:
+                raise Failure(f'no {pin} net with fewer than {MAX_FANOUT} loads for {name}')
+            distance, net, loads = min(choices)
+            report.append(f'{name}: {pin} joins {net} ({loads} loads before, driver {distance:.1f} um away)')
+            patch.lines.append(f'# {pin} taps {net}')
+            patch.connect(flop, pin, net)
+        patch.comment(f'next state of {name}')
+        d_wire = patch.net(arguments.stem)
+        realize(d_net, d_wire, spot, arguments.stem)
+        patch.connect(flop, 'D', d_wire)
+
+    # changed registers: where the new next state is the release's OR a term
+    # of a new register, the term is ORed in front of the register
+    for name in changed:
+        cell, pins = old.instances[name]
+        old_d = pins['D'][0]
+        new_cell, new_pins = new.instances[name]
+        forced = {added_name: 0 for added_name in added}
+        quiet = Simulation(new, cells, holds, arguments.seed, forced=forced)
+        if quiet.next_state(name) != old_sim.next_state(name):
+            raise Failure(f'{name}: the new next state with the new registers at 0 is not the release\'s')
+        full = new_sim.next_state(name)
+        base = old_sim.value(old_d)
+        if old_sim.next_state(name) != base:
+            raise Failure(f'{name}: its D pin is not its next state in functional mode')
+        extra = full & ~base & MASK
+        if full & ~(base | extra) & MASK:
+            raise Failure(f'{name}: the new next state does not contain the release\'s')
+        spot = places[name]
+        term_leaves = []
+        for q_net, register in added_q.items():
+            for load, _ in new_sim.loads[q_net]:
+                load_cell, load_pins = new.instances[load]
+                for input_pin, (direction, _) in cells[load_cell]['pins'].items():
+                    if direction == 'input' and load_pins.get(input_pin):
+                        net = load_pins[input_pin][0]
+                        if net != q_net and new_sim.value(net) in table:
+                            term_leaves.append((q_net, net))
+        term = None
+        for q_net, partner in term_leaves:
+            value = new_sim.value(q_net) & new_sim.value(partner)
+            if value & ~base & MASK == extra and not value & ~full & MASK:
+                term = (q_net, partner)
+                break
+        if term is None:
+            raise Failure(f'{name}: no term of a new register and one release net gives the new next state')
+        q_net, partner = term
+        partner_old, inverted = pick(partner, spot)
+        if inverted:
+            raise Failure(f'{name}: the term needs the complement of {partner_old}')
+        patch.comment(f'{name} ORs in {added_q[q_net]} AND {partner_old}')
+        clusters = patch.nearest_clusters(spot)
+        gate = patch.take('sg13g2_a21oi_1', clusters)
+        inverter = patch.take('sg13g2_inv_1', clusters)
+        low = patch.net(arguments.stem)
+        high = patch.net(arguments.stem)
+        patch.connect(gate, 'A1', spare_flop_of[added_q[q_net]])
+        patch.connect(gate, 'A2', partner_old)
+        patch.lines.append(f'disconnect {name} D')
+        patch.lines.append(f'connect {gate} B1 {old_d}')
+        patch.connect(gate, 'Y', low)
+        patch.connect(inverter, 'A', low)
+        patch.connect(inverter, 'Y', high)
+        patch.lines.append(f'connect {name} D {high}')
+        report.append(f'{name}: D = {old_d} OR ({added_q[q_net]} AND {partner_old}) on {gate}, {inverter}')
+
+    report.append(f'matches proved: {proofs["run"] - proofs["failed"]} of {proofs["run"]} tried')
+    used = sorted(patch.used)
+    report.append(f'spares used: {len(used)}: ' + ' '.join(used))
+    clusters = sorted({int(SPARE_NAME.match(name).group(1)) for name in used})
+    report.append('clusters: ' + ' '.join(f'c{cluster:02d}' for cluster in clusters))
+    header = [f'# {arguments.title}', '# Generated by scripts/eco_patch.py from the release\'s netlist and DEF and the',
+              '# changed RTL\'s netlist; edit the generator, not this file.']
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    def spell(line):
+        words = line.split()
+        if not words or words[0] == '#' or line.startswith('#'):
+            return line
+        return ' '.join(spelled.get(word, word) if index in (1, 3) or (words[0] == 'disconnect' and index == 1)
+                        else word for index, word in enumerate(words))
+    Path(arguments.out).write_text('\n'.join(header + [spell(line) for line in patch.lines]) + '\n')
+    Path(arguments.report).write_text('\n'.join(report) + '\n')
+    print('\n'.join(f'eco patch: {line}' for line in report))
+
+
+if __name__ == '__main__':
+    try:
+        main()
+    except Failure as failure:
+        print(f'eco patch: FAIL {failure}', file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,65 @@
+# Release 1.2's layout, rebuilt from its own commit in a folder of its own,
+# is the start of every metal-only change of that release. Its final DEF
+# and netlists must give the checksums recorded at the release.
+
+RELEASE_BASE_COMMIT := 817b8b4528df5aed8fefab102eedee45b67140f2
+RELEASE_BASE := $(BUILD)/release-1.2
+RELEASE_BASE_BUILD := $(RELEASE_BASE)/source/build
+RELEASE_BASE_SUMS := eco/release-1.2.sha256
+
+.PHONY: release-base release-base-check release-base-floorplan
+
+$(RELEASE_BASE)/source/Makefile:
+	@rm -rf $(RELEASE_BASE)/source
+	@mkdir -p $(RELEASE_BASE)/source
+	git archive --format=tar $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE)/source
+
+# The release's own make, with none of this make's settings passed on.
+release_make = env MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(RELEASE_BASE)/source --no-print-directory \
+    FLOW_THREADS=$(FLOW_THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
+
+release-base: $(RELEASE_BASE)/source/Makefile
+	$(release_make) final-cavity final-anhinga
+	@$(MAKE) --no-print-directory release-base-check
+
+release-base-check: $(RELEASE_BASE_SUMS)
+	@cd $(RELEASE_BASE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_BASE_SUMS)) \
+	 || { echo "the rebuilt release 1.2 differs from its recorded checksums"; exit 1; }
+
+# The outlines and channels of the release, which a metal-only change keeps.
+release-base-floorplan: $(RELEASE_BASE)/source/Makefile
+	$(release_make) check-floorplan-cavity check-floorplan-anhinga
+
+# The patch of a metal-only change, derived from the release's final
+# netlist and DEF and the changed RTL's netlist after synthesis, with the
+# metal revision that it sets. The patches are committed; check-eco-patch
+# derives them again and compares.
+ECO_METAL ?= 1
+ECO_STEM_cavity := drive_sat
+ECO_STEM_anhinga := loop_sat
+ECO_TITLE_cavity := Saturation flag of the partition, STATUS bit 2 drive_sat
+ECO_TITLE_anhinga := Saturation flag of the top, STATUS bit 3 loop_sat
+
+.PHONY: eco-patch check-eco-patch
+
+eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(1)/final.v --new $(BUILD)/$(1)/synth.v \
+    --def $(RELEASE_BASE_BUILD)/$(1)/final.def --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
+    --inserted 'scan_out*' --metal $(ECO_METAL) --stem $(ECO_STEM_$(1)) --title '$(ECO_TITLE_$(1))' \
+    --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
+
+eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
+	@mkdir -p $(ECO_OUT)/derived
+	$(call eco_patch_derive,cavity,$(ECO_OUT)/derived)
+	$(call eco_patch_derive,anhinga,$(ECO_OUT)/derived)
+	@mkdir -p eco/$(ECO)
+	cp $(ECO_OUT)/derived/cavity.patch $(ECO_OUT)/derived/anhinga.patch eco/$(ECO)/
+
+check-eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
+	@mkdir -p $(ECO_OUT)/check
+	@$(call eco_patch_derive,cavity,$(ECO_OUT)/check) > $(ECO_OUT)/check/derive.log
+	@$(call eco_patch_derive,anhinga,$(ECO_OUT)/check) >> $(ECO_OUT)/check/derive.log
+	@for level in cavity anhinga; do \
+	   cmp eco/$(ECO)/$$level.patch $(ECO_OUT)/check/$$level.patch \
+	   || { echo "eco/$(ECO)/$$level.patch is not what scripts/eco_patch.py derives"; exit 1; }; \
+	 done
+	@echo "the committed patches of $(ECO) are those derived from the release and the RTL"
