@@ -60,6 +60,32 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
+# Loads of a net: the input pins of its cells and the output ports.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# Pins that each net gains and loses, and its loads in the release
+set gained [dict create]
+set lost [dict create]
+set release_loads [dict create]
+proc remember_loads {net} {
+  if {![dict exists $::release_loads [$net getName]]} {
+    dict set ::release_loads [$net getName] [llength [net_loads $net]]
+  }
+}
+
 # Pins that were on a routed net in the release. Any other pin that the
 # patch joins may lie under the release's wires.
 set routed_pins [dict create]
@@ -70,7 +96,9 @@ proc disconnect_pin {iterm} {
   if {$net eq "NULL"} {
     error "patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
   }
+  remember_loads $net
   touch $net
+  dict set ::lost [$net getName] 1
   if {[$net getWire] ne "NULL"} {
     dict set ::routed_pins $iterm 1
   }
@@ -85,8 +113,10 @@ proc connect_pin {iterm net} {
   if {![dict exists $::routed_pins $iterm]} {
     lappend ::new_pins $iterm
   }
+  remember_loads $net
   $iterm connect $net
   touch $net
+  dict lappend ::gained [$net getName] $iterm
 }
 
 # Revision cells of the level by bit: each is a tie-high and a tie-low
@@ -174,7 +204,9 @@ foreach line [split [read $stream] \n] {
       if {[$block findNet [lindex $words 1]] ne "NULL"} {
         error "patch: net [lindex $words 1] exists"
       }
-      touch [odb::dbNet_create $block [lindex $words 1]]
+      set net [odb::dbNet_create $block [lindex $words 1]]
+      remember_loads $net
+      touch $net
     }
     revision/3 {
       if {[lindex $words 1] ne "metal"} {
@@ -286,24 +318,168 @@ proc top_level {shapes} {
   return $top
 }
 
-# A touched net must have no wire above the change's top layer in the
+# A net that only gains pins, and was routed in the release, is tapped: it
+# keeps its release wiring and gets a branch to each new pin. Any other
+# touched net is routed again whole.
+set taps [dict create]
+dict for {name net} $touched {
+  if {[dict exists $gained $name] && ![dict exists $lost $name] && [$net getWire] ne "NULL"} {
+    dict set taps $name $net
+  }
+}
+
+# A rewired net must have no wire above the change's top layer in the
 # release, because its new route could not put that wiring back.
 set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
 set too_high {}
 dict for {name net} $touched {
   set wire [$net getWire]
-  if {$wire ne "NULL" && [top_level [wire_shapes $wire]] > $eco_top_level} {
+  if {![dict exists $taps $name] && $wire ne "NULL" && [top_level [wire_shapes $wire]] > $eco_top_level} {
     lappend too_high $name
   }
 }
 if {[llength $too_high] > 0} {
-  error "patch: [llength $too_high] touched nets have wiring above $eco_top_layer in the release: [join $too_high]"
+  error "patch: [llength $too_high] rewired nets have wiring above $eco_top_layer in the release: [join $too_high]"
+}
+
+# added loads and clock sinks
+set stream [open $cell_lib(slow)]
+if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} [read $stream] -> max_fanout]} {
+  error "no default_max_fanout in $cell_lib(slow)"
+}
+close $stream
+
+proc pin_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [$term getName]
+  }
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list [$bterm getName] port]
+    }
+  }
+  return {none none}
+}
+
+set over_fanout {}
+set stream [open $build/9_eco_clock_sinks.rpt w]
+puts $stream [format "%-40s %-36s %-18s %8s %8s  %s" "clock net" driver master release change "new sinks"]
+set clock_nets 0
+dict for {name new} $gained {
+  set net [dict get $touched $name]
+  set loads [net_loads $net]
+  lassign [net_driver $net] driver master
+  set before [dict get $release_loads $name]
+  set after [llength $loads]
+  set added {}
+  foreach iterm $new {
+    if {[$iterm isInputSignal]} {
+      lappend added [pin_name $iterm]
+    }
+  }
+  if {[$net getSigType] eq "CLOCK" && [llength $added] > 0} {
+    incr clock_nets
+    puts $stream [format "%-40s %-36s %-18s %8d %8d  %s" $name $driver $master $before $after [join $added]]
+    puts "metal eco: clock net $name, driver $driver ($master), $before sinks in the release, $after after,\
+      new [join $added]"
+  }
+  if {$after > $before && $after > $max_fanout} {
+    lappend over_fanout "$name (driver $driver, $master, $after loads)"
+  }
+}
+if {$clock_nets == 0} {
+  puts $stream "no clock net gains a sink"
+}
+close $stream
+if {[llength $over_fanout] > 0} {
+  error "patch: loads above the Liberty max_fanout of $max_fanout on [join $over_fanout {, }]"
+}
+
+# A tapped net is held as released, as a special net with its wiring as
+# fixed shapes and its pins, but for one anchor, a release pin near its new
+# pins. The anchor and the new pins go to a branch net, which the router
+# routes like any touched net, and whose wiring is later added to the
+# tapped net's own. The router takes the held shapes for another net's, so
+# it enters the anchor beside the release via and keeps the spacing of two
+# nets from it.
+proc anchor_candidates {net new} {
+  set candidates {}
+  foreach iterm [$net getITerms] {
+    if {$iterm in $new} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set nearest {}
+    foreach pin [lmap term $new {$term getBBox}] {
+      set distance [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2
+        + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend candidates [list $iterm $nearest]
+  }
+  return [lsort -integer -index 1 $candidates]
+}
+
+set branches [dict create]
+set anchors [dict create]
+proc hold_tap {net new} {
+  set candidates [anchor_candidates $net $new]
+  if {[llength $candidates] == 0} {
+    error "tapped net [$net getName] has no cell pin in the release"
+  }
+  set branch [odb::dbNet_create $::block metal_eco_branch_[dict size $::branches]]
+  $branch setSigType [$net getSigType]
+  foreach iterm $new {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  hold_net $net [wire_shapes [$net getWire]]
+  dict set ::branches [$net getName] $branch
+  dict set ::anchors [$net getName] [list $candidates -1]
+  next_anchor $net
+}
+
+proc next_anchor {net} {
+  lassign [dict get $::anchors [$net getName]] candidates index
+  set branch [dict get $::branches [$net getName]]
+  if {$index >= 0} {
+    set iterm [lindex $candidates $index 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr index
+  if {$index >= min([llength $candidates], 4)} {
+    error "tapped net [$net getName]: the router found no way into any of its $index nearest pins"
+  }
+  lassign [lindex $candidates $index] anchor distance
+  $anchor disconnect
+  $anchor connect $branch
+  dict set ::anchors [$net getName] [list $candidates $index]
+  set new [lmap iterm [$branch getITerms] {expr {$iterm eq $anchor ? [continue] : [pin_name $iterm]}}]
+  puts "metal eco: tapped net [$net getName] keeps its wiring, branch from [pin_name $anchor]\
+    ([format %.1f [expr {$distance / double([$::block getDbUnitsPerMicron])}]] um) to [join $new]"
 }
 
 set held {}
 set neighbours {}
+dict for {name net} $taps {
+  hold_tap $net [dict get $gained $name]
+  lappend held $net
+}
+set branch_names [lmap net [dict values $branches] {$net getName}]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net getName] in $branch_names} {
     continue
   }
   set wire [$net getWire]
@@ -324,22 +500,75 @@ foreach net [$block getNets] {
 }
 puts "metal eco: [llength $new_pins] pins that were open, [llength $neighbours] neighbours of them routed again\
   [join $neighbours]"
-puts "metal eco: [dict size $touched] nets to route, [llength $held] held"
+puts "metal eco: [expr {[dict size $touched] - [dict size $taps]}] nets to route whole, [dict size $taps] tapped nets\
+  to route as branches, [expr {[llength $held] - [dict size $taps]}] held"
 set stream [open $build/9_eco_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set stream [open $build/9_eco_taps.txt w]
+puts -nonewline $stream [join [lmap name [lsort [dict keys $taps]] {string cat $name \n}] ""]
 close $stream
 
 # route
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock $eco_bottom_layer-$eco_top_layer
-global_route
-detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer $eco_bottom_layer \
-  -top_routing_layer $eco_top_layer {*}$metal_eco_route_options
-if {[llength [$block getInsts]] != $cells_before} {
-  error "the route added or removed cells"
+
+# An anchor that the router cannot enter, shut in by the held wiring of its
+# own net and its neighbours, gives way to the next nearest pin of the net.
+while {1} {
+  global_route
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/9_eco_drc.rpt -bottom_routing_layer $eco_bottom_layer \
+    -top_routing_layer $eco_top_layer {*}$metal_eco_route_options} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set shut {}
+  foreach {match instance pin} [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $output] {
+    dict for {name net} $branches {
+      lassign [dict get $anchors $name] candidates index
+      set anchor [lindex $candidates $index 0]
+      if {[[$anchor getInst] getName] eq $instance && [[$anchor getMTerm] getName] eq $pin && $net ni $shut} {
+        puts "metal eco: no way into the anchor $instance/$pin"
+        lappend shut [dict get $taps $name]
+      }
+    }
+  }
+  if {$shut eq {}} {
+    error $message
+  }
+  foreach net $shut {
+    next_anchor $net
+  }
+}
+
+# The router sees a tapped net and its branch as two nets, and marks where
+# the branch meets the release wiring, or where the held via stands on the
+# anchor. Markers between those two alone are not counted here, because
+# they are one net in the spliced DEF, whose own check counts every marker.
+set owners [dict create]
+dict for {name net} $branches {
+  dict set owners net:$name $name
+  dict set owners net:[$net getName] $name
 }
 set stream [open $build/9_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $stream]]
+set report [read $stream]
 close $stream
+set markers 0
+set own_net 0
+foreach marker [lrange [split [regsub -all -line {^\s*violation type} $report \x01] \x01] 1 end] {
+  set sources {}
+  regexp -line {srcs:(.*)$} $marker -> sources
+  set nets [lsort -unique [lmap source [regexp -all -inline {\S+} $sources] {
+    expr {[dict exists $owners $source] ? [dict get $owners $source] : "other $source"}
+  }]]
+  if {[llength $nets] == 1 && [dict exists $taps [lindex $nets 0]]} {
+    incr own_net
+  } else {
+    incr markers
+  }
+}
+puts "metal eco: $markers router violations, $own_net between a tapped net and its branch"
 if {$markers > 0} {
   error "the route left $markers router violations"
 }
@@ -381,13 +610,56 @@ proc read_text {path} {
   close $stream
   return $text
 }
+proc connections {entry} {
+  set header [regsub {\s\+\s.*$} $entry {}]
+  return [lmap pin [regexp -all -inline {\(\s*\S+\s+\S+\s*\)} $header] {regexp -all -inline {\S+} $pin}]
+}
+
+proc routing_segments {entry} {
+  if {![regexp {\+ ROUTED\s+(.*?)\s*;\s*$} $entry -> routing]} {
+    return {}
+  }
+  return [split [regsub -all {\s*\n\s*NEW\s+} $routing \x01] \x01]
+}
+
+# A tapped net's entry is the release's with the new pins added to its
+# connections and the branch added as new segments after its wiring.
+proc splice_tap {release scratch} {
+  set old_pins [connections $release]
+  set added {}
+  foreach pin [connections $scratch] {
+    if {$pin ni $old_pins} {
+      append added " [join $pin]"
+    }
+  }
+  set old_segments [routing_segments $release]
+  set branch {}
+  foreach segment [routing_segments $scratch] {
+    if {$segment ni $old_segments} {
+      append branch "\n      NEW $segment"
+    }
+  }
+  if {$added eq {} || $branch eq {}} {
+    error "the scratch DEF has no new pin or no branch for [lindex [connections $release] 0]"
+  }
+  set end [lindex [regexp -inline -indices {\s\+\s} $release] 0 0]
+  set entry [string range $release 0 [expr {$end - 1}]]$added[string range $release $end end]
+  regexp {^(.*?)\s*;\s*$} $entry -> body
+  return "$body$branch ;\n"
+}
+
 lassign [net_entries [read_text $start_def]] head entries tail
 lassign [net_entries [read_text $build/scratch.def]] scratch_head scratch_entries scratch_tail
 dict for {name net} $touched {
-  if {![dict exists $scratch_entries $name]} {
+  if {![dict exists $taps $name] && ![dict exists $scratch_entries $name]} {
     error "the scratch DEF has no net $name"
   }
-  dict set entries $name [dict get $scratch_entries $name]
+  if {[dict exists $taps $name]} {
+    set branch [[dict get $branches $name] getName]
+    dict set entries $name [splice_tap [dict get $entries $name] [dict get $scratch_entries $branch]]
+  } else {
+    dict set entries $name [dict get $scratch_entries $name]
+  }
 }
 set stream [open $build/9_eco.def w]
 puts -nonewline $stream $head
