@@ -174,7 +174,7 @@ FORCE:
 # after the builds runs, and the target fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
               check-image-gain check-handoff check-revision-final check-spares-cavity check-spares-anhinga \
-              check-spares-selftest metal-eco-check-cells metal-eco-compare-selftest
+              check-spares-selftest metal-eco-check-cells metal-eco-compare-selftest metal-eco-tap-selftest
 
 SIGNOFF_FLAGS ?= --record
 

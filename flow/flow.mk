@@ -343,7 +343,7 @@ ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_
 ECO_VIEWS_anhinga := $(foreach file,final.def final.v final.gds 9_eco_report.log,$(ECO_OUT)/anhinga/$(file))
 ECO_PARTITION_VIEWS := $(ECO_OUT)/cavity/cavity.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
 
-.PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-check-cells metal-eco-compare-selftest
+.PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-check-cells metal-eco-compare-selftest metal-eco-tap-selftest
 
 # The views, reports and GDS of a change come from the release's own rules,
 # run on the change's folder. Its database is never remade there: the stage
@@ -381,8 +381,9 @@ $(ECO_OUT)/$(1)/metal_eco.hash: eco/$(ECO)/$(1).patch $(BUILD)/$(1)/final.def fl
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # The route, then the checks on the spliced DEF, then the comparison with
-# the release: only the touched nets may differ, and only on Metal1 to
-# Metal4 and Via1 to Via3.
+# the release: only the touched nets may differ, only on Metal1 to Metal4
+# and Via1 to Via3, and a tapped net only by new items. The added clock
+# sinks are in 9_eco_clock_sinks.rpt.
 $(ECO_OUT)/$(1)/9_eco.odb: $(ECO_OUT)/$(1)/metal_eco.hash
 	@echo "$(1): metal-only change $(ECO)"
 	@find $(ECO_OUT)/$(1) -mindepth 1 ! -name metal_eco.hash -delete
@@ -397,7 +398,7 @@ $(ECO_OUT)/$(1)/9_eco.odb: $(ECO_OUT)/$(1)/metal_eco.hash
 	@$$(PYTHON) scripts/def_compare.py $(BUILD)/$(1)/final.def $(ECO_OUT)/$(1)/9_eco.def --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 	    --nets $(ECO_OUT)/$(1)/9_eco_nets.txt --layers $(ECO_LAYERS) > $(ECO_OUT)/$(1)/def_compare.log \
 	    || { cat $(ECO_OUT)/$(1)/def_compare.log; exit 1; }
-	@grep -E '^(nets with|items that|def compare)' $(ECO_OUT)/$(1)/def_compare.log
+	@grep -E '^(nets with|tapped nets|items that|def compare)' $(ECO_OUT)/$(1)/def_compare.log
 endef
 
 $(eval $(call metal_eco_level,cavity,))
@@ -441,3 +442,23 @@ metal-eco-compare-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py
 	 grep -q '^FAIL net .* differs on Metal5' $(BUILD)/eco/selftest/moved_metal5.log || { echo "the Metal5 change was not named"; exit 1; }; \
 	 grep -q '^FAIL net .* differs but was not touched' $(BUILD)/eco/selftest/moved_metal5.log || { echo "the untouched net was not named"; exit 1; }; \
 	 echo "DEF comparison refuses the Metal5 wire taken off an untouched net as expected"
+
+# The comparison must pass a tapped net that keeps every item of the release
+# and gains a pin and a Metal2 wire, and refuse one whose release wire was
+# moved or dropped.
+metal-eco-tap-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py scripts/def_tap_cases.py
+	@mkdir -p $(BUILD)/eco/selftest
+	@$(PYTHON) scripts/def_tap_cases.py $(CAVITY_OUT)/final.def --out $(BUILD)/eco/selftest
+	@compare() { $(PYTHON) scripts/def_compare.py $(CAVITY_OUT)/final.def $(BUILD)/eco/selftest/$$1.def \
+	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --nets $(BUILD)/eco/selftest/tap_nets.txt --layers $(ECO_LAYERS) \
+	    > $(BUILD)/eco/selftest/$$1.log 2>&1; }; \
+	 compare tap_kept || { cat $(BUILD)/eco/selftest/tap_kept.log; echo "the kept tap was refused"; exit 1; }; \
+	 grep -q '^tapped nets: 1,' $(BUILD)/eco/selftest/tap_kept.log || { echo "the kept tap was not taken for a tap"; exit 1; }; \
+	 for case in tap_changed tap_dropped; do \
+	   set +e; compare $$case; status=$$?; set -e; \
+	   grep -E '^FAIL' $(BUILD)/eco/selftest/$$case.log || true; \
+	   test $$status -eq 1 || { echo "$$case: expected exit 1 from the DEF comparison, got $$status"; exit 1; }; \
+	   grep -q '^FAIL tapped net .* lost or changed 1 of its' $(BUILD)/eco/selftest/$$case.log \
+	     || { echo "$$case: the lost release item was not named"; exit 1; }; \
+	 done; \
+	 echo "DEF comparison passes the kept tap and refuses a tapped net with a release wire moved or dropped"

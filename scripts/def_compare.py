@@ -71,8 +71,10 @@ def routing_items(block):
                 close = words.index(")", index)
                 rect = tuple(words[index + 2:close])
                 index = close + 1
-            elif word in ("VIRTUAL",):
+            elif word in ("VIRTUAL", "TAPER"):
                 index += 1
+            elif word in ("TAPERRULE", "STYLE"):
+                index += 2
             else:
                 via = word
                 index += 1
@@ -149,11 +151,22 @@ def main():
     changed_layers = Counter()
     rewired = []
     rerouted = []
+    tapped = []
+    kept_items = 0
     for name in sorted(set(old_nets) | set(new_nets)):
         old_connections, old_items = routing_items(old_nets.get(name, ""))
         new_connections, new_items = routing_items(new_nets.get(name, ""))
         if old_connections != new_connections:
             rewired.append(name)
+        # A net that only gains pins, and was routed in the start, is tapped:
+        # every item of its start must stay, and it may only gain items.
+        if old_items and old_connections < new_connections:
+            tapped.append(name)
+            missing = old_items - new_items
+            if missing:
+                faults.append("tapped net %s lost or changed %d of its %d items"
+                              % (name, sum(missing.values()), sum(old_items.values())))
+            kept_items += sum((old_items & new_items).values())
         if old_items != new_items:
             rerouted.append(name)
             for item in (old_items - new_items) + (new_items - old_items):
@@ -168,6 +181,7 @@ def main():
     print("NETS: %d in the start, %d in the result" % (len(old_nets), len(new_nets)))
     print("nets with other connections: %d %s" % (len(rewired), " ".join(rewired[:20])))
     print("nets with other wiring: %d %s" % (len(rerouted), " ".join(rerouted[:20])))
+    print("tapped nets: %d, with %d items of the start kept %s" % (len(tapped), kept_items, " ".join(tapped[:20])))
     print("items that differ by layer: %s" % (", ".join("%s %d" % pair for pair in sorted(changed_layers.items())) or "none"))
     for fault in faults[:50]:
         print("FAIL " + fault)
