@@ -800,8 +800,11 @@ Metal1 to Metal4 and the cuts Via1 to Via3. Metal5 and above, with Via4 and
 the higher cuts, stay as released. They carry the partition's grid and SRAM
 straps and the top's straps, and signal wires as well: about one net in
 fifteen in the partition has a Metal5 segment, and so do a seventh of the
-top's. A net that a patch touches must therefore have no wiring above
-Metal4 in the release, and the stage refuses a patch that names one. The
+top's. A net that loses a pin is routed again whole, so it must have no
+wiring above Metal4 in the release, and the stage refuses a patch that
+takes a pin off such a net. A net that only gains pins is tapped instead:
+it keeps its release wiring, Metal5 included, and gets a branch on Metal1
+to Metal4 to each new pin. The
 pins, their order and the outline stay too, so the change drops into the
 chip without a new floorplan.
 
@@ -883,10 +886,26 @@ second session reads the result, runs the router's DRC check and the
 antenna check, and writes the database from which the release's own make
 rules build the views, reports and GDS.
 
-The stage fails when a touched net has wiring above Metal4 in the
+A tapped net (one that gains pins, loses none and was routed in the
+release) is held like the untouched nets, with all its wiring as fixed
+shapes and its pins, except for one anchor pin, the release pin nearest to
+its new pins. The anchor and the new pins form a branch net that is routed
+with the touched nets. The router takes the held wiring for another net's,
+so it enters the anchor beside the release via at the spacing of two nets,
+and its markers between a tapped net and its own branch are not counted in
+that session. Where it finds no way into the anchor, the next nearest pin
+of the net is tried, up to the fourth. The tapped net's entry in the new
+DEF is the release's, with the new pins added to its connections and the
+branch's wiring added after its own as new segments. For every clock net
+that gains a sink the stage writes the net, its driver, and its sinks before
+and after the change to ``9_eco_clock_sinks.rpt``, and it fails when a net
+that gains loads has more than the Liberty max_fanout of 8.
+
+The stage fails when a net that loses a pin has wiring above Metal4 in the
 release, when the route adds or removes a cell or leaves a violation, when the antenna check finds one, when the new DEF differs from
 the release's in a cell, pin, supply wire or untouched net, or on Metal5,
-Via4 or above (``scripts/def_compare.py``), and when the partition's LEF
+Via4 or above, or when a tapped net lacks any item of its release wiring
+(``scripts/def_compare.py``), and when the partition's LEF
 differs from the release's in a pin or obstruction
 (``scripts/lef_compare.py``). The order of the supply pins in the LEF
 follows the DEF and is not compared. In sign-off's ``[frozen]`` section,

@@ -172,3 +172,118 @@ It does not show:
 * A spare flop spliced into a scan chain through its scan pins.
 * The mapping of a synthesized cone onto the spare mix: the trial's patch
   was written by hand.
+
+Branch routing of tapped nets
+-----------------------------
+
+A spare flop that joins the design gains a clock, a reset and a data pin
+on nets that must not lose their routing, and a clock leaf or a long data
+net often has Metal5 wiring. The stage now keeps the release wiring of a
+net that only gains pins and adds a branch to each new pin. We ran
+``eco/branchtrial`` on 1.2's layouts (a copy of the release build): spare
+flop 0 of cluster 06 on the clock leaf ``clknet_leaf_170_core_clk`` (four
+sinks, with Metal5 wiring), on the core reset net ``net16944`` and, through
+the cluster's spare inverter, on the inverse of the write data register
+``u_calibration.u_table.wdata_q[9]`` of the same leaf, with its Q open, and
+a spare NAND2 input on the write data net ``net16044``, which has Metal5
+wiring. The top's patch sets the metal revision alone.
+
+How the branch is routed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three forms were tried on this patch before the one that the stage keeps:
+
+* The tapped net left as a plain routed net, with all its pins. With
+  Metal4 as the top layer the router routed the two nets with Metal5
+  wiring anew, and the comparison refused them (26 of 36 and 82 of 95
+  release items lost, with Metal5 and Via4 changed). With Metal5 as the
+  top layer and the nets held to Metal2 to Metal4, it still moved a Metal5
+  jog and its Via4 on the clock leaf, and split a release Metal3 wire of
+  ``wdata_q[9]`` in two at the new joint.
+* The release wiring as special wires of the tapped net itself. The router
+  takes such shapes for foreign metal even on the net's own pins: with
+  every pin kept, 12 pins of the four nets had no way in (DRT-0073), and
+  with only the anchor kept, the held vias on the other pins became
+  shorts against pins without a net (30 markers).
+* The tapped net held like any untouched net, with its pins, and a
+  separate branch net made of one anchor pin and the new pins. This works
+  and is what the stage does. The router keeps the spacing of two nets
+  between the branch and the held wiring, so the spliced net meets the
+  rules of one net. It marks the held via on the anchor as a short with
+  the branch (9 markers here, between each tapped net and its own branch
+  alone), which the stage leaves out of its count. The spliced DEF is then
+  checked in full. Leaving the anchor's own Metal1 and Metal2 shapes out of
+  the hold instead gave the router a way in, but the branch's via then
+  stood beside the release via, and the spliced DEF failed on a Metal2
+  spacing of that net.
+
+The router found no way into five anchors (two pins of one flop under the
+Metal2 of both nets, then the next pin of each, then one more of
+``net16944``), and the stage moved to the next pin of the net each time.
+``net16944`` ended on its driver 49 um away, and ``net16044`` on its
+driver 236 um away, so that branch runs alongside the release route.
+
+Results
+~~~~~~~
+
+============================================ ================== ==============
+Figure                                       Cavity             Top
+============================================ ================== ==============
+Nets touched, of them tapped                 12, 4              5, 0
+Neighbours routed again                      2                  3
+Tapped net, release items kept of all, new   clock leaf 36 of   none
+items (Metal1 to Metal4, Via1 to Via3)       36, 7; net16944
+                                             33 of 33, 11;
+                                             wdata_q[9] 10 of
+                                             10, 12; net16044
+                                             95 of 95, 43
+Items changed by layer (start against        M1 29, M2 134,     M1 14, M2 102,
+result)                                      M3 139, M4 54,     M3 84, M4 30,
+                                             V1 29, V2 45,      V1 14, V2 33,
+                                             V3 32              V3 16
+Metal5, Via4 and above                       unchanged          unchanged
+Router DRC (stage, spliced DEF), antenna     0, 0, 0            0, 0, 0
+Clock sinks added                            clknet_leaf_170:   none
+                                             4 to 5
+Setup WNS core_clk, release / change (ns)    0.748 / 0.748      0.321 / 0.321
+Hold WNS core_clk fast, release / change     0.060 / 0.060      0.087 / 0.087
+============================================ ================== ==============
+
+The clock sink report of the partition::
+
+    clock net                 driver                    master        release change new sinks
+    clknet_leaf_170_core_clk  clkbuf_leaf_170_core_clk  sg13g2_buf_8        4      5 spare_c06_sdfrbpq_0/CLK
+
+Setup and hold through the tapped and new nets, from the stage's report
+(``9_eco_nets_timing.rpt``, worst over modes, slow setup and fast hold)::
+
+    eco_branchtrial_data                setup    7.573  hold    0.231
+    net16044                            setup    6.625  hold    0.407
+    net16944                            setup    1.252  hold    0.574
+    u_calibration.u_table.wdata_q\[9\]  setup    7.556  hold    0.163
+
+The clock leaf itself reads untimed there, as every clock net does.
+``signoff run signoff/cavity_eco.toml -D eco=branchtrial --only frozen``
+passed 11 of 11 items (ports, base layers, pins, pin order, outline and
+Via4 to TopMetal2 unchanged), with 0 cells added, removed, resized or
+moved and 11 nets rerouted. ``eco/trial`` gives the same DEF as before at
+both levels, byte for byte, and the stage refused a patch that put both
+spare flops of cluster 00 on ``clknet_leaf_72_core_clk`` (7 sinks)::
+
+    patch: loads above the Liberty max_fanout of 8 on clknet_leaf_72_core_clk (driver clkbuf_leaf_72_core_clk, sg13g2_buf_4, 9 loads)
+
+``make metal-eco-tap-selftest`` passes a tap that keeps its release items
+and refuses one with a release Metal3 wire moved by 0.48 um or dropped. With
+the rule taken out of the comparison it failed, as it should.
+
+What was not run or shown
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran only ``frozen`` on the partition's trial. Equivalence and the
+RTL check cannot pass on it, because the RTL holds no such change, and the
+top's trial, timing with extracted parasitics in sign-off, DRC and LVS were
+not run on it. The anchor is always a cell pin. A branch to a point on the
+net's Metal2 to Metal4 wiring, which would have kept ``net16044``'s branch
+a few microns long, was not built. The hold of a path into the new flop
+(0.231 ns here) is the stage's figure only, and the scan pins of the spare
+flop stay tied.
