@@ -255,11 +255,12 @@ def pattern(key, seed):
 
 
 class Simulation:
-    def __init__(self, netlist, cells, holds, seed, forced=None):
+    def __init__(self, netlist, cells, holds, seed, forced=None, forced_nets=None):
         self.netlist = netlist
         self.cells = cells
         self.forced = forced or {}
         self.values = {"1'b0": 0, "1'b1": MASK}
+        self.values.update(forced_nets or {})
         self.driver = {}
         self.loads = defaultdict(list)
         self.functions = {}
@@ -367,9 +368,13 @@ def read_placement(def_path):
     for name in re.findall(r'(?m)^\s*-\s+(\S+)', section.group(1)):
         spelled[name.replace('\\', '')] = name
     nets = re.search(r'\nNETS \d+ ;(.*?)\nEND NETS', text, re.S)
-    for name in re.findall(r'(?m)^\s*-\s+(\S+)', nets.group(1)):
+    high = set()
+    for entry in re.split(r'(?m)^\s*-\s+', nets.group(1))[1:]:
+        name = entry.split(None, 1)[0]
         spelled[name.replace('\\', '')] = name
-    return places, units, spelled
+        if re.search(r'\b(Metal5|TopMetal\d)\b', entry):
+            high.add(name.replace('\\', ''))
+    return places, units, spelled, high
 
 
 # A match found by simulation is taken only once a SAT proof over the two
@@ -561,7 +566,7 @@ def main():
     for hold in arguments.hold:
         port, value = hold.split('=')
         holds[port] = MASK if value == '1' else 0
-    places, units, spelled = read_placement(arguments.def_path)
+    places, units, spelled, high_nets = read_placement(arguments.def_path)
     report = []
 
     old_sim = Simulation(old, cells, holds, arguments.seed)
@@ -958,21 +963,70 @@ def main():
         partner_old, inverted = pick(partner, spot)
         if inverted:
             raise Failure(f'{name}: the term needs the complement of {partner_old}')
-        patch.comment(f'{name} ORs in {added_q[q_net]} AND {partner_old}')
-        clusters = patch.nearest_clusters(spot)
-        gate = patch.take('sg13g2_a21oi_1', clusters)
-        inverter = patch.take('sg13g2_inv_1', clusters)
-        low = patch.net(arguments.stem)
-        high = patch.net(arguments.stem)
-        patch.connect(gate, 'A1', spare_flop_of[added_q[q_net]])
-        patch.connect(gate, 'A2', partner_old)
-        patch.lines.append(f'disconnect {name} D')
-        patch.lines.append(f'connect {gate} B1 {old_d}')
-        patch.connect(gate, 'Y', low)
-        patch.connect(inverter, 'A', low)
-        patch.connect(inverter, 'Y', high)
-        patch.lines.append(f'connect {name} D {high}')
-        report.append(f'{name}: D = {old_d} OR ({added_q[q_net]} AND {partner_old}) on {gate}, {inverter}')
+        # The term goes in where the release's wiring allows a cut: at the D
+        # pin, or, where that net reaches Metal5, at a net further up with
+        # one load and wiring below Metal5 that forces D high at one value.
+        site = None
+        queue = [old_d]
+        seen = set()
+        while queue and site is None:
+            net = queue.pop(0)
+            if net in seen or net not in old_sim.driver:
+                continue
+            seen.add(net)
+            loads = old_sim.loads[net]
+            if net not in high_nets and (net == old_d or len(loads) == 1):
+                for level in (1, 0):
+                    forced_sim = Simulation(old, cells, holds, arguments.seed,
+                                            forced_nets={net: MASK if level else 0})
+                    if forced_sim.next_state(name) == MASK:
+                        site = (net, level, loads[0])
+                        break
+            instance, _ = old_sim.driver[net]
+            cell, pins = old.instances[instance]
+            if cells.get(cell) and not cells[cell]['sequential']:
+                queue += [pins[pin][0] for pin, (direction, _) in cells[cell]['pins'].items()
+                          if direction == 'input' and pins.get(pin)]
+        if site is None:
+            raise Failure(f'{name}: no net in front of D with wiring below Metal5 and one load can take the term')
+        net, level, (load, load_pin) = site
+        clusters = patch.nearest_clusters(places.get(load, spot))
+        flag = spare_flop_of[added_q[q_net]]
+        if level:
+            patch.comment(f'{name} ORs in {added_q[q_net]} AND {partner_old}, at {net} into {load}/{load_pin}')
+            gate = patch.take('sg13g2_a21oi_1', clusters)
+            inverter = patch.take('sg13g2_inv_1', clusters)
+            low = patch.net(arguments.stem)
+            high = patch.net(arguments.stem)
+            patch.connect(gate, 'A1', flag)
+            patch.connect(gate, 'A2', partner_old)
+            patch.lines.append(f'disconnect {load} {load_pin}')
+            patch.lines.append(f'connect {gate} B1 {net}')
+            patch.connect(gate, 'Y', low)
+            patch.connect(inverter, 'A', low)
+            patch.connect(inverter, 'Y', high)
+            patch.lines.append(f'connect {load} {load_pin} {high}')
+            report.append(f'{name}: {load}/{load_pin} takes {net} OR ({added_q[q_net]} AND {partner_old})')
+        else:
+            patch.comment(f'{name} ORs in {added_q[q_net]} AND {partner_old}, '
+                          f'at {net} into {load}/{load_pin} as {net} AND NOT the term')
+            term = patch.take('sg13g2_nand2_1', clusters)
+            gate = patch.take('sg13g2_nand2_1', clusters)
+            inverter = patch.take('sg13g2_inv_1', clusters)
+            not_term = patch.net(arguments.stem)
+            low = patch.net(arguments.stem)
+            high = patch.net(arguments.stem)
+            patch.connect(term, 'A', flag)
+            patch.connect(term, 'B', partner_old)
+            patch.connect(term, 'Y', not_term)
+            patch.lines.append(f'disconnect {load} {load_pin}')
+            patch.lines.append(f'connect {gate} A {net}')
+            patch.connect(gate, 'B', not_term)
+            patch.connect(gate, 'Y', low)
+            patch.connect(inverter, 'A', low)
+            patch.connect(inverter, 'Y', high)
+            patch.lines.append(f'connect {load} {load_pin} {high}')
+            report.append(f'{name}: {load}/{load_pin} takes {net} AND NOT ({added_q[q_net]} AND {partner_old})')
 
     report.append(f'matches proved: {proofs["run"] - proofs["failed"]} of {proofs["run"]} tried')
     used = sorted(patch.used)
