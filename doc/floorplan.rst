@@ -802,30 +802,49 @@ straps and the top's straps, and signal wires as well: about one net in
 fifteen in the partition has a Metal5 segment, and so do a seventh of the
 top's. A net that loses a pin is routed again whole, so it must have no
 wiring above Metal4 in the release, and the stage refuses a patch that
-takes a pin off such a net. A net that only gains pins is tapped instead:
-it keeps its release wiring, Metal5 included, and gets a branch on Metal1
-to Metal4 to each new pin. The
+takes a pin off such a net. A net that only gains pins and has wiring
+above Metal4 is tapped instead: it keeps its release wiring, Metal5
+included, and gets a branch on Metal1 to Metal4 to each new pin. A net
+that only gains pins below Metal5 is routed again whole, like any touched
+net. The
 pins, their order and the outline stay too, so the change drops into the
 chip without a new floorplan.
 
-A functional change becomes a patch in five steps:
+A functional change becomes a patch by script (``make eco-patch
+ECO=NAME``, ``scripts/eco_patch.py``), from the release's final netlist and
+DEF and the changed RTL synthesized with the release's settings:
 
-#. Change the RTL and synthesize it as for a release.
-#. Compare the new netlist with the released one and take the registers
-   whose input cones differ, with their cones back to unchanged registers,
-   ports and nets (register names match; gate and net names do not).
-#. Synthesize those cones again with every cell but the spare mix set
-   dont-use, and map the result onto the spare cells of the nearest
-   clusters: the buffer for a net longer than about 400 um, and a spare
-   flop for a new register. A cluster holds two flops and fourteen gates,
-   so a larger cone takes several clusters.
-#. Write the patch: the pins to open and join, the cells that the change
-   leaves without a load (their inputs go to a tie net, and the variant's
-   cell check takes them as a class), and the revision cells' new values
-   (the metal field raised by one, and the build setting of the same
-   value).
-#. Run the metal-only stage, then prove the result against the new RTL with
-   equivalence and sign it off with the ``[frozen]`` configuration.
+#. Both netlists are simulated on 2,048 random patterns, with every
+   register, clock gate, SRAM and partition output as a free input named by
+   its instance and pin, and the scan enable and test mode held at 0. The
+   patterns are biased by segment (ones at 1/2 down to 1/64, and up to
+   63/64), so that a wide AND or OR of registers, such as an address decode
+   or the read-back OR, still moves. A register whose next state differs,
+   or that the release lacks, is the change.
+#. The new logic in front of each such register is walked back from its D
+   pin and cut at the first nets that a release net (either polarity) or the
+   OR of two release nets matches on every pattern. A match is only taken
+   once a SAT proof over the two cones, with the register outputs free,
+   shows it to hold, so a rare condition that the patterns never reach
+   cannot pass for another net.
+#. The cone between the cut and the register is mapped again onto the
+   spare mix alone (every other cell dont-use), and its cells are taken
+   from the clusters nearest its inputs, the mapping that lies nearest of
+   four narrowing sets of spare types kept.
+#. A new register takes a spare flop. Its clock and reset pins join the
+   leaf nets that drive the same pins of its neighbours in the new netlist
+   (the registers on the same clock, gating and reset), the nearest with
+   fewer than eight loads. A register whose next state is the release's
+   OR a term of a new register gets the term ORed in front of it, at its D
+   pin or, where that net reaches Metal5, at a net further up with one
+   load and wiring below Metal5 that forces D high by itself.
+#. The patch is written with the names of the release's DEF and a comment
+   per group of edits. The stage then builds it, equivalence proves it
+   against the changed RTL, and sign-off judges it with the ``[frozen]``
+   configuration.
+
+A release net is chosen with the true polarity first, then one without
+Metal5 wiring, then the nearest, and never one with eight loads already.
 
 The stage (``make metal-eco-LEVEL``) takes the routed layout of a release
 (its final DEF) and the patch, opens and joins the pins that it names, removes the wires of
@@ -886,8 +905,8 @@ second session reads the result, runs the router's DRC check and the
 antenna check, and writes the database from which the release's own make
 rules build the views, reports and GDS.
 
-A tapped net (one that gains pins, loses none and was routed in the
-release) is held like the untouched nets, with all its wiring as fixed
+A tapped net (one that gains pins, loses none and has release wiring above
+Metal4) is held like the untouched nets, with all its wiring as fixed
 shapes and its pins, except for one anchor pin, the release pin nearest to
 its new pins. The anchor and the new pins form a branch net that is routed
 with the touched nets. The router takes the held wiring for another net's,
@@ -933,6 +952,68 @@ Rules for a patch, each from a risk that the stage cannot see:
   scan data and enable pins, which the record of the change says.
 * The revision cells of the level change with every patch, so that software
   can tell the masks apart.
+
+Release 1.2.1: the saturation flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 adds ``drive_sat`` to the partition's ``STATUS`` and
+``loop_sat`` to the top's (Specification, Saturation flags) on the layout
+of release 1.2, rebuilt from 817b8b4 with its recorded checksums
+(``make release-base``). The patches ``eco/saturation/cavity.patch`` and
+``eco/saturation/anhinga.patch`` are derived by ``make eco-patch
+ECO=saturation`` and set the metal revision to 1 at both levels, so both
+read ``REVISION`` 0x00010201. The nets below are the release's, as the
+patches name them.
+
+========================== ================================================ ================================================
+Item                       Partition (``drive_sat``)                        Top (``loop_sat``)
+========================== ================================================ ================================================
+Flag register              ``spare_c10_sdfrbpq_0``                          ``spare_c06_sdfrbpq_0``
+Set condition              ``_14531_``, the select of the upconverter's     the clamps' comparisons of the integrator's and
+                           clamp (top bits of the difference not all        the drive's sums for I and Q, each proved equal
+                           equal), proved equal to the RTL's                to an OR of two release nets, with the
+                                                                            integrator's and the drive's gate enables and
+                                                                            the registered ``loop_en``
+Clear                      the write strobe and the decode of offset        ``top_write``, the index decode of address 2
+                           0x002 from the input registers (``_01646_``,     and ``acc_wdata[3]`` (``_01395_``, ``_01401_``,
+                           ``_01649_``, ``_01651_``, ``_01676_``,           ``_11888_``, ``u_register_port.acc_wdata[3]``)
+                           ``rb_addr_q[1]``) and ``rb_wdata_q[2]``
+Read                       the term ``drive_sat`` AND ``read_select[2]``    ``acc_rdata[3]`` takes its release D net
+                           enters at ``_02023_`` into ``_18921_/B``, as     ``_12118_`` OR (``loop_sat`` AND the buffered
+                           ``_02023_`` AND NOT the term, because the D net  ``read_select[2]``)
+                           of ``rb_rdata[2]`` reaches Metal5 and a net at
+                           0 there forces that D high
+Clock                      ``clknet_leaf_16_core_clk``, 7 sinks before      ``clknet_leaf_11_core_clk``, 7 sinks before
+Reset                      ``net16999``, a leaf of the core reset tree      ``net28776``, a leaf of the core reset tree
+Clusters                   10 and 11                                        05, 06, 07, 15 and 16
+Taps with Metal5 wiring    the clock leaf only                              the clock leaf only
+========================== ================================================ ================================================
+
+Both clock leaves are ungated: each also drives the clock pins of clock
+gates (``clockgate$_8`` and ``clockgate$_10`` in the partition,
+``u_sum_loop.u_sum_gate`` at the top), so the flag's flop sees every edge of
+``core_clk``, as the flag must, since it is set at the edges of the
+saturation stage in the partition and at the integrator's and the drive's
+update edges at the top. Each leaf is chosen among the leaves of the
+registers that share the flag's clock in the new netlist, so it has their
+latency, and the stage reports the added sink. The reset nets are leaves of
+the tree of the synchronized core reset, after the top's test-mode bypass,
+chosen the same way. The flop's clock pin is at 8 loads on each leaf,
+within the Liberty limit.
+
+The paths into and out of the new flops start and end at registers of the
+same leaves' tree, so their hold rests on the tree's skew, as for any
+register of the level. The stage reports setup and hold through every
+touched net at the slow and the fast corner, and sign-off judges hold in
+every mode at the fast corner.
+
+Scan is left out: the flag flops keep their scan enable and scan data on
+the cluster's tie nets, and the chains, their description and the scan
+check stay those of release 1.2. The cost is the stuck-at faults of the
+flop and of the gates in front of and behind it, which scan does not
+reach. Splicing a flop into a chain would have changed a chain's length
+and order, the chain description and the shift paths of the level, in a
+release that keeps every other register as it was.
 
 Checks
 ------
