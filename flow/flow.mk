@@ -2,6 +2,8 @@
 
 FLOW_THREADS ?= 4
 FLOW_OUT ?= $(BUILD)
+# The release layout that a metal-only change starts from, rebuilt from its commit.
+ECO_BASE ?= $(RELEASE_BASE_BUILD)
 PYTHON ?= python3
 OPENROAD ?= openroad
 PNR ?= $(error PNR, the router's command, is set in tools/tools.mk)
@@ -204,7 +206,8 @@ check-cells-$(1): $(FLOW_OUT)/$(1)/final.v $(CELL_LISTS)
 # spare cells of the routed level against the plan
 check-spares-$(1): $(FLOW_OUT)/$(1)/final.def scripts/check_spares.py scripts/check_floorplan.py scripts/netlist.py
 	$$(PYTHON) scripts/check_spares.py --level $(1) --def $(FLOW_OUT)/$(1)/final.def --setup flow/$(1)/setup.tcl \
-	    --lib $$(STD_SLOW_LIB) $$(call spare_lefs,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock))
+	    --lib $$(STD_SLOW_LIB) $$(call spare_lefs,$(1)) $(foreach clock,$($(1)_CLOCKS),--clock $(clock)) \
+	    $$(if $$(SPARES_USED),--used $$(SPARES_USED)/$(1).patch)
 endef
 
 spare_lefs = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -214,11 +217,11 @@ spare_lefs = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 # The spare check must refuse the routed partition with cluster 07 taken out
 # and an input of a spare on the clock tree: too few clusters, an input off
 # its tie nets and on a clock net, and registers out of reach.
-SPARES_SELFTEST := $(CAVITY_OUT)/spares_selftest
+SPARES_SELFTEST := $(BUILD)/checks/spares_selftest
 
-check-spares-selftest: $(CAVITY_OUT)/final.def scripts/check_spares.py tests/cases/doctor_def.py
+check-spares-selftest: $(ECO_BASE)/cavity/final.def scripts/check_spares.py tests/cases/doctor_def.py
 	@mkdir -p $(SPARES_SELFTEST)
-	$(PYTHON) tests/cases/doctor_def.py $(CAVITY_OUT)/final.def --remove-instances '^spare_c07_' \
+	$(PYTHON) tests/cases/doctor_def.py $(ECO_BASE)/cavity/final.def --remove-instances '^spare_c07_' \
 	    --move-pin spare_c02_nand2_0 A clknet_0_core_clk --out $(SPARES_SELFTEST)/cavity.def
 	@set +e; $(PYTHON) scripts/check_spares.py --level cavity --def $(SPARES_SELFTEST)/cavity.def --setup flow/cavity/setup.tcl \
 	    --lib $(STD_SLOW_LIB) $(call spare_lefs,cavity) --clock core_clk > $(SPARES_SELFTEST)/check.log 2>&1; status=$$?; set -e; \
@@ -335,7 +338,7 @@ CI_STEPS += ci-flow
 # Metal-only change of a release: the patch eco/ECO/LEVEL.patch applied to
 # the release's routed layout of the level, with its wiring, views and GDS
 # in build/eco/ECO/LEVEL. The top's change reads the partition's.
-ECO ?= trial
+ECO ?= saturation
 ECO_OUT := $(BUILD)/eco/$(ECO)
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_report.log,$(ECO_OUT)/cavity/$(file)) \
@@ -373,7 +376,7 @@ $(ECO_OUT)/anhinga.json: design.json eco/$(ECO)/anhinga.patch eco/$(ECO)/cavity.
 ifeq ($(FLOW_OUT),$(BUILD))
 # $(1) level, $(2) further inputs
 define metal_eco_level
-$(ECO_OUT)/$(1)/metal_eco.hash: eco/$(ECO)/$(1).patch $(BUILD)/$(1)/final.def flow/lib/metal_eco.tcl flow/lib/metal_eco_check.tcl \
+$(ECO_OUT)/$(1)/metal_eco.hash: eco/$(ECO)/$(1).patch $(ECO_BASE)/$(1)/final.def flow/lib/metal_eco.tcl flow/lib/metal_eco_check.tcl \
         flow/lib/common.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
         $(FLOW_HOOKS)/repair.tcl $(FLOW_HOOKS)/metal_eco.tcl scripts/def_compare.py $(2) FORCE
 	@mkdir -p $$(@D)
@@ -388,15 +391,16 @@ $(ECO_OUT)/$(1)/9_eco.odb: $(ECO_OUT)/$(1)/metal_eco.hash
 	@echo "$(1): metal-only change $(ECO)"
 	@find $(ECO_OUT)/$(1) -mindepth 1 ! -name metal_eco.hash -delete
 	@$(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITION=$(ECO_OUT)/cavity \
-	    ECO_START=$(BUILD)/$(1)/final.def ECO_PATCH=eco/$(ECO)/$(1).patch \
+	    ECO_START=$(ECO_BASE)/$(1)/final.def ECO_PATCH=eco/$(ECO)/$(1).patch \
 	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco.tcl \
 	    > $(ECO_OUT)/$(1)/metal_eco.log 2>&1 || { tail -30 $(ECO_OUT)/$(1)/metal_eco.log; exit 1; }
 	@$(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITION=$(ECO_OUT)/cavity \
 	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco_check.tcl \
 	    > $(ECO_OUT)/$(1)/metal_eco_check.log 2>&1 || { tail -30 $(ECO_OUT)/$(1)/metal_eco_check.log; exit 1; }
 	@grep -h '^metal eco:' $(ECO_OUT)/$(1)/metal_eco.log $(ECO_OUT)/$(1)/metal_eco_check.log
-	@$$(PYTHON) scripts/def_compare.py $(BUILD)/$(1)/final.def $(ECO_OUT)/$(1)/9_eco.def --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
-	    --nets $(ECO_OUT)/$(1)/9_eco_nets.txt --layers $(ECO_LAYERS) > $(ECO_OUT)/$(1)/def_compare.log \
+	@$$(PYTHON) scripts/def_compare.py $(ECO_BASE)/$(1)/final.def $(ECO_OUT)/$(1)/9_eco.def --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	    --nets $(ECO_OUT)/$(1)/9_eco_nets.txt --taps $(ECO_OUT)/$(1)/9_eco_taps.txt --layers $(ECO_LAYERS) \
+	    > $(ECO_OUT)/$(1)/def_compare.log \
 	    || { cat $(ECO_OUT)/$(1)/def_compare.log; exit 1; }
 	@grep -E '^(nets with|tapped nets|items that|def compare)' $(ECO_OUT)/$(1)/def_compare.log
 endef
@@ -409,11 +413,11 @@ eco_nets_timing = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITIO
     $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco_report.tcl > $(ECO_OUT)/$(1)/metal_eco_report.log 2>&1 \
     || { tail -30 $(ECO_OUT)/$(1)/metal_eco_report.log; exit 1; }; cat $(ECO_OUT)/$(1)/9_eco_nets_timing.rpt
 
-metal-eco-cavity: $(CAVITY_OUT)/cavity.lef
+metal-eco-cavity: $(ECO_BASE)/cavity/cavity.lef
 	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity/9_eco.odb
 	@$(eco_views) $(ECO_VIEWS_cavity)
 	@$(call eco_nets_timing,cavity)
-	@$(PYTHON) scripts/lef_compare.py $(CAVITY_OUT)/cavity.lef $(ECO_OUT)/cavity/cavity.lef
+	@$(PYTHON) scripts/lef_compare.py $(ECO_BASE)/cavity/cavity.lef $(ECO_OUT)/cavity/cavity.lef
 	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity.json $(ECO_OUT)/synth/cavity/synth.v
 
 metal-eco-anhinga: metal-eco-cavity
@@ -429,12 +433,12 @@ metal-eco-check-cells:
 
 # The comparison of a change with its release must refuse a Metal5 wire
 # taken off a net that the change did not touch.
-metal-eco-compare-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py
+metal-eco-compare-selftest: $(ECO_BASE)/cavity/final.def scripts/def_compare.py
 	@mkdir -p $(BUILD)/eco/selftest
-	@sed -E '0,/^ +NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/{//d}' $(CAVITY_OUT)/final.def > $(BUILD)/eco/selftest/moved_metal5.def
-	@! cmp -s $(BUILD)/eco/selftest/moved_metal5.def $(CAVITY_OUT)/final.def || { echo "no Metal5 wire was taken off"; exit 1; }
+	@sed -E '0,/^ +NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/{//d}' $(ECO_BASE)/cavity/final.def > $(BUILD)/eco/selftest/moved_metal5.def
+	@! cmp -s $(BUILD)/eco/selftest/moved_metal5.def $(ECO_BASE)/cavity/final.def || { echo "no Metal5 wire was taken off"; exit 1; }
 	@: > $(BUILD)/eco/selftest/no_nets.txt
-	@set +e; $(PYTHON) scripts/def_compare.py $(CAVITY_OUT)/final.def $(BUILD)/eco/selftest/moved_metal5.def \
+	@set +e; $(PYTHON) scripts/def_compare.py $(ECO_BASE)/cavity/final.def $(BUILD)/eco/selftest/moved_metal5.def \
 	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --nets $(BUILD)/eco/selftest/no_nets.txt --layers $(ECO_LAYERS) \
 	    > $(BUILD)/eco/selftest/moved_metal5.log 2>&1; status=$$?; set -e; \
 	 grep -E '^FAIL' $(BUILD)/eco/selftest/moved_metal5.log || true; \
@@ -446,10 +450,10 @@ metal-eco-compare-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py
 # The comparison must pass a tapped net that keeps every item of the release
 # and gains a pin and a Metal2 wire, and refuse one whose release wire was
 # moved or dropped.
-metal-eco-tap-selftest: $(CAVITY_OUT)/final.def scripts/def_compare.py scripts/def_tap_cases.py
+metal-eco-tap-selftest: $(ECO_BASE)/cavity/final.def scripts/def_compare.py scripts/def_tap_cases.py
 	@mkdir -p $(BUILD)/eco/selftest
-	@$(PYTHON) scripts/def_tap_cases.py $(CAVITY_OUT)/final.def --out $(BUILD)/eco/selftest
-	@compare() { $(PYTHON) scripts/def_compare.py $(CAVITY_OUT)/final.def $(BUILD)/eco/selftest/$$1.def \
+	@$(PYTHON) scripts/def_tap_cases.py $(ECO_BASE)/cavity/final.def --out $(BUILD)/eco/selftest
+	@compare() { $(PYTHON) scripts/def_compare.py $(ECO_BASE)/cavity/final.def $(BUILD)/eco/selftest/$$1.def \
 	    --lef $(PLATFORM_LEF)/sg13g2_tech.lef --nets $(BUILD)/eco/selftest/tap_nets.txt --layers $(ECO_LAYERS) \
 	    > $(BUILD)/eco/selftest/$$1.log 2>&1; }; \
 	 compare tap_kept || { cat $(BUILD)/eco/selftest/tap_kept.log; echo "the kept tap was refused"; exit 1; }; \

@@ -63,9 +63,9 @@ def check_mix(failures, clusters):
                            f"numbered from 0")
 
 
-def check_connections(failures, design, clusters, library, nets_of):
+def check_connections(failures, design, clusters, library, nets_of, used=frozenset()):
     """Inputs on the cluster's own tie nets, at most TIE_FANOUT a tie cell, outputs open."""
-    spare_names = {name for cells in clusters.values() for name in cells}
+    spare_names = {name for cells in clusters.values() for name in cells} - used
     for net, connections in design["nets"].items():
         match = TIE_NET.match(net)
         if not match:
@@ -84,6 +84,8 @@ def check_connections(failures, design, clusters, library, nets_of):
     inputs = 0
     for cluster, cells in clusters.items():
         for name, (kind, _, master) in cells.items():
+            if name in used:
+                continue
             cell = library.get(master)
             if not failures.check(cell is not None, f"{name}: no Liberty for {master}"):
                 continue
@@ -140,6 +142,8 @@ def main():
     parser.add_argument("--lib", required=True, help="Liberty of the standard cells")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, SRAMs and partitions")
     parser.add_argument("--clock", action="append", default=[], help="clock input port")
+    parser.add_argument("--used", action="append", default=[],
+                        help="patch of a metal-only change, whose spares are in use and not judged as spares")
     args = parser.parse_args()
 
     failures = Failures()
@@ -165,7 +169,16 @@ def main():
         if not clusters:
             raise Unreadable(f"{args.def_path}: no spare cell")
         check_mix(failures, clusters)
-        inputs, spare_names = check_connections(failures, design, clusters, library, nets_of)
+        used = set()
+        for patch in args.used:
+            with open(patch) as stream:
+                for line in stream:
+                    words = line.split("#", 1)[0].split()
+                    if len(words) >= 3 and words[0] in ("connect", "disconnect") and SPARE_NAME.match(words[1]):
+                        used.add(words[1])
+        if args.used:
+            print(f"spares in use by the change: {len(used)} {' '.join(sorted(used))}")
+        inputs, spare_names = check_connections(failures, design, clusters, library, nets_of, used)
 
         # out of the scan chains and the clock trees
         lef_pins = {name: {"size": (master.width, master.height), "class": master.kind, "pins": {}}

@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF with the vias")
     parser.add_argument("--nets", default=None, help="file of the nets that may change, one a line")
     parser.add_argument("--layers", default="", help="layers that may change, separated by commas")
+    parser.add_argument("--taps", default=None,
+                        help="file of the tapped nets, which keep every item of the start; without it every net that only gains pins is one")
     args = parser.parse_args()
 
     with open(args.start) as stream:
@@ -122,6 +124,10 @@ def main():
         with open(args.nets) as stream:
             allowed_nets = {line.strip() for line in stream if line.strip()}
     allowed_layers = {layer for layer in args.layers.split(",") if layer}
+    taps = None
+    if args.taps:
+        with open(args.taps) as stream:
+            taps = {line.strip() for line in stream if line.strip()}
 
     faults = []
 
@@ -160,7 +166,7 @@ def main():
             rewired.append(name)
         # A net that only gains pins, and was routed in the start, is tapped:
         # every item of its start must stay, and it may only gain items.
-        if old_items and old_connections < new_connections:
+        if old_items and old_connections < new_connections and (taps is None or name in taps):
             tapped.append(name)
             missing = old_items - new_items
             if missing:

@@ -464,7 +464,7 @@ def verilog(node, names):
     return f'({verilog(node[1], names)} {operator} {verilog(node[2], names)})'
 
 
-def map_function(assigns, inputs, liberty, work):
+def map_function(assigns, inputs, liberty, work, allowed=tuple(SPARE_LOGIC)):
     """Map the cone (assignments over inputs x0.. to y) onto the spare cell types."""
     ports = ', '.join(f'input x{index}' for index in range(len(inputs)))
     wires = ''.join(f'  wire {left};\n' for left, _ in assigns if left != 'y')
@@ -472,7 +472,7 @@ def map_function(assigns, inputs, liberty, work):
     source = work / 'cone.v'
     source.write_text(f'module cone({ports}, output y);\n{wires}{body}endmodule\n')
     mapped = work / 'cone_mapped.v'
-    allowed = set(SPARE_LOGIC)
+    allowed = set(allowed)
     cells = read_liberty(liberty)
     banned = sorted(name for name in cells if name not in allowed)
     ban_file = work / 'dont_use.txt'
@@ -523,6 +523,15 @@ class Patch:
                     return name
         raise Failure(f'no free spare {cell} in any cluster')
 
+    def trial_cost(self, kinds, spot):
+        """Summed distance from the spot of the spares that a mapping would take."""
+        saved = set(self.used)
+        try:
+            return sum(self.distance(self.places[self.take(kind, self.nearest_clusters(spot))], spot)
+                       for kind in kinds)
+        finally:
+            self.used = saved
+
     def net(self, stem):
         self.counter[stem] += 1
         name = f'eco_{stem}_{self.counter[stem]}'
@@ -555,6 +564,8 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', default='eco')
+    parser.add_argument('--avoid', action='append', default=[],
+                        help='spare cell that the router cannot enter, left out of the mapping')
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -629,15 +640,15 @@ def main():
         return proven[node]
 
     def pick(node, spot=None):
-        """The proved release net of a node: the true polarity first, then the nearest."""
+        """The proved release net of a node: the true polarity first, then one below Metal5, then the nearest."""
         options = []
         for net, inverted in proven_options(node):
             place = old_driver_place(net) if net in old_sim.driver else None
             distance = patch.distance(place, spot) if place and spot else 0
-            options.append((inverted, distance, net))
+            options.append((inverted, net in high_nets, distance, net))
         if not options:
             raise Failure(f'no release net with fewer than {MAX_FANOUT} loads is proved to be {node}')
-        inverted, _, net = min(options)
+        inverted, _, _, net = min(options)
         return net, inverted
 
     for value in candidates:
@@ -654,6 +665,7 @@ def main():
         return None
 
     patch = Patch(old, places, units)
+    patch.used.update(arguments.avoid)
     work = Path(tempfile.mkdtemp(prefix='eco_patch_'))
     if arguments.metal is not None:
         patch.comment('metal revision')
@@ -872,7 +884,25 @@ def main():
             for pin, (direction, _) in cells[cell]['pins'].items():
                 if direction == 'output' and pins.get(pin) and pins[pin][0] in names:
                     assigns.append((names[pins[pin][0]], verilog(new_sim.function(cell, pin), inputs)))
-        mapped = map_function(assigns, nets, arguments.liberty, work)
+        # Mappings onto narrower sets of spare types, the one whose cells
+        # lie nearest the cone's inputs kept, so that it spreads over as few
+        # clusters as the mix allows.
+        best = None
+        for allowed in (SPARE_LOGIC, [cell for cell in SPARE_LOGIC if not re.search(r'nand3|nor3', cell)],
+                        ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_a21oi_1', 'sg13g2_o21ai_1',
+                         'sg13g2_buf_4'],
+                        ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_buf_4']):
+            candidate = map_function(assigns, nets, arguments.liberty, work, allowed)
+            kinds = re.findall(r'(sg13g2_\w+)\s+\S+\s*\(', candidate.split('endmodule')[0])
+            try:
+                cost = patch.trial_cost(kinds, spot)
+            except Failure:
+                continue
+            if best is None or cost < best[0]:
+                best = (cost, candidate)
+        if best is None:
+            raise Failure(f'no mapping of the cone in front of {target_net} fits the free spares')
+        mapped = best[1]
         report.append(f'cone of {target_net}: {len(gates)} gates in the new netlist, {len(leaves)} cut nets, '
                       f'inputs {", ".join(nets)}')
         return build(mapped, nets, output_net, spot, stem), nets
@@ -1001,7 +1031,7 @@ def main():
             patch.connect(gate, 'A1', flag)
             patch.connect(gate, 'A2', partner_old)
             patch.lines.append(f'disconnect {load} {load_pin}')
-            patch.lines.append(f'connect {gate} B1 {net}')
+            patch.connect(gate, 'B1', net)
             patch.connect(gate, 'Y', low)
             patch.connect(inverter, 'A', low)
             patch.connect(inverter, 'Y', high)
@@ -1020,7 +1050,7 @@ def main():
             patch.connect(term, 'B', partner_old)
             patch.connect(term, 'Y', not_term)
             patch.lines.append(f'disconnect {load} {load_pin}')
-            patch.lines.append(f'connect {gate} A {net}')
+            patch.connect(gate, 'A', net)
             patch.connect(gate, 'B', not_term)
             patch.connect(gate, 'Y', low)
             patch.connect(inverter, 'A', low)
@@ -1029,7 +1059,7 @@ def main():
             report.append(f'{name}: {load}/{load_pin} takes {net} AND NOT ({added_q[q_net]} AND {partner_old})')
 
     report.append(f'matches proved: {proofs["run"] - proofs["failed"]} of {proofs["run"]} tried')
-    used = sorted(patch.used)
+    used = sorted(patch.used - set(arguments.avoid))
     report.append(f'spares used: {len(used)}: ' + ' '.join(used))
     clusters = sorted({int(SPARE_NAME.match(name).group(1)) for name in used})
     report.append('clusters: ' + ' '.join(f'c{cluster:02d}' for cluster in clusters))

@@ -39,13 +39,17 @@ ECO_STEM_cavity := drive_sat
 ECO_STEM_anhinga := loop_sat
 ECO_TITLE_cavity := Saturation flag of the partition, STATUS bit 2 drive_sat
 ECO_TITLE_anhinga := Saturation flag of the top, STATUS bit 3 loop_sat
+# Spare pins that the router found shut in by the release's held wiring
+# (DRT-0073), which the derivation leaves out.
+ECO_AVOID_cavity :=
+ECO_AVOID_anhinga := spare_c06_inv_1
 
 .PHONY: eco-patch check-eco-patch
 
 eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(1)/final.v --new $(BUILD)/$(1)/synth.v \
     --def $(RELEASE_BASE_BUILD)/$(1)/final.def --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
     --inserted 'scan_out*' --metal $(ECO_METAL) --stem $(ECO_STEM_$(1)) --title '$(ECO_TITLE_$(1))' \
-    --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
+    $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
 
 eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
 	@mkdir -p $(ECO_OUT)/derived

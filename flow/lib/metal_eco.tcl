@@ -318,19 +318,21 @@ proc top_level {shapes} {
   return $top
 }
 
-# A net that only gains pins, and was routed in the release, is tapped: it
-# keeps its release wiring and gets a branch to each new pin. Any other
-# touched net is routed again whole.
+# A net that only gains pins, and has release wiring above the change's
+# top layer, is tapped: it keeps its release wiring and gets a branch to
+# each new pin. Any other touched net is routed again whole, which keeps
+# the router clear of pins that its own held vias shut in.
+set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
 set taps [dict create]
 dict for {name net} $touched {
-  if {[dict exists $gained $name] && ![dict exists $lost $name] && [$net getWire] ne "NULL"} {
+  if {[dict exists $gained $name] && ![dict exists $lost $name] && [$net getWire] ne "NULL"
+      && [top_level [wire_shapes [$net getWire]]] > $eco_top_level} {
     dict set taps $name $net
   }
 }
 
 # A rewired net must have no wire above the change's top layer in the
 # release, because its new route could not put that wiring back.
-set eco_top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
 set too_high {}
 dict for {name net} $touched {
   set wire [$net getWire]
