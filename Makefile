@@ -31,8 +31,8 @@ REVISION_CELLS := $(shell sed -n 's/^set revision_pattern {\(.*\)}$$/\1/p' flow/
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
-            check-readback check-readback-selftest check-revision check-revision-selftest \
-            check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist equiv signoff-bench
+            check-readback check-readback-selftest check-revision check-revision-selftest check-saturation \
+            check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist check-saturation-netlist equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
@@ -43,6 +43,7 @@ include scripts/image.mk
 include scripts/units.mk
 include scripts/readback.mk
 include scripts/revision.mk
+include scripts/saturation.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk
@@ -58,6 +59,7 @@ help:
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
 	@echo "         unit-setpoint unit-setpoint-selftest"
 	@echo "         check-revision check-revision-selftest check-revision-netlist check-revision-final"
+	@echo "         check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done

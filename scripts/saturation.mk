@@ -1,0 +1,72 @@
+# Saturation flags of both levels
+# The testbench drives the top at its pins, makes the partitions' drive and
+# the sum loop clip, and reads drive_sat and loop_sat through the register
+# port. It runs on the RTL, on the synthesized netlists, on the final
+# netlists of the metal-only change, and on the release's own final
+# netlists, which have no flags and must fail on every read that expects one
+# set.
+
+SATURATION_CHECKS := $(BUILD)/checks/saturation
+SATURATION_SELFTEST := $(BUILD)/checks/selftest/saturation
+SATURATION_TIMEOUT ?= 900
+
+SATURATION_MODELS = $(SIM_CELLS) $(SIM_SRAMS)
+SATURATION_RTL_SOURCES = $(SATURATION_MODELS) $(RTL)
+
+SATURATION_CAVITY_NETLIST ?= $(BUILD)/eco/$(ECO)/cavity/final.v
+SATURATION_TOP_NETLIST ?= $(BUILD)/eco/$(ECO)/anhinga/final.v
+
+# the layout that the metal-only change starts from
+SATURATION_OLD_CAVITY_NETLIST ?= $(cavity_FINAL)/final.v
+SATURATION_OLD_TOP_NETLIST ?= $(anhinga_FINAL)/final.v
+
+.PHONY: check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest
+
+# One run: $(1) folder, $(2) design and models. The run must end by itself
+# with exactly one verdict.
+define saturation_simulate
+	@for file in $(2); do test -s $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) tests/saturation_tb.sv > $(1)/files.f
+	@set +e; start=$$(date +%s); \
+	 timeout $(SATURATION_TIMEOUT) $(call SIM_RUN,$(1)/files.f,saturation_tb) > $(1)/sim.log 2>&1; \
+	 echo $$? > $(1)/status; echo "simulation took $$(( $$(date +%s) - start )) s"
+	@grep -E '^saturation:|^SATURATION (PASS|FAIL)' $(1)/sim.log || true
+	@test "$$(grep -cxE 'SATURATION (PASS|FAIL)' $(1)/sim.log)" -eq 1 \
+	 || { grep -E '^(ERROR|Error|error)' $(1)/sim.log || tail -5 $(1)/sim.log; echo "no single verdict in $(1)/sim.log"; exit 1; }
+endef
+
+# $(1) folder
+define saturation_passed
+	@test "$$(cat $(1)/status)" -eq 0 || { echo "the simulation in $(1) ended with $$(cat $(1)/status)"; exit 1; }
+	@grep -qx 'SATURATION PASS' $(1)/sim.log || { echo "SATURATION FAIL, see $(1)/sim.log"; exit 1; }
+endef
+
+check-saturation: $(SATURATION_RTL_SOURCES) tests/saturation_tb.sv
+	$(call saturation_simulate,$(SATURATION_CHECKS)/rtl,$(SATURATION_RTL_SOURCES))
+	$(call saturation_passed,$(SATURATION_CHECKS)/rtl)
+
+check-saturation-netlist: $(SATURATION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v tests/saturation_tb.sv
+	$(call saturation_simulate,$(SATURATION_CHECKS)/synth,$(SATURATION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v)
+	$(call saturation_passed,$(SATURATION_CHECKS)/synth)
+
+# The final netlists are read where the flow left them, and never built here.
+check-saturation-final: $(SATURATION_MODELS) tests/saturation_tb.sv
+	$(call saturation_simulate,$(SATURATION_CHECKS)/final,$(SATURATION_MODELS) $(SATURATION_CAVITY_NETLIST) $(SATURATION_TOP_NETLIST))
+	$(call saturation_passed,$(SATURATION_CHECKS)/final)
+
+# The release without flags must fail on every read that expects a flag
+# set, and on nothing else: every error line ends with "expected set", and
+# their number is the number of such reads that the run counted.
+check-saturation-selftest: $(SATURATION_MODELS) tests/saturation_tb.sv
+	$(call saturation_simulate,$(SATURATION_SELFTEST),$(SATURATION_MODELS) $(SATURATION_OLD_CAVITY_NETLIST) $(SATURATION_OLD_TOP_NETLIST))
+	@test "$$(cat $(SATURATION_SELFTEST)/status)" -ne 0 || { echo "the run on the release without flags ended with 0"; exit 1; }
+	@grep -qx 'SATURATION FAIL' $(SATURATION_SELFTEST)/sim.log || { echo "the run on the release without flags passed"; exit 1; }
+	@expected=$$(sed -n 's/^saturation: \([0-9][0-9]*\) reads expected a flag set.*/\1/p' $(SATURATION_SELFTEST)/sim.log); \
+	 errors=$$(grep -c '^saturation: error:' $(SATURATION_SELFTEST)/sim.log); \
+	 refused=$$(grep -c '^saturation: error: .* expected set$$' $(SATURATION_SELFTEST)/sim.log); \
+	 test -n "$$expected" || { echo "no count of reads that expect a flag set"; exit 1; }; \
+	 test "$$expected" -gt 0 || { echo "no read expected a flag set"; exit 1; }; \
+	 test "$$errors" -eq "$$refused" || { echo "$$(( errors - refused )) of $$errors errors are not a flag expected set"; exit 1; }; \
+	 test "$$refused" -eq "$$expected" || { echo "$$refused of $$expected reads that expect a flag set failed"; exit 1; }; \
+	 echo "the release without flags fails on all $$expected reads that expect a flag set, and on nothing else, as expected"
