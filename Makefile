@@ -37,6 +37,7 @@ CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint unit
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
 
 include tools/tools.mk
+include scripts/release_base.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/image.mk
@@ -176,7 +177,7 @@ FORCE:
 # after the builds runs, and the target fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
               check-image-gain check-handoff check-revision-final check-spares-cavity check-spares-anhinga \
-              check-spares-selftest metal-eco-check-cells metal-eco-compare-selftest
+              check-spares-selftest metal-eco-check-cells metal-eco-compare-selftest metal-eco-tap-selftest
 
 SIGNOFF_FLAGS ?= --record
 
