@@ -16,9 +16,9 @@ SATURATION_RTL_SOURCES = $(SATURATION_MODELS) $(RTL)
 SATURATION_CAVITY_NETLIST ?= $(BUILD)/eco/$(ECO)/cavity/final.v
 SATURATION_TOP_NETLIST ?= $(BUILD)/eco/$(ECO)/anhinga/final.v
 
-# the layout that the metal-only change starts from
-SATURATION_OLD_CAVITY_NETLIST ?= $(cavity_FINAL)/final.v
-SATURATION_OLD_TOP_NETLIST ?= $(anhinga_FINAL)/final.v
+# release 1.2, rebuilt as the start of its metal-only changes
+SATURATION_OLD_CAVITY_NETLIST ?= $(RELEASE_BASE_BUILD)/cavity/final.v
+SATURATION_OLD_TOP_NETLIST ?= $(RELEASE_BASE_BUILD)/anhinga/final.v
 
 .PHONY: check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest
 
