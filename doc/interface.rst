@@ -205,7 +205,8 @@ Address Name               Access Reset       Fields
 
 ``ID`` names the register map and ``REVISION`` the release; the values in
 the reset column are those of release 1.2 with metal revision 0
-(Specification, Identification and revision). ``REVISION`` is new at
+(Specification, Identification and revision). Release 1.2.1 reads
+0x00010201 at both levels. ``REVISION`` is new at
 release 1.2, at an address that map 1.0 leaves unmapped, so 1.0 and 1.1 read
 0 there. Its metal field is set by the wiring of the level's revision cells
 and changes with each metal-only change of that level.

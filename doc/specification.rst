@@ -648,7 +648,8 @@ multipliers gives, at T_k + 12, for I and Q alike::
     D_k   = sat18(((LOOP_KP * e_k) >>> 12) + (integ >>> 12))
 
 and with loop_en clear, integ = 0 and D_k = Sp(T_k + 7). integ is 0 after
-reset. LOOP_KP and LOOP_KI are the register values just after T_k + 7.
+reset. Its register loads at T_k + 11, one edge ahead of D, which only the
+saturation flag shows. LOOP_KP and LOOP_KI are the register values just after T_k + 7.
 
 Step response. With the image canceller on, the loop must settle a setpoint
 step within 1.5 times the settling time and overshoot of the same loop without
@@ -832,11 +833,14 @@ chains to its own scan ports (see :doc:`interface`). Clock gates are the kit's
 scan-enabled gate behind the ``clock_gate`` wrapper, with scan_en on its test
 enable.
 
-Every register of the design is on a chain. The spare flops that the layout
+Every register of the design is on a chain, except the registers that a
+metal-only change builds on spare flops. The spare flops that the layout
 adds from release 1.2 (:doc:`floorplan`, Spare cells) hold no state of the
 design: they sit in reset with their clock pins tied, outside the chains,
 until a metal-only change uses one, and that change's record says whether
-it also splices the flop into a chain.
+it also splices the flop into a chain. Release 1.2.1 leaves its six flag
+registers (one in each partition and five at the top, see `Saturation
+flags`_) off the chains.
 
 Floorplan and power
 -------------------
@@ -973,22 +977,28 @@ saturation stage loads a value whose unclamped form lies outside the 16-bit
 range. That edge is one edge before the clamped sample reaches the
 ``drive`` register, so for drive(t) the flag is set at edge t - 1.
 
-At the top, ``loop_sat`` (bit 3) is set at each loop update at which
-sat32 of the integrator or sat18 of D changes the value, for I or Q. The
-integrator loads at T_k + 11 and D at T_k + 12, so an integrator
-saturation sets the flag at T_k + 11 and a drive saturation at T_k + 12.
-With CONTROL.loop_en clear the loop neither integrates nor saturates, and
-the flag is not set.
+At the top, ``loop_sat`` (bit 3) is set for each loop update at which
+sat32 of the integrator or sat18 of D changes the value, for I or Q, at the
+edge after that update. The integrator loads at T_k + 11 and D at T_k + 12,
+so an integrator saturation sets the flag at T_k + 12 and a drive
+saturation at T_k + 13. Both sums settle late in the cycle, so each
+update's saturation is registered beside its own clamp before it reaches
+the flag. With CONTROL.loop_en clear the loop neither integrates nor
+saturates, and the flag is not set.
 
 Both flags are 0 after ``core_rst_n`` and cleared by a write of 1 to their
-bit, at the edge at which the write lands (:doc:`interface`, Read
-latency). A saturation at that same edge leaves the flag set, so no
-saturation is lost between a read and the clearing write. A read returns
+bit, at the edge at which the write lands (`Register read-back`_ gives the
+edges). A saturation that sets the flag at that same edge leaves it set,
+so no saturation is lost between a read and the clearing write. A read returns
 the flag as it stands just before the edge at which the level's answer
 register loads (``rb_rdata`` in a partition, ``acc_rdata`` at the top).
 
 Release 1.2.1 adds both flags to the layout of release 1.2 by a metal-only
-change, with spare cells of the level's spare clusters and no new cell.
+change, with spare cells of the level's spare clusters and no new cell,
+and reads 0x00010201 in ``REVISION`` at both levels. The bits were 0 in
+every earlier release, so ``ID`` keeps its value. ``loop_sat`` covers the
+integrator and D only: the error's sat18 and the split's sat16 are not
+flagged.
 
 Register map
 ------------

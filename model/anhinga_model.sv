@@ -296,7 +296,7 @@ package anhinga_model_pkg;
 
     // sum loop and split
     longint loop_integ_i, loop_integ_q;
-    bit loop_sat;
+    bit loop_sat, loop_sat_next;
     longint split_plus_i, split_plus_q, split_minus_i, split_minus_q;
     longint setpoint_out_i [4];
     longint setpoint_out_q [4];
@@ -458,6 +458,7 @@ package anhinga_model_pkg;
       loop_integ_i = 0;
       loop_integ_q = 0;
       loop_sat = 0;
+      loop_sat_next = 0;
       drive_total_i = 0;
       drive_total_q = 0;
       split_plus_i = 0;
@@ -875,13 +876,18 @@ package anhinga_model_pkg;
       int slot;
       longint total_i, total_q;
 
-      // The integrator loads at T_k + 11, one edge ahead of D.
+      // A saturating update reaches the flag one edge later. The integrator
+      // loads at T_k + 11 and D at T_k + 12.
+      if (loop_sat_next)
+        loop_sat = 1;
+      loop_sat_next = 0;
+
       if (due(11, slot) && top_frame[slot].loop_en) begin
         longint integ_i, integ_q;
         integ_i = loop_integ_i + sra(top_frame[slot].loop_ki * top_frame[slot].error_i, 4);
         integ_q = loop_integ_q + sra(top_frame[slot].loop_ki * top_frame[slot].error_q, 4);
         if (integ_i != sat(integ_i, 32) || integ_q != sat(integ_q, 32))
-          loop_sat = 1;
+          loop_sat_next = 1;
       end
 
       if (due(12, slot)) begin
@@ -892,7 +898,7 @@ package anhinga_model_pkg;
           unclamped_i = sra(top_frame[slot].loop_kp * top_frame[slot].error_i, 12) + sra(loop_integ_i, 12);
           unclamped_q = sra(top_frame[slot].loop_kp * top_frame[slot].error_q, 12) + sra(loop_integ_q, 12);
           if (unclamped_i != sat(unclamped_i, 18) || unclamped_q != sat(unclamped_q, 18))
-            loop_sat = 1;
+            loop_sat_next = 1;
           drive_total_i = 18'(sat(unclamped_i, 18));
           drive_total_q = 18'(sat(unclamped_q, 18));
         end else begin

@@ -176,10 +176,29 @@ module sum_loop (
   end
 
   // A loop update saturates where the integrator's 33-bit sum leaves 32 bits
-  // or the drive's 23-bit sum leaves 18 bits, for I or Q.
-  assign saturating = enabled
-                    & (((frame_phase == INTEGRATOR_PHASE) & (overflow32(integral_sum_i) | overflow32(integral_sum_q)))
-                     | ((frame_phase == DRIVE_PHASE) & (overflow18(drive_sum_i) | overflow18(drive_sum_q))));
+  // or the drive's 23-bit sum leaves 18 bits, for I or Q. The sums settle
+  // late in the cycle, and the I and Q datapaths lie apart, so each sum's
+  // saturation is registered beside its own clamp and reaches the flag one
+  // edge after the update.
+  logic [1:0] integrator_saturated;
+  logic [1:0] drive_saturated;
+  logic integrator_update;
+  logic drive_update;
+
+  assign integrator_update = enabled & (frame_phase == INTEGRATOR_PHASE);
+  assign drive_update = enabled & (frame_phase == DRIVE_PHASE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_saturated <= '0;
+      drive_saturated <= '0;
+    end else begin
+      integrator_saturated <= {integrator_update & overflow32(integral_sum_q), integrator_update & overflow32(integral_sum_i)};
+      drive_saturated <= {drive_update & overflow18(drive_sum_q), drive_update & overflow18(drive_sum_i)};
+    end
+  end
+
+  assign saturating = |integrator_saturated | |drive_saturated;
 
   // drive
   assign drive_sum_i = 23'(product_i >>> 8) + 23'(integral_i >>> 12);

@@ -76,6 +76,9 @@ module saturation_tb;
   // T_k + 65.
   localparam int EVENT_LEAD = 5;
   localparam int LOOP_CLIP_EDGE = 52;
+
+  // loop_sat rises at the edge after the update that saturates.
+  localparam int LOOP_FLAG_LAG = 1;
   localparam int BURST_FIRST_DRIVE = 59;
   localparam int BURST_LAST_DRIVE = 66;
   localparam int PARTITION_LAST_SET = BURST_LAST_DRIVE - 1;
@@ -583,18 +586,19 @@ module saturation_tb;
   // Top, clearing edge
   //
   // With LOOP_KP = 2.0 and LOOP_KI = 0, D clips only in the frame whose
-  // error comes from full amplitude, at T_k + 52 alone.
+  // error comes from full amplitude, at T_k + 52 alone, and the flag rises
+  // at T_k + 53. The offsets count from that edge.
 
   task automatic top_clearing_edge(input int offset);
     int landing;
     int start;
     int beats;
-    string what = $sformatf("clearing write landing %0d edges from the clipping update", offset);
+    string what = $sformatf("clearing write landing %0d edges from the flag's setting edge", offset);
 
     align_to_beat();
     for (beats = 0; beats < 64; beats++) begin
       landing = beat_edge + beats * BEAT_EDGES + top_offset;
-      start = landing - offset - LOOP_CLIP_EDGE;
+      start = landing - offset - LOOP_CLIP_EDGE - LOOP_FLAG_LAG;
       if (start % R == 2 && start - EVENT_LEAD >= beat_edge + 3)
         break;
     end
