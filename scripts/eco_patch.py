@@ -11,14 +11,22 @@ import tempfile
 from collections import defaultdict
 from pathlib import Path
 
-WIDTH = 2048
-SEGMENT = 256
+WIDTH = 8192
+SEGMENT = 1024
 MASK = (1 << WIDTH) - 1
 SPARE_NAME = re.compile(r'^spare_c(\d+)_([a-z0-9]+)_(\d+)$')
 SPARE_LOGIC = ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_nand3_1', 'sg13g2_nor3_1',
                'sg13g2_a21oi_1', 'sg13g2_o21ai_1', 'sg13g2_mux2_1', 'sg13g2_xor2_1', 'sg13g2_buf_4']
 SPARE_FLOP = 'sg13g2_sdfrbpq_1'
 MAX_FANOUT = 8
+# Output transition that a tapped net's driver may reach at the slow corner,
+# under the constraints' 0.87 ns, and the load of a new branch's wire.
+SLEW_TARGET = 0.8
+# A buffer is only worth its cluster where it stands this much nearer the
+# driver than the gate it feeds.
+BUFFER_GAIN = 60.0
+WIRE_LOAD = 0.0002
+CLOCK_REACH = 150.0
 
 
 class Failure(Exception):
@@ -73,6 +81,67 @@ def read_liberty(path):
                 next_state = found.group(1) if found else None
         cells[name] = {'pins': pins, 'sequential': sequential, 'next_state': next_state, 'state': state_names}
     return cells
+
+
+def drive_limits(path, target):
+    """For each cell's output pin, the load in pF at which its slowest output transition reaches target ns,
+    at an input transition of about 0.33 ns, and each input pin's capacitance."""
+    text = Path(path).read_text()
+    library = next(liberty_groups(text, 0, len(text)))
+    limits = {}
+    inputs = {}
+    for kind, name, start, end in liberty_groups(text, library[2], library[3]):
+        if kind != 'cell':
+            continue
+        for pin_kind, pin_name, pin_start, pin_end in liberty_groups(text, start, end):
+            if pin_kind != 'pin':
+                continue
+            body = text[pin_start:pin_end]
+            if re.search(r'direction\s*:\s*"?input', body):
+                found = re.search(r'\bcapacitance\s*:\s*([0-9.]+)', body)
+                inputs[(name, pin_name)] = float(found.group(1)) if found else 0.0
+                continue
+            ceiling = re.search(r'max_capacitance\s*:\s*([0-9.]+)', body)
+            limit = float(ceiling.group(1)) if ceiling else 0.3
+            for table in re.finditer(r'(rise|fall)_transition\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*'
+                                     r'index_2\s*\("([^"]*)"\);\s*values\s*\((.*?)\);', body, re.S):
+                slews = [float(value) for value in table.group(2).split(',')]
+                loads = [float(value) for value in table.group(3).split(',')]
+                rows = [[float(value) for value in row.split(',')]
+                        for row in re.findall(r'"([^"]*)"', table.group(4))]
+                row = rows[min(range(len(slews)), key=lambda index: abs(slews[index] - 0.33))]
+                for index in range(1, len(loads)):
+                    if row[index] >= target:
+                        share = (target - row[index - 1]) / (row[index] - row[index - 1])
+                        limit = min(limit, loads[index - 1] + share * (loads[index] - loads[index - 1]))
+                        break
+            limits[(name, pin_name)] = limit
+    return limits, inputs
+
+
+def spef_loads(path):
+    """Total capacitance of each net in pF, from a SPEF."""
+    names = {}
+    loads = {}
+    scale = 1.0
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith('*C_UNIT'):
+                words = line.split()
+                scale = float(words[1]) * {'PF': 1.0, 'FF': 1e-3}[words[2].upper()]
+            elif line.startswith('*NAME_MAP'):
+                section = 'map'
+            elif line.startswith('*PORTS') or line.startswith('*D_NET'):
+                section = None
+            if section == 'map' and line.startswith('*') and not line.startswith('*NAME_MAP'):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1].replace('\\', '')
+            if line.startswith('*D_NET'):
+                words = line.split()
+                loads[names.get(words[1], words[1].replace('\\', ''))] = float(words[2]) * scale
+    return loads
 
 
 def parse_function(text):
@@ -343,7 +412,32 @@ class Simulation:
             stack.pop()
         return self.values[net]
 
+    def clock_enable(self, net):
+        """The enable of the clock gates between a register's clock pin and its root."""
+        enable = MASK
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            instance, pin = self.driver[net]
+            cell, pins = self.netlist.instances[instance]
+            model = self.cells.get(cell)
+            if model is None:
+                break
+            inputs = [name for name, (direction, _) in model['pins'].items() if direction == 'input']
+            if 'GATE' in inputs and 'CLK' in inputs:
+                gate = self.value(pins['GATE'][0]) if pins.get('GATE') else 0
+                if pins.get('SCE'):
+                    gate |= self.value(pins['SCE'][0])
+                enable &= gate
+                net = pins['CLK'][0]
+            elif len(inputs) == 1 and not model['sequential'] and pins.get(inputs[0]):
+                net = pins[inputs[0]][0]
+            else:
+                break
+        return enable
+
     def next_state(self, instance):
+        """The state after an edge at the root of the register's clock, clock gates included."""
         cell, pins = self.netlist.instances[instance]
         model = self.cells[cell]
         values = {}
@@ -351,7 +445,10 @@ class Simulation:
             if direction == 'input':
                 nets = pins.get(pin)
                 values[pin] = self.value(nets[0]) if nets else 0
-        return evaluate(parse_function(model['next_state']), values)
+        loaded = evaluate(parse_function(model['next_state']), values)
+        enable = self.clock_enable(pins['CLK'][0]) if pins.get('CLK') else MASK
+        held = self.value(pins['Q'][0]) if pins.get('Q') else pattern((instance, 'Q'), self.seed)
+        return (loaded & enable) | (held & ~enable & MASK)
 
 
 # Layout
@@ -498,6 +595,7 @@ class Patch:
         self.counter = defaultdict(int)
         self.spares = defaultdict(list)
         self.tapped = defaultdict(int)
+        self.added_loads = defaultdict(int)
         for name, (cell, pins) in old.instances.items():
             match = SPARE_NAME.match(name)
             if match and name in places:
@@ -514,6 +612,12 @@ class Patch:
 
     def nearest_clusters(self, spot):
         return sorted(self.centres, key=lambda cluster: self.distance(self.centres[cluster], spot))
+
+    def free(self, cell, cluster):
+        for number, name in sorted(self.spares[cell]):
+            if number == cluster and name not in self.used:
+                return name
+        return None
 
     def take(self, cell, clusters):
         for cluster in clusters:
@@ -543,6 +647,7 @@ class Patch:
         if pins.get(pin):
             self.lines.append(f'disconnect {instance} {pin}')
         self.lines.append(f'connect {instance} {pin} {net}')
+        self.added_loads[net] += 1
 
     def comment(self, text):
         self.lines.append('')
@@ -564,6 +669,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', default='eco')
+    parser.add_argument('--spef', help="the release's extraction at the slow corner, for the loads on tapped nets")
     parser.add_argument('--avoid', action='append', default=[],
                         help='spare cell that the router cannot enter, left out of the mapping')
     arguments = parser.parse_args()
@@ -578,6 +684,9 @@ def main():
         port, value = hold.split('=')
         holds[port] = MASK if value == '1' else 0
     places, units, spelled, high_nets = read_placement(arguments.def_path)
+    limits, pin_loads = drive_limits(arguments.liberty, SLEW_TARGET)
+    net_loads = spef_loads(arguments.spef) if arguments.spef else {}
+    added_load = defaultdict(float)
     report = []
 
     old_sim = Simulation(old, cells, holds, arguments.seed)
@@ -640,15 +749,19 @@ def main():
         return proven[node]
 
     def pick(node, spot=None):
-        """The proved release net of a node: the true polarity first, then one below Metal5, then the nearest."""
+        """The proved release net of a node: one whose driver carries a branch to the spot first, then the true
+        polarity, then one below Metal5, then the nearest."""
         options = []
         for net, inverted in proven_options(node):
+            if len(old_sim.loads[net]) + patch.added_loads[net] >= MAX_FANOUT:
+                continue
             place = old_driver_place(net) if net in old_sim.driver else None
             distance = patch.distance(place, spot) if place and spot else 0
-            options.append((inverted, net in high_nets, distance, net))
+            short = spot is not None and headroom(net, spot, 'sg13g2_nand2_1', 'A') < 0
+            options.append((short, inverted, net in high_nets, distance, net))
         if not options:
             raise Failure(f'no release net with fewer than {MAX_FANOUT} loads is proved to be {node}')
-        inverted, _, _, net = min(options)
+        _, inverted, _, _, net = min(options)
         return net, inverted
 
     for value in candidates:
@@ -658,6 +771,58 @@ def main():
     for name in added:
         _, pins = new.instances[name]
         added_q[pins['Q'][0]] = name
+
+    depths = {}
+
+    def depth(net):
+        """Cells between the registers or ports and a release net, a measure of how late it settles."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            driver = old_sim.driver.get(current)
+            model = cells.get(old.instances[driver[0]][0]) if driver else None
+            if not driver or not model or model['sequential']:
+                depths[current] = 0
+                stack.pop()
+                continue
+            pins = old.instances[driver[0]][1]
+            inputs = [pins[pin][0] for pin, (direction, _) in model['pins'].items()
+                      if direction == 'input' and pins.get(pin)]
+            waiting = [item for item in inputs if item not in depths]
+            if waiting:
+                stack += waiting
+                continue
+            depths[current] = 1 + max((depths[item] for item in inputs), default=0)
+            stack.pop()
+        return depths[net]
+
+    buffer_driver = {}
+    buffered = {}
+
+    def branch_load(net, place, cell, pin):
+        driver = old_sim.driver.get(net)
+        start = places.get(driver[0]) if driver else None
+        if net in buffer_driver:
+            start = places[buffer_driver[net]]
+        length = 1.3 * patch.distance(start, place) if start else 0.0
+        return length * WIRE_LOAD + pin_loads.get((cell, pin), 0.0)
+
+    def headroom(net, place, cell, pin):
+        """Load in pF that the net's driver has to spare once a pin at place joins it."""
+        if net in buffer_driver:
+            return (limits[('sg13g2_buf_4', 'X')] - added_load[net]
+                    - branch_load(net, place, cell, pin))
+        driver = old_sim.driver.get(net)
+        if not driver or net not in net_loads:
+            return 1.0
+        driver_cell = old.instances[driver[0]][0]
+        limit = limits.get((driver_cell, driver[1]))
+        if limit is None:
+            return 1.0
+        return limit - net_loads[net] - added_load[net] - branch_load(net, place, cell, pin)
 
     def old_driver_place(net):
         if net in old_sim.driver:
@@ -808,16 +973,116 @@ def main():
             rows.append(1 if value(target) else 0)
         return rows
 
-    # place a mapped cone on spares near a spot, returning the output net
-    def build(mapped, leaf_nets, output_net, spot, stem):
-        clusters = patch.nearest_clusters(spot)
+    # Place a mapped cone on spares, each gate in the cluster nearest its own
+    # inputs, from the cone's inputs on, so that a late input meets its
+    # first gate close by. Returns the output net; build.last holds the
+    # spare that drives it.
+    def build(mapped, leaf_nets, output_net, spot, stem, dry_run=False):
         wires = {}
+        build.cost = 0.0
         body = re.search(r'module cone\((.*?)\);(.*)endmodule', mapped, re.S).group(2)
         instances = re.findall(r'(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);', body, re.S)
         assigns = re.findall(r'assign\s+(\S+)\s*=\s*(\S+)\s*;', body)
         names = {}
+        driven = {}
         for cell, instance, connections in instances:
-            names[instance] = patch.take(cell, clusters)
+            for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
+                if pin in cells[cell]['pins'] and cells[cell]['pins'][pin][0] == 'output':
+                    driven[wire.strip().lstrip('\\')] = instance
+        pending = list(instances)
+        gate_depth = {}
+        substitutes = {}
+        build.last = None
+        while pending:
+            progress = False
+            for item in list(pending):
+                cell, instance, connections = item
+                sources = []
+                weights = []
+                ready = True
+                for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
+                    wire = wire.strip().lstrip('\\')
+                    if cells[cell]['pins'].get(pin, ('input',))[0] == 'output':
+                        continue
+                    if re.match(r'^x\d+$', wire):
+                        place = old_driver_place(leaf_nets[int(wire[1:])])
+                        if place:
+                            sources.append(place)
+                            weights.append(depth(leaf_nets[int(wire[1:])]))
+                    elif wire in driven:
+                        if driven[wire] not in names:
+                            ready = False
+                        else:
+                            sources.append(places[names[driven[wire]]])
+                            weights.append(gate_depth[driven[wire]])
+                if not ready:
+                    continue
+                leaf_inputs = [(leaf_nets[int(wire.strip().lstrip('\\')[1:])], pin)
+                               for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections)
+                               if re.match(r'^x\d+$', wire.strip().lstrip('\\'))]
+                # the latest inputs weigh most, so that their paths stay short
+                weights = [(weight + 1) ** 3 for weight in weights]
+                centre = ((sum(x * w for (x, _), w in zip(sources, weights)) / sum(weights),
+                           sum(y * w for (_, y), w in zip(sources, weights)) / sum(weights)) if sources else spot)
+                gate_depth[instance] = 1 + max((round(w ** (1 / 3)) - 1 for w in weights), default=0)
+                # the nearest cluster whose distance every tapped driver can carry
+                best = None
+                for cluster in patch.nearest_clusters(centre):
+                    spare = patch.free(cell, cluster)
+                    if spare is None:
+                        continue
+                    worst = min((headroom(net, places[spare], cell, pin) for net, pin in leaf_inputs), default=1.0)
+                    if best is None or worst > best[0]:
+                        best = (worst, spare)
+                    if worst >= 0:
+                        best = (worst, spare)
+                        break
+                if best is None:
+                    raise Failure(f'no free spare {cell} in any cluster')
+                if best[0] < 0 and not dry_run:
+                    for net, pin in leaf_inputs:
+                        room = headroom(net, places[best[1]], cell, pin)
+                        if room < 0:
+                            driver = old_sim.driver[net]
+                            report.append(f'{best[1]}/{pin}: {net} from {driver[0]} '
+                                          f'({old.instances[driver[0]][0]}) is {-room * 1000:.0f} fF over its load '
+                                          f'for {SLEW_TARGET} ns, with {net_loads[net] * 1000:.0f} fF in the release '
+                                          f'and the driver {patch.distance(places[driver[0]], places[best[1]]):.0f} um away')
+                names[instance] = best[1]
+                patch.used.add(best[1])
+                if not dry_run:
+                    for net, pin in leaf_inputs:
+                        # A driver that cannot carry the branch gets a spare
+                        # buffer in the cluster nearest to it, which then
+                        # serves every later tap of that net.
+                        source = places.get(old_sim.driver[net][0]) if old_sim.driver.get(net) else None
+                        nearer = source and patch.free('sg13g2_buf_4', patch.nearest_clusters(source)[0]) and \
+                            patch.distance(source, patch.centres[patch.nearest_clusters(source)[0]]) \
+                            < patch.distance(source, places[best[1]]) - BUFFER_GAIN
+                        if headroom(net, places[best[1]], cell, pin) < 0 and (net in buffered or nearer):
+                            if net not in buffered:
+                                spare_buffer = patch.take('sg13g2_buf_4', patch.nearest_clusters(source))
+                                buffer_net = patch.net(stem)
+                                patch.connect(spare_buffer, 'A', net)
+                                patch.connect(spare_buffer, 'X', buffer_net)
+                                added_load[net] += branch_load(net, places[spare_buffer], 'sg13g2_buf_4', 'A')
+                                buffer_driver[buffer_net] = spare_buffer
+                                buffered[net] = buffer_net
+                                report.append(f'{net} is buffered by {spare_buffer}, '
+                                              f'{patch.distance(source, places[spare_buffer]):.0f} um from its driver')
+                            substitutes[(instance, pin)] = buffered[net]
+                            net = buffered[net]
+                        added_load[net] += branch_load(net, places[best[1]], cell, pin)
+                build.cost += sum((round(w ** (1 / 3))) * patch.distance(places[names[instance]], source)
+                                  for source, w in zip(sources, weights))
+                if 'y' in [wire.strip() for _, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections)]:
+                    build.last = names[instance]
+                pending.remove(item)
+                progress = True
+            if not progress:
+                raise Failure('the mapped cone has a loop')
+        if dry_run:
+            return None
         for left, right in assigns:
             if left != 'y':
                 raise Failure(f'mapped cone assigns {left}')
@@ -837,7 +1102,7 @@ def main():
         for cell, instance, connections in instances:
             spare = names[instance]
             for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
-                patch.connect(spare, pin, net_for(wire))
+                patch.connect(spare, pin, substitutes.get((instance, pin)) or net_for(wire))
         return output_net
 
     def leaf_net(net, spot):
@@ -893,11 +1158,18 @@ def main():
                          'sg13g2_buf_4'],
                         ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_buf_4']):
             candidate = map_function(assigns, nets, arguments.liberty, work, allowed)
-            kinds = re.findall(r'(sg13g2_\w+)\s+\S+\s*\(', candidate.split('endmodule')[0])
+            saved = set(patch.used)
             try:
-                cost = patch.trial_cost(kinds, spot)
-            except Failure:
+                build(candidate, nets, output_net, spot, stem, dry_run=True)
+                cost = build.cost
+            except Failure as failure:
+                report.append(f'mapping onto {len(allowed)} spare types does not fit: {failure}')
                 continue
+            finally:
+                patch.used = saved
+            report.append(f'mapping onto {len(allowed)} spare types: '
+                          f'{len(re.findall(r"sg13g2_", candidate.split("endmodule")[0]))} cells, '
+                          f'depth-weighted wire {cost:.0f} um')
             if best is None or cost < best[0]:
                 best = (cost, candidate)
         if best is None:
@@ -920,39 +1192,60 @@ def main():
         if not spots:
             raise Failure(f'no placed input for {name}')
         spot = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
-        flop = patch.take(SPARE_FLOP, patch.nearest_clusters(spot))
         spare_flop_of[name] = patch.net(arguments.stem)
-        plans.append((name, flop, spot, d_net))
+        plans.append((name, spot, d_net))
 
-    for name, flop, spot, d_net in plans:
+    for name, spot, d_net in plans:
         cell, pins = new.instances[name]
-        patch.comment(f'{name} on the spare flop {flop}')
-        patch.connect(flop, 'Q', spare_flop_of[name])
-        flop_place = places[flop]
-        for pin in ('CLK', 'RESET_B'):
-            siblings = [other for other, (other_cell, other_pins) in new.instances.items()
-                        if other != name and other in old.instances and other_pins.get(pin) == pins[pin]]
-            pin_nets = {}
-            for other in siblings:
-                net = old.instances[other][1][pin][0]
-                pin_nets[net] = None
-            choices = []
-            for net in pin_nets:
-                loads = len(old_sim.loads[net])
-                driver_place = old_driver_place(net)
-                if loads >= MAX_FANOUT or driver_place is None:
-                    continue
-                choices.append((patch.distance(driver_place, flop_place), net, loads))
-            if not choices:
-                raise Failure(f'no {pin} net with fewer than {MAX_FANOUT} loads for {name}')
-            distance, net, loads = min(choices)
-            report.append(f'{name}: {pin} joins {net} ({loads} loads before, driver {distance:.1f} um away)')
-            patch.lines.append(f'# {pin} taps {net}')
-            patch.connect(flop, pin, net)
         patch.comment(f'next state of {name}')
         d_wire = patch.net(arguments.stem)
         realize(d_net, d_wire, spot, arguments.stem)
+        flop = patch.take(SPARE_FLOP, patch.nearest_clusters(places[build.last] if build.last else spot))
+        patch.comment(f'{name} on the spare flop {flop}')
         patch.connect(flop, 'D', d_wire)
+        patch.connect(flop, 'Q', spare_flop_of[name])
+        flop_place = places[flop]
+        for pin in ('CLK', 'RESET_B'):
+            # registers alone, so that the leaf has a register's latency
+            siblings = [other for other, (other_cell, other_pins) in new.instances.items()
+                        if other != name and other in old_registers and other in new_registers
+                        and other_pins.get(pin) == pins[pin]]
+            # The registers' own nets first, then the nets one buffer further
+            # up their tree, and so on, since most leaves are full.
+            pin_nets = {}
+            for other in siblings:
+                net = old.instances[other][1][pin][0]
+                level = 0
+                while net not in pin_nets or pin_nets[net] > level:
+                    pin_nets[net] = level
+                    driver = old_sim.driver.get(net)
+                    if not driver:
+                        break
+                    driver_cell, driver_pins = old.instances[driver[0]]
+                    model = cells.get(driver_cell)
+                    inputs = [item for item, (direction, _) in model['pins'].items()
+                              if direction == 'input'] if model else []
+                    if not model or model['sequential'] or len(inputs) != 1 or not driver_pins.get(inputs[0]):
+                        break
+                    net = driver_pins[inputs[0]][0]
+                    level += 1
+            choices = []
+            for net, level in pin_nets.items():
+                loads = len(old_sim.loads[net]) + patch.added_loads[net]
+                driver_place = old_driver_place(net)
+                if loads >= MAX_FANOUT or driver_place is None:
+                    continue
+                choices.append((level, patch.distance(driver_place, flop_place), net, loads))
+            if not choices:
+                raise Failure(f'no {pin} net with fewer than {MAX_FANOUT} loads for {name}')
+            # The lowest level within reach of the flop, so that the branch
+            # stays short; otherwise the nearest net.
+            near = [choice for choice in choices if choice[1] <= CLOCK_REACH]
+            level, distance, net, loads = min(near) if near else min(choices, key=lambda choice: choice[1])
+            report.append(f'{name}: {pin} joins {net}, {level} buffers above the registers\' own nets '
+                          f'({loads} loads before, driver {distance:.1f} um away)')
+            patch.lines.append(f'# {pin} taps {net}')
+            patch.connect(flop, pin, net)
 
     # changed registers: where the new next state is the release's OR a term
     # of a new register, the term is ORed in front of the register
@@ -960,17 +1253,18 @@ def main():
         cell, pins = old.instances[name]
         old_d = pins['D'][0]
         new_cell, new_pins = new.instances[name]
+        # The D pins are compared, under clock gates with the same enable.
+        if new_sim.clock_enable(new_pins['CLK'][0]) != old_sim.clock_enable(pins['CLK'][0]):
+            raise Failure(f'{name}: its clock gating differs from the release\'s')
         forced = {added_name: 0 for added_name in added}
         quiet = Simulation(new, cells, holds, arguments.seed, forced=forced)
-        if quiet.next_state(name) != old_sim.next_state(name):
-            raise Failure(f'{name}: the new next state with the new registers at 0 is not the release\'s')
-        full = new_sim.next_state(name)
         base = old_sim.value(old_d)
-        if old_sim.next_state(name) != base:
-            raise Failure(f'{name}: its D pin is not its next state in functional mode')
+        if quiet.value(new_pins['D'][0]) != base:
+            raise Failure(f'{name}: the new D with the new registers at 0 is not the release\'s')
+        full = new_sim.value(new_pins['D'][0])
         extra = full & ~base & MASK
-        if full & ~(base | extra) & MASK:
-            raise Failure(f'{name}: the new next state does not contain the release\'s')
+        if base & ~full & MASK:
+            raise Failure(f'{name}: the new D does not contain the release\'s')
         spot = places[name]
         term_leaves = []
         for q_net, register in added_q.items():
@@ -1009,7 +1303,7 @@ def main():
                 for level in (1, 0):
                     forced_sim = Simulation(old, cells, holds, arguments.seed,
                                             forced_nets={net: MASK if level else 0})
-                    if forced_sim.next_state(name) == MASK:
+                    if forced_sim.value(old_d) == MASK:
                         site = (net, level, loads[0])
                         break
             instance, _ = old_sim.driver[net]
