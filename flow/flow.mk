@@ -413,10 +413,19 @@ eco_nets_timing = $(call flow_env,$(1)) FLOW_BUILD=$(ECO_OUT)/$(1) FLOW_PARTITIO
     $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/lib/metal_eco_report.tcl > $(ECO_OUT)/$(1)/metal_eco_report.log 2>&1 \
     || { tail -30 $(ECO_OUT)/$(1)/metal_eco_report.log; exit 1; }; cat $(ECO_OUT)/$(1)/9_eco_nets_timing.rpt
 
+# The change fails on a negative slack through a touched net and on any pin
+# over its slew, capacitance or fanout limit, which a long new branch on a
+# weak driver brings.
+eco_limits = awk '/^max (slew|capacitance|fanout)/ {limits = 1} limits && /VIOLATED/ {print "metal eco: over a limit: " $$0; bad = 1} \
+    END {exit bad}' $(ECO_OUT)/$(1)/9_eco_timing.rpt \
+    && awk '$$3 ~ /^-/ || $$5 ~ /^-/ {print "metal eco: negative slack through " $$1 ": setup " $$3 ", hold " $$5; bad = 1} \
+    END {exit bad}' $(ECO_OUT)/$(1)/9_eco_nets_timing.rpt
+
 metal-eco-cavity: $(ECO_BASE)/cavity/cavity.lef
 	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity/9_eco.odb
 	@$(eco_views) $(ECO_VIEWS_cavity)
 	@$(call eco_nets_timing,cavity)
+	@$(call eco_limits,cavity)
 	@$(PYTHON) scripts/lef_compare.py $(ECO_BASE)/cavity/cavity.lef $(ECO_OUT)/cavity/cavity.lef
 	@$(MAKE) --no-print-directory $(ECO_OUT)/cavity.json $(ECO_OUT)/synth/cavity/synth.v
 
@@ -424,6 +433,7 @@ metal-eco-anhinga: metal-eco-cavity
 	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga/9_eco.odb
 	@$(eco_views) $(ECO_VIEWS_anhinga)
 	@$(call eco_nets_timing,anhinga)
+	@$(call eco_limits,anhinga)
 	@$(MAKE) --no-print-directory $(ECO_OUT)/anhinga.json $(ECO_OUT)/synth/anhinga/synth.v
 endif
 

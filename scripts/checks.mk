@@ -67,7 +67,7 @@ check-scan-cavity check-scan-anhinga: check-scan-%: $(SIM_CELLS) scripts/scan_sh
 	$(PYTHON) scripts/scan_shift.py $(call check_netlist_options,$*) --top $* --lib $(STD_SLOW_LIB) \
 	    --flow-log cavity=$(cavity_FINAL)/4_scan_stitch.log --flow-log $*=$($*_FINAL)/4_scan_stitch.log \
 	    --hold scan_en=1 --hold test_mode=1 $(foreach reset,core_rst_n $(if $(filter anhinga,$*),reg_rst_n),--hold $(reset)=1) \
-	    --out $(CHECKS)/scan_$*
+	    $(if $(SPARES_USED),$(foreach level,cavity $*,--off-chain $(level)=$(SPARES_USED)/$(level).patch)) --out $(CHECKS)/scan_$*
 	@printf '%s\n' $(SIM_CELLS) $(SIM_SRAMS) $(call check_netlists,$*) $(CHECKS)/scan_$*/scan_shift_tb.sv > $(CHECKS)/scan_$*/files.f
 	$(call check_simulate,$(CHECKS)/scan_$*,scan_shift_tb,SCAN PASS)
 

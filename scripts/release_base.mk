@@ -47,7 +47,8 @@ ECO_AVOID_anhinga := spare_c06_inv_1
 .PHONY: eco-patch check-eco-patch
 
 eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(1)/final.v --new $(BUILD)/$(1)/synth.v \
-    --def $(RELEASE_BASE_BUILD)/$(1)/final.def --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
+    --def $(RELEASE_BASE_BUILD)/$(1)/final.def --spef $(RELEASE_BASE_BUILD)/$(1)/9_eco_slow.spef \
+    --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
     --inserted 'scan_out*' --metal $(ECO_METAL) --stem $(ECO_STEM_$(1)) --title '$(ECO_TITLE_$(1))' \
     $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
 
@@ -67,3 +68,28 @@ check-eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_pa
 	   || { echo "eco/$(ECO)/$$level.patch is not what scripts/eco_patch.py derives"; exit 1; }; \
 	 done
 	@echo "the committed patches of $(ECO) are those derived from the release and the RTL"
+
+# Mask layers on which the change's GDS of each level differs from the
+# release's. Only Metal1 to Metal4 and Via1 to Via3 may.
+ECO_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+GDS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+.PHONY: check-eco-masks check-eco-masks-selftest
+
+check-eco-masks: scripts/gds_layers.py
+	@for level in cavity anhinga; do \
+	   $(GDS_PYTHON) scripts/gds_layers.py $(ECO_BASE)/$$level/final.gds $(ECO_OUT)/$$level/final.gds --map $(GDS_LAYER_MAP) \
+	     --allow $(ECO_MASKS) > $(ECO_OUT)/$$level/gds_layers.log || { cat $(ECO_OUT)/$$level/gds_layers.log; exit 1; }; \
+	   echo "$$level: $$(grep '^mask layers that differ' $(ECO_OUT)/$$level/gds_layers.log)"; \
+	 done
+
+# The comparison must refuse a change's GDS with a box added on Metal5.
+check-eco-masks-selftest: scripts/gds_layers.py tests/cases/doctor_gds.py
+	@mkdir -p $(BUILD)/checks/selftest/masks
+	@$(GDS_PYTHON) tests/cases/doctor_gds.py $(ECO_OUT)/cavity/final.gds --add-box 67/0 --out $(BUILD)/checks/selftest/masks/cavity.gds
+	@set +e; $(GDS_PYTHON) scripts/gds_layers.py $(ECO_BASE)/cavity/final.gds $(BUILD)/checks/selftest/masks/cavity.gds \
+	    --map $(GDS_LAYER_MAP) --allow $(ECO_MASKS) > $(BUILD)/checks/selftest/masks/check.log 2>&1; status=$$?; set -e; \
+	 grep '^FAIL' $(BUILD)/checks/selftest/masks/check.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the mask comparison, got $$status"; exit 1; }; \
+	 grep -q '^FAIL Metal5 67/0 changed' $(BUILD)/checks/selftest/masks/check.log || { echo "the Metal5 box was not named"; exit 1; }; \
+	 echo "mask comparison refuses the box added on Metal5 as expected"

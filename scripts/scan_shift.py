@@ -159,8 +159,9 @@ class Level:
                 if instance.master in self.cells and self.cells[instance.master].flop]
 
     def spare_flops(self):
-        """The spare flops, which stay out of the chains by design."""
-        return [instance for instance in self.flops() if unloaded_class(instance.name, instance.master, None) == "spare"]
+        """The spare flops still in reserve, their clock pins on a tie net, which stay out of the chains by design."""
+        return [instance for instance in self.flops() if unloaded_class(instance.name, instance.master, None) == "spare"
+                and re.match(r"^spare_c[0-9]{2}_tie_[0-9]+$", instance.connections.get("CLK", ""))]
 
 
 def describe(entry):
@@ -172,8 +173,10 @@ def describe(entry):
     return f"{target[0].name}/{target[1]}"
 
 
-def trace_level(name, modules, cells, partition_chains):
-    """Every chain of one module, keyed by the index of its scan_in bit."""
+def trace_level(name, modules, cells, partition_chains, off_chain=frozenset()):
+    """Every chain of one module, keyed by the index of its scan_in bit. The
+    registers that a metal-only change built on spare flops may stay off the
+    chains, and only those named."""
     level = Level(modules[name], modules, cells)
     chains = {}
     members = set()
@@ -187,11 +190,17 @@ def trace_level(name, modules, cells, partition_chains):
     chained_spares = sorted(member for member in members if member in spares)
     if chained_spares:
         raise Unreadable(f"{name}: the spare flops {', '.join(chained_spares[:3])} are on a chain")
-    own = len(level.flops()) - len(spares)
-    if len(members) != own:
-        raise Unreadable(f"{name}: {own - len(members)} of {own} flops are on no chain, spare flops left out")
+    unchained = sorted(instance.name for instance in level.flops()
+                       if instance.name not in members and instance.name not in spares)
+    allowed = [flop for flop in unchained if flop in off_chain]
+    missing = [flop for flop in unchained if flop not in off_chain]
+    if missing:
+        raise Unreadable(f"{name}: {len(missing)} of {len(level.flops()) - len(spares)} flops are on no chain, "
+                         f"spare flops left out: {', '.join(missing[:3])}")
     if spares:
         print(f"scan: {name}: {len(spares)} spare flops on no chain, as planned")
+    if allowed:
+        print(f"scan: {name}: {len(allowed)} registers of a metal-only change on no chain: {' '.join(allowed)}")
     return chains
 
 
@@ -313,6 +322,8 @@ def main():
                         help="MODULE=LOG: the scan stitch's log of a level")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the shift")
     parser.add_argument("--out", required=True, help="folder of the testbench")
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="MODULE=PATCH: a metal-only change whose spare flops that it clocks stay off the chains")
     arguments = parser.parse_args()
 
     try:
@@ -324,6 +335,14 @@ def main():
         for entry in arguments.flow_log:
             name, _, path = entry.partition("=")
             flow[name] = read_flow_chains(path)
+        off_chain = {}
+        for entry in arguments.off_chain:
+            name, _, path = entry.partition("=")
+            with open(path) as stream:
+                for line in stream:
+                    words = line.split("#", 1)[0].split()
+                    if len(words) == 4 and words[0] == "connect" and words[2] == "CLK":
+                        off_chain.setdefault(name, set()).add(words[1])
 
         if arguments.top not in flow:
             raise Unreadable(f"no scan stitch log given for {arguments.top}")
@@ -335,9 +354,10 @@ def main():
         for name in partitions:
             if name not in flow:
                 raise Unreadable(f"no scan stitch log given for the partition {name}")
-            for index, (length, inversions, _) in trace_level(name, modules, cells, {}).items():
+            for index, (length, inversions, _) in trace_level(name, modules, cells, {},
+                                                              off_chain.get(name, frozenset())).items():
                 partition_chains[(name, index)] = (length, inversions)
-        chains = trace_level(arguments.top, modules, cells, partition_chains)
+        chains = trace_level(arguments.top, modules, cells, partition_chains, off_chain.get(arguments.top, frozenset()))
 
         # the chain table against the flow's reports
         clocks = {}

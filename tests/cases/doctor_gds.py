@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write a copy of a GDS in which one structure carries another cell's name, as bad input for the cell
 report, or from whose top structure every instance of one cell is taken out, as bad input for the
-antenna check."""
+antenna check, or with one box added to the top structure, as bad input for the mask layer comparison."""
 
 import argparse
 import sys
@@ -15,11 +15,22 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--rename", nargs=2, metavar=("FROM", "TO"))
     action.add_argument("--remove-instances", metavar="CELL")
+    action.add_argument("--add-box", metavar="LAYER/DATATYPE")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     layout = kdb.Layout()
     layout.read(arguments.gds)
+    if arguments.add_box:
+        layer, datatype = (int(part) for part in arguments.add_box.split("/"))
+        top = layout.top_cell()
+        box = top.bbox()
+        size = int(round(2.0 / layout.dbu))
+        corner = box.center()
+        top.shapes(layout.layer(layer, datatype)).insert(kdb.Box(corner.x, corner.y, corner.x + size, corner.y + size))
+        layout.write(arguments.out)
+        print(f"doctor: a 2 um box on {layer}/{datatype} added to {top.name} in {arguments.out}")
+        return 0
     if arguments.remove_instances:
         name = arguments.remove_instances
         if not layout.has_cell(name):
