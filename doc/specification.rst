@@ -838,9 +838,9 @@ metal-only change builds on spare flops. The spare flops that the layout
 adds from release 1.2 (:doc:`floorplan`, Spare cells) hold no state of the
 design: they sit in reset with their clock pins tied, outside the chains,
 until a metal-only change uses one, and that change's record says whether
-it also splices the flop into a chain. Release 1.2.1 leaves its six flag
-registers (one in each partition and five at the top, see `Saturation
-flags`_) off the chains.
+it also splices the flop into a chain. Release 1.2.1 leaves the registers of its
+saturation flags (two in each partition and five at the top, see
+`Saturation flags`_) off the chains.
 
 Floorplan and power
 -------------------
@@ -971,11 +971,12 @@ Each level keeps a sticky flag in its ``STATUS`` register that tells
 software when its arithmetic clipped. Without it a saturated drive or loop
 shows only as a cavity voltage that misses its setpoint.
 
-In a partition, ``drive_sat`` (bit 2) is set at every edge at which the
-upconverter's sat16 changes the drive sample, that is, at which the
-saturation stage loads a value whose unclamped form lies outside the 16-bit
-range. That edge is one edge before the clamped sample reaches the
-``drive`` register, so for drive(t) the flag is set at edge t - 1.
+In a partition, ``drive_sat`` (bit 2) is set for every drive sample that
+the upconverter's sat16 changes, that is, whose unclamped form lies outside
+the 16-bit range, at the edge at which that sample reaches the ``drive``
+register: for drive(t) the flag is set at edge t. The clamp is registered
+beside the saturation stage, one edge ahead, and the flag is set from that
+register.
 
 At the top, ``loop_sat`` (bit 3) is set for each loop update at which
 sat32 of the integrator or sat18 of D changes the value, for I or Q, at the

@@ -752,13 +752,12 @@ package anhinga_model_pkg;
 
     // upconverter
     function void upconvert(int c);
-      longint next_drive;
+      longint unclamped;
 
-      drive[c] = 16'(sat(sra(up_sp_i[c][2] * up_cos[c][2] - up_sp_q[c][2] * up_sin[c][2], 15), 16));
-
-      // The flag rises with the saturation stage, one edge ahead of the drive register.
-      next_drive = sra(up_sp_i[c][1] * up_cos[c][1] - up_sp_q[c][1] * up_sin[c][1], 15);
-      if (next_drive != sat(next_drive, 16))
+      // The flag rises with the clamped sample at the drive register.
+      unclamped = sra(up_sp_i[c][2] * up_cos[c][2] - up_sp_q[c][2] * up_sin[c][2], 15);
+      drive[c] = 16'(sat(unclamped, 16));
+      if (unclamped != sat(unclamped, 16))
         drive_sat[c] = 1;
       for (int i = 2; i > 0; i--) begin
         up_sp_i[c][i] = up_sp_i[c][i - 1];

@@ -88,7 +88,7 @@ module cavity
   logic capture_trigger_any;
   logic capture_frozen;
   logic [7:0] capture_pointer;
-  logic drive_saturating;
+  logic drive_clamped;
 
   // table ports
   logic nco_tbl_req;
@@ -189,7 +189,7 @@ module cavity
     .tune(tune),
     .capture_frozen(capture_frozen),
     .capture_pointer(capture_pointer),
-    .drive_saturating(drive_saturating),
+    .drive_clamped(drive_clamped),
     .nco_tbl_req(nco_tbl_req),
     .nco_tbl_we(nco_tbl_we),
     .nco_tbl_addr(nco_tbl_addr),
@@ -414,7 +414,7 @@ module cavity
     .cos(cos),
     .sin(sin),
     .drive(drive),
-    .saturating(drive_saturating)
+    .clamped(drive_clamped)
   );
 
 endmodule

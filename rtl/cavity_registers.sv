@@ -32,7 +32,7 @@ module cavity_registers
   input  logic [15:0] tune,
   input  logic capture_frozen,
   input  logic [7:0] capture_pointer,
-  input  logic drive_saturating,
+  input  logic drive_clamped,
   output logic nco_tbl_req,
   output logic nco_tbl_we,
   output logic [7:0] nco_tbl_addr,
@@ -169,7 +169,7 @@ module cavity_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drive_sat <= 1'b0;
-    end else if (drive_saturating) begin
+    end else if (drive_clamped) begin
       drive_sat <= 1'b1;
     end else if (write && rb_addr == STATUS && rb_wdata[2]) begin
       drive_sat <= 1'b0;

@@ -7,7 +7,7 @@ module upconverter (
   input  logic signed [16:0] cos,
   input  logic signed [16:0] sin,
   output logic signed [15:0] drive,
-  output logic saturating
+  output logic clamped
 );
 
   logic signed [24:0] low_i;
@@ -63,7 +63,6 @@ module upconverter (
 
   // shift by 15 and saturate
   assign top_bits = difference[32:30];
-  assign saturating = top_bits != 3'b000 && top_bits != 3'b111;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,6 +73,16 @@ module upconverter (
       saturated <= 16'sh8000;
     end else begin
       saturated <= 16'sh7FFF;
+    end
+  end
+
+  // The clamp is registered beside the saturation stage and reaches the
+  // saturation flag with the clamped sample's edge at the drive register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamped <= 1'b0;
+    end else begin
+      clamped <= top_bits != 3'b000 && top_bits != 3'b111;
     end
   end
 

@@ -72,8 +72,8 @@ module saturation_tb;
   // Edges, from the specification. A START event whose strobe is first
   // sampled at T_k - 5 is taken at T_k. Program frame k + 2 then holds
   // entry 1, whose Sp reaches D_k+5 at T_k + 52 and the drive pins at
-  // T_k + 59 to T_k + 66, so the partition's flag is set at T_k + 58 to
-  // T_k + 65.
+  // T_k + 59 to T_k + 66, and the partition's flag is set with each clipped
+  // sample at the drive register, at T_k + 59 to T_k + 66.
   localparam int EVENT_LEAD = 5;
   localparam int LOOP_CLIP_EDGE = 52;
 
@@ -81,7 +81,7 @@ module saturation_tb;
   localparam int LOOP_FLAG_LAG = 1;
   localparam int BURST_FIRST_DRIVE = 59;
   localparam int BURST_LAST_DRIVE = 66;
-  localparam int PARTITION_LAST_SET = BURST_LAST_DRIVE - 1;
+  localparam int PARTITION_LAST_SET = BURST_LAST_DRIVE;
 
   // A partition write lands at a + 4 and a top write at a + 2. A run bit
   // that lands at w gives the first nonzero drive at w + 8.
