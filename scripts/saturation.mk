@@ -6,6 +6,10 @@
 # netlists, which have no flags and must fail on every read that expects one
 # set.
 
+# Release 1.2.1 has drive_sat alone. With SATURATION_LOOP_SAT = 1 the top's
+# loop_sat is tested too; without it the top's bit 3 must read 0.
+SATURATION_LOOP_SAT ?= 0
+
 SATURATION_CHECKS := $(BUILD)/checks/saturation
 SATURATION_SELFTEST := $(BUILD)/checks/selftest/saturation
 SATURATION_TIMEOUT ?= 900
@@ -29,7 +33,8 @@ define saturation_simulate
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) tests/saturation_tb.sv > $(1)/files.f
 	@set +e; start=$$(date +%s); \
-	 timeout $(SATURATION_TIMEOUT) $(call SIM_RUN,$(1)/files.f,saturation_tb) > $(1)/sim.log 2>&1; \
+	 timeout $(SATURATION_TIMEOUT) $(call SIM_RUN,$(1)/files.f,saturation_tb) $(if $(filter 1,$(SATURATION_LOOP_SAT)),+loop_sat) \
+	     > $(1)/sim.log 2>&1; \
 	 echo $$? > $(1)/status; echo "simulation took $$(( $$(date +%s) - start )) s"
 	@grep -E '^saturation:|^SATURATION (PASS|FAIL)' $(1)/sim.log || true
 	@test "$$(grep -cxE 'SATURATION (PASS|FAIL)' $(1)/sim.log)" -eq 1 \

@@ -386,9 +386,18 @@ module saturation_tb;
   // Every failure of a flag names what was expected at its end, "expected
   // set" or "expected clear".
 
+  // A design without loop_sat (+loop_sat not given) must read the top's bit
+  // 3 as 0 wherever the flag would be set.
+  bit has_loop_sat = $test$plusargs("loop_sat");
+  int loop_sat_absent = 0;
+
   task automatic expect_flag(input int target, input bit expected, input string what,
                              output logic [31:0] data);
     reg_read(status_address(target), data);
+    if (target == 0 && !has_loop_sat) begin
+      loop_sat_absent += expected;
+      expected = 1'b0;
+    end
     if (expected)
       set_expected++;
     else
@@ -770,6 +779,9 @@ module saturation_tb;
     if (tune_valid_misses > 4)
       fail($sformatf("%0d tune_valid samples in all off the frame phase", tune_valid_misses));
     $display("saturation: %0d reads expected a flag set, %0d expected it clear", set_expected, clear_expected);
+    if (!has_loop_sat)
+      $display("saturation: no loop_sat in the design, %0d reads of the top that would expect it set expected 0",
+               loop_sat_absent);
     $display("saturation: %0d accesses", accesses);
     if (errors == 0) begin
       $display("SATURATION PASS");
