@@ -178,6 +178,14 @@ def main():
                         used.add(words[1])
         if args.used:
             print(f"spares in use by the change: {len(used)} {' '.join(sorted(used))}")
+            def pins(name):
+                cell = library.get(design["components"][name]["master"])
+                return len(cell.inputs) + len(cell.outputs) if cell else 0
+            used_pins = sum(pins(name) for name in used if name in design["components"])
+            level_pins = sum(pins(name) for name in design["components"])
+            print(f"faults: the change's cells have {used_pins} pins, {2 * used_pins} stuck-at faults outside "
+                  f"the chains' reach, of {2 * level_pins} at the level's standard-cell pins "
+                  f"({100.0 * used_pins / level_pins:.3f}%)")
         inputs, spare_names = check_connections(failures, design, clusters, library, nets_of, used)
 
         # out of the scan chains and the clock trees

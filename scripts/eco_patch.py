@@ -21,12 +21,19 @@ SPARE_FLOP = 'sg13g2_sdfrbpq_1'
 MAX_FANOUT = 8
 # Output transition that a tapped net's driver may reach at the slow corner,
 # under the constraints' 0.87 ns, and the load of a new branch's wire.
-SLEW_TARGET = 0.8
+SLEW_TARGET = 0.65
+INPUT_SLEW = 0.64
 # A buffer is only worth its cluster where it stands this much nearer the
 # driver than the gate it feeds.
 BUFFER_GAIN = 60.0
+# A weak cut net is given up only where that costs at most this many more
+# spare cells, so that the change never rebuilds the release's arithmetic.
+EXPANSION_CELLS = 4
 WIRE_LOAD = 0.0002
 CLOCK_REACH = 150.0
+# A gate stands within this distance of its latest input where the
+# clusters there have the cells of some mapping.
+GATE_REACH = 400.0
 
 
 class Failure(Exception):
@@ -85,7 +92,7 @@ def read_liberty(path):
 
 def drive_limits(path, target):
     """For each cell's output pin, the load in pF at which its slowest output transition reaches target ns,
-    at an input transition of about 0.33 ns, and each input pin's capacitance."""
+    at an input transition of INPUT_SLEW, and each input pin's capacitance."""
     text = Path(path).read_text()
     library = next(liberty_groups(text, 0, len(text)))
     limits = {}
@@ -109,7 +116,7 @@ def drive_limits(path, target):
                 loads = [float(value) for value in table.group(3).split(',')]
                 rows = [[float(value) for value in row.split(',')]
                         for row in re.findall(r'"([^"]*)"', table.group(4))]
-                row = rows[min(range(len(slews)), key=lambda index: abs(slews[index] - 0.33))]
+                row = rows[min(range(len(slews)), key=lambda index: abs(slews[index] - INPUT_SLEW))]
                 for index in range(1, len(loads)):
                     if row[index] >= target:
                         share = (target - row[index - 1]) / (row[index] - row[index - 1])
@@ -669,6 +676,10 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', default='eco')
+    parser.add_argument('--home', action='append', default=[],
+                        help='REGISTER=CLUSTER: a new register whose flop and cone go into that cluster first')
+    parser.add_argument('--expansion', type=int, default=EXPANSION_CELLS,
+                        help='spare cells that giving up a weak cut net may add at each step')
     parser.add_argument('--spef', help="the release's extraction at the slow corner, for the loads on tapped nets")
     parser.add_argument('--avoid', action='append', default=[],
                         help='spare cell that the router cannot enter, left out of the mapping')
@@ -715,7 +726,7 @@ def main():
     if outputs:
         raise Failure(f'outputs that change without a register: {outputs[:5]}')
     if not added and not changed:
-        raise Failure('the new netlist has the release\'s function')
+        report.append('no register changes its next state: the patch sets the metal revision alone')
 
     # old nets by signature, either polarity
     candidates = defaultdict(list)
@@ -801,12 +812,15 @@ def main():
 
     buffer_driver = {}
     buffered = {}
+    flop_of_net = {}
 
     def branch_load(net, place, cell, pin):
         driver = old_sim.driver.get(net)
         start = places.get(driver[0]) if driver else None
         if net in buffer_driver:
             start = places[buffer_driver[net]]
+        if net in flop_of_net:
+            start = places[flop_of_net[net]]
         length = 1.3 * patch.distance(start, place) if start else 0.0
         return length * WIRE_LOAD + pin_loads.get((cell, pin), 0.0)
 
@@ -814,6 +828,9 @@ def main():
         """Load in pF that the net's driver has to spare once a pin at place joins it."""
         if net in buffer_driver:
             return (limits[('sg13g2_buf_4', 'X')] - added_load[net]
+                    - branch_load(net, place, cell, pin))
+        if net in flop_of_net:
+            return (limits[(SPARE_FLOP, 'Q')] - added_load[net]
                     - branch_load(net, place, cell, pin))
         driver = old_sim.driver.get(net)
         if not driver or net not in net_loads:
@@ -842,7 +859,7 @@ def main():
     # release (either polarity) and the new registers' outputs
     # Release nets in the fanout of some registers, within a depth, as a
     # pool in which a node of the new netlist may be an AND or OR of two.
-    def release_pool(registers, depth=30, limit=4000):
+    def release_pool(registers, depth=90, limit=30000):
         pool = []
         seen = set()
         frontier = []
@@ -892,7 +909,7 @@ def main():
     def pair_match(net):
         """Two release nets whose AND or OR, either polarity, is the node."""
         registers = support(net)
-        if len(registers) > 96:
+        if len(registers) > 160:
             return None
         value = new_sim.value(net)
         options = []
@@ -919,7 +936,7 @@ def main():
                             return None
         return None
 
-    def cone(net):
+    def cone(net, expand=frozenset()):
         leaves = []
         gates = []
         seen = set()
@@ -933,12 +950,12 @@ def main():
             if current in added_q:
                 leaves.append(current)
                 continue
-            if current != net and value in table and proven_options(current):
+            if current != net and current not in expand and value in table and proven_options(current):
                 leaves.append(current)
                 continue
-            if current != net and current not in pairs:
+            if current != net and current not in expand and current not in pairs:
                 pairs[current] = pair_match(current)
-            if current != net and pairs[current]:
+            if current != net and current not in expand and pairs[current]:
                 leaves.append(current)
                 continue
             if current in new.inputs or current not in new_sim.driver:
@@ -977,8 +994,9 @@ def main():
     # inputs, from the cone's inputs on, so that a late input meets its
     # first gate close by. Returns the output net; build.last holds the
     # spare that drives it.
-    def build(mapped, leaf_nets, output_net, spot, stem, dry_run=False):
+    def build(mapped, leaf_nets, output_net, spot, stem, dry_run=False, home=None, reach=None):
         wires = {}
+        build.reach = reach
         build.cost = 0.0
         body = re.search(r'module cone\((.*?)\);(.*)endmodule', mapped, re.S).group(2)
         instances = re.findall(r'(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);', body, re.S)
@@ -989,9 +1007,33 @@ def main():
             for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
                 if pin in cells[cell]['pins'] and cells[cell]['pins'][pin][0] == 'output':
                     driven[wire.strip().lstrip('\\')] = instance
+        aliases = {left.strip().lstrip('\\'): right.strip().lstrip('\\') for left, right in assigns}
+        direct = None
+        if 'y' in aliases and re.match(r'^x\d+$', aliases['y']):
+            direct = leaf_nets[int(aliases['y'][1:])]
+        elif 'y' in aliases:
+            wires[aliases.pop('y')] = output_net
+
+        def net_for(wire):
+            wire = wire.strip().lstrip('\\')
+            while wire in aliases:
+                wire = aliases[wire]
+            if re.match(r'^x\d+$', wire):
+                return leaf_nets[int(wire[1:])]
+            if wire == 'y':
+                return output_net
+            if wire not in wires:
+                wires[wire] = patch.net(stem)
+            return wires[wire]
         pending = list(instances)
         gate_depth = {}
         substitutes = {}
+        build.weak = set()
+        build.hops = 0
+        inner_load = defaultdict(float)
+        instance_cell = {instance: cell for cell, instance, _ in instances}
+        output_pin = {cell: next(pin for pin, (direction, _) in cells[cell]['pins'].items() if direction == 'output')
+                      for cell, _, _ in instances}
         build.last = None
         while pending:
             progress = False
@@ -1005,10 +1047,11 @@ def main():
                     if cells[cell]['pins'].get(pin, ('input',))[0] == 'output':
                         continue
                     if re.match(r'^x\d+$', wire):
-                        place = old_driver_place(leaf_nets[int(wire[1:])])
+                        leaf = leaf_nets[int(wire[1:])]
+                        place = places[flop_of_net[leaf]] if leaf in flop_of_net else old_driver_place(leaf)
                         if place:
                             sources.append(place)
-                            weights.append(depth(leaf_nets[int(wire[1:])]))
+                            weights.append(depth(leaf) if leaf not in flop_of_net else 0)
                     elif wire in driven:
                         if driven[wire] not in names:
                             ready = False
@@ -1020,29 +1063,79 @@ def main():
                 leaf_inputs = [(leaf_nets[int(wire.strip().lstrip('\\')[1:])], pin)
                                for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections)
                                if re.match(r'^x\d+$', wire.strip().lstrip('\\'))]
-                # the latest inputs weigh most, so that their paths stay short
+                inner_inputs = [(wire.strip().lstrip('\\'), pin)
+                                for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections)
+                                if wire.strip().lstrip('\\') in driven
+                                and cells[cell]['pins'].get(pin, ('input',))[0] != 'output']
+
+                def inner_room(wire, place, pin, buffered=True):
+                    source_cell = instance_cell[driven[wire]]
+                    source = places[names[driven[wire]]]
+                    load = 1.3 * patch.distance(source, place) * WIRE_LOAD + pin_loads.get((cell, pin), 0.0)
+                    room = limits.get((source_cell, output_pin[source_cell]), 1.0) - inner_load[wire] - load
+                    cluster = int(SPARE_NAME.match(names[driven[wire]]).group(1))
+                    if room < 0 and buffered and patch.free('sg13g2_buf_4', cluster):
+                        room = limits[('sg13g2_buf_4', 'X')] - load
+                    return room
+                # The gate goes beside its latest input, so that the late path
+                # stays short and at most the earlier inputs make a long hop.
                 weights = [(weight + 1) ** 3 for weight in weights]
-                centre = ((sum(x * w for (x, _), w in zip(sources, weights)) / sum(weights),
-                           sum(y * w for (_, y), w in zip(sources, weights)) / sum(weights)) if sources else spot)
+                centre = sources[max(range(len(sources)), key=lambda index: weights[index])] if sources else spot
+                is_last = 'y' in [wire.strip() for _, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections)]
+                if home is not None:
+                    centre = patch.centres[home]
                 gate_depth[instance] = 1 + max((round(w ** (1 / 3)) - 1 for w in weights), default=0)
                 # the nearest cluster whose distance every tapped driver can carry
                 best = None
+                tried = 0
                 for cluster in patch.nearest_clusters(centre):
+                    if build.reach and patch.distance(patch.centres[cluster], centre) > build.reach:
+                        break
                     spare = patch.free(cell, cluster)
                     if spare is None:
                         continue
-                    worst = min((headroom(net, places[spare], cell, pin) for net, pin in leaf_inputs), default=1.0)
-                    if best is None or worst > best[0]:
+                    worst = min([headroom(net, places[spare], cell, pin) for net, pin in leaf_inputs]
+                                + [inner_room(wire, places[spare], pin) for wire, pin in inner_inputs], default=1.0)
+                    if best is None:
                         best = (worst, spare)
                     if worst >= 0:
                         best = (worst, spare)
                         break
+                    tried += 1
+                    if tried == 3:
+                        break
                 if best is None:
                     raise Failure(f'no free spare {cell} in any cluster')
+                for net, pin in leaf_inputs:
+                    if headroom(net, places[best[1]], cell, pin) < 0:
+                        build.weak.add(net)
+                for wire, pin in inner_inputs:
+                    if inner_room(wire, places[best[1]], pin, buffered=False) < 0:
+                        build.hops += 1
+                    inner_load[wire] += 1.3 * patch.distance(places[names[driven[wire]]], places[best[1]]) * WIRE_LOAD \
+                        + pin_loads.get((cell, pin), 0.0)
+                if not dry_run:
+                    for wire, pin in inner_inputs:
+                        # A spare gate that cannot carry the hop gets the
+                        # buffer of its own cluster, where one is free.
+                        if inner_room(wire, places[best[1]], pin, buffered=False) < 0:
+                            source = names[driven[wire]]
+                            cluster = int(SPARE_NAME.match(source).group(1))
+                            spare_buffer = patch.free('sg13g2_buf_4', cluster)
+                            if spare_buffer:
+                                patch.used.add(spare_buffer)
+                                buffer_net = patch.net(stem)
+                                patch.connect(spare_buffer, 'A', net_for(wire))
+                                patch.connect(spare_buffer, 'X', buffer_net)
+                                substitutes[(instance, pin)] = buffer_net
+                                report.append(f'{source} drives {best[1]} through {spare_buffer}')
                 if best[0] < 0 and not dry_run:
                     for net, pin in leaf_inputs:
                         room = headroom(net, places[best[1]], cell, pin)
-                        if room < 0:
+                        if room < 0 and net in flop_of_net:
+                            report.append(f'{best[1]}/{pin}: {net} from {flop_of_net[net]} is {-room * 1000:.0f} fF '
+                                          f'over its load for {SLEW_TARGET} ns')
+                        elif room < 0 and net in old_sim.driver:
                             driver = old_sim.driver[net]
                             report.append(f'{best[1]}/{pin}: {net} from {driver[0]} '
                                           f'({old.instances[driver[0]][0]}) is {-room * 1000:.0f} fF over its load '
@@ -1055,7 +1148,8 @@ def main():
                         # A driver that cannot carry the branch gets a spare
                         # buffer in the cluster nearest to it, which then
                         # serves every later tap of that net.
-                        source = places.get(old_sim.driver[net][0]) if old_sim.driver.get(net) else None
+                        source = (places[flop_of_net[net]] if net in flop_of_net
+                                  else places.get(old_sim.driver[net][0]) if old_sim.driver.get(net) else None)
                         nearer = source and patch.free('sg13g2_buf_4', patch.nearest_clusters(source)[0]) and \
                             patch.distance(source, patch.centres[patch.nearest_clusters(source)[0]]) \
                             < patch.distance(source, places[best[1]]) - BUFFER_GAIN
@@ -1083,22 +1177,8 @@ def main():
                 raise Failure('the mapped cone has a loop')
         if dry_run:
             return None
-        for left, right in assigns:
-            if left != 'y':
-                raise Failure(f'mapped cone assigns {left}')
-            if right.startswith('x'):
-                return leaf_nets[int(right[1:])]
-            raise Failure(f'mapped cone assigns y = {right}')
-
-        def net_for(wire):
-            wire = wire.strip().lstrip('\\')
-            if re.match(r'^x\d+$', wire):
-                return leaf_nets[int(wire[1:])]
-            if wire == 'y':
-                return output_net
-            if wire not in wires:
-                wires[wire] = patch.net(stem)
-            return wires[wire]
+        if direct is not None:
+            return direct
         for cell, instance, connections in instances:
             spare = names[instance]
             for pin, wire in re.findall(r'\.(\w+)\(([^()]*)\)', connections):
@@ -1112,72 +1192,113 @@ def main():
         old_net, inverted = pick(net, spot)
         return ('~', old_net) if inverted else old_net
 
-    def realize(target_net, output_net, spot, stem):
-        leaves, gates = cone(target_net)
-        if len(leaves) > 24:
-            raise Failure(f'the cone in front of {target_net} has {len(leaves)} inputs')
-        names = {target_net: 'y'}
-        for index, gate in enumerate(gates):
-            cell, pins = new.instances[gate]
-            for pin, (direction, _) in cells[cell]['pins'].items():
-                if direction == 'output' and pins.get(pin) and pins[pin][0] not in names:
-                    names[pins[pin][0]] = f'w{index}_{pin}'
-        nets = []
+    def realize(target_net, output_net, spot, stem, home=None):
+        # A cut net whose driver cannot carry the branch to the gate that the
+        # placement gives it is given up, and the cone reaches past it to
+        # that driver's inputs.
+        def attempt(expand):
+            leaves, gates = cone(target_net, frozenset(expand))
+            if len(leaves) > 24:
+                raise Failure(f'the cone in front of {target_net} has {len(leaves)} inputs')
+            names = {target_net: 'y'}
+            for index, gate in enumerate(gates):
+                cell, pins = new.instances[gate]
+                for pin, (direction, _) in cells[cell]['pins'].items():
+                    if direction == 'output' and pins.get(pin) and pins[pin][0] not in names:
+                        names[pins[pin][0]] = f'w{index}_{pin}'
+            nets = []
+            leaf_of = {}
 
-        def input_name(old_net, inverted):
-            if old_net not in nets:
-                nets.append(old_net)
-            name = f'x{nets.index(old_net)}'
-            return f'(~{name})' if inverted else name
+            def input_name(old_net, inverted):
+                if old_net not in nets:
+                    nets.append(old_net)
+                name = f'x{nets.index(old_net)}'
+                return f'(~{name})' if inverted else name
 
-        for leaf in leaves:
-            if leaf in pairs and pairs[leaf]:
-                operator, inverted_output, (first, first_inverted), (second, second_inverted) = pairs[leaf]
-                expression = f'({input_name(first, first_inverted)} | {input_name(second, second_inverted)})'
-                names[leaf] = f'(~{expression})' if inverted_output else expression
-                continue
-            found = leaf_net(leaf, spot)
-            if isinstance(found, tuple):
-                names[leaf] = input_name(found[1], True)
-            else:
-                names[leaf] = input_name(found, False)
-        assigns = []
-        for gate in gates:
-            cell, pins = new.instances[gate]
-            inputs = {pin: names.get(pins[pin][0], "1'b0") if pins.get(pin) else "1'b0"
-                      for pin, (direction, _) in cells[cell]['pins'].items() if direction == 'input'}
-            for pin, (direction, _) in cells[cell]['pins'].items():
-                if direction == 'output' and pins.get(pin) and pins[pin][0] in names:
-                    assigns.append((names[pins[pin][0]], verilog(new_sim.function(cell, pin), inputs)))
-        # Mappings onto narrower sets of spare types, the one whose cells
-        # lie nearest the cone's inputs kept, so that it spreads over as few
-        # clusters as the mix allows.
-        best = None
-        for allowed in (SPARE_LOGIC, [cell for cell in SPARE_LOGIC if not re.search(r'nand3|nor3', cell)],
-                        ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_a21oi_1', 'sg13g2_o21ai_1',
-                         'sg13g2_buf_4'],
-                        ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_buf_4']):
-            candidate = map_function(assigns, nets, arguments.liberty, work, allowed)
-            saved = set(patch.used)
+            for leaf in leaves:
+                if leaf in pairs and pairs[leaf]:
+                    operator, inverted_output, (first, first_inverted), (second, second_inverted) = pairs[leaf]
+                    expression = f'({input_name(first, first_inverted)} | {input_name(second, second_inverted)})'
+                    names[leaf] = f'(~{expression})' if inverted_output else expression
+                    leaf_of.setdefault(first, leaf)
+                    leaf_of.setdefault(second, leaf)
+                    continue
+                found = leaf_net(leaf, spot)
+                if isinstance(found, tuple):
+                    names[leaf] = input_name(found[1], True)
+                    leaf_of[found[1]] = leaf
+                else:
+                    names[leaf] = input_name(found, False)
+                    leaf_of[found] = leaf
+            assigns = []
+            for gate in gates:
+                cell, pins = new.instances[gate]
+                inputs = {pin: names.get(pins[pin][0], "1'b0") if pins.get(pin) else "1'b0"
+                          for pin, (direction, _) in cells[cell]['pins'].items() if direction == 'input'}
+                for pin, (direction, _) in cells[cell]['pins'].items():
+                    if direction == 'output' and pins.get(pin) and pins[pin][0] in names:
+                        assigns.append((names[pins[pin][0]], verilog(new_sim.function(cell, pin), inputs)))
+
+            # Mappings onto narrower sets of spare types, the one with fewest
+            # weak taps and then the shortest depth-weighted wire kept.
+            best = None
+            for reach, allowed in [(reach, allowed) for reach in (GATE_REACH, None) for allowed in (
+                    SPARE_LOGIC, [cell for cell in SPARE_LOGIC if not re.search(r'nand3|nor3', cell)],
+                            ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_a21oi_1', 'sg13g2_o21ai_1',
+                             'sg13g2_buf_4'],
+                            ['sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_buf_4'])]:
+                if best is not None and reach is None:
+                    break
+                candidate = map_function(assigns, nets, arguments.liberty, work, allowed)
+                saved = set(patch.used)
+                try:
+                    build(candidate, nets, output_net, spot, stem, dry_run=True, home=home, reach=reach)
+                    cost = build.cost
+                    weak = set(build.weak)
+                    hops = build.hops
+                except Failure as failure:
+                    report.append(f'mapping onto {len(allowed)} spare types does not fit: {failure}')
+                    continue
+                finally:
+                    patch.used = saved
+                report.append(f'cone of {target_net}: mapping onto {len(allowed)} spare types, '
+                              f'{candidate.count("sg13g2_")} cells, {len(weak)} weak taps, {hops} long hops, '
+                              f'depth-weighted wire {cost:.0f} um')
+                if best is None or (len(weak), hops, cost) < (len(best[2]), best[3], best[0]):
+                    best = (cost, candidate, weak, hops, reach)
+            if best is None:
+                raise Failure(f'no mapping of the cone in front of {target_net} fits the free spares')
+            expandable = sorted(leaf_of[net] for net in best[2] if net in leaf_of
+                                and leaf_of[net] in new_sim.driver
+                                and cells.get(new.instances[new_sim.driver[leaf_of[net]][0]][0])
+                                and not cells[new.instances[new_sim.driver[leaf_of[net]][0]][0]]['sequential'])
+            return best, expandable, nets
+
+        # A cut net whose driver cannot carry the branch to the gate that the
+        # placement gives it is given up, and the cone reaches past it to
+        # that driver's inputs, unless that leads to registers without room.
+        expand = set()
+        best, expandable, nets = attempt(expand)
+        for _ in range(10):
+            if not expandable:
+                break
             try:
-                build(candidate, nets, output_net, spot, stem, dry_run=True)
-                cost = build.cost
+                trial = attempt(expand | set(expandable))
             except Failure as failure:
-                report.append(f'mapping onto {len(allowed)} spare types does not fit: {failure}')
-                continue
-            finally:
-                patch.used = saved
-            report.append(f'mapping onto {len(allowed)} spare types: '
-                          f'{len(re.findall(r"sg13g2_", candidate.split("endmodule")[0]))} cells, '
-                          f'depth-weighted wire {cost:.0f} um')
-            if best is None or cost < best[0]:
-                best = (cost, candidate)
-        if best is None:
-            raise Failure(f'no mapping of the cone in front of {target_net} fits the free spares')
+                report.append(f'cone of {target_net}: {" ".join(expandable)} kept, since going past them fails: {failure}')
+                break
+            grown = trial[0][1].count('sg13g2_') - best[1].count('sg13g2_')
+            if grown > arguments.expansion:
+                report.append(f'cone of {target_net}: {" ".join(expandable)} kept, since going past them takes '
+                              f'{grown} more spare cells')
+                break
+            report.append(f'cone of {target_net}: cut nets with weak drivers given up: {" ".join(expandable)}')
+            expand |= set(expandable)
+            best, expandable, nets = trial
         mapped = best[1]
-        report.append(f'cone of {target_net}: {len(gates)} gates in the new netlist, {len(leaves)} cut nets, '
-                      f'inputs {", ".join(nets)}')
-        return build(mapped, nets, output_net, spot, stem), nets
+        report.append(f'cone of {target_net}: {len(best[1].split("sg13g2_")) - 1} spare cells on '
+                      f'{len(nets)} release nets: {", ".join(nets)}')
+        return build(mapped, nets, output_net, spot, stem, home=home, reach=best[4]), nets
 
     # new registers on spare flops, with the clock and reset of their
     # neighbours in the new netlist
@@ -1189,6 +1310,10 @@ def main():
         spots = [old_driver_place(table[new_sim.value(leaf)][0]) for leaf in leaves
                  if leaf not in added_q and new_sim.value(leaf) in table]
         spots = [spot for spot in spots if spot]
+        homes = [int(cluster) for pattern, _, cluster in (entry.partition('=') for entry in arguments.home)
+                 if fnmatch.fnmatchcase(name, pattern)]
+        if homes:
+            spots = [patch.centres[homes[0]]]
         if not spots:
             raise Failure(f'no placed input for {name}')
         spot = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
@@ -1199,8 +1324,12 @@ def main():
         cell, pins = new.instances[name]
         patch.comment(f'next state of {name}')
         d_wire = patch.net(arguments.stem)
-        realize(d_net, d_wire, spot, arguments.stem)
-        flop = patch.take(SPARE_FLOP, patch.nearest_clusters(places[build.last] if build.last else spot))
+        home = next((int(cluster) for pattern, _, cluster in (entry.partition('=') for entry in arguments.home)
+                     if fnmatch.fnmatchcase(name, pattern)), None)
+        realize(d_net, d_wire, spot, arguments.stem, home)
+        flop = patch.take(SPARE_FLOP, patch.nearest_clusters(patch.centres[home] if home is not None
+                                                              else places[build.last] if build.last else spot))
+        flop_of_net[spare_flop_of[name]] = flop
         patch.comment(f'{name} on the spare flop {flop}')
         patch.connect(flop, 'D', d_wire)
         patch.connect(flop, 'Q', spare_flop_of[name])
@@ -1235,13 +1364,13 @@ def main():
                 driver_place = old_driver_place(net)
                 if loads >= MAX_FANOUT or driver_place is None:
                     continue
-                choices.append((level, patch.distance(driver_place, flop_place), net, loads))
+                choices.append((level, net in high_nets, patch.distance(driver_place, flop_place), net, loads))
             if not choices:
                 raise Failure(f'no {pin} net with fewer than {MAX_FANOUT} loads for {name}')
             # The lowest level within reach of the flop, so that the branch
             # stays short; otherwise the nearest net.
-            near = [choice for choice in choices if choice[1] <= CLOCK_REACH]
-            level, distance, net, loads = min(near) if near else min(choices, key=lambda choice: choice[1])
+            near = [choice for choice in choices if choice[2] <= CLOCK_REACH]
+            level, _, distance, net, loads = min(near) if near else min(choices, key=lambda choice: choice[2])
             report.append(f'{name}: {pin} joins {net}, {level} buffers above the registers\' own nets '
                           f'({loads} loads before, driver {distance:.1f} um away)')
             patch.lines.append(f'# {pin} taps {net}')
@@ -1352,6 +1481,10 @@ def main():
             patch.lines.append(f'connect {load} {load_pin} {high}')
             report.append(f'{name}: {load}/{load_pin} takes {net} AND NOT ({added_q[q_net]} AND {partner_old})')
 
+    # no release net may end over the fanout limit
+    for net, count in patch.added_loads.items():
+        if net in old_sim.loads and len(old_sim.loads[net]) + count > MAX_FANOUT and not net.startswith('spare_c'):
+            raise Failure(f'{net} would drive {len(old_sim.loads[net]) + count} loads, over the limit of {MAX_FANOUT}')
     report.append(f'matches proved: {proofs["run"] - proofs["failed"]} of {proofs["run"]} tried')
     used = sorted(patch.used - set(arguments.avoid))
     report.append(f'spares used: {len(used)}: ' + ' '.join(used))

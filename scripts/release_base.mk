@@ -36,13 +36,19 @@ release-base-floorplan: $(RELEASE_BASE)/source/Makefile
 # derives them again and compares.
 ECO_METAL ?= 1
 ECO_STEM_cavity := drive_sat
-ECO_STEM_anhinga := loop_sat
+ECO_STEM_anhinga := saturation
 ECO_TITLE_cavity := Saturation flag of the partition, STATUS bit 2 drive_sat
-ECO_TITLE_anhinga := Saturation flag of the top, STATUS bit 3 loop_sat
+ECO_TITLE_anhinga := Release 1.2.1 at the top: the metal revision alone
 # Spare pins that the router found shut in by the release's held wiring
-# (DRT-0073), which the derivation leaves out.
+# (DRT-0073), which the derivation leaves out, the spare cells that giving
+# up a weak cut net may add at each step, and clusters where a new
+# register's flop and cone go first (REGISTER=CLUSTER).
 ECO_AVOID_cavity :=
-ECO_AVOID_anhinga := spare_c06_inv_1
+ECO_AVOID_anhinga :=
+ECO_EXPANSION_cavity := 4
+ECO_EXPANSION_anhinga := 0
+ECO_HOME_cavity :=
+ECO_HOME_anhinga :=
 
 .PHONY: eco-patch check-eco-patch
 
@@ -50,7 +56,8 @@ eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(
     --def $(RELEASE_BASE_BUILD)/$(1)/final.def --spef $(RELEASE_BASE_BUILD)/$(1)/9_eco_slow.spef \
     --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
     --inserted 'scan_out*' --metal $(ECO_METAL) --stem $(ECO_STEM_$(1)) --title '$(ECO_TITLE_$(1))' \
-    $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
+    $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --expansion $(ECO_EXPANSION_$(1)) \
+    $(foreach home,$(ECO_HOME_$(1)),--home '$(home)') --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
 
 eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
 	@mkdir -p $(ECO_OUT)/derived

@@ -461,7 +461,7 @@ proc next_anchor {net} {
     $iterm connect $net
   }
   incr index
-  if {$index >= min([llength $candidates], 4)} {
+  if {$index >= min([llength $candidates], 8)} {
     error "tapped net [$net getName]: the router found no way into any of its $index nearest pins"
   }
   lassign [lindex $candidates $index] anchor distance
