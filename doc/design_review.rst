@@ -410,3 +410,93 @@ netlists read 0x00010200 at both levels (R23). ``make
 check-floorplan-selftest`` refuses a start without the image canceller's
 registers (47.89%) and one over an outline drawn for 40% (R27). R21 and
 R24 rest on the written rules, which no run has exercised.
+
+Release 1.2.1
+-------------
+
+The plan of release 1.2.1 (the specification's Saturation flags, the
+``STATUS`` rows of the interface and the floorplan's Release 1.2.1: the
+saturation flags) was read once by a reviewer who had no part in it, with
+the requirements, the RTL and model changes, the patches, the derivation
+script, the stage and the locked testbench. The reading hunted faults
+across the clock and reset of the spare flops, hold at the fast corner,
+scan shift, the clear against the set, reads during a clearing write, the
+W1C bit beside bits that ignore writes, equivalence, the locked
+testbench's register runs and antennas on the new branches. It read the
+first build of the change and ran the timing tools on it. It reported
+eight findings, five of them serious, which are the rows below. The plan,
+the RTL and the derivation were corrected for each before the release was
+built, except R32, which stays open, and R29, which took the top's flag
+out of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - The top's first change missed setup by 4.85 ns at the slow corner:
+       the integrator's and the drive's overflow are the last bits of 33-
+       and 23-bit sums, and the flag's gates, spread over five clusters 100
+       to 500 um from them, took the path to 14.8 ns. The extra load on the
+       sums also broke release paths by up to 0.54 ns.
+     - high
+     - Open for the top. The partition's clamp is registered beside its
+       saturation stage, so its flag's logic sits by the register slave.
+       At the top, five further forms (the overflow registered per update,
+       per datapath, per sum, and through a second register, with the
+       gates placed by their inputs and spare buffers on long hops) all
+       left pins over the 0.87 ns transition limit, because each of the
+       sums' last bits is driven by a drive-1 cell 150 to 300 um from the
+       nearest cluster and must be read twice. ``loop_sat`` moves to the
+       next all-layer release, and release 1.2.1 keeps the top's function
+       as it was. The stage fails on a negative slack through a touched
+       net.
+     - The stage's limit check on each form (the metal-only change's
+       record, The top's flag).
+   * - R30
+     - New branches on weak drivers broke the 0.87 ns slew limit at both
+       levels (14 pins at 1.84 ns in the partition, 110 pins at the top);
+       release 1.2 has none.
+     - high
+     - The derivation reads each tapped net's load from the release's
+       extraction and the driver's transition table, gives up a cut net
+       whose drivers cannot carry a branch and reaches past it, and puts a
+       spare buffer on a net that several gates tap. The stage fails on any
+       pin over its slew, capacitance or fanout limit.
+     - The stage's limit check, which refused the first builds, and
+       sign-off's electrical check.
+   * - R31
+     - The flag flops were joined to clock nets that drive clock gates and
+       leaf buffers, not registers, so they were clocked 0.29 ns (partition)
+       and 0.46 ns (top) ahead of the median register.
+     - high
+     - A flag's clock joins a net that drives registers of its own clock
+       and gating, or the lowest net above them within 150 um of the flop,
+       with room under the fanout limit.
+     - The stage's clock-sink report and hold through every touched net.
+   * - R32
+     - The model clears a flag when the testbench sees the write
+       acknowledged, about seven core edges after the write lands. A
+       saturation in between is kept by the RTL and lost by the model, and
+       a later read would fail.
+     - medium
+     - Open. The locked testbench gives the model no landing edge. No run
+       of the locked testbench clears a flag while it can be set (only
+       ``register_map`` writes the bits, and nothing saturates there). The
+       exact edges are held by the flag test outside ``tb/``.
+     - ``make check-saturation`` on the RTL and the netlists.
+   * - R33
+     - The flag registers stay off the scan chains, where the
+       specification said every register is on one, and the scan check
+       exempted every flop named as a spare.
+     - medium
+     - The specification states the exception. The scan check exempts only
+       spare flops whose clock pin is tied, and accepts a used spare off the
+       chains only where the change's patch names it.
+     - ``make check-scan`` on the change, and the fault count of the change's
+       cells in ``make check-spares-LEVEL``.

@@ -913,7 +913,7 @@ with the touched nets. The router takes the held wiring for another net's,
 so it enters the anchor beside the release via at the spacing of two nets,
 and its markers between a tapped net and its own branch are not counted in
 that session. Where it finds no way into the anchor, the next nearest pin
-of the net is tried, up to the fourth. The tapped net's entry in the new
+of the net is tried, up to the eighth. The tapped net's entry in the new
 DEF is the release's, with the new pins added to its connections and the
 branch's wiring added after its own as new segments. For every clock net
 that gains a sink the stage writes the net, its driver, and its sinks before
