@@ -953,67 +953,64 @@ Rules for a patch, each from a risk that the stage cannot see:
 * The revision cells of the level change with every patch, so that software
   can tell the masks apart.
 
-Release 1.2.1: the saturation flags
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2.1: the saturation flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2.1 adds ``drive_sat`` to the partition's ``STATUS`` and
-``loop_sat`` to the top's (Specification, Saturation flags) on the layout
-of release 1.2, rebuilt from 817b8b4 with its recorded checksums
-(``make release-base``). The patches ``eco/saturation/cavity.patch`` and
-``eco/saturation/anhinga.patch`` are derived by ``make eco-patch
-ECO=saturation`` and set the metal revision to 1 at both levels, so both
-read ``REVISION`` 0x00010201. The nets below are the release's, as the
-patches name them.
+Release 1.2.1 adds ``drive_sat`` to the partition's ``STATUS``
+(Specification, Saturation flags) on the layout of release 1.2, rebuilt
+from 817b8b4 with its recorded checksums (``make release-base``). The
+patches ``eco/saturation/cavity.patch`` and ``eco/saturation/anhinga.patch``
+are derived by ``make eco-patch ECO=saturation`` and set the metal revision
+to 1 at both levels, so both read ``REVISION`` 0x00010201. The top's patch
+sets the revision alone: its layout changes with the partition's GDS and
+views, and its own function stays as released. The nets below are the
+release's, as the partition's patch names them.
 
-========================== ================================================ ================================================
-Item                       Partition (``drive_sat``)                        Top (``loop_sat``)
-========================== ================================================ ================================================
-Flag register              ``spare_c10_sdfrbpq_0``                          ``spare_c06_sdfrbpq_0``
-Set condition              ``_14531_``, the select of the upconverter's     the clamps' comparisons of the integrator's and
-                           clamp (top bits of the difference not all        the drive's sums for I and Q, each proved equal
-                           equal), proved equal to the RTL's                to an OR of two release nets, with the
-                                                                            integrator's and the drive's gate enables and
-                                                                            the registered ``loop_en``
-Clear                      the write strobe and the decode of offset        ``top_write``, the index decode of address 2
-                           0x002 from the input registers (``_01646_``,     and ``acc_wdata[3]`` (``_01395_``, ``_01401_``,
-                           ``_01649_``, ``_01651_``, ``_01676_``,           ``_11888_``, ``u_register_port.acc_wdata[3]``)
-                           ``rb_addr_q[1]``) and ``rb_wdata_q[2]``
-Read                       the term ``drive_sat`` AND ``read_select[2]``    ``acc_rdata[3]`` takes its release D net
-                           enters at ``_02023_`` into ``_18921_/B``, as     ``_12118_`` OR (``loop_sat`` AND the buffered
-                           ``_02023_`` AND NOT the term, because the D net  ``read_select[2]``)
-                           of ``rb_rdata[2]`` reaches Metal5 and a net at
-                           0 there forces that D high
-Clock                      ``clknet_leaf_16_core_clk``, 7 sinks before      ``clknet_leaf_11_core_clk``, 7 sinks before
-Reset                      ``net16999``, a leaf of the core reset tree      ``net28776``, a leaf of the core reset tree
-Clusters                   10 and 11                                        05, 06, 07, 15 and 16
-Taps with Metal5 wiring    the clock leaf only                              the clock leaf only
-========================== ================================================ ================================================
+========================== ========================================================
+Item                       Partition
+========================== ========================================================
+Clamp register             ``spare_c08_sdfrbpq_0`` (cluster 08, by the upconverter),
+                           D on ``_14531_``, the select of the upconverter's clamp,
+                           proved equal to the RTL's condition
+Flag register              ``spare_c11_sdfrbpq_0`` (cluster 11, by the register
+                           slave)
+Clear                      the write strobe and the decode of offset 0x002 from the
+                           input registers (``_01648_``, ``_01651_``, ``_01668_``,
+                           ``_01676_``, ``rb_addr_q[1]``, ``rb_addr_q[6]``,
+                           ``rb_addr_q[7]``) and ``rb_wdata_q[2]``
+Read                       the term ``drive_sat`` AND ``read_select[2]`` enters at
+                           ``_02023_`` into ``_18921_/B``, as ``_02023_`` AND NOT
+                           the term, because the D net of ``rb_rdata[2]`` reaches
+                           Metal5 and a net at 0 there forces that D high
+Clocks                     ``clknet_leaf_148_core_clk`` (flag) and
+                           ``clknet_6_0__f_core_clk`` (clamp), each 7 sinks before
+Resets                     ``net17035`` and ``net16824``, leaves of the core reset
+                           tree
+Spare cells                18 in clusters 08, 10, 11 and 14, two of them buffers on
+                           long hops
+========================== ========================================================
 
-Both clock leaves are ungated: each also drives the clock pins of clock
-gates (``clockgate$_8`` and ``clockgate$_10`` in the partition,
-``u_sum_loop.u_sum_gate`` at the top), so the flag's flop sees every edge of
-``core_clk``, as the flag must, since it is set at the edges of the
-saturation stage in the partition and at the integrator's and the drive's
-update edges at the top. Each leaf is chosen among the leaves of the
-registers that share the flag's clock in the new netlist, so it has their
-latency, and the stage reports the added sink. The reset nets are leaves of
-the tree of the synchronized core reset, after the top's test-mode bypass,
-chosen the same way. The flop's clock pin is at 8 loads on each leaf,
-within the Liberty limit.
+Both clock nets carry the free-running ``core_clk``, so the two flops see
+every edge at which the clamp or the flag can change. The flag's net drives
+registers of the register slave, so the flag has their latency. No leaf of
+the upconverter's registers within 150 um of cluster 08 has room under the
+fanout limit, so the clamp register takes the net one buffer above them,
+with an earlier clock. Its one path out goes to the flag register, a cycle
+of logic and a long wire away, and the stage reports its hold at the fast
+corner with the other touched nets. The reset nets are leaves of the tree
+of the synchronized core reset, chosen the same way.
 
-The paths into and out of the new flops start and end at registers of the
-same leaves' tree, so their hold rests on the tree's skew, as for any
-register of the level. The stage reports setup and hold through every
-touched net at the slow and the fast corner, and sign-off judges hold in
-every mode at the fast corner.
+Scan is left out: both flops keep their scan enable and scan data on the
+cluster's tie nets, and the chains, their description and the scan check
+stay those of release 1.2. The scan check names them as the change's
+registers off the chains, and ``make check-spares-cavity`` counts the
+stuck-at faults of the change's cells that scan does not reach. Splicing a
+flop into a chain would have changed a chain's length and order, the chain
+description and the shift paths of the level, in a release that keeps
+every other register as it was.
 
-Scan is left out: the flag flops keep their scan enable and scan data on
-the cluster's tie nets, and the chains, their description and the scan
-check stay those of release 1.2. The cost is the stuck-at faults of the
-flop and of the gates in front of and behind it, which scan does not
-reach. Splicing a flop into a chain would have changed a chain's length
-and order, the chain description and the shift paths of the level, in a
-release that keeps every other register as it was.
+The top's ``loop_sat`` was planned for this release too, and is not in it
+(the metal-only change's record, The top's flag, gives the forms tried).
 
 Checks
 ------

@@ -343,7 +343,8 @@ ECO_OUT := $(BUILD)/eco/$(ECO)
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_report.log,$(ECO_OUT)/cavity/$(file)) \
                     $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
-ECO_VIEWS_anhinga := $(foreach file,final.def final.v final.gds 9_eco_report.log,$(ECO_OUT)/anhinga/$(file))
+ECO_VIEWS_anhinga := $(foreach file,final.def final.v final.gds 9_eco_report.log,$(ECO_OUT)/anhinga/$(file)) \
+                     $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/anhinga/anhinga_$(corner).spef)
 ECO_PARTITION_VIEWS := $(ECO_OUT)/cavity/cavity.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/cavity/cavity_$(corner).lib)
 
 .PHONY: metal-eco-cavity metal-eco-anhinga metal-eco-check-cells metal-eco-compare-selftest metal-eco-tap-selftest

@@ -1326,7 +1326,11 @@ def main():
         d_wire = patch.net(arguments.stem)
         home = next((int(cluster) for pattern, _, cluster in (entry.partition('=') for entry in arguments.home)
                      if fnmatch.fnmatchcase(name, pattern)), None)
-        realize(d_net, d_wire, spot, arguments.stem, home)
+        d_used, _ = realize(d_net, d_wire, spot, arguments.stem, home)
+        if d_used != d_wire:
+            # the next state is a release net itself
+            patch.lines.remove(f'create_net {d_wire}')
+            d_wire = d_used
         flop = patch.take(SPARE_FLOP, patch.nearest_clusters(patch.centres[home] if home is not None
                                                               else places[build.last] if build.last else spot))
         flop_of_net[spare_flop_of[name]] = flop

@@ -161,7 +161,7 @@ class Level:
     def spare_flops(self):
         """The spare flops still in reserve, their clock pins on a tie net, which stay out of the chains by design."""
         return [instance for instance in self.flops() if unloaded_class(instance.name, instance.master, None) == "spare"
-                and re.match(r"^spare_c[0-9]{2}_tie_[0-9]+$", instance.connections.get("CLK", ""))]
+                and re.match(r"^spare_c[0-9]{2}_tie_[0-9]+$", (instance.connections.get("CLK") or [""])[0] or "")]
 
 
 def describe(entry):
