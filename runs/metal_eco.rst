@@ -152,26 +152,19 @@ What the trial could not show
 -----------------------------
 
 The trial passes one net through two spare gates and moves revision bits.
-It does not show:
+Release 1.2.1 (below) has since joined two spare flops to the clock and
+the reset, derived its patch from the RTL by script, and run the branch
+routing of tapped nets with Metal5 wiring in its own trial (Branch routing
+of tapped nets). What neither shows:
 
-* A spare flop joined to the clock. No spare flop is on the tree, so the
-  trial neither adds a sink to a leaf net nor meets the hold of a path into
-  such a flop, whose clock arrives with the leaf's latency. The rules for
-  it are in ``doc/floorplan.rst`` (The metal-only change), untried.
 * A change at the top that reaches into a partition. The partition's
-  patch here is its own, and the top's touches only its revision cells, so
-  a change whose cone crosses the partition's pins, which would need both
+  patch is its own, and the top's touches only its revision cells, so a
+  change whose cone crosses the partition's pins, which would need both
   patches to agree on a port's function, was not made.
 * A cell left without a load by a change, which the rules tie and list,
-  and a spare buffer that mends an antenna fault. The trial retires no cell
-  and met no antenna fault.
-* A net with wiring above Metal4. The stage refuses such a net, so a change
-  that must touch one (about one partition net in fifteen) cannot be made
-  metal-only within Metal1 to Metal4, and would need Metal5 opened in the
-  frozen set.
+  and a spare buffer that mends an antenna fault. No change retired a
+  cell, and none met an antenna fault.
 * A spare flop spliced into a scan chain through its scan pins.
-* The mapping of a synthesized cone onto the spare mix: the trial's patch
-  was written by hand.
 
 Branch routing of tapped nets
 -----------------------------
@@ -287,3 +280,78 @@ net's Metal2 to Metal4 wiring, which would have kept ``net16044``'s branch
 a few microns long, was not built. The hold of a path into the new flop
 (0.231 ns here) is the stage's figure only, and the scan pins of the spare
 flop stay tied.
+
+Release 1.2.1: the partition's saturation flag
+----------------------------------------------
+
+Release 1.2.1 is release 1.2 with ``drive_sat`` in the partition's
+``STATUS`` (Floorplan and power grid, Release 1.2.1: the saturation flag). Its
+patches come from ``make eco-patch ECO=saturation``: the partition's adds
+the clamp register and the flag register on spare flops and 16 spare gates
+and buffers in clusters 08, 10, 11 and 14, and moves the eight metal bits;
+the top's moves its metal bits alone. The derivation proved 21 of 21 cut
+nets by SAT. The figures of the change next to the trial's, each from the
+stage's own reports on its build in ``build/eco``:
+
+============================ ============== ============== ============== ==============
+Figure                       Cavity, trial  Top, trial     Cavity, 1.2.1  Top, 1.2.1
+============================ ============== ============== ============== ==============
+Spare cells used             2              0              18             0
+Nets the patch touches       6              2              45             2
+Neighbours routed again      5              3              20             3
+Tapped nets kept as branches 0              0              0              0
+Items changed by layer       M1 26, M2 163, M1 14, M2 102, M1 130,        M1 14, M2 102,
+(start against result)       M3 164, M4 41, M3 84, M4 30,  M2 857,        M3 84, M4 30,
+                             V1 26, V2 61,  V1 14, V2 33,  M3 791,        V1 14, V2 33,
+                             V3 26          V3 16          M4 233, V1     V3 16
+                                                           130, V2 277,
+                                                           V3 124
+Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged
+Router DRC, antenna          0, 0           0, 0           0, 0           0, 0
+Clock sinks added            0              0              2 (7 to 8 on   0
+                                                           each net)
+Setup WNS core_clk, slow     0.748          0.321          0.753          0.321
+Hold WNS core_clk, fast      0.060          0.087          0.061          0.087
+============================ ============== ============== ============== ==============
+
+The two clock nets and both reset nets have no wiring above Metal4, so the
+stage routed them again whole, as it may; their other sinks' slack is in
+the level's figures above. Every touched net of the partition has at least
+4.7 ns of setup slack and 0.36 ns of hold slack through it, from the
+stage's report in every mode at the slow and fast corners.
+
+The top's flag
+--------------
+
+The top's ``loop_sat`` was planned for release 1.2.1 and is not in it.
+Its condition is the overflow of the loop's four sums, the integrator's
+33-bit and the drive's 23-bit sum for I and Q. Release 1.2 has no net for
+any of them: the clamps' comparisons are merged into the logic of each
+register bit, and the overflow can only be taken from the last bits of the
+adders (two of each integrator sum, six of each drive sum). Those bits are
+driven by drive-1 cells with almost no load, 150 to 300 um from the
+nearest spare cluster, and each must be read twice to tell all ones from
+all zeros. Every form that the stage built broke the 0.87 ns transition
+limit of the constraints:
+
+========================================================== ================ ===================
+Form of the top's change                                   Pins over 0.87   Worst transition
+                                                           ns               (ns)
+========================================================== ================ ===================
+Flag set from the sums directly, 23 spare cells            110 (the         2.56, and setup
+                                                           review's run)    -4.846 ns
+Saturation registered per update, four registers           21               1.94
+The same, gates placed by their inputs, spare buffers      18               2.62
+on long hops
+One register per datapath (I, Q)                           18               2.34
+The four registers joined in a fifth                       25               1.77
+Overflow registered per sum at every edge, with the        34               2.79
+update, each in the cluster nearest its adder
+========================================================== ================ ===================
+
+A sum's last bit read at 150 um from a drive-1 cell already reaches about
+0.8 ns, and only two clusters lie that close to the I datapath's adders,
+with two flops, two inverters and one buffer each, where eight bits need
+reading. ``loop_sat`` is therefore left to the next all-layer release,
+together with a spare grid that places clusters inside the sum loop's
+datapath (Spare cells, The top's worst paths at release 1.2).

@@ -317,6 +317,18 @@ the control. The loss on these paths that this section leaves open is
 upstream of the spares, in the global placement of the program setpoint and
 sum loop logic of 1.2's netlist.
 
+Release 1.2.1 adds a second reason to revise the grid (Metal-only change,
+The top's flag). The top's saturation flag needs the last bits of the sum
+loop's four adders, which drive-1 cells leave 150 to 300 um from the
+nearest cluster at 1.2, and no metal-only form of it met the 0.87 ns
+transition limit. The next all-layer release should therefore add, beside
+the grid above, one cluster inside each of the sum loop's I and Q
+datapaths, within 100 um of the integrator's and the drive's adders, with
+four flops, four inverters and two buffers each, so that a change can read
+eight weak bits once each within reach of their drivers. Their area was
+not worked out, and such a grid was not built; a cluster of the 1.2 mix
+takes 294 um2 (5,879 um2 for 20).
+
 Not read or not run: the sign-off run folders of 1.2 (only the sign-off
 log's figure, ``setup_slack_ns=0.32239``, was in the cache), the test modes
 and the fast corner on these paths, and any other grid than the released
