@@ -365,8 +365,24 @@ Software tells the block and its masks apart by two read-only registers at
 each level (:doc:`interface`). ``ID`` names the register map and keeps its
 value while the map keeps its addresses. ``REVISION`` (top address 0x0013,
 offset 0x00D in each cavity) gives the release's major and minor numbers
-and the metal revision of that level, and reads 0x00010200 at release 1.2.
-Releases 1.0 and 1.1 read 0 there.
+and the metal revision of that level, and reads 0x00010200 at release 1.2
+and 0x00010201 at release 1.2.1, at both levels. Releases 1.0 and 1.1 read
+0 there.
+
+Saturation flag
+---------------
+
+From release 1.2.1 each partition's ``STATUS`` (offset 0x002, at
+0x1002, 0x2002, 0x3002 and 0x4002) has ``drive_sat`` in bit 2. It is set
+whenever the upconverter clipped a drive sample to the 16-bit range, and it
+stays set until software writes 1 to bit 2 of that ``STATUS`` or the core
+is reset. A write of 1 to bit 0 alone clears ``table_busy`` and leaves the
+flag, and a clip at the edge of the clearing write leaves it set, so no
+clip is lost between the read and the write. A cavity whose voltage misses
+its setpoint with ``drive_sat`` set is asking for more drive than the
+16-bit stream can give. The top's ``loop_sat`` (bit 3 of the top's
+``STATUS``) reads 0 in release 1.2.1 and comes with the next all-layer
+release (:doc:`specification`, Saturation flags).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -387,9 +403,11 @@ masks for Metal1 to Metal4 and Via1 to Via3 only. Metal5 and above, every
 cell, the pins and the outline stay, so the block's LEF and its place in the
 chip do not change. The change is made in the block's repository:
 
-#. Write the patch (``eco/NAME/cavity.patch``, ``eco/NAME/anhinga.patch``):
-   the pins to open and join, with the level's metal revision raised by
-   one. ``eco/trial`` is the example. The rules of a patch are in
+#. Change the RTL, and derive the patches (``eco/NAME/cavity.patch``,
+   ``eco/NAME/anhinga.patch``) with ``make eco-patch ECO=NAME``, which
+   rebuilds the release from its commit where needed, maps the new logic
+   onto spare cells and raises each level's metal revision by one.
+   ``eco/saturation`` is the example. The rules of a patch are in
    :doc:`floorplan` (The metal-only change).
 #. ``make metal-eco-anhinga ECO=NAME`` applies it to the release's layout,
    routes only the nets it touches, and writes the change's final views,
@@ -397,18 +415,24 @@ chip do not change. The change is made in the block's repository:
    and the partition's is applied first, because the top reads its views. The stage stops on a cell added or moved, a net that
    has wiring above Metal4, a router or antenna fault, or a LEF pin that
    differs.
-#. ``signoff run signoff/cavity_eco.toml -D eco=NAME`` and then
-   ``signoff run signoff/anhinga_eco.toml -D eco=NAME`` sign the change off
+#. ``signoff run signoff/cavity.toml -D eco=NAME`` and then
+   ``signoff run signoff/anhinga.toml -D eco=NAME`` sign the change off
    against the RTL built with the new metal revisions, with a frozen check
    against the release's layout that holds the cells, pins, pin order,
-   outline and Metal5 and above. ``make signoff ECO=NAME`` runs the release
-   and the change together.
+   outline and Metal5 and above. ``make signoff ECO=NAME`` rebuilds release
+   1.2, builds the change on it and runs the sign-off and the own checks.
 
 The chip team then takes the change's ``anhinga.gds`` and, for flat timing,
 its netlists and parasitics, in place of the release's. Its timing models
-and LEF have the release's pins. The trial of release 1.2, which sets the
-metal revision to 1 at both levels and passes one partition net through
-two spare inverters, is recorded in ``runs/metal_eco.rst`` and is not a
+and LEF have the release's pins.
+
+Release 1.2.1 is such a change on release 1.2. Compared layer by layer
+with release 1.2's GDS (``make check-eco-masks``), the partition's and the
+top's GDS differ on Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3
+alone, so the chip team re-cuts those seven masks and keeps every other
+mask of release 1.2. The trial of release 1.2, which sets the metal
+revision to 1 at both levels and passes one partition net through two
+spare inverters, is recorded with the metal-only stage and is not a
 release.
 
 Limits for integration
