@@ -178,8 +178,9 @@ FORCE:
 # did. A full-mask build of the RTL is not part of this release.
 RELEASE_CHECKS := checks check-cells-cavity check-cells-anhinga check-handoff check-revision-final \
                   check-spares-cavity check-spares-anhinga check-saturation-final
-PROJECT_CHECKS := release-base-floorplan check-image check-image-gain check-eco-patch check-spares-selftest \
-                  metal-eco-compare-selftest metal-eco-tap-selftest check-saturation-selftest
+PROJECT_CHECKS := release-base-floorplan check-image check-image-gain check-eco-patch check-eco-masks \
+                  check-eco-masks-selftest check-spares-selftest metal-eco-compare-selftest metal-eco-tap-selftest \
+                  check-saturation-selftest
 
 # The own checks on the change's folder. Its database is never remade there,
 # and its scan chains are the release's.
