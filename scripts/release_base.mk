@@ -18,8 +18,10 @@ $(RELEASE_BASE)/source/Makefile:
 release_make = env MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(RELEASE_BASE)/source --no-print-directory \
     FLOW_THREADS=$(FLOW_THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
 
+# The slow corner's extraction of each final layout gives the patch
+# derivation the load on every net.
 release-base: $(RELEASE_BASE)/source/Makefile
-	$(release_make) final-cavity final-anhinga
+	$(release_make) final-cavity final-anhinga build/cavity/9_eco_slow.spef build/anhinga/9_eco_slow.spef
 	@$(MAKE) --no-print-directory release-base-check
 
 release-base-check: $(RELEASE_BASE_SUMS)
