@@ -500,3 +500,19 @@ out of the release.
        chains only where the change's patch names it.
      - ``make check-scan`` on the change, and the fault count of the change's
        cells in ``make check-spares-LEVEL``.
+
+The runs that cover rows R29 to R33, from ``make signoff`` at 66125f7
+unless named (``runs/closure.rst``, Seventh run): the stage's limit check
+refused the first build of the partition's change (seven pins at up to
+1.00 ns) and every form of the top's flag, and passes the released change,
+whose touched nets all have at least 4.7 ns of setup slack and 0.36 ns of
+hold slack (R29, R30; the metal-only change's record). Sign-off's
+electrical, slack and clocks checks pass at both levels. The clock-sink
+report puts the flag register on ``clknet_leaf_148_core_clk``, a net of
+the register slave's registers, and the clamp register on
+``clknet_6_0__f_core_clk``, one buffer above the upconverter's registers,
+each at 8 sinks (R31). ``make check-saturation`` holds the flag's edges on
+the RTL and both netlists (R32). ``make check-scan`` names the two flag
+registers off the partition's chains and fails without the patch that
+allows them, and ``make check-spares-cavity`` counts 110 stuck-at faults
+on the change's 18 cells, 0.070% of the partition's 156,528 (R33).

@@ -1004,7 +1004,8 @@ Scan is left out: both flops keep their scan enable and scan data on the
 cluster's tie nets, and the chains, their description and the scan check
 stay those of release 1.2. The scan check names them as the change's
 registers off the chains, and ``make check-spares-cavity`` counts the
-stuck-at faults of the change's cells that scan does not reach. Splicing a
+stuck-at faults of the change's cells that scan does not reach: 110 on
+their 55 pins, 0.070% of the partition's 156,528. Splicing a
 flop into a chain would have changed a chain's length and order, the chain
 description and the shift paths of the level, in a release that keeps
 every other register as it was.

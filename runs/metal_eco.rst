@@ -314,6 +314,12 @@ Setup WNS core_clk, slow     0.748          0.321          0.753          0.321
 Hold WNS core_clk, fast      0.060          0.087          0.061          0.087
 ============================ ============== ============== ============== ==============
 
+The same patch derived with the team's synthesis tool mapping the cones
+(every cell but the spare types dont-use) was built twice, with the cone reaching past a weak cut net at most four and
+at most six spare cells further, and the stage's limit check refused both
+(seven pins over 0.87 ns, up to 1.17 and 1.06 ns), so the released patch
+keeps the mapping by Yosys and ABC.
+
 The two clock nets and both reset nets have no wiring above Metal4, so the
 stage routed them again whole, as it may; their other sinks' slack is in
 the level's figures above. Every touched net of the partition has at least
