@@ -81,7 +81,8 @@ check-eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_pa
 # Mask layers on which the change's GDS of each level differs from the
 # release's. Only Metal1 to Metal4 and Via1 to Via3 may.
 ECO_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-GDS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# Expanded where used: FLOW_HOME is set by the flow include below this one.
+GDS_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 .PHONY: check-eco-masks check-eco-masks-selftest
 
