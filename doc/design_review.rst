@@ -501,7 +501,7 @@ out of the release.
      - ``make check-scan`` on the change, and the fault count of the change's
        cells in ``make check-spares-LEVEL``.
 
-The runs that cover rows R29 to R33, from ``make signoff`` at 66125f7
+The runs that cover rows R29 to R33, from ``make signoff`` at 026a106
 unless named (``runs/closure.rst``, Seventh run): the stage's limit check
 refused the first build of the partition's change (seven pins at up to
 1.00 ns) and every form of the top's flag, and passes the released change,

@@ -415,11 +415,27 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 351,036 (cavity), 332,463 (top)
      - ``closure.rst``, ``area.rst``, ``metal_eco.rst``, ``signoff.csv``
+   * - 026a106
+     - both
+     - release 1.2.1: ``make signoff`` from a clean checkout, release 1.2
+       rebuilt from 817b8b4 and the metal-only change of the partition's
+       saturation flag built on it; then ``signoff run --release``
+     - GDS
+     - cavity +0.753, top +0.322
+     - 0
+     - cavity +0.061, top +0.087
+     - not read
+     - 0
+     - 351,036 (cavity), 332,463 (top)
+     - ``closure.rst``, ``metal_eco.rst``, ``area.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
-holds each level's main figures from its last whole run (all four from
-``make signoff`` at 817b8b4, release 1.2, the trial's levels as
-``cavity-eco`` and ``anhinga-eco``), which later runs are compared with.
+holds each level's main figures from its last whole run (both from ``make
+signoff`` at 026a106, release 1.2.1, whose levels are the metal-only
+change), which later runs are compared with. The run at 817b8b4 wrote it
+for release 1.2 with the trial's levels as ``cavity-eco`` and
+``anhinga-eco``; those rows were taken out at 1.2.1, whose sign-off
+configurations no longer hold the trial's levels.
 The run at dc0246a wrote it for release 1.1. The run at 10cd2a0 wrote it for release 1.0, and the one at 990a46d
 wrote the same figures again.
 

@@ -459,6 +459,99 @@ They took 255 s and 343 s, and ``lock`` passed in both.
 ``CI=true``, passed in 337 s, and on one of 6246c63, which holds these
 records, in 308 s.
 
+Seventh run, 026a106, release 1.2.1
+-----------------------------------
+
+Release 1.2.1 is release 1.2 with the partition's saturation flag added by
+a metal-only change (``runs/metal_eco.rst``). ``make signoff`` ran in a
+fresh clone of 026a106 beside the project's lock, with an empty ``build``
+folder, an empty home and ``SIGNOFF_JOBS=10``. It rebuilt release 1.2 from
+817b8b4 with its recorded checksums, derived the patches again and found
+them equal to ``eco/saturation``, built the change, signed both levels of it
+off with ``--record`` and ran every own check, and ended with exit 0 after
+2,447 s::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 31 passed; not applicable: rebuilt, faults, record
+
+``lock`` and ``frozen`` passed at both levels: no cell added, removed,
+resized or moved, 61 nets routed again in the partition and 4 at the top,
+and the ports, base layers, pins, pin order, outline and Via4 to TopMetal2
+as in release 1.2. The own checks on the change's folder passed: scan
+shift (2 + 11 chains, the partition's two flag registers named off the
+chains), reset, flat timing (setup +0.258 ns, hold +0.087 ns), hold share
+(0.21% and 1.22%), SPEF nets, antennas (0 markers on the top's GDS), the
+cells of both netlists (302 and 320 spare cells and 24 revision cells a
+level without a load, by name), the hand-off package read back, REVISION
+0x00010201 at both levels, the spares of both levels, the saturation flag
+on the final netlists, and, on the rebuilt release, its floorplans, the
+derived patches, the mask comparison (Metal1 to Metal4 and Via1 to Via3
+alone at both levels) and the self-tests. The routed layouts of the change
+have these SHA-256 prefixes: partition ``final.def`` 7ccdd57c, ``final.v``
+6af77d32; top ``final.def`` d899b003, ``final.v`` 66d2b2d1.
+
+A first run of the same target at c3e61fd passed both sign-off runs and
+every other own check, and failed ``check-eco-patch``: a clean rebuild of
+release 1.2 holds no slow-corner extraction of its final layouts, which the
+derivation reads. 66125f7 has the rebuild make it. A second run, at
+66125f7, passed both sign-off runs and every own check but
+``check-eco-masks`` and its self-test: the path of the kit's layer map was
+expanded before the flow's include had set the flow's home, and read
+``/platforms/...``. 026a106 expands it where it is used, and the run above
+passed.
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same
+build, the partition first::
+
+    SIGNOFF PASS cavity: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 32 passed; not applicable: rebuilt, faults
+
+They took 308 s and 320 s, and ``lock`` and ``frozen`` passed in both.
+The top's run, check by check (the partition's differs in the counts of
+items and has ``levels`` not applicable)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 19 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  parasitics   3 of 3 items passed, 46 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  crossings    13 of 13 items passed, 49 s
+    PASS  corners      15 of 15 items passed, 50 s
+    PASS  electrical   28 of 28 items passed, 51 s
+    PASS  slack        72 of 72 items passed, 51 s
+    PASS  equiv        6 of 6 items passed, 55 s
+    PASS  clocks       24 of 24 items passed, 74 s
+    PASS  constrained  26 of 26 items passed, 75 s
+    PASS  exceptions   3 of 3 items passed, 76 s
+    PASS  sdc          30 of 30 items passed, 78 s
+    PASS  frozen       11 of 11 items passed, 85 s
+    PASS  macros       11 of 11 items passed, 111 s
+    PASS  coverage     5 of 5 items passed, 115 s
+    PASS  gatesim      24 of 24 items passed, 148 s
+    PASS  power        4 of 4 items passed, 200 s
+    PASS  routing      6 of 6 items passed, 223 s
+    PASS  ir           2 of 2 items passed, 233 s
+    PASS  rtl          7 of 7 items passed, 257 s
+    PASS  mutants      2 of 2 items passed, 265 s
+    PASS  lvs          11 of 11 items passed, 314 s
+    PASS  drc          3 of 3 items passed, 316 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+
+Its ``frozen`` items were ports, base layers, pins, pin order, outline and
+each of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, all with 0
+changes, at both levels.
+
+``.ci/run`` on a clean clone of 026a106, with an empty home and
+``CI=true``, passed in 321 s.
+
 Not run or not covered
 ----------------------
 
