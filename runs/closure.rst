@@ -550,7 +550,17 @@ each of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, all with 0
 changes, at both levels.
 
 ``.ci/run`` on a clean clone of 026a106, with an empty home and
-``CI=true``, passed in 321 s.
+``CI=true``, passed in 321 s, and on one of a2820d1, which holds these
+records, in 333 s.
+
+Releases 1.0 and 1.1 stay buildable: in the same session ``make
+final-cavity final-anhinga`` in clean checkouts of 10cd2a0 and dc0246a,
+with an empty home, ended with exit 0 after 146 s and 113 s and gave the
+recorded ``final.def`` checksums of both levels (1.0: partition d7a3ee85,
+top b4b02655; 1.1: 2e28cf5c and dc32e7d3). Release 1.2 was rebuilt by the
+run above and held to ``eco/release-1.2.sha256``. The layout pictures in
+``doc/images``, drawn again from the change's routed DEFs of this run, are
+byte for byte those committed.
 
 Not run or not covered
 ----------------------
