@@ -181,11 +181,10 @@ Address Name               Access Reset       Fields
 ======= ================== ====== =========== =================================================
 0x0000  ID                 R      0x414E0100  block identifier
 0x0001  CONTROL            RW     0           bit 0 loop_en, bit 1 seq_wait
-0x0002  STATUS             R      0           bit 0 seq running, bit 1 seq waiting,
+0x0002  STATUS             R/W1C  0           bit 0 seq running, bit 1 seq waiting,
                                               bit 2 post-mortem frozen, bit 3 loop_sat
-                                              (next all-layer release, 0 before),
-                                              bits 12:4 entry j, bits 24:16
-                                              post-mortem pointer
+                                              (write 1 to clear), bits 12:4 entry j,
+                                              bits 24:16 post-mortem pointer
 0x0003  LOOP_KP            RW     0           bits 15:0, signed
 0x0004  LOOP_KI            RW     0           bits 15:0, signed
 0x0005  AMIN               RW     0           bits 15:0, unsigned
@@ -212,11 +211,12 @@ release 1.2, at an address that map 1.0 leaves unmapped, so 1.0 and 1.1 read
 0 there. Its metal field is set by the wiring of the level's revision cells
 and changes with each metal-only change of that level.
 
-Bit 3 of the top's ``STATUS``, ``loop_sat``, will be the only bit of that
-register that a write changes, cleared by a write of 0x8 that leaves the
-sequencer and the post-mortem buffer alone. Release 1.2.1 has the
-partition's ``drive_sat`` only, at a bit that earlier releases read as 0,
-so ``ID`` keeps its value (Specification, Saturation flags).
+Bit 3 of the top's ``STATUS``, ``loop_sat``, is the only bit of that
+register that a write changes. The other bits ignore writes, so software
+clears the flag with a write of 0x8 and leaves the sequencer and the
+post-mortem buffer alone. The flags of both levels are new at release
+1.2.1 at bits that earlier releases read as 0, so ``ID`` keeps its value
+(Specification, Saturation flags).
 
 Reading a write-only register returns 0. A SEQ_COMMAND write with several
 bits set takes them in the order start, stop, advance, as a single pending

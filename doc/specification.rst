@@ -838,9 +838,9 @@ metal-only change builds on spare flops. The spare flops that the layout
 adds from release 1.2 (:doc:`floorplan`, Spare cells) hold no state of the
 design: they sit in reset with their clock pins tied, outside the chains,
 until a metal-only change uses one, and that change's record says whether
-it also splices the flop into a chain. Release 1.2.1 leaves the two registers of
-its saturation flag in each partition (see `Saturation flags`_) off the
-chains.
+it also splices the flop into a chain. Release 1.2.1 leaves the registers of its
+saturation flags (two in each partition and five at the top, see
+`Saturation flags`_) off the chains.
 
 Floorplan and power
 -------------------
@@ -978,14 +978,14 @@ register: for drive(t) the flag is set at edge t. The clamp is registered
 beside the saturation stage, one edge ahead, and the flag is set from that
 register.
 
-At the top, ``loop_sat`` (bit 3) is to be set for each loop update at
-which sat32 of the integrator or sat18 of D changes the value, for I or Q.
-It is not in release 1.2.1, whose top reads the bit as 0 and ignores writes
-to it: the overflow of the loop's four sums can only be taken from the last
-bits of their adders, which drive-1 cells place 150 to 300 um from the
-nearest spare clusters, and every metal-only form of it broke the 0.87 ns
-transition limit (record of the metal-only change, The top's flag). It comes with the
-next all-layer release.
+At the top, ``loop_sat`` (bit 3) is set for each loop update at which
+sat32 of the integrator or sat18 of D changes the value, for I or Q, at the
+edge after that update. The integrator loads at T_k + 11 and D at T_k + 12,
+so an integrator saturation sets the flag at T_k + 12 and a drive
+saturation at T_k + 13. Both sums settle late in the cycle, so each
+update's saturation is registered beside its own clamp before it reaches
+the flag. With CONTROL.loop_en clear the loop neither integrates nor
+saturates, and the flag is not set.
 
 Both flags are 0 after ``core_rst_n`` and cleared by a write of 1 to their
 bit, at the edge at which the write lands (`Register read-back`_ gives the
@@ -994,12 +994,12 @@ so no saturation is lost between a read and the clearing write. A read returns
 the flag as it stands just before the edge at which the level's answer
 register loads (``rb_rdata`` in a partition, ``acc_rdata`` at the top).
 
-Release 1.2.1 adds ``drive_sat`` to the layout of release 1.2 by a
-metal-only change, with spare cells of the partition's spare clusters and
-no new cell, and reads 0x00010201 in ``REVISION`` at both levels (the top's
-layout changes with the partition's). The bit was 0 in every earlier
-release, so ``ID`` keeps its value. ``loop_sat`` is to cover the integrator
-and D only: the error's sat18 and the split's sat16 are not flagged.
+Release 1.2.1 adds both flags to the layout of release 1.2 by a metal-only
+change, with spare cells of the level's spare clusters and no new cell,
+and reads 0x00010201 in ``REVISION`` at both levels. The bits were 0 in
+every earlier release, so ``ID`` keeps its value. ``loop_sat`` covers the
+integrator and D only: the error's sat18 and the split's sat16 are not
+flagged.
 
 Register map
 ------------

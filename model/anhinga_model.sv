@@ -296,6 +296,7 @@ package anhinga_model_pkg;
 
     // sum loop and split
     longint loop_integ_i, loop_integ_q;
+    bit loop_sat, loop_sat_next;
     longint split_plus_i, split_plus_q, split_minus_i, split_minus_q;
     longint setpoint_out_i [4];
     longint setpoint_out_q [4];
@@ -456,6 +457,8 @@ package anhinga_model_pkg;
       sum_q = 0;
       loop_integ_i = 0;
       loop_integ_q = 0;
+      loop_sat = 0;
+      loop_sat_next = 0;
       drive_total_i = 0;
       drive_total_q = 0;
       split_plus_i = 0;
@@ -872,14 +875,31 @@ package anhinga_model_pkg;
       int slot;
       longint total_i, total_q;
 
+      // A saturating update reaches the flag one edge later. The integrator
+      // loads at T_k + 11 and D at T_k + 12.
+      if (loop_sat_next)
+        loop_sat = 1;
+      loop_sat_next = 0;
+
+      if (due(11, slot) && top_frame[slot].loop_en) begin
+        longint integ_i, integ_q;
+        integ_i = loop_integ_i + sra(top_frame[slot].loop_ki * top_frame[slot].error_i, 4);
+        integ_q = loop_integ_q + sra(top_frame[slot].loop_ki * top_frame[slot].error_q, 4);
+        if (integ_i != sat(integ_i, 32) || integ_q != sat(integ_q, 32))
+          loop_sat_next = 1;
+      end
+
       if (due(12, slot)) begin
         if (top_frame[slot].loop_en) begin
+          longint unclamped_i, unclamped_q;
           loop_integ_i = sat(loop_integ_i + sra(top_frame[slot].loop_ki * top_frame[slot].error_i, 4), 32);
           loop_integ_q = sat(loop_integ_q + sra(top_frame[slot].loop_ki * top_frame[slot].error_q, 4), 32);
-          drive_total_i = 18'(sat(sra(top_frame[slot].loop_kp * top_frame[slot].error_i, 12)
-                                  + sra(loop_integ_i, 12), 18));
-          drive_total_q = 18'(sat(sra(top_frame[slot].loop_kp * top_frame[slot].error_q, 12)
-                                  + sra(loop_integ_q, 12), 18));
+          unclamped_i = sra(top_frame[slot].loop_kp * top_frame[slot].error_i, 12) + sra(loop_integ_i, 12);
+          unclamped_q = sra(top_frame[slot].loop_kp * top_frame[slot].error_q, 12) + sra(loop_integ_q, 12);
+          if (unclamped_i != sat(unclamped_i, 18) || unclamped_q != sat(unclamped_q, 18))
+            loop_sat_next = 1;
+          drive_total_i = 18'(sat(unclamped_i, 18));
+          drive_total_q = 18'(sat(unclamped_q, 18));
         end else begin
           loop_integ_i = 0;
           loop_integ_q = 0;
@@ -1110,6 +1130,7 @@ package anhinga_model_pkg;
 
       case (addr)
         16'h0001: begin loop_en = data[0]; seq_wait = data[1]; end
+        16'h0002: if (data[3]) loop_sat = 0;
         16'h0003: loop_kp = data[15:0];
         16'h0004: loop_ki = data[15:0];
         16'h0005: amin = data[15:0];
@@ -1183,7 +1204,7 @@ package anhinga_model_pkg;
       case (addr)
         16'h0000: return 32'h414E_0100;
         16'h0001: return {30'b0, seq_wait, loop_en};
-        16'h0002: return {7'b0, pm_pointer, 3'b0, seq_entry[8:0], 1'b0, pm_frozen, seq_waiting, seq_running};
+        16'h0002: return {7'b0, pm_pointer, 3'b0, seq_entry[8:0], loop_sat, pm_frozen, seq_waiting, seq_running};
         16'h0003: return {16'b0, loop_kp};
         16'h0004: return {16'b0, loop_ki};
         16'h0005: return {16'b0, amin};

@@ -117,6 +117,7 @@ module anhinga
   logic [SUM_BITS-1:0] sum_q;
   logic [SUM_BITS-1:0] drive_i;
   logic [SUM_BITS-1:0] drive_q;
+  logic loop_saturating;
   logic [SETPOINT_BITS-1:0] plus_i;
   logic [SETPOINT_BITS-1:0] plus_q;
   logic [SETPOINT_BITS-1:0] minus_i;
@@ -241,6 +242,7 @@ module anhinga
     .seq_entry(entry),
     .pm_frozen(frozen),
     .pm_pointer(pointer),
+    .loop_saturating(loop_saturating),
     .evt_count(evt_count),
     .program_freq(freq),
     .program_amplitude(amplitude),
@@ -347,7 +349,8 @@ module anhinga
     .sum_i(sum_i),
     .sum_q(sum_q),
     .drive_i(drive_i),
-    .drive_q(drive_q)
+    .drive_q(drive_q),
+    .saturating(loop_saturating)
   );
 
   counterphase_split u_counterphase_split (

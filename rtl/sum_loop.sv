@@ -26,7 +26,8 @@ module sum_loop (
   output logic [17:0] sum_i,
   output logic [17:0] sum_q,
   output logic [17:0] drive_i,
-  output logic [17:0] drive_q
+  output logic [17:0] drive_q,
+  output logic saturating
 );
 
   import anhinga_pkg::*;
@@ -174,6 +175,31 @@ module sum_loop (
     end
   end
 
+  // A loop update saturates where the integrator's 33-bit sum leaves 32 bits
+  // or the drive's 23-bit sum leaves 18 bits, for I or Q. The sums settle
+  // late in the cycle, and the I and Q datapaths lie apart, so each sum's
+  // saturation is registered beside its own clamp and reaches the flag one
+  // edge after the update.
+  logic [1:0] integrator_saturated;
+  logic [1:0] drive_saturated;
+  logic integrator_update;
+  logic drive_update;
+
+  assign integrator_update = enabled & (frame_phase == INTEGRATOR_PHASE);
+  assign drive_update = enabled & (frame_phase == DRIVE_PHASE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_saturated <= '0;
+      drive_saturated <= '0;
+    end else begin
+      integrator_saturated <= {integrator_update & overflow32(integral_sum_q), integrator_update & overflow32(integral_sum_i)};
+      drive_saturated <= {drive_update & overflow18(drive_sum_q), drive_update & overflow18(drive_sum_i)};
+    end
+  end
+
+  assign saturating = |integrator_saturated | |drive_saturated;
+
   // drive
   assign drive_sum_i = 23'(product_i >>> 8) + 23'(integral_i >>> 12);
   assign drive_sum_q = 23'(product_q >>> 8) + 23'(integral_q >>> 12);
@@ -206,6 +232,15 @@ module sum_loop (
       return 18'h20000;
     end
     return value[17:0];
+  endfunction
+
+  // the clamps' own comparisons, which the saturation stages share
+  function automatic logic overflow18(input logic signed [22:0] value);
+    return value > 23'sd131071 || value < -23'sd131072;
+  endfunction
+
+  function automatic logic overflow32(input logic signed [32:0] value);
+    return value > 33'sh0_7FFF_FFFF || value < -33'sh0_8000_0000;
   endfunction
 
   function automatic logic [31:0] saturate32(input logic signed [32:0] value);

@@ -53,6 +53,7 @@ module top_registers
   input  logic [8:0] seq_entry,
   input  logic pm_frozen,
   input  logic [8:0] pm_pointer,
+  input  logic loop_saturating,
   input  logic [15:0] evt_count,
   input  logic [31:0] program_freq,
   input  logic [15:0] program_amplitude,
@@ -124,6 +125,7 @@ module top_registers
   logic ki_clk;
   logic amin_clk;
   logic field_clk;
+  logic loop_sat;
 
   // table and partition requests share the held access
   assign prog_tbl_we = acc_we;
@@ -182,7 +184,7 @@ module top_registers
   // top register read
   assign register_read = ({32{read_select[ADDR_ID]}} & TOP_ID)
                        | ({32{read_select[ADDR_CONTROL]}} & {30'h0, seq_wait, loop_en})
-                       | ({32{read_select[ADDR_STATUS]}} & {7'h00, pm_pointer, 3'h0, seq_entry, 1'b0, pm_frozen, seq_waiting, seq_running})
+                       | ({32{read_select[ADDR_STATUS]}} & {7'h00, pm_pointer, 3'h0, seq_entry, loop_sat, pm_frozen, seq_waiting, seq_running})
                        | ({32{read_select[ADDR_LOOP_KP]}} & {16'h0000, loop_kp})
                        | ({32{read_select[ADDR_LOOP_KI]}} & {16'h0000, loop_ki})
                        | ({32{read_select[ADDR_AMIN]}} & {16'h0000, amin})
@@ -316,6 +318,18 @@ module top_registers
       if (index == ADDR_PM_POST) begin
         pm_post <= acc_wdata[8:0];
       end
+    end
+  end
+
+  // Bit 3 of STATUS is write-1-to-clear, and a saturation at the clearing
+  // edge wins. The other STATUS bits ignore writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_sat <= 1'b0;
+    end else if (loop_saturating) begin
+      loop_sat <= 1'b1;
+    end else if (top_write && index == ADDR_STATUS && acc_wdata[3]) begin
+      loop_sat <= 1'b0;
     end
   end
 

@@ -6,9 +6,10 @@
 # netlists, which have no flags and must fail on every read that expects one
 # set.
 
-# Release 1.2.1 has drive_sat alone. With SATURATION_LOOP_SAT = 1 the top's
-# loop_sat is tested too; without it the top's bit 3 must read 0.
-SATURATION_LOOP_SAT ?= 0
+# Release 1.2.1 has both flags, and the top's loop_sat is tested with the
+# partition's. With SATURATION_LOOP_SAT = 0 the top's bit 3 must read 0, as
+# in a design without the top's flag.
+SATURATION_LOOP_SAT ?= 1
 
 SATURATION_CHECKS := $(BUILD)/checks/saturation
 SATURATION_SELFTEST := $(BUILD)/checks/selftest/saturation

@@ -62,6 +62,7 @@ module saturation_tb;
 
   localparam logic [15:0] KP_DOUBLE = 16'h2000;
   localparam logic [15:0] KP_BALANCE = 16'hA57E;
+  localparam logic [15:0] KP_HALF = 16'hC000;
   localparam logic [15:0] KI_FULL = 16'h7FFF;
 
   localparam logic [7:0] START_CODE = 8'h01;
@@ -714,6 +715,48 @@ module saturation_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Top, the integrator of one component
+  //
+  // Entry 4 and entry 5 (below) drive only I or only Q to full amplitude.
+  // With LOOP_KI = 32767 that component's integrator reaches its limit,
+  // and LOOP_KP = -16384 then holds its D near 23, while the other
+  // component's integrator and D stay small. The clearing write after the
+  // ramp leaves that one integrator as the only clipping sum.
+
+  task automatic integrator_component(input int entry, input string component);
+    int landing;
+    int last;
+
+    reg_write(TOP_CONTROL, 32'h0);
+    reg_write(SEQ_LAST, entry);
+    start_program();
+    reg_write(LOOP_KI, {16'h0, KI_FULL});
+    reg_write(LOOP_KP, {16'h0, KP_HALF});
+    reg_write(TOP_CONTROL, 32'h1);
+    wait_frames(24);
+
+    align_to_beat();
+    landing = beat_edge + top_offset;
+    launch_write(0, TOP_STATUS, 32'h1 << LOOP_SAT);
+    wait_frames(3);
+    check_flag(0, 1'b1, $sformatf("integrator_%s clipping alone", component));
+    last = core_edge + 16;
+    wait_edge(last + 1);
+    for (int index = landing + LOOP_TO_DRIVE - 12; index <= last; index++)
+      if ($signed(drive_log[0][index]) > 64 || $signed(drive_log[0][index]) < -64 || $isunknown(drive_log[0][index]))
+        fail($sformatf("cavity 0 drive %04h at edge %0d, D expected within +-256 with integrator_%s at its limit",
+                       drive_log[0][index], index, component));
+
+    reg_write(TOP_CONTROL, 32'h0);
+    wait_frames(2);
+    reg_write(TOP_STATUS, 32'h8);
+    wait_frames(4);
+    check_flag(0, 1'b0, $sformatf("integrator_%s clipping alone, loop opened and cleared", component));
+    reg_write(LOOP_KI, 32'h0);
+    reg_write(LOOP_KP, {16'h0, KP_DOUBLE});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Top, one component
   //
   // Entry 4 (phase 0) gives Sp = (131066, 7), so that only D_i clips, and
@@ -857,6 +900,8 @@ module saturation_tb;
       top_clearing_edge(offset);
     top_continuous();
     integrator_alone();
+    integrator_component(4, "i");
+    integrator_component(5, "q");
     single_component(4, "i");
     single_component(5, "q");
     reg_write(SEQ_LAST, 32'h1);
