@@ -827,6 +827,19 @@ DEF and the changed RTL synthesized with the release's settings:
    once a SAT proof over the two cones, with the register outputs free,
    shows it to hold, so a rare condition that the patterns never reach
    cannot pass for another net.
+#. A node need only match where the register can see it: where flipping it
+   flips the register's next state (its care set), found by simulating the
+   cone again with the node forced to 0 and to 1. A release net or the OR of
+   two that agrees with the node on its care set may stand in for it, the
+   one whose pins lie nearest the registers that the new register reads
+   first. Each such match is proved on the register's whole next state,
+   with the matches found before it in place. A proof that fails gives a
+   counterexample, which both netlists simulate, and which then refuses
+   every candidate that it contradicts; the terms finally picked by place
+   are proved together once more. The release computes a saturation, for
+   instance, from a net that is the negative overflow only while the loop
+   is enabled, since the clamp clears the integrator otherwise; a flag
+   register that reads it only when the loop is enabled may use it.
 #. The cone between the cut and the register is mapped again onto the
    spare mix alone (every other cell dont-use), and its cells are taken
    from the clusters nearest its inputs, the mapping that lies nearest of
@@ -845,6 +858,10 @@ DEF and the changed RTL synthesized with the release's settings:
 
 A release net is chosen with the true polarity first, then one without
 Metal5 wiring, then the nearest, and never one with eight loads already.
+The nearest is judged by the net's pin nearest the new gate, where the
+router joins a branch to it, and so is the load that the branch adds to
+the net's driver (``--nearest-pin``); the cuts under the care set are
+``--care``. The partition's patch is the same with and without both.
 
 The stage (``make metal-eco-LEVEL``) takes the routed layout of a release
 (its final DEF) and the patch, opens and joins the pins that it names, removes the wires of
@@ -953,18 +970,19 @@ Rules for a patch, each from a risk that the stage cannot see:
 * The revision cells of the level change with every patch, so that software
   can tell the masks apart.
 
-Release 1.2.1: the saturation flag
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2.1: the saturation flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2.1 adds ``drive_sat`` to the partition's ``STATUS``
-(Specification, Saturation flags) on the layout of release 1.2, rebuilt
-from 817b8b4 with its recorded checksums (``make release-base``). The
-patches ``eco/saturation/cavity.patch`` and ``eco/saturation/anhinga.patch``
-are derived by ``make eco-patch ECO=saturation`` and set the metal revision
-to 1 at both levels, so both read ``REVISION`` 0x00010201. The top's patch
-sets the revision alone: its layout changes with the partition's GDS and
-views, and its own function stays as released. The nets below are the
-release's, as the partition's patch names them.
+Release 1.2.1 adds ``drive_sat`` to the partition's ``STATUS`` and
+``loop_sat`` to the top's (Specification, Saturation flags) on the layout
+of release 1.2, rebuilt from 817b8b4 with its recorded checksums (``make
+release-base``). The patches ``eco/saturation/cavity.patch`` and
+``eco/saturation/anhinga.patch`` are derived by ``make eco-patch
+ECO=saturation`` and set the metal revision to 1 at both levels, so both
+read ``REVISION`` 0x00010201. The nets below are the release's, as the
+patches name them. The partition's patch is the one of the first build of
+1.2.1 (026a106), which had the partition's flag alone, and builds the same
+layout.
 
 ========================== ========================================================
 Item                       Partition
@@ -1010,8 +1028,71 @@ flop into a chain would have changed a chain's length and order, the chain
 description and the shift paths of the level, in a release that keeps
 every other register as it was.
 
-The top's ``loop_sat`` was planned for this release too, and is not in it
-(the metal-only change's record, The top's flag, gives the forms tried).
+At the top, the RTL registers each of the loop's four saturations (the
+integrator's and D's, for I and Q) at the edge of its update, beside its
+own clamp, and sets ``loop_sat`` from those four registers one edge later.
+The release has no net for an overflow of the loop's sums as a whole, but
+the clamps of the integrator and of D each read two nets that carry the
+overflow above and below the range, some of them only while the loop is
+enabled (with the loop off, the clamp clears the register whatever the
+sum). The flag registers read them only at an enabled update, so the
+derivation cuts there under the care set (above):
+
+========================== ========================================================
+Item                       Top
+========================== ========================================================
+Integrator I register      ``spare_c15_sdfrbpq_1`` (cluster 15, by the I datapath):
+                           ``_07135_`` (not above 2^31 - 1), ``_07086_`` (not
+                           below -2^31 while enabled), ``_04508_`` (not enabled),
+                           ``_04452_`` (not phase 2, the integrator's update)
+Integrator Q register      ``spare_c07_sdfrbpq_0`` (cluster 07, by the Q datapath):
+                           ``_07433_`` (not above), ``_07436_`` (not below while
+                           enabled), ``_04910_`` (the signs of the integrator and
+                           the product differ, so the sum cannot leave the range),
+                           ``net28331`` (phase 2), ``_04925_`` (not enabled)
+D I register               ``spare_c15_sdfrbpq_0``: ``_04676_`` (not above the
+                           18-bit range and enabled), ``_04682_`` (not below while
+                           enabled), ``_04193_`` (not phase 3, D's update),
+                           ``_04506_`` (not enabled)
+D Q register               ``spare_c06_sdfrbpq_0`` (cluster 06): ``_04924_`` (not
+                           above while enabled), ``_04937_`` (below while enabled),
+                           ``net28869`` (phase 3), ``_04507_`` (not enabled)
+Flag register              ``spare_c05_sdfrbpq_0`` (cluster 05, by the register
+                           block); the four registers ORed in clusters 06, 14 and
+                           05, four of the hops between clusters through spare
+                           buffers of clusters 04, 06, 14 and 15
+Clear                      the write strobe and the decode of offset 0x0002
+                           (``_01395_``, ``_01401_``, ``_11888_``) and
+                           ``acc_wdata[3]`` by its buffered copy ``net27958``
+Read                       the term ``loop_sat`` AND ``read_select[2]`` ORed in at
+                           the D pin of ``acc_rdata[3]`` (``_12118_``), whose net
+                           has no Metal5 wiring
+Clocks                     ``clknet_10_9__f_core_clk`` (both cluster 15 flops, 6
+                           sinks before), ``clknet_10_18__f_core_clk`` (7),
+                           ``clknet_leaf_11_core_clk`` (7) and
+                           ``clknet_leaf_85_core_clk`` (7, the flag)
+Resets                     ``net28706``, ``net28707``, ``net28744``, ``net28776``
+                           and ``net30129``, leaves of the core reset tree
+Spare cells                31 in clusters 04, 05, 06, 07, 14 and 15, five of them
+                           buffers on long hops (one in D Q's cone)
+========================== ========================================================
+
+All four clock nets carry the free-running ``core_clk``, so the registers
+see every update edge and every clearing edge. Three of them lie one or two
+buffers above the registers' own leaves (the lowest nets with room whose
+driver is within 150 um), so those flops are clocked up to 0.7 ns ahead of the registers
+that launch into them, which costs setup: the least setup slack through
+a touched net is 0.347 ns, into the D Q register. Each net that a register
+reads was proved, with the others, to give that register's next state of
+the changed RTL, and sign-off's equivalence proves the patched netlist
+against the changed RTL. Scan is left out at the top as in the partition:
+the five flops stay off the chains, and ``make check-spares-anhinga``
+counts the stuck-at faults that scan does not reach.
+
+The first build of 1.2.1 left ``loop_sat`` out: its derivation cut only at
+exact matches, which the overflow has only in the adders' last bits, and
+every form built on those broke the 0.87 ns transition limit (the
+metal-only change's record, The top's flag, gives the forms tried).
 
 Checks
 ------

@@ -484,12 +484,13 @@ def read_placement(def_path):
 # A match found by simulation is taken only once a SAT proof over the two
 # cones, with the registers' outputs as free inputs, shows it to hold.
 
-def cone_assigns(simulation, net, prefix, leaves):
-    """Verilog assignments of the combinational cone in front of net, its leaves named by register pin."""
+def cone_assigns(simulation, net, prefix, leaves, stops=None):
+    """Verilog assignments of the combinational cone in front of net, its leaves named by register pin.
+    stops: nets that are given a name already, and whose own cones are not followed."""
     netlist = simulation.netlist
     cells = simulation.cells
     assigns = []
-    names = {}
+    names = dict(stops or {})
     stack = [net]
     while stack:
         current = stack[-1]
@@ -552,6 +553,46 @@ def prove(new_sim, new_net, old_sim, old_expression, work):
     result = subprocess.run(['yosys', '-q', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -verify'],
                             capture_output=True, text=True)
     return result.returncode == 0
+
+
+def prove_substituted(new_sim, target, substitutes, old_sim, work):
+    """target, a net of the new netlist, keeps its function where each node of substitutes is replaced by a
+    function of old nets, given as (text with {net} fields, [nets]): the nodes need only agree with those
+    functions where target can see them."""
+    leaves = {}
+    stops = {}
+    assigns = []
+    for index, (node, (text, nets)) in enumerate(sorted(substitutes.items())):
+        names = []
+        for net in nets:
+            cone, name = cone_assigns(old_sim, net, f'o{index}_{len(names)}_', leaves)
+            assigns += cone
+            names.append(name)
+        stops[node] = f's{index}'
+        assigns.append((f's{index}', text.format(*names)))
+    reference, reference_name = cone_assigns(new_sim, target, 'n', leaves)
+    replaced, replaced_name = cone_assigns(new_sim, target, 'm', leaves, stops)
+    assigns += reference + replaced
+    source = work / 'proof.v'
+    ports = ', '.join([f'input {name}' for name in sorted(set(leaves.values()))] + ['output miter'])
+    body = ''.join(f'  wire {name};\n' for name, _ in assigns)
+    body += ''.join(f'  assign {name} = {text};\n' for name, text in assigns)
+    body += f'  assign miter = {reference_name} ^ {replaced_name};\n'
+    source.write_text(f'module proof({ports});\n{body}endmodule\n')
+    result = subprocess.run(['yosys', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -show-inputs'],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f'the proof of {target} did not run: {result.stderr[-300:]}')
+    if 'SAT proof finished - no model found: SUCCESS!' in result.stdout:
+        return True, None
+    if 'SAT proof finished - model found: FAIL!' not in result.stdout:
+        raise Failure(f'the proof of {target} gave no verdict')
+    # the counterexample, by leaf
+    bits = dict(re.findall(r'^\s+\\(l\d+)\s+\S+\s+\S+\s+([01])\s*$', result.stdout, re.M))
+    counterexample = {key: int(bits[name]) for key, name in leaves.items() if name in bits}
+    if len(counterexample) != len(bits):
+        raise Failure(f'the counterexample of the proof of {target} could not be read')
+    return False, counterexample
 
 
 # Mapping of a small function onto the spare cell types
@@ -681,6 +722,10 @@ def main():
     parser.add_argument('--expansion', type=int, default=EXPANSION_CELLS,
                         help='spare cells that giving up a weak cut net may add at each step')
     parser.add_argument('--spef', help="the release's extraction at the slow corner, for the loads on tapped nets")
+    parser.add_argument('--care', action='store_true',
+                        help="cut a register's new logic also at release nets that agree with it where the register sees them")
+    parser.add_argument('--nearest-pin', action='store_true',
+                        help="count a new branch's wire from the tapped net's nearest pin, not from its driver")
     parser.add_argument('--avoid', action='append', default=[],
                         help='spare cell that the router cannot enter, left out of the mapping')
     arguments = parser.parse_args()
@@ -744,30 +789,47 @@ def main():
     proofs = {'run': 0, 'failed': 0}
     proven = {}
 
-    def proven_options(node, tries=3):
-        """Release nets, either polarity and with room for a load, proved to be the node."""
-        if node not in proven:
-            options = sorted((inverted, len(old_sim.loads[net]), net) for net, inverted in candidates[new_sim.value(node)]
-                             if len(old_sim.loads[net]) < MAX_FANOUT)
+    def proven_options(node, tries=3, spot=None):
+        """Release nets, either polarity and with room for a load, proved to be the node; with a spot,
+        also those whose pins come nearest it."""
+        key = node if spot is None else (node, round(spot[0] / units / 50), round(spot[1] / units / 50))
+        if key not in proven:
+            if spot is None:
+                options = sorted((inverted, len(old_sim.loads[net]), net)
+                                 for net, inverted in candidates[new_sim.value(node)]
+                                 if len(old_sim.loads[net]) < MAX_FANOUT)
+            else:
+                options = sorted((inverted, round(min((patch.distance(place, spot) for place in pin_spots(net)),
+                                                      default=1e9) / 50), net)
+                                 for net, inverted in candidates[new_sim.value(node)]
+                                 if len(old_sim.loads[net]) < MAX_FANOUT)
             found = []
             for inverted, _, net in options[:tries]:
+                if spot is not None and (net, inverted) in proven_options(node):
+                    found.append((net, inverted))
+                    continue
                 proofs['run'] += 1
                 if prove(new_sim, node, old_sim, ('~{0}' if inverted else '{0}', [net]), work):
                     found.append((net, inverted))
                 else:
                     proofs['failed'] += 1
-            proven[node] = found
-        return proven[node]
+            proven[key] = found
+        return proven[key]
 
     def pick(node, spot=None):
         """The proved release net of a node: one whose driver carries a branch to the spot first, then the true
         polarity, then one below Metal5, then the nearest."""
         options = []
-        for net, inverted in proven_options(node):
+        nets = list(proven_options(node))
+        if arguments.nearest_pin and spot is not None:
+            nets += [item for item in proven_options(node, spot=spot) if item not in nets]
+        for net, inverted in nets:
             if len(old_sim.loads[net]) + patch.added_loads[net] >= MAX_FANOUT:
                 continue
             place = old_driver_place(net) if net in old_sim.driver else None
             distance = patch.distance(place, spot) if place and spot else 0
+            if arguments.nearest_pin and spot is not None:
+                distance = min((patch.distance(other, spot) for other in pin_spots(net)), default=distance)
             short = spot is not None and headroom(net, spot, 'sg13g2_nand2_1', 'A') < 0
             options.append((short, inverted, net in high_nets, distance, net))
         if not options:
@@ -817,6 +879,9 @@ def main():
     def branch_load(net, place, cell, pin):
         driver = old_sim.driver.get(net)
         start = places.get(driver[0]) if driver else None
+        if arguments.nearest_pin and net in old_sim.driver:
+            # the branch joins the net at its pin nearest the new gate
+            start = min(pin_spots(net), key=lambda spot: patch.distance(spot, place), default=start)
         if net in buffer_driver:
             start = places[buffer_driver[net]]
         if net in flop_of_net:
@@ -936,6 +1001,252 @@ def main():
                             return None
         return None
 
+    # Matches under the register's care set. A node of the new netlist
+    # matters to the register only where flipping it flips the register's
+    # next state; a release net, or an OR of two, that agrees with the node
+    # there may stand in for it. Each match is proved on the register's
+    # whole next state, with the matches found before it in place.
+    care_found = defaultdict(dict)
+    cone_nets = {}
+
+    def comb_cone(target):
+        if target not in cone_nets:
+            found = set()
+            stack = [target]
+            while stack:
+                current = stack.pop()
+                if current in found or current not in new_sim.driver:
+                    continue
+                cell, pins = new.instances[new_sim.driver[current][0]]
+                model = cells.get(cell)
+                if not model or model['sequential']:
+                    continue
+                found.add(current)
+                stack += [nets[0] for pin, nets in pins.items()
+                          if nets and model['pins'].get(pin, ('input',))[0] == 'input']
+            cone_nets[target] = found
+        return cone_nets[target]
+
+    def resimulate(target, overrides, sim=None):
+        """The target's value with some nets of its cone forced."""
+        sim = sim or new_sim
+        inside = comb_cone(target)
+        affected = set(overrides)
+        frontier = list(overrides)
+        while frontier:
+            current = frontier.pop()
+            for load, _ in new_sim.loads[current]:
+                cell, pins = new.instances[load]
+                model = cells.get(cell)
+                if not model or model['sequential']:
+                    continue
+                for pin, nets in pins.items():
+                    if nets and model['pins'].get(pin, ('input',))[0] == 'output' \
+                            and nets[0] in inside and nets[0] not in affected:
+                        affected.add(nets[0])
+                        frontier.append(nets[0])
+        values = dict(overrides)
+        stack = [target]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in affected:
+                values[current] = sim.value(current)
+                stack.pop()
+                continue
+            instance, pin = new_sim.driver[current]
+            cell, pins = new.instances[instance]
+            inputs = {}
+            waiting = []
+            for input_pin, (direction, _) in cells[cell]['pins'].items():
+                if direction != 'input':
+                    continue
+                nets = pins.get(input_pin)
+                if not nets:
+                    inputs[input_pin] = 0
+                elif nets[0] in values:
+                    inputs[input_pin] = values[nets[0]]
+                else:
+                    waiting.append(nets[0])
+            if waiting:
+                stack += waiting
+                continue
+            values[current] = evaluate(new_sim.function(cell, pin), inputs)
+            stack.pop()
+        return values[target]
+
+    def term_value(term, sim=None):
+        """term: (inverted output, [(net, inverted), ...]), the OR of its nets."""
+        sim = sim or old_sim
+        inverted_output, nets = term
+        value = 0
+        for net, inverted in nets:
+            value |= ~sim.value(net) & MASK if inverted else sim.value(net)
+        return ~value & MASK if inverted_output else value
+
+    def term_text(term):
+        inverted_output, nets = term
+        text = ' | '.join(f'{"~" if inverted else ""}{{{index}}}' for index, (_, inverted) in enumerate(nets))
+        return (f'~({text})' if inverted_output else f'({text})'), [net for net, _ in nets]
+
+    room_nets = []
+    anchors = {}
+
+    def pin_spots(net):
+        """Places of the cells on a release net, where a new branch may join it."""
+        instances = [old_sim.driver[net][0]] if net in old_sim.driver else []
+        instances += [load for load, _ in old_sim.loads[net]]
+        return [places[instance] for instance in instances if instance in places]
+
+    def anchor(target):
+        """Centre of the placed registers that a new register's next state reads."""
+        if target not in anchors:
+            spots = [places[name] for name in support(target) if name in places]
+            anchors[target] = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots)) \
+                if spots else None
+        return anchors[target]
+
+    # Proofs that fail give their counterexamples, which are simulated
+    # on both netlists and refuse every later term that they contradict.
+    counter_sims = []
+
+    def add_counterexample(counterexample):
+        forced = {}
+        forced_nets = {}
+        for (instance, _), bit in counterexample.items():
+            if instance == 'port':
+                forced_nets[_] = MASK if bit else 0
+            else:
+                forced[instance] = MASK if bit else 0
+        counter_sims.append((Simulation(old, cells, holds, arguments.seed, forced=forced, forced_nets=forced_nets),
+                             Simulation(new, cells, holds, arguments.seed, forced=forced, forced_nets=forced_nets)))
+
+    def care_match(target, node):
+        """Release terms that agree with node wherever target sees it, proved; the first is the one
+        that later matches of the same target assume."""
+        found = care_found[target]
+        if node in found:
+            return found[node]
+        if not room_nets:
+            room_nets.extend((net, old_sim.value(net)) for net in list(old_sim.driver) + old.inputs
+                             if not net.startswith('spare_c') and len(old_sim.loads[net]) < MAX_FANOUT
+                             and old_sim.value(net) not in (0, MASK))
+        earlier = {other: terms[0] for other, terms in found.items() if terms}
+
+        def care_in(sims):
+            old_s, new_s = sims
+            overrides = {other: term_value(term, old_s) for other, term in earlier.items()}
+            return resimulate(target, {**overrides, node: 0}, new_s) ^ resimulate(target, {**overrides, node: MASK}, new_s)
+
+        found[node] = []
+        care = care_in((old_sim, new_sim))
+        if care in (0, MASK):
+            return found[node]
+        cares = {}
+
+        def agrees(term):
+            for index, sims in enumerate(counter_sims):
+                if index not in cares:
+                    cares[index] = care_in(sims)
+                if (term_value(term, sims[0]) ^ sims[1].value(node)) & cares[index]:
+                    return False
+            return True
+
+        value = new_sim.value(node)
+        substitutes = {other: term_text(term) for other, term in earlier.items()}
+        centre = anchor(target)
+        singles = []
+        for net, net_value in room_nets:
+            for inverted in (False, True):
+                if ((~net_value if inverted else net_value) ^ value) & care & MASK == 0:
+                    reach = min((patch.distance(spot, centre) for spot in pin_spots(net)), default=1e9) if centre else 0
+                    weak = centre is not None and headroom(net, centre, 'sg13g2_nand2_1', 'A') < 0
+                    singles.append((weak, round(reach / 50), inverted, len(old_sim.loads[net]), net))
+        singles = [(False, [(net, inverted)]) for _, _, inverted, _, net in sorted(singles)]
+        pair_lists = {}
+
+        def combined(values):
+            """Values on the main patterns and on every counterexample, side by side."""
+            total = 0
+            for index, item in enumerate(values):
+                total |= item << (WIDTH * index)
+            return total
+
+        def pairs_of(inverted_output):
+            """ORs of two release nets that cover the node within its care set on the patterns and the
+            counterexamples so far, the widest first."""
+            key = (inverted_output, len(counter_sims))
+            if key not in pair_lists:
+                sims = [(old_sim, new_sim)] + counter_sims
+                for index in range(len(counter_sims)):
+                    if index not in cares:
+                        cares[index] = care_in(counter_sims[index])
+                all_care = combined([care] + [cares[index] for index in range(len(counter_sims))])
+                full = (1 << (WIDTH * len(sims))) - 1
+                node_value = combined([sims_[1].value(node) for sims_ in sims])
+                target_value = (~node_value if inverted_output else node_value) & all_care & full
+                inside = []
+                for net, _ in room_nets:
+                    net_value = combined([sims_[0].value(net) for sims_ in sims])
+                    for inverted in (False, True):
+                        term = (~net_value if inverted else net_value) & all_care & full
+                        if term and not term & ~target_value:
+                            inside.append((-bin(term).count('1'), net, inverted, term))
+                inside.sort()
+                found_pairs = []
+                for first in range(min(len(inside), 400)):
+                    needed = target_value & ~inside[first][3]
+                    for second in range(first + 1, min(len(inside), 4000)):
+                        if inside[second][1] != inside[first][1] and not needed & ~inside[second][3]:
+                            found_pairs.append((inverted_output, [(inside[first][1], inside[first][2]),
+                                                                  (inside[second][1], inside[second][2])]))
+                            if len(found_pairs) >= 2000:
+                                break
+                    if len(found_pairs) >= 2000:
+                        break
+                reach = {}
+
+                def farthest(term):
+                    for net, _ in term[1]:
+                        if net not in reach:
+                            reach[net] = (centre is not None and headroom(net, centre, 'sg13g2_nand2_1', 'A') < 0,
+                                          min((patch.distance(spot, centre) for spot in pin_spots(net)),
+                                              default=1e9) if centre else 0)
+                    return (any(reach[net][0] for net, _ in term[1]),
+                            round(max(reach[net][1] for net, _ in term[1]) / 50))
+                found_pairs.sort(key=farthest)
+                pair_lists[key] = found_pairs
+            return pair_lists[key]
+
+        proven_terms = []
+        tried = set()
+        failures = 0
+        for kind in ('single', 'pair'):
+            while failures < 12 and len(proven_terms) < (4 if kind == 'single' else 3):
+                options = singles if kind == 'single' else pairs_of(False) + pairs_of(True)
+                term = next((term for term in options if repr(term) not in tried and agrees(term)), None)
+                if term is None:
+                    break
+                tried.add(repr(term))
+                proofs['run'] += 1
+                proved, counterexample = prove_substituted(new_sim, target, {**substitutes, node: term_text(term)},
+                                                           old_sim, work)
+                if proved:
+                    proven_terms.append(term)
+                else:
+                    proofs['failed'] += 1
+                    failures += 1
+                    add_counterexample(counterexample)
+            if proven_terms:
+                break
+        found[node] = proven_terms
+        if proven_terms:
+            report.append(f'{node} in front of {target}: {len(proven_terms)} release terms agree with it '
+                          f'where the register sees it')
+        return proven_terms
+
     def cone(net, expand=frozenset()):
         leaves = []
         gates = []
@@ -948,6 +1259,12 @@ def main():
             seen.add(current)
             value = new_sim.value(current)
             if current in added_q:
+                leaves.append(current)
+                continue
+            # Under the care set, a match may be nearer or simpler than an exact one, and exact ones are
+            # among its candidates.
+            if arguments.care and current != net and current not in expand and current in new_sim.driver \
+                    and care_match(net, current):
                 leaves.append(current)
                 continue
             if current != net and current not in expand and value in table and proven_options(current):
@@ -1215,7 +1532,22 @@ def main():
                 name = f'x{nets.index(old_net)}'
                 return f'(~{name})' if inverted else name
 
+            chosen = {}
             for leaf in leaves:
+                if arguments.care and care_found[target_net].get(leaf):
+                    # the term whose drivers carry a branch to the spot, then whose farthest net comes
+                    # nearest it
+                    term = min(care_found[target_net][leaf],
+                               key=lambda term: (sum(headroom(net, spot, 'sg13g2_nand2_1', 'A') < 0 for net, _ in term[1]),
+                                                 max(min((patch.distance(place, spot) for place in pin_spots(net)),
+                                                         default=1e9) for net, _ in term[1])))
+                    chosen[leaf] = term
+                    inverted_output, term_nets = term
+                    expression = ' | '.join(input_name(net, inverted) for net, inverted in term_nets)
+                    names[leaf] = f'(~({expression}))' if inverted_output else f'({expression})'
+                    for net, _ in term_nets:
+                        leaf_of.setdefault(net, leaf)
+                    continue
                 if leaf in pairs and pairs[leaf]:
                     operator, inverted_output, (first, first_inverted), (second, second_inverted) = pairs[leaf]
                     expression = f'({input_name(first, first_inverted)} | {input_name(second, second_inverted)})'
@@ -1265,7 +1597,7 @@ def main():
                               f'{candidate.count("sg13g2_")} cells, {len(weak)} weak taps, {hops} long hops, '
                               f'depth-weighted wire {cost:.0f} um')
                 if best is None or (len(weak), hops, cost) < (len(best[2]), best[3], best[0]):
-                    best = (cost, candidate, weak, hops, reach)
+                    best = (cost, candidate, weak, hops, reach, chosen)
             if best is None:
                 raise Failure(f'no mapping of the cone in front of {target_net} fits the free spares')
             expandable = sorted(leaf_of[net] for net in best[2] if net in leaf_of
@@ -1296,6 +1628,14 @@ def main():
             expand |= set(expandable)
             best, expandable, nets = trial
         mapped = best[1]
+        if best[5]:
+            # The terms picked by place must hold together, not only each as found.
+            substitutes = {leaf: term_text(term) for leaf, term in best[5].items()}
+            proofs['run'] += 1
+            if not prove_substituted(new_sim, target_net, substitutes, old_sim, work)[0]:
+                raise Failure(f'the release terms picked for the cone of {target_net} do not give its function together')
+            report.append(f'cone of {target_net}: {len(substitutes)} terms that agree where the register sees them, '
+                          f'proved together')
         report.append(f'cone of {target_net}: {len(best[1].split("sg13g2_")) - 1} spare cells on '
                       f'{len(nets)} release nets: {", ".join(nets)}')
         return build(mapped, nets, output_net, spot, stem, home=home, reach=best[4]), nets
@@ -1310,6 +1650,15 @@ def main():
         spots = [old_driver_place(table[new_sim.value(leaf)][0]) for leaf in leaves
                  if leaf not in added_q and new_sim.value(leaf) in table]
         spots = [spot for spot in spots if spot]
+        if arguments.care:
+            centre = anchor(d_net)
+            for leaf in leaves:
+                for term in care_found[d_net].get(leaf, [])[:1]:
+                    for net, _ in term[1]:
+                        near = min(pin_spots(net), key=lambda place: patch.distance(place, centre), default=None) \
+                            if centre else None
+                        if near:
+                            spots.append(near)
         homes = [int(cluster) for pattern, _, cluster in (entry.partition('=') for entry in arguments.home)
                  if fnmatch.fnmatchcase(name, pattern)]
         if homes:

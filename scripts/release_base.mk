@@ -40,13 +40,18 @@ ECO_METAL ?= 1
 ECO_STEM_cavity := drive_sat
 ECO_STEM_anhinga := saturation
 ECO_TITLE_cavity := Saturation flag of the partition, STATUS bit 2 drive_sat
-ECO_TITLE_anhinga := Release 1.2.1 at the top: the metal revision alone
+ECO_TITLE_anhinga := Saturation flag of the top, STATUS bit 3 loop_sat
 # Spare pins that the router found shut in by the release's held wiring
 # (DRT-0073), which the derivation leaves out, the spare cells that giving
 # up a weak cut net may add at each step, and clusters where a new
 # register's flop and cone go first (REGISTER=CLUSTER).
 ECO_AVOID_cavity :=
 ECO_AVOID_anhinga :=
+# New logic is also cut where a release net agrees with it wherever the
+# register reads it, and a branch is counted from the tapped net's nearest
+# pin, where the router joins it. The partition's patch is the same with
+# and without these.
+ECO_PATCH_OPTIONS := --care --nearest-pin
 ECO_EXPANSION_cavity := 4
 ECO_EXPANSION_anhinga := 0
 ECO_HOME_cavity :=
@@ -55,7 +60,7 @@ ECO_HOME_anhinga :=
 .PHONY: eco-patch check-eco-patch
 
 eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(1)/final.v --new $(BUILD)/$(1)/synth.v \
-    --def $(RELEASE_BASE_BUILD)/$(1)/final.def --spef $(RELEASE_BASE_BUILD)/$(1)/9_eco_slow.spef \
+    --def $(RELEASE_BASE_BUILD)/$(1)/final.def $(ECO_PATCH_OPTIONS) --spef $(RELEASE_BASE_BUILD)/$(1)/9_eco_slow.spef \
     --liberty $(STD_SLOW_LIB) --hold scan_en=0 --hold test_mode=0 \
     --inserted 'scan_out*' --metal $(ECO_METAL) --stem $(ECO_STEM_$(1)) --title '$(ECO_TITLE_$(1))' \
     $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --expansion $(ECO_EXPANSION_$(1)) \
