@@ -425,9 +425,9 @@ W1C bit beside bits that ignore writes, equivalence, the locked
 testbench's register runs and antennas on the new branches. It read the
 first build of the change and ran the timing tools on it. It reported
 eight findings, five of them serious, which are the rows below. The plan,
-the RTL and the derivation were corrected for each before the release was
-built, except R32, which stays open, and R29, which took the top's flag
-out of the release.
+the RTL and the derivation were corrected for each before the first build
+of the release (026a106), except R32, which stays open, and R29, which took
+the top's flag out of that build until the top's flag below.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,9 @@ out of the release.
        to 500 um from them, took the path to 14.8 ns. The extra load on the
        sums also broke release paths by up to 0.54 ns.
      - high
-     - Open for the top. The partition's clamp is registered beside its
+     - Closed for the top by the rows of the top's flag below: the flag
+       is built from the clamps' own overflow nets, cut under the care
+       set. Before that, for the first build (026a106): The partition's clamp is registered beside its
        saturation stage, so its flag's logic sits by the register slave.
        At the top, five further forms (the overflow registered per update,
        per datapath, per sum, and through a second register, with the
@@ -516,3 +518,73 @@ the RTL and both netlists (R32). ``make check-scan`` names the two flag
 registers off the partition's chains and fails without the patch that
 allows them, and ``make check-spares-cavity`` counts 110 stuck-at faults
 on the change's 18 cells, 0.070% of the partition's 156,528 (R33).
+
+The top's flag
+~~~~~~~~~~~~~~
+
+The top's part of the change (the specification's Saturation flags, the
+``STATUS`` rows of the interface, the floorplan's Release 1.2.1: the
+saturation flags, the patch and the derivation's cuts under the care set)
+was read once more by a reviewer who had no part in it, with the
+requirements, the stage's reports and release 1.2's netlist. The reading
+traced the five flops' clocks and resets in the change's netlist to
+``core_clk`` without a clock gate and to the synchronized core reset, and
+proved the next state of the five new registers and of ``acc_rdata[3]``
+in the change's netlist equal to those of the changed RTL's netlist with
+Yosys, with the registers free. It did not run the locked testbench,
+sign-off, the timer or DRC. It reported eight findings, three of them
+serious, which are the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - The first build of 1.2.1 (026a106) already set the top's metal
+       revision to 1 without ``loop_sat``, so two top layouts read
+       ``REVISION`` 0x00010201, and software cannot tell them apart.
+     - high
+     - The change request sets 0x00010201 at both levels, so release
+       1.2.1 is this build, and the first build is withdrawn: its top
+       must not go to masks (``doc/release.rst``). Its partition is this
+       build's, byte for byte.
+     - ``make check-revision-final``, and the layout checksums of both
+       builds in ``doc/release.rst``.
+   * - R35
+     - The derivation's joint proof of the terms picked by place read the
+       terms of the last mapping it tried, which could be a rejected wider
+       cone, and skipped the proof where that mapping had none.
+     - high
+     - The picked terms travel with their mapping, and the proof runs on
+       the mapping that is built.
+     - ``make check-eco-patch``, which derives the committed patch again
+       with every care-set cone proved together, and sign-off's
+       ``equiv`` and ``rtl`` on the change.
+   * - R36
+     - No sign-off had run on the change when it was read. The router's
+       session had 16 markers at the joints of tapped nets, which the
+       stage leaves out of its own count.
+     - high
+     - Sign-off whole on both levels of the change, and ``make signoff``
+       from a clean checkout.
+     - Sign-off's ``drc``, ``lvs``, ``routing`` and ``antenna`` on the
+       change (``runs/closure.rst``).
+
+The five minor findings stand as they are, each with its figure. Three
+flops sit on clock nets one or two buffers above their datapath's leaves,
+so they are clocked up to 0.7 ns early, and the least setup slack through
+a touched net is 0.347 ns. Three hops are driven straight from drive-1
+flop outputs (68 to 109 fF, about 0.69 ns from the Liberty table, under
+the 0.87 ns limit and over the derivation's own 0.65 ns target).
+``--nearest-pin`` is optimistic where the router finds no way into the
+nearest pin: it fell back to farther anchors 11 times, and ``net28869``'s
+branch runs 354 um. The flag test could not tell the I integrator's
+saturation from the Q integrator's, and now drives each alone (entries 4
+and 5), and fails when either register is held at 0. The model applies a
+clearing write when the testbench sees it acknowledged, which is R32 for
+the top's flag too.
