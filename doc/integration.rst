@@ -369,8 +369,8 @@ and the metal revision of that level, and reads 0x00010200 at release 1.2
 and 0x00010201 at release 1.2.1, at both levels. Releases 1.0 and 1.1 read
 0 there.
 
-Saturation flag
----------------
+Saturation flags
+----------------
 
 From release 1.2.1 each partition's ``STATUS`` (offset 0x002, at
 0x1002, 0x2002, 0x3002 and 0x4002) has ``drive_sat`` in bit 2. It is set
@@ -380,9 +380,23 @@ is reset. A write of 1 to bit 0 alone clears ``table_busy`` and leaves the
 flag, and a clip at the edge of the clearing write leaves it set, so no
 clip is lost between the read and the write. A cavity whose voltage misses
 its setpoint with ``drive_sat`` set is asking for more drive than the
-16-bit stream can give. The top's ``loop_sat`` (bit 3 of the top's
-``STATUS``) reads 0 in release 1.2.1 and comes with the next all-layer
-release (:doc:`specification`, Saturation flags).
+16-bit stream can give.
+
+The top's ``STATUS`` (address 0x0002) has ``loop_sat`` in bit 3. It is set
+when the sum loop's integrator or its drive D saturated at an update, for
+I or Q, one core edge after that update, and only while ``CONTROL.loop_en``
+is set. Software clears it by a write of 0x8 to ``STATUS``, whose other
+bits ignore writes, so the sequencer and the post-mortem buffer are left
+alone, and a saturation at the clearing edge leaves it set. A loop that
+misses its setpoint with ``loop_sat`` set has a gain or a setpoint that the
+loop's 32-bit integrator or 18-bit drive cannot follow, while ``drive_sat``
+points at a cavity's own drive (:doc:`specification`, Saturation flags).
+
+The first build of release 1.2.1 (026a106) had ``drive_sat`` alone and
+already read 0x00010201 in ``REVISION`` at both levels. It is withdrawn:
+its top must not go to masks, because software could not tell it from
+release 1.2.1 by ``REVISION``. Its partition is release 1.2.1's, byte for
+byte.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -281,38 +281,48 @@ a few microns long, was not built. The hold of a path into the new flop
 (0.231 ns here) is the stage's figure only, and the scan pins of the spare
 flop stay tied.
 
-Release 1.2.1: the partition's saturation flag
-----------------------------------------------
+Release 1.2.1: the saturation flags
+-----------------------------------
 
 Release 1.2.1 is release 1.2 with ``drive_sat`` in the partition's
-``STATUS`` (Floorplan and power grid, Release 1.2.1: the saturation flag). Its
-patches come from ``make eco-patch ECO=saturation``: the partition's adds
-the clamp register and the flag register on spare flops and 16 spare gates
-and buffers in clusters 08, 10, 11 and 14, and moves the eight metal bits;
-the top's moves its metal bits alone. The derivation proved 21 of 21 cut
-nets by SAT. The figures of the change next to the trial's, each from the
-stage's own reports on its build in ``build/eco``:
+``STATUS`` and ``loop_sat`` in the top's (Floorplan and power grid, Release
+1.2.1: the saturation flags). Its patches come from ``make eco-patch
+ECO=saturation``: the partition's adds the clamp register and the flag
+register on spare flops and 16 spare gates and buffers in clusters 08, 10,
+11 and 14, and the top's adds the four saturation registers and the flag
+register on spare flops and 26 spare gates and buffers in clusters 04, 05,
+06, 07, 14 and 15. Both move their level's eight metal bits. The first
+build of 1.2.1 (026a106) had the partition's patch as it stands and a top
+patch that moved the metal bits alone. The derivation proved 21 of 21 cut
+nets in the partition, and 60 of the 71 matches that it tried at the top.
+The 11 refused were candidates that the random patterns could not tell
+from the right net, and each refused care-set match gave a counterexample
+that struck the candidates it contradicted. The
+figures of the change next to the trial's, each from the stage's own
+reports on its build in ``build/eco``:
 
-============================ ============== ============== ============== ==============
-Figure                       Cavity, trial  Top, trial     Cavity, 1.2.1  Top, 1.2.1
-============================ ============== ============== ============== ==============
-Spare cells used             2              0              18             0
-Nets the patch touches       6              2              45             2
-Neighbours routed again      5              3              20             3
-Tapped nets kept as branches 0              0              0              0
-Items changed by layer       M1 26, M2 163, M1 14, M2 102, M1 130,        M1 14, M2 102,
-(start against result)       M3 164, M4 41, M3 84, M4 30,  M2 857,        M3 84, M4 30,
-                             V1 26, V2 61,  V1 14, V2 33,  M3 791,        V1 14, V2 33,
-                             V3 26          V3 16          M4 233, V1     V3 16
-                                                           130, V2 277,
-                                                           V3 124
-Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged
-Router DRC, antenna          0, 0           0, 0           0, 0           0, 0
-Clock sinks added            0              0              2 (7 to 8 on   0
-                                                           each net)
-Setup WNS core_clk, slow     0.748          0.321          0.753          0.321
-Hold WNS core_clk, fast      0.060          0.087          0.061          0.087
-============================ ============== ============== ============== ==============
+============================ ============== ============== ============== ============== ==============
+Figure                       Cavity, trial  Top, trial     Cavity, 1.2.1  Top, 026a106   Top, 1.2.1
+============================ ============== ============== ============== ============== ==============
+Spare cells used             2              0              18             0              31
+Nets the patch touches       6              2              45             2              87
+Neighbours routed again      5              3              20             3              17
+Tapped nets kept as branches 0              0              0              0              8, with 605
+                                                                                         release items
+Items changed by layer       M1 26, M2 163, M1 14, M2 102, M1 130,        M1 14, M2 102, M1 247,
+(start against result)       M3 164, M4 41, M3 84, M4 30,  M2 857,        M3 84, M4 30,  M2 1479,
+                             V1 26, V2 61,  V1 14, V2 33,  M3 791,        V1 14, V2 33,  M3 1266,
+                             V3 26          V3 16          M4 233, V1     V3 16          M4 311, V1
+                                                           130, V2 277,                  247, V2 455,
+                                                           V3 124                        V3 174
+Metal5, Via4 and above       unchanged      unchanged      unchanged      unchanged      unchanged
+Router DRC, antenna          0, 0           0, 0           0, 0           0, 0           0, 0
+Clock sinks added            0              0              2 (7 to 8 on   0              5 (6 to 8, and
+                                                           each net)                     7 to 8 on three
+                                                                                         nets)
+Setup WNS core_clk, slow     0.748          0.321          0.753          0.321          0.342
+Hold WNS core_clk, fast      0.060          0.087          0.061          0.087          0.087
+============================ ============== ============== ============== ============== ==============
 
 The same patch derived with the team's synthesis tool mapping the cones
 (every cell but the spare types dont-use) was built twice, with the cone reaching past a weak cut net at most four and
@@ -320,25 +330,34 @@ at most six spare cells further, and the stage's limit check refused both
 (seven pins over 0.87 ns, up to 1.17 and 1.06 ns), so the released patch
 keeps the mapping by Yosys and ABC.
 
-The two clock nets and both reset nets have no wiring above Metal4, so the
-stage routed them again whole, as it may; their other sinks' slack is in
-the level's figures above. Every touched net of the partition has at least
-4.7 ns of setup slack and 0.36 ns of hold slack through it, from the
-stage's report in every mode at the slow and fast corners.
+In the partition, the two clock nets and both reset nets have no wiring
+above Metal4, so the stage routed them again whole, as it may; their other
+sinks' slack is in the level's figures above. Every touched net of the
+partition has at least 4.7 ns of setup slack and 0.36 ns of hold slack
+through it, from the stage's report in every mode at the slow and fast
+corners. At the top, eight tapped nets have Metal5 wiring and kept all of
+it, 605 release items, with a branch to their new pins: three clock nets,
+two phase decodes, an enable, the write data copy ``net27958`` and
+``_04193_``. The least slack through a touched net of the top is 0.347 ns
+of setup (into the D Q register, whose clock net lies two buffers above
+the datapath's leaves) and 0.121 ns of hold (a neighbour routed again;
+0.143 ns out of the new flops), in every mode at the slow and fast
+corners.
 
 The top's flag
 --------------
 
-The top's ``loop_sat`` was planned for release 1.2.1 and is not in it.
-Its condition is the overflow of the loop's four sums, the integrator's
-33-bit and the drive's 23-bit sum for I and Q. Release 1.2 has no net for
-any of them: the clamps' comparisons are merged into the logic of each
-register bit, and the overflow can only be taken from the last bits of the
-adders (two of each integrator sum, six of each drive sum). Those bits are
-driven by drive-1 cells with almost no load, 150 to 300 um from the
-nearest spare cluster, and each must be read twice to tell all ones from
-all zeros. Every form that the stage built broke the 0.87 ns transition
-limit of the constraints:
+The top's ``loop_sat`` was left out of the first build of release 1.2.1
+(026a106). Its condition is the overflow of the loop's four sums, the
+integrator's 33-bit and the drive's 23-bit sum for I and Q. The
+derivation then cut only where a release net equals a node of the new
+logic everywhere, and release 1.2 has no such net for an overflow: the
+clamps' comparisons are merged into the logic of each register bit, so
+the cut fell on the last bits of the adders (two of each integrator sum,
+six of each drive sum). Those bits are driven by drive-1 cells with almost
+no load, 150 to 300 um from the nearest spare cluster, and each must be
+read twice to tell all ones from all zeros. Every form that the stage
+built on them broke the 0.87 ns transition limit of the constraints:
 
 ========================================================== ================ ===================
 Form of the top's change                                   Pins over 0.87   Worst transition
@@ -358,6 +377,22 @@ update, each in the cluster nearest its adder
 A sum's last bit read at 150 um from a drive-1 cell already reaches about
 0.8 ns, and only two clusters lie that close to the I datapath's adders,
 with two flops, two inverters and one buffer each, where eight bits need
-reading. ``loop_sat`` is therefore left to the next all-layer release,
-together with a spare grid that places clusters inside the sum loop's
-datapath (Spare cells, The top's worst paths at release 1.2).
+reading.
+
+The clamps do carry the overflow, split in two. Each clamp reads one net
+that is high when its sum lies above the range and one that is high when
+it lies below, and several of these are buffered nets that fan out to the
+register bits, 50 to 200 um from a cluster. Some carry the condition only
+while the loop is enabled, because the clamp also clears the register
+when the loop is off. A flag register reads the overflow only at an
+enabled update, so such a net serves it there. The derivation now cuts at
+a net (or an OR of two) that agrees with the new node wherever the
+register can see the node, proves each cut on the register's whole next
+state, and counts a branch from the tapped net's nearest pin. Built on
+those nets, the registered form of the second row above passed the
+stage's limit check with no pin over a limit, and sign-off's electrical
+check with it: the 31 spare cells of the table above, on the clamps'
+own overflow and enable nets. The grid that places clusters inside the sum
+loop's datapath (Spare cells, The top's worst paths at release 1.2) is
+still asked for the next all-layer release, since this change used five of
+the clusters near the loop.
