@@ -14,8 +14,10 @@ Release Commit   Date       Figures from
                             (``runs/closure.rst``, Fifth run)
 1.2     817b8b4  2026-12-21 ``make signoff`` from a clean checkout of 817b8b4
                             (``runs/closure.rst``, Sixth run)
-1.2.1   026a106  2026-12-22 ``make signoff`` from a clean checkout of 026a106
-                            (``runs/closure.rst``, Seventh run)
+1.2.1   b23bcc8  2026-12-22 ``make signoff`` from a clean checkout of b23bcc8
+                            (``runs/closure.rst``, Eighth run). Its first
+                            build, 026a106 (Seventh run), had the partition's
+                            flag alone and is withdrawn
 ======= ======== ========== =====================================================
 
 To rebuild a release, check out its commit into a clean folder and run
@@ -35,25 +37,27 @@ that ``make signoff`` does not run leave its build as it was. ``make signoff`` a
 Release 1.2.1
 -------------
 
-Release 1.2.1 is commit 026a106, a metal-only change of release 1.2. It
-adds the partition's saturation flag: bit 2 of each cavity's ``STATUS``,
-``drive_sat``, is set whenever the upconverter clips a drive sample and
-cleared by a write of 1 to that bit (Specification, Saturation flags). It
-raises the metal revision to 1 at both levels, so both read ``REVISION``
-0x00010201, and keeps ``ID``. Every cell, the base layers, the pins, their
-order, the outline, Metal5 and above, the LEF pins and the south pin list
-are release 1.2's. The masks that change, from a comparison of each
-level's GDS with release 1.2's, are Metal1, Metal2, Metal3, Metal4, Via1,
-Via2 and Via3, at the partition and at the top (whose GDS holds the
-partition's).
+Release 1.2.1 is commit b23bcc8, a metal-only change of release 1.2. It
+adds the saturation flags (Specification, Saturation flags). Bit 2 of each
+cavity's ``STATUS``, ``drive_sat``, is set whenever the upconverter clips a
+drive sample, and bit 3 of the top's ``STATUS``, ``loop_sat``, one edge
+after a loop update at which the integrator or D saturated, for I or Q.
+Each is cleared by a write of 1 to its bit. The change raises the metal
+revision to 1 at both levels, so both read ``REVISION`` 0x00010201, and
+keeps ``ID``. Every cell, the base layers, the pins, their order, the
+outline, Metal5 and above, the LEF pins and the south pin list are release
+1.2's. The masks that change, from a comparison of each level's GDS with
+release 1.2's, are Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3, at
+the partition and at the top (whose GDS holds the partition's).
 
-The top's ``loop_sat``, asked for with the partition's flag, is not in
-1.2.1 and reads 0: no metal-only form of it met the transition limit
-(``runs/metal_eco.rst``, The top's flag). A full-mask build of the RTL
-with it is the start of the next all-layer release, not part of this one.
+The first build of 1.2.1, 026a106, had ``drive_sat`` alone and already read
+0x00010201 at both levels, so software cannot tell its top from this
+release's. It is withdrawn, and its top must not go to masks (design
+review row R34). Its partition is this release's, with the same layout
+checksums (``final.def`` 7ccdd57c, ``final.v`` 6af77d32).
 
 To rebuild release 1.2.1, run ``make signoff`` in a clean checkout of
-026a106. It rebuilds release 1.2 from 817b8b4 inside its build folder and
+b23bcc8. It rebuilds release 1.2 from 817b8b4 inside its build folder and
 holds the final DEF and netlists of both levels to the checksums recorded
 in ``eco/release-1.2.sha256``, derives the patches again and compares them
 with ``eco/saturation``, builds the change with ``make metal-eco-anhinga``
@@ -61,8 +65,8 @@ into ``build/eco/saturation``, and signs both levels off with the
 ``[frozen]`` section against release 1.2's layout. The hand-off views of
 the change are its ``final.gds``, ``final.v``, LEF, Liberty and SPEF there.
 
-``make signoff`` ran from a clean checkout of 026a106 beside the project's
-lock (``runs/closure.rst``, Seventh run), and ``signoff run --release``
+``make signoff`` ran from a clean checkout of b23bcc8 beside the project's
+lock (``runs/closure.rst``, Eighth run), and ``signoff run --release``
 then ran on the same build at both levels:
 
 ============ ================================================ =================
@@ -84,30 +88,37 @@ runs:
 Figure                                      cavity           anhinga
 =========================================== ================ ================
 Cells added, removed, resized, moved        0                0
-Nets routed again                           61               4
-Spare cells in use                          18 of 420        0 of 420
-Setup slack, slow corner (ns)               +0.749 to +0.753 +0.322 to +0.322
+Nets routed again                           61               100
+Spare cells in use                          18 of 420        31 of 420
+Setup slack, slow corner (ns)               +0.749 to +0.753 +0.322 to +0.343
 Hold slack, worst mode and corner (ns)      +0.061 to +0.061 +0.087 to +0.087
-Power, typical corner (mW)                  12.65 to 12.67   61.03 to 61.10
+Power, typical corner (mW)                  12.65 to 12.67   61.03 to 61.15
 Static IR drop, worst rail                  0.038% to 0.038% 0.173% to 0.173%
 =========================================== ================ ================
 
-Flat timing of the whole design stays at +0.258 ns of setup and +0.087 ns
-of hold. The partition's power rises by 0.02 mW: its two new registers take the
-clock at every edge, and the flag's gates switch with the register
-accesses. The top counts four partitions, so it rises by 0.08 mW. The
-partition's setup slack moves by 0.004 ns with the wiring routed again near
-the new cells.
+Flat timing of the whole design falls from +0.258 to +0.236 ns of setup,
+on the path from ``u_sum_loop.u_multiplier_q.product[9]`` into the D Q
+register (``spare_c06_sdfrbpq_0``), whose clock net lies two buffers above
+the datapath's leaves, and stays at +0.087 ns of hold. The partition's
+power rises by 0.02 mW: its two new registers take the clock at every
+edge, and the flag's gates switch with the register accesses. The top
+counts four partitions, which bring 0.08 mW, and its own
+five new registers and their gates 0.04 mW. The partition's setup slack
+moves by 0.004 ns with the wiring routed again near the new cells. The
+top's rises by 0.021 ns: its worst path ends at a register of the program
+setpoint's multiplier below ``clknet_10_9__f_core_clk``, and the two
+flops that the change adds to that clock net delay its capture edge.
 
 What 1.2.1 leaves open:
 
-* The top's ``loop_sat`` (above), for the next all-layer release with a
-  spare grid that reaches the sum loop's adders (``runs/spare_cells.rst``).
-* The partition's two new registers are off the scan chains, so scan does
-  not reach them or the flag's gates.
-* The model clears the flag when the locked testbench sees the clearing
+* The registers of both flags are off the scan chains, so scan does not
+  reach them or their gates (110 stuck-at faults in the partition, 210 at
+  the top).
+* The model clears a flag when the locked testbench sees the clearing
   write acknowledged, not at the edge at which it lands (design review
   row R32).
+* Three of the top's flag registers are clocked up to 0.7 ns early, from
+  nets above the datapath's leaves (design review, The top's flag).
 * The open items of release 1.2 below still hold.
 
 Release 1.2

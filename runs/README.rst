@@ -428,11 +428,25 @@ the reports it rests on, is in the file named in the last column.
      - 0
      - 351,036 (cavity), 332,463 (top)
      - ``closure.rst``, ``metal_eco.rst``, ``area.rst``, ``signoff.csv``
+   * - b23bcc8
+     - both
+     - release 1.2.1 with both flags: ``make signoff`` from a clean
+       checkout, release 1.2 rebuilt from 817b8b4 and the metal-only change
+       of both saturation flags built on it; then ``signoff run --release``
+     - GDS
+     - cavity +0.753, top +0.343
+     - 0
+     - cavity +0.061, top +0.087
+     - not read
+     - 0
+     - 351,036 (cavity), 332,463 (top)
+     - ``closure.rst``, ``metal_eco.rst``, ``area.rst``, ``signoff.csv``
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from ``make
-signoff`` at 026a106, release 1.2.1, whose levels are the metal-only
-change), which later runs are compared with. The run at 817b8b4 wrote it
+signoff`` at b23bcc8, release 1.2.1, whose levels are the metal-only
+change; the run at 026a106 wrote those of the withdrawn first build), which
+later runs are compared with. The run at 817b8b4 wrote it
 for release 1.2 with the trial's levels as ``cavity-eco`` and
 ``anhinga-eco``; those rows were taken out at 1.2.1, whose sign-off
 configurations no longer hold the trial's levels.

@@ -4,9 +4,9 @@ Release 1.2.1
 Release 1.2.1 changes only wiring, so its column holds release 1.2's cells,
 synthesis and placement, and differs from column 1.2 in no row. Its final
 rows count the layout of the metal-only change, where 18 of the partition's
-420 spare cells (two flops, 14 gates and two buffers) now carry the
-saturation flag and still count as spare cells by their names. The top uses
-none of its spares.
+420 spare cells (two flops, 14 gates and two buffers) carry ``drive_sat`` and
+31 of the top's (five flops, 21 gates and five buffers) carry ``loop_sat``,
+and all still count as spare cells by their names.
 
 Aim of release 1.2
 ------------------

@@ -562,6 +562,100 @@ run above and held to ``eco/release-1.2.sha256``. The layout pictures in
 ``doc/images``, drawn again from the change's routed DEFs of this run, are
 byte for byte those committed.
 
+Eighth run, b23bcc8, release 1.2.1 with both flags
+---------------------------------------------------
+
+Release 1.2.1 is release 1.2 with both saturation flags added by a
+metal-only change; the first build, 026a106 (Seventh run), had the
+partition's alone and is withdrawn (``runs/metal_eco.rst``, The top's
+flag). ``make signoff`` ran in a fresh clone of b23bcc8 beside the
+project's lock, with an empty ``build`` folder, an empty home and
+``SIGNOFF_JOBS=10``. It rebuilt release 1.2 from 817b8b4 with its recorded
+checksums, derived the patches again and found them equal to
+``eco/saturation``, built the change, signed both levels of it off with
+``--record`` and ran every own check, and ended with exit 0 after
+2,539 s::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 31 passed; not applicable: rebuilt, faults, record
+
+``lock`` and ``frozen`` passed at both levels: no cell added, removed,
+resized or moved, 61 nets routed again in the partition and 100 at the
+top, and the ports, base layers, pins, pin order, outline and Via4 to
+TopMetal2 as in release 1.2. The partition's layout is that of the first
+build, byte for byte. The own checks on the change's folder passed: scan
+shift (2 + 11 chains, with the partition's two and the top's five flag
+registers named off the chains), reset, flat timing (setup +0.236 ns,
+hold +0.087 ns), hold share (0.21% and 1.22%), SPEF nets, antennas (0
+markers on the top's GDS), the cells of both netlists (302 and 289 spare
+cells and 24 revision cells a level without a load, by name), the hand-off
+package read back, REVISION 0x00010201 at both levels, the spares of both
+levels (210 stuck-at faults of the top's 31 change cells outside the
+chains' reach, 0.152% of the top's 138,200), both flags on the final
+netlists, and, on the rebuilt release, its floorplans, the derived
+patches, the mask comparison (Metal1 to Metal4 and Via1 to Via3 alone at
+both levels) and the self-tests, the flag test failing on all 75 reads of
+release 1.2 that expect a flag set. The routed layouts of the change have
+these SHA-256 prefixes: partition ``final.def`` 7ccdd57c, ``final.v``
+6af77d32; top ``final.def`` 48fada5b, ``final.v`` 76277851.
+
+Against the first build, the top's setup slack rose from +0.322 to +0.343
+ns and its power from 61.10 to 61.15 mW. The worst setup path ends at a
+register of the program setpoint's multiplier below
+``clknet_10_9__f_core_clk``, which the change loads with two flops, so
+its capture edge comes later. Flat timing fell from +0.258 to +0.236 ns,
+on the path into the D Q register, whose clock net lies two buffers above
+the datapath's leaves.
+
+``signoff run signoff/NAME.toml --release -j 14`` then ran on the same
+build, the partition first::
+
+    SIGNOFF PASS cavity: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 32 passed; not applicable: rebuilt, faults
+
+They took 282 s and 335 s, and ``lock`` and ``frozen`` passed in both. The
+top's run, check by check::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 8 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 39 s
+    PASS  antenna      1 of 1 items passed, 40 s
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  crossings    13 of 13 items passed, 50 s
+    PASS  parasitics   3 of 3 items passed, 51 s
+    PASS  electrical   28 of 28 items passed, 55 s
+    PASS  slack        72 of 72 items passed, 56 s
+    PASS  corners      15 of 15 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  clocks       24 of 24 items passed, 78 s
+    PASS  constrained  26 of 26 items passed, 78 s
+    PASS  exceptions   3 of 3 items passed, 80 s
+    PASS  sdc          30 of 30 items passed, 83 s
+    PASS  frozen       11 of 11 items passed, 85 s
+    PASS  coverage     5 of 5 items passed, 87 s
+    PASS  macros       11 of 11 items passed, 90 s
+    PASS  gatesim      24 of 24 items passed, 157 s
+    PASS  power        4 of 4 items passed, 208 s
+    PASS  routing      6 of 6 items passed, 231 s
+    PASS  ir           2 of 2 items passed, 243 s
+    PASS  mutants      2 of 2 items passed, 281 s
+    PASS  rtl          7 of 7 items passed, 294 s
+    PASS  lvs          11 of 11 items passed, 331 s
+    PASS  drc          3 of 3 items passed, 333 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+
+``.ci/run`` on a clean clone of b23bcc8, with an empty home and
+``CI=true``, passed in 314 s. The top's picture in ``doc/images`` was drawn
+from the change's routed DEF of a build whose ``final.def`` has the
+checksum of this run's.
+
 Not run or not covered
 ----------------------
 

@@ -152,10 +152,10 @@ What the trial could not show
 -----------------------------
 
 The trial passes one net through two spare gates and moves revision bits.
-Release 1.2.1 (below) has since joined two spare flops to the clock and
-the reset, derived its patch from the RTL by script, and run the branch
-routing of tapped nets with Metal5 wiring in its own trial (Branch routing
-of tapped nets). What neither shows:
+Release 1.2.1 (below) has since joined seven spare flops to the clock and
+the reset, derived its patches from the RTL by script, and tapped eight of
+the top's nets with Metal5 wiring by branches, first run in their own
+trial (Branch routing of tapped nets). What neither shows:
 
 * A change at the top that reaches into a partition. The partition's
   patch is its own, and the top's touches only its revision cells, so a

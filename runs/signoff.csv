@@ -13,14 +13,14 @@ anhinga,core_area_um2,6.14089e+06
 anhinga,die_area_um2,6.17754e+06
 anhinga,excepted_endpoints,554
 anhinga,exceptions,16
-anhinga,hold_slack_ns,0.086605
+anhinga,hold_slack_ns,0.08662
 anhinga,max_delays_ns,68.695
 anhinga,period_ns,8.695
-anhinga,power_mw,61.1049
-anhinga,setup_slack_ns,0.322391
-anhinga,synth_cells,15307
-anhinga,timed_endpoints,24350
-anhinga,wire_length_um,1.74827e+06
+anhinga,power_mw,61.1503
+anhinga,setup_slack_ns,0.343191
+anhinga,synth_cells,15505
+anhinga,timed_endpoints,24380
+anhinga,wire_length_um,1.75575e+06
 cavity,bench_loop_latency_cycles,33
 cavity,bench_samples_per_cycle,1
 cavity,bench_update_interval_cycles,8
