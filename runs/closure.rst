@@ -652,7 +652,12 @@ top's run, check by check::
     PASS  record       24 of 24 items passed, 0 s
 
 ``.ci/run`` on a clean clone of b23bcc8, with an empty home and
-``CI=true``, passed in 314 s. The top's picture in ``doc/images`` was drawn
+``CI=true``, passed in 314 s, and on one of 65a5dea, which holds these
+records, in 333 s. In the same session ``make final-cavity final-anhinga``
+in clean checkouts of 10cd2a0 (release 1.0) and dc0246a (release 1.1),
+with an empty home, ended with exit 0 after 145 s and 102 s and gave the
+recorded ``final.def`` checksums of both levels (d7a3ee85 and b4b02655;
+2e28cf5c and dc32e7d3). The top's picture in ``doc/images`` was drawn
 from the change's routed DEF of a build whose ``final.def`` has the
 checksum of this run's.
 
