@@ -525,8 +525,8 @@ The top's flag
 The top's part of the change (the specification's Saturation flags, the
 ``STATUS`` rows of the interface, the floorplan's Release 1.2.1: the
 saturation flags, the patch and the derivation's cuts under the care set)
-was read once more by a reviewer who had no part in it, with the
-requirements, the stage's reports and release 1.2's netlist. The reading
+was read once more, apart from its making, with the requirements, the
+stage's reports and release 1.2's netlist. The reading
 traced the five flops' clocks and resets in the change's netlist to
 ``core_clk`` without a clock gate and to the synchronized core reset, and
 proved the next state of the five new registers and of ``acc_rdata[3]``
