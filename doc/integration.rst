@@ -440,7 +440,7 @@ The chip team then takes the change's ``anhinga.gds`` and, for flat timing,
 its netlists and parasitics, in place of the release's. Its timing models
 and LEF have the release's pins.
 
-Release 1.2.1 is such a change on release 1.2. Compared layer by layer
+Release 1.2.1 (b23bcc8) is such a change on release 1.2. Compared layer by layer
 with release 1.2's GDS (``make check-eco-masks``), the partition's and the
 top's GDS differ on Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3
 alone, so the chip team re-cuts those seven masks and keeps every other

@@ -1,8 +1,10 @@
 Release 1.2.1
 -------------
 
-Release 1.2.1 changes only wiring, so its column holds release 1.2's cells,
-synthesis and placement, and differs from column 1.2 in no row. Its final
+Release 1.2.1 (b23bcc8) changes only wiring, and its ``make signoff`` run
+added, removed, resized and moved no cell at either level (sign-off's
+frozen check), so its column holds release 1.2's cells, synthesis and
+placement, and differs from column 1.2 in no row. Its final
 rows count the layout of the metal-only change, where 18 of the partition's
 420 spare cells (two flops, 14 gates and two buffers) carry ``drive_sat`` and
 31 of the top's (five flops, 21 gates and five buffers) carry ``loop_sat``,
