@@ -136,17 +136,17 @@ check-unloaded-selftest: $(CELL_LISTS)
 	 echo "cell check refuses the five cells without load in tests/cases/unloaded_cells.v and lists the spare and revision cells as expected"
 
 # sign-off configuration
-signoff-validate: $(ECO_OUT)/cavity.json $(ECO_OUT)/anhinga.json
+signoff-validate:
 	$(SIGNOFF) validate signoff/cavity.toml
 	$(SIGNOFF) validate signoff/anhinga.toml
 
 SIGNOFF_JOBS ?= 8
 
-signoff-design: $(ECO_OUT)/cavity.json $(ECO_OUT)/anhinga.json
+signoff-design:
 	$(SIGNOFF) run signoff/cavity.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_design
 	$(SIGNOFF) run signoff/anhinga.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_design
 
-signoff-bench: $(ECO_OUT)/cavity.json $(ECO_OUT)/anhinga.json
+signoff-bench:
 	$(SIGNOFF) run signoff/cavity.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_cavity_bench
 	$(SIGNOFF) run signoff/anhinga.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_anhinga_bench
 
@@ -164,43 +164,28 @@ check-cells-placed: $(CELL_LISTS) $(BUILD)/cavity/5_place.odb
 cavity_EARLY ?= $(BUILD)/cavity/5_place.def
 anhinga_EARLY ?= $(BUILD)/anhinga/synth.v
 
-signoff-early: $(BUILD)/cavity/5_place.odb $(anhinga_EARLY) $(ECO_OUT)/cavity.json $(ECO_OUT)/anhinga.json
+signoff-early: $(BUILD)/cavity/5_place.odb $(anhinga_EARLY)
 	$(SIGNOFF) run signoff/cavity.toml --early $(cavity_EARLY) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/anhinga.toml --early $(anhinga_EARLY) -j $(SIGNOFF_JOBS)
 
 FORCE:
 
-# Whole sign-off of release 1.2.1 from a clean checkout: release 1.2 rebuilt
-# from its commit, the metal-only change on it, the sign-off command at each
-# level (the partition first, whose run the top's levels check reads), and
-# the project's own checks, on the change's layout where they read one.
-# Every step after the builds runs, and the target fails at the end if any
-# did. A full-mask build of the RTL is not part of this release.
-RELEASE_CHECKS := checks check-cells-cavity check-cells-anhinga check-handoff check-revision-final \
-                  check-spares-cavity check-spares-anhinga check-saturation-final
-PROJECT_CHECKS := release-base-floorplan check-image check-image-gain check-eco-patch check-eco-masks \
-                  check-eco-masks-selftest check-spares-selftest metal-eco-compare-selftest metal-eco-tap-selftest \
-                  check-saturation-selftest
-
-# The own checks on the change's folder. Its database is never remade there,
-# and its scan chains are the release's.
-eco_check = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_OUT) cavity_FINAL=$(ECO_OUT)/cavity anhinga_FINAL=$(ECO_OUT)/anhinga \
-    EXPECT_TOP_METAL=$(ECO_METAL) EXPECT_CAVITY_METAL=$(ECO_METAL) SPARES_USED=eco/$(ECO) \
-    $(foreach level,cavity anhinga,-o $(ECO_OUT)/$(level)/9_eco.odb -o $(ECO_OUT)/$(level)/4_scan_stitch.log)
+# Whole sign-off of release 1.3 from a clean checkout: both levels built from
+# the RTL to GDS with their hand-off views, the sign-off command at each level
+# (the partition first, whose run the top's levels check reads), and the
+# project's own checks. Every step after the builds runs, and the target
+# fails at the end if any did.
+OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
+              check-image-gain check-handoff check-revision-final check-saturation-final check-spares-cavity check-spares-anhinga
 
 SIGNOFF_FLAGS ?= --record
 
 signoff:
-	$(MAKE) --no-print-directory release-base
-	$(MAKE) --no-print-directory metal-eco-anhinga
-	@for level in cavity anhinga; do cp $(ECO_BASE)/$$level/4_scan_stitch.log $(ECO_OUT)/$$level/; done
+	$(MAKE) --no-print-directory final-cavity final-anhinga handoff
 	@failed=""; \
-	 $(SIGNOFF) run signoff/cavity.toml -D eco=$(ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-cavity"; \
-	 $(SIGNOFF) run signoff/anhinga.toml -D eco=$(ECO) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-anhinga"; \
-	 for check in $(RELEASE_CHECKS); do \
-	   $(eco_check) $$check || failed="$$failed $$check"; \
-	 done; \
-	 for check in $(PROJECT_CHECKS); do \
+	 $(SIGNOFF) run signoff/cavity.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-cavity"; \
+	 $(SIGNOFF) run signoff/anhinga.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-anhinga"; \
+	 for check in $(OWN_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	 done; \
 	 test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }

@@ -9,7 +9,7 @@ if {$mode ni {func shift capture}} {
 
 # clocks
 if {$mode eq "func"} {
-    set core_period 8.695
+    set core_period 8.000
     set reg_period 20.0
 } else {
     set core_period 40.0

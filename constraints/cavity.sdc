@@ -9,7 +9,7 @@ if {$mode ni {func shift capture}} {
 
 # core clock
 if {$mode eq "func"} {
-    set core_period 8.695
+    set core_period 8.000
 } else {
     set core_period 40.0
 }
@@ -72,12 +72,12 @@ if {$mode eq "func"} {
     # North edge. Each of these pins meets a register on our side, the
     # register bus's request, write flag and address also through the
     # small decode of the read selects, so the top gets the larger share of
-    # the 8.695 ns period:
+    # the 8.000 ns period:
     #   inputs:  top register and up to 1.4 mm of buffered wire, 5.0 ns,
-    #            which leaves us 8.695 - 5.0 - 0.26 = 3.4 ns
+    #            which leaves us 8.000 - 5.0 - 0.26 = 2.74 ns
     #   outputs: our register, then the top's wires and the four-way vector
     #            sum or the register-bus read mux, 6.0 ns, which leaves us
-    #            8.695 - 6.0 - 0.26 = 2.4 ns for clock-to-output and buffering
+    #            8.000 - 6.0 - 0.26 = 1.74 ns for clock-to-output and buffering
     # The synchronized reset is one of these inputs, since it leaves a
     # register of the top's reset synchronizer.
     set_input_delay {*}$core_outside -max 5.0 $north_inputs

@@ -50,7 +50,7 @@ package anhinga_pkg;
 
   // release and metal revision
   localparam logic [7:0] RELEASE_MAJOR = 8'd1;
-  localparam logic [7:0] RELEASE_MINOR = 8'd2;
+  localparam logic [7:0] RELEASE_MINOR = 8'd3;
   localparam logic [7:0] TOP_METAL = 8'(`ANHINGA_METAL_REVISION);
   localparam logic [7:0] CAVITY_METAL = 8'(`CAVITY_METAL_REVISION);
   localparam logic [23:0] TOP_REVISION = {RELEASE_MAJOR, RELEASE_MINOR, TOP_METAL};

@@ -102,8 +102,8 @@ check-scan-selftest: $(SIM_CELLS) scripts/scan_shift.py tests/cases/doctor_netli
 # have no reset and an unknown word would hide the logic behind it.
 RESET_CHECKED_cavity := '*'
 RESET_CHECKED_anhinga := reg_ack 'cav*_tune_valid' scan_out 'cav*_drive' 'cav*_tune'
-RESET_CLOCKS_cavity := core_clk=8.695
-RESET_CLOCKS_anhinga := core_clk=8.695 reg_clk=20.0
+RESET_CLOCKS_cavity := core_clk=8.0
+RESET_CLOCKS_anhinga := core_clk=8.0 reg_clk=20.0
 RESET_PORTS_cavity := core_rst_n
 RESET_PORTS_anhinga := core_rst_n reg_rst_n
 
@@ -171,7 +171,7 @@ check-flat-timing: scripts/flat_timing.tcl $(foreach corner,$(FLAT_CORNERS),$(ca
 	 done; done; \
 	 test $$failed -eq 0
 
-# A core clock of 5 ns instead of 8.695 ns must fail in the functional mode.
+# A core clock of 5 ns instead of 8.000 ns must fail in the functional mode.
 FLAT_SELFTEST := $(CHECKS)/selftest/flat
 
 check-flat-timing-selftest: scripts/flat_timing.tcl

@@ -10,7 +10,7 @@ REVISION_SELFTEST := $(BUILD)/checks/selftest/revision
 # Expected fields. The build of a metal-only change sets the metal field of
 # the level that it changed.
 EXPECT_MAJOR ?= 1
-EXPECT_MINOR ?= 2
+EXPECT_MINOR ?= 3
 EXPECT_TOP_METAL ?= 0
 EXPECT_CAVITY_METAL ?= 0
 

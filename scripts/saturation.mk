@@ -18,8 +18,8 @@ SATURATION_TIMEOUT ?= 900
 SATURATION_MODELS = $(SIM_CELLS) $(SIM_SRAMS)
 SATURATION_RTL_SOURCES = $(SATURATION_MODELS) $(RTL)
 
-SATURATION_CAVITY_NETLIST ?= $(BUILD)/eco/$(ECO)/cavity/final.v
-SATURATION_TOP_NETLIST ?= $(BUILD)/eco/$(ECO)/anhinga/final.v
+SATURATION_CAVITY_NETLIST ?= $(BUILD)/cavity/final.v
+SATURATION_TOP_NETLIST ?= $(BUILD)/anhinga/final.v
 
 # release 1.2, rebuilt as the start of its metal-only changes
 SATURATION_OLD_CAVITY_NETLIST ?= $(RELEASE_BASE_BUILD)/cavity/final.v

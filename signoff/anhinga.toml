@@ -1,25 +1,10 @@
 include = "signoff/anhinga.limits.toml"
-design = "build/eco/$eco/anhinga.json"
-
-# Release 1.2.1 is release 1.2 with the metal-only change that make
-# metal-eco-anhinga builds. Another change of that release is signed off with
-# -D eco=NAME.
-[vars]
-eco = "saturation"
+design = "design.json"
 
 [files]
-synth = "build/eco/$eco/synth/anhinga/synth.v"
-def = "build/eco/$eco/anhinga/final.def"
-gds = "build/eco/$eco/anhinga/final.gds"
-
-# Ports, cells, pins and outline stay as released. The layers named here are
-# those that must not change: the wiring may change on Metal1 to Metal4 and
-# Via1 to Via3 alone.
-[frozen]
-start = "build/release-1.2/source/build/anhinga/final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change keeps the masks of the cells and of Metal5 and above"
+synth = "build/anhinga/synth.v"
+def = "build/anhinga/final.def"
+gds = "build/anhinga/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -30,19 +15,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# the partition with its own change, hardened once and placed four times
+# the partition, hardened once and placed four times
 [[macro]]
 name = "cavity"
-lef = "build/eco/$eco/cavity/cavity.lef"
-gds = "build/eco/$eco/cavity/final.gds"
-lib = { slow = "build/eco/$eco/cavity/cavity_slow.lib", typical = "build/eco/$eco/cavity/cavity_typ.lib", fast = "build/eco/$eco/cavity/cavity_fast.lib" }
+lef = "build/cavity/cavity.lef"
+gds = "build/cavity/final.gds"
+lib = { slow = "build/cavity/cavity_slow.lib", typical = "build/cavity/cavity_typ.lib", fast = "build/cavity/cavity_fast.lib" }
 
 # The scan pins are idle in functional mode and get half their clock's period.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 4.348]
-output_ns = [0.0, 4.348]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # modes
 [[mode]]

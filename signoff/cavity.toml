@@ -1,25 +1,10 @@
 include = "signoff/cavity.limits.toml"
-design = "build/eco/$eco/cavity.json"
-
-# Release 1.2.1 is release 1.2 with the metal-only change that make
-# metal-eco-cavity builds. Another change of that release is signed off with
-# -D eco=NAME.
-[vars]
-eco = "saturation"
+design = "designs/cavity.json"
 
 [files]
-synth = "build/eco/$eco/synth/cavity/synth.v"
-def = "build/eco/$eco/cavity/final.def"
-gds = "build/eco/$eco/cavity/final.gds"
-
-# Ports, cells, pins and outline stay as released. The layers named here are
-# those that must not change: the wiring may change on Metal1 to Metal4 and
-# Via1 to Via3 alone.
-[frozen]
-start = "build/release-1.2/source/build/cavity/final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change keeps the masks of the cells and of Metal5 and above"
+synth = "build/cavity/synth.v"
+def = "build/cavity/final.def"
+gds = "build/cavity/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
