@@ -35,6 +35,6 @@ check-readback-selftest: $(READBACK_SOURCES)
 	    > $(READBACK_SELFTEST)_metal/sim.log 2>&1; \
 	 set -e; grep -m5 -E '^readback:' $(READBACK_SELFTEST)_metal/sim.log || true; \
 	 grep -q 'READBACK FAIL' $(READBACK_SELFTEST)_metal/sim.log || { echo "the read-back bench passed a REVISION of metal revision 1"; exit 1; }; \
-	 grep -q 'read of 00d gave 00010201, expected 00010200' $(READBACK_SELFTEST)_metal/sim.log \
+	 grep -q 'read of 00d gave 00010301, expected 00010300' $(READBACK_SELFTEST)_metal/sim.log \
 	 || { echo "the read-back bench failed the metal revision 1 for another reason"; exit 1; }
 	@echo "read-back bench refuses a REVISION of metal revision 1, as expected"

@@ -267,7 +267,7 @@ module readback_tb;
 
     // reset values and read-only registers
     expect_register(ID, 32'h4341_0100);
-    expect_register(REVISION, 32'h0001_0200);
+    expect_register(REVISION, 32'h0001_0300);
     expect_register(CONTROL, '0);
     expect_register(STATUS, '0);
     expect_register(UNMAPPED, '0);
@@ -306,7 +306,7 @@ module readback_tb;
     expect_register(CAPTURE_COMMAND, '0);
     expect_register(BIN, 32'h0000_009C);
     expect_register(TUNE, 32'h0000_B00B);
-    expect_register(REVISION, 32'h0001_0200);
+    expect_register(REVISION, 32'h0001_0300);
     expect_register(UNMAPPED, '0);
     if (run !== 1'b0 || tune_en !== 1'b1 || phase_offset !== 16'hA5C3)
       fail("CONTROL or PHASE_OFFSET fields wrong");

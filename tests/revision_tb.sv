@@ -91,8 +91,8 @@ module revision_tb;
   );
 
   // expected words, from the plusargs
-  logic [31:0] top_revision = 32'h0001_0200;
-  logic [31:0] cavity_revision = 32'h0001_0200;
+  logic [31:0] top_revision = 32'h0001_0300;
+  logic [31:0] cavity_revision = 32'h0001_0300;
 
   int errors;
   int accesses;
