@@ -4,8 +4,21 @@ set setup_margin 0.0
 set hold_margin 0.03
 
 # As in the partition, the SRAM inputs get 0.10 ns of hold margin more than
-# the other ends, as a hold uncertainty of 0.15 ns at the macros' clock pins.
+# the other ends before routing, as a hold uncertainty of 0.15 ns at the
+# macros' clock pins. The repair after routing times them on the extraction
+# that sign-off reads, so there they get the clock's own 0.05 ns. With the
+# extra margin it placed 170 buffers on write data that met hold by 0.05 ns
+# or more (runs/timing_125.rst).
 set sram_hold_uncertainty 0.15
+set eco_sram_hold_uncertainty 0.05
+
+# No hold repair at global routing. The partitions' clock pins hang near the
+# root of the tree, 0.75 ns ahead of the registers that the output ports'
+# budgets count from, and the routes' estimate puts the top's deep tree
+# about 0.25 ns later than the extraction does, so the repair there buffered
+# the partitions' outputs for misses that routing did not keep (285 buffers
+# at release 1.2). The repair after routing mends what the extraction shows.
+set global_route_hold_repair 0
 
 # Repair on the routed database, as in the partition.
 set eco_cap_margin 5

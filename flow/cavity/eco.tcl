@@ -8,6 +8,8 @@ set hold_margin 0.03
 # 0.10 ns more than the others during repair. The value is the whole hold
 # uncertainty at the macro clock pins: the clock's own 0.05 ns plus that.
 set sram_hold_uncertainty 0.15
+set eco_sram_hold_uncertainty 0.15
+set global_route_hold_repair 1
 
 # Repair on the routed database, with the wires as sign-off extracts them.
 # The capacitance and slew margins leave room for the wires that the

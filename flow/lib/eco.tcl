@@ -23,7 +23,7 @@ repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_scan_enable -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 read_corner_parasitics 8_route
 repair_timing -setup -setup_margin $eco_setup_margin
-tighten_sram_hold $sram_hold_uncertainty
+tighten_sram_hold $eco_sram_hold_uncertainty
 foreach {uncertainty ports} $input_hold_uncertainty {
   tighten_input_hold $uncertainty $ports
 }

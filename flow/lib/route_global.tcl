@@ -24,8 +24,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-tighten_sram_hold $sram_hold_uncertainty
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {$global_route_hold_repair} {
+  tighten_sram_hold $sram_hold_uncertainty
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_congestion_repaired.rpt
 
