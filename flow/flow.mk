@@ -47,7 +47,7 @@ handoff_views = $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.v $(FLOW_OUT)/
         final-anhinga check-cells-anhinga handoff-cavity handoff-anhinga \
         check-floorplan-cavity check-floorplan-anhinga check-floorplan-selftest ci-checks-selftest ci-flow \
         check-spares-cavity check-spares-anhinga check-spares-selftest \
-        stage-slack-cavity stage-slack-anhinga wire-spread-cavity wire-spread-anhinga
+        stage-slack-cavity stage-slack-anhinga wire-spread-cavity wire-spread-anhinga path-groups-cavity path-groups-anhinga
 
 floorplan-cavity: $(CAVITY_OUT)/1_floorplan.odb
 place-cavity: $(CAVITY_OUT)/5_place.odb $(CAVITY_OUT)/5_place_report.log
@@ -72,7 +72,7 @@ handoff-anhinga: $(call handoff_views,anhinga)
 # environment of one stage: $(1) level, then extra settings
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_OUT)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
            FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_PARTITION=$(CAVITY_OUT) \
-           FLOW_DONT_USE=$(CELLS)/dont_use.txt FLOW_HOME=$(FLOW_HOME)
+           FLOW_DONT_USE=$(CELLS)/dont_use.txt FLOW_HOME=$(FLOW_HOME) FLOW_SPARES=all
 
 # Inputs that every stage of a level reads.
 flow_common = flow/lib/common.tcl flow/lib/kit.tcl $(FLOW_HOOKS)/repair.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(CELLS)/dont_use.txt \
@@ -121,6 +121,16 @@ stage-slack-$(1): $(FLOW_OUT)/$(1)/9_eco_slow.spef $(FLOW_OUT)/$(1)/8_route_slow
 	   grep '^slack' $(FLOW_OUT)/$(1)/stage_slack_$$$$stage.log >> $(FLOW_OUT)/$(1)/stage_slack.tsv; \
 	 done
 	@$$(PYTHON) scripts/stage_slack.py table $(FLOW_OUT)/$(1)/stage_slack_endpoints.tsv $(FLOW_OUT)/$(1)/stage_slack.tsv
+
+# Worst setup (slow) and hold (fast) of a saved stage in the functional
+# mode, by the units that each path joins (PATHS_STAGE, 5_place by default).
+PATHS_STAGE ?= 5_place
+path-groups-$(1): $(FLOW_OUT)/$(1)/$(PATHS_STAGE).odb scripts/path_groups.tcl
+	@$(call flow_env,$(1)) FLOW_STAGE=$(PATHS_STAGE) PATHS_OUT=$(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).tsv \
+	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit scripts/path_groups.tcl \
+	    > $(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).log; exit 1; }
+	@grep -c . $(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).tsv > /dev/null
+	@head -12 $(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).tsv | cut -f1-5
 
 # Spread of each net's capacitance between the global-route estimate and
 # sign-off's extraction, and what it follows (runs/wire_model.rst).
@@ -216,12 +226,13 @@ spare_lefs = --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 
 # The spare check must refuse the routed partition with cluster 07 taken out
 # and an input of a spare on the clock tree: too few clusters, an input off
-# its tie nets and on a clock net, and registers out of reach.
+# its tie nets and on a clock net, and registers out of reach. At the top it
+# must refuse the I datapath's cluster moved 300 um east of its cones.
 SPARES_SELFTEST := $(BUILD)/checks/spares_selftest
 
-check-spares-selftest: $(ECO_BASE)/cavity/final.def scripts/check_spares.py tests/cases/doctor_def.py
+check-spares-selftest: $(CAVITY_OUT)/final.def $(ANHINGA_OUT)/final.def scripts/check_spares.py tests/cases/doctor_def.py
 	@mkdir -p $(SPARES_SELFTEST)
-	$(PYTHON) tests/cases/doctor_def.py $(ECO_BASE)/cavity/final.def --remove-instances '^spare_c07_' \
+	$(PYTHON) tests/cases/doctor_def.py $(CAVITY_OUT)/final.def --remove-instances '^spare_c07_' \
 	    --move-pin spare_c02_nand2_0 A clknet_0_core_clk --out $(SPARES_SELFTEST)/cavity.def
 	@set +e; $(PYTHON) scripts/check_spares.py --level cavity --def $(SPARES_SELFTEST)/cavity.def --setup flow/cavity/setup.tcl \
 	    --lib $(STD_SLOW_LIB) $(call spare_lefs,cavity) --clock core_clk > $(SPARES_SELFTEST)/check.log 2>&1; status=$$?; set -e; \
@@ -231,7 +242,45 @@ check-spares-selftest: $(ECO_BASE)/cavity/final.def scripts/check_spares.py test
 	                 'FAIL spare pins on clock nets' 'FAIL register '; do \
 	   grep -qF "$$expected" $(SPARES_SELFTEST)/check.log || { echo "not refused: $$expected"; exit 1; }; \
 	 done
-	@echo "spare check refuses the doctored partition as expected"
+	$(PYTHON) tests/cases/doctor_def.py $(ANHINGA_OUT)/final.def --shift-instances '^spare_c20_' 300 0 \
+	    --out $(SPARES_SELFTEST)/anhinga.def
+	@set +e; $(PYTHON) scripts/check_spares.py --level anhinga --def $(SPARES_SELFTEST)/anhinga.def --setup flow/anhinga/setup.tcl \
+	    --lib $(STD_SLOW_LIB) $(call spare_lefs,anhinga) $(foreach clock,$(anhinga_CLOCKS),--clock $(clock)) \
+	    > $(SPARES_SELFTEST)/check_anhinga.log 2>&1; status=$$?; set -e; \
+	 grep -E '^FAIL' $(SPARES_SELFTEST)/check_anhinga.log || true; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the spare check of the top, got $$status"; exit 1; }; \
+	 grep -qF 'FAIL cluster 20 lies ' $(SPARES_SELFTEST)/check_anhinga.log || { echo "not refused: cluster 20 away from its cones"; exit 1; }
+	@echo "spare check refuses the doctored partition and top as expected"
+
+# The top's spare grid stands when its worst setup slack after the repair
+# on the routed database is within SPARE_GRID_BOUND of a control run without
+# clusters from the same scan-stitched database (runs/spare_cells.rst). The
+# control runs the stages in a folder of its own.
+SPARE_CONTROL := $(FLOW_OUT)/spare_control/anhinga
+SPARE_GRID_BOUND ?= 0.10
+control_env = $(call flow_env,anhinga) FLOW_BUILD=$(SPARE_CONTROL) FLOW_SPARES=none
+worst_setup = awk '/^slow max$$/ { found = 1 } found && $$1 == "core_clk" { print $$2; exit }' $(1)
+
+spare-control-anhinga: $(ANHINGA_OUT)/4_scan_stitch.odb $(ANHINGA_OUT)/9_eco_report.log $(CAVITY_ABSTRACT)
+	@mkdir -p $(SPARE_CONTROL)
+	@cp $(ANHINGA_OUT)/4_scan_stitch.odb $(SPARE_CONTROL)/
+	@for step in place:5_place:pnr clock:6_clock:pnr route_global:7_global_route:pnr route_detail:8_route:pnr \
+	             extract:8_route:openroad eco:9_eco:pnr extract:9_eco:openroad report:9_eco:pnr; do \
+	   IFS=: read script stage tool <<< "$$step"; \
+	   command=$$(test $$tool = pnr && echo $(PNR) || echo $(OPENROAD)); \
+	   echo "spare control: $$script $$stage"; \
+	   $(control_env) FLOW_STAGE=$$stage $$command -threads $(FLOW_THREADS) -no_splash -exit flow/lib/$$script.tcl \
+	       > $(SPARE_CONTROL)/$${stage}_$$script.log 2>&1 || { tail -30 $(SPARE_CONTROL)/$${stage}_$$script.log; exit 1; }; \
+	 done
+	@grid=$$($(call worst_setup,$(ANHINGA_OUT)/9_eco_report.log)); control=$$($(call worst_setup,$(SPARE_CONTROL)/9_eco_report.log)); \
+	 test -n "$$grid" -a -n "$$control" || { echo "spare control: no worst setup slack read"; exit 1; }; \
+	 echo "spare control: worst setup $$grid ns with the clusters, $$control ns without"; \
+	 grep '^hold buffers' $(SPARE_CONTROL)/9_eco_report.log; \
+	 awk -v grid=$$grid -v control=$$control -v bound=$(SPARE_GRID_BOUND) \
+	   'BEGIN { loss = control - grid; printf "spare control: the clusters cost %.3f ns, bound %.2f ns\n", loss, bound; exit !(loss <= bound) }' \
+	   || { echo "spare control: the grid costs more setup than the bound"; exit 1; }
+
+.PHONY: spare-control-anhinga
 
 $(eval $(call flow_level,cavity))
 $(eval $(call flow_level,anhinga))

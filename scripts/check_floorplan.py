@@ -341,14 +341,17 @@ def trace_chains(failures, design, lef, settings, expected):
         complete = False
         while net is not None:
             followers, ended = shift_loads(design, net_of, flops, net, f"{scan_out}[{bit}]")
-            if ended and not followers:
+            if ended is not None and not followers:
+                failures.check(not ended, f"chain {bit} reaches {scan_out}[{bit}] inverted")
                 complete = True
                 break
-            if len(followers) != 1 or followers[0] in chain:
+            if len(followers) != 1 or followers[0][0] in chain:
                 chain = None
                 break
-            chain.append(followers[0])
-            net = net_of.get((followers[0], "Q"))
+            follower, inverted = followers[0]
+            failures.check(not inverted, f"chain {bit} reaches {follower} inverted")
+            chain.append(follower)
+            net = net_of.get((follower, "Q"))
         if chain and complete:
             chains.append((bit, chain))
             seen.update(chain)
@@ -365,23 +368,35 @@ def trace_chains(failures, design, lef, settings, expected):
 
 
 def shift_loads(design, net_of, flops, net, scan_out):
-    """Scan inputs and the scan output reached from a net, through buffers."""
+    """Scan inputs and the scan output reached from a net, through buffers and
+    pairs of inverters, which repair after routing may put on a shift path.
+    Each reached pin comes with whether an odd number of inverters lies
+    before it."""
     followers = []
-    ended = False
-    pending = [net]
+    ended = None
+    pending = [(net, False)]
+    seen = set()
     for _ in range(256):
         if not pending:
             break
-        current = pending.pop()
+        current, inverted = pending.pop()
+        if (current, inverted) in seen:
+            continue
+        seen.add((current, inverted))
         for inst, pin in design["nets"][current]:
             if inst == "PIN":
-                ended = ended or pin == scan_out
+                if pin == scan_out:
+                    ended = inverted
             elif pin == "SCD" and inst in flops:
-                followers.append(inst)
+                followers.append((inst, inverted))
             elif pin == "A" and re.match(r"^sg13g2_buf_[0-9]+$", design["components"][inst]["master"]):
                 output = net_of.get((inst, "X"))
                 if output is not None:
-                    pending.append(output)
+                    pending.append((output, inverted))
+            elif pin == "A" and re.match(r"^sg13g2_inv_[0-9]+$", design["components"][inst]["master"]):
+                output = net_of.get((inst, "Y"))
+                if output is not None:
+                    pending.append((output, not inverted))
     return followers, ended
 
 

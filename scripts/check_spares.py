@@ -29,6 +29,24 @@ MIX = {
 TIE_FANOUT = 8
 REACH_UM = 300.0
 
+# Datapath clusters follow the grid's, each within DATAPATH_REACH_UM (x plus
+# y) of the middle of every cone that it serves: the combinational cells
+# whose paths end at the D pins of the registers named.
+DATAPATH_MIX = {
+    "sdfrbpq": ("sg13g2_sdfrbpq_1", 4),
+    "inv": ("sg13g2_inv_1", 4),
+    "buf": ("sg13g2_buf_4", 2),
+    "tielo": ("sg13g2_tielo", 4),
+}
+DATAPATH_CLUSTERS = {
+    "cavity": {},
+    "anhinga": {
+        20: ("u_sum_loop.integral_i[", "u_sum_loop.drive_i["),
+        21: ("u_sum_loop.integral_q[", "u_sum_loop.drive_q["),
+    },
+}
+DATAPATH_REACH_UM = 100.0
+
 SPARE_NAME = re.compile(r"^spare_c([0-9]{2})_([a-z0-9]+)_([0-9]+)$")
 TIE_NET = re.compile(r"^spare_c([0-9]{2})_tie_([0-9]+)$")
 
@@ -47,17 +65,19 @@ def spare_cells(design, failures):
     return clusters
 
 
-def check_mix(failures, clusters):
-    failures.check(sorted(clusters) == list(range(CLUSTERS)),
-                   f"clusters {sorted(clusters)}, the plan has {CLUSTERS} numbered 00 to {CLUSTERS - 1:02d}")
+def check_mix(failures, clusters, datapath):
+    total = CLUSTERS + len(datapath)
+    failures.check(sorted(clusters) == list(range(total)),
+                   f"clusters {sorted(clusters)}, the plan has {total} numbered 00 to {total - 1:02d}")
     for cluster, cells in sorted(clusters.items()):
+        mix = DATAPATH_MIX if cluster in datapath else MIX
         by_kind = collections.defaultdict(list)
         for name, (kind, index, master) in cells.items():
             by_kind[kind].append(index)
-            if kind in MIX:
-                failures.check(master == MIX[kind][0], f"{name} is a {master}, not a {MIX[kind][0]}")
-        for kind in sorted(set(by_kind) | set(MIX)):
-            wanted = MIX[kind][1] if kind in MIX else 0
+            if kind in mix:
+                failures.check(master == mix[kind][0], f"{name} is a {master}, not a {mix[kind][0]}")
+        for kind in sorted(set(by_kind) | set(mix)):
+            wanted = mix[kind][1] if kind in mix else 0
             failures.check(sorted(by_kind.get(kind, [])) == list(range(wanted)),
                            f"cluster {cluster:02d} holds {kind} {sorted(by_kind.get(kind, []))}, the plan {wanted} "
                            f"numbered from 0")
@@ -128,6 +148,33 @@ def clock_nets(design, library, nets_of, clocks):
     return found
 
 
+def cone_cells(design, library, nets_of, prefix):
+    """Combinational cells of the cones that end at the D pins of the registers whose names start with prefix."""
+    ends = [name for name, component in design["components"].items()
+            if name.replace("\\", "").startswith(prefix) and library.get(component["master"]) is not None
+            and library[component["master"]].flop]
+    if not ends:
+        raise Unreadable(f"no register named {prefix}...")
+    pending = [nets_of[(name, "D")] for name in ends if (name, "D") in nets_of]
+    if len(pending) != len(ends):
+        raise Unreadable(f"a register named {prefix}... has no D net")
+    cells, seen = set(), set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"][net]:
+            cell = library.get(design["components"][inst]["master"]) if inst != "PIN" else None
+            if cell is None or cell.flop or pin not in cell.outputs or inst in cells:
+                continue
+            cells.add(inst)
+            pending.extend(nets_of[(inst, input_pin)] for input_pin in cell.inputs if (inst, input_pin) in nets_of)
+    if not cells:
+        raise Unreadable(f"the registers named {prefix}... have no combinational cone")
+    return cells
+
+
 def centre(component, masters):
     master = masters[component["master"]]
     x, y = component["location"]
@@ -168,7 +215,8 @@ def main():
         clusters = spare_cells(design, failures)
         if not clusters:
             raise Unreadable(f"{args.def_path}: no spare cell")
-        check_mix(failures, clusters)
+        datapath = DATAPATH_CLUSTERS[args.level]
+        check_mix(failures, clusters, datapath)
         used = set()
         for patch in args.used:
             with open(patch) as stream:
@@ -241,6 +289,23 @@ def main():
                 farthest, far_register, far_cluster = distance, name, cluster
         failures.check(farthest <= REACH_UM, f"register {far_register} lies {farthest:.1f} um (x plus y) from the "
                                              f"nearest cluster centre ({far_cluster:02d}), over {REACH_UM:.0f} um")
+
+        # datapath clusters by their cones
+        for cluster, prefixes in sorted(datapath.items()):
+            if cluster not in centres:
+                continue
+            cx, cy = centres[cluster]
+            for prefix in prefixes:
+                cone = cone_cells(design, library, nets_of, prefix)
+                points = [centre(design["components"][name], masters) for name in cone]
+                mx = sum(x for x, _ in points) / len(points)
+                my = sum(y for _, y in points) / len(points)
+                distance = abs(cx - mx) + abs(cy - my)
+                print(f"cluster {cluster:02d}: {distance:.1f} um (x plus y) from the middle of the {len(cone)} cells "
+                      f"before {prefix}...]")
+                failures.check(distance <= DATAPATH_REACH_UM,
+                               f"cluster {cluster:02d} lies {distance:.1f} um from the cone of {prefix}...], "
+                               f"over {DATAPATH_REACH_UM:.0f} um")
     except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
         print(f"spare check of {args.level} could not run: {error!r}")
         return 2

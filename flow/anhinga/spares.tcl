@@ -12,3 +12,16 @@ set spare_row_shift 0.5
 set spare_row_margin 50.0
 
 set revision_pairs 24
+
+# One cluster inside each of the sum loop's I and Q datapaths, at the middle
+# of the cones of its integrator and drive registers. A later change that
+# reads the loop's adders, as the saturation flag of release 1.2.1 did, then
+# finds flops, inverters and buffers within reach of their weak last bits.
+set datapath_mix {
+  sdfrbpq sg13g2_sdfrbpq_1 4
+  inv     sg13g2_inv_1     4
+  buf     sg13g2_buf_4     2
+}
+set datapath_clusters [list \
+  {u_sum_loop.integral_i* u_sum_loop.drive_i*} $datapath_mix 4 \
+  {u_sum_loop.integral_q* u_sum_loop.drive_q*} $datapath_mix 4]

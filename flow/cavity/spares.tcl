@@ -10,3 +10,6 @@ set spare_row_shift 0.0
 set spare_row_margin {}
 
 set revision_pairs 24
+
+# no datapath clusters
+set datapath_clusters {}

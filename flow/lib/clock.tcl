@@ -39,7 +39,8 @@ puts [hold_buffer_share]
 
 # The spare flops' clock pins stay on their tie nets, off the tree.
 set spare_clocks [get_pins -quiet spare_c*/CLK]
-if {![llength $spare_clocks]} {
+set spares_wanted [expr {[info exists ::env(FLOW_SPARES)] ? $::env(FLOW_SPARES) : "all"}]
+if {![llength $spare_clocks] && $spares_wanted ne "none"} {
   error "no spare flop found"
 }
 foreach pin $spare_clocks {

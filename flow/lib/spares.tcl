@@ -91,18 +91,6 @@ proc clear_of_macros {x y clearance} {
   error "spares: no free point near ($x, $y)"
 }
 
-# cluster cells in order, each with its name's kind and index
-set db [ord::get_db]
-set cluster_cells {}
-foreach {kind master count} $spare_mix {
-  for {set index 0} {$index < $count} {incr index} {
-    lappend cluster_cells $kind $index $master
-  }
-}
-for {set index 0} {$index < $spare_ties} {incr index} {
-  lappend cluster_cells tielo $index $spare_tie_master
-}
-
 proc signal_pins {master direction} {
   set pins {}
   foreach mterm [[$::db findMaster $master] getMTerms] {
@@ -113,28 +101,89 @@ proc signal_pins {master direction} {
   return $pins
 }
 
-set inputs 0
-set cluster_width 0.0
-set widest 0.0
-foreach {kind index master} $cluster_cells {
-  if {$kind ne "tielo"} {
-    incr inputs [llength [signal_pins $master INPUT]]
+# Cells of a mix in order, each with its kind and index, and the tie cells
+# that its inputs need.
+set db [ord::get_db]
+proc cluster_cells {mix ties} {
+  set cells {}
+  foreach {kind master count} $mix {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells $kind $index $master
+    }
   }
-  set width [expr {[[$db findMaster $master] getWidth] / $micron}]
-  set cluster_width [expr {$cluster_width + $width}]
-  set widest [expr {max($widest, $width)}]
+  for {set index 0} {$index < $ties} {incr index} {
+    lappend cells tielo $index $::spare_tie_master
+  }
+  return $cells
 }
-set tie_loads [expr {int(ceil(double($inputs) / $spare_ties))}]
-if {$tie_loads > $spare_tie_fanout} {
-  error "spares: $inputs inputs need more than $spare_ties tie cells of $spare_tie_fanout loads"
+
+proc cluster_inputs {cells} {
+  set inputs 0
+  foreach {kind index master} $cells {
+    if {$kind ne "tielo"} {
+      incr inputs [llength [signal_pins $master INPUT]]
+    }
+  }
+  return $inputs
 }
+
 set tie_pin [lindex [signal_pins $spare_tie_master OUTPUT] 0]
 
 # Each cluster starts as a block of three rows centred on its point, which
 # the legalizer then spreads over the nearest free sites.
 set block_rows 3
-set block_width [expr {max($widest, $cluster_width / $block_rows)}]
 set clearance [expr {($block_rows / 2.0 + 1) * $row_height}]
+
+proc place_cluster {prefix center_x center_y cells ties} {
+  set micron $::micron
+  set cluster_width 0.0
+  set widest 0.0
+  foreach {kind index master} $cells {
+    set width [expr {[[$::db findMaster $master] getWidth] / $micron}]
+    set cluster_width [expr {$cluster_width + $width}]
+    set widest [expr {max($widest, $width)}]
+  }
+  set tie_loads [expr {int(ceil(double([cluster_inputs $cells]) / $ties))}]
+  if {$tie_loads > $::spare_tie_fanout} {
+    error "spares: [cluster_inputs $cells] inputs of $prefix need more than $ties tie cells of $::spare_tie_fanout loads"
+  }
+  set block_width [expr {max($widest, $cluster_width / $::block_rows)}]
+
+  set tie_nets {}
+  for {set index 0} {$index < $ties} {incr index} {
+    set net ${prefix}_tie_$index
+    make_net $net
+    lappend tie_nets $net
+    lappend ::spare_nets $net
+  }
+
+  set x [expr {$center_x - $block_width / 2}]
+  set y [expr {$center_y - $::block_rows * $::row_height / 2}]
+  set row_start $x
+  set tied 0
+  foreach {kind index master} $cells {
+    set name ${prefix}_${kind}_$index
+    set width [expr {[[$::db findMaster $master] getWidth] / $micron}]
+    if {$x + $width > $row_start + $block_width + 0.001} {
+      set x $row_start
+      set y [expr {$y + $::row_height}]
+    }
+    place_inst -name $name -cell $master -location [list $x $y]
+    set x [expr {$x + $width}]
+    lappend ::spare_names $name
+    set ::spare_area [expr {$::spare_area + $width * $::row_height}]
+
+    if {$kind eq "tielo"} {
+      connect_pin [lindex $tie_nets $index] $name/$::tie_pin
+    } else {
+      foreach pin [signal_pins $master INPUT] {
+        connect_pin [lindex $tie_nets [expr {$tied / $tie_loads}]] $name/$pin
+        incr tied
+      }
+    }
+  }
+  puts [format "spares: cluster %s at (%.2f, %.2f) um" $prefix $center_x $center_y]
+}
 
 # grid points, row by row from the south-west
 lassign $area area_llx area_lly area_urx area_ury
@@ -154,58 +203,100 @@ for {set row 0} {$row < $spare_rows} {incr row} {
   }
 }
 
+# The cells of the combinational cones that end at the D pins of a set of
+# registers, found through the nets back to the first register or port.
+proc cone_cells {patterns} {
+  set ends {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend ends $inst
+      }
+    }
+  }
+  if {![llength $ends]} {
+    error "spares: no register matches $patterns"
+  }
+  set seen [dict create]
+  set pending {}
+  foreach inst $ends {
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "spares: register [$inst getName] has no D net"
+    }
+    lappend pending [$iterm getNet]
+  }
+  set visited [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isSequential] || [$master isBlock] || [dict exists $seen [$driver getName]]} {
+        continue
+      }
+      dict set seen [$driver getName] $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $insts]
+  return [list [expr {$sum_x / $count / $::micron}] [expr {$sum_y / $count / $::micron}]]
+}
+
 # clusters
 set spare_names {}
 set spare_nets {}
 set spare_area 0.0
 set cluster 0
-foreach point $spare_points {
-  lassign $point center_x center_y
-  set prefix [format "spare_c%02d" $cluster]
-
-  set ties {}
-  for {set index 0} {$index < $spare_ties} {incr index} {
-    set net ${prefix}_tie_$index
-    make_net $net
-    lappend ties $net
-    lappend spare_nets $net
+set spares_wanted [expr {[info exists ::env(FLOW_SPARES)] ? $::env(FLOW_SPARES) : "all"}]
+if {$spares_wanted ni {all none}} {
+  error "spares: FLOW_SPARES is '$spares_wanted', not all or none"
+}
+if {$spares_wanted eq "all"} {
+  set grid_cells [cluster_cells $spare_mix $spare_ties]
+  foreach point $spare_points {
+    place_cluster [format "spare_c%02d" $cluster] {*}$point $grid_cells $spare_ties
+    incr cluster
   }
 
-  set x [expr {$center_x - $block_width / 2}]
-  set y [expr {$center_y - $block_rows * $row_height / 2}]
-  set row_start $x
-  set tied 0
-  foreach {kind index master} $cluster_cells {
-    set name ${prefix}_${kind}_$index
-    set width [expr {[[$db findMaster $master] getWidth] / $micron}]
-    if {$x + $width > $row_start + $block_width + 0.001} {
-      set x $row_start
-      set y [expr {$y + $row_height}]
-    }
-    place_inst -name $name -cell $master -location [list $x $y]
-    set x [expr {$x + $width}]
-    lappend spare_names $name
-    set spare_area [expr {$spare_area + $width * $row_height}]
-
-    if {$kind eq "tielo"} {
-      connect_pin [lindex $ties $index] $name/$tie_pin
-    } else {
-      foreach pin [signal_pins $master INPUT] {
-        connect_pin [lindex $ties [expr {$tied / $tie_loads}]] $name/$pin
-        incr tied
-      }
-    }
+  # Datapath clusters stand at the middle of the cones that they serve.
+  foreach {registers mix ties} $datapath_clusters {
+    lassign [centroid [cone_cells $registers]] x y
+    place_cluster [format "spare_c%02d" $cluster] {*}[clear_of_macros $x $y $clearance] [cluster_cells $mix $ties] $ties
+    incr cluster
   }
-  puts [format "spares: cluster %02d at (%.2f, %.2f) um" $cluster $center_x $center_y]
-  incr cluster
 }
 
 # Repair would size, buffer or remove cells that drive nothing, so the
 # spares and their tie nets are kept from it.
-set_dont_touch [get_cells $spare_names]
-set_dont_touch [get_nets $spare_nets]
-puts [format "spares: %d clusters, %d cells, %.1f um2, %d inputs on %d tie cells each" \
-  $cluster [llength $spare_names] $spare_area $inputs $spare_ties]
+if {[llength $spare_names]} {
+  set_dont_touch [get_cells $spare_names]
+  set_dont_touch [get_nets $spare_nets]
+}
+puts [format "spares: %d clusters, %d cells, %.1f um2" $cluster [llength $spare_names] $spare_area]
 
 # Revision cells. The pair of a bit shares the instance path up to its last
 # part. The cell of the pair that drives nothing moves beside the one that

@@ -102,6 +102,26 @@ def remove_instances(text, pattern):
     return replace_section(text, "NETS", match, statements), f"{len(removed)} components matching {pattern} removed"
 
 
+def shift_instances(text, pattern, dx, dy):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    match, statements = section(text, "COMPONENTS")
+    location = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+    shifted = 0
+
+    def shift(statement):
+        nonlocal shifted
+        if not re.search(pattern, statement.split()[1].replace("\\", "")):
+            return statement
+        shifted += 1
+        return location.sub(lambda found: f"+ {found.group(1)} ( {int(found.group(2)) + round(dx * units)} "
+                                          f"{int(found.group(3)) + round(dy * units)} )", statement, count=1)
+
+    statements = [shift(statement) for statement in statements]
+    if not shifted:
+        raise ValueError(f"no component matches {pattern}")
+    return replace_section(text, "COMPONENTS", match, statements), f"{shifted} components matching {pattern} moved"
+
+
 def move_pin(text, instance, pin, net):
     match, statements = section(text, "NETS")
     pattern = connection(instance, pin)
@@ -122,13 +142,18 @@ def main():
     parser.add_argument("--remove-pin", action="append", default=[], metavar="PIN")
     parser.add_argument("--remove-instances", metavar="REGEX")
     parser.add_argument("--move-pin", nargs=3, metavar=("INSTANCE", "PIN", "NET"))
+    parser.add_argument("--shift-instances", nargs=3, metavar=("REGEX", "DX", "DY"), help="in um")
     arguments = parser.parse_args()
 
     with open(arguments.def_path) as handle:
         text = handle.read()
     try:
-        if arguments.remove_instances or arguments.move_pin:
+        if arguments.remove_instances or arguments.move_pin or arguments.shift_instances:
             done = []
+            if arguments.shift_instances:
+                pattern, dx, dy = arguments.shift_instances
+                text, note = shift_instances(text, pattern, float(dx), float(dy))
+                done.append(note)
             if arguments.remove_instances:
                 text, note = remove_instances(text, arguments.remove_instances)
                 done.append(note)
