@@ -176,7 +176,8 @@ FORCE:
 # project's own checks. Every step after the builds runs, and the target
 # fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
-              check-image-gain check-handoff check-revision-final check-saturation-final check-spares-cavity check-spares-anhinga
+              check-image-gain check-handoff check-revision-final check-saturation-final check-spares-cavity check-spares-anhinga \
+              timing-115 spare-control-anhinga
 
 SIGNOFF_FLAGS ?= --record
 

@@ -148,12 +148,13 @@ flat_top_spef = $(anhinga_FINAL)/anhinga_$(1).spef
 flat_partition_spef = $(cavity_FINAL)/cavity_$(1).spef
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) report folder, all may be shell
-# variables
+# variables. The reset assertion is chosen in the shell, because make sees
+# a shell variable as its name and would never match func.
 flat_env = FLAT_TOP=anhinga FLAT_TOP_NETLIST=$(anhinga_FINAL)/final.v FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
            FLAT_PARTITION_NETLIST=$(cavity_FINAL)/final.v FLAT_PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
            FLAT_PARTITIONS="$(PARTITION_INSTANCES)" FLAT_MACROS="$(SRAMS)" FLAT_SDC=$(3) FLAT_CORNER=$(2) \
            FLAT_REPORT=$(4)/$(1)_$(2).rpt FLAT_THREADS=$(CHECK_THREADS) SDC_MODE=$(1) \
-           FLAT_RESET_ASSERTION=$(if $(filter func,$(1)),1,0)
+           FLAT_RESET_ASSERTION=$$(test "$(1)" = func && echo 1 || echo 0)
 flat_session = $(call flat_env,$(1),$(2),$(3),$(4)) timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) \
                -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
 
@@ -176,7 +177,7 @@ FLAT_SELFTEST := $(CHECKS)/selftest/flat
 
 check-flat-timing-selftest: scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_SELFTEST)
-	@sed 's/^\( *set core_period\) 8\.695$$/\1 5.0/' $(anhinga_SDC) > $(FLAT_SELFTEST)/tight.sdc
+	@sed 's/^\( *set core_period\) 8\.000$$/\1 5.0/' $(anhinga_SDC) > $(FLAT_SELFTEST)/tight.sdc
 	@! cmp -s $(FLAT_SELFTEST)/tight.sdc $(anhinga_SDC) || { echo "the core period was not changed"; exit 1; }
 	@set +e; $(call flat_session,func,slow,$(FLAT_SELFTEST)/tight.sdc,$(FLAT_SELFTEST)); status=$$?; set -e; \
 	 grep -E '^flat: .*worst slack' $(FLAT_SELFTEST)/func_slow.log || true; \
@@ -185,6 +186,80 @@ check-flat-timing-selftest: scripts/flat_timing.tcl
 	 grep -q '^flat: func slow reset assertion .* worst slack -' $(FLAT_SELFTEST)/func_slow.log \
 	   || { echo "the reset assertion check passed a 5 ns core clock"; exit 1; }
 	@echo "flat timing refuses the tightened period as expected"
+
+# Timing at 115 MHz
+# Both levels alone and the flat design, with the release's constraints in
+# every mode and only the functional core period changed. Each level alone
+# reads its hand-off netlist and SPEF, and the top sees the partition through
+# its LEF and Liberty views, as sign-off times it.
+RELEASE_CORE_PERIOD := 8.000
+TIMING_115_PERIOD ?= 8.695
+TIMING_115_OUT ?= $(CHECKS)/timing_115
+TIMING_LEVELS := cavity anhinga
+cavity_TIMING_SDC := constraints/cavity.sdc
+anhinga_TIMING_SDC := $(anhinga_SDC)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) report folder; mode and
+# corner may be shell variables
+level_env = LEVEL_TOP=$(1) LEVEL_NETLIST=$($(1)_FINAL)/final.v LEVEL_SPEF=$($(1)_FINAL)/$(1)_$(3).spef \
+            LEVEL_MACROS="$(SRAMS)" LEVEL_SDC=$(4) LEVEL_CORNER=$(3) LEVEL_REPORT=$(5)/$(1)_$(2)_$(3).rpt \
+            LEVEL_THREADS=$(CHECK_THREADS) SDC_MODE=$(2) \
+            $(if $(filter anhinga,$(1)),LEVEL_BLOCKS="$(cavity_FINAL)/cavity.lef $(cavity_FINAL)/cavity_$(3).lib")
+level_session = $(call level_env,$(1),$(2),$(3),$(4),$(5)) timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) \
+                -no_splash -exit scripts/level_timing.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1
+
+TIMING_INPUTS = $(foreach level,$(TIMING_LEVELS),$($(level)_FINAL)/final.v \
+                  $(foreach corner,$(FLAT_CORNERS),$($(level)_FINAL)/$(level)_$(corner).spef)) \
+                $(cavity_FINAL)/cavity.lef $(foreach corner,$(FLAT_CORNERS),$(cavity_FINAL)/cavity_$(corner).lib)
+
+.PHONY: timing-115 timing-115-selftest
+
+timing-115: scripts/sdc_period.tcl scripts/level_timing.tcl scripts/flat_timing.tcl scripts/period_report.tcl
+	@mkdir -p $(TIMING_115_OUT)/flat
+	@rm -f $(TIMING_115_OUT)/report.txt
+	@for file in $(TIMING_INPUTS); do test -s $$file || { echo "$$file is missing"; exit 1; }; done
+	@$(foreach level,$(TIMING_LEVELS),tclsh scripts/sdc_period.tcl $($(level)_TIMING_SDC) $(RELEASE_CORE_PERIOD) \
+	    $(TIMING_115_PERIOD) $(TIMING_115_OUT)/$(level).sdc;)
+	@sessions=""; \
+	 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	   $(foreach level,$(TIMING_LEVELS),\
+	   set +e; $(call level_session,$(level),$${mode},$${corner},$(TIMING_115_OUT)/$(level).sdc,$(TIMING_115_OUT)); \
+	   status=$$?; set -e; sessions="$$sessions $(level) $$mode $$corner $(TIMING_115_OUT)/$(level)_$${mode}_$${corner}.log $$status";) \
+	   set +e; $(call flat_session,$${mode},$${corner},$(TIMING_115_OUT)/anhinga.sdc,$(TIMING_115_OUT)/flat); \
+	   status=$$?; set -e; sessions="$$sessions flat $$mode $$corner $(TIMING_115_OUT)/flat/$${mode}_$${corner}.log $$status"; \
+	 done; done; \
+	 tclsh scripts/period_report.tcl $(TIMING_115_PERIOD) $(TIMING_115_OUT)/report.txt $$sessions
+
+# A functional core period of 5 ns must fail at both levels and in the flat
+# design, while the scan modes, whose period is left alone, still pass. The
+# copy of the constraints must refuse a period that they do not set, and the
+# report a session log without its setup line.
+TIMING_115_SELFTEST := $(CHECKS)/selftest/timing_115
+
+timing-115-selftest: scripts/sdc_period.tcl scripts/level_timing.tcl scripts/flat_timing.tcl scripts/period_report.tcl
+	@mkdir -p $(TIMING_115_SELFTEST)
+	@rm -f $(TIMING_115_SELFTEST)/report.txt $(TIMING_115_SELFTEST)/unparsed.txt
+	@set +e; tclsh scripts/sdc_period.tcl $(anhinga_SDC) 7.000 $(TIMING_115_PERIOD) $(TIMING_115_SELFTEST)/none.sdc \
+	    > $(TIMING_115_SELFTEST)/sdc.log 2>&1; status=$$?; set -e; cat $(TIMING_115_SELFTEST)/sdc.log; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the period substitution, got $$status"; exit 1; }; \
+	 grep -q "expected one line 'set core_period 7.000', found 0" $(TIMING_115_SELFTEST)/sdc.log \
+	   || { echo "the substitution did not say what it missed"; exit 1; }
+	@set +e; $(MAKE) --no-print-directory timing-115 TIMING_115_PERIOD=5.0 TIMING_115_OUT=$(TIMING_115_SELFTEST) \
+	    > $(TIMING_115_SELFTEST)/run.log 2>&1; status=$$?; set -e; cat $(TIMING_115_SELFTEST)/run.log; \
+	 test $$status -ne 0 || { echo "timing-115 passed a 5 ns core clock"; exit 1; }; \
+	 for level in $(TIMING_LEVELS) flat; do \
+	   grep -q "^FAIL $$level func slow: setup slack -" $(TIMING_115_SELFTEST)/report.txt \
+	     || { echo "$$level: no negative setup slack at 5 ns"; exit 1; }; \
+	   grep -Eq "^$$level +shift +slow +[+][0-9.]+ +[+][0-9.]+  pass$$" $(TIMING_115_SELFTEST)/report.txt \
+	     || { echo "$$level: the shift mode did not pass at its own period"; exit 1; }; \
+	 done; \
+	 grep -qx 'FAIL at 5.0 ns' $(TIMING_115_SELFTEST)/report.txt || { echo "the report gives no verdict"; exit 1; }
+	@grep -v '^level: cavity shift slow setup ' $(TIMING_115_SELFTEST)/cavity_shift_slow.log > $(TIMING_115_SELFTEST)/unparsed.log
+	@set +e; tclsh scripts/period_report.tcl 5.0 $(TIMING_115_SELFTEST)/unparsed.txt cavity shift slow $(TIMING_115_SELFTEST)/unparsed.log 0 \
+	    > /dev/null 2>&1; status=$$?; set -e; cat $(TIMING_115_SELFTEST)/unparsed.txt; \
+	 test $$status -eq 1 || { echo "expected exit 1 from the report on a log without its setup line, got $$status"; exit 1; }; \
+	 grep -q '^FAIL cavity shift slow: no setup slack' $(TIMING_115_SELFTEST)/unparsed.txt || { echo "the report did not name the missing line"; exit 1; }
+	@echo "timing-115 refuses the 5 ns core clock as expected"
 
 # Hold-buffer share
 check-hold-share: scripts/check_hold_share.py
