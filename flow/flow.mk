@@ -1,6 +1,7 @@
 # Floorplan, scan, placement, routing and views of both levels
 
 FLOW_THREADS ?= 4
+PATHS_STAGE ?= 5_place
 FLOW_OUT ?= $(BUILD)
 # The release layout that a metal-only change starts from, rebuilt from its commit.
 ECO_BASE ?= $(RELEASE_BASE_BUILD)
@@ -124,7 +125,6 @@ stage-slack-$(1): $(FLOW_OUT)/$(1)/9_eco_slow.spef $(FLOW_OUT)/$(1)/8_route_slow
 
 # Worst setup (slow) and hold (fast) of a saved stage in the functional
 # mode, by the units that each path joins (PATHS_STAGE, 5_place by default).
-PATHS_STAGE ?= 5_place
 path-groups-$(1): $(FLOW_OUT)/$(1)/$(PATHS_STAGE).odb scripts/path_groups.tcl
 	@$(call flow_env,$(1)) FLOW_STAGE=$(PATHS_STAGE) PATHS_OUT=$(FLOW_OUT)/$(1)/path_groups_$(PATHS_STAGE).tsv \
 	    $$(PNR) -threads $(FLOW_THREADS) -no_splash -exit scripts/path_groups.tcl \
