@@ -2,11 +2,22 @@
 
 package anhinga_model_pkg;
 
+  // Edge times are kept in ps to place a clearing write on its landing edge.
+  timeunit 1ps;
+  timeprecision 1ps;
+
   import anhinga_pkg::*;
 
   localparam int R = LOOP_RATIO;
   localparam int CAVITIES = 4;
   localparam int SLOTS = 8;
+
+  // reg_clk of the testbench, 50 MHz
+  localparam longint REG_PERIOD = 20000;
+
+  // saturation flags by index: loop_sat, then drive_sat of cavities 0 to 3
+  localparam int FLAGS = CAVITIES + 1;
+  localparam int HISTORY = 1024;
 
   // arithmetic helpers
   function automatic longint wrap(longint a, int n);
@@ -220,7 +231,7 @@ package anhinga_model_pkg;
     logic [15:0] tune_ki [4];
     logic [7:0] capture_post [4];
     bit table_busy [4];
-    bit drive_sat [4];
+    logic drive_sat [4];
 
     // cavity input registers
     longint sample_in [4];
@@ -296,7 +307,8 @@ package anhinga_model_pkg;
 
     // sum loop and split
     longint loop_integ_i, loop_integ_q;
-    bit loop_sat, loop_sat_next;
+    logic loop_sat;
+    bit loop_sat_next;
     longint split_plus_i, split_plus_q, split_minus_i, split_minus_q;
     longint setpoint_out_i [4];
     longint setpoint_out_q [4];
@@ -307,6 +319,21 @@ package anhinga_model_pkg;
     longint pm_left;
 
     top_frame_t top_frame [SLOTS];
+
+    // core edges seen, with their time, domain reset and flags
+    longint edges;
+    int edge_slot;
+    longint edge_time [HISTORY];
+    bit held_before [HISTORY];
+    bit held_after [HISTORY];
+    bit [FLAGS-1:0] flag_set [HISTORY];
+    logic [FLAGS-1:0] flag_trace [HISTORY];
+
+    // landing edges that fit the last clearing write, latest first, and the
+    // clearing writes that left a flag unknown
+    longint landings [$];
+    int uncertain_clears;
+    longint write_phase;
 
     function new();
       for (int c = 0; c < CAVITIES; c++)
@@ -325,6 +352,9 @@ package anhinga_model_pkg;
       core_sync1 = 0;
       core_sync2 = 0;
       core_sync3 = 0;
+      edges = 0;
+      uncertain_clears = 0;
+      write_phase = -1;
       clear();
     endfunction
 
@@ -489,6 +519,22 @@ package anhinga_model_pkg;
                             input logic signed [13:0] sample [4],
                             input logic evt_strobe,
                             input logic [7:0] evt_code);
+      edge_slot = int'(edges % HISTORY);
+      edge_time[edge_slot] = $time;
+      held_before[edge_slot] = !core_sync3;
+      flag_set[edge_slot] = '0;
+
+      step(core_rst_n, sample, evt_strobe, evt_code);
+
+      held_after[edge_slot] = !core_sync3;
+      flag_trace[edge_slot] = flags();
+      edges++;
+    endfunction
+
+    function void step(input logic core_rst_n,
+                       input logic signed [13:0] sample [4],
+                       input logic evt_strobe,
+                       input logic [7:0] evt_code);
       logic signed [15:0] volt_seen_i [4];
       logic signed [15:0] volt_seen_q [4];
       bit active = core_sync3;
@@ -757,8 +803,10 @@ package anhinga_model_pkg;
       // The flag rises with the clamped sample at the drive register.
       unclamped = sra(up_sp_i[c][2] * up_cos[c][2] - up_sp_q[c][2] * up_sin[c][2], 15);
       drive[c] = 16'(sat(unclamped, 16));
-      if (unclamped != sat(unclamped, 16))
+      if (unclamped != sat(unclamped, 16)) begin
         drive_sat[c] = 1;
+        flag_set[edge_slot][1 + c] = 1;
+      end
       for (int i = 2; i > 0; i--) begin
         up_sp_i[c][i] = up_sp_i[c][i - 1];
         up_sp_q[c][i] = up_sp_q[c][i - 1];
@@ -877,8 +925,10 @@ package anhinga_model_pkg;
 
       // A saturating update reaches the flag one edge later. The integrator
       // loads at T_k + 11 and D at T_k + 12.
-      if (loop_sat_next)
+      if (loop_sat_next) begin
         loop_sat = 1;
+        flag_set[edge_slot][0] = 1;
+      end
       loop_sat_next = 0;
 
       if (due(11, slot) && top_frame[slot].loop_en) begin
@@ -1076,7 +1126,214 @@ package anhinga_model_pkg;
       evt_sync1 = (evt_strobe === 1'b1);
     endfunction
 
-    // register writes
+    // saturation flags
+    function logic [FLAGS-1:0] flags();
+      return {drive_sat[3], drive_sat[2], drive_sat[1], drive_sat[0], loop_sat};
+    endfunction
+
+    function void put_flag(int flag, logic value);
+      if (flag == 0)
+        loop_sat = value;
+      else
+        drive_sat[flag - 1] = value;
+    endfunction
+
+    // a flag just after core edge index (the count of core_edge calls)
+    function logic flag_at(int flag, longint index);
+      if (index < 0 || index >= edges || index < edges - HISTORY)
+        return 1'bx;
+      return flag_trace[int'(index % HISTORY)][flag];
+    endfunction
+
+    // The testbench reports a write when it sees reg_ack, some seven core
+    // edges after the write landed in the RTL. We rebuild the flag from the
+    // landing edge on, so that a saturation at or after that edge leaves it
+    // set. Where the acknowledge fits more than one landing edge, as a core
+    // reset during the access can make it, an edge keeps the value on which
+    // every landing agrees and is unknown where they differ.
+    function void clear_flag(int flag, bit partition);
+      longint first;
+      logic trace [$];
+      logic value;
+      bit uncertain;
+
+      place_write(partition);
+      if (landings.size() == 0) begin
+        uncertain_clears++;
+        $display("model: the clearing write of flag %0d acknowledged at %0d ps fits no landing edge,",
+                 flag, $time, " the flag is unknown");
+        put_flag(flag, 1'bx);
+        return;
+      end
+
+      first = landings[landings.size() - 1];
+      foreach (landings[n]) begin
+        value = 1'b0;
+        for (int position = 0; position < int'(edges - first); position++) begin
+          int slot = int'((first + position) % HISTORY);
+          logic rebuilt;
+          rebuilt = flag_trace[slot][flag];
+          if (first + position >= landings[n]) begin
+            value = held_after[slot] ? 1'b0 : value | flag_set[slot][flag];
+            rebuilt = value;
+          end
+          if (n == 0)
+            trace.push_back(rebuilt);
+          else if (trace[position] !== rebuilt)
+            trace[position] = 1'bx;
+        end
+      end
+
+      uncertain = 0;
+      foreach (trace[position]) begin
+        flag_trace[int'((first + position) % HISTORY)][flag] = trace[position];
+        uncertain |= trace[position] === 1'bx;
+      end
+      put_flag(flag, trace[trace.size() - 1]);
+      if (uncertain) begin
+        uncertain_clears++;
+        $display("model: the clearing write of flag %0d acknowledged at %0d ps fits landing edges %0d to %0d,",
+                 flag, $time, first, landings[0], " which leave the flag unknown");
+      end
+    endfunction
+
+    // Landing edges of the write acknowledged now. reg_ack rose half a
+    // reg_clk period ago. Every earlier reg_clk edge is tried as the one at
+    // which the request rose, and the crossing is replayed on the recorded
+    // core edges. The launches whose acknowledge rises exactly then give the
+    // landing edges, unless the oldest launch that the history holds is one
+    // of them, since the access may then be older than the history.
+    function void place_write(bit partition);
+      longint now_time = longint'($time);
+      longint acknowledged = now_time - REG_PERIOD / 2;
+      longint oldest = edges > HISTORY ? edges - HISTORY : 0;
+      longint first = edges - 1;
+      bit matched = 0;
+
+      landings.delete();
+
+      // The write is reported on a falling reg_clk edge, so every report
+      // must keep the phase of the first.
+      if (write_phase < 0)
+        write_phase = now_time % REG_PERIOD;
+      if (edges == 0 || now_time % REG_PERIOD != write_phase)
+        return;
+
+      // An earlier launch never lands later, so equal landings come together.
+      for (longint launch = acknowledged - REG_PERIOD;
+           launch - 2 * REG_PERIOD > edge_time[int'(oldest % HISTORY)];
+           launch -= REG_PERIOD) begin
+        longint candidate;
+        while (edge_time[int'(first % HISTORY)] >= launch - 2 * REG_PERIOD)
+          first--;
+        matched = replay(launch, acknowledged, first, partition, candidate) == acknowledged;
+        if (matched && (landings.size() == 0 || landings[landings.size() - 1] != candidate))
+          landings.push_back(candidate);
+      end
+
+      if (matched)
+        landings.delete();
+    endfunction
+
+    // The register port and the access pipeline of the RTL, for a request
+    // that rises at the reg_clk edge launch. The replay starts two reg_clk
+    // periods earlier, after core edge first, to fill the synchronizer of the
+    // core reset, and returns the reg_clk edge that raises reg_ack (-1 if
+    // none by limit) with the last edge at which the write landed. Edges of
+    // both clocks at one time sample each other's registers as they were
+    // before that time.
+    function longint replay(longint launch, longint limit, longint first, bit partition, output longint landing);
+      longint index = first + 1;
+      longint reg_edge = launch - 2 * REG_PERIOD;
+      bit reset_level = !held_after[int'(first % HISTORY)];
+
+      // reg_clk side
+      bit request = 0;
+      bit acknowledge_meta = 0;
+      bit acknowledge_seen = 0;
+      bit ready_meta = 0;
+      bit core_ready = 0;
+
+      // core_clk side
+      bit request_meta = 0;
+      bit request_seen = 0;
+      bit acc_req = 0;
+      bit port_active = 0;
+      bit acknowledge = 0;
+      bit decoded = 0;
+      bit rb_req = 0;
+      bit rb_req_q = 0;
+      bit rb_ack = 0;
+      bit acc_ack = 0;
+
+      landing = -1;
+      forever begin
+        longint core_time = index < edges ? edge_time[int'(index % HISTORY)] : limit + 1;
+        longint step_time = core_time < reg_edge ? core_time : reg_edge;
+        bit complete = 0;
+        bit request_next = request;
+        bit acknowledge_meta_next = acknowledge_meta;
+        bit ready_meta_next = ready_meta;
+
+        if (step_time > limit)
+          return -1;
+
+        if (reg_edge == step_time) begin
+          complete = request && acknowledge_seen && core_ready;
+          request_next = (reg_edge == launch) || (request && !complete);
+          acknowledge_meta_next = acknowledge;
+          ready_meta_next = reset_level;
+        end
+
+        if (core_time == step_time) begin
+          int slot = int'(index % HISTORY);
+          if (!held_before[slot]) begin
+            bit issue = request_seen && !port_active && !acknowledge;
+            if (partition ? rb_req_q : decoded)
+              landing = index;
+            acknowledge = (port_active && acc_ack) || (acknowledge && request_seen);
+            port_active = issue || (port_active && !acc_ack);
+            acc_ack = partition ? rb_ack : decoded;
+            rb_ack = rb_req_q;
+            rb_req_q = rb_req;
+            rb_req = decoded;
+            decoded = acc_req;
+            acc_req = issue;
+            request_seen = request_meta;
+            request_meta = request;
+          end
+          if (held_before[slot] || held_after[slot]) begin
+            request_meta = 0;
+            request_seen = 0;
+            acc_req = 0;
+            port_active = 0;
+            acknowledge = 0;
+            decoded = 0;
+            rb_req = 0;
+            rb_req_q = 0;
+            rb_ack = 0;
+            acc_ack = 0;
+          end
+          reset_level = !held_after[slot];
+          index++;
+        end
+
+        if (reg_edge == step_time) begin
+          if (complete)
+            return reg_edge;
+          request = request_next;
+          acknowledge_seen = acknowledge_meta;
+          acknowledge_meta = acknowledge_meta_next;
+          core_ready = ready_meta;
+          ready_meta = ready_meta_next;
+          reg_edge += REG_PERIOD;
+        end
+      end
+    endfunction
+
+    // Register writes, reported by the testbench at their acknowledge. One
+    // acknowledged while the core is in reset was performed before the reset,
+    // so a table keeps it and a register has lost it.
     function void write(input logic [15:0] addr, input logic [31:0] data);
       int c;
       logic [11:0] offset;
@@ -1093,14 +1350,14 @@ package anhinga_model_pkg;
           cal_table[c][offset[7:0]] = data;
         end else if (offset >= 12'h300 && offset < 12'h400) begin
           bias_table[c][offset[7:0]] = data;
-        end else begin
+        end else if (!in_reset) begin
           case (offset)
             12'h001: begin run[c] = data[0]; tune_en[c] = data[1]; end
             12'h002: begin
               if (data[0])
                 table_busy[c] = 0;
               if (data[2])
-                drive_sat[c] = 0;
+                clear_flag(1 + c, 1);
             end
             12'h003: phase_offset[c] = data[15:0];
             12'h004: bin_base[c] = data;
@@ -1128,9 +1385,12 @@ package anhinga_model_pkg;
         return;
       end
 
+      if (in_reset)
+        return;
+
       case (addr)
         16'h0001: begin loop_en = data[0]; seq_wait = data[1]; end
-        16'h0002: if (data[3]) loop_sat = 0;
+        16'h0002: if (data[3]) clear_flag(0, 0);
         16'h0003: loop_kp = data[15:0];
         16'h0004: loop_ki = data[15:0];
         16'h0005: amin = data[15:0];
