@@ -31,7 +31,7 @@ REVISION_CELLS := $(shell sed -n 's/^set revision_pattern {\(.*\)}$$/\1/p' flow/
 
 # Steps of make ci, in order. The flow adds its own in flow/flow.mk.
 CI_STEPS := tools-present check-cells-selftest check-unloaded-selftest lint units units-selftest unit-setpoint unit-setpoint-selftest \
-            check-readback check-readback-selftest check-revision check-revision-selftest check-saturation \
+            check-readback check-readback-selftest check-revision check-revision-selftest check-saturation check-flag-edges check-flag-edges-selftest \
             check-image-gain check-image-gain-selftest synth check-cells check-revision-netlist check-saturation-netlist equiv signoff-bench
 # The flow adds ci-flow here; the placed partition then gets its own checks.
 CI_LATE_STEPS := equiv-placed check-cells-placed signoff-early
@@ -45,6 +45,7 @@ include scripts/units.mk
 include scripts/readback.mk
 include scripts/revision.mk
 include scripts/saturation.mk
+include scripts/flag_edges.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk
@@ -177,7 +178,7 @@ FORCE:
 # fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
               check-image-gain check-handoff check-revision-final check-saturation-final check-spares-cavity check-spares-anhinga \
-              timing-115 spare-control-anhinga
+              timing-115 spare-control-anhinga check-flag-edges
 
 SIGNOFF_FLAGS ?= --record
 
