@@ -72,6 +72,10 @@ equiv-%: $(BUILD)/%/synth.v
 	tools/eqcheck.sh $* $(or $(NETLIST),$(BUILD)/$*/synth.v) $(BUILD)/$*/hints $(BUILD)/eqcheck/$* \
 	    $(SYNTH_THREADS) $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS) -- $(foreach define,$(call synth_defines,$*),-D $(define)) $(RTL)
 
+# Cut proofs of the metal-only patch derivation. The script falls back on
+# Yosys's sat where this is empty (make eco-patch ECO_PROVER=).
+export ECO_PROVER ?= $(CURDIR)/tools/eqcheck_cut.sh
+
 # The tools come with the machine and cannot be installed from a registry, so
 # a missing one stops CI here.
 tools-present:
