@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import random
 import re
 import subprocess
@@ -533,6 +534,64 @@ def cone_assigns(simulation, net, prefix, leaves, stops=None):
     return assigns, names[net]
 
 
+def compare_cones(leaves, assigns, reference, implementation, work, counterexample=False):
+    """Whether two functions of the leaves, over the assignments, are equal, and where they are not, one
+    leaf value each that tells them apart if counterexample is asked."""
+    ports = ', '.join([f'input {name}' for name in sorted(set(leaves.values()))])
+
+    def body(chosen):
+        return (''.join(f'  wire {name};\n' for name, _ in chosen) +
+                ''.join(f'  assign {name} = {text};\n' for name, text in chosen))
+
+    # The equivalence tool, where the build names one, gets each side as a
+    # design of its own with only the assignments it reads, and Yosys's sat
+    # gets a miter of both.
+    prover = os.environ.get('ECO_PROVER')
+    if prover:
+        sides = []
+        for side, output in (('reference', reference), ('implementation', implementation)):
+            needed = set(re.findall(r'\w+', output))
+            chosen = []
+            for name, text in reversed(assigns):
+                if name in needed:
+                    needed.update(re.findall(r'\w+', text))
+                    chosen.append((name, text))
+            source = work / f'{side}.v'
+            source.write_text(f'module cone({ports}, output y);\n{body(chosen[::-1])}  assign y = {output};\nendmodule\n')
+            sides.append(str(source))
+        result = subprocess.run([prover, *sides, 'cone', str(work / 'prover')], capture_output=True, text=True)
+        if result.returncode == 0:
+            return True, None
+        if result.returncode != 1:
+            raise Failure(f'a cut proof gave no verdict (exit {result.returncode}): {result.stderr.strip()[-400:]}')
+        if not counterexample:
+            return False, None
+        bits = dict(line.split() for line in (work / 'prover' / 'counterexample.txt').read_text().splitlines())
+    else:
+        source = work / 'proof.v'
+        miter = f'  assign miter = {reference} ^ ({implementation});\n'
+        source.write_text(f'module proof({ports}, output miter);\n{body(assigns)}{miter}endmodule\n')
+        if not counterexample:
+            result = subprocess.run(['yosys', '-q', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -verify'],
+                                    capture_output=True, text=True)
+            return result.returncode == 0, None
+        result = subprocess.run(['yosys', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -show-inputs'],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Failure(f'a cut proof did not run: {result.stderr[-300:]}')
+        if 'SAT proof finished - no model found: SUCCESS!' in result.stdout:
+            return True, None
+        if 'SAT proof finished - model found: FAIL!' not in result.stdout:
+            raise Failure('a cut proof gave no verdict')
+        bits = dict(re.findall(r'^\s+\\(l\d+)\s+\S+\s+\S+\s+([01])\s*$', result.stdout, re.M))
+
+    # the counterexample, by leaf
+    found = {key: int(bits[name]) for key, name in leaves.items() if name in bits}
+    if len(found) != len(bits) or len(found) != len(leaves) or set(bits.values()) - {'0', '1'}:
+        raise Failure('the counterexample of a cut proof could not be read')
+    return False, found
+
+
 def prove(new_sim, new_net, old_sim, old_expression, work):
     """old_expression: a function of old nets given as (text with {net} fields, [nets])."""
     leaves = {}
@@ -543,16 +602,7 @@ def prove(new_sim, new_net, old_sim, old_expression, work):
         assigns, name = cone_assigns(old_sim, net, f'o{len(old_names)}_', leaves)
         old_assigns += assigns
         old_names.append(name)
-    wires = [name for name, _ in new_assigns + old_assigns]
-    source = work / 'proof.v'
-    ports = ', '.join([f'input {name}' for name in sorted(set(leaves.values()))] + ['output miter'])
-    body = ''.join(f'  wire {name};\n' for name in wires)
-    body += ''.join(f'  assign {name} = {text};\n' for name, text in new_assigns + old_assigns)
-    body += f'  assign miter = {new_name} ^ ({old_expression[0].format(*old_names)});\n'
-    source.write_text(f'module proof({ports});\n{body}endmodule\n')
-    result = subprocess.run(['yosys', '-q', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -verify'],
-                            capture_output=True, text=True)
-    return result.returncode == 0
+    return compare_cones(leaves, new_assigns + old_assigns, new_name, old_expression[0].format(*old_names), work)[0]
 
 
 def prove_substituted(new_sim, target, substitutes, old_sim, work):
@@ -572,27 +622,11 @@ def prove_substituted(new_sim, target, substitutes, old_sim, work):
         assigns.append((f's{index}', text.format(*names)))
     reference, reference_name = cone_assigns(new_sim, target, 'n', leaves)
     replaced, replaced_name = cone_assigns(new_sim, target, 'm', leaves, stops)
-    assigns += reference + replaced
-    source = work / 'proof.v'
-    ports = ', '.join([f'input {name}' for name in sorted(set(leaves.values()))] + ['output miter'])
-    body = ''.join(f'  wire {name};\n' for name, _ in assigns)
-    body += ''.join(f'  assign {name} = {text};\n' for name, text in assigns)
-    body += f'  assign miter = {reference_name} ^ {replaced_name};\n'
-    source.write_text(f'module proof({ports});\n{body}endmodule\n')
-    result = subprocess.run(['yosys', '-p', f'read_verilog {source}; prep -top proof; sat -prove miter 0 -show-inputs'],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise Failure(f'the proof of {target} did not run: {result.stderr[-300:]}')
-    if 'SAT proof finished - no model found: SUCCESS!' in result.stdout:
-        return True, None
-    if 'SAT proof finished - model found: FAIL!' not in result.stdout:
-        raise Failure(f'the proof of {target} gave no verdict')
-    # the counterexample, by leaf
-    bits = dict(re.findall(r'^\s+\\(l\d+)\s+\S+\s+\S+\s+([01])\s*$', result.stdout, re.M))
-    counterexample = {key: int(bits[name]) for key, name in leaves.items() if name in bits}
-    if len(counterexample) != len(bits):
-        raise Failure(f'the counterexample of the proof of {target} could not be read')
-    return False, counterexample
+    try:
+        return compare_cones(leaves, assigns + reference + replaced, reference_name, replaced_name, work,
+                             counterexample=True)
+    except Failure as error:
+        raise Failure(f'{error}, proving {target}') from None
 
 
 # Mapping of a small function onto the spare cell types
