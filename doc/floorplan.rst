@@ -688,6 +688,92 @@ as they were in the partition before its clock tree, and are left for the
 top's hold repair. These figures are from the top's netlist with its own
 clock gating (25,686 cells and 36 clock gates after synthesis).
 
+Timing at 125 MHz
+-----------------
+
+Release 1.3 runs ``core_clk`` at 8.000 ns. Every other budget stays as it
+was in ns: the south ports' 3.1 ns, the register port's 9 ns on
+``reg_clk``, the scan clocks, 0.26 ns of setup and 0.05 ns of hold
+uncertainty and 5% OCV. A path that met 8.695 ns with 0.695 ns to spare
+therefore meets 8.000 ns, and the plan starts from the placed paths of the
+present RTL at the new period (``runs/timing_125.rst``).
+
+Paths by group
+~~~~~~~~~~~~~~
+
+``make path-groups-LEVEL`` reads the placed database (slow corner,
+functional mode, with the scan flops, clock gates, OCV and uncertainty)
+and groups the worst endpoints by the units that each path joins. Placed
+before the clock tree, the worst groups read:
+
+========= =================================================== ========== ==========
+Level     Group                                               Placed     Routed
+========= =================================================== ========== ==========
+cavity    ``frame_phase`` into the tuning loop's product      +0.206     +0.665
+cavity    ``frame_phase`` into the canceller's products       +0.539     \-
+cavity    setpoint CORDIC within itself                       +0.565     +0.432
+cavity    register file to ``rb_rdata``                       +0.576     +0.626
+anhinga   ``frame_phase`` into the program setpoint's CORDIC  +0.134     +0.623
+anhinga   ``frame_phase`` into the square root                +0.169     +0.732
+anhinga   ``frame_phase`` into the shared multiplier          +0.274     +0.856
+anhinga   program table and post-mortem SRAM reads            +0.636     +1.527
+anhinga   ``frame_phase`` into the sum loop's multipliers     +0.644     +0.764
+========= =================================================== ========== ==========
+
+The routed column is the same report on the routed and repaired database
+with the flow's extraction; a dash marks a group that left the worst
+twenty. Every group meets the period at placement, with 1.7% of it to
+spare at the top, inside the 5% that a placed path may miss by and still
+close after the tree. No group therefore needs a pipeline stage, a
+multicycle path or a placement region, and the RTL is that of release
+1.2.1 with ``REVISION`` minor 3.
+
+The leading groups share one cause. ``frame_phase`` counts the eight
+cycles of a loop update, and a few registers of it steer the selects of
+the units that work once a frame across the middle of the strip (the top)
+or the core (the partition), so the paths are long wires before they are
+deep logic. Should a later change cost these paths their slack, the first
+fix is a copy of the phase register in each unit, which moves no edge of
+the loop and adds no cycle.
+
+Latency and what software sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage is added, so the loop keeps its 33 of the 43 cycles that the
+specification allows, one sample per cycle and an update every eight
+cycles, now 15.625 MHz. No register changes its answer edge, no multicycle
+path or false path inside a clock is added, and the model, the interface
+and the locked testbench see the same edges as at release 1.2.1. What moves
+is time in ns: a frame lasts 64 ns, and the register port's crossing costs
+the same number of core edges, each 8 ns. The image ripple and step figures
+were run again at 125 MHz (Specification, Image canceller).
+
+Hold
+~~~~
+
+Hold is judged at the fast corner with 0.05 ns of uncertainty, as before.
+The top repairs hold only after routing, on the extraction that sign-off
+reads, and its SRAM pins get no more than the clock's own margin there.
+The partition keeps its repair after the clock tree, at global routing and
+after routing, with 0.10 ns more at its SRAM pins. Release 1.2's top placed
+514 hold buffers, 285 of them at global routing on the outputs that the
+partitions drive, where the routes' estimate of the top's deep tree read
+0.25 ns later than the extraction, and the partitions' clock pins stand
+0.75 ns into the tree ahead of the register that the port budgets count
+from. With the repair after routing only, the top places 76.
+
+Spare grid and scan
+~~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.2's grid and adds one cluster in each of the sum
+loop's I and Q datapaths, placed at the middle of the cells that feed its
+integrator and drive registers (Spare cells). ``make
+spare-control-anhinga`` places the top again without clusters from the
+same scan-stitched database, and the grid stands while the clusters cost
+at most 0.10 ns of setup after routing. The saturation flags are RTL
+registers in this release, so they are on the scan chains like every
+other flop and ``make check-scan`` shifts through them.
+
 Spare cells and metal-only changes
 ----------------------------------
 

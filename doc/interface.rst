@@ -200,13 +200,13 @@ Address Name               Access Reset       Fields
 0x000E  PM_COMMAND         W      \-          bit 0 freeze, bit 1 rearm
 0x000F  PROGRAM_FREQ       R      0           program F of the current frame
 0x0010  PROGRAM_AMP_PHASE  R      0           bits 15:0 A, bits 31:16 P
-0x0013  REVISION           R      0x00010200  bits 23:16 major, 15:8 minor, 7:0 metal revision
+0x0013  REVISION           R      0x00010300  bits 23:16 major, 15:8 minor, 7:0 metal revision
 ======= ================== ====== =========== =================================================
 
 ``ID`` names the register map and ``REVISION`` the release; the values in
-the reset column are those of release 1.2 with metal revision 0
-(Specification, Identification and revision). Release 1.2.1 reads
-0x00010201 at both levels. ``REVISION`` is new at
+the reset column are those of release 1.3 with metal revision 0
+(Specification, Identification and revision). Release 1.2 read 0x00010200
+and release 1.2.1 0x00010201 at both levels. ``REVISION`` is new at
 release 1.2, at an address that map 1.0 leaves unmapped, so 1.0 and 1.1 read
 0 there. Its metal field is set by the wiring of the level's revision cells
 and changes with each metal-only change of that level.
@@ -244,7 +244,7 @@ Offset  Name               Access Reset       Fields
 0x009   CAPTURE_COMMAND    W      \-          bit 0 trigger, bit 1 rearm
 0x00A   BIN                R      0           bits 7:0, bin of the latest frame
 0x00B   TUNE               R      0           bits 15:0, latest bias
-0x00D   REVISION           R      0x00010200  bits 23:16 major, 15:8 minor, 7:0 metal revision
+0x00D   REVISION           R      0x00010300  bits 23:16 major, 15:8 minor, 7:0 metal revision
 0x100   NCO table          RW                 words 0 to 255
 0x200   calibration table  RW                 words 0 to 255
 0x300   bias table         RW                 words 0 to 255

@@ -6,8 +6,10 @@ synchrotron LLRF SoC. The ring has twelve ferrite cavities in three groups of
 four, and one SoC serves one group. The block demodulates the gap voltage of
 its four cavities, sums the calibrated voltages, closes an I/Q loop on the sum
 and sends each cavity a 16-bit drive stream and a 16-bit tuning bias. It is
-built on IHP SG13G2 with the fab's yield-approved cell list, at a core clock of
-115 MHz.
+built on IHP SG13G2 with the fab's yield-approved cell list. Release 1.3 runs
+its core clock at 125 MHz (8.000 ns); the requirements' 115 MHz and every
+earlier release ran at 8.695 ns, and release 1.3's layouts meet that period
+as well.
 
 The ports, the register map and the outcome of every access are given in
 :doc:`interface`. This document gives the structure, the arithmetic and the
@@ -204,9 +206,10 @@ of the second term, with the previous corrected value standing in for B::
 
 What is left is rho times the change of B over one frame. The loop through
 conj(u) has a gain of ``|rho|``, so an error decays by that factor each frame:
-at 2 MHz (rho = 0.68) a step settles to 1% in 12 frames. Near DC the image
+at 2 MHz and 115 MHz (rho = 0.68) a step settles to 1% in 12 frames. Near DC the image
 falls onto the wanted value and rho nears 1, so the canceller would not
-settle, and it is switched off below 1.8 MHz. u_k takes the place of v_k in every later stage. The canceller
+settle, and it is switched off below f_clk / 64 (1.95 MHz at 125 MHz). u_k
+takes the place of v_k in every later stage. The canceller
 is built for R = 8. At other ratios u_k = v_k and the image passes as the
 CIC leaves it.
 
@@ -233,8 +236,8 @@ Gain. With n = bits 31:23 and r = bits 22:12 of fw(T_k - 8)::
 
 G(n) = round(8192 rho(n / 512)) for n = 8 to 64, a 15-bit signed constant
 table with G(8) = 6007 and G(64) = 0. The linear interpolation between its
-points is within 0.0007 of rho over the sweep. Below f_clk / 64 (1.8 MHz)
-and from f_clk / 8 (14.375 MHz) up, the gain is taken as 0.
+points is within 0.0007 of rho over the sweep. Below f_clk / 64 (1.95 MHz at 125 MHz)
+and from f_clk / 8 (15.625 MHz at 125 MHz) up, the gain is taken as 0.
 
 Correction::
 
@@ -790,7 +793,7 @@ whole access or none. The partitions get the top's synchronized core reset.
 With test_mode high the pins drive the resets directly.
 
 A reset must be long enough for the other domain to see it. core_rst_n is
-held low for at least 8 core_clk cycles (70 ns), so that the two-register
+held low for at least 8 core_clk cycles (64 ns at 125 MHz), so that the two-register
 synchronizer in the reg_clk domain sees the core reset for at least one
 reg_clk edge. reg_rst_n is held low for at least one reg_clk cycle, so that
 its synchronizer samples it. A shorter core reset can be missed by the
@@ -806,7 +809,7 @@ Clocks and modes
 ============ =========================== ======================= =============================================
 Clock        Source                      Period                  Domain
 ============ =========================== ======================= =============================================
-core_clk     south edge, converter side  8.695 ns (115 MHz)      everything but the register port front end
+core_clk     south edge, converter side  8.000 ns (125 MHz)      everything but the register port front end
 reg_clk      north edge                  20 ns (50 MHz)          register port front end, top only
 ============ =========================== ======================= =============================================
 
@@ -817,7 +820,7 @@ there is no divided clock.
 ======= ======= ========= =================================
 Mode    scan_en test_mode clocks
 ======= ======= ========= =================================
-func    0       0         core_clk 8.695 ns, reg_clk 20 ns
+func    0       0         core_clk 8.000 ns, reg_clk 20 ns
 shift   1       1         both 40 ns
 capture 0       1         both 40 ns
 ======= ======= ========= =================================
@@ -838,9 +841,10 @@ metal-only change builds on spare flops. The spare flops that the layout
 adds from release 1.2 (:doc:`floorplan`, Spare cells) hold no state of the
 design: they sit in reset with their clock pins tied, outside the chains,
 until a metal-only change uses one, and that change's record says whether
-it also splices the flop into a chain. Release 1.2.1 leaves the registers of its
-saturation flags (two in each partition and five at the top, see
-`Saturation flags`_) off the chains.
+it also splices the flop into a chain. Release 1.2.1 left the registers of
+its saturation flags (two in each partition and five at the top, see
+`Saturation flags`_) off the chains. From release 1.3 they are laid out
+from the RTL like every other register and stand on the chains.
 
 Floorplan and power
 -------------------
@@ -935,12 +939,13 @@ Bits        Field        Meaning
 =========== ============ ===============================================
 31:24                    0
 23:16       major        release major number, 1 at release 1.2
-15:8        minor        release minor number, 2 at release 1.2
+15:8        minor        release minor number, 2 at release 1.2, 3 at 1.3
 7:0         metal        metal revision, 0 for the first masks of a
                          release, raised by each metal-only change
 =========== ============ ===============================================
 
-Release 1.2 reads 0x00010200 at both levels. A level that has had a
+Release 1.2 reads 0x00010200 at both levels and release 1.3 0x00010300.
+A level that has had a
 metal-only change reads a metal field of its own, so the top and each
 partition report their own revision (the four partitions are one layout and
 read alike). Releases 1.0 and 1.1 have no ``REVISION``: the address reads 0,
