@@ -1001,8 +1001,10 @@ register loads (``rb_rdata`` in a partition, ``acc_rdata`` at the top).
 
 Release 1.2.1 adds both flags to the layout of release 1.2 by a metal-only
 change, with spare cells of the level's spare clusters and no new cell,
-and reads 0x00010201 in ``REVISION`` at both levels. The bits were 0 in
-every earlier release, so ``ID`` keeps its value. ``loop_sat`` covers the
+and reads 0x00010201 in ``REVISION`` at both levels. Release 1.3 lays the
+flags out from the RTL with every other register, with the same edges. The
+bits were 0 in every release before 1.2.1, so ``ID`` keeps its value.
+``loop_sat`` covers the
 integrator and D only: the error's sat18 and the split's sat16 are not
 flagged.
 
