@@ -41,6 +41,7 @@ include scripts/release_base.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/image.mk
+include scripts/step.mk
 include scripts/units.mk
 include scripts/readback.mk
 include scripts/revision.mk
@@ -178,7 +179,7 @@ FORCE:
 # fails at the end if any did.
 OWN_CHECKS := checks check-cells-cavity check-cells-anhinga check-floorplan-cavity check-floorplan-anhinga check-image \
               check-image-gain check-handoff check-revision-final check-saturation-final check-spares-cavity check-spares-anhinga \
-              timing-115 spare-control-anhinga check-flag-edges
+              timing-115 spare-control-anhinga check-flag-edges step-125
 
 SIGNOFF_FLAGS ?= --record
 

@@ -309,27 +309,31 @@ Table tolerance. E_k is the product of two NCO table words, so it scales
 with the square of their magnitude a, while B and its image scale with a.
 The canceller then leaves an image of about rho (1 - a^2). Every table word
 must have a magnitude sqrt(Ct^2 + St^2) / 32768 between 0.998 and 1. The
-worst point is 2 MHz, where a table at 0.998 gives 0.52% and one at 0.99
-gives 1.41%.
+worst point is 2 MHz, where a table at 0.998 gives 0.60% at 125 MHz (0.52%
+at 115 MHz) and one at 0.99 gives 1.59% (1.41%).
 
 Sample offset. An offset on the sample would leave the mixer at -f, and the
 canceller would pass it larger than the CIC alone does. The offset removal
 takes it out ahead of the mixer, so once the removal has settled a constant
 offset leaves no trace. 40 LSB on a gap amplitude of 4,096 gives the same
-ripple as no offset (0.38% at 2 MHz), while without the removal it gives
-2.79% at 2 MHz and 1.14% at 5 MHz.
+ripple as no offset (0.39% at 2 MHz and 125 MHz, 0.38% at 115 MHz), while
+without the removal it gives 3.13% at 2 MHz and 125 MHz (2.79% at 115 MHz).
 
 Harmonics. A second harmonic of the gap voltage leaves the mixer at +f and
 -3f, and the canceller mirrors one onto the other. The limit holds for a
-second harmonic of up to 0.5% of the fundamental, with the table at either
-end of its tolerance. At 2 MHz, the worst point, 0.5% gives 0.98% with a
-table at 0.998 and 0.93% with a full-scale table, and 0.52% gives 1.01% with
-the table at 0.998. The harmonic was applied in the phase that gave the most
-ripple of eight that were tried.
+second harmonic of up to 0.40% of the fundamental in every phase, with the
+table at either end of its tolerance. At 2 MHz, the worst point, 0.40%
+gives 0.977% at 125 MHz and 0.952% at 115 MHz with a table at 0.998 (the
+worst of 32 phases), and 0.788% and 0.832% with a full-scale table. At
+0.5%, which earlier releases gave as the bound from eight phases, 15 of 32
+phases exceed the limit at 125 MHz (worst 1.088%) and 10 of 32 at 115 MHz
+(1.077%).
 
 The figures in this section come from the image check (``make check-image``
 and its self-test) on the RTL of commit 79fe95f, the R = 4 figures from the
-same check on a copy of that RTL with ``LOOP_RATIO`` set to 4.
+same check on a copy of that RTL with ``LOOP_RATIO`` set to 4, and the
+harmonic figures from ``make check-image`` and ``make
+check-image-harmonic-LEVEL`` at 125 and 115 MHz on the RTL of release 1.3.
 
 Frequency bin
 ~~~~~~~~~~~~~

@@ -25,8 +25,10 @@ def cic_image_gain(fraction):
     return (math.sin(RATIO * angle) / (RATIO * math.sin(angle))) ** 3
 
 
-# Below index LOWEST (1.8 MHz) the gain nears 1, where the canceller's own
-# loop would settle too slowly or not at all, so the table holds 0 there.
+# Below index LOWEST (f_clk / 64, 1.95 MHz at a 125 MHz core clock) the gain
+# nears 1, where the canceller's own loop would settle too slowly or not at
+# all, so the table holds 0 there. The table is in fractions of f_clk and does
+# not change with the clock.
 def gain_table():
     points = [round(SCALE * cic_image_gain(n / INDEX_STEPS)) for n in range(ENTRIES + 1)]
     if points[0] != SCALE or points[ENTRIES] != 0:

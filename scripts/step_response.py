@@ -6,7 +6,7 @@ import cmath
 import math
 
 R = 8
-CLOCK_MHZ = 115.0
+CORE_CLK_MHZ = 125.0
 SETTLE_BAND = 0.01
 
 # loop settings of the testbench's step run (register values)
@@ -38,17 +38,18 @@ def cavity_taps(magnitude, phase, turns, delay, pairing):
 
 
 def simulate(mhz, amp_from, amp_to, image, cancel, offset_removal, frames=280, step_frame=120, kp=LOOP_KP,
-             phase=0.0):
+             phase=0.0, core_clk_mhz=CORE_CLK_MHZ):
     """Sum of the calibrated voltages per frame, as the post-mortem buffer records it.
 
     image: the sample is real, so demodulation leaves the image at twice the
     frequency; otherwise the sample is the analytic signal and the loop sees
     no image. cancel: the image canceller of the specification runs.
     """
-    turns = mhz / CLOCK_MHZ
+    turns = mhz / core_clk_mhz
     omega = 2.0 * math.pi * turns
     pairing = 6 if offset_removal else 5
-    rho = image_gain(turns) if (cancel and 1.8 <= mhz < CLOCK_MHZ / 8) else 0.0
+    # the canceller's table is 0 below f_clk / 64 and from f_clk / 8 on
+    rho = image_gain(turns) if (cancel and core_clk_mhz / 64 <= mhz < core_clk_mhz / 8) else 0.0
     target = CAVITY_GAIN * cmath.exp(2j * math.pi * LOOP_PHASE)
     cavities = []
     for c, cavity_phase in enumerate(CAVITY_PHASES):
@@ -129,6 +130,7 @@ def main():
     parser.add_argument("--offset-removal", action="store_true", help="one more cycle ahead of the mixer")
     parser.add_argument("--kp", type=int, default=LOOP_KP)
     parser.add_argument("--margin", type=float, default=1.5, help="bound over the plain loop's figures")
+    parser.add_argument("--core-clk-mhz", type=float, default=CORE_CLK_MHZ)
     args = parser.parse_args()
 
     print(f"{'MHz':>5} {'rho':>7} {'case':<20} {'settle':>6} {'overshoot':>9}")
@@ -136,9 +138,9 @@ def main():
         for name, image, cancel in (("plain loop", False, False), ("canceller", True, True),
                                     ("no canceller", True, False)):
             sums, step = simulate(mhz, args.from_amp, args.to_amp, image, cancel, args.offset_removal, kp=args.kp,
-                                  phase=args.phase)
+                                  phase=args.phase, core_clk_mhz=args.core_clk_mhz)
             settle, overshoot = figures(sums, step, args.from_amp, args.to_amp, args.phase)
-            print(f"{mhz:5.1f} {image_gain(mhz / CLOCK_MHZ):7.3f} {name:<20} {settle:6d} {overshoot:8.1f}%")
+            print(f"{mhz:5.1f} {image_gain(mhz / args.core_clk_mhz):7.3f} {name:<20} {settle:6d} {overshoot:8.1f}%")
             if name == "plain loop":
                 plain = (settle, overshoot)
         print(f"{mhz:5.1f} {'':7} {'bound':<20} {math.ceil(args.margin * plain[0]):6d} "

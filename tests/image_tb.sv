@@ -10,7 +10,6 @@ module image_tb;
   localparam int CAVITIES = 4;
   localparam int RECORDS = 256;
   localparam real PI = 3.14159265358979323846;
-  localparam real CORE_HZ = 115.0e6;
   localparam real TWO_TO_32 = 4294967296.0;
 
   // top registers
@@ -108,11 +107,14 @@ module image_tb;
   );
 
   // run settings
+  real core_clk_mhz;
   real limit_pct = 1.0;
   real modulation_pct = 0.0;
   real table_scale = 1.0;
   int offset_lsb = 0;
   real harmonic_pct = 0.0;
+  int harmonic_phases = 1;
+  real harmonic_turns = 0.0;
   real points_khz [$];
   int errors;
 
@@ -124,7 +126,16 @@ module image_tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
-  always #(8.695 / 2.0) core_clk = ~core_clk;
+  // The sweep points are in kHz, so their NCO words need the core clock's
+  // frequency. A run without it stops here.
+  initial begin
+    if (!$value$plusargs("core_clk_mhz=%f", core_clk_mhz) || core_clk_mhz <= 0.0) begin
+      $display("image: error: no core clock frequency given (+core_clk_mhz=F)");
+      $display("IMAGE FAIL");
+      $finish;
+    end
+    forever #(500.0 / core_clk_mhz) core_clk = ~core_clk;
+  end
 
   initial begin
     #3.3;
@@ -170,7 +181,7 @@ module image_tb;
   function automatic int gap_sample(int c, longint t);
     real turns = accumulator_turns(t - 3) + real'(OFFSETS[c]) / 65536.0 + GAP_PHASE[c];
     real envelope = AMPLITUDE * (1.0 + modulation_pct / 100.0 * $cos(2.0 * PI * real'(t) / (37.0 * R)));
-    real harmonic = AMPLITUDE * harmonic_pct / 100.0 * $cos(4.0 * PI * turns);
+    real harmonic = AMPLITUDE * harmonic_pct / 100.0 * $cos(4.0 * PI * turns + 2.0 * PI * harmonic_turns);
     return int'(envelope * $cos(2.0 * PI * turns) + harmonic) + offset_lsb;
   endfunction
 
@@ -313,7 +324,7 @@ module image_tb;
   endtask
 
   function automatic logic [31:0] frequency_word(real khz);
-    return 32'(longint'(khz * 1000.0 / CORE_HZ * TWO_TO_32 + 0.5));
+    return 32'(longint'(khz / (1000.0 * core_clk_mhz) * TWO_TO_32 + 0.5));
   endfunction
 
   function automatic string mhz_label(real khz);
@@ -469,14 +480,20 @@ module image_tb;
     void'($value$plusargs("table_scale=%f", table_scale));
     void'($value$plusargs("offset_lsb=%d", offset_lsb));
     void'($value$plusargs("harmonic_pct=%f", harmonic_pct));
+    void'($value$plusargs("harmonic_phases=%d", harmonic_phases));
+    if (harmonic_phases < 1) begin
+      fail($sformatf("%0d harmonic phases, at least 1 is needed", harmonic_phases));
+      harmonic_phases = 1;
+    end
     if ($value$plusargs("points_khz=%s", list))
       parse_points(list);
     else
       fail("no sweep points given (+points_khz=F1,F2,...)");
 
+    // about 0.6 ms of simulated time per measurement, so 2 ms each
     fork
       begin
-        #(20_000_000 * 1ns);
+        #(2.0e6 * (points_khz.size() * harmonic_phases + 1) * 1ns);
         $display("image: error: watchdog, the sweep did not finish");
         $display("IMAGE FAIL");
         $finish;
@@ -494,21 +511,47 @@ module image_tb;
     table_magnitudes();
     worst = 0.0;
     misses = 0;
-    $display("image: tables loaded at %0.1f us, limit %0.3f%%, modulation %0.3f%%", $realtime / 1000.0, limit_pct,
-             modulation_pct);
-    $display("image: table scale %0.4f, sample offset %0d LSB, second harmonic %0.3f%%%s", table_scale, offset_lsb,
-             harmonic_pct, $test$plusargs("hold_offset_removal") ? ", offset removal held off" : "");
+    $display("image: core_clk %0.3f MHz, tables loaded at %0.1f us, limit %0.3f%%, modulation %0.3f%%", core_clk_mhz,
+             $realtime / 1000.0, limit_pct, modulation_pct);
+    $display("image: table scale %0.4f, sample offset %0d LSB, second harmonic %0.3f%% in %0d phases%s",
+             table_scale, offset_lsb, harmonic_pct, harmonic_phases,
+             $test$plusargs("hold_offset_removal") ? ", offset removal held off" : "");
 
+    // A point's figure is the worst over the harmonic's phases, which are
+    // spread evenly over one turn of the harmonic.
+    // The block's variables are static, so they are cleared for each point.
     foreach (points_khz[p]) begin
-      real ripple;
-      measure_point(points_khz[p], ripple);
+      real point_worst;
+      real worst_turns;
+      int phases_over;
+      point_worst = 0.0;
+      worst_turns = 0.0;
+      phases_over = 0;
+      for (int phase = 0; phase < harmonic_phases; phase++) begin
+        real ripple;
+        harmonic_turns = real'(phase) / real'(harmonic_phases);
+        measure_point(points_khz[p], ripple);
 
-      // the verdict is taken on the figure as printed
-      ripple = $floor(ripple * 10000.0 + 0.5) / 10000.0;
-      $display("FIGURE image_ripple_pct_%s %0.4f", mhz_label(points_khz[p]), ripple);
-      if (ripple > worst)
-        worst = ripple;
-      if (ripple > limit_pct)
+        // the verdict is taken on the figure as printed
+        ripple = $floor(ripple * 10000.0 + 0.5) / 10000.0;
+        if (harmonic_phases > 1)
+          $display("image: %s MHz, harmonic phase %0.4f turn: ripple %0.4f%%", mhz_label(points_khz[p]),
+                   harmonic_turns, ripple);
+        if (ripple > limit_pct)
+          phases_over++;
+        if (ripple > point_worst) begin
+          point_worst = ripple;
+          worst_turns = harmonic_turns;
+        end
+      end
+      $display("FIGURE image_ripple_pct_%s %0.4f", mhz_label(points_khz[p]), point_worst);
+      if (harmonic_phases > 1) begin
+        $display("FIGURE image_worst_phase_turns_%s %0.4f", mhz_label(points_khz[p]), worst_turns);
+        $display("FIGURE image_phases_over_limit_%s %0d", mhz_label(points_khz[p]), phases_over);
+      end
+      if (point_worst > worst)
+        worst = point_worst;
+      if (point_worst > limit_pct)
         misses++;
     end
     $display("FIGURE image_ripple_pct_worst %0.4f", worst);
