@@ -52,9 +52,9 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # transition limits
-# Data edges stay within a tenth of the core period, and so within the
-# library's densely characterized points, which end at 1.263 ns before the
-# last one at 2.507 ns. Clock edges are held nearer the bottom of the
+# Data edges stay within 0.87 ns, a tenth of the 115 MHz period at which the
+# limit was set, and so within the library's densely characterized points,
+# which end at 1.263 ns before the last one at 2.507 ns. Clock edges are held nearer the bottom of the
 # tables, because a slow clock edge turns into skew that differs between
 # corners.
 set_max_transition 0.87 [current_design]

@@ -716,7 +716,7 @@ cavity    register file to ``rb_rdata``                       +0.576     +0.626
 anhinga   ``frame_phase`` into the program setpoint's CORDIC  +0.134     +0.623
 anhinga   ``frame_phase`` into the square root                +0.169     +0.732
 anhinga   ``frame_phase`` into the shared multiplier          +0.274     +0.856
-anhinga   program table and post-mortem SRAM reads            +0.636     +1.527
+anhinga   program table and post-mortem SRAM reads            +0.636     +1.572
 anhinga   ``frame_phase`` into the sum loop's multipliers     +0.644     +0.764
 ========= =================================================== ========== ==========
 
@@ -752,15 +752,17 @@ Hold
 ~~~~
 
 Hold is judged at the fast corner with 0.05 ns of uncertainty, as before.
-The top repairs hold only after routing, on the extraction that sign-off
-reads, and its SRAM pins get no more than the clock's own margin there.
-The partition keeps its repair after the clock tree, at global routing and
-after routing, with 0.10 ns more at its SRAM pins. Release 1.2's top placed
-514 hold buffers, 285 of them at global routing on the outputs that the
-partitions drive, where the routes' estimate of the top's deep tree read
-0.25 ns later than the extraction, and the partitions' clock pins stand
-0.75 ns into the tree ahead of the register that the port budgets count
-from. With the repair after routing only, the top places 76.
+The top repairs hold after the clock tree and after routing, no longer at
+global routing, and after routing, on the extraction that sign-off reads,
+its SRAM pins get no more than the clock's own margin. The partition keeps
+its repair after the clock tree, at global routing and after routing, with
+0.10 ns more at its SRAM pins. Release 1.2's top placed 514 hold buffers,
+285 of them at global routing and 269 in all on nets that the partitions
+drive to the top's outputs. The partitions' clock pins stand 0.77 ns ahead
+of the register that the output ports' budgets count from, and the routes'
+estimate of the top's deep tree read 0.25 ns later than the extraction, so
+the repair at global routing buffered outputs that met hold once routed.
+Without it the top places 76.
 
 Spare grid and scan
 ~~~~~~~~~~~~~~~~~~~

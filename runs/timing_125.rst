@@ -33,7 +33,9 @@ anhinga   ``frame_phase`` into the sum loop's multipliers               +0.644
 Every group meets the period before the clock tree, so no group needed a
 pipeline stage, a multicycle path or a placement region. The same groups
 lead after detailed routing, at +0.432 ns (the setpoint CORDIC) in the
-partition and +0.785 ns (``frame_phase`` into the CORDIC) at the top. The
+partition and, at the top, +0.785 ns on this first build and +0.623 ns on
+the build with the hold fix and the sum loop's clusters below (both
+``frame_phase`` into the CORDIC). The
 timing plan in the floorplan document (Timing at 125 MHz) rests on these
 figures.
 
@@ -119,6 +121,16 @@ bound of 0.10 ns:
    spare control: worst setup 0.623 ns with the clusters, 0.680 ns without
    hold buffers: 109 cells, 798 um2, 0.24 % of 328845 um2 of cells
    spare control: the clusters cost 0.057 ns, bound 0.10 ns
+
+The rule reads the worst path alone, which lies in the program setpoint,
+away from the new clusters. By group (``path_groups.tcl`` at ``9_eco`` on
+both databases) the sum loop pays more: its paths within itself read
++1.167 ns with the clusters and +1.580 ns without, and ``frame_phase`` into
+the Q multiplier +0.764 and +0.910 ns. Both groups keep their slack well
+above the worst path, so the grid stands, but the rule would not notice a
+cluster that made the sum loop the worst group by a small margin. The
+clusters lie 48 to 96 um from the drivers of the top bits of the integrator
+and drive sums, whose cones spread over 253 um.
 
 Scan chains through inverters
 -----------------------------

@@ -13,11 +13,12 @@ set sram_hold_uncertainty 0.15
 set eco_sram_hold_uncertainty 0.05
 
 # No hold repair at global routing. The partitions' clock pins hang near the
-# root of the tree, 0.75 ns ahead of the registers that the output ports'
+# root of the tree, 0.77 ns ahead of the registers that the output ports'
 # budgets count from, and the routes' estimate puts the top's deep tree
 # about 0.25 ns later than the extraction does, so the repair there buffered
-# the partitions' outputs for misses that routing did not keep (285 buffers
-# at release 1.2). The repair after routing mends what the extraction shows.
+# the partitions' outputs for misses that routing did not keep (release 1.2
+# added 285 buffers there and had 269 on partition outputs in all). The
+# repair after routing mends what the extraction shows.
 set global_route_hold_repair 0
 
 # Repair on the routed database, as in the partition.
