@@ -588,3 +588,150 @@ saturation from the Q integrator's, and now drives each alone (entries 4
 and 5), and fails when either register is held at 0. The model applies a
 clearing write when the testbench sees it acknowledged, which is R32 for
 the top's flag too.
+
+Release 1.3
+-----------
+
+The timing plan of release 1.3 (the floorplan's Timing at 125 MHz, with
+``runs/timing_125.rst``) was read once for faults, apart from its making,
+with the requirements, the constraints, the RTL, the flow's changes, the
+locked testbench and the build of the plan. The reading hunted faults
+across latency and update timing, the timing exceptions and their reasons,
+register accesses across the changed clock ratio, scan and clock gating,
+hold at the fast corner, the top's strip and spare grid, and the documents'
+figures. It ran the locked testbench at core periods around 8 ns, the image
+bench with the second harmonic in several phases, the step model at 125
+MHz and the path-group report on the build and on the spare grid's control.
+It reported ten findings, two of them high. Two more rows come from runs:
+R37 from sign-off's gate-level simulation of the first build, and R32 is
+closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - (Release 1.2.1.) The model cleared a flag when the testbench saw the
+       clearing write acknowledged, about seven core edges after it landed.
+     - medium
+     - Closed. The model keeps its last 1,024 core edges and, when a
+       clearing write is acknowledged, replays the register port on them
+       to find the edge at which the write landed, clears the flag there
+       and sets it again from the saturations stored after it.
+     - ``make check-flag-edges``: the RTL and the model side by side, 0 of
+       31,634 edges differ at 8.000 ns and 0 of 31,403 at 8.695 ns, with
+       167 clearing writes; release 1.2.1's model fails on 8,589.
+   * - R37
+     - Sign-off's gate-level simulation failed ``reset_core`` on seed 3 at
+       8.000 ns, on the RTL too (seeds 3, 5 and 9 of 10): a write performed
+       just before a four-cycle core reset was acknowledged in the last
+       two cycles of the reset. The RTL lost it with the reset, and the
+       model kept it.
+     - high
+     - The model drops a register write that is acknowledged while the
+       core is still in reset, as the RTL does. Table writes are kept,
+       since the tables keep their contents.
+     - The locked testbench at 8.000 ns (gate-level, seeds 1 to 3) and
+       ``reset_core`` at 8.000 and 8.695 ns on seeds 1 to 10.
+   * - R38
+     - The locked testbench's ``table_reset`` fails at core periods near
+       8 ns other than exactly 8.000 and 8.695 ns (8.01, 7.96, 8.67 ns): a
+       two-cycle core reset during a write clears the port's core side
+       while its front end still holds the request, the write is performed
+       again after the reset, and the replay's acknowledge answers the
+       next access, which is never performed. At 8.000 ns the clocks meet
+       in two phases only, which miss the window. The resets are shorter
+       than the eight cycles that the specification requires.
+     - high
+     - The RTL is kept, and the specification states what a reset below
+       the minimum may do and the shortest length that loses no access at
+       either clock. The project's own register benches also run at a
+       period off the 5:2 ratio.
+     - ``make check-reset-length`` (resets of 2 to 10 cycles at six
+       periods around 8.000 and 8.695 ns).
+   * - R39
+     - With a second harmonic of 0.5%, which the specification gave as
+       safe from eight phases, the image ripple at 2 MHz reaches 1.088% at
+       125 MHz and 1.077% at 115 MHz in some phases.
+     - high
+     - The specification gives 0.40% as the harmonic that holds the limit
+       in every phase, and the check sweeps 32 phases at both ends of the
+       table's tolerance. The 0.5% case stays in as a listed miss.
+     - ``make check-image`` (0.977% at 2 MHz, 0.40%, 125 MHz) and ``make
+       check-image-harmonic-0.5``, which fails.
+   * - R40
+     - The locked testbench computes its step tones as fractions of 115
+       MHz, so at 8.000 ns it steps at 2.17, 5.43 and 10.87 MHz and never
+       at the worst point, 2 MHz.
+     - medium
+     - A run of the same test on a copy of the bench with the tone
+       fraction at the core clock, made at run time.
+     - ``make step-125``: 114, 40 and 42 frames, 39.6, 16.7 and 16.6%
+       (limits 119, 59, 60 frames and 41, 23, 23%).
+   * - R41
+     - The spare grid's rule reads the worst path alone, which lies in
+       the program setpoint. The sum loop's clusters cost its own groups
+       0.41 ns (within the loop) and 0.15 ns (``frame_phase`` into the Q
+       multiplier), which the rule cannot see.
+     - medium
+     - The rule stands, because both groups keep +1.167 and +0.764 ns
+       against the worst path's +0.623 ns, and the record gives the cost
+       by group.
+     - ``make spare-control-anhinga`` and ``path_groups.tcl`` on both
+       databases (``runs/timing_125.rst``).
+   * - R42
+     - The documents gave 115 MHz figures as the design's: the clock and
+       mode tables, the shortest core reset in ns, the scan ports' budget
+       and the event and reset budgets of the integration document, the
+       offset removal's corner and time constant, the canceller's gains,
+       and a claim that 1.3 meets 8.695 ns that no run had made yet.
+     - medium
+     - Each figure is given at 125 MHz, with the 115 MHz figure beside it
+       where software or the chip uses both.
+     - ``make timing-115`` and a search of the documents for 8.695, 115
+       MHz and 70 ns.
+   * - R43
+     - The canceller's low cut-off, f_clk / 64, moves to 1.953 MHz, 47
+       kHz below the sweep's 2 MHz, where it was 203 kHz below at 115 MHz.
+     - low
+     - The specification gives the cut-off at the new clock.
+     - ``make check-image`` at 2 MHz.
+   * - R44
+     - The transition limit's written reason, a tenth of the core period,
+       gives 0.80 ns at 8.000 ns, below the 0.87 ns limit, and the
+       partition's worst transition at sign-off is 0.801 ns.
+     - low
+     - The reason names the 115 MHz period at which the limit was set.
+       The limit is unchanged.
+     - Sign-off's ``electrical``.
+   * - R45
+     - The plan said the top repairs hold only after routing, where the
+       clock stage still repairs it, and mixed the 285 buffers of release
+       1.2's global routing with the 269 on partition outputs.
+     - low
+     - The floorplan and the record give the stages and counts apart.
+     - ``runs/timing_125.rst``, Hold buffers at the top.
+   * - R46
+     - The project's own register benches run at exactly 115 MHz or 8.000
+       ns, so at 125 MHz they see two clock phases only.
+     - low
+     - Each runs also at a period off the 5:2 ratio.
+     - ``make check-flag-edges``, ``check-saturation`` and
+       ``check-revision``.
+
+The reading found no fault in the loop's latency (33 cycles, one sample a
+cycle, an update every eight cycles at 8.000 ns), the timing exceptions
+(every maximum delay and hold false path scales with its clock's period,
+and there is no multicycle path), scan and clock gating (no new stage, and
+the flag registers are on the chains) or hold (the top at +0.101 ns in the
+functional mode and +0.076 ns in the scan modes at the fast corner, flat
+timing at +0.076 ns). Minimum core reset: at 125 MHz a reset of five cycles
+is the shortest that loses no access, against four at 115 MHz, and the
+specification's eight cycles stand. Not read: the other sections of the
+floorplan document, the design review's earlier rows and the records of
+earlier releases.

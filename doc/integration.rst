@@ -63,12 +63,15 @@ Clocks
 =========== ==================================== ===================== ==============================
 Clock       Source                               Period                Domain
 =========== ==================================== ===================== ==============================
-core_clk    converter partition, south edge      8.695 ns (115 MHz)    everything but the register
+core_clk    converter partition, south edge      8.000 ns (125 MHz)    everything but the register
                                                                        port front end
 reg_clk     north edge                           20 ns (50 MHz)        register port front end
 =========== ==================================== ===================== ==============================
 
-The clocks are asynchronous to each other, and neither is divided or
+The block's grade is 125 MHz from release 1.3. Its layouts also meet the
+requirements' 115 MHz (8.695 ns) in every mode and corner, with the same
+constraints and only the period changed (:doc:`release`, Release 1.3). The
+clocks are asynchronous to each other, and neither is divided or
 generated inside the block. In the scan modes both run at 40 ns (25 MHz).
 The block contains its own clock trees, so the chip delivers each clock to
 one pin and balances its own registers against the latency in the table.
@@ -100,7 +103,7 @@ must run while it is asserted (Anhinga-LLRF specification, Resets).
 ============= =============== ================================ ==============================
 Pin           Clears          Minimum width                    Reaches the registers
 ============= =============== ================================ ==============================
-core_rst_n    core_clk domain 8 core_clk cycles (70 ns)        after the third edge at which
+core_rst_n    core_clk domain 8 core_clk cycles (64 ns)        after the third edge at which
               of the top and                                   it is sampled low
               all four
               partitions
@@ -137,7 +140,7 @@ has ten chains and reg_clk one.
 ======== ======= ========= ==================================================
 Mode     scan_en test_mode Clocks
 ======== ======= ========= ==================================================
-func     0       0         core_clk 8.695 ns, reg_clk 20 ns
+func     0       0         core_clk 8.000 ns, reg_clk 20 ns
 shift    1       1         both 40 ns (25 MHz)
 capture  0       1         both 40 ns
 ======== ======= ========= ==================================================
@@ -201,13 +204,13 @@ South: ``cav*_drive``,          core_clk 3.1 / 0.0                   10.0 / 0.0 
 North: ``reg_req``, ``reg_we``, reg_clk  9.0 / 0.0                   10.0 / 0.0 against 40 ns
 ``reg_addr``, ``reg_wdata``,
 ``reg_ack``, ``reg_rdata``
-``scan_in[9:0]``,               core_clk 4.348 / 0.0 (half period)   10.0 / 0.0 against 40 ns
+``scan_in[9:0]``,               core_clk 4.0 / 0.0 (half period)     10.0 / 0.0 against 40 ns
 ``scan_out[9:0]``
 ``scan_in[10]``,                reg_clk  10.0 / 0.0 (half period)    10.0 / 0.0 against 40 ns
 ``scan_out[10]``
-``evt_strobe``, ``evt_code``    none     at most 8.695 ns to the     at most 40 ns, no hold
+``evt_strobe``, ``evt_code``    none     at most 8.000 ns to the     at most 40 ns, no hold
                                          first register, no hold
-``core_rst_n``                  none     at most 8.695 ns, no hold   10.0 / 0.0 against core_clk
+``core_rst_n``                  none     at most 8.000 ns, no hold   10.0 / 0.0 against core_clk
 ``reg_rst_n``                   none     at most 20 ns, no hold      10.0 / 0.0 against reg_clk
 ``scan_en``, ``test_mode``      static   held by mode                held by mode
 =============================== ======== =========================== =====================================
@@ -458,7 +461,7 @@ Limits for integration
   (Anhinga-LLRF specification, Image canceller). Software loads the tables,
   and nothing in the block checks them.
 * The ripple limit holds for a second harmonic of the gap voltage of up to
-  0.5% of the fundamental. A constant converter offset is removed inside each
+  0.40% of the fundamental, in every phase. A constant converter offset is removed inside each
   partition, with a time constant of 4,096 core cycles (Anhinga-LLRF
   specification, Offset removal).
 * Timing events must keep the strobe high for at least three core_clk

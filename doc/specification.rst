@@ -112,15 +112,17 @@ runs, so it has settled long before a program starts::
     x(t) = sat14( y(t-1) - m(t-1) )                      14-bit, x(-1) = 0
 
 A stays within +-(2^25 + 2^14), so 27 bits never wrap. The tracker is a
-high-pass filter with its corner at f_clk / (2 pi 4096), 4.5 kHz, and a time
-constant of 4,096 cycles (36 us). In the sweep it shifts the phase of the
+high-pass filter with its corner at f_clk / (2 pi 4096), 4.9 kHz at 125 MHz
+(4.5 kHz at 115 MHz), and a time constant of 4,096 cycles (33 us, 36 us at
+115 MHz). In the sweep it shifts the phase of the
 gap voltage by at most 0.13 degrees (at 2 MHz), which the calibration table
 absorbs with the rest of the partition's phase. Because A integrates
 y - m, the mean of x is 0 in steady state as long as x does not saturate, and
 for a constant input with a fractional offset m steps between two
 neighbouring values. A gap voltage that starts abruptly leaves a decaying
-error in m of up to its amplitude times f_clk / (2 pi f 4096), 9 LSB for an
-amplitude of 4,096 at 2 MHz, which decays with the same time constant.
+error in m of up to its amplitude times f_clk / (2 pi f 4096), 10 LSB for an
+amplitude of 4,096 at 2 MHz and 125 MHz (9 LSB at 115 MHz), which decays
+with the same time constant.
 
 NCO
 ~~~
@@ -192,7 +194,8 @@ a real gain of::
 
     rho(f) = ( sin(R D) / (R sin D) )^3,      D = 2 pi f / f_clk = 2 pi fw / 2^32
 
-which is 0.68 at 2 MHz, 0.054 at 5 MHz and -0.012 at 10 MHz for R = 8.
+which is 0.722 at 2 MHz, 0.094 at 5 MHz and -0.008 at 10 MHz for R = 8 at
+125 MHz (0.680, 0.054 and -0.012 at 115 MHz).
 Because the CIC has linear phase, the image leaves it at the phase of its
 middle tap. For a gap voltage at the NCO frequency the CIC output is then::
 
@@ -668,8 +671,12 @@ an integral gain of 0.125 per frame around the loop. There, an amplitude step
 from 2,000 to 6,000 at phase 0x2400 must bring the vector sum to within 1% of
 the new Sp within 119, 59 and 60 frames at 2, 5 and 10 MHz, with an overshoot
 of at most 41%, 23% and 23% of the step. Settling is counted from the first
-frame whose error takes the new Sp. The figures without an image, 79, 39 and
-40 frames and 26.8%, 14.8% and 15.0%, come from a cycle model of the
+frame whose error takes the new Sp. The figures without an image at 115
+MHz, 79, 39 and 40 frames and 26.8%, 14.8% and 15.0%, set these bounds and
+are kept at 125 MHz, where the same loop without an image gives 86, 40 and
+42 frames and 28.2%, 16.3% and 15.6%, and with the canceller the
+testbench's step test gives 114, 40 and 42 frames and 39.6%, 16.7% and
+16.6% (``make step-125``). The figures come from a cycle model of the
 partition and the top in which the sample is an analytic signal
 (``scripts/step_response.py --offset-removal``). A drive change first reaches
 the sum four frames after the D that carries it, and most of the 2 MHz figure
