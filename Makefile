@@ -47,6 +47,7 @@ include scripts/readback.mk
 include scripts/revision.mk
 include scripts/saturation.mk
 include scripts/flag_edges.mk
+include scripts/reset_length.mk
 include scripts/handoff.mk
 include scripts/area.mk
 include scripts/units_top.mk

@@ -652,8 +652,9 @@ closed.
        the minimum may do and the shortest length that loses no access at
        either clock. The project's own register benches also run at a
        period off the 5:2 ratio.
-     - ``make check-reset-length`` (resets of 2 to 10 cycles at six
-       periods around 8.000 and 8.695 ns).
+     - ``make check-reset-length``: resets of 2 to 10 cycles at every
+       edge of three accesses, at six periods around 8.000 and 8.695 ns,
+       lose no access from five cycles on and up to 363 at two cycles.
    * - R39
      - With a second harmonic of 0.5%, which the specification gave as
        safe from eight phases, the image ripple at 2 MHz reaches 1.088% at
@@ -721,8 +722,12 @@ closed.
        ns, so at 125 MHz they see two clock phases only.
      - low
      - Each runs also at a period off the 5:2 ratio.
-     - ``make check-flag-edges``, ``check-saturation`` and
-       ``check-revision``.
+     - ``make check-flag-edges`` (also at 8.014 ns), ``check-saturation``
+       and ``check-revision`` (also at 8.000 and 8.081 ns). The flag
+       bench fails between 7.950 and 7.976 ns, where the model fits one
+       clearing write of the top's flag to two landing edges and leaves
+       the flag unknown for two to six edges (``make
+       check-flag-edges-7.972``, a listed miss).
 
 The reading found no fault in the loop's latency (33 cycles, one sample a
 cycle, an update every eight cycles at 8.000 ns), the timing exceptions

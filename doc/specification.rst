@@ -808,7 +808,12 @@ held low for at least 8 core_clk cycles (64 ns at 125 MHz), so that the two-regi
 synchronizer in the reg_clk domain sees the core reset for at least one
 reg_clk edge. reg_rst_n is held low for at least one reg_clk cycle, so that
 its synchronizer samples it. A shorter core reset can be missed by the
-register port, which then may perform an access a second time.
+register port. It then may perform an access a second time, and the
+acknowledge of that second access can answer the next request, which is
+then never performed or is answered with the other access's data. A reset
+of L cycles at period P is seen whenever (L + 1) P exceeds two reg_clk
+periods, so five cycles are the shortest that lose no access at 125 MHz and
+four at 115 MHz, and the eight cycles above leave 32 ns in hand at 125 MHz.
 
 The reg_clk domain sees the core reset through a two-register synchronizer,
 and the core domain holds nothing from the reg domain but the request level

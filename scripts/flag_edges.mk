@@ -7,8 +7,11 @@ FLAG_EDGES_CHECKS := $(BUILD)/checks/flag_edges
 FLAG_EDGES_SELFTEST := $(BUILD)/checks/selftest/flag_edges
 FLAG_EDGES_TIMEOUT ?= 900
 
-# core periods: the release's and the specification's 115 MHz
-FLAG_EDGES_PERIODS := 8.000 8.695
+# Core periods: the release's, the specification's 115 MHz, and one just
+# off 8 ns, at which the two clocks meet in every phase and not only in the
+# two of an exact 5:2 ratio. Its half period is a whole number of ps, so
+# the testbench's clock keeps it exactly.
+FLAG_EDGES_PERIODS := 8.000 8.695 8.014
 
 FLAG_EDGES_SOURCES = $(SIM_CELLS) $(SIM_SRAMS) $(RTL)
 
@@ -18,7 +21,15 @@ FLAG_EDGES_SOURCES = $(SIM_CELLS) $(SIM_SRAMS) $(RTL)
 FLAG_EDGES_RELEASE_COMMIT := 68a2041c844d8050e31542c2665deccc76b13f86
 FLAG_EDGES_RELEASE_MODEL := $(FLAG_EDGES_SELFTEST)/anhinga_model.sv
 
-.PHONY: check-flag-edges check-flag-edges-selftest
+# Below 8 ns two launches one reg_clk cycle apart can land two core edges
+# apart and still raise reg_ack at the same edge. The model learns of a
+# clearing write only at its acknowledge, so it cannot place the write and
+# leaves the flag unknown between the two edges, which fails the run. The
+# run at 7.972 ns does so and is kept as a known miss, outside make ci and
+# make signoff.
+FLAG_EDGES_FAST_PERIOD := 7.972
+
+.PHONY: check-flag-edges check-flag-edges-selftest check-flag-edges-$(FLAG_EDGES_FAST_PERIOD)
 
 # One run: $(1) folder, $(2) model, $(3) core period in ns, $(4) further
 # arguments. The run must end by itself with exactly one verdict and its
@@ -48,6 +59,12 @@ check-flag-edges: $(FLAG_EDGES_SOURCES) model/anhinga_model.sv tests/flag_edges_
 	$(call flag_edges_passed,$(FLAG_EDGES_CHECKS)/$(word 1,$(FLAG_EDGES_PERIODS)))
 	$(call flag_edges_simulate,$(FLAG_EDGES_CHECKS)/$(word 2,$(FLAG_EDGES_PERIODS)),model/anhinga_model.sv,$(word 2,$(FLAG_EDGES_PERIODS)))
 	$(call flag_edges_passed,$(FLAG_EDGES_CHECKS)/$(word 2,$(FLAG_EDGES_PERIODS)))
+	$(call flag_edges_simulate,$(FLAG_EDGES_CHECKS)/$(word 3,$(FLAG_EDGES_PERIODS)),model/anhinga_model.sv,$(word 3,$(FLAG_EDGES_PERIODS)))
+	$(call flag_edges_passed,$(FLAG_EDGES_CHECKS)/$(word 3,$(FLAG_EDGES_PERIODS)))
+
+check-flag-edges-$(FLAG_EDGES_FAST_PERIOD): $(FLAG_EDGES_SOURCES) model/anhinga_model.sv tests/flag_edges_tb.sv
+	$(call flag_edges_simulate,$(FLAG_EDGES_CHECKS)/$(FLAG_EDGES_FAST_PERIOD),model/anhinga_model.sv,$(FLAG_EDGES_FAST_PERIOD))
+	$(call flag_edges_passed,$(FLAG_EDGES_CHECKS)/$(FLAG_EDGES_FAST_PERIOD))
 
 # Release 1.2.1's model has no flag history, so the testbench compares the
 # flags that it gives just after each edge. The run must fail on flag

@@ -21,11 +21,18 @@ EXPECT_CAVITY_REVISION = $(call revision_word,$(EXPECT_MAJOR),$(EXPECT_MINOR),$(
 REVISION_MODELS = $(SIM_CELLS) $(SIM_SRAMS)
 REVISION_RTL_SOURCES = $(REVISION_MODELS) $(RTL)
 
+# The bench runs at 115 MHz unless given another beat of reg_clk and core
+# cycles. The RTL also runs at the release's 8.000 ns, where the two clocks
+# meet in two phases only, and at 8.081 ns, where they meet in 40 phases
+# 0.2 ns apart.
+REVISION_BEAT_8000 := +beat_reg_cycles=10 +beat_core_cycles=25
+REVISION_BEAT_8081 := +beat_reg_cycles=40 +beat_core_cycles=99
+
 .PHONY: check-revision check-revision-selftest check-revision-netlist check-revision-final
 
 # One run: $(1) folder, $(2) design and models, $(3) and $(4) the words that
-# the top and the partitions must read. The run must end by itself with
-# exactly one verdict.
+# the top and the partitions must read, $(5) further plusargs. The run must
+# end by itself with exactly one verdict.
 define revision_simulate
 	@for field in $(EXPECT_MAJOR) $(EXPECT_MINOR) $(EXPECT_TOP_METAL) $(EXPECT_CAVITY_METAL); do \
 	   [[ "$$field" =~ ^[0-9]+$$ ]] && [ "$$field" -le 255 ] || { echo "expected field '$$field' is not 0 to 255"; exit 1; }; \
@@ -33,7 +40,7 @@ define revision_simulate
 	@for file in $(2); do test -s $$file || { echo "$$file is missing"; exit 1; }; done
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) tests/revision_tb.sv > $(1)/files.f
-	@set +e; timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(1)/files.f,revision_tb) +top_revision=$(3) +cavity_revision=$(4) \
+	@set +e; timeout $(CHECK_TIMEOUT) $(call SIM_RUN,$(1)/files.f,revision_tb) +top_revision=$(3) +cavity_revision=$(4) $(5) \
 	     > $(1)/sim.log 2>&1; \
 	 echo $$? > $(1)/status
 	@grep -E '^revision:|^REVISION (PASS|FAIL)' $(1)/sim.log || true
@@ -50,6 +57,10 @@ endef
 check-revision: $(REVISION_RTL_SOURCES) tests/revision_tb.sv
 	$(call revision_simulate,$(REVISION_CHECKS)/rtl,$(REVISION_RTL_SOURCES),$(EXPECT_TOP_REVISION),$(EXPECT_CAVITY_REVISION))
 	$(call revision_passed,$(REVISION_CHECKS)/rtl)
+	$(call revision_simulate,$(REVISION_CHECKS)/rtl_8.000,$(REVISION_RTL_SOURCES),$(EXPECT_TOP_REVISION),$(EXPECT_CAVITY_REVISION),$(REVISION_BEAT_8000))
+	$(call revision_passed,$(REVISION_CHECKS)/rtl_8.000)
+	$(call revision_simulate,$(REVISION_CHECKS)/rtl_8.081,$(REVISION_RTL_SOURCES),$(EXPECT_TOP_REVISION),$(EXPECT_CAVITY_REVISION),$(REVISION_BEAT_8081))
+	$(call revision_passed,$(REVISION_CHECKS)/rtl_8.081)
 
 check-revision-netlist: $(REVISION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v tests/revision_tb.sv
 	$(call revision_simulate,$(REVISION_CHECKS)/synth,$(REVISION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v,$(EXPECT_TOP_REVISION),$(EXPECT_CAVITY_REVISION))

@@ -18,6 +18,12 @@ SATURATION_TIMEOUT ?= 900
 SATURATION_MODELS = $(SIM_CELLS) $(SIM_SRAMS)
 SATURATION_RTL_SOURCES = $(SATURATION_MODELS) $(RTL)
 
+# The bench runs at 115 MHz unless given another beat of reg_clk and core
+# cycles. The RTL also runs at the release's 8.000 ns and at 8.081 ns, whose
+# 40-cycle beat starts in another phase of the core clock.
+SATURATION_BEAT_8000 := +beat_reg_cycles=10 +beat_core_cycles=25
+SATURATION_BEAT_8081 := +beat_reg_cycles=40 +beat_core_cycles=99
+
 SATURATION_CAVITY_NETLIST ?= $(BUILD)/cavity/final.v
 SATURATION_TOP_NETLIST ?= $(BUILD)/anhinga/final.v
 
@@ -27,14 +33,14 @@ SATURATION_OLD_TOP_NETLIST ?= $(RELEASE_BASE_BUILD)/anhinga/final.v
 
 .PHONY: check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest
 
-# One run: $(1) folder, $(2) design and models. The run must end by itself
-# with exactly one verdict.
+# One run: $(1) folder, $(2) design and models, $(3) further plusargs. The
+# run must end by itself with exactly one verdict.
 define saturation_simulate
 	@for file in $(2); do test -s $$file || { echo "$$file is missing"; exit 1; }; done
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) tests/saturation_tb.sv > $(1)/files.f
 	@set +e; start=$$(date +%s); \
-	 timeout $(SATURATION_TIMEOUT) $(call SIM_RUN,$(1)/files.f,saturation_tb) $(if $(filter 1,$(SATURATION_LOOP_SAT)),+loop_sat) \
+	 timeout $(SATURATION_TIMEOUT) $(call SIM_RUN,$(1)/files.f,saturation_tb) $(if $(filter 1,$(SATURATION_LOOP_SAT)),+loop_sat) $(3) \
 	     > $(1)/sim.log 2>&1; \
 	 echo $$? > $(1)/status; echo "simulation took $$(( $$(date +%s) - start )) s"
 	@grep -E '^saturation:|^SATURATION (PASS|FAIL)' $(1)/sim.log || true
@@ -51,6 +57,10 @@ endef
 check-saturation: $(SATURATION_RTL_SOURCES) tests/saturation_tb.sv
 	$(call saturation_simulate,$(SATURATION_CHECKS)/rtl,$(SATURATION_RTL_SOURCES))
 	$(call saturation_passed,$(SATURATION_CHECKS)/rtl)
+	$(call saturation_simulate,$(SATURATION_CHECKS)/rtl_8.000,$(SATURATION_RTL_SOURCES),$(SATURATION_BEAT_8000))
+	$(call saturation_passed,$(SATURATION_CHECKS)/rtl_8.000)
+	$(call saturation_simulate,$(SATURATION_CHECKS)/rtl_8.081,$(SATURATION_RTL_SOURCES),$(SATURATION_BEAT_8081))
+	$(call saturation_passed,$(SATURATION_CHECKS)/rtl_8.081)
 
 check-saturation-netlist: $(SATURATION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v tests/saturation_tb.sv
 	$(call saturation_simulate,$(SATURATION_CHECKS)/synth,$(SATURATION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v)

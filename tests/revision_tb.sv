@@ -9,10 +9,7 @@ module revision_tb;
   localparam int SCAN_CHAINS = 11;
   localparam int ACCESS_LIMIT = 120;
 
-  // 23 core cycles last exactly 10 reg_clk cycles
-  localparam int BEAT = 10;
   localparam int IDLE_CYCLES = 12;
-  localparam int CORE_MHZ [2] = '{115, 40};
 
   // top addresses
   localparam logic [15:0] TOP_ID = 16'h0000;
@@ -136,24 +133,41 @@ module revision_tb;
   // ---------------------------------------------------------------------------
   // Clocks
   //
-  // Both clocks repeat every 200 ns: 10 reg_clk cycles, and 23 core cycles at
-  // 115 MHz or 8 at 40 MHz. Each core edge is placed from its own index, so
-  // the rounding to 1 ps never adds up, and two accesses that start at the
-  // same reg_clk edge of that beat meet the core clock in the same phase.
-  // No core edge comes within 178 ps of a reg_clk edge at 115 MHz, nor
-  // within 1.25 ns at 40 MHz.
+  // Both clocks repeat every beat: 10 reg_clk cycles (200 ns), and 23 core
+  // cycles at 115 MHz or 8 at 40 MHz. +beat_reg_cycles= and
+  // +beat_core_cycles= give the first clock another beat, such as 10 and 25
+  // for 8.000 ns. Each core edge is placed from its own index, so the
+  // rounding to 1 ps never adds up, and two accesses that start at the same
+  // reg_clk edge of the beat meet the core clock in the same phase. No core
+  // edge comes within 178 ps of a reg_clk edge at 115 MHz, nor within
+  // 1.25 ns at 40 MHz.
 
+  int beat = 10;
   int core_cycles_per_beat = 23;
+  real core_mhz [2];
   longint core_start_ps;
   longint core_half_cycles;
   bit slow_core_asked;
   bit slow_core;
 
-  initial
+  initial begin
+    bit reg_cycles_given;
+    bit core_cycles_given;
+    reg_cycles_given = $value$plusargs("beat_reg_cycles=%d", beat);
+    core_cycles_given = $value$plusargs("beat_core_cycles=%d", core_cycles_per_beat);
+    if (reg_cycles_given != core_cycles_given || beat < 1 || core_cycles_per_beat < 1) begin
+      $display("revision: error: +beat_reg_cycles= and +beat_core_cycles= go together, and both are positive");
+      $display("REVISION FAIL");
+      $fatal(1, "beat");
+    end
+    core_mhz[0] = 50.0 * core_cycles_per_beat / beat;
+    core_mhz[1] = 40.0;
+    $display("revision: %0d core cycles in %0d reg_clk cycles, core period %0.4f ns", core_cycles_per_beat, beat,
+             20.0 * beat / core_cycles_per_beat);
     forever begin
       longint now_ps;
       core_half_cycles++;
-      #(real'(core_start_ps + core_half_cycles * 100000 / core_cycles_per_beat) / 1000.0 - $realtime);
+      #(real'(core_start_ps + core_half_cycles * beat * 10000 / core_cycles_per_beat) / 1000.0 - $realtime);
       core_clk = ~core_clk;
 
       // The change is made after a falling edge, and the low phase then
@@ -162,10 +176,12 @@ module revision_tb;
         now_ps = longint'($realtime * 1000.0 + 0.5);
         core_start_ps = now_ps + (2050 - now_ps % 2500 + 2500) % 2500;
         core_half_cycles = 0;
+        beat = 10;
         core_cycles_per_beat = 8;
         slow_core = 1;
       end
     end
+  end
 
   initial begin
     #3.3;
@@ -243,7 +259,7 @@ module revision_tb;
                             output int cycles);
     repeat (IDLE_CYCLES)
       @(posedge reg_clk);
-    while (reg_edges % BEAT != position)
+    while (reg_edges % beat != position)
       @(posedge reg_clk);
     access_here(1'b0, addr, '0, rdata, cycles);
   endtask
@@ -287,7 +303,7 @@ module revision_tb;
   // them. At 40 MHz a core cycle is longer than a reg_clk cycle, so it
   // changes the number in every phase.
   task automatic answer_edges(input int clock);
-    for (int position = 0; position < BEAT; position++)
+    for (int position = 0; position < beat; position++)
       for (int target = 0; target < TARGETS; target++) begin
         logic [31:0] data;
         int id_cycles;
@@ -299,8 +315,8 @@ module revision_tb;
         timed_read(revision_address(target), position, data, revision_cycles);
         check_revision(target, data);
         if (revision_cycles != id_cycles)
-          fail($sformatf("%s REVISION answered after %0d reg_clk cycles and ID after %0d, both from beat edge %0d at %0d MHz",
-                         target_name(target), revision_cycles, id_cycles, position, CORE_MHZ[clock]));
+          fail($sformatf("%s REVISION answered after %0d reg_clk cycles and ID after %0d, both from beat edge %0d at %0g MHz",
+                         target_name(target), revision_cycles, id_cycles, position, core_mhz[clock]));
         if (id_cycles < fastest[clock][target])
           fastest[clock][target] = id_cycles;
         if (id_cycles > slowest[clock][target])
@@ -362,10 +378,10 @@ module revision_tb;
     if (acknowledges != accesses)
       fail($sformatf("%0d accesses, %0d acknowledges", accesses, acknowledges));
     for (int target = 0; target < TARGETS; target++)
-      $display("revision: %s REVISION at %04h read %08h (expected %08h), %0d of %0d reads wrong; ID answered after %0d to %0d reg_clk cycles at 115 MHz and %0d to %0d at 40 MHz",
+      $display("revision: %s REVISION at %04h read %08h (expected %08h), %0d of %0d reads wrong; ID answered after %0d to %0d reg_clk cycles at %0g MHz and %0d to %0d at %0g MHz",
                target_name(target), revision_address(target), last_revision[target], expected_revision(target),
-               wrong_reads[target], revision_reads[target], fastest[0][target], slowest[0][target],
-               fastest[1][target], slowest[1][target]);
+               wrong_reads[target], revision_reads[target], fastest[0][target], slowest[0][target], core_mhz[0],
+               fastest[1][target], slowest[1][target], core_mhz[1]);
     $display("revision: %0d accesses", accesses);
     if (errors == 0) begin
       $display("REVISION PASS");

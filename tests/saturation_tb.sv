@@ -12,10 +12,6 @@ module saturation_tb;
   localparam int EDGE_LIMIT = 1 << 16;
   localparam realtime RUN_LIMIT = 2.0e6;
 
-  // 23 core cycles last exactly 10 reg_clk cycles
-  localparam int BEAT = 10;
-  localparam int BEAT_EDGES = 23;
-
   // The netlists carry no package, so the loop ratio of the design (8) is
   // repeated here.
   localparam int R = 8;
@@ -192,20 +188,38 @@ module saturation_tb;
   // ---------------------------------------------------------------------------
   // Clocks
   //
-  // Both clocks repeat every 200 ns: 10 reg_clk cycles and 23 core cycles.
-  // Each core edge is placed from its own index, so the rounding to 1 ps
-  // never adds up, and an access launched at the same reg_clk edge of the
-  // beat meets the core clock in the same phase and lands the same number
-  // of core edges after its launch.
+  // Both clocks repeat every beat: 10 reg_clk cycles and 23 core cycles
+  // (115 MHz) unless +beat_reg_cycles= and +beat_core_cycles= give another
+  // beat, such as 10 and 25 for 8.000 ns. Each core edge is placed from its
+  // own index, so the rounding to 1 ps never adds up, and an access launched
+  // at the same reg_clk edge of the beat meets the core clock in the same
+  // phase and lands the same number of core edges after its launch.
 
+  int beat = 10;
+  int beat_edges = 23;
   longint core_half_cycles;
 
-  initial
+  initial begin
+    bit reg_cycles_given;
+    bit core_cycles_given;
+    reg_cycles_given = $value$plusargs("beat_reg_cycles=%d", beat);
+    core_cycles_given = $value$plusargs("beat_core_cycles=%d", beat_edges);
+    // The clearing-edge cases move a launch by whole beats until its landing
+    // edge falls in the right phase of the frame, which needs an odd number
+    // of core cycles per beat to reach every phase.
+    if (reg_cycles_given != core_cycles_given || beat < 1 || beat_edges < 1 || beat_edges % 2 == 0) begin
+      $display("saturation: error: +beat_reg_cycles= and +beat_core_cycles= go together, and both are positive with an odd number of core cycles");
+      $display("SATURATION FAIL");
+      $fatal(1, "beat");
+    end
+    $display("saturation: %0d core cycles in %0d reg_clk cycles, core period %0.4f ns", beat_edges, beat,
+             20.0 * beat / beat_edges);
     forever begin
       core_half_cycles++;
-      #(real'(core_half_cycles * 100000 / BEAT_EDGES) / 1000.0 - $realtime);
+      #(real'(core_half_cycles * beat * 10000 / beat_edges) / 1000.0 - $realtime);
       core_clk = ~core_clk;
     end
+  end
 
   initial begin
     #3.3;
@@ -365,7 +379,7 @@ module saturation_tb;
   task automatic align_to_beat();
     repeat (IDLE_CYCLES)
       @(posedge reg_clk);
-    while (reg_edges % BEAT != 0)
+    while (reg_edges % beat != 0)
       @(posedge reg_clk);
     beat_start = reg_edges;
     beat_edge = core_edge;
@@ -373,11 +387,11 @@ module saturation_tb;
 
   task automatic launch_write(input int beats, input logic [15:0] addr, input logic [31:0] wdata);
     logic [31:0] rdata;
-    while (reg_edges != beat_start + beats * BEAT)
+    while (reg_edges != beat_start + beats * beat)
       @(posedge reg_clk);
-    if (core_edge != beat_edge + beats * BEAT_EDGES)
+    if (core_edge != beat_edge + beats * beat_edges)
       fail($sformatf("launch after %0d beats at core edge %0d, expected %0d", beats, core_edge,
-                     beat_edge + beats * BEAT_EDGES));
+                     beat_edge + beats * beat_edges));
     access_here(1'b1, addr, wdata, rdata);
   endtask
 
@@ -532,7 +546,7 @@ module saturation_tb;
 
     align_to_beat();
     for (beats = 0; beats < 64; beats++) begin
-      landing = beat_edge + beats * BEAT_EDGES + partition_offset;
+      landing = beat_edge + beats * beat_edges + partition_offset;
       start = landing - offset - PARTITION_LAST_SET;
       if (start % R == 2 && start - EVENT_LEAD >= beat_edge + 3)
         break;
@@ -570,7 +584,7 @@ module saturation_tb;
 
     align_to_beat();
     for (beats = 1; beats < 64; beats++) begin
-      landing = beat_edge + beats * BEAT_EDGES + top_offset;
+      landing = beat_edge + beats * beat_edges + top_offset;
       start = landing - LOOP_EN_SAMPLE - after_sample;
       if (start % R == 2)
         break;
@@ -578,7 +592,7 @@ module saturation_tb;
     expected = start + (after_sample == 0 ? 0 : R) + LOOP_TO_DRIVE;
     launch_write(beats, TOP_CONTROL, 32'h1);
     wait_edge(expected + 2 * R + 1);
-    for (int index = beat_edge + beats * BEAT_EDGES; index <= expected + 2 * R; index++)
+    for (int index = beat_edge + beats * beat_edges; index <= expected + 2 * R; index++)
       if (drive_log[0][index] === MILD_CLOSED) begin
         first = index;
         break;
@@ -607,7 +621,7 @@ module saturation_tb;
 
     align_to_beat();
     for (beats = 0; beats < 64; beats++) begin
-      landing = beat_edge + beats * BEAT_EDGES + top_offset;
+      landing = beat_edge + beats * beat_edges + top_offset;
       start = landing - offset - LOOP_CLIP_EDGE - LOOP_FLAG_LAG;
       if (start % R == 2 && start - EVENT_LEAD >= beat_edge + 3)
         break;
