@@ -1,3 +1,17 @@
+Release 1.3
+-----------
+
+Release 1.3 (b65bf35) is an all-layer build of both levels at 125 MHz from
+release 1.2.1's RTL, with ``REVISION`` minor 3. Its column is the ``make
+signoff`` build of b65bf35 from a clean checkout. The saturation flags,
+which release 1.2.1 built on spare cells, are now synthesized with the
+rest: the partition has 19,624 cells after synthesis against release
+1.2's 19,274 and the top 15,635 against 15,505. Every spare cell is unused,
+and the top has two more clusters than the grid's 20 (448 spare cells). The
+design has 112,829 placed cells, fill and taps aside, against 112,296 at
+release 1.2.1. The columns of releases 1.0 to 1.2.1 are in this table as it
+stood at 68a2041.
+
 Release 1.2.1
 -------------
 
