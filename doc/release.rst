@@ -18,6 +18,8 @@ Release Commit   Date       Figures from
                             (``runs/closure.rst``, Eighth run). Its first
                             build, 026a106 (Seventh run), had the partition's
                             flag alone and is withdrawn
+1.3     b65bf35  2026-12-22 ``make signoff`` from a clean checkout of b65bf35
+                            (``runs/closure.rst``, Ninth run)
 ======= ======== ========== =====================================================
 
 To rebuild a release, check out its commit into a clean folder and run
@@ -33,6 +35,104 @@ The commits after a release that change only documents, records and scripts
 that ``make signoff`` does not run leave its build as it was. ``make signoff`` at
 990a46d rebuilt release 1.0 with the same layout checksums
 (``runs/closure.rst``, Fourth run).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit b65bf35, an all-layer build of both levels with
+``core_clk`` at 125 MHz (8.000 ns). It keeps release 1.2.1's outlines,
+pins, pin order, partition positions, SRAMs and function, both saturation
+flags included, and every other budget in ns: the south ports' 3.1 ns, the
+register port's 9 ns at 50 MHz, scan at 25 MHz, 0.26 ns of setup and 0.05
+ns of hold uncertainty and 5% OCV. It changes:
+
+* the core clock's period in the constraints of both levels, and with it
+  the scan ports' functional budget of half a period (4.0 ns);
+* ``REVISION`` minor 3, so both levels read 0x00010300 from their revision
+  cells; no other RTL change;
+* the saturation flags, which release 1.2.1 built on spare cells, now laid
+  out from the RTL with every other register and on the scan chains;
+* the top's hold repair, which no longer runs at global routing and gives
+  the SRAM pins the clock's own margin after routing, so the top places 76
+  hold buffers where release 1.2 placed 514;
+* one spare cluster in each of the sum loop's I and Q datapaths at the top,
+  beside the grid of 20 clusters, with every spare cell unused;
+* the reference model, whose flags clear at the edge where the clearing
+  write lands (design review row R32), and which loses a register write
+  acknowledged in the last cycles of a core reset, as the RTL does (R37).
+
+Every mask differs from release 1.2.1's, since both levels were placed and
+routed again. To rebuild release 1.3, run ``make signoff`` in a clean
+checkout of b65bf35 beside the project's lock. It synthesizes and lays out
+both levels from the RTL into ``build/cavity`` and ``build/anhinga``, writes
+the hand-off package into ``build/handoff``, signs off the partition and
+then the top with ``--record``, and runs every own check.
+
+============ ================================================ =================
+Level        Run                                              Verdict
+============ ================================================ =================
+cavity       ``signoff run signoff/cavity.toml --record``     SIGNOFF PASS (29)
+             in ``make signoff``
+anhinga      ``signoff run signoff/anhinga.toml --record``    SIGNOFF PASS (30)
+             in ``make signoff``
+cavity       ``signoff run signoff/cavity.toml --release``    SIGNOFF PASS (30)
+anhinga      ``signoff run signoff/anhinga.toml --release``   SIGNOFF PASS (31)
+============ ================================================ =================
+
+=========================================== ================ ================
+Figure, release 1.2.1 to 1.3                cavity           anhinga
+=========================================== ================ ================
+Period of core_clk (ns)                     8.695 to 8.000   8.695 to 8.000
+Setup slack, slow corner (ns)               +0.753 to +0.433 +0.343 to +0.623
+Hold slack, worst mode and corner (ns)      +0.061 to +0.041 +0.087 to +0.076
+Power, typical corner (mW)                  12.67 to 13.71   61.15 to 66.32
+Static IR drop, worst rail                  0.038% to 0.055% 0.173% to 0.236%
+Cells after synthesis                       19,274 to 19,624 15,505 to 15,635
+Cell area (um2)                             351,036 to       332,463 to
+                                            351,410          333,150
+Hold buffers                                92 to 164        514 to 76
+=========================================== ================ ================
+
+Timing at 115 MHz
+~~~~~~~~~~~~~~~~~
+
+``make timing-115`` times release 1.3's routed layouts of both levels and
+the flat design at 8.695 ns, with the release's constraints in every mode
+and only the functional period of ``core_clk`` changed. It reads the
+hand-off netlists and the flow's SPEF files, and the top alone reads the
+partition's LEF and timing views, as sign-off times it. Slack in ns, from
+the run in ``make signoff`` of b65bf35:
+
+========= ======= ====== ========= ======= =========================
+Level     Mode    Corner Setup     Hold    Note
+========= ======= ====== ========= ======= =========================
+cavity    func    slow   +1.038    +0.236
+anhinga   func    slow   +1.239    +0.267
+flat      func    slow   +1.038    +0.267  reset assertion +1.839
+cavity    func    fast   +1.913    +0.041
+anhinga   func    fast   +3.208    +0.100
+flat      func    fast   +3.235    +0.076  reset assertion +5.851
+cavity    shift   slow   +27.660   +0.236
+anhinga   shift   slow   +23.283   +0.243
+flat      shift   slow   +23.364   +0.243
+cavity    shift   fast   +28.867   +0.041
+anhinga   shift   fast   +27.215   +0.076
+flat      shift   fast   +27.231   +0.076
+========= ======= ====== ========= ======= =========================
+
+The capture mode reads as the shift mode, since both run at 40 ns and only
+the functional period changed. Every row passes. The figures rest on the
+flow's extraction, not sign-off's, which read setup about 0.09 ns higher at
+8.000 ns on the same layouts.
+
+What 1.3 leaves open:
+
+* The locked testbench's ``table_reset`` uses core resets shorter than the
+  specification's minimum and fails at core periods near 8 ns other than
+  exactly 8.000 ns (design review row R38).
+* A second harmonic of 0.5% breaks the image ripple limit in some phases;
+  the limit holds up to 0.40% (R39).
+* The other open items of the README, What is open.
 
 Release 1.2.1
 -------------

@@ -442,11 +442,47 @@ the reports it rests on, is in the file named in the last column.
      - 351,036 (cavity), 332,463 (top)
      - ``closure.rst``, ``metal_eco.rst``, ``area.rst``, ``signoff.csv``
 
+   * - f234092
+     - both
+     - first all-layer build at 8.000 ns; path groups at placement
+     - GDS
+     - cavity +0.433, top +0.785 (router); placed +0.206, +0.134
+     - 0
+     - cavity +0.038, top +0.113 (router)
+     - 0
+     - 0
+     - 351,406 (cavity), 334,554 (top)
+     - ``timing_125.rst``
+   * - 5e8633f
+     - anhinga
+     - hold repaired after routing only, the sum loop's two spare
+       clusters, and the spare grid's control run
+     - GDS
+     - +0.623 (router), control +0.680
+     - 0
+     - +0.101 (router), 76 hold buffers
+     - 0
+     - 0
+     - 333,149
+     - ``timing_125.rst``
+   * - b65bf35
+     - both
+     - release 1.3: ``make signoff`` from a clean checkout; then
+       ``signoff run --release``
+     - GDS
+     - cavity +0.433, top +0.623
+     - 0
+     - cavity +0.041, top +0.076
+     - not read
+     - 0
+     - 351,406 (cavity), 333,149 (top)
+     - ``closure.rst``, ``timing_125.rst``, ``area.rst``, ``signoff.csv``
+
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from ``make
-signoff`` at b23bcc8, release 1.2.1, whose levels are the metal-only
-change; the run at 026a106 wrote those of the withdrawn first build), which
-later runs are compared with. The run at 817b8b4 wrote it
+signoff`` at b65bf35, release 1.3), which later runs are compared with. The
+run at b23bcc8 wrote it for release 1.2.1, whose levels are the metal-only
+change, and the run at 026a106 those of its withdrawn first build. The run at 817b8b4 wrote it
 for release 1.2 with the trial's levels as ``cavity-eco`` and
 ``anhinga-eco``; those rows were taken out at 1.2.1, whose sign-off
 configurations no longer hold the trial's levels.

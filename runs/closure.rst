@@ -661,6 +661,52 @@ recorded ``final.def`` checksums of both levels (d7a3ee85 and b4b02655;
 from the change's routed DEF of a build whose ``final.def`` has the
 checksum of this run's.
 
+Ninth run, b65bf35, release 1.3
+-------------------------------
+
+Release 1.3 builds both levels from the RTL at 125 MHz. ``make signoff``
+ran in a fresh clone of b65bf35 beside the project's lock, with an empty
+``build`` folder, an empty home, ``FLOW_THREADS=8`` and
+``SIGNOFF_JOBS=12``. The build to GDS with the hand-off package took 160 s,
+and the sign-off runs with ``--record`` and every own check took 2,700 s
+more, and the target ended without a failed step::
+
+    SIGNOFF PASS cavity: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS anhinga: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's DRC ran the kit's extra rules and took 975 s. The own checks all
+passed: scan shift through 2 + 11 chains with every register but the 88
+spare flops on them, reset from unknown at both levels, flat timing in
+every mode and corner (setup +0.343 ns, hold +0.076 ns, the reset's
+assertion into the SRAM enables +1.144 ns), the hold share (0.36% and
+0.17%), the SPEF nets, antennas (0 markers on the top's GDS), the cells of
+both netlists, the floorplans, the image check with the harmonic in 32
+phases and its gain table, the hand-off package read back, ``REVISION``
+0x00010300 on the final netlists, both flags on the final netlists, the
+spares of both levels (every spare unused), ``timing-115`` (every level,
+mode and corner at 8.695 ns, worst setup +1.038 ns and hold +0.041 ns),
+the spare grid's control (0.057 ns, bound 0.10 ns), the model's flags edge
+by edge and the step at exact tones (114, 40 and 42 frames). The routed
+layouts have these SHA-256 prefixes: partition ``final.def`` 89cd252e,
+``final.v`` 17a2df90; top ``final.def`` 5f1ceb0d, ``final.v`` 26787261.
+
+``signoff run --release`` then ran on the same build, the partition first,
+with ``-j 14``. As at every release of over 10,000 cells, it leaves out the
+deck's extra rules, which the ``--record`` run had passed::
+
+    SIGNOFF PASS cavity: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 359 s and 488 s.
+
+In the same session ``make final-cavity final-anhinga`` in clean
+checkouts of 10cd2a0 (release 1.0) and dc0246a (release 1.1), and ``make
+release-base metal-eco-anhinga`` in one of b23bcc8 (release 1.2.1), with an
+empty home and four threads, ended with exit 0 after 188, 123 and 244 s
+and gave the recorded ``final.def`` checksums: d7a3ee85 and b4b02655,
+2e28cf5c and dc32e7d3, release 1.2 rebuilt inside 1.2.1's build with
+2a59e3ae and 32504b8a, and the change with 7ccdd57c and 48fada5b.
+
 Not run or not covered
 ----------------------
 
