@@ -63,7 +63,7 @@ help:
 	@echo "         units unit-canceller unit-tuning units-selftest (R=4 to 8)"
 	@echo "         unit-setpoint unit-setpoint-selftest"
 	@echo "         check-revision check-revision-selftest check-revision-netlist check-revision-final"
-	@echo "         check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest"
+	@echo "         check-saturation check-saturation-netlist check-saturation-final"
 
 ci:
 	@for step in $(CI_STEPS) $(CI_LATE_STEPS); do echo "== $$step"; $(MAKE) --no-print-directory $$step; done
@@ -195,3 +195,25 @@ signoff:
 	 test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 .PHONY: signoff
+
+# Sign-off of a metal-only change of release 1.3 (ECO=NAME): the release
+# rebuilt from its commit and held to its checksums, the change built on it,
+# the sign-off command on each level of the change with its own output
+# folder (the partition first, whose run the top's levels and decks checks
+# read), and the change's own checks. Every step after the builds runs, and
+# the target fails at the end if any did. It is not a release run and
+# records nothing.
+signoff-metal:
+	$(MAKE) --no-print-directory release-base
+	$(MAKE) --no-print-directory metal-eco-anhinga
+	@failed=""; \
+	 $(SIGNOFF) run signoff/cavity_metal.toml -D eco=$(ECO) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_OUT)/signoff_cavity \
+	   || failed="$$failed signoff-cavity"; \
+	 $(SIGNOFF) run signoff/anhinga_metal.toml -D eco=$(ECO) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(ECO_OUT)/signoff_anhinga \
+	   || failed="$$failed signoff-anhinga"; \
+	 for check in $(METAL_ECO_CHECKS); do \
+	   $(eco_check) $$check || failed="$$failed $$check"; \
+	 done; \
+	 test -z "$$failed" || { echo "make signoff-metal: failed:$$failed"; exit 1; }
+
+.PHONY: signoff-metal

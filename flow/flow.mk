@@ -384,10 +384,19 @@ ci-flow: $(CAVITY_OUT)/4_scan_stitch.odb $(CAVITY_OUT)/5_place.odb
 
 CI_STEPS += ci-flow
 
-# Metal-only change of a release: the patch eco/ECO/LEVEL.patch applied to
-# the release's routed layout of the level, with its wiring, views and GDS
-# in build/eco/ECO/LEVEL. The top's change reads the partition's.
-ECO ?= saturation
+# Metal-only change of release 1.3: the patch eco/ECO/LEVEL.patch applied
+# to the release's routed layout of the level, with its wiring, views and
+# GDS in build/eco/ECO/LEVEL. The top's change reads the partition's.
+ECO ?= revision1
+
+# The changes of release 1.2 stay in eco/ as its record. Their patches name
+# release 1.2's nets, and they are built from b23bcc8 on release 1.2's own
+# layout, which this tree no longer rebuilds.
+ECO_RELEASE_1_2 := saturation trial branchtrial
+ifneq ($(filter $(ECO),$(ECO_RELEASE_1_2)),)
+$(error ECO=$(ECO) is a change of release 1.2, which is built from b23bcc8, not on release 1.3)
+endif
+
 ECO_OUT := $(BUILD)/eco/$(ECO)
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 ECO_VIEWS_cavity := $(foreach file,final.def final.v final.gds cavity.lef 9_eco_report.log,$(ECO_OUT)/cavity/$(file)) \
@@ -490,6 +499,17 @@ endif
 # approved cells on the change's netlists
 metal-eco-check-cells:
 	@$(eco_views) check-cells-cavity check-cells-anhinga
+
+# The project's checks of a change, on its folder: the masks against the
+# release's GDS, the cells, REVISION with the metal fields of the patches,
+# the spare cells with those that the patches use, the saturation flags on
+# the change's final netlists, and the self-tests of the mask and DEF
+# comparisons on the release's layout.
+METAL_ECO_CHECKS := check-eco-masks metal-eco-check-cells check-revision-final check-spares-cavity check-spares-anhinga \
+                    check-saturation-final check-eco-masks-selftest metal-eco-compare-selftest metal-eco-tap-selftest
+eco_check = $(eco_views) cavity_FINAL=$(ECO_OUT)/cavity anhinga_FINAL=$(ECO_OUT)/anhinga \
+    EXPECT_CAVITY_METAL=$(call eco_metal_revision,cavity) EXPECT_TOP_METAL=$(call eco_metal_revision,anhinga) \
+    SPARES_USED=eco/$(ECO) SATURATION_CAVITY_NETLIST=$(ECO_OUT)/cavity/final.v SATURATION_TOP_NETLIST=$(ECO_OUT)/anhinga/final.v
 
 # The comparison of a change with its release must refuse a Metal5 wire
 # taken off a net that the change did not touch.

@@ -1,18 +1,27 @@
-# Release 1.2's layout, rebuilt from its own commit in a folder of its own,
-# is the start of every metal-only change of that release. Its final DEF
-# and netlists must give the checksums recorded at the release.
+# Release 1.3's layout, rebuilt from its own commit in a folder of its own,
+# is the start of every metal-only change of that release. Its final DEFs
+# and netlists must give the checksums recorded from the release run.
+RELEASE_BASE_COMMIT := b65bf35ab5050a735d53570fea7ef7251a961071
 
-RELEASE_BASE_COMMIT := 817b8b4528df5aed8fefab102eedee45b67140f2
-RELEASE_BASE := $(BUILD)/release-1.2
+RELEASE_BASE := $(BUILD)/release-1.3
 RELEASE_BASE_BUILD := $(RELEASE_BASE)/source/build
-RELEASE_BASE_SUMS := eco/release-1.2.sha256
+RELEASE_BASE_SUMS := eco/release-1.3.sha256
+RELEASE_BASE_FILES := cavity/final.def cavity/final.v anhinga/final.def anhinga/final.v
 
-.PHONY: release-base release-base-check release-base-floorplan
+.PHONY: release-base release-base-check release-base-sums release-base-floorplan
 
-$(RELEASE_BASE)/source/Makefile:
+# A new commit empties the folder, so a base is never built on another
+# commit's sources or results.
+$(RELEASE_BASE)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(RELEASE_BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_BASE)/source/Makefile: $(RELEASE_BASE)/commit
 	@rm -rf $(RELEASE_BASE)/source
 	@mkdir -p $(RELEASE_BASE)/source
 	git archive --format=tar $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE)/source
+	@touch $@
 
 # The release's own make, with none of this make's settings passed on.
 release_make = env MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(RELEASE_BASE)/source --no-print-directory \
@@ -24,9 +33,22 @@ release-base: $(RELEASE_BASE)/source/Makefile
 	$(release_make) final-cavity final-anhinga build/cavity/9_eco_slow.spef build/anhinga/9_eco_slow.spef
 	@$(MAKE) --no-print-directory release-base-check
 
+# The record must list exactly the four files, so a short one cannot pass.
 release-base-check: $(RELEASE_BASE_SUMS)
+	@test "$$(awk '{print $$2}' $(RELEASE_BASE_SUMS) | paste -sd ' ')" = "$(RELEASE_BASE_FILES)" \
+	 || { echo "$(RELEASE_BASE_SUMS) does not list $(RELEASE_BASE_FILES)"; exit 1; }
 	@cd $(RELEASE_BASE_BUILD) && sha256sum --check --strict $(abspath $(RELEASE_BASE_SUMS)) \
-	 || { echo "the rebuilt release 1.2 differs from its recorded checksums"; exit 1; }
+	 || { echo "the rebuilt release 1.3 differs from its recorded checksums"; exit 1; }
+
+# Records the base from the build of the release run, this tree's own by
+# default (make release-base-sums RELEASE_SUMS_FROM=FOLDER for another).
+RELEASE_SUMS_FROM ?= $(BUILD)
+
+release-base-sums:
+	@cd $(RELEASE_SUMS_FROM) && sha256sum $(RELEASE_BASE_FILES) > $(abspath $(RELEASE_BASE_SUMS)).new \
+	 || { rm -f $(abspath $(RELEASE_BASE_SUMS)).new; echo "no complete release build in $(RELEASE_SUMS_FROM)"; exit 1; }
+	@mv $(RELEASE_BASE_SUMS).new $(RELEASE_BASE_SUMS)
+	@cat $(RELEASE_BASE_SUMS)
 
 # The outlines and channels of the release, which a metal-only change keeps.
 release-base-floorplan: $(RELEASE_BASE)/source/Makefile
@@ -35,12 +57,13 @@ release-base-floorplan: $(RELEASE_BASE)/source/Makefile
 # The patch of a metal-only change, derived from the release's final
 # netlist and DEF and the changed RTL's netlist after synthesis, with the
 # metal revision that it sets. The patches are committed; check-eco-patch
-# derives them again and compares.
+# derives them again and compares. Each change names its new nets and
+# titles its patches at each level (ECO_STEM_LEVEL, ECO_TITLE_LEVEL).
 ECO_METAL ?= 1
-ECO_STEM_cavity := drive_sat
-ECO_STEM_anhinga := saturation
-ECO_TITLE_cavity := Saturation flag of the partition, STATUS bit 2 drive_sat
-ECO_TITLE_anhinga := Saturation flag of the top, STATUS bit 3 loop_sat
+ECO_STEM_cavity ?=
+ECO_STEM_anhinga ?=
+ECO_TITLE_cavity ?=
+ECO_TITLE_anhinga ?=
 # Spare pins that the router found shut in by the release's held wiring
 # (DRT-0073), which the derivation leaves out, the spare cells that giving
 # up a weak cut net may add at each step, and clusters where a new
@@ -66,7 +89,17 @@ eco_patch_derive = $(PYTHON) scripts/eco_patch.py --old $(RELEASE_BASE_BUILD)/$(
     $(foreach spare,$(ECO_AVOID_$(1)),--avoid $(spare)) --expansion $(ECO_EXPANSION_$(1)) \
     $(foreach home,$(ECO_HOME_$(1)),--home '$(home)') --out $(2)/$(1).patch --report $(2)/$(1)_patch.txt
 
+eco_patch_named = for setting in '$(ECO_STEM_cavity)' '$(ECO_STEM_anhinga)' '$(ECO_TITLE_cavity)' '$(ECO_TITLE_anhinga)'; do \
+    test -n "$$setting" || { echo "ECO_STEM_cavity, ECO_STEM_anhinga, ECO_TITLE_cavity and ECO_TITLE_anhinga name the change"; exit 1; }; \
+  done
+
+# A patch that the script did not write is never replaced.
 eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
+	@$(eco_patch_named)
+	@for level in cavity anhinga; do \
+	   test ! -e eco/$(ECO)/$$level.patch || grep -q '^# Generated by scripts/eco_patch.py' eco/$(ECO)/$$level.patch \
+	   || { echo "eco/$(ECO)/$$level.patch was not derived and is kept"; exit 1; }; \
+	 done
 	@mkdir -p $(ECO_OUT)/derived
 	$(call eco_patch_derive,cavity,$(ECO_OUT)/derived)
 	$(call eco_patch_derive,anhinga,$(ECO_OUT)/derived)
@@ -74,6 +107,7 @@ eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py
 	cp $(ECO_OUT)/derived/cavity.patch $(ECO_OUT)/derived/anhinga.patch eco/$(ECO)/
 
 check-eco-patch: $(BUILD)/cavity/synth.v $(BUILD)/anhinga/synth.v scripts/eco_patch.py release-base-check
+	@$(eco_patch_named)
 	@mkdir -p $(ECO_OUT)/check
 	@$(call eco_patch_derive,cavity,$(ECO_OUT)/check) > $(ECO_OUT)/check/derive.log
 	@$(call eco_patch_derive,anhinga,$(ECO_OUT)/check) >> $(ECO_OUT)/check/derive.log

@@ -1,10 +1,8 @@
 # Saturation flags of both levels
 # The testbench drives the top at its pins, makes the partitions' drive and
 # the sum loop clip, and reads drive_sat and loop_sat through the register
-# port. It runs on the RTL, on the synthesized netlists, on the final
-# netlists of the metal-only change, and on the release's own final
-# netlists, which have no flags and must fail on every read that expects one
-# set.
+# port. It runs on the RTL, on the synthesized netlists and on the final
+# netlists of a level or of a metal-only change.
 
 # Release 1.2.1 has both flags, and the top's loop_sat is tested with the
 # partition's. With SATURATION_LOOP_SAT = 0 the top's bit 3 must read 0, as
@@ -12,7 +10,6 @@
 SATURATION_LOOP_SAT ?= 1
 
 SATURATION_CHECKS := $(BUILD)/checks/saturation
-SATURATION_SELFTEST := $(BUILD)/checks/selftest/saturation
 SATURATION_TIMEOUT ?= 900
 
 SATURATION_MODELS = $(SIM_CELLS) $(SIM_SRAMS)
@@ -27,11 +24,7 @@ SATURATION_BEAT_8081 := +beat_reg_cycles=40 +beat_core_cycles=99
 SATURATION_CAVITY_NETLIST ?= $(BUILD)/cavity/final.v
 SATURATION_TOP_NETLIST ?= $(BUILD)/anhinga/final.v
 
-# release 1.2, rebuilt as the start of its metal-only changes
-SATURATION_OLD_CAVITY_NETLIST ?= $(RELEASE_BASE_BUILD)/cavity/final.v
-SATURATION_OLD_TOP_NETLIST ?= $(RELEASE_BASE_BUILD)/anhinga/final.v
-
-.PHONY: check-saturation check-saturation-netlist check-saturation-final check-saturation-selftest
+.PHONY: check-saturation check-saturation-netlist check-saturation-final
 
 # One run: $(1) folder, $(2) design and models, $(3) further plusargs. The
 # run must end by itself with exactly one verdict.
@@ -70,19 +63,3 @@ check-saturation-netlist: $(SATURATION_MODELS) $(BUILD)/cavity/synth.v $(BUILD)/
 check-saturation-final: $(SATURATION_MODELS) tests/saturation_tb.sv
 	$(call saturation_simulate,$(SATURATION_CHECKS)/final,$(SATURATION_MODELS) $(SATURATION_CAVITY_NETLIST) $(SATURATION_TOP_NETLIST))
 	$(call saturation_passed,$(SATURATION_CHECKS)/final)
-
-# The release without flags must fail on every read that expects a flag
-# set, and on nothing else: every error line ends with "expected set", and
-# their number is the number of such reads that the run counted.
-check-saturation-selftest: $(SATURATION_MODELS) tests/saturation_tb.sv
-	$(call saturation_simulate,$(SATURATION_SELFTEST),$(SATURATION_MODELS) $(SATURATION_OLD_CAVITY_NETLIST) $(SATURATION_OLD_TOP_NETLIST))
-	@test "$$(cat $(SATURATION_SELFTEST)/status)" -ne 0 || { echo "the run on the release without flags ended with 0"; exit 1; }
-	@grep -qx 'SATURATION FAIL' $(SATURATION_SELFTEST)/sim.log || { echo "the run on the release without flags passed"; exit 1; }
-	@expected=$$(sed -n 's/^saturation: \([0-9][0-9]*\) reads expected a flag set.*/\1/p' $(SATURATION_SELFTEST)/sim.log); \
-	 errors=$$(grep -c '^saturation: error:' $(SATURATION_SELFTEST)/sim.log); \
-	 refused=$$(grep -c '^saturation: error: .* expected set$$' $(SATURATION_SELFTEST)/sim.log); \
-	 test -n "$$expected" || { echo "no count of reads that expect a flag set"; exit 1; }; \
-	 test "$$expected" -gt 0 || { echo "no read expected a flag set"; exit 1; }; \
-	 test "$$errors" -eq "$$refused" || { echo "$$(( errors - refused )) of $$errors errors are not a flag expected set"; exit 1; }; \
-	 test "$$refused" -eq "$$expected" || { echo "$$refused of $$expected reads that expect a flag set failed"; exit 1; }; \
-	 echo "the release without flags fails on all $$expected reads that expect a flag set, and on nothing else, as expected"
