@@ -92,6 +92,28 @@ built 1.1 ns ahead of the registers at both levels, so the earliest figure
 of core_clk is an SRAM's and the registers lie near the latest; the port
 budgets count from the registers' mean arrival, as before.
 
+Release 1.3 at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is graded at 125 MHz: its hand-off constraints give
+``core_clk`` 8.000 ns in the functional mode, and the timing views of both
+levels were written from them, one corner per session, from the routed
+layouts of ``make signoff`` at b65bf35. The port budgets in ns, the modes
+and the corners are those of release 1.2.1. The chip team re-checks:
+
+* its own paths to the south and north ports at 125 MHz, against the
+  budgets below and the block's clock latency in the table above;
+* the block in the chip's flat timing with the top's and the partition's
+  netlists and SPEF files, as ``make check-flat-timing`` does (setup
+  +0.343 ns, hold +0.076 ns at b65bf35); the package's read-back timing of
+  the partition's views alone left +0.008 ns of hold at the fast corner, so
+  the flat netlists are the better view of the partitions;
+* the supply at the block's straps for 66.3 mW at the typical corner (13.7
+  mW a partition), about 9% more than release 1.2.1, from the frequency;
+* at 115 MHz, nothing more than the constraints' period: ``make
+  timing-115`` passes both levels and the flat design at 8.695 ns with the
+  same views (:doc:`release`, Release 1.3).
+
 Resets
 ------
 
@@ -175,8 +197,8 @@ along the straps.
 Level      Limit    Static drop, worst     Run
                     rail
 ========== ======== ====================== ===========================================
-cavity     1.5%     0.038%                 sign-off ``ir`` in ``make signoff`` at 817b8b4
-anhinga    1.5%     0.173%                 sign-off ``ir`` in ``make signoff`` at 817b8b4
+cavity     1.5%     0.055%                 sign-off ``ir`` in ``make signoff`` at b65bf35
+anhinga    1.5%     0.236%                 sign-off ``ir`` in ``make signoff`` at b65bf35
 ========== ======== ====================== ===========================================
 
 These two figures come from the whole sign-off runs of ``make signoff``, not
@@ -424,7 +446,9 @@ chip do not change. The change is made in the block's repository:
    ``eco/NAME/anhinga.patch``) with ``make eco-patch ECO=NAME``, which
    rebuilds the release from its commit where needed, maps the new logic
    onto spare cells and raises each level's metal revision by one.
-   ``eco/saturation`` is the example. The rules of a patch are in
+   ``eco/saturation`` is the example from release 1.2.1, and
+   ``eco/revision1`` a change of release 1.3 that raises the metal
+   revision alone. The rules of a patch are in
    :doc:`floorplan` (The metal-only change).
 #. ``make metal-eco-anhinga ECO=NAME`` applies it to the release's layout,
    routes only the nets it touches, and writes the change's final views,
@@ -432,12 +456,13 @@ chip do not change. The change is made in the block's repository:
    and the partition's is applied first, because the top reads its views. The stage stops on a cell added or moved, a net that
    has wiring above Metal4, a router or antenna fault, or a LEF pin that
    differs.
-#. ``signoff run signoff/cavity.toml -D eco=NAME`` and then
-   ``signoff run signoff/anhinga.toml -D eco=NAME`` sign the change off
-   against the RTL built with the new metal revisions, with a frozen check
-   against the release's layout that holds the cells, pins, pin order,
-   outline and Metal5 and above. ``make signoff ECO=NAME`` rebuilds release
-   1.2, builds the change on it and runs the sign-off and the own checks.
+#. ``signoff run signoff/cavity_metal.toml -D eco=NAME`` and then
+   ``signoff run signoff/anhinga_metal.toml -D eco=NAME`` sign the change
+   off against the RTL built with the new metal revisions, with a frozen
+   check against the release's layout that holds the cells, pins, pin
+   order, outline and Metal5 and above. ``make signoff-metal ECO=NAME``
+   rebuilds release 1.3, builds the change on it and runs the sign-off and
+   the change's own checks.
 
 The chip team then takes the change's ``anhinga.gds`` and, for flat timing,
 its netlists and parasitics, in place of the release's. Its timing models
