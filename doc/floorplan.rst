@@ -882,6 +882,11 @@ moves that net to the other cell when it moves the bit.
 The metal-only change
 ~~~~~~~~~~~~~~~~~~~~~
 
+From release 1.3 a change starts from release 1.3's layout, rebuilt from
+b65bf35 and held to the checksums of its ``make signoff`` run
+(``eco/release-1.3.sha256``). Release 1.2.1's change below was built on
+release 1.2 and is rebuilt from b23bcc8.
+
 A metal-only change keeps every cell of the release where it is, at its
 size and orientation, fill included, and changes only wires and vias on
 Metal1 to Metal4 and the cuts Via1 to Via3. Metal5 and above, with Via4 and
