@@ -125,6 +125,13 @@ the functional period changed. Every row passes. The figures rest on the
 flow's extraction, not sign-off's, which read setup about 0.09 ns higher at
 8.000 ns on the same layouts.
 
+Release 1.3 is also the base of the metal-only stage: ``make
+release-base`` rebuilds it from b65bf35 and holds it to
+``eco/release-1.3.sha256``. A revision-only change on it (``eco/revision1``,
+metal revision 1 at both levels, ``REVISION`` 0x00010301) passed sign-off
+with the ``[frozen]`` configurations at both levels (``runs/metal_eco.rst``,
+Release 1.3: metal revision 1). It is not released.
+
 What 1.3 leaves open:
 
 * The locked testbench's ``table_reset`` uses core resets shorter than the

@@ -396,3 +396,48 @@ own overflow and enable nets. The grid that places clusters inside the sum
 loop's datapath (Spare cells, The top's worst paths at release 1.2) is
 still asked for the next all-layer release, since this change used five of
 the clusters near the loop.
+
+Release 1.3: metal revision 1
+-----------------------------
+
+From release 1.3 the stage starts from release 1.3's layout. ``make
+release-base`` takes b65bf35 into ``build/release-1.3``, builds both levels
+there with that commit's own make and holds their final DEFs and netlists
+to ``eco/release-1.3.sha256``, which ``make release-base-sums`` wrote from
+the build of the release's ``make signoff`` run. The changes of release 1.2
+(``eco/saturation``, ``eco/trial``, ``eco/branchtrial``) name release 1.2's
+nets and are refused in this tree; they are built from b23bcc8, whose own
+``make signoff`` rebuilt them on this machine with their recorded
+checksums. The saturation check's self-test, which ran on release 1.2's
+netlists, went with that base.
+
+``eco/revision1`` is a change of release 1.3 that raises the metal revision
+to 1 at both levels and does nothing else, so both read ``REVISION``
+0x00010301. It is not a release. ``make signoff-metal`` ran in a fresh clone
+of 8834f8d beside the project's lock, with an empty home,
+``FLOW_THREADS=8`` and ``SIGNOFF_JOBS=12``, and ended with exit 0 after
+2,186 s. The rebuilt base gave its four checksums (``OK`` for each), and
+the stage moved one revision bit at each level, routing four nets whole
+and holding the rest (22,951 in the partition, 20,203 at the top)::
+
+    revision: bit 0 (u_registers.g_revision\[0\].u_revision.level) moves to u_registers.g_revision\[0\].u_revision.u_high
+    metal eco: 4 nets to route whole, 0 tapped nets to route as branches, 22951 held
+    SIGNOFF PASS cavity: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS anhinga: 32 passed; not applicable: rebuilt, faults
+
+Sign-off ran the ``[frozen]`` configurations (``signoff/cavity_metal.toml``,
+``signoff/anhinga_metal.toml``) against the rebuilt release, with the
+kit's extra DRC rules. ``frozen`` found no change to the ports, base
+layers, pins, pin order, outline or Via4 to TopMetal2 at either level, and
+the timing, power and IR figures are the release's (setup +0.433 and
++0.623 ns, hold +0.041 and +0.076 ns, 13.71 and 66.32 mW). The change's own
+checks passed: the masks that differ from the release's GDS are Metal1 to
+Metal4 and Via1 to Via3 at both levels, the DEF comparison finds only the
+touched nets changed (Metal2 35 and 74 items, Metal3 35 and 54), the cells
+of both netlists, ``REVISION`` 0x00010301 on the final netlists, the spares,
+both saturation flags on the final netlists, and the self-tests of the
+mask and DEF comparisons, which refused a Metal5 box, a Metal5 wire taken
+off an untouched net and a changed item of a tapped net.
+
+Not run: ``signoff run --release`` on the change, which is not a release,
+and the hand-off package of the change.
