@@ -478,6 +478,19 @@ the reports it rests on, is in the file named in the last column.
      - 351,406 (cavity), 333,149 (top)
      - ``closure.rst``, ``timing_125.rst``, ``area.rst``, ``signoff.csv``
 
+   * - 8834f8d
+     - both
+     - metal revision 1 on release 1.3: ``make signoff-metal`` from a clean
+       checkout, release 1.3 rebuilt from b65bf35 with its checksums
+     - GDS
+     - cavity +0.433, top +0.623
+     - 0
+     - cavity +0.041, top +0.076
+     - not read
+     - 0
+     - 351,406 (cavity), 333,149 (top)
+     - ``metal_eco.rst``
+
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and
 holds each level's main figures from its last whole run (both from ``make
 signoff`` at b65bf35, release 1.3), which later runs are compared with. The
