@@ -134,13 +134,17 @@ reg_rst_n     reg_clk domain  1 reg_clk cycle                  likewise, in reg_
               front end)
 ============= =============== ================================ ==============================
 
-The partitions get the top's synchronized core reset, never the pin. The
-two resets may be asserted and released in any order, and each may be
-applied alone. What each does to an access in progress, and the first access
-after it, is in the Resets table of :doc:`interface`. SRAM contents survive
-a core reset. With ``test_mode`` high the reset pins drive the resets
-directly, bypassing the synchronizers, so that the tester controls them.
-``test_mode`` must be held low in normal operation.
+The partitions get the top's synchronized core reset, never the pin. At
+power-up both resets are asserted, and ``reg_rst_n`` goes low at least three
+reg_clk cycles (60 ns) before ``core_rst_n`` is released, because the
+register port's front end can power up holding a request that the core
+would otherwise perform. After that first reset the two may be asserted and
+released in any order, and each may be applied alone. What each does to an
+access in progress, and the first access after it, is in the Resets table of
+:doc:`interface`. SRAM contents survive a core reset. With ``test_mode``
+high the reset pins drive the resets directly, bypassing the synchronizers,
+so that the tester controls them. ``test_mode`` must be held low in normal
+operation.
 
 Scan
 ----
@@ -397,14 +401,14 @@ and 0x00010201 at release 1.2.1, at both levels. Releases 1.0 and 1.1 read
 Saturation flags
 ----------------
 
-From release 1.2.1 each partition's ``STATUS`` (offset 0x002, at
-0x1002, 0x2002, 0x3002 and 0x4002) has ``drive_sat`` in bit 2. It is set
-whenever the upconverter clipped a drive sample to the 16-bit range, and it
-stays set until software writes 1 to bit 2 of that ``STATUS`` or the core
-is reset. A write of 1 to bit 0 alone clears ``table_busy`` and leaves the
-flag, and a clip at the edge of the clearing write leaves it set, so no
-clip is lost between the read and the write. A cavity whose voltage misses
-its setpoint with ``drive_sat`` set is asking for more drive than the
+From release 1.2.1 each partition's ``STATUS`` (offset 0x002, at 0x1002,
+0x2002, 0x3002 and 0x4002) has ``drive_sat`` in bit 2. It is set whenever
+the upconverter clipped a drive sample to the 16-bit range, and it stays set
+until software writes 1 to bit 2 of that ``STATUS`` or the core is reset. A
+write of 1 to bit 0 alone clears ``table_busy`` and leaves the flag. A
+saturation at the clearing edge leaves the flag set, and one between a
+read's sample edge and that edge is cleared with it. A cavity whose voltage
+misses its setpoint with ``drive_sat`` set is asking for more drive than the
 16-bit stream can give.
 
 The top's ``STATUS`` (address 0x0002) has ``loop_sat`` in bit 3. It is set

@@ -297,6 +297,10 @@ Resets
 ======================================= =============================================================
 Case                                    Outcome
 ======================================= =============================================================
+First reset after power-up              Both resets are asserted, and reg_rst_n goes low at least
+                                        three reg_clk cycles (60 ns) before core_rst_n is released.
+                                        After that first reset the two may be asserted and released
+                                        in any order, and each may be applied alone.
 core_rst_n alone (at least 8 cycles)    All core registers return to reset, tables keep their
                                         contents. The datapath outputs are 0 from the third
                                         cycle after core_rst_n is sampled low. A register access

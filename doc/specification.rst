@@ -1010,8 +1010,8 @@ saturates, and the flag is not set.
 
 Both flags are 0 after ``core_rst_n`` and cleared by a write of 1 to their
 bit, at the edge at which the write lands (`Register read-back`_ gives the
-edges). A saturation that sets the flag at that same edge leaves it set,
-so no saturation is lost between a read and the clearing write. A read returns
+edges). A saturation at the clearing edge leaves the flag set, and one
+between a read's sample edge and that edge is cleared with it. A read returns
 the flag as it stands just before the edge at which the level's answer
 register loads (``rb_rdata`` in a partition, ``acc_rdata`` at the top).
 
