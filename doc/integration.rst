@@ -489,6 +489,9 @@ Limits for integration
   0.998 and 1, or the demodulation ripple exceeds 1% near 2 MHz
   (Anhinga-LLRF specification, Image canceller). Software loads the tables,
   and nothing in the block checks them.
+* The tables hold no defined value after power-up, so ``tune`` carries the
+  bias table's word of the current bin, with ``tune_valid``, until software
+  loads that word.
 * The ripple limit holds for a second harmonic of the gap voltage of up to
   0.40% of the fundamental, in every phase. A constant converter offset is removed inside each
   partition, with a time constant of 4,096 core cycles (Anhinga-LLRF

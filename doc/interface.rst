@@ -90,17 +90,18 @@ Port                 Direction Width Function
 Register port
 -------------
 
-The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
-and holds all four until the reg_clk cycle in which ``reg_ack`` is high. The
-port raises ``reg_ack`` for exactly one cycle per access, with ``reg_rdata``
-valid in that cycle for a read (and 0 for a write). The master drops
-``reg_req`` after that cycle, or keeps it high with the next access's
-address and data. An access begins at the first rising edge of reg_clk at
-which ``reg_req`` is high and the port is idle, and the port is idle again a
-few cycles after ``reg_ack``. The master must not change an access before its
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holds all four until the reg_clk cycle in which
+``reg_ack`` is high. The port raises ``reg_ack`` for exactly one cycle per
+access, with ``reg_rdata`` valid in that cycle for a read (and 0 for a
+write). The master drops ``reg_req`` after that cycle, or keeps it high with
+the next access's address and data. An access begins at the first rising
+edge of reg_clk at which ``reg_req`` is high and the port is idle, and the
+port is idle again at the third reg_clk edge after the one at which
+``reg_ack`` is sampled high. The master must not change an access before its
 acknowledge. At release 1.0 an access to a top register is acknowledged
-about 6 reg_clk cycles after reg_req is sampled, a partition register 7 to 14
-and a table up to about 16. Where `Read latency`_ adds a core cycle, the
+about 6 reg_clk cycles after reg_req is sampled, a partition register 7 to
+14 and a table up to about 16. Where `Read latency`_ adds a core cycle, the
 acknowledge can come one reg_clk cycle later.
 
 Inside, the reg_clk front end crosses to core_clk with a four-phase level
@@ -243,7 +244,7 @@ Offset  Name               Access Reset       Fields
 0x008   CAPTURE_POST       RW     0           bits 7:0, records after a trigger
 0x009   CAPTURE_COMMAND    W      \-          bit 0 trigger, bit 1 rearm
 0x00A   BIN                R      0           bits 7:0, bin of the latest frame
-0x00B   TUNE               R      0           bits 15:0, latest bias
+0x00B   TUNE               R      0           bits 15:0, latest bias, the tune output register
 0x00D   REVISION           R      0x00010300  bits 23:16 major, 15:8 minor, 7:0 metal revision
 0x100   NCO table          RW                 words 0 to 255
 0x200   calibration table  RW                 words 0 to 255
@@ -285,9 +286,11 @@ Bias table (4)                   As the calibration table.
 Capture buffer (4)               Reads complete and return the word as stored when read; a read of
                                  the word being recorded in the same frame returns the old or the
                                  new record (order free). Writes are ignored.
-Program table (1)                Completes. A write to an entry that the sequencer has already
-                                 fetched for the running segment takes effect when the entry is
-                                 fetched again; which fetch that is, is free.
+Program table (1)                Completes. The sequencer fetches entry j + 1 before segment j
+                                 starts and entry j + 2 once in every frame of segment j. A write
+                                 to an entry that the sequencer has already fetched for the
+                                 running segment takes effect when the entry is fetched again;
+                                 which fetch that is, is free.
 Post-mortem buffer (1)           As the capture buffer.
 ================================ ==================================================================
 
@@ -301,6 +304,9 @@ First reset after power-up              Both resets are asserted, and reg_rst_n 
                                         three reg_clk cycles (60 ns) before core_rst_n is released.
                                         After that first reset the two may be asserted and released
                                         in any order, and each may be applied alone.
+Tables after power-up                   The tables hold no defined value after power-up, so tune
+                                        carries the bias table's word of the current bin, with
+                                        tune_valid, until software loads that word.
 core_rst_n alone (at least 8 cycles)    All core registers return to reset, tables keep their
                                         contents. The datapath outputs are 0 from the third
                                         cycle after core_rst_n is sampled low. A register access
@@ -316,7 +322,9 @@ reg_rst_n alone                         The front end returns to idle, reg_ack i
                                         it, and its acknowledge is not passed on. After the reset
                                         the front end starts no access until the core side's busy
                                         level has been seen low, so a new access is never
-                                        acknowledged by an old one.
+                                        acknowledged by an old one. An access that begins at the
+                                        edge at which the reset takes effect may or may not be
+                                        performed.
 First access after a reset              An access whose reg_req is high at the first reg_clk edge
                                         after reg_rst_n is released waits for the busy level, then
                                         completes normally. One issued in the first core cycle
@@ -334,7 +342,8 @@ Events back to back are taken one by one if each strobe keeps the timing of
 SEQ_COMMAND start in the same frame give one start. A STOP and a START taken
 at the same step edge give the START. A capture trigger while a capture
 buffer is frozen or counting is ignored by that buffer, and likewise for the
-post-mortem freeze.
+post-mortem freeze. A rearm at the edge at which a trigger is taken wins, and
+the trigger is dropped.
 
 Register read-back stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +379,7 @@ Register bus against the sequencer and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register write reaches its register on a core edge that depends on the
-phase of the two clocks, 5 to 12 core cycles after reg_req is sampled. A
-write that changes the datapath therefore takes effect in one of two adjacent
-frames, and software changes the loop settings while the quantities they act
-on are idle or accepts either frame.
+phase of the two clocks, 5 to 12 core cycles after the reg_clk edge at which
+the access begins. A write that changes the datapath therefore takes effect
+in one of two adjacent frames, and software changes the loop settings while
+the quantities they act on are idle or accepts either frame.

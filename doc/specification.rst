@@ -348,7 +348,7 @@ The calibration and bias tables are indexed by the frequency bin of frame k::
     b_k   = 0                if diff < 0
             min(diff >> sh, 255)  otherwise
 
-The bin is readable in the BIN register.
+The bin is readable in the BIN register, which holds b_k from edge T_k - 3.
 
 Calibration
 ~~~~~~~~~~~
@@ -493,9 +493,10 @@ as pending until the next step edge, where it is taken in this order:
 
 1. START: the sequencer fetches entries 0 and 1 and, at the following step
    edge, sets j = 0, n = 0, all sums 0 and the differences of segment 0, and
-   becomes running (stopped at entry 0 if SEQ_LAST = 0). The program values
-   are then entry 0. Other commands during the fetch frame are dropped.
-2. STOP: running = 0, values held.
+   becomes running and not waiting (stopped at entry 0 if SEQ_LAST = 0). The
+   program values are then entry 0. Other commands during the fetch frame
+   are dropped.
+2. STOP: running = 0, values held, waiting unchanged.
 3. ADVANCE: if waiting, waiting = 0 and the steps resume at the next step
    edge. Otherwise it has no effect, and the step of that edge goes on.
 
@@ -505,10 +506,12 @@ therefore leave the sequencer starting.
 
 At a step edge at which the sequencer is running and not waiting, and takes
 no START or STOP: n = n + 1 and each sum adds its difference. When n reaches
-2^SEQ_SHIFT, the segment ends: j = j + 1, n = 0, the sums return to 0, the
-differences of the next segment are loaded, and the values are exactly entry
-j + 1. If j + 1 = SEQ_LAST the sequencer stops there. Otherwise, with
-CONTROL.seq_wait set, it waits for ADVANCE before the next segment.
+or passes 2^SEQ_SHIFT, the segment ends: j = j + 1, n = 0, the sums return to
+0, the differences of the next segment are loaded, and the values are exactly
+entry j + 1. If j + 1 = SEQ_LAST the sequencer stops there. The entry j
+counts modulo 512, so a SEQ_LAST at or below j is reached after the wrap.
+Otherwise, with CONTROL.seq_wait set, it waits for ADVANCE before the next
+segment.
 
 The program values leave for the partitions and the setpoint path as follows.
 The ``freq_word`` output register takes F at T_k + 1, so the partitions see it
@@ -663,9 +666,10 @@ saturation flag shows. LOOP_KP and LOOP_KI are the register values just after T_
 
 Step response. With the image canceller on, the loop must settle a setpoint
 step within 1.5 times the settling time and overshoot of the same loop without
-any image. The bound is set for the testbench's cavities (gain 0.5, delays of
-2 to 5 cycles and a second tap a quarter period later, with phases close
-together, calibrated to a loop gain of 0.5 at 30 degrees) and for
+any image. The bound is set for the testbench's cavities (delays of 2 to 5
+cycles and a second tap round(f_clk / 4f) cycles later, the two taps solved
+for a gain of 0.5 at the tone at phases of 0.02, 0.05, 0.08 and 0.03 turns,
+calibrated to a loop gain of 0.5 at 30 degrees) and for
 LOOP_KP = 256R and LOOP_KI = 2048R, which give a proportional gain of 0.25 and
 an integral gain of 0.125 per frame around the loop. There, an amplitude step
 from 2,000 to 6,000 at phase 0x2400 must bring the vector sum to within 1% of
@@ -680,7 +684,7 @@ testbench's step test gives 114, 40 and 42 frames and 39.6%, 16.7% and
 partition and the top in which the sample is an analytic signal
 (``scripts/step_response.py --offset-removal``). A drive change first reaches
 the sum four frames after the D that carries it, and most of the 2 MHz figure
-is the stand-in's second tap, 14 cycles behind the first.
+is the stand-in's second tap, 16 cycles behind the first at 125 MHz.
 
 Counterphasing split
 ~~~~~~~~~~~~~~~~~~~~
@@ -730,7 +734,8 @@ A trigger taken at edge e' counts the records written at later edges: exactly
 POST of them are written (CAPTURE_POST or PM_POST as read at e'), and the
 buffer is frozen just after the last. With POST = 0 it is frozen just after
 e'. A record written at edge e' itself is not counted. Rearm clears both the
-freeze and a count in progress.
+freeze and a count in progress. A PM_COMMAND or CAPTURE_COMMAND write acts one
+edge after it lands, as a trigger or rearm taken at that edge.
 
 Loop latency budget
 -------------------
