@@ -668,7 +668,8 @@ Step response. With the image canceller on, the loop must settle a setpoint
 step within 1.5 times the settling time and overshoot of the same loop without
 any image. The bound is set for the testbench's cavities (delays of 2 to 5
 cycles and a second tap round(f_clk / 4f) cycles later, the two taps solved
-for a gain of 0.5 at the tone at phases of 0.02, 0.05, 0.08 and 0.03 turns,
+for a gain of 0.5 at the tone at phases of 0.02, 0.05, 0.08 and 0.03 turns
+of the gain from a partition's setpoint to its voltage with calibration 1.0,
 calibrated to a loop gain of 0.5 at 30 degrees) and for
 LOOP_KP = 256R and LOOP_KI = 2048R, which give a proportional gain of 0.25 and
 an integral gain of 0.125 per frame around the loop. There, an amplitude step
