@@ -100,8 +100,8 @@ edge of reg_clk at which ``reg_req`` is high and the port is idle, and the
 port is idle again at the third reg_clk edge after the one at which
 ``reg_ack`` is sampled high. The master must not change an access before its
 acknowledge. At release 1.0 an access to a top register is acknowledged
-about 6 reg_clk cycles after reg_req is sampled, a partition register 7 to
-14 and a table up to about 16. Where `Read latency`_ adds a core cycle, the
+about 6 reg_clk cycles after the reg_clk edge at which the access begins, a
+partition register 7 to 14 and a table up to about 16. Where `Read latency`_ adds a core cycle, the
 acknowledge can come one reg_clk cycle later.
 
 Inside, the reg_clk front end crosses to core_clk with a four-phase level
