@@ -165,7 +165,7 @@ module cavity_registers
     end
   end
 
-  // A saturation at the clearing edge wins, so that none is lost.
+  // A saturation at the clearing edge wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drive_sat <= 1'b0;
